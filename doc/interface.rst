@@ -1,0 +1,542 @@
+Lamproite-XCVR interface
+========================
+
+Lamproite-XCVR carries one SHDSL line with TC-PAM32. Every 96-cycle symbol
+frame it takes one received sample from the front end and hands it one
+precoded transmit sample, takes 4 bits from the framer and gives it 4 decoded
+bits. This page gives what is seen at the ports and registers, with the
+numbers that a testbench needs. All values are two's complement unless a
+table says otherwise.
+
+Ports
+-----
+
+Every input goes straight to a flop next to its pin, and every output comes
+straight from one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 137.5 MHz (7.272 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, low active
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``preset_n``
+     - in
+     - 1
+     - async
+     - APB reset, low active
+   * - ``fe_rx_sample``
+     - in
+     - 16
+     - clk
+     - received sample, 6 fractional bits (64 LSB is one level step of 1)
+   * - ``fe_rx_strobe``
+     - in
+     - 1
+     - clk
+     - one-cycle pulse, ``fe_rx_sample`` is valid in the same cycle
+   * - ``fe_tx_strobe``
+     - in
+     - 1
+     - clk
+     - one-cycle pulse, the front end takes ``fe_tx_sample`` in this cycle
+   * - ``fe_tx_sample``
+     - out
+     - 14
+     - clk
+     - precoded transmit sample, 8 fractional bits
+   * - ``fe_nco_step``
+     - out
+     - 20
+     - clk
+     - sampling NCO step, unsigned
+   * - ``fr_tx_data``
+     - in
+     - 4
+     - clk
+     - transmit bits from the framer
+   * - ``fr_tx_valid``
+     - in
+     - 1
+     - clk
+     - the framer has a symbol on ``fr_tx_data``
+   * - ``fr_tx_ready``
+     - out
+     - 1
+     - clk
+     - one-cycle pulse, once a transmit frame
+   * - ``fr_rx_data``
+     - out
+     - 4
+     - clk
+     - decoded bits
+   * - ``fr_rx_valid``
+     - out
+     - 1
+     - clk
+     - one-cycle pulse, once a receive frame in data mode
+   * - ``fr_rx_ready``
+     - in
+     - 1
+     - clk
+     - the framer takes ``fr_rx_data``
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 1
+     - pclk
+     - APB control
+   * - ``apb_addr``
+     - in
+     - 16
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - ``apb_wdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_rdata``
+     - out
+     - 32
+     - pclk
+     - read data, valid with ``apb_ready``
+   * - ``apb_ready``
+     - out
+     - 1
+     - pclk
+     - ends the access phase
+   * - ``apb_slverr``
+     - out
+     - 1
+     - pclk
+     - error response, valid with ``apb_ready``
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 0 in functional mode, 1 in scan
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - chain inputs, chains 0 to 7 on ``clk``, chain 8 on ``pclk``
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - chain outputs
+
+Symbols and levels
+------------------
+
+A PAM32 symbol is the index ``m`` (0 to 31) and the level ``a = 2m - 31``,
+so the levels are the odd integers from -31 to +31. Training symbols are
+``a = +16`` or ``-16``. A level of 1 is 64 LSB of ``fe_rx_sample`` and 256
+LSB of ``fe_tx_sample``.
+
+Transmit path
+-------------
+
+The transmit frame starts at ``fe_tx_strobe``. Call the cycle in which the
+strobe is high at the pin cycle 0 of transmit frame ``k``.
+
+1. ``fr_tx_ready`` is high for exactly one cycle, cycle 4 of the frame at the
+   pin. If ``fr_tx_valid`` is high in that same cycle, ``fr_tx_data`` is taken
+   as the frame's bits ``b[3:0]``. Otherwise the bits are 0000 and
+   ``STATUS.TX_IDLE`` sets. In any phase but data the bits are not used, but
+   the handshake still runs.
+2. The trellis encoder turns ``b`` into ``m`` (below). In training the symbol
+   is the training symbol instead.
+3. The precoder forms the transmit value ``v`` from the symbol.
+4. ``fe_tx_sample`` takes ``v`` for frame ``k`` before cycle 0 of frame
+   ``k+2`` and holds it until after that cycle, so the front end's strobe
+   ``k+2`` takes it. Transmit latency is exactly 2 transmit strobes.
+
+Transmit strobes must be at least 96 cycles apart. A strobe that comes
+earlier sets ``STATUS.TX_EARLY`` and is ignored.
+
+Trellis encoder
+~~~~~~~~~~~~~~~
+
+Bit ``b[0]`` drives a rate-1/2 feed-forward convolutional code with 64
+states. Its shift register ``s[5:0]`` holds the last six values of ``b[0]``,
+``s[0]`` the newest. With ``u = b[0]`` and the taps of the generators 171 and
+133 (octal), numbered from the input:
+
+* ``y1 = u ^ s[0] ^ s[1] ^ s[2] ^ s[5]`` (171)
+* ``y0 = u ^ s[1] ^ s[2] ^ s[4] ^ s[5]`` (133)
+
+then ``s`` shifts by one with ``u`` entering at ``s[0]``. The symbol index is
+``m = {b[3], b[2], b[1], y1, y0}``, so the two coded bits select one of four
+subsets 8 levels apart, and the three uncoded bits the point within it. The
+encoder state is cleared by a core reset and on entering data mode, and it
+steps only on data-mode transmit frames.
+
+Training symbols
+~~~~~~~~~~~~~~~~
+
+A 15-bit linear feedback shift register with polynomial ``x^15 + x^14 + 1``
+is loaded with ``0x7FFF`` by a core reset and on entering echo training
+(phase 1 from another phase). Each transmit frame outside idle it gives bit
+``r = q[14] ^ q[13]`` and shifts it in at ``q[0]``. The training symbol is
+``+16`` for ``r = 1`` and ``-16`` for ``r = 0``. In idle the symbol is 0.
+
+Precoder
+~~~~~~~~
+
+The Tomlinson-Harashima precoder holds the far end's 128 coefficients
+``p[1]`` to ``p[128]`` (18 bits, 15 fractional) and its own past outputs.
+For frame ``k``
+
+``v[k] = wrap14(256 * a[k] - round15(sum(p[j] * v[k-j], j = 1..128)))``
+
+where ``round15(x) = (x + 16384) >> 15`` (arithmetic shift) and ``wrap14``
+keeps the low 14 bits as a signed number, which reduces ``v`` modulo 64
+levels into -32 up to 32. Outside data mode the sum is forced to 0, so ``v``
+is ``256 * a`` (and 0 in idle), while the history still fills. Past outputs
+start at 0 after the clearing pass. The sum is exact, 40 bits wide.
+
+Coefficient ``p[j]`` sits in precoder bank ``(j - 1) / 64``, word
+``((j - 1) mod 64) / 2``, half ``(j - 1) mod 2``. A tap holds the
+coefficient in bits 31:14 and the past output ``v[k-j]`` (as of the end of
+the last frame) in bits 13:0.
+
+Receive path
+------------
+
+The receive frame starts at ``fe_rx_strobe``. Call the cycle in which the
+strobe is high at the pin cycle 0 of receive frame ``n``; the sample taken
+then is ``x[n]``.
+
+In each frame the core forms the equalized sample and the decision
+
+``z[n] = y[n] - echo[n] - dfe[n]``
+
+where ``y`` is the feed-forward equalizer's output, ``echo`` the echo
+estimate and ``dfe`` the decision-feedback sum (zero outside equalizer training,
+phase 2). The
+slicer decides ``d[n]`` and forms the error ``e[n] = z[n] - 64 * d[n]``
+(``z`` is formed exactly; the error is clipped to 16 bits). Every adaptive
+unit then updates with ``e[n]`` before it forms its part of ``z[n+1]``:
+there is no update delay. The update is scaled and applied under the phase
+and steps of frame ``n``, so the first frame of a new phase still applies
+the last update of the old one. Timing recovery keeps ``d[n-1]`` and
+``z[n-1]`` of the last frame across a phase change.
+
+Slicer
+~~~~~~
+
+In training (phases 1 and 2) ``d = +16`` for ``z >= 0`` and ``-16``
+otherwise, with no modulo reduction. In data mode ``z`` is first reduced
+into -32 up to 32 levels, ``zm = ((z + 2048) mod 4096) - 2048``, and ``d`` is
+the odd level nearest to ``zm``, from -31 to +31 (ties go up). The error is
+``zm - 64 * d``. ``CTRL.MOD_TRAIN`` applies the data-mode slicer in training
+too; it exists to show that training fails with it.
+
+Echo canceller
+~~~~~~~~~~~~~~
+
+The echo canceller holds ``90 * ECHO_LANES`` taps ``h[i]`` (21 bits, 17
+fractional) and the transmit samples ``t[n-i]``, ``i = 0`` the newest. Each
+frame a sample ``v`` from the transmit FIFO becomes ``t[n] = sat11((v + 4) >>
+3)``, 11 bits with 5 fractional. Lane ``L`` holds taps ``90 L`` to ``90 L +
+89``, two a word: tap ``i`` is in word ``(i mod 90) / 2``, half ``i mod 2``,
+coefficient in bits 31:11, sample in bits 10:0.
+
+``echo[n] = sum over lanes of round16(sum(h[i] * t[n-i]))``,
+with ``round16(x) = (x + 32768) >> 16``.
+
+The update, applied to every tap in frame ``n+1`` before its product, is
+
+``h[i] = sat21(h[i] + round(es * t[n-i], 9))``
+
+where ``es`` is the scaled error (below), ``round(x, r) = (x + 2^(r-1)) >>
+r`` and ``sat21`` saturates to 21 bits.
+
+Feed-forward equalizer
+~~~~~~~~~~~~~~~~~~~~~~
+
+32 taps ``c[0]`` to ``c[31]`` (21 bits, 19 fractional) on the raw samples,
+``c[2] = 1.0`` (524288) and all others 0 after a core reset, so ``z`` refers
+to the symbol whose main cursor arrived two frames earlier.
+
+``y[n] = sat20(round19(sum(c[j] * x[n-j], j = 0..31)))``
+
+with ``round19(x) = (x + 262144) >> 19``, and the update is ``c[j] =
+sat21(c[j] - round(es * x[n-j], 12))``.
+
+Decision-feedback equalizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+128 taps ``b[1]`` to ``b[128]`` (27 bits, 24 fractional) in two banks, with
+the past decisions stored as ``d / 2`` in 5 bits. Tap ``j`` sits in bank
+``(j - 1) / 64``, word ``((j - 1) mod 64) / 2``, half ``(j - 1) mod 2``,
+coefficient in bits 31:5, decision in bits 4:0.
+
+``dfe[n] = round17(sum(b[j] * dh[n-j]))`` with ``dh = d >>> 1`` and
+``round17(x) = (x + 65536) >> 17``, and the update in training is
+``b[j] = sat27(b[j] + es * dh[n-j] * 2)``. Outside phase 2 the banks stand
+still and the hub takes 0 for ``dfe``. Firmware reads the trained taps
+from the banks and sends ``b[j] >> 9`` to the far end as its precoder
+coefficients.
+
+Error scaling
+~~~~~~~~~~~~~
+
+Each unit has a 4-bit step ``STEP`` from its register. ``STEP = 0`` stops
+the unit's adaptation; otherwise ``es = sat12(e >>> (12 - STEP))`` (an
+arithmetic shift, to the left for ``STEP`` above 12, then saturation to 12
+bits). The scaled error thus keeps three fractional bits below the error's
+LSB at ``STEP`` 12, which the echo and equalizer taps need to settle below
+-40 dB.
+
+Viterbi decoder and receive latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In data mode the decoder runs on ``zm``. For each subset ``s`` (the coded
+bits ``y1 y0``) the branch metric is the distance from ``zm`` to the nearest
+point of the subset modulo 64 levels, ``|((zm - 64 * (2s - 31) + 256) mod 512)
+- 256|``, and the three uncoded bits are the index ``j`` (0 to 7) of that
+point, ``m = 4j + s``. The decoder keeps 64 path metrics, writes one word of
+64 survivor bits a frame and traces back 32 frames from the state with the
+smallest metric (the lowest state number on a tie). In the
+add-compare-select step a tie goes to the predecessor whose oldest bit is
+0. The index is
+``j = floor((zm - 64 * (2s - 31) + 256) / 512) mod 8``. A state is the last
+six values of ``b[0]``, as in the encoder.
+
+The symbol whose main cursor was in ``x[n]`` leaves on ``fr_rx_data`` in
+receive frame ``n + 36``: ``fr_rx_valid`` is high for exactly one cycle,
+cycle 40 of that frame at the pin, with the bits ``b[3:0]``. If
+``fr_rx_ready`` is low in that cycle the symbol is dropped and
+``STATUS.RX_DROP`` sets. The decoder and its latency line are cleared on
+entering data mode, and ``fr_rx_valid`` stays low for the first 36 frames
+after that.
+
+Timing recovery
+~~~~~~~~~~~~~~~
+
+From phase 2 on, the timing error is ``ted[n] = d[n-1] * z[n] - d[n] *
+z[n-1]`` (``zm`` in data mode). The loop filter is ``acc = acc + ted``
+(48 bits, saturating) and then ``fe_nco_step = TR_NOMINAL + (ted >>> TR_KP)
++ (acc >>> (TR_KI + 8))``, saturated to 20 bits unsigned. ``ted`` uses
+``zm`` whenever the data-mode slicer is on. The accumulator is cleared by a core reset
+and while the phase is below 2, when ``fe_nco_step`` equals ``TR_NOMINAL``.
+``fe_nco_step`` changes once a receive frame.
+
+Frame timing and the error loop
+-------------------------------
+
+Receive strobes come at least 96 cycles apart. From a frame's last echo
+product to the first update of the next frame is at most 6 cycles at every
+strobe spacing: extra cycles of a long frame are spent in a hold before the
+last words of the pass, never in the loop. A receive strobe that comes less
+than 96 cycles after the last one sets ``STATUS.RX_EARLY``; its sample is
+held and its frame starts when the banks reach the hold, so the frame is
+late by the missing cycles and nothing is lost. A third strobe before that
+frame starts replaces the held sample.
+
+Transmit FIFO
+~~~~~~~~~~~~~
+
+The transmit values reach the echo canceller through a 4-entry FIFO,
+written at each transmit strobe with the value that the front end takes at
+that strobe (``v[k-2]`` at strobe ``k``) and read once a receive frame. A
+core reset leaves two zero entries in it. A read from an empty FIFO gives 0
+and sets ``STATUS.FIFO_EMPTY``; a write to a full one is dropped and sets
+``STATUS.FIFO_FULL``. Neither moves the pointers.
+
+Phases
+------
+
+``CTRL.PHASE`` selects what every unit does. Firmware moves through the
+phases in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - name
+     - transmit
+     - adapts
+     - slicer
+   * - 0
+     - idle
+     - zero
+     - nothing
+     - training
+   * - 1
+     - echo training
+     - training symbols
+     - echo canceller
+     - training
+   * - 2
+     - equalizer training
+     - training symbols
+     - echo, feed-forward, decision feedback, timing
+     - training
+   * - 3
+     - data
+     - precoded data
+     - echo, feed-forward (step ``FFE_DATA``), timing
+     - modulo
+
+Each unit's step is its register's field in the phases where it adapts, and
+0 elsewhere. The decision-feedback banks' and the feed-forward equalizer's
+clocks are gated while their step is 0, and the decoder's outside data mode.
+
+Registers
+---------
+
+Registers are 32 bits wide. A read of an unlisted address in the register
+page returns 0. Writes to read-only fields are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - fields
+     - reset
+   * - 0x0000
+     - ``ID``
+     - 31:0 constant 0x4C58_0100 (read only)
+     - 0x4C580100
+   * - 0x0004
+     - ``CTRL``
+     - 1:0 ``PHASE``; 4 ``MOD_TRAIN``
+     - 0
+   * - 0x0008
+     - ``STATUS``
+     - sticky, write 1 to clear (an event in the same cycle as the clear
+       leaves the bit set): 0 ``RX_EARLY``, 1 ``TX_EARLY``,
+       2 ``FIFO_EMPTY``, 3 ``FIFO_FULL``, 4 ``TX_IDLE``, 5 ``RX_DROP``,
+       6 reserved (reads 0)
+     - 0
+   * - 0x000C
+     - ``STEP``
+     - 3:0 ``ECHO_TRAIN``, 7:4 ``ECHO_DATA``, 11:8 ``FFE``, 15:12
+       ``FFE_DATA``, 19:16 ``DFE``
+     - 0x000C8468
+   * - 0x0010
+     - ``GUARD``
+     - 5:0 reserved for the impulse-noise threshold (reads 0)
+     - 0
+   * - 0x0014
+     - ``TR_NOMINAL``
+     - 19:0
+     - 0x80000
+   * - 0x0018
+     - ``TR_GAIN``
+     - 4:0 ``TR_KP``, 12:8 ``TR_KI``
+     - 0x00001410
+   * - 0x001C
+     - ``ERROR_POWER``
+     - 31:0 mean square error, read only: ``p = p + ((e * e) >> 4) -
+       (p >> 8)`` each frame, saturating at 0xFFFFFFFF, cleared on a phase change
+     - 0
+   * - 0x0020
+     - ``FRAMES``
+     - 31:0 receive frames since reset, read only
+     - 0
+   * - 0x0100 + 4j
+     - ``FFE_COEF[j]``
+     - 20:0 ``c[j]``, sign-extended on read; j = 0 to 31
+     - as above
+
+Banks
+~~~~~
+
+Every bank word is 64 bits and reads as two 32-bit halves: bank ``B``, word
+``w``, half ``h`` is at ``0x1000 + 0x200 B + 8 w + 4 h``, half 0 holding bits
+31:0. Banks 0 to ``ECHO_LANES - 1`` are the echo lanes, then come the two
+decision-feedback banks, the two precoder banks and the Viterbi bank. Words
+past those that a bank uses read and write normally.
+
+A bank access is carried out in a free cycle of that bank within one frame.
+An APB write lands after the engine's write-back of the frame in progress,
+so the next frame's pass reads it: the written value is kept and the next
+update applies on top of it. A read returns the word as the last completed
+pass left it. Bank accesses in data mode to the decision-feedback banks, and
+in training to the Viterbi bank, wake their gated clocks and complete
+normally.
+
+Clearing pass and resets
+------------------------
+
+After every core reset the core writes zero to all 64 words of every bank,
+all banks together, in 64 cycles, and only then sets its ready level. Every
+APB access while that level is low in the ``pclk`` domain (during a core
+reset, the clearing pass and the two synchronizer cycles after it)
+completes in its first access cycle with ``apb_slverr`` set, returns 0 and
+has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it leaves
+   * - ``rst_n`` alone
+     - every register, bank (by the clearing pass), equalizer tap, FIFO
+       and sticky bit of the core; a pending APB access completes with
+       ``apb_slverr``, unless its acknowledge had already crossed, in
+       which case it completes normally and a write it made is then cleared
+       by the reset
+     - the APB interface, which keeps running
+   * - ``preset_n`` alone
+     - the APB interface and its half of the handshake; an access in
+       progress is abandoned, and its effect in the core, if it had reached
+       it, stands
+     - every core register and bank
+   * - both
+     - everything
+     -
+
+No port accepts a transfer while the logic behind it is in reset:
+``fr_tx_ready`` and ``fr_rx_valid`` are low during a core reset and the
+clearing pass, and strobes then are ignored, so they neither start a frame
+nor move the transmit FIFO. The first access after a reset
+ends is served normally once the ready level has crossed.
+
+APB timing
+~~~~~~~~~~
+
+An access has a setup cycle (``apb_sel`` high, ``apb_enable`` low) and one
+or more access cycles until ``apb_ready``. ``apb_ready`` and ``apb_slverr``
+are only meaningful in an access cycle: while the core's ready level is low
+they stand high between accesses, so that the error response comes in the
+first access cycle from registered inputs. A register access takes about 8
+``pclk`` cycles through the handshake, a bank access up to one frame more.
+Write data, address and direction are held behind the request, so the
+access stays correct whatever the master does after ``apb_ready``.
+
+Scan
+----
+
+In shift mode (``test_mode`` = 1, ``scan_en`` = 1, both resets high) the
+chains shift on the rising edge of their clock, ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 7 hold ``clk`` flops and chain 8 ``pclk``
+flops. Every bank's memory enable is held low while ``scan_en`` is high.

@@ -1,0 +1,250 @@
+Lamproite-XCVR implementation plan
+==================================
+
+Lamproite-XCVR is the TC-PAM32 transceiver core of a four-port SHDSL line
+card, one core for each line. It is built in IHP SG13G2, runs at 137.5 MHz,
+and is closed flat as one level, ``xcvr``, with 13 single-port 64x64 SRAM
+banks at eight echo lanes. This page is the specification together with its
+floorplan and clocking, and derives the main sizes and margins. The ports,
+registers and arithmetic are in the interface description.
+
+Function
+--------
+
+Each 96-cycle symbol frame the core receives one sample and transmits one.
+The receive side is an adaptive loop: a 32-tap feed-forward equalizer in
+flops on the raw sample, 720 echo-canceller taps in eight lanes of 90, and
+during equalizer training a 128-tap decision-feedback equalizer. The hub
+subtracts the echo estimate and the feedback sum from the equalizer output,
+slices and forms the error, and every adaptive unit applies that error before
+its next product. In data mode the far end precodes, so the slicer reduces
+modulo 64 levels and the 64-state Viterbi decoder works on the reduced
+sample. The transmit side encodes the framer's 4 bits into a PAM32 symbol
+and precodes it with the far end's 128 taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - banks
+     - placed in
+   * - front-end and framer port registers
+     -
+     - west and east edge strips
+   * - echo lane (x8)
+     - 1 each
+     - channel of its stack pair
+   * - pair adder (x4)
+     -
+     - spine end of each echo channel
+   * - feed-forward equalizer
+     -
+     - spine
+   * - decision-feedback bank (x2)
+     - 1 each
+     - east stack channel
+   * - hub: combiner, slicer, error scaling
+     -
+     - spine centre
+   * - precoder
+     - 2
+     - west stack channel
+   * - trellis encoder, training source, transmit FIFO
+     -
+     - spine, west half
+   * - Viterbi decoder
+     - 1
+     - east stack, south channel
+   * - timing recovery, training sequencer
+     -
+     - spine
+   * - APB interface, register file, bank router
+     -
+     - north end of the spine
+
+Throughput
+----------
+
+At 137.5 MHz a 96-cycle frame gives 1.432 Mbaud, or 5.730 Mb/s at 4 bits a
+symbol, against the 5.696 Mb/s that the line needs. At the full line rate the
+strobes come 96 or 97 cycles apart (96.56 on average). The testbench measures
+cycles per symbol from the framer's and front end's traffic.
+
+Symbol frame
+------------
+
+There are two frames. The receive frame starts at ``fe_rx_strobe`` and carries
+the echo lanes, both equalizers, the hub, the decoder and timing recovery. The
+transmit frame starts at ``fe_tx_strobe`` and carries the framer transfer, the
+trellis encoder and the precoder pass. The strobes have the same average rate
+and any phase, so the precoded samples reach the echo lanes through a 4-entry
+FIFO that starts with two entries. A receive frame that holds no transmit
+strobe, or two, then neither drops nor repeats a sample.
+
+Each bank word holds two 32-bit taps. An echo lane reads and writes back 45
+words a frame, 90 of its 96 cycles. The remaining cycles fall in the error
+loop and in the hold, and serve APB accesses and nothing else.
+
+Error loop
+----------
+
+Adaptation tolerates no update delay, so the error of frame ``n`` must reach
+every loop bank before its first update of frame ``n+1``. The budget is 6
+cycles from the last echo product to the first update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - distance
+   * - 1
+     - lane accumulator closes, lane sum registered
+     -
+   * - 2
+     - pair sum registered at the channel's spine end
+     - up to 450 um
+   * - 3
+     - hub sum and equalized sample registered
+     - up to 700 um
+   * - 4
+     - slicer, decision and error registered
+     -
+   * - 5
+     - step scaling, error registered in each of the ten loop banks
+     - up to 1.2 mm
+   * - 6
+     - first coefficient update of the next frame
+     -
+
+The ten loop banks start the next pass at loop cycle 6, stop at one fixed
+word until the next receive strobe has been registered, and then finish on a
+fixed count. A frame longer than 96 cycles spends its extra cycles in that
+hold, never in the loop. The equalizer's newest tap is the only product that
+needs the new sample, and the count from the registered strobe to the hub
+covers it.
+
+Stage 5 keeps at least 1.5 ns of slack at the slow corner, so that the
+impulse-noise guard's 6-bit magnitude compare and zeroing gate fit in it
+later without a new cycle.
+
+Latency
+-------
+
+Transmit latency is exactly 2 transmit strobes: one frame for the framer
+transfer and the encoder, one for the precoder pass. Receive latency is
+exactly 36 receive strobes from the sample to ``fr_rx_data``. The equalizer's
+reference tap costs 2 frames, the traceback 32, and the rest is pipeline,
+padded in flops to 36.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - contents
+   * - ``clk``
+     - 7.272 ns (137.5 MHz)
+     - everything but the APB interface
+   * - ``pclk``
+     - 20 ns (50 MHz), asynchronous
+     - APB interface and its half of the handshake
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - settings
+     - clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``clk`` 7.272 ns, ``pclk`` 20 ns
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1, both resets high
+     - both at 40 ns (25 MHz)
+
+Each reset is asserted asynchronously and released through a reset
+synchronizer in its own domain. In test mode the synchronizer passes its
+reset pin through, so shifting a pattern through its flops never resets a
+chain. APB reaches the core through a four-phase request and acknowledge
+handshake with two-flop synchronizers on the request, the acknowledge and a
+core-ready level. Address, data and direction are held behind the request and
+read data behind the acknowledge. The crossings are therefore the request,
+the acknowledge, the core-ready level and the two resets, and each has a
+bounded delay in the constraints rather than a false path.
+
+Clock gates switch off the decision-feedback engines outside equalizer
+training, the equalizer's coefficients while its step is zero, the register
+file between writes and the decoder outside data mode. Scan is full: eight
+chains on ``clk`` and one on ``pclk``, stitched by placement, with every
+bank's memory enable held low while shifting.
+
+SRAM timing
+-----------
+
+At the slow corner the bank's clock to data out is 5.2 ns of the 7.272 ns
+period. Read data is therefore registered by flops at the bank pins with no
+logic between, and address, data in and enables come straight from flops in
+the same channel. Address and data-in hold is 0.89 to 1.04 ns at the slow
+corner against about 0.34 ns of clock to output of a scan flop, so the clock
+tree script clocks each bank 0.9 to 1.0 ns ahead of the registers around it
+(at least 0.45 ns at the fast corner). That early clock is sized by input
+hold and also widens the read path's margin.
+
+Floorplan
+---------
+
+The banks are 784.48 x 64.36 um, block Metal1 to Metal4 and have every signal
+pin on one long edge. Metal5, the only signal layer over them, runs east to
+west, so nothing crosses a bank north to south. The floorplan follows from
+that.
+
+* Two stacks of banks, west and east, sit between narrow edge strips and a
+  central spine. A stack is built of pin-facing pairs: the upper bank is R0
+  (pins down), the lower is MX (pins up), and the channel between them holds
+  both engines, their data-out flops and input drivers.
+* The west stack holds echo lanes 0 to 3 and the precoder pair, toward the
+  transmit pins. The east stack holds echo lanes 4 to 7, the
+  decision-feedback pair and the Viterbi bank as a single at the bottom, its
+  channel along the south edge. The ten loop banks take the rows nearest the
+  hub at the die's centre.
+* The spine runs the full height and holds the hub, the feed-forward
+  equalizer, the decoder's arithmetic, timing recovery, the sequencer and, at
+  its north end, the APB logic.
+
+The outline, the channel heights and the spine width are computed together
+from the first synthesis's area per unit, in the floorplan script, and the
+derivation is below.
+
+.. include:: floorplan_sizes.rst
+
+Power grid
+----------
+
+The grid has Metal1 rails, Metal5 straps east to west and TopMetal1 straps
+north to south, with the block's supply pins on TopMetal1. Metal5 straps
+cross each bank's upright Metal4 supply pins at least twice a bank. The
+static drop budget is 3% of the supply for each rail at this level.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the south-centre pin, runs a trunk up the spine and
+branches east and west along each channel, with leaf clusters of at most 8
+sinks, the kit's fanout limit. The bank clock pins are tapped early, as
+above. The ``pclk`` tree is local to the APB logic.
+
+Late change
+-----------
+
+The impulse-noise guard comes after netlist freeze, with floorplan, macros,
+clock tree and grid frozen and at most 250 cells added or moved. It needs
+about 100 cells and 7 flops. The base design leaves room for it: stage 5 of
+the error loop keeps its 1.5 ns, the register map reserves the threshold
+field and the sticky bit, and spare gates, multiplexers and flops sit beside
+the hub's error stage and the register file. The spare flops are on the base
+clock tree and in the base scan chains, so the change only rewires their data
+pins.
