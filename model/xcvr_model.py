@@ -1,0 +1,521 @@
+"""Bit-exact symbol-level model of the Lamproite-XCVR arithmetic."""
+
+from collections import deque
+
+import numpy as np
+
+ECHO_LANES = 8
+LANE_TAPS = 90
+FFE_TAPS = 32
+DFE_TAPS = 128
+PRE_TAPS = 128
+TRACEBACK = 32
+RX_LATENCY = 36
+
+PHASE_IDLE = 0
+PHASE_ECHO = 1
+PHASE_EQUALIZE = 2
+PHASE_DATA = 3
+
+STEP_RESET = 0x000C8468
+STEP_FIELDS = {"ECHO_TRAIN": 0, "ECHO_DATA": 4, "FFE": 8, "FFE_DATA": 12, "DFE": 16}
+TR_NOMINAL_RESET = 0x80000
+TR_GAIN_RESET = 0x00001410
+
+
+def sat(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    if isinstance(value, np.ndarray):
+        return np.clip(value, low, high)
+    return min(max(value, low), high)
+
+
+def wrap(value, bits):
+    half = 1 << (bits - 1)
+    return ((value + half) & ((1 << bits) - 1)) - half
+
+
+def round_shift(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def to_unsigned(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def scale_error(error, step, shift=12):
+    """Scaled error es for a 4-bit step, or None when the unit stands still."""
+    if step == 0:
+        return None
+    if step > shift:
+        return sat(error << (step - shift), 12)
+    return sat(error >> (shift - step), 12)
+
+
+# transmit path
+
+class TrellisEncoder:
+    def __init__(self):
+        self.state = 0
+
+    def clear(self):
+        self.state = 0
+
+    @staticmethod
+    def coded_bits(state, u):
+        s = [(state >> i) & 1 for i in range(6)]
+        y1 = u ^ s[0] ^ s[1] ^ s[2] ^ s[5]
+        y0 = u ^ s[1] ^ s[2] ^ s[4] ^ s[5]
+        return (y1 << 1) | y0
+
+    def encode(self, bits):
+        u = bits & 1
+        subset = self.coded_bits(self.state, u)
+        self.state = ((self.state << 1) | u) & 0x3F
+        return ((bits >> 1) << 2) | subset
+
+
+class TrainingSource:
+    def __init__(self):
+        self.load()
+
+    def load(self):
+        self.register = 0x7FFF
+
+    def next_symbol(self):
+        r = ((self.register >> 14) ^ (self.register >> 13)) & 1
+        self.register = ((self.register << 1) | r) & 0x7FFF
+        return 16 if r else -16
+
+
+class Precoder:
+    def __init__(self):
+        self.coefficients = np.zeros(PRE_TAPS, dtype=np.int64)
+        self.history = np.zeros(PRE_TAPS, dtype=np.int64)
+
+    def clear(self):
+        self.coefficients[:] = 0
+        self.history[:] = 0
+
+    def load(self, coefficients):
+        self.coefficients[:] = sat(np.asarray(coefficients, dtype=np.int64), 18)
+
+    def step(self, level, feedback):
+        total = int(np.dot(self.coefficients, self.history)) if feedback else 0
+        v = wrap(256 * level - round_shift(total, 15), 14)
+        self.history[1:] = self.history[:-1]
+        self.history[0] = v
+        return v
+
+
+class TransmitFifo:
+    DEPTH = 4
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.entries = deque([0, 0])
+        self.empty_error = False
+        self.full_error = False
+
+    def push(self, value):
+        if len(self.entries) == self.DEPTH:
+            self.full_error = True
+        else:
+            self.entries.append(value)
+
+    def pop(self):
+        if not self.entries:
+            self.empty_error = True
+            return 0
+        return self.entries.popleft()
+
+
+# receive loop
+
+class FeedForwardEqualizer:
+    COEFFICIENT_BITS = 21
+    FRACTION = 19
+    UPDATE_SHIFT = 12
+
+    def __init__(self):
+        self.samples = np.zeros(FFE_TAPS, dtype=np.int64)
+        self.clear()
+
+    def clear(self):
+        self.coefficients = np.zeros(FFE_TAPS, dtype=np.int64)
+        self.coefficients[2] = 1 << self.FRACTION
+        self.samples[:] = 0
+
+    def update(self, es):
+        change = round_shift(es * self.samples, self.UPDATE_SHIFT)
+        self.coefficients = sat(self.coefficients - change, self.COEFFICIENT_BITS)
+
+    def output(self, sample):
+        self.samples[1:] = self.samples[:-1]
+        self.samples[0] = sample
+        return sat(round_shift(int(np.dot(self.coefficients, self.samples)), self.FRACTION), 20)
+
+    def gain(self):
+        return self.coefficients / float(1 << self.FRACTION)
+
+
+class EchoCanceller:
+    """Taps h[i] beside their stored samples t[n - i]; h = 1.0 is one equalized level per transmit level."""
+
+    COEFFICIENT_BITS = 21
+    SAMPLE_BITS = 11
+    SAMPLE_SHIFT = 3
+    UPDATE_SHIFT = 9
+
+    def __init__(self, lanes=ECHO_LANES):
+        self.lanes = lanes
+        self.taps = lanes * LANE_TAPS
+        self.clear()
+
+    def clear(self):
+        self.coefficients = np.zeros(self.taps, dtype=np.int64)
+        self.samples = np.zeros(self.taps, dtype=np.int64)
+
+    def stored_sample(self, value):
+        return sat(round_shift(value, self.SAMPLE_SHIFT), self.SAMPLE_BITS)
+
+    def update(self, es):
+        change = round_shift(es * self.samples, self.UPDATE_SHIFT)
+        self.coefficients = sat(self.coefficients + change, self.COEFFICIENT_BITS)
+
+    def estimate(self, value):
+        """Takes the FIFO's transmit value v of this frame, returns echo[n]."""
+        self.samples[1:] = self.samples[:-1]
+        self.samples[0] = self.stored_sample(value)
+        products = (self.coefficients * self.samples).reshape(self.lanes, LANE_TAPS)
+        return int(np.sum(round_shift(products.sum(axis=1), 16)))
+
+    def tap_word(self, tap):
+        return (to_unsigned(int(self.coefficients[tap]), self.COEFFICIENT_BITS) << self.SAMPLE_BITS) | \
+            to_unsigned(int(self.samples[tap]), self.SAMPLE_BITS)
+
+
+class DecisionFeedback:
+    UPDATE_GAIN = 2
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.coefficients = np.zeros(DFE_TAPS, dtype=np.int64)
+        self.decisions = np.zeros(DFE_TAPS, dtype=np.int64)
+
+    def update(self, es, decision):
+        """One pass with the last frame's scaled error and decision; only called while the step is not 0."""
+        self.coefficients = sat(self.coefficients + es * self.decisions * self.UPDATE_GAIN, 27)
+
+        # An odd decision (MOD_TRAIN) is halved by an arithmetic shift.
+        self.decisions[1:] = self.decisions[:-1]
+        self.decisions[0] = decision >> 1
+
+    def output(self):
+        return round_shift(int(np.dot(self.coefficients, self.decisions)), 17)
+
+    def precoder_coefficients(self):
+        return self.coefficients >> 9
+
+
+class Slicer:
+    @staticmethod
+    def decide(z, modulo):
+        """Returns the decision d, the error e and the slicer input zm."""
+        if modulo:
+            zm = ((z + 2048) % 4096) - 2048
+            d = 2 * (zm >> 7) + 1
+        else:
+            zm = z
+            d = 16 if z >= 0 else -16
+        return d, sat(zm - 64 * d, 16), zm
+
+
+class ErrorPower:
+    def __init__(self):
+        self.value = 0
+
+    def clear(self):
+        self.value = 0
+
+    def update(self, error):
+        self.value = min(self.value + ((error * error) >> 4) - (self.value >> 8), 0xFFFFFFFF)
+
+
+class TimingRecovery:
+    def __init__(self):
+        self.nominal = TR_NOMINAL_RESET
+        self.kp = TR_GAIN_RESET & 0x1F
+        self.ki = (TR_GAIN_RESET >> 8) & 0x1F
+        self.clear()
+
+    def clear(self):
+        self.accumulator = 0
+        self.last_decision = 0
+        self.last_input = 0
+        self.nco_step = self.nominal
+
+    def update(self, decision, z, active):
+        """Takes d[n] and z[n] (zm while the data-mode slicer is on)."""
+        ted = self.last_decision * z - decision * self.last_input
+        self.last_decision = decision
+        self.last_input = z
+        if not active:
+            self.accumulator = 0
+            self.nco_step = self.nominal
+            return
+        self.accumulator = sat(self.accumulator + ted, 48)
+        step = self.nominal + (ted >> self.kp) + (self.accumulator >> (self.ki + 8))
+        self.nco_step = min(max(step, 0), (1 << 20) - 1)
+
+
+class ViterbiDecoder:
+    STATES = 64
+
+    def __init__(self):
+        states = np.arange(self.STATES)
+        self.predecessor = [(states >> 1) | (x << 5) for x in (0, 1)]
+        self.branch_subset = [
+            np.array([TrellisEncoder.coded_bits(int(p), int(s) & 1) for p, s in zip(self.predecessor[x], states)])
+            for x in (0, 1)
+        ]
+        self.clear()
+
+    def clear(self):
+        self.metrics = np.zeros(self.STATES, dtype=np.int64)
+        self.survivors = deque([np.zeros(self.STATES, dtype=np.int64)] * TRACEBACK, maxlen=TRACEBACK)
+        self.indices = deque([[0, 0, 0, 0]] * TRACEBACK, maxlen=TRACEBACK)
+
+        # zm of frame N belongs to x[N - 2] and is decided in frame N + 31, so 3 frames
+        # of delay make the 36.
+        depth = RX_LATENCY - 2 - (TRACEBACK - 1)
+        self.latency = deque([None] * depth, maxlen=depth)
+
+    @staticmethod
+    def branch(zm, subset):
+        offset = zm - 64 * (2 * subset - 31) + 256
+        return abs((offset % 512) - 256), (offset // 512) % 8
+
+    def step(self, zm):
+        """Takes zm of one frame, returns the bits leaving in this frame or None."""
+        metric = np.zeros(4, dtype=np.int64)
+        index = [0, 0, 0, 0]
+        for subset in range(4):
+            metric[subset], index[subset] = self.branch(zm, subset)
+
+        # add, compare, select; a tie keeps the predecessor whose oldest bit is 0
+        candidates = [self.metrics[self.predecessor[x]] + metric[self.branch_subset[x]] for x in (0, 1)]
+        choice = (candidates[1] < candidates[0]).astype(np.int64)
+        self.metrics = np.where(choice == 1, candidates[1], candidates[0])
+        self.survivors.append(choice)
+        self.indices.append(index)
+
+        # traceback over 32 survivor words, newest first
+        state = int(np.argmin(self.metrics))
+        for age in range(TRACEBACK - 1):
+            bit = int(self.survivors[TRACEBACK - 1 - age][state])
+            state = (state >> 1) | (bit << 5)
+        bit = int(self.survivors[0][state])
+        previous = (state >> 1) | (bit << 5)
+        u = state & 1
+        subset = TrellisEncoder.coded_bits(previous, u)
+        bits = (self.indices[0][subset] << 1) | u
+
+        leaving = self.latency[0]
+        self.latency.append(bits)
+        return leaving
+
+
+# transceiver
+
+class Transceiver:
+    ERROR_SHIFT = 12
+
+    def __init__(self, echo_lanes=ECHO_LANES):
+        self.echo_lanes = echo_lanes
+        self.trellis = TrellisEncoder()
+        self.training = TrainingSource()
+        self.precoder = Precoder()
+        self.fifo = TransmitFifo()
+        self.ffe = FeedForwardEqualizer()
+        self.echo = EchoCanceller(echo_lanes)
+        self.dfe = DecisionFeedback()
+        self.error_power = ErrorPower()
+        self.timing = TimingRecovery()
+        self.decoder = ViterbiDecoder()
+        self.reset()
+
+    def reset(self):
+        self.phase = PHASE_IDLE
+        self.mod_train = False
+        self.step = STEP_RESET
+        self.frames = 0
+        self.status = set()
+        self.trellis.clear()
+        self.training.load()
+        self.precoder.clear()
+        self.fifo.clear()
+        self.ffe.clear()
+        self.echo.clear()
+        self.dfe.clear()
+        self.error_power.clear()
+        self.timing.nominal = TR_NOMINAL_RESET
+        self.timing.kp = TR_GAIN_RESET & 0x1F
+        self.timing.ki = (TR_GAIN_RESET >> 8) & 0x1F
+        self.timing.clear()
+        self.decoder.clear()
+        self.tx_pipe = [0, 0]
+        self.pending = {"echo": None, "ffe": None, "dfe": None}
+        self.pending_decision = 0
+        self.rx_valid_holdoff = 0
+
+    # registers
+
+    def set_phase(self, phase):
+        if phase == self.phase:
+            return
+        if phase == PHASE_ECHO:
+            self.training.load()
+        if phase == PHASE_DATA:
+            self.trellis.clear()
+            self.decoder.clear()
+            self.rx_valid_holdoff = RX_LATENCY
+        self.error_power.clear()
+        self.phase = phase
+
+    def step_field(self, name):
+        return (self.step >> STEP_FIELDS[name]) & 0xF
+
+    def unit_steps(self, phase):
+        if phase in (PHASE_ECHO, PHASE_EQUALIZE):
+            echo = self.step_field("ECHO_TRAIN")
+        elif phase == PHASE_DATA:
+            echo = self.step_field("ECHO_DATA")
+        else:
+            echo = 0
+        ffe = {PHASE_EQUALIZE: self.step_field("FFE"), PHASE_DATA: self.step_field("FFE_DATA")}.get(phase, 0)
+        dfe = self.step_field("DFE") if phase == PHASE_EQUALIZE else 0
+        return echo, ffe, dfe
+
+    def set_timing(self, nominal=None, kp=None, ki=None):
+        if nominal is not None:
+            self.timing.nominal = nominal
+        if kp is not None:
+            self.timing.kp = kp
+        if ki is not None:
+            self.timing.ki = ki
+
+    def scaled_error(self, error, step):
+        return scale_error(error, step, self.ERROR_SHIFT)
+
+    # transmit frame
+
+    def transmit_frame(self, bits=None):
+        """One transmit strobe: returns the sample the front end takes at it, v two frames back."""
+        taken = self.tx_pipe[0]
+        self.fifo.push(taken)
+        if self.fifo.full_error:
+            self.status.add("FIFO_FULL")
+
+        if bits is None:
+            self.status.add("TX_IDLE")
+            bits = 0
+
+        if self.phase == PHASE_IDLE:
+            level = 0
+        else:
+            level = self.training.next_symbol()
+        if self.phase == PHASE_DATA:
+            level = 2 * self.trellis.encode(bits) - 31
+
+        v = self.precoder.step(level, self.phase == PHASE_DATA)
+        self.tx_pipe = [self.tx_pipe[1], v]
+        return taken
+
+    # receive frame
+
+    def receive_frame(self, sample):
+        """One receive strobe with its sample; returns the frame's record."""
+        sample = sat(int(sample), 16)
+        v = self.fifo.pop()
+        if self.fifo.empty_error:
+            self.status.add("FIFO_EMPTY")
+
+        # updates with the previous frame's error
+        if self.pending["echo"] is not None:
+            self.echo.update(self.pending["echo"])
+        if self.pending["ffe"] is not None:
+            self.ffe.update(self.pending["ffe"])
+        if self.pending["dfe"] is not None:
+            self.dfe.update(self.pending["dfe"], self.pending_decision)
+
+        # products and hub
+        y = self.ffe.output(sample)
+        echo = self.echo.estimate(v)
+        dfe = self.dfe.output() if self.phase == PHASE_EQUALIZE else 0
+        z = y - echo - dfe
+
+        modulo = self.phase == PHASE_DATA or self.mod_train
+        d, e, zm = Slicer.decide(z, modulo)
+
+        # scaled errors for the next frame's updates
+        echo_step, ffe_step, dfe_step = self.unit_steps(self.phase)
+        self.pending = {
+            "echo": self.scaled_error(e, echo_step),
+            "ffe": self.scaled_error(e, ffe_step),
+            "dfe": self.scaled_error(e, dfe_step),
+        }
+        self.pending_decision = d
+
+        self.error_power.update(e)
+        self.timing.update(d, zm, self.phase >= PHASE_EQUALIZE)
+
+        rx_bits = None
+        if self.phase == PHASE_DATA:
+            leaving = self.decoder.step(zm)
+            if self.rx_valid_holdoff > 0:
+                self.rx_valid_holdoff -= 1
+            else:
+                rx_bits = leaving
+
+        self.frames += 1
+        return {
+            "v": v, "y": y, "echo": echo, "dfe": dfe, "z": z, "zm": zm, "d": d, "e": e,
+            "nco_step": self.timing.nco_step, "error_power": self.error_power.value,
+            "rx_bits": rx_bits,
+        }
+
+    # bank images as APB sees them
+
+    def bank_half(self, bank, word, half):
+        """Bits 31:0 of one tap, as the last completed pass left it (used words only)."""
+        index = 2 * word + half
+        if bank < self.echo_lanes:
+            if index >= LANE_TAPS:
+                return 0
+            return self.echo.tap_word(bank * LANE_TAPS + index)
+        if bank < self.echo_lanes + 2:
+            tap = (bank - self.echo_lanes) * 64 + index
+            coefficient, decision = self.dfe.coefficients[tap], self.dfe.decisions[tap]
+            return (to_unsigned(int(coefficient), 27) << 5) | to_unsigned(int(decision), 5)
+        if bank < self.echo_lanes + 4:
+            tap = (bank - self.echo_lanes - 2) * 64 + index
+            coefficient, output = self.precoder.coefficients[tap], self.precoder.history[tap]
+            return (to_unsigned(int(coefficient), 18) << 14) | to_unsigned(int(output), 14)
+        raise ValueError("the Viterbi bank image is not modelled")
+
+
+def run_frames(transceiver, samples, bits=None):
+    """Drives one transmit and one receive frame per symbol, transmit first."""
+    records = []
+    for n, sample in enumerate(samples):
+        transceiver.transmit_frame(None if bits is None else bits[n])
+        records.append(transceiver.receive_frame(sample))
+    return records
