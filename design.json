@@ -6,6 +6,9 @@
     "rtl/clock_gate.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/booth_recoder.sv",
+    "rtl/carry_save_tree.sv",
+    "rtl/booth_multiplier.sv",
     "rtl/apb_interface.sv",
     "rtl/core_access.sv",
     "rtl/decision_feedback_bank.sv",
@@ -57,15 +60,25 @@
   "bench": {
     "top": "xcvr_tb",
     "files": [
+      "tb/xcvr_tb_pkg.sv",
       "tb/xcvr_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "data": [],
+    "seconds": 12,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=latency",
+      "+test=loop",
+      "+test=phase_sweep",
+      "+test=handshake",
+      "+test=echo_startup",
+      "+test=echo_modulo",
+      "+test=retrain",
+      "+test=gain_track",
+      "+test=fifo_framer",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

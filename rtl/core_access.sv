@@ -3,7 +3,9 @@
 // register file or routes it to an equalizer or bank engine. It then raises
 // the acknowledge with the read data held behind it, and drops it when the
 // request falls. A request that falls before it is served is finished without
-// an acknowledge, because its requester has been reset.
+// an acknowledge, because its requester has been reset. Acknowledges and read
+// data from the equalizer and the banks are registered here first, so that
+// the wires from across the die end at a flop.
 module core_access
   import xcvr_pkg::*;
 (
@@ -29,9 +31,9 @@ module core_access
   output logic                   ffe_req,
   output logic                   ffe_write,
   output logic [4:0]             ffe_index,
-  output logic [17:0]            ffe_wdata,
+  output logic [20:0]            ffe_wdata,
   input  logic                   ffe_ack,
-  input  logic [17:0]            ffe_rdata,
+  input  logic [20:0]            ffe_rdata,
   output logic [BANKS-1:0]       bank_req,
   output logic                   bank_write,
   output logic [5:0]             bank_word,
@@ -54,6 +56,7 @@ module core_access
   // access in progress
   logic        decode;
   logic        waiting;
+  logic        local_done;
   logic        request_lost;
   logic        capture;
   logic [15:2] access_address;
@@ -62,7 +65,7 @@ module core_access
 
   // The APB side holds address, data and direction from before it raises the
   // request, so they are stable here once the request level has crossed.
-  assign capture = request_sync & core_ready & ~decode & ~waiting & ~acknowledge;
+  assign capture = request_sync & core_ready & ~decode & ~waiting & ~local_done & ~acknowledge;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,31 +167,53 @@ module core_access
   end
 
   // register read
+  // The address is decoded into a one-hot select in the decode cycle, and the
+  // read completes in the cycle after, so the address lines, which also run
+  // to every bank, stay out of the read path.
+  logic [7:0]  register_select;
   logic [31:0] register_value;
 
-  always_comb begin
-    case (access_address)
-      ADDR_ID[15:2]: register_value = ID_VALUE;
-      ADDR_CTRL[15:2]: register_value = {27'd0, mod_train, 2'd0, phase};
-      ADDR_STATUS[15:2]: register_value = 32'(status);
-      ADDR_STEP[15:2]: register_value = {12'd0, step};
-      ADDR_TR_NOMINAL[15:2]: register_value = {12'd0, tr_nominal};
-      ADDR_TR_GAIN[15:2]: register_value = {19'd0, tr_ki, 3'd0, tr_kp};
-      ADDR_ERROR_POWER[15:2]: register_value = error_power;
-      ADDR_FRAMES[15:2]: register_value = frames;
-      default: register_value = '0;
-    endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_select <= '0;
+    end else begin
+      register_select[0] <= access_address == ADDR_ID[15:2];
+      register_select[1] <= access_address == ADDR_CTRL[15:2];
+      register_select[2] <= access_address == ADDR_STATUS[15:2];
+      register_select[3] <= access_address == ADDR_STEP[15:2];
+      register_select[4] <= access_address == ADDR_TR_NOMINAL[15:2];
+      register_select[5] <= access_address == ADDR_TR_GAIN[15:2];
+      register_select[6] <= access_address == ADDR_ERROR_POWER[15:2];
+      register_select[7] <= access_address == ADDR_FRAMES[15:2];
+    end
   end
 
-  // equalizer and bank routing
-  // Each request is held until its unit's acknowledge and falls in the cycle
-  // after it. An acknowledge without a request of ours is ignored.
-  logic        remote_done;
-  logic [31:0] bank_value;
-  logic [31:0] remote_value;
+  assign register_value = ({32{register_select[0]}} & ID_VALUE)
+                        | ({32{register_select[1]}} & {27'd0, mod_train, 2'd0, phase})
+                        | ({32{register_select[2]}} & 32'(status))
+                        | ({32{register_select[3]}} & {12'd0, step})
+                        | ({32{register_select[4]}} & {12'd0, tr_nominal})
+                        | ({32{register_select[5]}} & {19'd0, tr_ki, 3'd0, tr_kp})
+                        | ({32{register_select[6]}} & error_power)
+                        | ({32{register_select[7]}} & frames);
 
-  assign waiting = ffe_req | (|bank_req);
-  assign remote_done = (ffe_req & ffe_ack) | (|(bank_req & bank_ack));
+  // equalizer and bank routing
+  // Each request is held until its unit's acknowledge has been registered
+  // here, and falls in the cycle after that. Every unit ignores its request
+  // in the cycle after its acknowledge, so it serves the request once. An
+  // acknowledge while no request of ours is pending is ignored. The bank
+  // requests go to flops placed out at the banks, so a local flag stands for
+  // them here.
+  logic [BANKS-1:0] bank_ack_q;
+  logic             bank_waiting;
+  logic             ffe_ack_q;
+  logic             remote_ack;
+  logic [31:0]      bank_value;
+  logic [31:0]      remote_value;
+  logic [31:0]      remote_data;
+
+  assign waiting = ffe_req | bank_waiting;
+  assign remote_ack = (ffe_req & ffe_ack_q) | (bank_waiting & (|bank_ack_q));
 
   always_comb begin
     bank_value = '0;
@@ -197,38 +222,60 @@ module core_access
     end
   end
 
-  assign remote_value = ffe_req ? {{14{ffe_rdata[17]}}, ffe_rdata} : bank_value;
+  assign remote_value = ffe_req ? {{11{ffe_rdata[20]}}, ffe_rdata} : bank_value;
 
   assign ffe_write = access_write;
   assign ffe_index = access_address[6:2];
-  assign ffe_wdata = access_data[17:0];
+  assign ffe_wdata = access_data[20:0];
   assign bank_write = access_write;
   assign bank_word = access_address[8:3];
   assign bank_half = access_address[2];
   assign bank_wdata = access_data;
 
+  // remote acknowledge and read data, registered as they arrive
+  // The units drive zero outside their acknowledge, so the data register
+  // needs no enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_ack_q <= '0;
+      ffe_ack_q <= 1'b0;
+    end else begin
+      bank_ack_q <= bank_ack;
+      ffe_ack_q <= ffe_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    remote_data <= remote_value;
+  end
+
   // access sequence
   logic complete;
 
-  assign complete = (decode & ~remote) | remote_done;
+  assign complete = local_done | remote_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decode <= 1'b0;
+      local_done <= 1'b0;
       request_lost <= 1'b0;
       ffe_req <= 1'b0;
       bank_req <= '0;
+      bank_waiting <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       decode <= capture;
+      local_done <= decode & ~remote;
       request_lost <= ~capture & (request_lost | ~request_sync);
 
       if (decode) begin
         ffe_req <= ffe_page;
         bank_req <= bank_select;
-      end else if (remote_done) begin
+        bank_waiting <= |bank_select;
+      end else if (remote_ack) begin
         ffe_req <= 1'b0;
         bank_req <= '0;
+        bank_waiting <= 1'b0;
       end
 
       if (complete) begin
@@ -244,7 +291,7 @@ module core_access
   // reset has begun still carries the data read before it.
   always_ff @(posedge clk) begin
     if (complete) begin
-      acknowledge_data <= decode ? register_value : remote_value;
+      acknowledge_data <= local_done ? register_value : remote_data;
     end
   end
 

@@ -60,6 +60,17 @@ module precoder (
   assign first_half = frame_cycle[0];
   assign access_window = ~start & (frame_cycle >= PASS_END);
 
+  // write-back cycles, flagged a cycle ahead for the data registers
+  logic writing_back;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writing_back <= 1'b0;
+    end else begin
+      writing_back <= ~start & ~frame_cycle[0] & (frame_cycle >= FIRST_WORD - 7'd1) & (frame_cycle <= LAST_WORD - 7'd1);
+    end
+  end
+
   // banks
   logic [1:0]  memory_enable;
   logic [1:0]  memory_write;
@@ -98,6 +109,8 @@ module precoder (
   logic [1:0] access_wait;
   logic [1:0] access_ack;
   logic [1:0] access_done;
+  logic [1:0] select_high;
+  logic [1:0] select_low;
 
   // A request is not looked at again in the cycle after its acknowledge, so
   // a requester that drops it one cycle late is still served once.
@@ -106,12 +119,22 @@ module precoder (
 
   assign bank_ack = access_ack;
 
-  // A write acknowledges with zero data.
-  for (genvar b = 0; b < 2; b++) begin : g_read
-    logic [31:0] half_word;
+  // The half to return is selected by flops that are high only in the
+  // acknowledge cycle, so the read data leaves through one gate. A write
+  // acknowledges with zero data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_high <= 2'b00;
+      select_low <= 2'b00;
+    end else begin
+      select_high <= access_wait & {2{~bank_write & bank_half}};
+      select_low <= access_wait & {2{~bank_write & ~bank_half}};
+    end
+  end
 
-    assign half_word = bank_half ? read_word[b][63:32] : read_word[b][31:0];
-    assign bank_rdata[32*b +: 32] = (access_ack[b] & ~bank_write) ? half_word : 32'd0;
+  for (genvar b = 0; b < 2; b++) begin : g_read
+    assign bank_rdata[32*b +: 32] = ({32{select_high[b]}} & read_word[b][63:32])
+                                  | ({32{select_low[b]}} & read_word[b][31:0]);
   end
 
   // write-back word, past outputs moved one tap on
@@ -156,12 +179,15 @@ module precoder (
           memory_address[b] <= bank_word;
         end
 
+        // Outside the write-back cycles the data registers follow the
+        // access data, which is stable behind the request, so an accepted
+        // write finds it there without a select from the accept.
         if (clearing) begin
           memory_data[b] <= 64'd0;
-        end else if (access_accept[b]) begin
-          memory_data[b] <= {bank_wdata, bank_wdata};
-        end else begin
+        end else if (writing_back) begin
           memory_data[b] <= write_back[b];
+        end else begin
+          memory_data[b] <= {bank_wdata, bank_wdata};
         end
 
         read_word[b] <= memory_out[b];
@@ -277,21 +303,28 @@ module precoder (
   end
 
   // accumulate and form the sample
+  // The sum restarts as the sample is formed, and it only accumulates in data
+  // mode, so that outside data mode its bits 28:15 are zero and the sample is
+  // 256 a. Neither the strobe nor the phase then reaches the adders.
   logic [SUM_BITS-1:0] accumulator;
+  logic                forming;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator <= '0;
+      forming <= 1'b0;
+      accumulator <= ROUNDING;
       sample <= 14'd0;
     end else begin
-      if (start) begin
+      forming <= ~start & (frame_cycle == SUM_READY - 7'd1);
+
+      if (forming) begin
         accumulator <= ROUNDING;
-      end else if (partial_valid) begin
+      end else if (partial_valid & data_mode) begin
         accumulator <= accumulator + partial_sum + partial_carry;
       end
 
-      if (frame_cycle == SUM_READY) begin
-        sample <= {level, 8'd0} - (data_mode ? accumulator[28:15] : 14'd0);
+      if (forming) begin
+        sample <= {level, 8'd0} - accumulator[28:15];
       end
     end
   end

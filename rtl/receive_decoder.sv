@@ -35,7 +35,10 @@ module receive_decoder
   localparam logic [6:0] OFFER_CYCLE = 7'(RX_VALID_CYCLE - Z_VALID_CYCLE - 2);
   localparam logic [5:0] DATA_FRAMES_FULL = 6'(RX_LATENCY);
 
-  // local copy of the clearing broadcast
+  // local copies of the clearing broadcast and the ready level
+  // The ready level comes from the spine and is registered here. z_valid and
+  // bank requests come many cycles after core_ready rises, so the extra cycle
+  // is never seen.
   logic       clearing;
   logic [5:0] clearing_word;
   logic       ready;
@@ -44,15 +47,13 @@ module receive_decoder
     if (!rst_n) begin
       clearing <= 1'b0;
       clearing_word <= 6'd0;
+      ready <= 1'b0;
     end else begin
       clearing <= clear_active;
       clearing_word <= clear_word;
+      ready <= core_ready;
     end
   end
-
-  // Nothing starts until the cycle after the broadcast, when the last
-  // clearing write has gone to the bank.
-  assign ready = core_ready & ~clearing;
 
   // frame timing and data-mode frames
   logic [6:0]  frame_cycle;
@@ -116,6 +117,7 @@ module receive_decoder
     .rst_n(rst_n),
     .scan_en(scan_en),
     .ready(ready),
+    .z_valid(z_valid),
     .frame_start(frame_start),
     .start(start),
     .frame_data(frame_data),

@@ -40,7 +40,10 @@ module transmit_path
   localparam logic [6:0] OFFER_CYCLE = 7'(TX_READY_CYCLE - 3);
   localparam logic [6:0] TAKE_CYCLE = 7'(TX_READY_CYCLE);
 
-  // local copy of the clearing broadcast
+  // local copies of the clearing broadcast and the ready level
+  // The ready level comes from the spine and is registered before any strobe
+  // or bank access sees it, so a strobe in the first cycle of core_ready is
+  // ignored.
   logic       clearing;
   logic [5:0] clearing_word;
   logic       ready;
@@ -49,27 +52,28 @@ module transmit_path
     if (!rst_n) begin
       clearing <= 1'b0;
       clearing_word <= 6'd0;
+      ready <= 1'b0;
     end else begin
       clearing <= clear_active;
       clearing_word <= clear_word;
+      ready <= core_ready;
     end
   end
 
-  // Nothing starts until the cycle after the broadcast, when the last
-  // clearing write has gone to the bank.
-  assign ready = core_ready & ~clearing;
-
   // frame timing
+  // armed is high in every cycle in which a strobe starts a frame.
   logic [6:0] frame_cycle;
   logic       frame_start;
+  logic       armed;
   logic       early;
 
-  assign frame_start = tx_strobe & ready & (frame_cycle >= FRAME_MIN);
-  assign early = tx_strobe & ready & (frame_cycle < FRAME_MIN);
+  assign frame_start = tx_strobe & armed;
+  assign early = tx_strobe & ready & ~armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_cycle <= FRAME_IDLE;
+      armed <= 1'b0;
       tx_early <= 1'b0;
     end else begin
       if (frame_start) begin
@@ -77,6 +81,7 @@ module transmit_path
       end else if (frame_cycle != FRAME_IDLE) begin
         frame_cycle <= frame_cycle + 7'd1;
       end
+      armed <= core_ready & ~frame_start & (frame_cycle >= FRAME_MIN - 7'd1);
       tx_early <= early;
     end
   end
@@ -90,16 +95,16 @@ module transmit_path
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_phase <= PHASE_IDLE;
+      data_mode <= 1'b0;
       entering_data <= 1'b0;
       entering_echo <= 1'b0;
     end else if (frame_start) begin
       frame_phase <= phase;
+      data_mode <= phase == PHASE_DATA;
       entering_data <= (phase == PHASE_DATA) & (frame_phase != PHASE_DATA);
       entering_echo <= (phase == PHASE_ECHO) & (frame_phase != PHASE_ECHO);
     end
   end
-
-  assign data_mode = frame_phase == PHASE_DATA;
 
   // framer handshake
   logic       take;

@@ -29,12 +29,23 @@ module tx_fifo (
 
   assign pop_data = empty ? 14'd0 : entries[read_pointer];
 
-  // A reset leaves two zero entries, the transmit latency in samples.
+  // The entry at the write pointer is free unless the FIFO is full, so it
+  // takes the push data in every such cycle and a push only moves the pointer.
+  // This keeps the push strobe, which arrives late from the transmit path, off
+  // the enables of the entries.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         entries[i] <= 14'd0;
       end
+    end else if (!full) begin
+      entries[write_pointer] <= push_data;
+    end
+  end
+
+  // A reset leaves two zero entries, the transmit latency in samples.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_pointer <= 2'd0;
       write_pointer <= 2'd2;
       count <= 3'd2;
@@ -42,7 +53,6 @@ module tx_fifo (
       full_error <= 1'b0;
     end else begin
       if (push_taken) begin
-        entries[write_pointer] <= push_data;
         write_pointer <= write_pointer + 2'd1;
       end
       if (pop_taken) begin

@@ -6,13 +6,16 @@
 // and cycle 18 puts the array back into the order of reading. The state with
 // the smallest metric is found as the new metrics arrive, and the traceback
 // reads the last 32 survivor words one a cycle from that state, decoding the
-// frame 31 before this one. Bank accesses are served from cycle 51 to the next
-// frame.
+// frame 31 before this one. Bank accesses are served from cycle 52 to the next
+// frame. The controls that fan out over the metric array are decoded a cycle
+// ahead into flops, and the decisions are registered before they travel to
+// the survivor register at the bank.
 module viterbi_decoder (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        ready,
+  input  logic        z_valid,
   input  logic        frame_start,
   input  logic        start,
   input  logic        frame_data,
@@ -33,19 +36,21 @@ module viterbi_decoder (
 );
 
   // Frame schedule, in cycles after z_valid. Butterfly step k runs in cycle
-  // k + 2, and its four new metrics are searched in cycles k + 3 and k + 4.
-  // The survivor word is written in cycle 18, the traceback reads go out in
-  // cycles 19 to 50 and the last one is used in cycle 52.
+  // k + 2, its decisions enter the survivor register in cycle k + 3, and its
+  // four new metrics are searched in cycles k + 3 and k + 4. The survivor word
+  // is written in cycle 19, the traceback reads go out in cycles 20 to 51, the
+  // last one is used in cycle 53 and the decoded bits follow a cycle later.
   localparam logic [6:0] STEP_FIRST = 7'd2;
   localparam logic [6:0] STEP_LAST = 7'd17;
   localparam logic [6:0] REORDER = 7'd18;
+  localparam logic [6:0] SURVIVOR_WRITE = 7'd18;
   localparam logic [6:0] SEARCH_FIRST = 7'd3;
   localparam logic [6:0] SEARCH_LAST = 7'd19;
-  localparam logic [6:0] TRACE_START = 7'd20;
-  localparam logic [6:0] TRACE_FIRST_READ = 7'd18;
-  localparam logic [6:0] TRACE_LAST_READ = 7'd49;
-  localparam logic [6:0] TRACE_LAST_STEP = 7'd51;
-  localparam logic [6:0] DECODE = 7'd52;
+  localparam logic [6:0] TRACE_START = 7'd21;
+  localparam logic [6:0] TRACE_FIRST_READ = 7'd19;
+  localparam logic [6:0] TRACE_LAST_READ = 7'd50;
+  localparam logic [6:0] TRACE_LAST_STEP = 7'd52;
+  localparam logic [6:0] DECODE = 7'd53;
 
   // coded bits of the branch from a state with input bit u
   function automatic logic [1:0] branch_subset(input logic [5:0] state, input logic bit_in);
@@ -107,17 +112,52 @@ module viterbi_decoder (
     end
   end
 
+  // schedule flags, decoded a cycle ahead
+  // The frame cycle counts on by one except at z_valid, which restarts it at
+  // 1, and frame_data changes only then.
+  logic next_data;
+  logic step_active;
+  logic last_step;
+  logic reorder;
+  logic survivor_shift;
+  logic survivor_write;
+  logic trace_read;
+  logic trace_first;
+
+  assign next_data = ~z_valid & frame_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_active <= 1'b0;
+      last_step <= 1'b0;
+      reorder <= 1'b0;
+      survivor_shift <= 1'b0;
+      survivor_write <= 1'b0;
+      trace_read <= 1'b0;
+      trace_first <= 1'b0;
+    end else begin
+      step_active <= next_data & (frame_cycle >= STEP_FIRST - 7'd1) & (frame_cycle <= STEP_LAST - 7'd1);
+      last_step <= next_data & (frame_cycle == STEP_LAST - 7'd1);
+      reorder <= next_data & (frame_cycle == REORDER - 7'd1);
+      survivor_shift <= step_active;
+      survivor_write <= next_data & (frame_cycle == SURVIVOR_WRITE - 7'd1);
+      trace_read <= next_data & (frame_cycle >= TRACE_FIRST_READ - 7'd1) & (frame_cycle <= TRACE_LAST_READ - 7'd1);
+      trace_first <= next_data & (frame_cycle == TRACE_FIRST_READ - 7'd1);
+    end
+  end
+
   // butterfly steps
   logic first_step;
-  logic step_active;
-  logic reorder;
   logic metric_enable;
   logic metric_clk;
   logic point_clk;
 
-  assign step_active = frame_data & (frame_cycle >= STEP_FIRST) & (frame_cycle <= STEP_LAST);
-  assign reorder = frame_data & (frame_cycle == REORDER);
-  assign metric_enable = step_active | reorder;
+  // In the first frame of data mode the array also shifts in cycle 1, which
+  // brings zeros into the bottom entries before the first step.
+  logic first_shift;
+
+  assign first_shift = entering & (frame_cycle == 7'd1);
+  assign metric_enable = step_active | reorder | first_shift;
 
   clock_gate u_metric_gate (
     .clk(clk),
@@ -137,25 +177,36 @@ module viterbi_decoder (
   // At step k the bottom entries hold states 2k, 2k + 1, 2k + 32 and 2k + 33,
   // and new states 4k to 4k + 3 go in at the top. A tie goes to the
   // predecessor whose oldest bit is 0. In the first frame of data mode the old
-  // metrics read as zero.
+  // metrics read as zero, so zeros are shifted into the bottom entries in
+  // their place up to the last step, which brings in the first new metrics.
+  // What the extra shift of cycle 1 pushes in at the top has left the array
+  // by then.
   logic [63:0][11:0] path_metric;
   logic [63:0][11:0] reordered;
   logic [3:0][11:0]  old_metric;
   logic [3:0][11:0]  new_metric;
   logic [3:0]        decision;
 
-  for (genvar i = 0; i < 4; i++) begin : g_old
-    assign old_metric[i] = entering ? 12'd0 : path_metric[i];
-  end
+  assign old_metric = path_metric[3:0];
 
+  // The decision is the sign of the candidates' difference, formed from the
+  // four terms at once beside the candidate adds, so that no carry chain
+  // waits for another. Written apart like this, synthesis cannot share it
+  // with the candidates.
   for (genvar b = 0; b < 2; b++) begin : g_butterfly
     for (genvar u = 0; u < 2; u++) begin : g_branch
+      logic [11:0] low_distance;
+      logic [11:0] high_distance;
       logic [11:0] candidate_low;
       logic [11:0] candidate_high;
+      logic [11:0] difference;
 
-      assign candidate_low = old_metric[b] + 12'(u == 0 ? straight_distance[b] : cross_distance[b]);
-      assign candidate_high = old_metric[2 + b] + 12'(u == 0 ? cross_distance[b] : straight_distance[b]);
-      assign decision[2 * b + u] = metric_below(candidate_high, candidate_low);
+      assign low_distance = 12'(u == 0 ? straight_distance[b] : cross_distance[b]);
+      assign high_distance = 12'(u == 0 ? cross_distance[b] : straight_distance[b]);
+      assign candidate_low = old_metric[b] + low_distance;
+      assign candidate_high = old_metric[2 + b] + high_distance;
+      assign difference = (old_metric[2 + b] - old_metric[b]) + (high_distance - low_distance);
+      assign decision[2 * b + u] = difference[11];
       assign new_metric[2 * b + u] = decision[2 * b + u] ? candidate_high : candidate_low;
     end
   end
@@ -171,7 +222,8 @@ module viterbi_decoder (
     end else if (reorder) begin
       path_metric <= reordered;
     end else begin
-      path_metric <= {new_metric, path_metric[63:4]};
+      path_metric[63:4] <= {new_metric, path_metric[63:8]};
+      path_metric[3:0] <= (entering & ~last_step) ? '0 : path_metric[7:4];
     end
   end
 
@@ -201,8 +253,6 @@ module viterbi_decoder (
   logic [63:0] memory_out;
   logic [63:0] read_word;
   logic [5:0]  frame_address;
-  logic        survivor_write;
-  logic        trace_read;
 
   sram_64x64 u_bank (
     .clk(clk),
@@ -215,16 +265,15 @@ module viterbi_decoder (
     .read_data(memory_out)
   );
 
-  assign survivor_write = frame_data & (frame_cycle == STEP_LAST);
-  assign trace_read = frame_data & (frame_cycle >= TRACE_FIRST_READ) & (frame_cycle <= TRACE_LAST_READ);
-
   // bank access handshake
-  logic access_window;
-  logic access_accept;
-  logic access_op;
-  logic access_wait;
-  logic access_ack;
-  logic access_done;
+  logic        access_window;
+  logic        access_accept;
+  logic        access_op;
+  logic        access_wait;
+  logic        access_ack;
+  logic        access_done;
+  logic        select_high;
+  logic        select_low;
 
   // Accesses wait for the traceback's last read, so that a write lands after
   // the frame's survivor write and a read sees the frame's complete pass.
@@ -232,11 +281,20 @@ module viterbi_decoder (
   assign access_accept = ready & access_window & bank_req
                          & ~(access_op | access_wait | access_ack | access_done);
 
-  logic [31:0] half_word;
+  // The half to return is selected by flops that are high only in the
+  // acknowledge cycle, so the read data leaves through one gate. A write
+  // acknowledges with zero data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_high <= 1'b0;
+      select_low <= 1'b0;
+    end else begin
+      select_high <= access_wait & ~bank_write & bank_half;
+      select_low <= access_wait & ~bank_write & ~bank_half;
+    end
+  end
 
-  // A write acknowledges with zero data.
-  assign half_word = bank_half ? read_word[63:32] : read_word[31:0];
-  assign bank_rdata = (access_ack & ~bank_write) ? half_word : 32'd0;
+  assign bank_rdata = ({32{select_high}} & read_word[63:32]) | ({32{select_low}} & read_word[31:0]);
   assign bank_ack = access_ack;
   assign memory_busy = memory_enable | access_wait | access_ack | access_done;
 
@@ -270,7 +328,7 @@ module viterbi_decoder (
       end else if (survivor_write) begin
         memory_address <= frame_address;
       end else if (trace_read) begin
-        memory_address <= (frame_cycle == TRACE_FIRST_READ) ? frame_address : memory_address - 6'd1;
+        memory_address <= trace_first ? frame_address : memory_address - 6'd1;
       end else begin
         memory_address <= bank_word;
       end
@@ -284,15 +342,29 @@ module viterbi_decoder (
     end
   end
 
-  // The survivor bits move down four places a step, so that state n's bit
-  // ends in bit n. The clearing pass writes this register's reset value,
-  // since nothing loads it before the core is ready.
+  // The survivor bits move down four places a step, a cycle after the step,
+  // so that state n's bit ends in bit n. Outside the steps the register
+  // follows the access data, which is stable behind the request, so an
+  // accepted write finds it there without a select from the accept. It holds
+  // zero for the clearing pass.
+  logic [3:0] decision_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_q <= 4'd0;
+    end else begin
+      decision_q <= decision;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       survivor <= 64'd0;
-    end else if (step_active) begin
-      survivor <= {decision, survivor[63:4]};
-    end else if (access_accept & bank_write) begin
+    end else if (clearing) begin
+      survivor <= 64'd0;
+    end else if (survivor_shift) begin
+      survivor <= {decision_q, survivor[63:4]};
+    end else begin
       survivor <= {bank_wdata, bank_wdata};
     end
   end
@@ -355,6 +427,7 @@ module viterbi_decoder (
   logic [5:0]  trace_state;
   logic [5:0]  predecessor;
   logic [1:0]  trace_subset;
+  logic [1:0]  decode_subset;
   logic [11:0] oldest_points;
 
   assign predecessor = {read_word[trace_state], trace_state[5:1]};
@@ -364,6 +437,7 @@ module viterbi_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trace_state <= 6'd0;
+      decode_subset <= 2'd0;
       decoded <= 4'd0;
     end else begin
       if (frame_data & (frame_cycle == TRACE_START)) begin
@@ -373,7 +447,11 @@ module viterbi_decoder (
       end
 
       if (frame_data & (frame_cycle == DECODE)) begin
-        decoded <= {oldest_points[3 * trace_subset +: 3], trace_state[0]};
+        decode_subset <= trace_subset;
+      end
+
+      if (frame_data & (frame_cycle == DECODE + 7'd1)) begin
+        decoded <= {oldest_points[3 * decode_subset +: 3], trace_state[0]};
       end
     end
   end

@@ -148,9 +148,9 @@ module xcvr
   logic                  ffe_req;
   logic                  ffe_write;
   logic [4:0]            ffe_index;
-  logic [17:0]           ffe_wdata;
+  logic [20:0]           ffe_wdata;
   logic                  ffe_ack;
-  logic [17:0]           ffe_rdata;
+  logic [20:0]           ffe_rdata;
   logic [BANKS-1:0]      bank_req;
   logic                  bank_write;
   logic [5:0]            bank_word;

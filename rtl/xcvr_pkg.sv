@@ -2,7 +2,7 @@
 package xcvr_pkg;
 
   // sizing
-  localparam int ECHO_LANES = 8;
+  localparam int ECHO_LANES = 6;
   localparam int LANE_TAPS = 90;
   localparam int LANE_WORDS = LANE_TAPS / 2;
   localparam int FFE_TAPS = 32;

@@ -1,0 +1,244 @@
+// Bank port schedule of one loop bank engine: pass reads and write-backs,
+// the clearing pass and the access slot.
+//
+// A pass reads all its words every second cycle from pass_start. Each word
+// comes back as two taps on tap_load, three and four cycles after its read
+// was decided, except the last word: its taps wait for go and then follow at
+// the same distance, while the macro's output keeps the word. Reads are
+// decided in even cycles of a pass and write-backs in odd ones, one cycle
+// after the datapath has loaded the word. The last word is written back as
+// soon as it is loaded, which leaves one free cycle for the access slot
+// before the next pass reads its first word.
+module loop_bank_control #(
+  parameter int WORDS = 45
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // frame events
+  input  logic        pass_start,
+  input  logic        go,
+  input  logic        access_slot,
+
+  // clearing pass
+  input  logic        clear_active,
+  input  logic [5:0]  clear_word,
+
+  // datapath
+  input  logic        word_ready,
+  input  logic [63:0] word_data,
+  output logic        tap_load,
+  output logic        tap_odd,
+  output logic        tap_first,
+  output logic        tap_last,
+  output logic [63:0] read_word,
+  output logic        busy,
+
+  // bank pins
+  output logic        mem_enable,
+  output logic        mem_write,
+  output logic [5:0]  mem_address,
+  output logic [63:0] mem_write_data,
+  output logic        mem_mask_low,
+  output logic        mem_mask_high,
+  input  logic [63:0] mem_read_data,
+
+  // access port
+  input  logic        bank_req,
+  input  logic        bank_write,
+  input  logic [5:0]  bank_word,
+  input  logic        bank_half,
+  input  logic [31:0] bank_wdata,
+  output logic        bank_ack,
+  output logic [31:0] bank_rdata
+);
+
+  localparam logic [5:0] LAST_WORD = 6'(WORDS - 1);
+
+  logic       clear_pending;
+  logic [5:0] clear_address;
+  logic       reading;
+  logic       read_wait;
+  logic [5:0] read_pointer;
+  logic [5:0] read_index;
+  logic       read_now;
+  logic [3:0] read_valid;
+  logic [2:0] read_first;
+  logic       holding;
+  logic       release_now;
+  logic [3:0] release_valid;
+  logic [5:0] write_pointer;
+  logic       write_last;
+  logic       write_waiting;
+  logic       write_now;
+  logic       access_now;
+  logic [2:0] access_valid;
+  logic       access_read;
+  logic       access_upper;
+
+  // Read data is registered at the macro pins with no logic in front.
+  always_ff @(posedge clk) begin
+    read_word <= mem_read_data;
+  end
+
+  // clearing broadcast, registered here
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+      clear_address <= '0;
+    end else begin
+      clear_pending <= clear_active;
+      clear_address <= clear_word;
+    end
+  end
+
+  // pass reads, every second cycle
+  assign read_index = pass_start ? 6'd0 : read_pointer;
+  assign read_now = pass_start || (reading && !read_wait);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      read_wait <= 1'b0;
+      read_pointer <= '0;
+    end else if (read_now) begin
+      reading <= read_index != LAST_WORD;
+      read_wait <= 1'b1;
+      read_pointer <= read_index + 6'd1;
+    end else begin
+      read_wait <= 1'b0;
+    end
+  end
+
+  // taps three and four cycles after the read, or after go for the last word,
+  // which may come in the cycle its read is decided
+  assign release_now = go && (holding || (read_now && read_index == LAST_WORD));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+      read_first <= '0;
+      holding <= 1'b0;
+      release_valid <= '0;
+    end else begin
+      read_valid <= {read_valid[2:0], read_now && read_index != LAST_WORD};
+      read_first <= {read_first[1:0], read_index == 6'd0};
+      if (go) begin
+        holding <= 1'b0;
+      end else if (read_now && read_index == LAST_WORD) begin
+        holding <= 1'b1;
+      end
+      release_valid <= {release_valid[2:0], release_now};
+    end
+  end
+
+  assign tap_load = read_valid[2] || read_valid[3] || release_valid[2] || release_valid[3];
+  assign tap_odd = read_valid[3] || release_valid[3];
+  assign tap_first = read_valid[2] && read_first[2];
+  assign tap_last = release_valid[3];
+
+  // write-backs, in the odd cycle after the word is loaded, the last at once
+  assign write_last = write_pointer == LAST_WORD;
+  assign write_now = (word_ready && write_last) || write_waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_waiting <= 1'b0;
+      write_pointer <= '0;
+    end else begin
+      write_waiting <= word_ready && !write_last;
+      if (pass_start) begin
+        write_pointer <= '0;
+      end else if (write_now) begin
+        write_pointer <= write_pointer + 6'd1;
+      end
+    end
+  end
+
+  // access in the cycle between the last write-back and the next pass
+  assign access_now = access_slot && bank_req && !clear_pending;
+
+  // bank pins, all driven from flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_enable <= 1'b0;
+      mem_write <= 1'b0;
+      mem_address <= '0;
+      mem_mask_low <= 1'b0;
+      mem_mask_high <= 1'b0;
+    end else if (clear_pending) begin
+      mem_enable <= 1'b1;
+      mem_write <= 1'b1;
+      mem_address <= clear_address;
+      mem_mask_low <= 1'b1;
+      mem_mask_high <= 1'b1;
+    end else if (read_now) begin
+      mem_enable <= 1'b1;
+      mem_write <= 1'b0;
+      mem_address <= read_index;
+    end else if (write_now) begin
+      mem_enable <= 1'b1;
+      mem_write <= 1'b1;
+      mem_address <= write_pointer;
+      mem_mask_low <= 1'b1;
+      mem_mask_high <= 1'b1;
+    end else if (access_now) begin
+      mem_enable <= 1'b1;
+      mem_write <= bank_write;
+      mem_address <= bank_word;
+      mem_mask_low <= !bank_half;
+      mem_mask_high <= bank_half;
+    end else begin
+      mem_enable <= 1'b0;
+      mem_write <= 1'b0;
+    end
+  end
+
+  // write data
+  always_ff @(posedge clk) begin
+    if (word_ready) begin
+      mem_write_data <= word_data;
+    end else if (clear_pending) begin
+      mem_write_data <= '0;
+    end else if (access_now) begin
+      mem_write_data <= {bank_wdata, bank_wdata};
+    end
+  end
+
+  // access read data two cycles after the bank read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= '0;
+      access_read <= 1'b0;
+      access_upper <= 1'b0;
+      bank_ack <= 1'b0;
+      bank_rdata <= '0;
+    end else begin
+      access_valid <= {access_valid[1:0], access_now};
+      if (access_now) begin
+        access_read <= !bank_write;
+        access_upper <= bank_half;
+      end
+      bank_ack <= access_valid[2];
+      if (access_valid[2] && access_read) begin
+        bank_rdata <= access_upper ? read_word[63:32] : read_word[31:0];
+      end else begin
+        bank_rdata <= '0;
+      end
+    end
+  end
+
+  assign busy = clear_pending || reading || holding || (|read_valid) || (|release_valid)
+             || write_waiting || mem_enable || (|access_valid) || bank_ack;
+
+  // The frame timer lets go come no earlier than the last read, and the
+  // schedule leaves the bank free in the access slot.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(go && reading && !(read_now && read_index == LAST_WORD)));
+      assert (!(access_slot && (read_now || write_now || word_ready)));
+      assert (!(read_now && write_now));
+    end
+  end
+
+endmodule
