@@ -65,7 +65,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 12,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=resets",

@@ -455,7 +455,7 @@ page returns 0. Writes to read-only fields are ignored.
    * - 0x001C
      - ``ERROR_POWER``
      - 31:0 mean square error, read only: ``p = p + ((e * e) >> 4) -
-       (p >> 8)`` each frame, saturating at 0xFFFFFFFF, cleared on a phase change
+       (p >> 8)`` each frame, saturating at 0xFFFFFFFF, restarting from 0 with the first frame of a new phase
      - 0
    * - 0x0020
      - ``FRAMES``

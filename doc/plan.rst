@@ -90,7 +90,7 @@ Error loop
 
 Adaptation tolerates no update delay, so the error of frame ``n`` must reach
 every loop bank before its first update of frame ``n+1``. The budget is 6
-cycles from the last echo product to the first update.
+cycles from the last echo product to the first updated coefficient.
 
 .. list-table::
    :header-rows: 1
@@ -99,10 +99,11 @@ cycles from the last echo product to the first update.
      - stage
      - distance
    * - 1
-     - lane accumulator closes, lane sum registered
+     - lane accumulator closes, lane sum held in carry-save form
      -
    * - 2
-     - pair sum registered at the channel's spine end
+     - lane sums resolved and added, pair sum registered at the channel's
+       spine end
      - up to 450 um
    * - 3
      - hub sum and equalized sample registered
@@ -114,19 +115,53 @@ cycles from the last echo product to the first update.
      - step scaling, error registered in each of the ten loop banks
      - up to 1.2 mm
    * - 6
-     - first coefficient update of the next frame
+     - first update: partial products of error and sample (first half),
+       then the new coefficient
      -
 
-The ten loop banks start the next pass at loop cycle 6, stop at one fixed
-word until the next receive strobe has been registered, and then finish on a
-fixed count. A frame longer than 96 cycles spends its extra cycles in that
-hold, never in the loop. The equalizer's newest tap is the only product that
-needs the new sample, and the count from the registered strobe to the hub
-covers it.
+An echo lane updates one tap a cycle and must fit 90 taps and the 6 loop
+cycles into a 96-cycle frame, so it has no cycle to spare for a separate
+product register. Its product goes straight into a carry-save accumulator,
+and the pair adder resolves the two lane sums before it adds them. The
+coefficient update takes two stages, partial products in carry-save form
+and then the final add with saturation, so the first updated coefficient
+is formed one cycle after loop cycle 6 begins it. The decision-feedback
+banks keep a plain accumulator and form their last product one cycle
+earlier.
 
-Stage 5 keeps at least 1.5 ns of slack at the slow corner, so that the
-impulse-noise guard's 6-bit magnitude compare and zeroing gate fit in it
-later without a new cycle.
+.. list-table::
+   :header-rows: 1
+
+   * - cycle after the registered strobe
+     - echo lane
+   * - 0
+     - last word read (the hold ends here)
+   * - 3, 4
+     - last word's taps into the update
+   * - 5, 6
+     - update stages of the last tap, last word written back
+   * - 7
+     - last product accumulated; free bank cycle for APB
+   * - 8
+     - pair sum registered; first word of the next pass read
+   * - 9, 10, 11
+     - equalized sample (``z_valid`` at pin cycle 12), error, scaled error
+   * - 12, 13
+     - first update stages; first updated coefficient formed in 13
+   * - 8 + 2k, 15 + 2k
+     - word k read, word k written back
+
+The ten loop banks start the next pass at loop cycle 6, stop at one fixed
+word until the next receive strobe has been registered, and then finish on
+a fixed count. A frame longer than 96 cycles spends its extra cycles in that
+hold, never in the loop, and the hold's cycles are free bank cycles. The
+equalizer's newest tap is the only product that needs the new sample, and
+the count from the registered strobe to the hub covers it.
+
+Stage 5 carries nothing but the step scaling and the wire, and keeps at
+least 1.5 ns of slack at the slow corner, so that the impulse-noise guard's
+6-bit magnitude compare and zeroing gate fit in it later without a new
+cycle.
 
 Latency
 -------

@@ -1,0 +1,1575 @@
+// Top-level testbench of the transceiver core
+module xcvr_tb;
+  import xcvr_tb_pkg::*;
+
+  localparam int LANES = xcvr_pkg::ECHO_LANES;
+  localparam int BANK_DFE = LANES;
+  localparam int BANK_PRECODER = LANES + 2;
+  localparam int BANK_VITERBI = LANES + 4;
+  localparam int RING = 256;
+
+  // frame timing at the pins
+  localparam int READY_CYCLE = 4;
+  localparam int VALID_CYCLE = 40;
+  localparam int RX_LATENCY = 36;
+  localparam int TX_LATENCY = 2;
+
+  // The decoder starts on the last training samples, so the far end's first
+  // data symbols are not checked.
+  localparam int FAR_START_SYMBOLS = 4;
+
+  // Clearing pass window after rst_n rises: 64 cycles behind the reset
+  // synchronizer. Strobes inside it may or may not start a frame.
+  localparam int CLEAR_FIRST = 60;
+  localparam int CLEAR_LAST = 100;
+
+  // Echo canceller tap for echo path tap 0. Receive frame n reads the FIFO
+  // entry written at transmit strobe n - 2, the sample the front end took
+  // there, and z[n] refers to x[n - 2].
+  localparam int ECHO_ALIGN = 1;
+
+  // ---------------------------------------------------------------------
+  // clocks and ports
+
+  real clk_period = 7.272;
+  real pclk_period = 20.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  logic        rst_n = 1'b0;
+  logic        preset_n = 1'b0;
+  logic [15:0] fe_rx_sample = '0;
+  logic        fe_rx_strobe = 1'b0;
+  logic        fe_tx_strobe = 1'b0;
+  logic [13:0] fe_tx_sample;
+  logic [19:0] fe_nco_step;
+  logic [3:0]  fr_tx_data = '0;
+  logic        fr_tx_valid = 1'b0;
+  logic        fr_tx_ready;
+  logic [3:0]  fr_rx_data;
+  logic        fr_rx_valid;
+  logic        fr_rx_ready = 1'b0;
+  logic        apb_sel = 1'b0;
+  logic        apb_enable = 1'b0;
+  logic        apb_write = 1'b0;
+  logic [15:0] apb_addr = '0;
+  logic [31:0] apb_wdata = '0;
+  logic [31:0] apb_rdata;
+  logic        apb_ready;
+  logic        apb_slverr;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+
+  xcvr dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .preset_n(preset_n),
+    .fe_rx_sample(fe_rx_sample),
+    .fe_rx_strobe(fe_rx_strobe),
+    .fe_tx_strobe(fe_tx_strobe),
+    .fe_tx_sample(fe_tx_sample),
+    .fe_nco_step(fe_nco_step),
+    .fr_tx_data(fr_tx_data),
+    .fr_tx_valid(fr_tx_valid),
+    .fr_tx_ready(fr_tx_ready),
+    .fr_rx_data(fr_rx_data),
+    .fr_rx_valid(fr_rx_valid),
+    .fr_rx_ready(fr_rx_ready),
+    .apb_sel(apb_sel),
+    .apb_enable(apb_enable),
+    .apb_write(apb_write),
+    .apb_addr(apb_addr),
+    .apb_wdata(apb_wdata),
+    .apb_rdata(apb_rdata),
+    .apb_ready(apb_ready),
+    .apb_slverr(apb_slverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // pclk starts at an offset unrelated to clk
+  initial begin
+    #(3.137);
+    forever #(pclk_period / 2.0) pclk = ~pclk;
+  end
+
+  // ---------------------------------------------------------------------
+  // bookkeeping
+
+  string test_name = "workload";
+  int watchdog_us = 6000;
+  int errors = 0;
+  bit checking = 1'b0;
+  longint cycle = 0;
+  Random random = new(64'd1);
+
+  int reported[string];
+  bit print_all = 1'b0;
+
+  // every failure counts; each kind is printed a few times
+  function automatic void fail(string text);
+    string kind = text.substr(0, 15);
+    errors++;
+    if (!reported.exists(kind)) reported[kind] = 0;
+    reported[kind]++;
+    if (reported[kind] <= 4 || print_all) $display("ERROR at %t, cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%t] %s", $realtime, text);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // line model
+
+  real echo_path[9] = '{1.5, 3.5, 3.5, 3.0, -2.0, 1.5, -1.0, 0.5, 0.25};
+  real far_channel[4] = '{0.6, 0.3, -0.12, 0.06};
+  real noise_level = 0.05;
+  real far_gain = 1.0;
+  localparam int FFE_GAIN = 873813;
+
+  Transmitter far_end = new();
+  int far_history[4] = '{0, 0, 0, 0};
+  int taken[RING];
+  longint tx_taken_count = 0;
+  bit far_data = 1'b0;
+  bit far_counting = 1'b0;
+  logic [3:0] far_count = '0;
+  longint far_data_from = 0;
+  int clipped = 0;
+
+  // strobe schedule: grid point k at grid[k], receive strobe at grid plus
+  // jitter, transmit strobe at grid plus tx_phase
+  bit line_running = 1'b0;
+  real rx_period = 96.0;
+  real rx_jitter = 0.0;
+  real tx_phase = 37.0;
+  real tx_phase_step = 0.0;
+  real tx_phase_limit = 0.0;
+  real grid[RING];
+  longint grid_top = -1;
+  longint rx_index = 0;
+  longint tx_index = 0;
+  longint next_rx = -1;
+  longint next_tx = -1;
+  int rx_pull = 0;
+  int tx_skip = 0;
+  int rx_skip = 0;
+  longint extra_tx = -1;
+  longint extra_rx = -1;
+  real line_origin = 0.0;
+
+  function automatic real grid_time(longint k);
+    while (grid_top < k) begin
+      grid_top++;
+      grid[grid_top % RING] = (grid_top == 0) ? line_origin : grid[(grid_top - 1) % RING] + rx_period;
+    end
+    return grid[k % RING];
+  endfunction
+
+  function automatic void schedule_rx();
+    real jitter = rx_jitter * random.uniform();
+    next_rx = longint'($floor(grid_time(rx_index) + jitter)) - rx_pull;
+    rx_pull = 0;
+  endfunction
+
+  function automatic void schedule_tx();
+    next_tx = longint'($floor(grid_time(tx_index) + tx_phase));
+    if (tx_phase_step != 0.0 && tx_phase < tx_phase_limit) tx_phase += tx_phase_step;
+  endfunction
+
+  function automatic void start_line_now(real phase);
+    line_origin = real'(cycle + 4) + (phase < 0.0 ? -phase : 0.0);
+    grid_top = -1;
+    rx_index = 0;
+    tx_index = 0;
+    tx_phase = phase;
+    schedule_rx();
+    schedule_tx();
+    line_running = 1'b1;
+  endfunction
+
+  // Far-end symbol and received sample for receive strobe n. The echo takes
+  // the samples by count: strobe n hears transmit samples n - 1 and older.
+  function automatic logic [15:0] line_sample(longint n);
+    logic [3:0] bits;
+    int v;
+    real far = 0.0;
+    real echo = 0.0;
+    real x;
+    longint value;
+    bits = far_counting ? far_count : 4'(random.below(16));
+    far_count++;
+    v = far_end.frame(bits);
+    for (int i = 3; i > 0; i--) far_history[i] = far_history[i - 1];
+    far_history[0] = v;
+    far_bits[n % RING] = bits;
+    far_check[n % RING] = far_data && n >= far_data_from;
+    for (int i = 0; i < 4; i++) far += far_channel[i] * real'(far_history[i]) / 256.0;
+    for (int k = 0; k < 9; k++) begin
+      longint m = n - 1 - k;
+      if (m >= 0 && m < tx_taken_count) echo += echo_path[k] * real'(taken[m % RING]) / 256.0;
+    end
+    x = 64.0 * (far_gain * far + echo + noise_level * random.normal());
+    value = longint'($floor(x + 0.5));
+    if (value > 32767 || value < -32768) begin
+      clipped++;
+      value = value > 0 ? 32767 : -32768;
+    end
+    return 16'(value);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // core state as the bench knows it
+
+  longint release_cycle = -1000000;
+  bit core_in_reset = 1'b1;
+  int phase_now = 0;
+  logic [31:0] tr_nominal_now = TR_NOMINAL_RESET;
+  longint nco_settled_frame = 0;
+
+  // 0 no frame, 1 frame, 2 either
+  function automatic int core_accepts();
+    if (core_in_reset) return 0;
+    if (cycle < release_cycle + CLEAR_FIRST) return 0;
+    if (cycle <= release_cycle + CLEAR_LAST) return 2;
+    return 1;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // transmit side: framer, reference transmitter, checks
+
+  bit framer_valid = 1'b1;
+  bit framer_counting = 1'b0;
+  logic [3:0] framer_count = '0;
+  int framer_gap_every = 0;
+  longint tx_transfers = 0;
+  longint tx_first_transfer = -1;
+  longint tx_last_transfer = -1;
+
+  int our_precoder[1:128];
+  Transmitter candidates[$];
+  longint tx_frames = 0;
+  longint tx_last_accepted = -1000000;
+  logic [3:0] tx_bits[RING];
+  longint ready_due = -1;
+  int ready_mode = 0;
+  logic [13:0] previous_tx_sample = '0;
+
+  // Phase changes, each with the first frame that may and the first frame
+  // that must use the new phase; hi is -1 until the write has completed.
+  int change_phase[$];
+  longint tx_change_lo[$];
+  longint tx_change_hi[$];
+
+  longint status_must = 0;
+  longint status_may = 0;
+
+  function automatic void reset_transmit_model();
+    Transmitter fresh = new();
+    fresh.coefficient = our_precoder;
+    candidates.delete();
+    candidates.push_back(fresh);
+    change_phase.delete();
+    tx_change_lo.delete();
+    tx_change_hi.delete();
+    tx_frames = 0;
+    tx_last_accepted = -1000000;
+    ready_due = -1;
+  endfunction
+
+  // Every candidate's value for frame k. A candidate that has not taken a
+  // pending phase change forks into one that takes it now and one that waits.
+  function automatic void transmit_frame(longint k, ref int values[$]);
+    Transmitter next[$];
+    values.delete();
+    foreach (candidates[c]) begin
+      Transmitter t = candidates[c];
+      int pending = t.switched;
+      if (pending < change_phase.size() && k >= tx_change_lo[pending]) begin
+        Transmitter moved = t.copy();
+        moved.set_phase(change_phase[pending]);
+        moved.switched = pending + 1;
+        next.push_back(moved);
+        if (tx_change_hi[pending] < 0 || k < tx_change_hi[pending]) next.push_back(t);
+      end else begin
+        next.push_back(t);
+      end
+    end
+    candidates = next;
+    foreach (candidates[c]) values.push_back(candidates[c].frame(tx_bits[k % RING]));
+  endfunction
+
+  function automatic void check_transmit_output(longint k, logic [13:0] now, logic [13:0] earlier);
+    int values[$];
+    Transmitter kept[$];
+    string list = "";
+    if (k < TX_LATENCY) begin
+      if (now != 0 || earlier != 0) fail($sformatf("transmit frame %0d after reset: fe_tx_sample %0d, expected 0", k, $signed(now)));
+      return;
+    end
+    transmit_frame(k - TX_LATENCY, values);
+    foreach (candidates[c]) begin
+      if (14'(values[c]) == now && 14'(values[c]) == earlier) kept.push_back(candidates[c]);
+      list = {list, $sformatf(" %0d", values[c])};
+    end
+    if (kept.size() == 0) begin
+      fail($sformatf("transmit strobe of frame %0d: fe_tx_sample %0d (the cycle before: %0d), expected v[%0d] =%s",
+                     k, $signed(now), $signed(earlier), k - TX_LATENCY, list));
+      kept.push_back(candidates[0]);
+    end
+    if (kept.size() > 8) kept = kept[0:7];
+    candidates = kept;
+  endfunction
+
+  function automatic void transmit_strobe();
+    int accepts = core_accepts();
+    bit early = cycle - tx_last_accepted < 96;
+    taken[tx_taken_count % RING] = $signed(fe_tx_sample);
+    tx_taken_count++;
+    if (!checking) return;
+    if (accepts == 0 || early) begin
+      if (early && accepts != 0) status_must |= 1 << TX_EARLY;
+      return;
+    end
+    // the frame starts here unless the clearing pass still runs
+    ready_due = cycle + READY_CYCLE;
+    ready_mode = accepts;
+    if (accepts == 1) begin
+      check_transmit_output(tx_frames, fe_tx_sample, previous_tx_sample);
+      tx_frames++;
+      tx_last_accepted = cycle;
+    end else if (fe_tx_sample != 0) begin
+      fail($sformatf("fe_tx_sample %0d right after the clearing pass, expected 0", $signed(fe_tx_sample)));
+    end
+  endfunction
+
+  // The framer offers its symbol in every cycle and moves to the next one
+  // after the ready cycle, taken or not.
+  bit framer_advance = 1'b0;
+
+  function automatic void framer_transmit();
+    if (framer_advance) begin
+      framer_advance = 1'b0;
+      if (framer_counting) framer_count++;
+      fr_tx_data = framer_counting ? framer_count : 4'(random.below(16));
+      if (framer_gap_every > 0) framer_valid = random.below(framer_gap_every) != 0;
+    end
+    fr_tx_valid = framer_valid;
+    if (framer_counting) fr_tx_data = framer_count;
+    if (!checking) return;
+    if (fr_tx_ready !== 1'b0 && cycle != ready_due) fail("fr_tx_ready outside cycle 4 of a transmit frame");
+    if (cycle != ready_due) return;
+    if (ready_mode == 1 && fr_tx_ready !== 1'b1) fail("fr_tx_ready missing in cycle 4 of a transmit frame");
+    if (ready_mode == 2) begin
+      if (fr_tx_ready !== 1'b1) return;
+      tx_frames++;
+      tx_last_accepted = cycle - READY_CYCLE;
+    end
+    if (fr_tx_ready !== 1'b1) return;
+    framer_advance = 1'b1;
+    if (framer_valid) begin
+      tx_bits[(tx_frames - 1) % RING] = fr_tx_data;
+      tx_transfers++;
+      if (tx_first_transfer < 0) tx_first_transfer = cycle;
+      tx_last_transfer = cycle;
+    end else begin
+      tx_bits[(tx_frames - 1) % RING] = 4'b0000;
+      status_must |= 1 << TX_IDLE;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // receive side checks
+
+  longint rx_frames = 0;
+  longint rx_strobe_at[RING];
+  longint rx_start_at[RING];
+  logic [3:0] far_bits[RING];
+  bit far_check[RING];
+  bit valid_seen[RING];
+  bit rx_ready_low = 1'b0;
+  int rx_drop_every = 0;
+  longint rx_delivered = 0;
+  longint rx_first_delivery = -1;
+  longint rx_last_delivery = -1;
+  longint rx_checked = 0;
+  longint rx_wrong = 0;
+  longint core_frames = 0;
+  longint core_frames_unsure = 0;
+
+  // data-mode interval in receive frame numbers, with its uncertain edges
+  longint data_from_lo = 1 << 40;
+  longint data_from_hi = 1 << 40;
+  longint data_until_lo = 1 << 40;
+  longint data_until_hi = 1 << 40;
+  longint rx_change_lo = -1;
+  longint rx_change_hi = -1;
+
+  function automatic bit data_possible(longint n);
+    return n >= data_from_lo && n <= data_until_hi;
+  endfunction
+
+  function automatic bit data_certain(longint n);
+    return n >= data_from_hi && n < data_until_lo;
+  endfunction
+
+  function automatic longint current_frame();
+    longint n = rx_frames - 1;
+    while (n > 0 && rx_start_at[n % RING] > cycle) n--;
+    return n;
+  endfunction
+
+  longint rx_last_start = -1000000;
+  int nco_changes = 0;
+  logic [19:0] nco_last = '0;
+
+  function automatic void receive_strobe();
+    longint n = rx_frames;
+    longint start = cycle;
+    int accepts = core_accepts();
+    if (accepts != 0) begin
+      if (rx_last_start + 96 > start) begin
+        start = rx_last_start + 96;
+        if (checking && accepts == 1) status_must |= 1 << RX_EARLY;
+      end
+      rx_last_start = start;
+    end
+    if (checking && phase_now >= 2 && n >= nco_settled_frame && nco_changes > 1)
+      fail($sformatf("fe_nco_step changed %0d times in receive frame %0d", nco_changes, n - 1));
+    nco_changes = 0;
+    rx_strobe_at[n % RING] = cycle;
+    rx_start_at[n % RING] = start;
+    valid_seen[n % RING] = 1'b0;
+    rx_frames++;
+    if (accepts == 1) core_frames++;
+    if (accepts == 2) core_frames_unsure++;
+    fe_rx_sample = line_sample(n);
+    if (!checking) return;
+
+    // fe_nco_step is TR_NOMINAL below phase 2
+    if (phase_now < 2 && n >= nco_settled_frame && accepts == 1 && fe_nco_step !== tr_nominal_now[19:0])
+      fail($sformatf("fe_nco_step %05h in phase %0d, expected TR_NOMINAL %05h", fe_nco_step, phase_now, tr_nominal_now[19:0]));
+  endfunction
+
+  function automatic void framer_receive();
+    longint n;
+    longint position;
+    longint symbol;
+    fr_rx_ready = !rx_ready_low;
+    if (!checking || rx_frames == 0) return;
+    n = current_frame();
+    position = cycle - rx_start_at[n % RING];
+    symbol = n - RX_LATENCY;
+
+    if (fr_rx_valid === 1'b1) begin
+      if (position != VALID_CYCLE)
+        fail($sformatf("fr_rx_valid in cycle %0d of receive frame %0d, expected cycle %0d", position, n, VALID_CYCLE));
+      if (valid_seen[n % RING]) begin
+        fail($sformatf("second fr_rx_valid in receive frame %0d", n));
+      end else if (!(data_possible(n) && data_possible(symbol))) begin
+        fail($sformatf("fr_rx_valid in receive frame %0d, which is not 36 frames into data mode", n));
+      end else begin
+        valid_seen[n % RING] = 1'b1;
+        if (!fr_rx_ready) status_must |= 1 << RX_DROP;
+        else begin
+          rx_delivered++;
+          if (rx_first_delivery < 0) rx_first_delivery = cycle;
+          rx_last_delivery = cycle;
+        end
+        if (symbol >= 0 && far_check[symbol % RING] && data_certain(symbol)) begin
+          rx_checked++;
+          if (fr_rx_data !== far_bits[symbol % RING]) begin
+            rx_wrong++;
+            fail($sformatf("fr_rx_data %04b in receive frame %0d, expected %04b, the bits of the symbol in x[%0d]",
+                           fr_rx_data, n, far_bits[symbol % RING], symbol));
+          end
+        end
+      end
+    end else if (fr_rx_valid !== 1'b0) begin
+      fail("fr_rx_valid unknown");
+    end
+
+    if (position == VALID_CYCLE + 1 && !valid_seen[n % RING] && data_certain(n) && data_certain(symbol) && symbol >= data_from_hi)
+      fail($sformatf("fr_rx_valid missing in cycle %0d of receive frame %0d in data mode", VALID_CYCLE, n));
+
+    if (rx_drop_every > 0) rx_ready_low = random.below(rx_drop_every) == 0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // per-cycle process in the clk domain, a quarter period after the edge
+
+  always @(posedge clk) begin
+    #(clk_period / 4.0);
+    cycle++;
+    fe_rx_strobe = 1'b0;
+    fe_tx_strobe = 1'b0;
+    fe_rx_sample = 16'(random.next());
+
+    if (line_running && cycle == next_rx) begin
+      if (rx_skip > 0) rx_skip--;
+      else begin
+        fe_rx_strobe = 1'b1;
+        receive_strobe();
+      end
+      rx_index++;
+      schedule_rx();
+    end
+    if (line_running && cycle == next_tx) begin
+      if (tx_skip > 0) tx_skip--;
+      else begin
+        fe_tx_strobe = 1'b1;
+        transmit_strobe();
+      end
+      tx_index++;
+      schedule_tx();
+    end
+    if (cycle == extra_rx) begin
+      fe_rx_strobe = 1'b1;
+      receive_strobe();
+    end
+    if (cycle == extra_tx) begin
+      fe_tx_strobe = 1'b1;
+      transmit_strobe();
+    end
+
+    framer_transmit();
+    framer_receive();
+    if (checking && core_in_reset && (fr_tx_ready !== 1'b0 || fr_rx_valid !== 1'b0))
+      fail("fr_tx_ready or fr_rx_valid high during a core reset");
+    previous_tx_sample = fe_tx_sample;
+    if (fe_nco_step !== nco_last) nco_changes++;
+    nco_last = fe_nco_step;
+  end
+
+  // ---------------------------------------------------------------------
+  // APB master
+
+  int apb_wait_limit = 6000;
+
+  task automatic pclk_tick();
+    @(posedge pclk);
+    #(pclk_period / 4.0);
+  endtask
+
+  task automatic clk_tick();
+    @(posedge clk);
+    #(clk_period / 4.0 + 0.01);
+  endtask
+
+  // one access from the setup cycle; returns after the cycle with apb_ready
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit error, output int waited, output bit abandoned);
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = data;
+    waited = 0;
+    abandoned = 1'b0;
+    rdata = '0;
+    error = 1'b0;
+    pclk_tick();
+    apb_enable = 1'b1;
+    while (apb_ready !== 1'b1) begin
+      if (!preset_n) begin
+        abandoned = 1'b1;
+        break;
+      end
+      if (waited >= apb_wait_limit) begin
+        fail($sformatf("APB access to %04h had no apb_ready after %0d pclk cycles", address, waited));
+        abandoned = 1'b1;
+        break;
+      end
+      pclk_tick();
+      waited++;
+    end
+    if (!abandoned) begin
+      rdata = apb_rdata;
+      error = apb_slverr;
+    end
+    pclk_tick();
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = 16'(random.next());
+    apb_wdata = 32'(random.next());
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    bit abandoned;
+    int waited;
+    pclk_tick();
+    apb_access(1'b0, address, 32'(random.next()), data, error, waited, abandoned);
+    if (error) fail($sformatf("apb_slverr on a read of %04h", address));
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit abandoned;
+    int waited;
+    pclk_tick();
+    apb_access(1'b1, address, data, rdata, error, waited, abandoned);
+    if (error) fail($sformatf("apb_slverr on a write of %04h", address));
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) fail($sformatf("%s: %04h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  // read and write that must complete at once with apb_slverr and no data
+  task automatic refused_access(input bit write, input logic [15:0] address, input logic [31:0] data, input string what);
+    logic [31:0] rdata;
+    bit error;
+    bit abandoned;
+    int waited;
+    apb_access(write, address, data, rdata, error, waited, abandoned);
+    if (abandoned || waited != 0 || error !== 1'b1 || rdata !== '0)
+      fail($sformatf("%s: access to %04h ended after %0d wait cycles with apb_slverr %b and data %08h, expected a refusal in the first access cycle",
+                     what, address, waited, error, rdata));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // firmware
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_frames(input longint count);
+    longint target = rx_frames + count;
+    while (rx_frames < target) @(posedge clk);
+  endtask
+
+  task automatic read_status(output logic [31:0] data);
+    read_register(STATUS, data);
+    if ((data & ~status_may & ~status_must) != 0 || (data & status_must) != status_must)
+      fail($sformatf("STATUS reads %02h, expected the bits %02h set and no other but %02h", data, status_must, status_may));
+  endtask
+
+  task automatic clear_status(input logic [31:0] bits);
+    write_register(STATUS, bits);
+    status_must &= ~longint'(bits);
+  endtask
+
+  // CTRL writes open a window of frames in which the new phase may start
+  task automatic write_control(input int phase, input bit mod_train);
+    bit change = phase != phase_now;
+    if (change) begin
+      nco_settled_frame = 1 << 40;
+      change_phase.push_back(phase);
+      tx_change_lo.push_back(tx_frames - 2);
+      tx_change_hi.push_back(-1);
+      rx_change_lo = rx_frames - 1;
+      if (phase == 3) begin
+        data_from_lo = rx_change_lo;
+        data_from_hi = 1 << 40;
+        data_until_lo = 1 << 40;
+        data_until_hi = 1 << 40;
+      end else if (phase_now == 3) begin
+        data_until_lo = rx_change_lo;
+      end
+    end
+    write_register(CTRL, 32'(phase) | (32'(mod_train) << 4));
+    if (change) begin
+      tx_change_hi[$] = tx_frames;
+      rx_change_hi = rx_frames;
+      if (phase == 3) data_from_hi = rx_change_hi;
+      if (phase_now == 3) data_until_hi = rx_change_hi;
+      phase_now = phase;
+      nco_settled_frame = rx_frames + 2;
+    end
+  endtask
+
+  task automatic write_bank(input int bank, input int word, input int half, input logic [31:0] data);
+    write_register(bank_address(bank, word, half), data);
+  endtask
+
+  task automatic read_bank(input int bank, input int word, input int half, output logic [31:0] data);
+    read_register(bank_address(bank, word, half), data);
+  endtask
+
+  task automatic write_echo_tap(input int tap, input int coefficient);
+    write_bank(tap / 90, (tap % 90) / 2, tap % 2, {21'(coefficient), 11'd0});
+  endtask
+
+  task automatic read_echo_tap(input int tap, output int coefficient);
+    logic [31:0] data;
+    read_bank(tap / 90, (tap % 90) / 2, tap % 2, data);
+    coefficient = $signed(data[31:11]);
+  endtask
+
+  task automatic write_dfe_tap(input int j, input int coefficient);
+    write_bank(BANK_DFE + (j - 1) / 64, ((j - 1) % 64) / 2, (j - 1) % 2, {27'(coefficient), 5'd0});
+  endtask
+
+  task automatic read_dfe_tap(input int j, output int coefficient);
+    logic [31:0] data;
+    read_bank(BANK_DFE + (j - 1) / 64, ((j - 1) % 64) / 2, (j - 1) % 2, data);
+    coefficient = $signed(data[31:5]);
+  endtask
+
+  // our precoder, loaded in idle while its history is zero
+  task automatic load_precoder();
+    for (int j = 1; j <= 128; j++) begin
+      if (our_precoder[j] != 0)
+        write_bank(BANK_PRECODER + (j - 1) / 64, ((j - 1) % 64) / 2, (j - 1) % 2, {18'(our_precoder[j]), 14'd0});
+    end
+    foreach (candidates[c]) candidates[c].coefficient = our_precoder;
+  endtask
+
+  function automatic void default_precoder();
+    foreach (our_precoder[j]) our_precoder[j] = 0;
+    our_precoder[1] = 16384;
+    our_precoder[2] = -6554;
+    our_precoder[3] = 3277;
+    our_precoder[64] = 1200;
+    our_precoder[65] = -977;
+    our_precoder[128] = 131071;
+  endfunction
+
+  task automatic reset_core(input int cycles);
+    clk_tick();
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    phase_now = 0;
+    tr_nominal_now = TR_NOMINAL_RESET;
+    status_must = 0;
+    status_may = 0;
+    data_from_lo = 1 << 40;
+    data_from_hi = 1 << 40;
+    data_until_lo = 1 << 40;
+    data_until_hi = 1 << 40;
+    reset_transmit_model();
+    wait_cycles(cycles);
+    clk_tick();
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    release_cycle = cycle;
+    core_frames = 0;
+    core_frames_unsure = 0;
+  endtask
+
+  // wait for the core to take accesses again
+  task automatic wait_core_ready();
+    wait_cycles(CLEAR_LAST + 20);
+    repeat (4) pclk_tick();
+  endtask
+
+  // Two pulses on each reset: the second gives every flop behind a closed
+  // clock gate a falling reset edge, whatever the simulator started with.
+  task automatic power_up();
+    rst_n = 1'b0;
+    preset_n = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    preset_n = 1'b1;
+    wait_cycles(6);
+    rst_n = 1'b0;
+    preset_n = 1'b0;
+    wait_cycles(8);
+    reset_transmit_model();
+    clk_tick();
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    release_cycle = cycle;
+    pclk_tick();
+    preset_n = 1'b1;
+    checking = 1'b1;
+    wait_core_ready();
+  endtask
+
+  // Preload the taps that a trained session would leave, so that startup
+  // takes a few hundred frames instead of the canceller's full convergence.
+  task automatic preload_taps();
+    for (int k = 0; k < 9; k++)
+      write_echo_tap(ECHO_ALIGN + k, int'($floor(echo_path[k] * real'(FFE_GAIN) / 4.0 + 0.5)));
+    for (int j = 1; j < 4; j++)
+      write_dfe_tap(j, int'($floor(far_channel[j] / far_channel[0] * 16777216.0 + 0.5)));
+    write_register(FFE_COEF + 8, FFE_GAIN);
+  endtask
+
+  // Send b >> 9 of the decision feedback taps to the far end and enter data
+  // mode; the far end starts data at the next receive strobe. The taps are
+  // read at DFE step 1, not 0: a step of 0 gates the banks' clock and stops
+  // their decision history, and the stale feedback sum then upsets the other
+  // units for the hundred frames that the reads take.
+  task automatic enter_data(input logic [31:0] data_steps);
+    int b;
+    write_register(STEP, (data_steps & ~32'h000F_0000) | 32'h0001_0000);
+    for (int j = 1; j <= 128; j++) begin
+      read_dfe_tap(j, b);
+      far_end.coefficient[j] = b >>> 9;
+    end
+    write_register(STEP, data_steps);
+    write_control(3, 1'b0);
+    @(posedge fe_rx_strobe);
+    far_end.set_phase(3);
+    far_data = 1'b1;
+    far_data_from = rx_frames + FAR_START_SYMBOLS;
+  endtask
+
+  task automatic leave_data(input int phase);
+    write_control(phase, 1'b0);
+    @(posedge fe_rx_strobe);
+    far_end.set_phase(2);
+    far_data = 1'b0;
+  endtask
+
+  // warm start: idle, echo training, equalizer training, data
+  task automatic warm_start(input real phase, input int train_frames);
+    start_line_now(phase);
+    wait_frames(2);
+    default_precoder();
+    load_precoder();
+    preload_taps();
+    write_register(STEP, step_word(6, 6, 0, 8, 11));
+    write_control(1, 1'b0);
+    wait_frames(40);
+    write_control(2, 1'b0);
+    wait_frames(train_frames);
+    enter_data(step_word(6, 6, 0, 8, 0));
+  endtask
+
+  task automatic expect_error_power_below(input longint limit, input string what);
+    logic [31:0] data;
+    read_register(ERROR_POWER, data);
+    note($sformatf("%s: ERROR_POWER %0d", what, data));
+    if (longint'(data) > limit) fail($sformatf("%s: ERROR_POWER %0d, expected at most %0d", what, data, limit));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // runs
+
+  task automatic run_workload();
+    logic [31:0] data;
+    real per_symbol_tx;
+    real per_symbol_rx;
+    power_up();
+    clear_status(32'h3F);
+    warm_start(37.0, 200);
+    tx_transfers = 0;
+    tx_first_transfer = -1;
+    rx_delivered = 0;
+    rx_first_delivery = -1;
+    wait_frames(2000);
+    read_status(data);
+    expect_error_power_below(6400, "data mode");
+    per_symbol_tx = real'(tx_last_transfer - tx_first_transfer) / real'(tx_transfers - 1);
+    per_symbol_rx = real'(rx_last_delivery - rx_first_delivery) / real'(rx_delivered - 1);
+    note($sformatf("%0d symbols sent, %0d delivered, %0d checked, %0d wrong", tx_transfers, rx_delivered, rx_checked, rx_wrong));
+    if (rx_checked < 1900) fail($sformatf("only %0d decoded symbols checked", rx_checked));
+    $display("FIGURE cycles_per_symbol %0.2f", per_symbol_tx > per_symbol_rx ? per_symbol_tx : per_symbol_rx);
+  endtask
+
+  // every register at its reset value; FRAMES and ERROR_POWER only where
+  // no frame has run yet
+  task automatic expect_reset_registers(input bit idle_line, input string what);
+    logic [31:0] data;
+    expect_register(ID, ID_VALUE, what);
+    expect_register(CTRL, 0, what);
+    expect_register(STEP, STEP_RESET, what);
+    expect_register(GUARD, 0, what);
+    expect_register(TR_NOMINAL, TR_NOMINAL_RESET, what);
+    expect_register(TR_GAIN, TR_GAIN_RESET, what);
+    for (int j = 0; j < 32; j++) expect_register(FFE_COEF + 16'(4 * j), j == 2 ? 32'h0008_0000 : 32'h0, what);
+    read_status(data);
+    if (idle_line) begin
+      expect_register(ERROR_POWER, 0, what);
+      expect_register(FRAMES, 0, what);
+    end else begin
+      read_register(FRAMES, data);
+      if (longint'(data) < core_frames - 1 || longint'(data) > core_frames + core_frames_unsure)
+        fail($sformatf("%s: FRAMES reads %0d, expected %0d to %0d", what, data, core_frames - 1, core_frames + core_frames_unsure));
+    end
+  endtask
+
+  // some words of every bank read zero after the clearing pass
+  task automatic expect_banks_clear(input string what);
+    logic [31:0] data;
+    for (int bank = 0; bank < LANES + 5; bank++) begin
+      for (int word = 0; word < 4; word++) begin
+        read_bank(bank, word, word % 2, data);
+        if (data !== 0) fail($sformatf("%s: bank %0d word %0d half %0d reads %08h, expected 0", what, bank, word, word % 2, data));
+      end
+    end
+  endtask
+
+  // A core reset alone, asserted while a bank read waits for its slot; an
+  // access in the first cycle after it ends.
+  task automatic core_reset_in_traffic(input int cycles, input string what);
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    int waited;
+    fork
+      begin
+        pclk_tick();
+        apb_access(1'b0, bank_address(BANK_DFE, 0, 0), 0, data, error, waited, abandoned);
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        @(posedge clk);
+        #(clk_period / 4.0 + 0.01);
+        rst_n = 1'b0;
+        core_in_reset = 1'b1;
+      end
+    join
+    if (abandoned) fail($sformatf("%s: the bank read pending at rst_n did not complete", what));
+    phase_now = 0;
+    tr_nominal_now = TR_NOMINAL_RESET;
+    status_must = 0;
+    status_may = 0;
+    data_from_lo = 1 << 40;
+    data_from_hi = 1 << 40;
+    data_until_lo = 1 << 40;
+    data_until_hi = 1 << 40;
+    reset_transmit_model();
+
+    // accesses while rst_n is held, once the ready level has crossed
+    repeat (4) pclk_tick();
+    refused_access(1'b0, STEP, 0, {what, ", read under rst_n"});
+    pclk_tick();
+    refused_access(1'b1, STEP, 32'h0000_1234, {what, ", write under rst_n"});
+    wait_cycles(cycles);
+
+    // release, strobes and a transfer in the first cycle after it
+    @(posedge clk);
+    #(clk_period / 4.0 - 0.01);
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    release_cycle = cycle + 1;
+    core_frames = 0;
+    core_frames_unsure = 0;
+    nco_settled_frame = rx_frames + 3;
+    extra_tx = cycle + 1;
+    extra_rx = cycle + 1;
+
+    // an APB access in the first pclk cycle after the release
+    @(posedge pclk);
+    #(pclk_period / 4.0);
+    apb_access(1'b1, STEP, 32'h0000_4321, data, error, waited, abandoned);
+    if (error !== 1'b1 || waited != 0)
+      fail($sformatf("%s: write in the first pclk cycle after rst_n rose: apb_slverr %b after %0d wait cycles, expected a refusal", what, error, waited));
+
+    // during the clearing pass
+    wait_cycles(30);
+    pclk_tick();
+    refused_access(1'b0, bank_address(0, 1, 0), 0, {what, ", read in the clearing pass"});
+    wait_core_ready();
+    expect_reset_registers(1'b0, what);
+    expect_banks_clear(what);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] previous;
+    bit error;
+    bit abandoned;
+    int waited;
+    power_up();
+    warm_start(37.0, 200);
+    wait_frames(80);
+
+    // APB reset alone, in the middle of a bank write; the core carries on
+    write_bank(0, 60, 0, 32'h1111_1111);
+    read_register(STEP, previous);
+    fork
+      begin
+        pclk_tick();
+        apb_access(1'b1, bank_address(0, 60, 0), 32'h2222_2222, data, error, waited, abandoned);
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        #(pclk_period / 4.0 - 0.01);
+        preset_n = 1'b0;
+        repeat (3) @(posedge pclk);
+        #(pclk_period / 4.0 - 0.01);
+        preset_n = 1'b1;
+      end
+    join
+    // the access in the first pclk cycle after release is served
+    apb_access(1'b0, STEP, 0, data, error, waited, abandoned);
+    if (error || abandoned || data !== previous)
+      fail($sformatf("read in the first pclk cycle after preset_n rose: %08h, apb_slverr %b, expected %08h", data, error, previous));
+    read_bank(0, 60, 0, data);
+    if (data !== 32'h1111_1111 && data !== 32'h2222_2222)
+      fail($sformatf("bank word written across preset_n reads %08h, expected the old or the new value", data));
+    expect_register(CTRL, 3, "after preset_n alone");
+    wait_frames(60);
+    expect_error_power_below(6400, "data mode after preset_n alone");
+
+    // a core reset alone with a bank read pending
+    core_reset_in_traffic(40, "rst_n alone");
+    wait_frames(20);
+    expect_register(FFE_COEF + 8, 32'h0008_0000, "after rst_n alone");
+
+    // both resets
+    write_register(STEP, 32'h0000_0011);
+    clk_tick();
+    rst_n = 1'b0;
+    preset_n = 1'b0;
+    core_in_reset = 1'b1;
+    reset_transmit_model();
+    wait_cycles(20);
+    clk_tick();
+    rst_n = 1'b1;
+    preset_n = 1'b1;
+    core_in_reset = 1'b0;
+    release_cycle = cycle;
+    core_frames = 0;
+    core_frames_unsure = 0;
+    apb_access(1'b0, STEP, 0, data, error, waited, abandoned);
+    if (error !== 1'b1 && data !== STEP_RESET) fail("read in the first pclk cycle after both resets neither refused nor at the reset value");
+    wait_core_ready();
+    expect_reset_registers(1'b0, "both resets");
+    expect_banks_clear("both resets");
+  endtask
+
+  task automatic run_handshake();
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    int waited;
+    power_up();
+    start_line_now(37.0);
+    wait_frames(3);
+
+    // accesses under a held rst_n complete at once with no effect
+    clk_tick();
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    reset_transmit_model();
+    repeat (4) pclk_tick();
+    for (int i = 0; i < 5; i++) begin
+      pclk_tick();
+      refused_access(1'b1, i % 2 ? TR_NOMINAL : STEP, 32'h0003_0303 * i, "write under rst_n");
+      pclk_tick();
+      refused_access(1'b0, i % 2 ? bank_address(i, i, 0) : ID, 0, "read under rst_n");
+    end
+    clk_tick();
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    release_cycle = cycle;
+    core_frames = 0;
+    core_frames_unsure = 0;
+    wait_core_ready();
+    expect_reset_registers(1'b0, "after accesses under rst_n");
+
+    // an odd number of writes, then rst_n alone: nothing is replayed
+    for (int odd = 1; odd <= 3; odd += 2) begin
+      write_register(STEP, 32'h0001_2345);
+      if (odd > 1) begin
+        write_register(TR_NOMINAL, 32'h0007_0000);
+        write_register(TR_GAIN, 32'h0000_0303);
+      end
+      reset_core(12);
+      wait_core_ready();
+      expect_reset_registers(1'b0, $sformatf("rst_n after %0d writes", odd));
+    end
+
+    // preset_n during a pending bank read, then a read in the first pclk
+    // cycle after release
+    write_bank(0, 50, 0, 32'hA5A5_0001);
+    write_bank(1, 51, 1, 32'h5A5A_0002);
+    write_register(TR_NOMINAL, 32'h0008_1234);
+    tr_nominal_now = 32'h0008_1234;
+    nco_settled_frame = rx_frames + 3;
+    for (int delay = 1; delay <= 12; delay++) begin
+      logic [15:0] address = delay % 3 == 0 ? TR_NOMINAL : bank_address(1, 51, 1);
+      logic [31:0] expected = delay % 3 == 0 ? 32'h0008_1234 : 32'h5A5A_0002;
+      fork
+        begin
+          pclk_tick();
+          apb_access(1'b0, bank_address(0, 50, 0), 0, data, error, waited, abandoned);
+        end
+        begin
+          repeat (delay) @(posedge pclk);
+          #(pclk_period / 4.0 - 0.01);
+          preset_n = 1'b0;
+          repeat (1 + delay % 2) @(posedge pclk);
+          #(pclk_period / 4.0 - 0.01);
+          preset_n = 1'b1;
+        end
+      join
+      if (!abandoned && data !== 32'hA5A5_0001)
+        fail($sformatf("bank read across preset_n completed with %08h, expected %08h", data, 32'hA5A5_0001));
+      apb_access(1'b0, address, 0, data, error, waited, abandoned);
+      if (error || abandoned || data !== expected)
+        fail($sformatf("read of %04h in the first pclk cycle after preset_n (pulse %0d cycles into a bank read): %08h, apb_slverr %b, expected %08h",
+                       address, delay, data, error, expected));
+      expect_register(bank_address(0, 50, 0), 32'hA5A5_0001, "bank read after preset_n");
+      wait_cycles(random.below(200));
+    end
+  endtask
+
+  // a word pattern for bank B, word w, half h
+  function automatic logic [31:0] pattern(int bank, int word, int half);
+    return {8'(bank), 8'(word), 8'(half), 8'(bank + word)} ^ 32'hA5C3_3C5A;
+  endfunction
+
+  // registers, STATUS, the bank window and the write-back order
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] previous;
+    int coefficient;
+    power_up();
+    expect_register(ID, ID_VALUE, "reset values");
+    expect_register(CTRL, 0, "reset values");
+    expect_register(STATUS, 0, "reset values");
+    expect_register(STEP, STEP_RESET, "reset values");
+    expect_register(GUARD, 0, "reset values");
+    expect_register(TR_NOMINAL, TR_NOMINAL_RESET, "reset values");
+    expect_register(TR_GAIN, TR_GAIN_RESET, "reset values");
+    expect_register(ERROR_POWER, 0, "reset values");
+    expect_register(FRAMES, 0, "reset values");
+    expect_register(16'h0024, 0, "unlisted address");
+    expect_register(16'h0080, 0, "unlisted address");
+    expect_register(16'h00FC, 0, "unlisted address");
+    expect_register(16'h0180, 0, "unlisted address");
+    expect_register(16'h0FFC, 0, "unlisted address");
+
+    // fields
+    write_register(CTRL, 32'hFFFF_FFEC);
+    expect_register(CTRL, 0, "CTRL fields");
+    write_register(CTRL, 32'h0000_0010);
+    expect_register(CTRL, 32'h10, "CTRL.MOD_TRAIN");
+    write_register(CTRL, 0);
+    write_register(STEP, 32'hFFFF_FFFF);
+    expect_register(STEP, 32'h000F_FFFF, "STEP fields");
+    write_register(STEP, 32'h0001_2345);
+    expect_register(STEP, 32'h0001_2345, "STEP");
+    write_register(TR_GAIN, 32'hFFFF_FFFF);
+    expect_register(TR_GAIN, 32'h0000_1F1F, "TR_GAIN fields");
+    write_register(TR_GAIN, TR_GAIN_RESET);
+    write_register(GUARD, 32'h0000_003F);
+    expect_register(GUARD, 0, "GUARD reserved");
+    write_register(ID, 0);
+    expect_register(ID, ID_VALUE, "ID read only");
+    write_register(TR_NOMINAL, 32'hFFFF_FFFF);
+    expect_register(TR_NOMINAL, 32'h000F_FFFF, "TR_NOMINAL fields");
+    tr_nominal_now = 32'h000F_FFFF;
+    nco_settled_frame = rx_frames + 2;
+
+    // frames run from here; FRAMES counts them; fe_nco_step is TR_NOMINAL
+    start_line_now(11.0);
+    wait_frames(30);
+    read_register(FRAMES, data);
+    if (longint'(data) < core_frames - 1 || longint'(data) > core_frames)
+      fail($sformatf("FRAMES reads %0d after %0d frames", data, core_frames));
+    write_register(FRAMES, 32'h0001_2345);
+    read_register(FRAMES, previous);
+    if (previous < data || previous > data + 2) fail($sformatf("FRAMES reads %0d after a write, expected %0d to %0d", previous, data, data + 2));
+    write_register(ERROR_POWER, 32'h1234_5678);
+    read_register(ERROR_POWER, data);
+    if (data == 32'h1234_5678) fail("ERROR_POWER took a write");
+    write_register(TR_NOMINAL, TR_NOMINAL_RESET);
+    tr_nominal_now = TR_NOMINAL_RESET;
+    nco_settled_frame = rx_frames + 2;
+    for (int j = 0; j < 32; j++) expect_register(FFE_COEF + 16'(4 * j), j == 2 ? 32'h0008_0000 : 32'h0, "reset values");
+    write_register(FFE_COEF + 4 * 7, 32'h000F_FFFF);
+    write_register(FFE_COEF + 4 * 31, 32'h0010_0000);
+    write_register(FFE_COEF + 4 * 0, 32'hFFFF_FFFF);
+    expect_register(FFE_COEF + 4 * 7, 32'h000F_FFFF, "FFE_COEF positive");
+    expect_register(FFE_COEF + 4 * 31, 32'hFFF0_0000, "FFE_COEF sign extension");
+    expect_register(FFE_COEF + 4 * 0, 32'hFFFF_FFFF, "FFE_COEF minus one");
+    write_register(FFE_COEF + 4 * 7, 0);
+    write_register(FFE_COEF + 4 * 31, 0);
+    write_register(FFE_COEF + 4 * 0, 0);
+
+    // The bank window in idle. Words past those in use, the feedback banks
+    // and the Viterbi bank read back exactly; in the words in use the echo
+    // and precoder passes shift their samples, so only coefficients stay.
+    for (int bank = 0; bank < LANES + 5; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        write_bank(bank, 63 - bank, half, pattern(bank, 63 - bank, half));
+        write_bank(bank, bank, half, pattern(bank, bank, half));
+      end
+    end
+    for (int bank = 0; bank < LANES + 5; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [31:0] mask = bank < LANES ? 32'hFFFF_F800 : (bank == BANK_PRECODER || bank == BANK_PRECODER + 1) ? 32'hFFFF_C000 : 32'hFFFF_FFFF;
+        expect_register(bank_address(bank, 63 - bank, half), pattern(bank, 63 - bank, half), "bank window, word past use");
+        read_bank(bank, bank, half, data);
+        if ((data & mask) !== (pattern(bank, bank, half) & mask))
+          fail($sformatf("bank window: bank %0d word %0d half %0d reads %08h, expected %08h in the bits %08h", bank, bank, half, data, pattern(bank, bank, half), mask));
+      end
+    end
+
+    // an APB write lands after the engine's write-back: idle keeps it as written
+    for (int tap = 0; tap < 90 * LANES; tap += 83) begin
+      write_echo_tap(tap, 1000 + tap);
+      read_echo_tap(tap, coefficient);
+      if (coefficient != 1000 + tap) fail($sformatf("echo tap %0d written in idle reads %0d, expected %0d", tap, coefficient, 1000 + tap));
+    end
+    write_dfe_tap(5, 123456);
+    read_dfe_tap(5, coefficient);
+    if (coefficient != 123456) fail($sformatf("decision feedback tap 5 written in idle reads %0d", coefficient));
+    for (int bank = 0; bank < LANES + 5; bank++) write_bank(bank, bank, 0, 0);
+
+    // sticky STATUS, write 1 to clear
+    status_may = 32'h0C;
+    framer_valid = 1'b0;
+    wait_frames(3);
+    framer_valid = 1'b1;
+    rx_pull = 5;
+    wait_frames(3);
+    extra_tx = next_tx + 40;
+    wait_frames(3);
+    tx_skip = 3;
+    wait_frames(6);
+    rx_skip = 4;
+    wait_frames(8);
+    tx_skip = 2;
+    wait_frames(6);
+    read_status(data);
+    if (data[5:0] !== 6'b011111) fail($sformatf("STATUS reads %02h after early strobes, an idle framer and FIFO runs, expected 1F", data));
+    clear_status(32'h0000_0011);
+    status_may = 32'h0E;
+    read_status(data);
+    clear_status(32'h0000_0002);
+    read_status(data);
+    clear_status(32'hFFFF_FFFF);
+    status_may = 0;
+    wait_frames(4);
+    read_status(data);
+
+    // ERROR_POWER clears on a phase change
+    read_register(ERROR_POWER, previous);
+    write_control(1, 1'b0);
+    wait_frames(2);
+    read_register(ERROR_POWER, data);
+    if (previous < 32'd100000 || data > previous / 4)
+      fail($sformatf("ERROR_POWER %0d before and %0d right after a phase change, expected a large value cleared", previous, data));
+
+    // in echo training an APB write is kept and adapted on top
+    write_register(STEP, step_word(9, 0, 0, 0, 0));
+    wait_frames(10);
+    write_echo_tap(5, 262144);
+    wait_frames(3);
+    read_echo_tap(5, coefficient);
+    if (coefficient == 262144 || coefficient < 262144 - 30000 || coefficient > 262144 + 30000)
+      fail($sformatf("echo tap 5 written to 262144 in training reads %0d three frames later", coefficient));
+
+    // the Viterbi bank wakes for an access in training
+    write_bank(BANK_VITERBI, 5, 1, 32'hCAFE_0005);
+    expect_register(bank_address(BANK_VITERBI, 5, 1), 32'hCAFE_0005, "Viterbi bank in training");
+    write_control(0, 1'b0);
+
+    // APB during the clearing pass
+    reset_core(4);
+    wait_cycles(20);
+    pclk_tick();
+    refused_access(1'b1, STEP, 32'h0000_0077, "write in the clearing pass");
+    wait_core_ready();
+    expect_register(STEP, STEP_RESET, "write in the clearing pass has no effect");
+    expect_banks_clear("after rst_n");
+
+    // Without receive strobes the banks sit in their hold, which is free,
+    // and registers need no frame at all.
+    line_running = 1'b0;
+    wait_cycles(300);
+    apb_wait_limit = 200;
+    expect_register(FFE_COEF + 8, 32'h0008_0000, "FFE_COEF with no receive strobes");
+    for (int bank = 0; bank < LANES + 5; bank += 3) begin
+      write_bank(bank, 20, 1, pattern(bank, 20, 1));
+      expect_register(bank_address(bank, 20, 1), pattern(bank, 20, 1), "bank access with no receive strobes");
+    end
+  endtask
+
+  task automatic run_latency();
+    logic [31:0] data;
+    power_up();
+    framer_counting = 1'b1;
+    far_counting = 1'b1;
+    warm_start(-5.0, 200);
+    wait_frames(120);
+
+    // longer frames, then the transmit strobe moved late
+    rx_period = 131.0;
+    wait_frames(80);
+    tx_phase = 70.0;
+    wait_frames(80);
+    rx_period = 96.0;
+    wait_frames(80);
+    read_status(data);
+    note($sformatf("%0d transmit frames, %0d decoded symbols checked at latency 36", tx_frames, rx_checked));
+    if (rx_checked < 300) fail($sformatf("only %0d decoded symbols checked", rx_checked));
+  endtask
+
+  task automatic run_loop();
+    logic [31:0] data;
+    power_up();
+    warm_start(29.0, 200);
+    wait_frames(50);
+    clear_status(32'h3F);
+
+    rx_period = 96.559;
+    wait_frames(300);
+    rx_period = 268.5;
+    wait_frames(120);
+    rx_period = 98.0;
+    rx_jitter = 2.0;
+    wait_frames(200);
+    read_status(data);
+    expect_error_power_below(6400, "strobe spacings 96/97, 268/269 and jitter");
+
+    rx_jitter = 0.0;
+    rx_period = 97.0;
+    wait_frames(20);
+    rx_pull = 7;
+    wait_frames(40);
+    read_status(data);
+    if (!data[RX_EARLY]) fail("STATUS.RX_EARLY not set after an early receive strobe");
+    clear_status(32'h1);
+    rx_pull = 1;
+    wait_frames(60);
+    read_status(data);
+    expect_error_power_below(6400, "early strobes");
+    note($sformatf("%0d decoded symbols checked", rx_checked));
+  endtask
+
+  task automatic run_phase_sweep();
+    logic [31:0] data;
+    power_up();
+    framer_counting = 1'b1;
+    rx_period = 96.559;
+    warm_start(-2.0, 200);
+    wait_frames(40);
+    clear_status(32'h3F);
+    tx_phase_step = 0.01;
+    tx_phase_limit = 2.0;
+    for (int i = 0; i < 8; i++) begin
+      wait_frames(50);
+      expect_error_power_below(6400, $sformatf("transmit phase %0.2f", tx_phase));
+    end
+    read_status(data);
+    note($sformatf("transmit phase swept to %0.2f; %0d decoded symbols checked", tx_phase, rx_checked));
+  endtask
+
+  // echo training from zero taps against an echo 20 dB over the far end
+  localparam longint FAR_POWER = 21_800_000;
+
+  task automatic echo_training(input bit mod_train, output logic [31:0] trained, output logic [31:0] residual);
+    power_up();
+    start_line_now(37.0);
+    wait_frames(2);
+    write_register(FFE_COEF + 8, FFE_GAIN);
+    write_register(STEP, step_word(10, 0, 0, 0, 0));
+    write_control(1, mod_train);
+    wait_frames(1000);
+    write_register(STEP, step_word(9, 0, 0, 0, 0));
+    wait_frames(3000);
+    read_register(ERROR_POWER, trained);
+
+    // residual with every step at zero and the training slicer
+    write_register(STEP, 0);
+    write_control(2, 1'b0);
+    wait_frames(300);
+    read_register(ERROR_POWER, residual);
+    note($sformatf("ERROR_POWER %0d after echo training, %0d with the training slicer and adaptation stopped", trained, residual));
+  endtask
+
+  task automatic run_echo_startup();
+    logic [31:0] trained;
+    logic [31:0] residual;
+    echo_training(1'b0, trained, residual);
+    if (longint'(trained) > FAR_POWER * 3 / 2) fail($sformatf("ERROR_POWER %0d after echo training, expected at most %0d", trained, FAR_POWER * 3 / 2));
+    if (longint'(residual) > FAR_POWER) fail($sformatf("residual ERROR_POWER %0d, expected at most %0d", residual, FAR_POWER));
+  endtask
+
+  task automatic run_echo_modulo();
+    logic [31:0] trained;
+    logic [31:0] residual;
+    echo_training(1'b1, trained, residual);
+    if (longint'(residual) < FAR_POWER * 10)
+      fail($sformatf("residual ERROR_POWER %0d after training with CTRL.MOD_TRAIN, expected over %0d", residual, FAR_POWER * 10));
+  endtask
+
+  task automatic run_retrain();
+    logic [31:0] data;
+    int first[1:4];
+    int second[1:4];
+    power_up();
+    warm_start(53.0, 200);
+    wait_frames(250);
+    expect_error_power_below(6400, "first data period");
+
+    // the taps stand still in data mode and read over a woken clock
+    for (int j = 1; j <= 4; j++) begin
+      read_dfe_tap(j, first[j]);
+      if (far_end.coefficient[j] != first[j] >>> 9)
+        fail($sformatf("decision feedback tap %0d changed in data mode: %0d, sent %0d", j, first[j], far_end.coefficient[j]));
+    end
+
+    // Echo training sees the far end's intersymbol interference as noise,
+    // so the canceller takes a small step until decision feedback is back.
+    leave_data(1);
+    write_register(STEP, step_word(4, 6, 0, 8, 11));
+    wait_frames(40);
+    write_register(STEP, step_word(6, 6, 0, 8, 11));
+    write_control(2, 1'b0);
+    wait_frames(250);
+    enter_data(step_word(6, 6, 0, 8, 0));
+    wait_frames(250);
+    expect_error_power_below(6400, "second data period");
+    for (int j = 1; j <= 4; j++) read_dfe_tap(j, second[j]);
+    read_status(data);
+    note($sformatf("decision feedback taps 1 to 3: %0d %0d %0d, then %0d %0d %0d", first[1], first[2], first[3], second[1], second[2], second[3]));
+    if (rx_checked < 400) fail($sformatf("only %0d decoded symbols checked", rx_checked));
+  endtask
+
+  // The equalizer follows gain drift with a time constant of about 10^5
+  // symbols at FFE_DATA 8, and a faster step loses lock through the echo on
+  // its input. A run this short therefore drops the far-end gain by 0.1 dB,
+  // which keeps lock, and checks that FFE_COEF[2] moves up to meet it.
+  task automatic run_gain_track();
+    logic [31:0] data;
+    int previous;
+    int after;
+    power_up();
+    warm_start(41.0, 200);
+    wait_frames(500);
+    read_register(FFE_COEF + 8, data);
+    previous = $signed(data[20:0]);
+    for (int i = 1; i <= 1000; i++) begin
+      far_gain = 10.0 ** (-0.1 * real'(i) / 1000.0 / 20.0);
+      wait_frames(1);
+    end
+    wait_frames(2000);
+    read_register(FFE_COEF + 8, data);
+    after = $signed(data[20:0]);
+    note($sformatf("FFE_COEF[2] %0d before and %0d after a 0.1 dB gain drop; %0d decoded symbols checked", previous, after, rx_checked));
+    if (after < previous + 60) fail($sformatf("FFE_COEF[2] moved from %0d to %0d, expected a rise of at least 60", previous, after));
+    expect_error_power_below(16000, "after the gain drop");
+  endtask
+
+  task automatic run_fifo_framer();
+    logic [31:0] data;
+    power_up();
+    warm_start(45.0, 200);
+    wait_frames(50);
+    clear_status(32'h3F);
+
+    // framer without a symbol
+    framer_gap_every = 4;
+    wait_frames(60);
+    framer_gap_every = 0;
+    framer_valid = 1'b1;
+    wait_frames(3);
+    read_status(data);
+    if (!data[TX_IDLE]) fail("STATUS.TX_IDLE not set after ready cycles without fr_tx_valid");
+    clear_status(32'h10);
+
+    // framer not ready
+    rx_drop_every = 4;
+    wait_frames(60);
+    rx_drop_every = 0;
+    rx_ready_low = 1'b0;
+    wait_frames(3);
+    read_status(data);
+    if (!data[RX_DROP]) fail("STATUS.RX_DROP not set after fr_rx_valid with fr_rx_ready low");
+    clear_status(32'h20);
+
+    // decision feedback bank in data mode
+    write_dfe_tap(100, 4242);
+    read_status(data);
+    expect_register(bank_address(BANK_DFE + 1, 17, 1), {27'(4242), 5'd0}, "decision feedback bank in data mode");
+    read_status(data);
+    note($sformatf("%0d decoded symbols checked before the FIFO runs", rx_checked));
+
+    // FIFO empty and full; the echo path loses its alignment from here on
+    far_data = 1'b0;
+    tx_skip = 3;
+    wait_frames(6);
+    status_must |= 1 << FIFO_EMPTY;
+    read_status(data);
+    rx_skip = 5;
+    wait_frames(8);
+    status_must |= 1 << FIFO_FULL;
+    read_status(data);
+    tx_skip = 2;
+    wait_frames(6);
+    clear_status(32'h0C);
+    status_may = 0;
+    wait_frames(20);
+    read_status(data);
+
+    // an early transmit strobe is ignored
+    extra_tx = next_tx + 30;
+    wait_frames(4);
+    read_status(data);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // main
+
+  initial begin
+    longint seed = 1;
+    $timeformat(-9, 1, " ns", 0);
+    print_all = $test$plusargs("all_errors");
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(word64'(seed));
+    default_precoder();
+    reset_transmit_model();
+    for (int i = 0; i < RING; i++) begin
+      taken[i] = 0;
+      far_bits[i] = '0;
+      far_check[i] = 1'b0;
+      valid_seen[i] = 1'b0;
+      rx_start_at[i] = 0;
+      rx_strobe_at[i] = 0;
+      tx_bits[i] = '0;
+    end
+
+    // the far end runs its training sequence far from ours
+    far_end.set_phase(2);
+    for (int i = 0; i < 12345; i++) far_end.lfsr = lfsr_step(far_end.lfsr);
+
+    case (test_name)
+      "workload": run_workload();
+      "resets": run_resets();
+      "handshake": run_handshake();
+      "registers": run_registers();
+      "latency": run_latency();
+      "loop": run_loop();
+      "phase_sweep": run_phase_sweep();
+      "echo_startup": run_echo_startup();
+      "echo_modulo": run_echo_modulo();
+      "retrain": run_retrain();
+      "gain_track": run_gain_track();
+      "fifo_framer": run_fifo_framer();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  initial begin
+    #(real'(watchdog_us) * 1000.0);
+    fail("watchdog: the run did not finish");
+    finish();
+  end
+
+  function automatic void finish();
+    if (clipped > 0) note($sformatf("%0d received samples clipped", clipped));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endfunction
+
+endmodule
