@@ -1,13 +1,14 @@
 // Decision-feedback bank: 64 taps in one bank, coefficient beside its decision.
 //
 // The pass is that of an echo lane with 32 words: each tap is updated with the
-// scaled error and its old decision, then multiplied by the decision shifted in
-// from the tap before. Tap 1 of bank 0 takes the newest decision from the hub,
-// and tap 1 of bank 1 the oldest decision of bank 0. A pass adapts, shifting
-// the decisions, when the frame before had a decision-feedback step, and it
-// runs without adapting when only its sum is needed, for a frame in equalizer
-// training. The engine's clock is gated while no pass, access or clearing is
-// in progress.
+// scaled error and its old decision, in two stages, then multiplied by the
+// decision shifted in from the tap before. The accumulator is resolved in the
+// bank, so the last word is released a cycle earlier than in an echo lane.
+// Tap 1 of bank 0 takes the newest decision from the hub, and tap 1 of bank 1
+// the oldest decision of bank 0. A pass adapts, shifting the decisions, when
+// the frame before had a decision-feedback step, and it runs without adapting
+// when only its sum is needed, for a frame in equalizer training. The
+// engine's clock is gated while no pass, access or clearing is in progress.
 module decision_feedback_bank
   import xcvr_pkg::*;
 (
@@ -130,7 +131,8 @@ module decision_feedback_bank
   logic [63:0] mem_read_data;
 
   loop_bank_control #(
-    .WORDS(WORDS)
+    .WORDS(WORDS),
+    .RELEASE(2)
   ) u_control (
     .clk(engine_clk),
     .rst_n(rst_n),
@@ -211,16 +213,17 @@ module decision_feedback_bank
     end
   end
 
-  // update stage: b + es * dh * 2, the coefficient entering the multiplier
-  // as one more row; saturation follows in the product and write-back paths.
-  // Without adaptation each tap keeps its own decision.
+  // update, first stage: b + es * dh * 2 as a sum and a carry row, the
+  // coefficient entering the tree as one more row. Without adaptation each
+  // tap keeps its own decision.
   logic [27:0]        update_sum;
   logic [27:0]        update_carry;
+  logic [27:0]        update_sum_q;
+  logic [27:0]        update_carry_q;
   logic signed [4:0]  update_decision;
   logic [8:0]         update_digits;
-  logic signed [27:0] coef_wide_q;
-  logic signed [4:0]  decision_q;
-  logic [8:0]         decision_digits_q;
+  logic signed [4:0]  update_decision_q;
+  logic [8:0]         update_digits_q;
   logic signed [4:0]  previous_decision;
   logic               update_valid;
   logic               update_odd;
@@ -258,9 +261,10 @@ module decision_feedback_bank
   );
 
   always_ff @(posedge engine_clk) begin
-    coef_wide_q <= update_sum + update_carry;
-    decision_q <= update_decision;
-    decision_digits_q <= update_digits;
+    update_sum_q <= update_sum;
+    update_carry_q <= update_carry;
+    update_decision_q <= update_decision;
+    update_digits_q <= update_digits;
     if (operand_valid) begin
       previous_decision <= operand_decision;
     end
@@ -280,30 +284,56 @@ module decision_feedback_bank
     end
   end
 
-  // sat27
+  // update, second stage: carry-propagate add and sat27, written back from
+  // here
+  logic signed [27:0] coef_wide;
   logic signed [26:0] coef;
+  logic signed [26:0] coef_q;
+  logic [8:0]         decision_digits_q;
+  logic               coef_valid;
+  logic               coef_first;
+  logic               coef_last;
+
+  assign coef_wide = update_sum_q + update_carry_q;
 
   always_comb begin
-    if (coef_wide_q[27] != coef_wide_q[26]) begin
-      coef = coef_wide_q[27] ? -27'sd67108864 : 27'sd67108863;
+    if (coef_wide[27] != coef_wide[26]) begin
+      coef = coef_wide[27] ? -27'sd67108864 : 27'sd67108863;
     end else begin
-      coef = coef_wide_q[26:0];
+      coef = coef_wide[26:0];
     end
   end
 
-  // write-back word, loaded when the odd tap's coefficient is registered
+  always_ff @(posedge engine_clk) begin
+    coef_q <= coef;
+    decision_digits_q <= update_digits_q;
+  end
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_valid <= 1'b0;
+      coef_first <= 1'b0;
+      coef_last <= 1'b0;
+    end else begin
+      coef_valid <= update_valid;
+      coef_first <= update_first;
+      coef_last <= update_last;
+    end
+  end
+
+  // write-back word, loaded when the odd tap's coefficient is formed
   logic signed [26:0] even_coef;
   logic signed [4:0]  even_decision;
 
   always_ff @(posedge engine_clk) begin
     if (update_valid && !update_odd) begin
       even_coef <= coef;
-      even_decision <= decision_q;
+      even_decision <= update_decision_q;
     end
   end
 
   assign word_ready = update_valid && update_odd;
-  assign word_data = {coef, decision_q, even_coef, even_decision};
+  assign word_data = {coef, update_decision_q, even_coef, even_decision};
 
   // product stage, left as a sum and a carry row
   logic [37:0] product_sum;
@@ -320,7 +350,7 @@ module decision_feedback_bank
     .ADDENDS(0),
     .WIDTH(38)
   ) u_product (
-    .multiplicand(coef),
+    .multiplicand(coef_q),
     .digits(decision_digits_q),
     .addends(38'd0),
     .sum(product_sum),
@@ -338,9 +368,9 @@ module decision_feedback_bank
       product_first <= 1'b0;
       product_last <= 1'b0;
     end else begin
-      product_valid <= update_valid;
-      product_first <= update_first;
-      product_last <= update_last;
+      product_valid <= coef_valid;
+      product_first <= coef_first;
+      product_last <= coef_last;
     end
   end
 
@@ -375,14 +405,15 @@ module decision_feedback_bank
     end
   end
 
-  // error loop bound: last product to first update of the next frame, or to
-  // a pass start that does not run
+  // Error loop bound: last product to the first stage of the next frame's
+  // first update, or to a pass start that does not run. The first updated
+  // coefficient itself is formed a cycle later.
   logic [2:0] loop_age;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_age <= '0;
-    end else if (update_valid && update_last) begin
+    end else if (coef_valid && coef_last) begin
       loop_age <= 3'd1;
     end else if ((operand_valid && operand_first) || (pass_start && !run)) begin
       loop_age <= '0;

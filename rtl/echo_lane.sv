@@ -3,10 +3,13 @@
 // Each frame the lane reads every tap once, adds the rounded product of the
 // scaled error and the tap's old sample to the coefficient, multiplies the new
 // coefficient by the sample shifted in from the tap before, and writes both
-// back. Tap 0 takes the sample that the lane loads two cycles into its pass:
-// the transmit FIFO's output in lane 0, the previous lane's oldest sample in
-// the others. The update of tap 0 follows the last product of the frame
-// before by six cycles.
+// back. The update takes two stages, partial products in carry-save form and
+// then the carry-propagate add and saturation, and the product is added into
+// a carry-save accumulator in the stage after; the lane sum is resolved on its
+// way to the pair adder. Tap 0 takes the sample that the lane loads two cycles
+// into its pass: the transmit FIFO's output in lane 0, the previous lane's
+// oldest sample in the others. The first updated coefficient of a frame is
+// formed six cycles after the last product of the frame before.
 module echo_lane
   import xcvr_pkg::*;
 (
@@ -118,27 +121,19 @@ module echo_lane
     .read_data(mem_read_data)
   );
 
-  // Scaled error as Booth digits, and the incoming sample. The hub holds the
-  // scaled error still from the cycle before the first update to the last
-  // one, so its register loads every cycle with no enable in stage 5. It is
-  // marked keep so that synthesis leaves one copy in each lane.
-  logic [17:0]        error_digits;
-  logic [17:0]        error_digits_q;
+  // The hub holds the scaled error still from the cycle before the first
+  // update to the last one, so its register loads every cycle with no enable
+  // and nothing but the wire in front of it (stage 5 of the error loop). It
+  // is marked keep so that synthesis leaves one copy in each lane.
+  logic signed [11:0] error_q;
   logic signed [10:0] incoming_q;
-
-  booth_recoder #(
-    .BITS(12)
-  ) u_error_digits (
-    .value(error),
-    .digits(error_digits)
-  );
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_digits_q <= '0;
+      error_q <= '0;
     end else begin
-      error_digits_q <= error_digits;
+      error_q <= error;
     end
   end
 
@@ -150,17 +145,27 @@ module echo_lane
     end
   end
 
-  // operand stage
+  // operand stage, with the old sample as Booth digits for the update
   logic signed [20:0] operand_coef;
   logic signed [10:0] operand_sample;
+  logic [17:0]        operand_digits;
+  logic [17:0]        read_digits;
   logic               operand_valid;
   logic               operand_odd;
   logic               operand_first;
   logic               operand_last;
 
+  booth_recoder #(
+    .BITS(11)
+  ) u_read_digits (
+    .value(tap_odd ? read_word[42:32] : read_word[10:0]),
+    .digits(read_digits)
+  );
+
   always_ff @(posedge clk) begin
     operand_coef <= tap_odd ? read_word[63:43] : read_word[31:11];
     operand_sample <= tap_odd ? read_word[42:32] : read_word[10:0];
+    operand_digits <= read_digits;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -177,17 +182,19 @@ module echo_lane
     end
   end
 
-  // update stage: h + round(es * t, 9), the coefficient and the rounding
-  // constant entering the multiplier as one more row; saturation follows in
-  // the product and write-back paths
+  // update, first stage: h + round(es * t, 9) as a sum and a carry row, the
+  // coefficient and the rounding constant entering the tree as one more row.
+  // Bits 8:0 are dropped by the rounding, so only their carry is kept.
   logic [30:0]        update_sum;
   logic [30:0]        update_carry;
-  logic signed [30:0] update_total;
+  logic [9:0]         update_low;
+  logic [21:0]        update_sum_q;
+  logic [21:0]        update_carry_q;
+  logic               update_low_carry_q;
   logic signed [10:0] update_sample;
   logic [17:0]        update_digits;
-  logic signed [21:0] coef_wide_q;
-  logic signed [10:0] sample_q;
-  logic [17:0]        sample_digits_q;
+  logic signed [10:0] update_sample_q;
+  logic [17:0]        update_digits_q;
   logic signed [10:0] previous_sample;
   logic               update_valid;
   logic               update_odd;
@@ -195,19 +202,19 @@ module echo_lane
   logic               update_last;
 
   booth_multiplier #(
-    .MULTIPLICAND_BITS(11),
+    .MULTIPLICAND_BITS(12),
     .DIGITS(6),
     .ADDENDS(1),
     .WIDTH(31)
   ) u_update (
-    .multiplicand(operand_sample),
-    .digits(error_digits_q),
+    .multiplicand(error_q),
+    .digits(operand_digits),
     .addends(31'(signed'({operand_coef, 9'h100}))),
     .sum(update_sum),
     .carry(update_carry)
   );
 
-  assign update_total = update_sum + update_carry;
+  assign update_low = 10'(update_sum[8:0]) + 10'(update_carry[8:0]);
   assign update_sample = operand_first ? incoming_q : previous_sample;
 
   booth_recoder #(
@@ -218,9 +225,11 @@ module echo_lane
   );
 
   always_ff @(posedge clk) begin
-    coef_wide_q <= update_total[30:9];
-    sample_q <= update_sample;
-    sample_digits_q <= update_digits;
+    update_sum_q <= update_sum[30:9];
+    update_carry_q <= update_carry[30:9];
+    update_low_carry_q <= update_low[9];
+    update_sample_q <= update_sample;
+    update_digits_q <= update_digits;
     if (operand_valid) begin
       previous_sample <= operand_sample;
     end
@@ -240,76 +249,89 @@ module echo_lane
     end
   end
 
-  // sat21
+  // Update, second stage: carry-propagate add and sat21. The word is written
+  // back from this stage, so the last word leaves the bank free a cycle
+  // before the next pass.
+  logic signed [21:0] coef_wide;
   logic signed [20:0] coef;
+  logic signed [20:0] coef_q;
+  logic [17:0]        sample_digits_q;
+  logic               coef_valid;
+  logic               coef_first;
+  logic               coef_last;
+
+  assign coef_wide = update_sum_q + update_carry_q + 22'(update_low_carry_q);
 
   always_comb begin
-    if (coef_wide_q[21] != coef_wide_q[20]) begin
-      coef = coef_wide_q[21] ? -21'sd1048576 : 21'sd1048575;
+    if (coef_wide[21] != coef_wide[20]) begin
+      coef = coef_wide[21] ? -21'sd1048576 : 21'sd1048575;
     end else begin
-      coef = coef_wide_q[20:0];
+      coef = coef_wide[20:0];
     end
   end
 
-  // write-back word, loaded when the odd tap's coefficient is registered
+  always_ff @(posedge clk) begin
+    coef_q <= coef;
+    sample_digits_q <= update_digits_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_valid <= 1'b0;
+      coef_first <= 1'b0;
+      coef_last <= 1'b0;
+    end else begin
+      coef_valid <= update_valid;
+      coef_first <= update_first;
+      coef_last <= update_last;
+    end
+  end
+
+  // write-back word, loaded when the odd tap's coefficient is formed
   logic signed [20:0] even_coef;
   logic signed [10:0] even_sample;
 
   always_ff @(posedge clk) begin
     if (update_valid && !update_odd) begin
       even_coef <= coef;
-      even_sample <= sample_q;
+      even_sample <= update_sample_q;
     end
   end
 
   assign word_ready = update_valid && update_odd;
-  assign word_data = {coef, sample_q, even_coef, even_sample};
+  assign word_data = {coef, update_sample_q, even_coef, even_sample};
 
-  // product stage, left as a sum and a carry row
-  logic [37:0] product_sum;
-  logic [37:0] product_carry;
-  logic [37:0] product_sum_q;
-  logic [37:0] product_carry_q;
-  logic        product_valid;
-  logic        product_first;
-  logic        product_last;
+  // Product and accumulation in one stage: the product's rows go into the
+  // same tree as the accumulator's sum and carry rows, and the accumulator
+  // starts at the rounding constant of round16.
+  logic [37:0] accumulator_sum_q;
+  logic [37:0] accumulator_carry_q;
+  logic [37:0] accumulator_sum;
+  logic [37:0] accumulator_carry;
+  logic [37:0] accumulator_total;
+  logic [37:0] total_sum;
+  logic [37:0] total_carry;
+
+  assign accumulator_sum = coef_first ? 38'(ROUND) : accumulator_sum_q;
+  assign accumulator_carry = coef_first ? 38'd0 : accumulator_carry_q;
 
   booth_multiplier #(
     .MULTIPLICAND_BITS(21),
     .DIGITS(6),
-    .ADDENDS(0),
+    .ADDENDS(2),
     .WIDTH(38)
   ) u_product (
-    .multiplicand(coef),
+    .multiplicand(coef_q),
     .digits(sample_digits_q),
-    .addends(38'd0),
-    .sum(product_sum),
-    .carry(product_carry)
+    .addends({accumulator_carry, accumulator_sum}),
+    .sum(total_sum),
+    .carry(total_carry)
   );
 
   always_ff @(posedge clk) begin
-    product_sum_q <= product_sum;
-    product_carry_q <= product_carry;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_last <= 1'b0;
-    end else begin
-      product_valid <= update_valid;
-      product_first <= update_first;
-      product_last <= update_last;
-    end
-  end
-
-  // lane accumulator, started at the rounding constant of round16
-  logic signed [37:0] accumulator;
-
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      accumulator <= (product_first ? ROUND : accumulator) + product_sum_q + product_carry_q;
+    if (coef_valid) begin
+      accumulator_sum_q <= total_sum;
+      accumulator_carry_q <= total_carry;
     end
   end
 
@@ -317,11 +339,13 @@ module echo_lane
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= product_valid && product_last;
+      sum_valid <= coef_valid && coef_last;
     end
   end
 
-  assign lane_sum = accumulator[37:16];
+  // The accumulator's carry-propagate add is left to the pair adder's stage.
+  assign accumulator_total = accumulator_sum_q + accumulator_carry_q;
+  assign lane_sum = accumulator_total[37:16];
 
   // The oldest sample is kept beside the bank for the next lane's tap 0, and
   // follows every write of the last tap, from the pass, APB or the clearing pass.
@@ -333,15 +357,16 @@ module echo_lane
     end
   end
 
-  // error loop bound: last product to first update of the next frame
+  // error loop bound: last product to the first updated coefficient of the
+  // next frame
   logic [2:0] loop_age;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_age <= '0;
-    end else if (update_valid && update_last) begin
+    end else if (coef_valid && coef_last) begin
       loop_age <= 3'd1;
-    end else if (operand_valid && operand_first) begin
+    end else if (update_valid && update_first) begin
       loop_age <= '0;
     end else if (loop_age != 3'd0 && loop_age != 3'd7) begin
       loop_age <= loop_age + 3'd1;

@@ -112,9 +112,31 @@ module feed_forward_equalizer
     end
   end
 
+  // Coefficient requests are registered here first, because the access
+  // logic sits at the far end of the spine. The request then waits a cycle
+  // longer, which the access handshake allows.
+  logic        request_q;
+  logic        request_write;
+  logic [4:0]  request_index;
+  logic [20:0] request_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_q <= 1'b0;
+      request_write <= 1'b0;
+      request_index <= '0;
+      request_data <= '0;
+    end else begin
+      request_q <= ffe_req;
+      request_write <= ffe_write;
+      request_index <= ffe_index;
+      request_data <= ffe_wdata;
+    end
+  end
+
   // The reads select with a one-hot copy of the index, which keeps the
   // index's fanout off the read path.
-  assign select = pass_reading ? pass_select : 32'd1 << ffe_index;
+  assign select = pass_reading ? pass_select : 32'd1 << request_index;
 
   // coefficients
   logic               coef_clk;
@@ -127,18 +149,18 @@ module feed_forward_equalizer
   logic signed [20:0] coef_q;
   logic [20:0]        write_value;
 
-  assign access_now = after_go == 4'd2 && ffe_req;
+  assign access_now = after_go == 4'd2 && request_q;
   always_comb begin
     coef_selected = '0;
     for (int j = 0; j < FFE_TAPS; j++) begin
       coef_selected = coef_selected | (select[j] ? coefficients[j] : 21'd0);
     end
   end
-  assign write_value = access_now ? ffe_wdata : coef_q;
+  assign write_value = access_now ? request_data : coef_q;
 
   clock_gate u_coef_gate (
     .clk(clk),
-    .enable(adapting || (ffe_req && ffe_write)),
+    .enable(adapting || (request_q && request_write)),
     .test_enable(scan_en),
     .gated_clk(coef_clk)
   );
@@ -146,7 +168,7 @@ module feed_forward_equalizer
   for (genvar j = 0; j < FFE_TAPS; j++) begin : gen_tap
     logic write_tap;
 
-    assign write_tap = (access_now && ffe_write && ffe_index == 5'(j))
+    assign write_tap = (access_now && request_write && request_index == 5'(j))
                     || (pass_write && pass_write_index == 5'(j));
 
     always_ff @(posedge coef_clk or negedge rst_n) begin
@@ -165,7 +187,7 @@ module feed_forward_equalizer
       ffe_rdata <= '0;
     end else begin
       ffe_ack <= access_now;
-      ffe_rdata <= (access_now && !ffe_write) ? coef_selected : 21'd0;
+      ffe_rdata <= (access_now && !request_write) ? coef_selected : 21'd0;
     end
   end
 

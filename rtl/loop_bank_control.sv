@@ -3,14 +3,16 @@
 //
 // A pass reads all its words every second cycle from pass_start. Each word
 // comes back as two taps on tap_load, three and four cycles after its read
-// was decided, except the last word: its taps wait for go and then follow at
-// the same distance, while the macro's output keeps the word. Reads are
+// was decided, except the last word: its taps wait for go and then follow
+// RELEASE and RELEASE + 1 cycles after it, while the macro's output keeps the
+// word. Reads are
 // decided in even cycles of a pass and write-backs in odd ones, one cycle
 // after the datapath has loaded the word. The last word is written back as
 // soon as it is loaded, which leaves one free cycle for the access slot
 // before the next pass reads its first word.
 module loop_bank_control #(
-  parameter int WORDS = 45
+  parameter int WORDS = 45,
+  parameter int RELEASE = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -111,7 +113,7 @@ module loop_bank_control #(
   end
 
   // taps three and four cycles after the read, or after go for the last word,
-  // which may come in the cycle its read is decided
+  // which may come in the cycle its read is decided when RELEASE is 3
   assign release_now = go && (holding || (read_now && read_index == LAST_WORD));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -132,10 +134,10 @@ module loop_bank_control #(
     end
   end
 
-  assign tap_load = read_valid[2] || read_valid[3] || release_valid[2] || release_valid[3];
-  assign tap_odd = read_valid[3] || release_valid[3];
+  assign tap_load = read_valid[2] || read_valid[3] || release_valid[RELEASE-1] || release_valid[RELEASE];
+  assign tap_odd = read_valid[3] || release_valid[RELEASE];
   assign tap_first = read_valid[2] && read_first[2];
-  assign tap_last = release_valid[3];
+  assign tap_last = release_valid[RELEASE];
 
   // write-backs, in the odd cycle after the word is loaded, the last at once
   assign write_last = write_pointer == LAST_WORD;
@@ -231,11 +233,13 @@ module loop_bank_control #(
   assign busy = clear_pending || reading || holding || (|read_valid) || (|release_valid)
              || write_waiting || mem_enable || (|access_valid) || bank_ack;
 
-  // The frame timer lets go come no earlier than the last read, and the
-  // schedule leaves the bank free in the access slot.
+  // The frame timer lets go come no earlier than the last read, or a cycle
+  // later when the last word is released two cycles after go. The schedule
+  // leaves the bank free in the access slot.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(go && reading && !(read_now && read_index == LAST_WORD)));
+      assert (!(go && read_now && RELEASE < 3));
       assert (!(access_slot && (read_now || write_now || word_ready)));
       assert (!(read_now && write_now));
     end

@@ -1,13 +1,15 @@
 // Receive loop: echo lanes, decision-feedback banks, feed-forward equalizer,
 // hub and timing recovery.
 //
-// The ten loop banks run one pass a frame. A pass reads its words from two
-// cycles after the last products of the frame before, updates its first tap
-// at cycle six, and holds its last word until the registered receive strobe.
-// It then ends on a fixed count: the last products come six cycles after the
-// strobe reaches the banks, z is registered three cycles later and the scaled
-// error reaches every bank two cycles after that. Each bank engine and the
-// spine keep their own copy of the frame timer.
+// The ten loop banks run one pass a frame. A pass starts reading eight cycles
+// after the registered strobe, begins its first update at most six cycles
+// after the last products of the frame before, and holds its last word until
+// the registered receive strobe. It then ends on a fixed count: the echo
+// lanes form their last products seven cycles after the strobe reaches the
+// banks and the decision-feedback banks one cycle earlier, z is registered
+// two cycles after the echo lanes' last products, and the scaled error
+// reaches every bank two cycles after that. Each bank engine and the spine
+// keep their own copy of the frame timer.
 module receive_loop
   import xcvr_pkg::*;
 (
