@@ -43,6 +43,7 @@ module decision_feedback_bank
   logic       go;
   logic       pass_start;
   logic [3:0] after_go;
+  logic       go_distant;
 
   frame_timer #(
     .HOLD(2 * (LANE_WORDS - 1))
@@ -56,7 +57,8 @@ module decision_feedback_bank
     .go(go),
     .pass_start(pass_start),
     .pass_load(),
-    .after_go(after_go)
+    .after_go(after_go),
+    .go_distant(go_distant)
   );
 
   // What the next pass does, from the phase and step taken with the hub's
@@ -138,7 +140,7 @@ module decision_feedback_bank
     .rst_n(rst_n),
     .pass_start(pass_start && run),
     .go(go),
-    .access_slot(after_go == 4'd7),
+    .go_distant(go_distant),
     .clear_active(clear_active),
     .clear_word(clear_word),
     .word_ready(word_ready),

@@ -44,6 +44,7 @@ module echo_lane
   logic       pass_start;
   logic       pass_load;
   logic [3:0] after_go;
+  logic       go_distant;
 
   frame_timer #(
     .HOLD(2 * (LANE_WORDS - 1))
@@ -57,7 +58,8 @@ module echo_lane
     .go(go),
     .pass_start(pass_start),
     .pass_load(pass_load),
-    .after_go(after_go)
+    .after_go(after_go),
+    .go_distant(go_distant)
   );
 
   // bank and its schedule
@@ -83,7 +85,7 @@ module echo_lane
     .rst_n(rst_n),
     .pass_start(pass_start),
     .go(go),
-    .access_slot(after_go == 4'd7),
+    .go_distant(go_distant),
     .clear_active(clear_active),
     .clear_word(clear_word),
     .word_ready(word_ready),

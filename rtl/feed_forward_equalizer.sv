@@ -149,7 +149,35 @@ module feed_forward_equalizer
   logic signed [20:0] coef_q;
   logic [20:0]        write_value;
 
-  assign access_now = after_go == 4'd2 && request_q;
+  // An access is served whenever the update pass leaves the coefficients
+  // alone. Tap 0 is updated early in the pass but multiplied only at go, so
+  // a write to it waits for go to avoid a product with an unadapted value.
+  logic first_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_held <= 1'b0;
+    end else if (after_go == 4'd11 || (pass_start && after_go == 4'd0)) begin
+      first_held <= 1'b1;
+    end else if (go) begin
+      first_held <= 1'b0;
+    end
+  end
+
+  // The request stays high for three cycles after the one served, which
+  // are skipped so that it is served once.
+  logic [1:0] ack_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_seen <= '0;
+    end else begin
+      ack_seen <= {ack_seen[0], ffe_ack};
+    end
+  end
+
+  assign access_now = request_q && !ffe_ack && !(|ack_seen) && !pass_reading && !pass_write
+                   && !(request_write && request_index == 5'd0 && first_held);
   always_comb begin
     coef_selected = '0;
     for (int j = 0; j < FFE_TAPS; j++) begin
@@ -180,7 +208,7 @@ module feed_forward_equalizer
     end
   end
 
-  // access read, two cycles after the frame starts
+  // access read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ffe_ack <= 1'b0;

@@ -11,7 +11,8 @@ module frame_timer #(
   output logic       go,
   output logic       pass_start,
   output logic       pass_load,
-  output logic [3:0] after_go
+  output logic [3:0] after_go,
+  output logic       go_distant
 );
 
   // Every copy sees the same registered strobe and ready level, so all of them
@@ -23,19 +24,31 @@ module frame_timer #(
   logic [6:0] hold_count;
   logic       pending;
   logic       holding;
+  logic       armed;
+  logic       next_holding;
+  logic       next_strobe;
 
   assign go = holding && (strobe || pending);
 
-  // strobe and held strobe
+  // no go in this cycle or the next
+  assign next_holding = holding ? !go : hold_count == 7'd1;
+  assign next_strobe = rx_strobe && armed;
+  assign go_distant = !go && !(next_holding && (next_strobe || pending || strobe));
+
+  // Strobes count only once the first pass after the clearing pass has
+  // reached the hold. A strobe taken earlier would be held for the rest of
+  // that pass, and every later frame at 96-cycle spacing would start as late.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
+      armed <= 1'b0;
       strobe <= 1'b0;
       pending <= 1'b0;
     end else begin
       ready <= core_ready;
-      strobe <= rx_strobe && ready;
+      armed <= armed || hold_count == 7'd1;
+      strobe <= next_strobe;
       pending <= (pending || strobe) && !go;
     end
   end

@@ -198,6 +198,7 @@ module hub
   // error power, p = p + ((e * e) >> 4) - (p >> 8), restarted from zero by
   // the first frame of a new phase
   logic [1:0]  power_phase;
+  logic [31:0] power;
   logic [23:0] error_digits;
   logic [31:0] square_sum;
   logic [31:0] square_carry;
@@ -236,18 +237,23 @@ module hub
     end
     if (after_go == 4'd12) begin
       square_q <= square_sum_q + square_carry_q;
-      decayed_q <= (frame_phase == power_phase) ? error_power - (error_power >> 8) : 32'd0;
+      decayed_q <= (frame_phase == power_phase) ? power - (power >> 8) : 32'd0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       power_phase <= PHASE_IDLE;
-      error_power <= '0;
+      power <= '0;
     end else if (after_go == 4'd13) begin
       power_phase <= frame_phase;
-      error_power <= power_next[32] ? 32'hFFFF_FFFF : power_next[31:0];
+      power <= power_next[32] ? 32'hFFFF_FFFF : power_next[31:0];
     end
   end
+
+  // A new phase reaches the frames up to two frames after CTRL.PHASE is
+  // written, so the register reads 0 from the write until the first frame
+  // of the new phase has updated.
+  assign error_power = (phase == power_phase) ? power : 32'd0;
 
 endmodule

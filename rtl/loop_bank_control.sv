@@ -1,15 +1,14 @@
 // Bank port schedule of one loop bank engine: pass reads and write-backs,
-// the clearing pass and the access slot.
+// the clearing pass and APB accesses.
 //
 // A pass reads all its words every second cycle from pass_start. Each word
 // comes back as two taps on tap_load, three and four cycles after its read
 // was decided, except the last word: its taps wait for go and then follow
 // RELEASE and RELEASE + 1 cycles after it, while the macro's output keeps the
-// word. Reads are
-// decided in even cycles of a pass and write-backs in odd ones, one cycle
-// after the datapath has loaded the word. The last word is written back as
-// soon as it is loaded, which leaves one free cycle for the access slot
-// before the next pass reads its first word.
+// word. Reads are decided in even cycles of a pass and write-backs in odd
+// ones, one cycle after the datapath has loaded the word. An access is served
+// between passes, and in the hold once every word but the last is written
+// back.
 module loop_bank_control #(
   parameter int WORDS = 45,
   parameter int RELEASE = 3
@@ -20,7 +19,7 @@ module loop_bank_control #(
   // frame events
   input  logic        pass_start,
   input  logic        go,
-  input  logic        access_slot,
+  input  logic        go_distant,
 
   // clearing pass
   input  logic        clear_active,
@@ -73,6 +72,10 @@ module loop_bank_control #(
   logic       write_last;
   logic       write_waiting;
   logic       write_now;
+  logic       in_pass;
+  logic       hold_free;
+  logic       restore_now;
+  logic       ack_seen;
   logic       access_now;
   logic [2:0] access_valid;
   logic       access_read;
@@ -157,8 +160,36 @@ module loop_bank_control #(
     end
   end
 
-  // access in the cycle between the last write-back and the next pass
-  assign access_now = access_slot && bank_req && !clear_pending;
+  // pass in progress, from its start to the last write-back
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_pass <= 1'b0;
+    end else if (pass_start) begin
+      in_pass <= 1'b1;
+    end else if (write_now && write_last) begin
+      in_pass <= 1'b0;
+    end
+  end
+
+  // An access read in the hold overwrites the macro output that keeps the
+  // last word, so the next cycle reads that word again. Go must then stay at
+  // least two cycles away, and a write to the last word waits for the access
+  // after the pass, since the pass would write its old copy over it.
+  assign hold_free = holding && go_distant && write_pointer == LAST_WORD && !word_ready
+                  && !(bank_write && bank_word == LAST_WORD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restore_now <= 1'b0;
+    end else begin
+      restore_now <= access_now && holding && !bank_write;
+    end
+  end
+
+  // The request stays high until the cycle after the acknowledge, so it is
+  // ignored until then.
+  assign access_now = bank_req && !clear_pending && !read_now && !write_now && !restore_now
+                   && !(|access_valid) && !bank_ack && !ack_seen && (!in_pass || hold_free);
 
   // bank pins, all driven from flops
   always_ff @(posedge clk or negedge rst_n) begin
@@ -184,6 +215,10 @@ module loop_bank_control #(
       mem_address <= write_pointer;
       mem_mask_low <= 1'b1;
       mem_mask_high <= 1'b1;
+    end else if (restore_now) begin
+      mem_enable <= 1'b1;
+      mem_write <= 1'b0;
+      mem_address <= LAST_WORD;
     end else if (access_now) begin
       mem_enable <= 1'b1;
       mem_write <= bank_write;
@@ -211,6 +246,7 @@ module loop_bank_control #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_valid <= '0;
+      ack_seen <= 1'b0;
       access_read <= 1'b0;
       access_upper <= 1'b0;
       bank_ack <= 1'b0;
@@ -222,6 +258,7 @@ module loop_bank_control #(
         access_upper <= bank_half;
       end
       bank_ack <= access_valid[2];
+      ack_seen <= bank_ack;
       if (access_valid[2] && access_read) begin
         bank_rdata <= access_upper ? read_word[63:32] : read_word[31:0];
       end else begin
@@ -231,17 +268,17 @@ module loop_bank_control #(
   end
 
   assign busy = clear_pending || reading || holding || (|read_valid) || (|release_valid)
-             || write_waiting || mem_enable || (|access_valid) || bank_ack;
+             || write_waiting || mem_enable || restore_now || (|access_valid) || bank_ack || ack_seen;
 
   // The frame timer lets go come no earlier than the last read, or a cycle
-  // later when the last word is released two cycles after go. The schedule
-  // leaves the bank free in the access slot.
+  // later when the last word is released two cycles after go.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(go && reading && !(read_now && read_index == LAST_WORD)));
       assert (!(go && read_now && RELEASE < 3));
-      assert (!(access_slot && (read_now || write_now || word_ready)));
+      assert (!(access_now && (read_now || write_now || word_ready)));
       assert (!(read_now && write_now));
+      assert (!(restore_now && (read_now || write_now || go)));
     end
   end
 

@@ -78,7 +78,8 @@ module receive_loop
     .go(go),
     .pass_start(pass_start),
     .pass_load(pass_load),
-    .after_go(after_go)
+    .after_go(after_go),
+    .go_distant()
   );
 
   // One transmit sample a frame, taken by lane 0 two cycles into its pass.
