@@ -124,5 +124,60 @@ testbench run or flow run that covers it. Testbench runs are named by their
      - moderate
      - The coefficient clock is gated only while the equalizer's step is
        zero.
-     - ``+test=gain_track`` (slow 1 dB gain change in data mode, the taps
-       move and the error power recovers)
+     - ``+test=gain_track``, weaker than the case: the equalizer's tracking
+       time constant is about 101,000 symbols (precision study), so the run
+       drops the far-end gain by 0.1 dB over 1,000 frames and checks that
+       ``FFE_COEF[2]`` moves and the error power stays low. A 1 dB drift is
+       not covered by any run.
+
+Loop pipeline change
+--------------------
+
+The echo lanes' coefficient update was later split into two stages for
+timing, with the lane's products accumulated in carry-save form and the
+lane sum resolved in the pair adder, and stage 5 cut down to the step
+scaling and the wire. The same review was made of that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The echo lanes' assertion measures to the formed coefficient and the
+       decision-feedback banks' to the first update stage, so a
+       decision-feedback bank whose last product slipped one cycle would
+       form its first coefficient 7 cycles after the last echo product and
+       still pass.
+     - minor
+     - None yet: both assertions stand as they are and the case is listed
+       as open.
+     - open
+   * - L2
+     - An ``FFE_COEF`` access that arrives just after the equalizer's
+       access cycle waited a whole frame, up to 269 cycles at the lowest
+       line rate, against about 8 ``pclk`` cycles in the interface.
+     - minor
+     - The equalizer serves a coefficient access in any cycle in which it
+       is not using that coefficient.
+     - ``+test=registers``
+   * - L3
+     - The change's description said the lanes recode the error; they
+       recode the stored sample, and the equalizer still forms its clock
+       enable from the error inside stage 5.
+     - minor
+     - The plan describes stage 5 as it is built. The equalizer's error is
+       not zeroed by the guard, so its path stays outside the guard's
+       1.5 ns.
+     - plan, error loop
+   * - L4
+     - With no receive strobes (line down, or before the front end starts)
+       a bank or equalizer access never completed, because the access slot
+       ran only inside a frame.
+     - moderate (older than the change)
+     - Accesses are served in the hold's cycles too.
+     - ``+test=registers`` (accesses with the strobes stopped)

@@ -478,8 +478,8 @@ past those that a bank uses read and write normally.
 A bank access is carried out in a free cycle of that bank within one frame.
 An APB write lands after the engine's write-back of the frame in progress,
 so the next frame's pass reads it: the written value is kept and the next
-update applies on top of it. A read returns the word as the last completed
-pass left it. Bank accesses in data mode to the decision-feedback banks, and
+update applies on top of it. A read returns the word as the engine last wrote
+it back. Bank accesses in data mode to the decision-feedback banks, and
 in training to the Viterbi bank, wake their gated clocks and complete
 normally.
 
@@ -518,7 +518,10 @@ has no effect.
 No port accepts a transfer while the logic behind it is in reset:
 ``fr_tx_ready`` and ``fr_rx_valid`` are low during a core reset and the
 clearing pass, and strobes then are ignored, so they neither start a frame
-nor move the transmit FIFO. The first access after a reset
+nor move the transmit FIFO. After the clearing pass the receive loop runs
+the first half of its first pass, so a receive strobe is taken only from
+the 161st cycle after ``rst_n`` rises; the first one taken starts its frame
+at once. The first access after a reset
 ends is served normally once the ready level has crossed.
 
 APB timing

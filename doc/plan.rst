@@ -158,10 +158,13 @@ hold, never in the loop, and the hold's cycles are free bank cycles. The
 equalizer's newest tap is the only product that needs the new sample, and
 the count from the registered strobe to the hub covers it.
 
-Stage 5 carries nothing but the step scaling and the wire, and keeps at
-least 1.5 ns of slack at the slow corner, so that the impulse-noise guard's
-6-bit magnitude compare and zeroing gate fit in it later without a new
-cycle.
+Toward the ten loop banks, stage 5 carries nothing but the step scaling
+and the wire, and keeps at least 1.5 ns of slack at the slow corner, so
+that the impulse-noise guard's 6-bit magnitude compare and zeroing gate fit
+in it later without a new cycle. The guard's compare reads only the hub's
+error register, so it runs beside the scaling and adds one gate in series.
+The equalizer's own error path, which also forms its clock enable, is not
+zeroed by the guard.
 
 Latency
 -------

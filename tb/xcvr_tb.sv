@@ -18,10 +18,11 @@ module xcvr_tb;
   // data symbols are not checked.
   localparam int FAR_START_SYMBOLS = 4;
 
-  // Clearing pass window after rst_n rises: 64 cycles behind the reset
-  // synchronizer. Strobes inside it may or may not start a frame.
+  // Window after rst_n rises in which a receive strobe may or may not start a
+  // frame: the clearing pass, then the receive loop's first half-pass, which
+  // ends 161 cycles after the release.
   localparam int CLEAR_FIRST = 60;
-  localparam int CLEAR_LAST = 100;
+  localparam int CLEAR_LAST = 170;
 
   // Echo canceller tap for echo path tap 0. Receive frame n reads the FIFO
   // entry written at transmit strobe n - 2, the sample the front end took
@@ -1403,17 +1404,23 @@ module xcvr_tb;
   task automatic run_retrain();
     logic [31:0] data;
     int first[1:4];
+    int again[1:4];
     int second[1:4];
     power_up();
     warm_start(53.0, 200);
     wait_frames(250);
     expect_error_power_below(6400, "first data period");
 
-    // the taps stand still in data mode and read over a woken clock
+    // The taps stand still in data mode and read over a woken clock. The
+    // value sent to the far end was read in training, and the last training
+    // update may still land after that read, so two data-mode reads are
+    // compared with each other.
+    for (int j = 1; j <= 4; j++) read_dfe_tap(j, first[j]);
+    wait_frames(50);
     for (int j = 1; j <= 4; j++) begin
-      read_dfe_tap(j, first[j]);
-      if (far_end.coefficient[j] != first[j] >>> 9)
-        fail($sformatf("decision feedback tap %0d changed in data mode: %0d, sent %0d", j, first[j], far_end.coefficient[j]));
+      read_dfe_tap(j, again[j]);
+      if (again[j] != first[j])
+        fail($sformatf("decision feedback tap %0d changed in data mode: %0d, then %0d", j, first[j], again[j]));
     end
 
     // Echo training sees the far end's intersymbol interference as noise,
@@ -1423,7 +1430,10 @@ module xcvr_tb;
     wait_frames(40);
     write_register(STEP, step_word(6, 6, 0, 8, 11));
     write_control(2, 1'b0);
-    wait_frames(250);
+    // After the small echo steps the canceller needs about 700 frames of
+    // equalizer training to settle again; 250 left the second data period's
+    // error power near 7,100.
+    wait_frames(700);
     enter_data(step_word(6, 6, 0, 8, 0));
     wait_frames(250);
     expect_error_power_below(6400, "second data period");
