@@ -1,0 +1,157 @@
+# Lamproite-XCVR build
+# Each stage keeps its database in build/xcvr and reruns only when the content
+# of one of its inputs has changed: a stage's stamp holds the hashes of its
+# inputs and is rewritten only when they differ, so dates alone start nothing.
+
+NUM_CORES ?= 8
+export NUM_CORES
+DESIGN_JSON ?= design.json
+export DESIGN_JSON
+
+BUILD ?= build/xcvr
+export SYNTH_DIR := $(BUILD)
+WORK := $(CURDIR)/$(BUILD)/orfs
+RESULTS := $(WORK)/results/ihp-sg13g2/xcvr/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place cts grt route final signoff clock-report check-floorplan check-placed place-timing place-image ci FORCE
+.DEFAULT_GOAL := place
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/final.odb
+
+# stage inputs
+RTL := $(DESIGN_JSON) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SETTINGS := flow/config.mk flow/xcvr.sdc
+SYNTH_INPUTS := $(RTL) flow/synth.tcl
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SETTINGS) rtl/xcvr_pkg.sv flow/floorplan.tcl flow/pins.tcl \
+  flow/pin_order.cfg flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETTINGS) flow/spares.tcl flow/scan.tcl flow/pre_detail_place.tcl
+CTS_INPUTS := $(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/bank_clocks.tcl flow/bank_chain.tcl \
+  flow/clock_arrival.tcl flow/post_cts.tcl
+GRT_INPUTS := $(BUILD)/4_cts.odb $(SETTINGS) flow/pre_global_route.tcl flow/post_global_route.tcl \
+  flow/bank_retune.tcl flow/bank_chain.tcl flow/clock_arrival.tcl
+ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETTINGS) flow/pre_detail_route.tcl flow/post_detail_route.tcl
+FINAL_INPUTS := $(BUILD)/5_route.odb $(SETTINGS) flow/final_report.tcl flow/layout_image.tcl
+
+# stamps
+# The tool versions count as inputs too.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ $(1); sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+$(BUILD)/synth.stamp: $(SYNTH_INPUTS) FORCE
+	$(call hash_inputs,yosys -V)
+$(BUILD)/floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
+	$(call hash_inputs,openroad -version)
+$(BUILD)/place.stamp: $(PLACE_INPUTS) FORCE
+	$(call hash_inputs,openroad -version)
+$(BUILD)/cts.stamp: $(CTS_INPUTS) FORCE
+	$(call hash_inputs,openroad -version)
+$(BUILD)/grt.stamp: $(GRT_INPUTS) FORCE
+	$(call hash_inputs,openroad -version)
+$(BUILD)/route.stamp: $(ROUTE_INPUTS) FORCE
+	$(call hash_inputs,openroad -version)
+$(BUILD)/final.stamp: $(FINAL_INPUTS) FORCE
+	$(call hash_inputs,openroad -version)
+
+# synthesis
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	@grep -A1 "Chip area for module '.xcvr'" $(BUILD)/synth_stat.txt
+
+# floorplan: netlist into the flow, outline, banks, pins, scan flops, grid
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
+	cp flow/xcvr.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(BUILD)/
+
+# placement: global placement, spares, chains, repair, detailed placement
+$(BUILD)/3_place.odb: $(BUILD)/place.stamp
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.sdc $(RESULTS)/
+	$(ORFS) do-place
+	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BUILD)/
+
+# clock tree: registers' tree, early bank clocks, repair at both corners
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/3_place.odb $(BUILD)/3_place.sdc $(RESULTS)/
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(BUILD)/
+
+# global routing, judged before detailed routing
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/4_cts.odb $(BUILD)/4_cts.sdc $(RESULTS)/
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(BUILD)/
+
+# detailed routing with fill
+$(BUILD)/5_route.odb: $(BUILD)/route.stamp
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.sdc $(RESULTS)/
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(BUILD)/
+
+# final database, reports and GDS
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/5_route.odb $(BUILD)/5_route.sdc $(RESULTS)/
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(RESULTS)/6_final.sdc $(BUILD)/final.sdc
+	cp $(RESULTS)/6_final.spef $(BUILD)/final.spef
+	IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_FILE=$(CURDIR)/$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash flow/layout_image.tcl > $(BUILD)/final_image.log 2>&1
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+
+# checks
+check-floorplan: $(BUILD)/3_place.odb
+	PLACED_DB=$(BUILD)/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# picture of the placed design
+place-image: $(BUILD)/3_place.odb
+	IMAGE_DB=$(BUILD)/3_place.odb IMAGE_FILE=$(CURDIR)/$(BUILD)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash flow/layout_image.tcl > $(BUILD)/3_place_image.log 2>&1
+
+# placed timing after a repair on a copy, at the slow corner
+place-timing: $(BUILD)/3_place.odb
+	PLACED_DB=$(BUILD)/3_place.odb REPORT=$(BUILD)/3_place_timing.rpt REPO_DIR=$(CURDIR) \
+	  openroad -no_init -no_splash -exit scripts/place_timing.tcl > $(BUILD)/3_place_timing.log 2>&1
+	cat $(BUILD)/3_place_timing.rpt
+
+check-placed: $(BUILD)/3_place.odb
+	scripts/check_placed.sh $(BUILD)/3_place.odb
+
+ci:
+	scripts/ci.sh
+
+clock-report: $(BUILD)/final.odb
+	CLOCK_DB=$(BUILD)/final.odb openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl
+
+# sign-off from a clean checkout
+# Every check runs even after one has failed, and any failure fails the target.
+signoff: $(BUILD)/final.odb
+	mkdir -p build/signoff
+	@status=0; \
+	echo "signoff run signoff/xcvr.toml, log in build/signoff/xcvr.log"; \
+	signoff run signoff/xcvr.toml -j $(NUM_CORES) > build/signoff/xcvr.log 2>&1 || status=1; \
+	tail -n 1 build/signoff/xcvr.log; \
+	scripts/scan_shift.sh $(BUILD)/final.odb || status=1; \
+	scripts/four_state.sh || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status
+

@@ -1,0 +1,124 @@
+# Bank clock leads on global routes
+# Long tree and chain wires route differently from their placement estimate,
+# which moved leads by up to 0.3 ns, and a new global route moves them by
+# 0.1 ns again. The delay cells beside each bank are therefore sized again on
+# the global routes that detailed routing will follow, and only their own
+# short nets are routed again.
+
+source [file join [file dirname [info script]] bank_chain.tcl]
+set ::bank_retune_rounds 6
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# banks, clock pins and registers
+set banks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[sta::is_clock $pin]} {
+      dict set banks [string map {.u_macro ""} [$inst getName]] \
+        [list $inst $pin [sta::sta_to_db_pin $pin] [bank_registers $cell]]
+    }
+  }
+}
+if {![dict size $banks]} {
+  error "bank_retune: no clocked bank"
+}
+
+proc model_delay {masters} {
+  set total 0.0
+  foreach master $masters {
+    if {[dict exists $::bank_delays $master]} {
+      set total [expr {$total + [dict get $::bank_delays $master]}]
+    }
+  }
+  return $total
+}
+
+# Rounds: measure every lead, resize the delay cells of the banks outside the
+# band together, and route the changed nets again.
+set tried {}
+set best {}
+lassign $::bank_lead_slow low high
+for {set round 0} {$round <= $::bank_retune_rounds} {incr round} {
+  set pending {}
+  dict for {name entry} $banks {
+    lassign $entry inst pin pin_iterm registers
+    lassign [cluster_of $pin_iterm] head cells
+    set masters [lmap cell $cells {[$cell getMaster] getName}]
+    set lead_slow [expr {[mean_arrival $registers slow] - [pin_arrival $pin slow]}]
+    set lead_fast [expr {[mean_arrival $registers fast] - [pin_arrival $pin fast]}]
+    set miss [expr {abs($lead_slow - $::bank_lead_aim) + 2 * max(0.0, $::bank_lead_fast - $lead_fast)}]
+    dict lappend tried $name $masters
+    if {![dict exists $best $name] || $miss < [lindex [dict get $best $name] 0]} {
+      dict set best $name [list $miss $masters $lead_slow $lead_fast]
+    }
+    if {$lead_slow < $low || $lead_slow > $high || $lead_fast < $::bank_lead_fast} {
+      lappend pending $name [list $head $cells $masters $lead_slow]
+    }
+  }
+  puts "bank_retune: round $round, [expr {[llength $pending] / 2}] leads outside the band"
+  if {![llength $pending] || $round == $::bank_retune_rounds} {
+    break
+  }
+
+  global_route -start_incremental
+  foreach {name state} $pending {
+    lassign $state head cells masters lead_slow
+    lassign [dict get $banks $name] inst pin pin_iterm registers
+    set wanted [expr {[model_delay [lrange $masters 0 end-1]] + $lead_slow - $::bank_lead_aim}]
+    set choice {}
+    foreach option [chain_options [expr {max(0.0, $wanted)}] $::bank_options] {
+      foreach driver $::bank_drivers {
+        set masters [list {*}$option $driver]
+        if {$masters ni [dict get $tried $name]} {
+          set choice $masters
+          break
+        }
+      }
+      if {[llength $choice]} {
+        break
+      }
+    }
+    if {[llength $choice]} {
+      remove_cells $cells
+      build_cluster $name $head $choice $inst $pin_iterm
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# banks still outside the band go back to their best cells
+set restored 0
+foreach {name state} $pending {
+  lassign $state head cells masters
+  set kept [lindex [dict get $best $name] 1]
+  if {$kept ne $masters} {
+    if {!$restored} {
+      global_route -start_incremental
+    }
+    lassign [dict get $banks $name] inst pin pin_iterm registers
+    remove_cells $cells
+    build_cluster $name $head $kept $inst $pin_iterm
+    incr restored
+  }
+}
+if {$restored} {
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+dict for {name entry} $banks {
+  lassign $entry inst pin pin_iterm registers
+  puts [format "bank_retune: %s lead %.3f ns slow, %.3f ns fast, cells %s" $name \
+    [expr {[mean_arrival $registers slow] - [pin_arrival $pin slow]}] \
+    [expr {[mean_arrival $registers fast] - [pin_arrival $pin fast]}] \
+    [lmap cell [lindex [cluster_of $pin_iterm] 1] {[$cell getMaster] getName}]]
+}

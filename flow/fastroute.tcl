@@ -1,0 +1,10 @@
+# Global routing layers and capacity
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+
+# Crowding Metal2 slows detailed routing most, so global routing leaves more of
+# its capacity free.
+set_global_routing_layer_adjustment Metal1 0.65
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

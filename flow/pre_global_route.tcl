@@ -1,0 +1,65 @@
+# Antenna diodes at the banks
+# The banks' abstract carries no antenna values, so neither the router nor
+# repair_antennas sees a gate behind a bank input. Each bank input driven by
+# logic, and each gate driven by a bank output, gets a diode beside it.
+# Inputs tied by a constant cell are left out, since the tie cell's own
+# diffusion discharges them.
+
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+
+proc add_diode {net x y} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] "[$net getName]_bank_diode_[incr ::bank_diodes]"]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    }
+  }
+}
+
+proc is_constant {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set ::bank_diodes 0
+foreach bank [$block getInsts] {
+  if {![[$bank getMaster] isBlock]} {
+    continue
+  }
+  set bank_box [$bank getBBox]
+  set middle [expr {([$bank_box yMin] + [$bank_box yMax]) / 2}]
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [is_constant [$driver getInst]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set y [expr {[$box yMin] < $middle ? [$bank_box yMin] - [ord::microns_to_dbu 12.0] : [$bank_box yMax] + [ord::microns_to_dbu 12.0]}]
+      add_diode $net [$box xMin] $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          add_diode $net {*}[[$sink getInst] getLocation]
+        }
+      }
+    }
+  }
+}
+puts "pre_global_route: $::bank_diodes antenna diodes at the banks"
+
+global_connect
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,165 @@
+# Clock tree figures of a placed or routed database at the slow and fast corners
+
+set repo [file dirname [file dirname [file normalize [info script]]]]
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$repo/build/xcvr/final.odb"}]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set cells $platform/lib
+set banks $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# targets
+set bank_lead_slow {0.90 1.00}
+set bank_lead_fast 0.45
+set port_groups {fe_ clk fr_ clk apb_ pclk}
+
+proc fail {message} {
+  puts "CLOCK REPORT FAIL: $message"
+  exit 1
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+if {[catch {
+  source $repo/flow/clock_arrival.tcl
+
+  # corners, database and constraints
+  define_corners slow fast
+  foreach corner {slow fast} pattern {*_slow_1p08V_125C.lib *_fast_1p32V_m*C.lib} {
+    foreach library [glob $cells/sg13g2_stdcell$pattern $banks/RM_IHPSG13_1P_64x64_c2_bm_bist$pattern] {
+      read_liberty -corner $corner $library
+    }
+  }
+  if {![file exists $database]} {
+    fail "$database is missing"
+  }
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc $repo/flow/xcvr.sdc
+  set_propagated_clock [all_clocks]
+
+  # parasitics: the flow's SPEF beside a routed database, or extracted here;
+  # estimated before detailed routing
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    set spef [file rootname $database].spef
+    if {![file exists $spef]} {
+      set spef [file join [file dirname $database] clock_report.spef]
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      write_spef $spef
+    }
+    read_spef $spef
+    puts "parasitics: $spef"
+  } elseif {[grt::have_routes]} {
+    source $platform/setRC.tcl
+    estimate_parasitics -global_routing
+    puts "parasitics: estimated from global routing"
+  } else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    puts "parasitics: estimated from placement"
+  }
+
+  # registers by clock, macros and clock gates left out
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[llength [register_clock $pin]]} {
+      foreach clock [get_property $pin clocks] {
+        dict lappend registers [get_name $clock] $pin
+      }
+    }
+  }
+
+  # insertion delay and spread
+  foreach clock [dict keys $registers] {
+    set pins [dict get $registers $clock]
+    foreach corner {slow fast} {
+      set times [lmap pin $pins {pin_arrival $pin $corner}]
+      set mean($clock,$corner) [mean $times]
+      puts [format "tree %-5s %-4s %5d registers, insertion mean %.3f max %.3f ns, spread %.3f ns" \
+        $clock $corner [llength $pins] $mean($clock,$corner) [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    }
+  }
+
+  # port registers against the mean
+  foreach {prefix clock} $port_groups {
+    if {![info exists mean($clock,slow)]} {
+      fail "no registers on $clock"
+    }
+    set pins {}
+    foreach port [get_ports -quiet $prefix*] {
+      if {[get_property $port direction] eq "input"} {
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+          lappend pins {*}[register_clock $pin]
+        }
+      } else {
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+          if {[sta::is_clock $pin]} {
+            lappend pins $pin
+          }
+        }
+      }
+    }
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} {
+      fail "no port registers found for $prefix*"
+    }
+    foreach corner {slow fast} {
+      set offsets [lmap pin $pins {expr {[pin_arrival $pin $corner] - $mean($clock,$corner)}}]
+      set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+      puts [format "ports %-5s %-4s %4d registers, mean %+.3f ns from the %s mean, worst %.3f ns" \
+        $prefix $corner [llength $pins] [mean $offsets] $clock $worst]
+    }
+  }
+
+  # bank leads
+  set misses 0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set pin ""
+    foreach candidate [get_pins -of_objects $cell -filter "direction==input"] {
+      if {[sta::is_clock $candidate]} {
+        set pin $candidate
+      }
+    }
+    if {$pin eq ""} {
+      fail "[get_full_name $cell] has no clock"
+    }
+    set around [bank_registers $cell]
+    if {![llength $around]} {
+      fail "no registers around [get_full_name $cell]"
+    }
+    foreach corner {slow fast} {
+      set lead($corner) [expr {[mean_arrival $around $corner] - [pin_arrival $pin $corner]}]
+    }
+    lassign $bank_lead_slow low high
+    set inside [expr {$lead(slow) >= $low && $lead(slow) <= $high && $lead(fast) >= $bank_lead_fast}]
+    if {!$inside} {
+      incr misses
+    }
+    incr count
+    puts [format "bank %-44s lead %.3f ns slow, %.3f ns fast%s" [get_full_name $cell] $lead(slow) $lead(fast) \
+      [expr {$inside ? "" : ", outside $low to $high ns slow or under $bank_lead_fast ns fast"}]]
+  }
+  if {!$count} {
+    fail "no banks in $database"
+  }
+  if {$misses} {
+    fail "$misses of $count bank leads outside the window"
+  }
+} message]} {
+  fail $message
+}
+puts "CLOCK REPORT PASS: $database"
