@@ -1,0 +1,41 @@
+The project's own checks on bad inputs
+======================================
+
+Each check that the project writes was run once on an input made to fail
+it, and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - ``scripts/four_state.sh``
+     - a copy of the RTL with the transmit FIFO's read pointer left out of
+       its reset
+     - ``FOUR-STATE FAIL: 13510 samples with an unknown control output``,
+       exit 1 (``fe_nco_step`` unknown from 45.4 us)
+   * - ``scripts/check_placed.sh``
+     - the first placed database, whose repair buffers and spare cells had
+       no supply connection
+     - ``FAIL: 19290 supply pins unconnected``, ``CHECK PLACED FAIL``;
+       fixed by ``flow/pre_detail_place.tcl`` and the order of
+       ``flow/spares.tcl``
+   * - ``scripts/check_floorplan.tcl``
+     - a copy of the placed database with one echo lane's bank flipped, and
+       a missing database
+     - three failures and exit 1; exit 1
+   * - ``scripts/scan_shift.sh``
+     - copies of a placed database with one flop's scan enable tied low, a
+       chain's scan input moved to skip two flops, one flop moved to
+       ``pclk``, and one bank's memory enable tied high; and a missing
+       database and a 10 s build limit
+     - ``chain 3: 1457 of 3284 bits wrong``; ``chain 2 forks``; ``chain 0
+       mixes clocks``; ``4336 bank clock edges with A_MEN high while
+       shifting``; ``is missing``; ``Verilator build timed out``; each
+       with ``SCAN SHIFT FAIL`` and exit 1
+
+A fault that a check did not catch: with the reset of ``fr_rx_valid``'s
+port register removed, the four-state run still passed, because that flop
+takes a known value at the first clock edge while the reset is held. The
+check judges outputs only once both resets have ended.

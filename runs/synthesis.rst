@@ -1,0 +1,62 @@
+Synthesis and lane count
+========================
+
+The first full synthesis was run with the team's script (``make synth``,
+Yosys with ``read_slang``, Booth multipliers and Kogge-Stone adders, ABC
+mapped for delay) and counted by unit before flattening. Cells are counted
+without ABC's buffers and tie cells, and flops at the area of their scan
+twins, in ``build/xcvr/synth_units.txt``.
+
+At eight lanes the whole core came to 77,364 cells, each echo lane to about
+3,900 and the Viterbi decoder to 14,261. Every lane adds about 4,000 cells,
+so six lanes gave about 69,400 and ten about 85,400. None is near the
+planned 32,000; six is the nearest, and ``ECHO_LANES`` was set to 6.
+
+The Viterbi decoder was then rebuilt around two butterfly units over a
+shifting metric array (14,400 cells to 4,800), and the echo lanes, the
+feedback banks and the precoder gained pipeline stages for timing. The count
+at six lanes moved as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flops
+     - cell area (um2)
+     - one echo lane
+   * - first synthesis, eight lanes
+     - 77,364
+     - 8,564
+     - 1,191,100
+     - 3,892
+   * - six lanes, receive loop complete (working tree of 01:38, close to
+       commit c6c65d2)
+     - 85,495
+     - 9,028
+     - 1,252,700
+     - 6,408
+   * - two-stage coefficient update (working tree of 02:32, between commits
+       00fe85e and 82a2529)
+     - 90,065
+     - 9,406
+     - 1,311,600
+     - 7,155
+   * - hold access and strobe start (commit 82a2529)
+     - 90,526
+     - 9,442
+     - 1,320,400
+     - 7,195
+
+The floorplan's sizes were typed in from the six-lane synthesis of commit
+c6c65d2 (the 01:38 build) and frozen there, as the plan describes. The later growth, about 5%
+of the cell area, is absorbed by the channels and the spine.
+
+The count stands at about 2.8 times the specification's estimate. The
+largest parts are the six echo lanes (two pipelined multipliers and about
+560 flops each), the feed-forward equalizer (1,632 flops for its 32 samples
+and coefficients), timing recovery (two products a frame, built in
+parallel) and the hub's squarer for the error power. Timing recovery and the
+squarer work once a frame and could be made serial, which would save about
+7,000 cells; that was not done. The sign-off bound on the synthesized
+netlist is 1.5 times the locked 64,000, or 96,000 cells.
