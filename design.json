@@ -64,7 +64,9 @@
       "tb/xcvr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 16,
     "plusargs": [
       "+test=workload",

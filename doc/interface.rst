@@ -404,7 +404,10 @@ phases in order.
      - modulo
 
 Each unit's step is its register's field in the phases where it adapts, and
-0 elsewhere. The decision-feedback banks' and the feed-forward equalizer's
+0 elsewhere. A write to ``CTRL.PHASE`` or ``STEP`` takes effect in the
+transmit path at its next transmit frame and in the receive loop one receive
+frame later, and the decoder follows the phase one receive frame ahead of
+the slicer. The decision-feedback banks' and the feed-forward equalizer's
 clocks are gated while their step is 0, and the decoder's outside data mode.
 
 Registers

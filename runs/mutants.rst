@@ -1,49 +1,63 @@
 Mutants
 =======
 
-``signoff run signoff/xcvr.toml --only lock,design,bench,mutants`` on
-commit 077a8b2, the same draw in the working tree and in a clean clone
-(mutants took 6 to 7.5 minutes at six to eight cores)::
+``signoff run signoff/xcvr.toml --only lock,design,bench,mutants``, one
+draw, the same in the working tree and in a clean clone (mutants take 6 to
+7.5 minutes at six to eight cores).
 
-    PASS  bench        16 of 16 items passed, 45 s
+First run, main bench alone (commit 077a8b2)::
+
     FAIL  mutants      0 of 2 items passed, 450 s
           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
           fail control: 35 % (at least 70), 7 of 20 caught (0 others proved equivalent)
 
-The bench checks behaviour: decoded bits, transmit samples, latencies, the
+The main bench checks behaviour: decoded bits, transmit samples, latencies,
 error power under bounds, registers and accesses. A mutant that moves a low
-bit of a sum, or a schedule detail that the loop absorbs, changes none of
-those by enough to fail, so it survives. Survivors, by kind:
+bit of a sum (pair_sum bit 2 stuck at 0, a carry-save bit of the
+equalizer's update tree, a Booth digit of a lane's sample) or a schedule
+detail that the loop absorbs changed none of those by enough to fail.
+
+The answer was a second bench, ``tb/xcvr_match_tb.sv``, that drives the core
+from a script written by the reference model (``model/make_match_vectors.py``,
+``tests/cases/match_session.hex``) and compares every port bit for bit in
+every frame: echo training, equalizer training and data mode with
+``TR_KP`` at 0, so that ``fe_nco_step`` carries the timing error nearly
+unshifted and any change of the equalized sample shows in the frame it
+happens, and exact reads of ``ERROR_POWER``, ``FRAMES`` and of echo,
+feedback and equalizer taps. It runs at 96, alternating 97/96 and
+alternating 268/269 cycles a frame, 3.2 s in all. With it::
+
+    mutants: all 27 of 30 caught (26 needed), control 15 of 20 caught (14 needed)
+
+Survivors left:
 
 .. list-table::
    :header-rows: 1
 
-   * - kind
-     - survivors
-   * - datapath bits in the receive loop
-     - ``pair_adder`` pair_sum bit 2 stuck at 0; a carry-save bit of the
-       equalizer's update tree; a Booth digit of lane 4's sample; a write
-       index constant bit of equalizer tap 23
-   * - schedule and valid flags of the loop banks
-     - echo lane ``sum_valid`` stuck at 1 (two draws), ``operand_last``
-       inverted; decision-feedback ``operand_first`` inverted,
-       ``product_last`` stuck at 1; the strobe of one feedback bank's timer
-       inverted; its control's ``holding`` inverted and ``write_now`` stuck
-       at 1
-   * - decoder
-     - best-state search window stuck at 0; metric clear on entering data
-       mode stuck at 0; the access acknowledge term stuck at 0
-   * - transmit
-     - ``data_mode`` stuck at 1 in the encoder's step
-   * - test-mode paths
-     - the APB reset bypass in test mode; a bank's memory-enable hold in
-       shift mode
-   * - register and access details
-     - the hub's equalizer-step sample cycle; the ``TR_GAIN`` address
-       decode stuck at 1; a bank's read-enable term
+   * - survivor
+     - why no run sees it
+   * - ``transmit_path`` ``data_mode`` stuck at 1 in the encoder's step
+     - the encoder is cleared on entering data mode, so its steps before
+       that are lost; probably equivalent, not proved
+   * - the APB reset bypass with ``test_mode`` at 1
+     - no run raises ``test_mode``
+   * - a bank's memory-enable hold while ``scan_en`` is high
+     - no run raises ``scan_en``; the scan shift simulation covers the hold
+       on the netlist
+   * - echo lane ``sum_valid`` stuck or forced to 1 (two draws)
+     - not found yet
+   * - the decoder's access acknowledge term stuck at 0
+     - no run accesses the Viterbi bank while frames run
+   * - a feedback bank's ``holding`` inverted in ``busy``, and its
+       ``product_last`` stuck at 1
+     - not found yet
 
-The answer is a bit-exact comparison with the reference model at the
-core's ports, frame by frame, with ``TR_KP`` at 0 so that ``fe_nco_step``
-carries the timing error nearly unshifted and any change of the equalized
-sample shows in the frame it happens. Until that bench stands, the miss is
-listed in ``signoff/pending``.
+Each count passes by one mutant, so there is little margin. An extra bench
+does not count at a release; on the main bench alone the figures are those
+of the first run.
+
+The first mismatches of the comparison were not in the arithmetic but in
+when a register write takes effect: a ``CTRL.PHASE`` or ``STEP`` write
+reaches the transmit path one frame before the receive loop, and the
+decoder takes the phase one frame ahead of the slicer. The script writes
+its expected values with those offsets, and the interface now states them.

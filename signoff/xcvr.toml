@@ -49,3 +49,9 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+# frame-by-frame bit-exact comparison with the reference model
+[[extra_bench]]
+top = "xcvr_match_tb"
+files = ["tb/xcvr_match_tb.sv"]
+plusargs = ["+spacing=96", "+spacing=97", "+spacing=268"]
