@@ -35,7 +35,10 @@ says otherwise.
 ## What is closed and what is open
 
 Closed: the interface and plan (`doc/`), the reference model and its
-precision study, the whole RTL at full size, the testbench, the constraints
+precision study, the whole RTL at full size, the testbench (twelve runs
+from the specification, all passing) with a second bench that compares
+every port with the reference model frame by frame (mutants caught: 27 of
+30, and 15 of 20 in control logic, `runs/mutants.rst`), the constraints
 of both modes, synthesis, the floorplan of bank stacks and spine, the power
 grid, scan insertion and stitching (9 chains, checked by the scan shift
 simulation), spare cells, and placement, checked in CI against the
