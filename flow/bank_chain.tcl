@@ -4,13 +4,14 @@
 # Cell delay shrinks more from the slow to the fast corner than the tree's
 # wires do, which keeps the fast lead above half the slow one.
 # The aim and the band sit inside the targets, since detailed routing moves
-# each lead by a few tens of picoseconds. Each chain keeps at least 0.3 ns of
-# delay cells beside its bank, so that they can still be sized down on the
+# each lead by a few tens of picoseconds. The delay slots of each chain start
+# near the middle of their range, so that they can be sized either way on the
 # global routes.
 set ::bank_lead_aim 0.96
 set ::bank_lead_slow {0.94 0.98}
 set ::bank_lead_fast 0.47
-set ::bank_chain_delay {0.3 2.4}
+set ::bank_slots 3
+set ::bank_chain_delay {0.4 1.4}
 set ::bank_reach 2400.0
 set ::bank_repeater_spacing 300.0
 set ::bank_trials 24
@@ -115,28 +116,47 @@ proc ancestors {registers} {
   return [dict map {net count} $shares {expr {double($count) / [llength $registers]}}]
 }
 
-# Delay cell sets for a delay at the slow corner, nearest first
-proc chain_options {delay count {fewest 0}} {
-  set names [dict keys $::bank_delays]
-  set options {}
-  foreach a {0 1 2} {
-    foreach b {0 1 2 3} {
-      foreach c {0 1 2} {
-        foreach d {0 1 2 3} {
-          set total 0.0
-          set cells {}
-          foreach name $names number [list $a $b $c $d] {
-            set total [expr {$total + $number * [dict get $::bank_delays $name]}]
-            lappend cells {*}[lrepeat $number $name]
-          }
-          if {[llength $cells] >= $fewest} {
-            lappend options [list [expr {abs($total - $delay) + 0.005 * [llength $cells]}] $cells]
-          }
+# Each chain has the same number of delay slots beside its bank, filled from
+# cells with the same pins, so that the global-routing stage can resize them
+# without making or removing a net. A fast buffer fills a slot that needs no
+# delay.
+set ::bank_slot_delays [dict merge $::bank_delays {sg13g2_buf_8 0.13}]
+
+proc model_delay {masters} {
+  set total 0.0
+  foreach master $masters {
+    if {[dict exists $::bank_slot_delays $master]} {
+      set total [expr {$total + [dict get $::bank_slot_delays $master]}]
+    }
+  }
+  return $total
+}
+
+# Fillings of a number of slots for a delay at the slow corner, nearest first
+proc slot_options {slots delay count} {
+  set fillings {{}}
+  for {set slot 0} {$slot < $slots} {incr slot} {
+    set longer {}
+    foreach filling $fillings {
+      foreach master [dict keys $::bank_slot_delays] {
+        set candidate [lsort [list {*}$filling $master]]
+        if {$candidate ni $longer} {
+          lappend longer $candidate
         }
       }
     }
+    set fillings $longer
   }
-  return [lmap option [lrange [lsort -real -index 0 $options] 0 [expr {$count - 1}]] {lindex $option 1}]
+  set ranked [lmap filling $fillings {list [expr {abs([model_delay $filling] - $delay)}] $filling}]
+  return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+
+proc swap_cells {cells masters} {
+  foreach cell $cells master $masters {
+    if {[[$cell getMaster] getName] ne $master} {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
 }
 
 # Whether an upright or level segment keeps clear of every bank

@@ -69,7 +69,7 @@ foreach bank $banks {
     set share [expr {round(10 * [dict get $shares $net]) / 10.0}]
     set repeaters [expr {int($span / $::bank_repeater_spacing)}]
     set fixed [expr {($repeaters + 1 + ($gate ne "" ? 1 : 0)) * [dict get $::bank_delays sg13g2_buf_2]}]
-    if {$span <= $::bank_reach && $chain >= $fixed + $shortest && $chain <= $longest} {
+    if {$span <= $::bank_reach && $chain >= $fixed + $shortest && $chain <= $fixed + $longest} {
       lappend taps [list $share $span $net $chain]
     }
     lappend near [format "%s %.1f of the registers, %.0f um %.3f ns" [$net getName] $share $span $chain]
@@ -94,7 +94,7 @@ foreach bank $banks {
     }
     set repeaters [expr {int($span / $::bank_repeater_spacing)}]
     set wanted [expr {$chain - ($repeaters + 1 + ($gate ne "" ? 1 : 0)) * [dict get $::bank_delays sg13g2_buf_2]}]
-    set trials [list [list {*}[lindex [chain_options $wanted 1 1] 0] $::bank_driver]]
+    set trials [list [list {*}[lindex [slot_options $::bank_slots $wanted 1] 0] $::bank_driver]]
     set on_aim 0
     for {set index 0} {$index < [llength $trials] && $index < $::bank_trials} {incr index} {
       set cells [lindex $trials $index]
@@ -116,7 +116,7 @@ foreach bank $banks {
       }
       if {$index == 0} {
         set wanted [expr {$wanted + $lead_slow - $::bank_lead_aim}]
-        foreach option [chain_options $wanted $::bank_options 1] {
+        foreach option [slot_options $::bank_slots $wanted $::bank_options] {
           foreach driver $::bank_drivers {
             lappend trials [list {*}$option $driver]
           }

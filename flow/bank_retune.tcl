@@ -3,7 +3,8 @@
 # which moved leads by up to 0.3 ns, and a new global route moves them by
 # 0.1 ns again. The delay cells beside each bank are therefore sized again on
 # the global routes that detailed routing will follow, and only their own
-# short nets are routed again.
+# short nets are routed again. Hold at the banks' inputs is repaired again
+# after this, in the detailed-routing stage.
 
 source [file join [file dirname [info script]] bank_chain.tcl]
 set ::bank_retune_rounds 6
@@ -29,14 +30,19 @@ if {![dict size $banks]} {
   error "bank_retune: no clocked bank"
 }
 
-proc model_delay {masters} {
-  set total 0.0
-  foreach master $masters {
-    if {[dict exists $::bank_delays $master]} {
-      set total [expr {$total + [dict get $::bank_delays $master]}]
+# hold slack at each bank's inputs, ns
+proc input_hold_slack {inst corner} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    if {![sta::is_clock $pin]} {
+      lappend pins $pin
     }
   }
-  return $total
+  set path_end [lindex [find_timing_paths -path_delay min -to $pins -scenes $corner -sort_by_slack] 0]
+  if {$path_end eq ""} {
+    return 1.0
+  }
+  return [expr {[$path_end slack] * 1e9}]
 }
 
 # Rounds: measure every lead, resize the delay cells of the banks outside the
@@ -72,7 +78,7 @@ for {set round 0} {$round <= $::bank_retune_rounds} {incr round} {
     lassign [dict get $banks $name] inst pin pin_iterm registers
     set wanted [expr {[model_delay [lrange $masters 0 end-1]] + $lead_slow - $::bank_lead_aim}]
     set choice {}
-    foreach option [chain_options [expr {max(0.0, $wanted)}] $::bank_options] {
+    foreach option [slot_options [expr {[llength $cells] - 1}] $wanted $::bank_options] {
       foreach driver $::bank_drivers {
         set masters [list {*}$option $driver]
         if {$masters ni [dict get $tried $name]} {
@@ -85,8 +91,7 @@ for {set round 0} {$round <= $::bank_retune_rounds} {incr round} {
       }
     }
     if {[llength $choice]} {
-      remove_cells $cells
-      build_cluster $name $head $choice $inst $pin_iterm
+      swap_cells $cells $choice
     }
   }
   detailed_placement
@@ -103,9 +108,7 @@ foreach {name state} $pending {
     if {!$restored} {
       global_route -start_incremental
     }
-    lassign [dict get $banks $name] inst pin pin_iterm registers
-    remove_cells $cells
-    build_cluster $name $head $kept $inst $pin_iterm
+    swap_cells $cells $kept
     incr restored
   }
 }
@@ -117,8 +120,9 @@ if {$restored} {
 
 dict for {name entry} $banks {
   lassign $entry inst pin pin_iterm registers
-  puts [format "bank_retune: %s lead %.3f ns slow, %.3f ns fast, cells %s" $name \
+  puts [format "bank_retune: %s lead %.3f ns slow, %.3f ns fast, input hold slack %.3f ns slow, %.3f ns fast, cells %s" $name \
     [expr {[mean_arrival $registers slow] - [pin_arrival $pin slow]}] \
     [expr {[mean_arrival $registers fast] - [pin_arrival $pin fast]}] \
+    [input_hold_slack $inst slow] [input_hold_slack $inst fast] \
     [lmap cell [lindex [cluster_of $pin_iterm] 1] {[$cell getMaster] getName}]]
 }

@@ -7,13 +7,6 @@ set setup_limit [expr {[info exists ::env(GRT_SETUP_LIMIT)] ? $::env(GRT_SETUP_L
 
 source $::env(FLOW_DIR)/bank_retune.tcl
 
-# Hold again at the banks' inputs, whose clocks the retune moved
-global_route -start_incremental
-repair_timing_helper -hold
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-
 report_worst_slack -max
 report_worst_slack -min
 report_tns
