@@ -55,3 +55,49 @@ output_ns = [0.0, 8.0]
 top = "xcvr_match_tb"
 files = ["tb/xcvr_match_tb.sv"]
 plusargs = ["+spacing=96", "+spacing=97", "+spacing=268"]
+
+# APB handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_access.acknowledge", "u_sequencer.core_ready"]
+reason = "request, acknowledge and core-ready levels of the four-phase handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_data", "u_apb.request_write"]
+to = ["u_access.access_address", "u_access.access_data", "u_access.access_write"]
+reason = "held stable behind the request; taken only once the request level has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_access.acknowledge_data"]
+to = ["u_apb.apb_rdata"]
+reason = "read data held behind the acknowledge; taken only once the acknowledge level has crossed"
+
+# resets, asserted asynchronously and released through their own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "core reset, released in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["preset_n"]
+to = ["u_apb_reset.first_stage", "u_apb_reset.second_stage"]
+modes = ["func"]
+reason = "APB reset, released in the pclk domain"
+
+# APB address bits 1:0 select bytes, and every access is a whole word
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "word accesses only; the byte address bits are ignored"
+
+# scan flops, chains and their ports come with the flow's scan insertion
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and stitching run after synthesis, in the floorplan and placement stages"
