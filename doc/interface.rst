@@ -221,7 +221,10 @@ start at 0 after the clearing pass. The sum is exact, 40 bits wide.
 Coefficient ``p[j]`` sits in precoder bank ``(j - 1) / 64``, word
 ``((j - 1) mod 64) / 2``, half ``(j - 1) mod 2``. A tap holds the
 coefficient in bits 31:14 and the past output ``v[k-j]`` (as of the end of
-the last frame) in bits 13:0.
+the last frame) in bits 13:0. An APB write changes only the coefficient
+field, so firmware can load the coefficients while the precoder runs, and
+data mode can start in the frame after the last write with the history that
+the line carried.
 
 Receive path
 ------------
@@ -279,13 +282,17 @@ Feed-forward equalizer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 32 taps ``c[0]`` to ``c[31]`` (21 bits, 19 fractional) on the raw samples,
-``c[2] = 1.0`` (524288) and all others 0 after a core reset, so ``z`` refers
-to the symbol whose main cursor arrived two frames earlier.
+taken two frames late through two sample registers.
 
-``y[n] = sat20(round19(sum(c[j] * x[n-j], j = 0..31)))``
+``y[n] = sat20(round19(sum(c[j] * x[n-2-j], j = 0..31)))``
 
 with ``round19(x) = (x + 262144) >> 19``, and the update is ``c[j] =
-sat21(c[j] - round(es * x[n-j], 12))``.
+sat21(c[j] - round(es * x[n-2-j], 12))``. The main tap is ``c[2]``, so
+``z[n]`` refers to the symbol whose main cursor is in ``x[n-4]``. A core
+reset, and every entry into echo training (``CTRL.PHASE`` becoming 1 from
+another phase), load ``c[2] = 1.0`` (524288) and every other tap 0. The
+reload takes the place of the update in the first receive frame that uses
+phase 1, so an ``FFE_COEF`` write served before that frame is overwritten.
 
 Decision-feedback equalizer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,8 +335,9 @@ add-compare-select step a tie goes to the predecessor whose oldest bit is
 six values of ``b[0]``, as in the encoder.
 
 The symbol whose main cursor was in ``x[n]`` leaves on ``fr_rx_data`` in
-receive frame ``n + 36``: ``fr_rx_valid`` is high for exactly one cycle,
-cycle 40 of that frame at the pin, with the bits ``b[3:0]``. If
+receive frame ``n + 36``, which counts the equalizer's two frames of input
+delay and its main tap ``c[2]``. ``fr_rx_valid`` is then high for exactly one
+cycle, cycle 40 of that frame at the pin, with the bits ``b[3:0]``. If
 ``fr_rx_ready`` is low in that cycle the symbol is dropped and
 ``STATUS.RX_DROP`` sets. The decoder and its latency line are cleared on
 entering data mode, and ``fr_rx_valid`` stays low for the first 36 frames
@@ -367,6 +375,22 @@ that strobe (``v[k-2]`` at strobe ``k``) and read once a receive frame. A
 core reset leaves two zero entries in it. A read from an empty FIFO gives 0
 and sets ``STATUS.FIFO_EMPTY``; a write to a full one is dropped and sets
 ``STATUS.FIFO_FULL``. Neither moves the pointers.
+
+Counting both strobes from the first one taken after a core reset, transmit
+strobe ``k`` must come after receive strobe ``k-1`` and before receive strobe
+``k+1``. Starting both strobes within one symbol period of each other and
+keeping their average rates equal satisfies this. A later transmit strobe can
+empty the FIFO, and an earlier one puts echo where no lane tap reaches it.
+
+Receive frame ``n`` takes the value of transmit strobe ``n-2`` from the FIFO
+as the echo lanes' newest sample (tap 0), and the equalizer's newest tap
+works on ``x[n-2]``. Under the rule above, ``x[n-2]`` can hold echo only of
+values taken at transmit strobe ``n-2`` and earlier, which the lanes already
+hold, so echo is cancelled from lag zero. With the equalizer at its reset
+taps, echo that the line adds to ``x[m]`` from the value of transmit strobe
+``j`` meets lane tap ``i = m + 2 - j``. The newest value thus meets tap 2
+when transmit strobe ``m`` comes before receive strobe ``m``, and tap 3 when
+it comes after.
 
 Phases
 ------
@@ -486,6 +510,14 @@ it back. Bank accesses in data mode to the decision-feedback banks, and
 in training to the Viterbi bank, wake their gated clocks and complete
 normally.
 
+A write to an echo-lane, decision-feedback or precoder bank changes only the
+coefficient field of the addressed tap, through the bank's bit mask: bits
+31:11 (echo lane), 31:5 (decision feedback) or 31:14 (precoder). The sample,
+decision or past-output field keeps what the engine last wrote, on every word
+including those past use, which the clearing pass leaves at zero. A write to
+the Viterbi bank changes the whole 32-bit half. A read always returns the
+whole tap.
+
 Clearing pass and resets
 ------------------------
 
@@ -522,10 +554,22 @@ No port accepts a transfer while the logic behind it is in reset:
 ``fr_tx_ready`` and ``fr_rx_valid`` are low during a core reset and the
 clearing pass, and strobes then are ignored, so they neither start a frame
 nor move the transmit FIFO. After the clearing pass the receive loop runs
-the first half of its first pass, so a receive strobe is taken only from
-the 161st cycle after ``rst_n`` rises; the first one taken starts its frame
-at once. The first access after a reset
-ends is served normally once the ready level has crossed.
+the first half of its first pass, so receive and transmit strobes are both
+taken only from the 161st cycle after ``rst_n`` rises, and the first one of
+each kind starts its frame at once. A strobe before that neither starts a
+frame nor writes the FIFO, sets no status bit, and ``fr_tx_ready`` stays low.
+The first access after a reset ends is served normally once the ready level
+has crossed.
+
+``preset_n`` can abandon an access that the core has taken but not yet
+served, such as a bank access waiting for its slot. The core sees the
+request fall, finishes that access without an acknowledge (a waiting bank
+write still lands) and only then takes the next request. This is safe
+because the APB side holds its request low for at least five ``pclk`` cycles
+after ``preset_n`` rises (its reset synchronizer and a settling count), far
+longer than the three ``clk`` cycles that the request's level needs to
+cross. The next access is then served normally, and no acknowledge of the
+abandoned one is taken for it.
 
 APB timing
 ~~~~~~~~~~

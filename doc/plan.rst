@@ -13,8 +13,9 @@ Function
 
 Each 96-cycle symbol frame the core receives one sample and transmits one.
 The receive side is an adaptive loop: a 32-tap feed-forward equalizer in
-flops on the raw sample, 720 echo-canceller taps in eight lanes of 90, and
-during equalizer training a 128-tap decision-feedback equalizer. The hub
+flops on the raw sample delayed by two frames, 720 echo-canceller taps in
+eight lanes of 90, and during equalizer training a 128-tap decision-feedback
+equalizer. The hub
 subtracts the echo estimate and the feedback sum from the equalizer output,
 slices and forms the error, and every adaptive unit applies that error before
 its next product. In data mode the far end precodes, so the slicer reduces
@@ -77,9 +78,13 @@ There are two frames. The receive frame starts at ``fe_rx_strobe`` and carries
 the echo lanes, both equalizers, the hub, the decoder and timing recovery. The
 transmit frame starts at ``fe_tx_strobe`` and carries the framer transfer, the
 trellis encoder and the precoder pass. The strobes have the same average rate
-and any phase, so the precoded samples reach the echo lanes through a 4-entry
-FIFO that starts with two entries. A receive frame that holds no transmit
-strobe, or two, then neither drops nor repeats a sample.
+and a phase that may drift within one symbol period either way, so the
+precoded samples reach the echo lanes through a 4-entry FIFO that starts with
+two entries. A receive frame that holds no transmit strobe, or two, then
+neither drops nor repeats a sample. Both strobes are taken from the same cycle
+after a core reset, and the equalizer's input is delayed by two frames, so the
+echo lanes already hold every transmit sample whose echo the equalizer can
+hear and the echo is cancelled from lag zero.
 
 Each bank word holds two 32-bit taps. An echo lane reads and writes back 45
 words a frame, 90 of its 96 cycles. The remaining cycles fall in the error
@@ -172,8 +177,8 @@ Latency
 Transmit latency is exactly 2 transmit strobes: one frame for the framer
 transfer and the encoder, one for the precoder pass. Receive latency is
 exactly 36 receive strobes from the sample to ``fr_rx_data``. The equalizer's
-reference tap costs 2 frames, the traceback 32, and the rest is pipeline,
-padded in flops to 36.
+input delay and reference tap cost 4 frames, the traceback 32, and the rest is
+pipeline, padded in flops (one frame) to 36.
 
 Clocks, resets and modes
 ------------------------

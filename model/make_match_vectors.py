@@ -64,6 +64,14 @@ class Script:
     def read(self, address, data):
         self.words.append((READ << 60) | (address << 32) | (data & 0xFFFFFFFF))
 
+    def write_tap(self, bank, tap, value):
+        """The field below the coefficient is set too, and the bank must keep its own. Reads still
+        waiting for the next frame would see the write, so none may wait."""
+        assert not self.waiting
+        word, half = tap // 2, tap % 2
+        self.write(bank_address(bank, word, half), value)
+        self.core.write_tap(bank, word, half, value)
+
     def read_tap(self, bank, tap):
         """A pass holds before its last word, so every other word, and every equalizer tap, already
         carries the next frame's update."""
@@ -196,13 +204,25 @@ def session(lanes):
     script.phase(xm.PHASE_EQUALIZE)
     script.frames(300)
     script.readout([3, 5, 100], [2, 3, 4, 70, 120], [0, 1, 2, 3, 4, 31])
+    script.frames(1)
+
+    # coefficient writes to an echo and a feedback tap, with the field below set
+    script.write_tap(1, 10, (xm.to_unsigned(-12345, 21) << 11) | 0x5A5)
+    script.write_tap(lanes, 6, (xm.to_unsigned(300000, 27) << 5) | 0x15)
+    script.frames(3)
+    script.readout([xm.LANE_TAPS + 10], [7], [])
 
     script.hold_receive_view()
     script.write(STEP, 0x000CA468)
     core.step = 0x000CA468
     script.phase(xm.PHASE_DATA)
     script.frames(300)
-    script.readout([3, 9, 97], [2, 5], [1, 2, 3, 30])
+    script.readout([3, 9, 97, xm.LANE_TAPS + 10], [2, 5, 7], [1, 2, 3, 30])
+    script.frames(1)
+
+    # precoder coefficients rewritten in data mode, past outputs kept
+    script.write_tap(lanes + 2, 1, (xm.to_unsigned(-5000, 18) << 14) | 0x1234)
+    script.write_tap(lanes + 3, 0, (xm.to_unsigned(2500, 18) << 14) | 0x2AAA)
     script.frames(200)
     script.readout([4 * xm.LANE_TAPS + 7, 4 * xm.LANE_TAPS + 60], [], [5])
 
@@ -212,6 +232,19 @@ def session(lanes):
     script.phase(xm.PHASE_DATA)
     script.frames(150)
     script.readout([3, 11], [2], [2])
+    script.frames(20)
+
+    # echo training again, which reloads the equalizer, then a short retraining
+    script.phase(xm.PHASE_ECHO)
+    script.frames(2)
+    script.readout([], [], [0, 1, 2, 3, 31])
+    script.frames(100)
+    script.phase(xm.PHASE_EQUALIZE)
+    script.frames(100)
+    script.readout([], [], [0, 1, 2, 3, 4])
+    script.phase(xm.PHASE_DATA)
+    script.frames(100)
+    script.readout([3], [], [2])
     script.frames(20)
     return script.text()
 

@@ -115,7 +115,11 @@ def run(case, seed=1):
     line, core = start_core(case, seed)
     framer = np.random.default_rng(seed + 100)
 
-    echo_at_input = np.zeros(xm.FFE_TAPS)
+    # The equalizer's newest tap is two frames behind the receive input, and its main tap
+    # two more.
+    delay = xm.FeedForwardEqualizer.INPUT_DELAY
+    cursor = delay + xm.FeedForwardEqualizer.MAIN_TAP
+    echo_at_input = np.zeros(delay + xm.FFE_TAPS)
     last = (0, 0)
     first_accumulator = 0
     far_levels = []
@@ -140,7 +144,7 @@ def run(case, seed=1):
             # echo as the canceller sees it, behind the equalizer
             echo_at_input[1:] = echo_at_input[:-1]
             echo_at_input[0] = line.last_echo
-            residual.append(float(np.dot(core.ffe.gain(), echo_at_input)) - record["echo"])
+            residual.append(float(np.dot(core.ffe.gain(), echo_at_input[delay:])) - record["echo"])
             power.append(record["error_power"])
 
             # first loop filter, which shifted ted before the accumulator
@@ -150,7 +154,7 @@ def run(case, seed=1):
             last = (record["d"], record["zm"])
 
             if phase == xm.PHASE_DATA and k >= DATA_SKIP:
-                slicer_errors += record["d"] != far_levels[-3]
+                slicer_errors += record["d"] != far_levels[-1 - cursor]
                 if record["rx_bits"] is not None:
                     decoded += 1
                     decoded_errors += record["rx_bits"] != far_bits[-1 - xm.RX_LATENCY]

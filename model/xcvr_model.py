@@ -138,26 +138,38 @@ class TransmitFifo:
 # receive loop
 
 class FeedForwardEqualizer:
+    """Taps c[j] on x[n - 2 - j]: the input is two frames late, so the echo lanes hold every
+    transmit sample whose echo the newest tap can hear."""
+
     COEFFICIENT_BITS = 21
     FRACTION = 19
     UPDATE_SHIFT = 12
+    INPUT_DELAY = 2
+    MAIN_TAP = 2
 
     def __init__(self):
         self.samples = np.zeros(FFE_TAPS, dtype=np.int64)
+        self.delayed = deque([0] * self.INPUT_DELAY, maxlen=self.INPUT_DELAY)
         self.clear()
 
     def clear(self):
-        self.coefficients = np.zeros(FFE_TAPS, dtype=np.int64)
-        self.coefficients[2] = 1 << self.FRACTION
+        self.reload()
         self.samples[:] = 0
+        self.delayed.extend([0] * self.INPUT_DELAY)
+
+    def reload(self):
+        self.coefficients = np.zeros(FFE_TAPS, dtype=np.int64)
+        self.coefficients[self.MAIN_TAP] = 1 << self.FRACTION
 
     def update(self, es):
         change = round_shift(es * self.samples, self.UPDATE_SHIFT)
         self.coefficients = sat(self.coefficients - change, self.COEFFICIENT_BITS)
 
     def output(self, sample):
+        entering = self.delayed[0]
+        self.delayed.append(sample)
         self.samples[1:] = self.samples[:-1]
-        self.samples[0] = sample
+        self.samples[0] = entering
         return sat(round_shift(int(np.dot(self.coefficients, self.samples)), self.FRACTION), 20)
 
     def gain(self):
@@ -293,9 +305,9 @@ class ViterbiDecoder:
         self.survivors = deque([np.zeros(self.STATES, dtype=np.int64)] * TRACEBACK, maxlen=TRACEBACK)
         self.indices = deque([[0, 0, 0, 0]] * TRACEBACK, maxlen=TRACEBACK)
 
-        # zm of frame N belongs to x[N - 2] and is decided in frame N + 31, so 3 frames
-        # of delay make the 36.
-        depth = RX_LATENCY - 2 - (TRACEBACK - 1)
+        # zm of frame N belongs to x[N - 4] (two frames of equalizer input delay, main
+        # tap 2) and is decided in frame N + 31, so 1 frame of delay makes the 36.
+        depth = RX_LATENCY - FeedForwardEqualizer.INPUT_DELAY - FeedForwardEqualizer.MAIN_TAP - (TRACEBACK - 1)
         self.latency = deque([None] * depth, maxlen=depth)
 
     @staticmethod
@@ -372,6 +384,8 @@ class Transceiver:
         self.timing.clear()
         self.decoder.clear()
         self.tx_pipe = [0, 0]
+        self.receive_phase = PHASE_IDLE
+        self.tap_writes = []
         self.pending = {"echo": None, "ffe": None, "dfe": None}
         self.pending_decision = 0
         self.rx_valid_holdoff = 0
@@ -451,8 +465,12 @@ class Transceiver:
         # updates with the previous frame's error
         if self.pending["echo"] is not None:
             self.echo.update(self.pending["echo"])
-        if self.pending["ffe"] is not None:
+        # The first frame of echo training reloads the equalizer in place of its update.
+        if self.phase == PHASE_ECHO and self.receive_phase != PHASE_ECHO:
+            self.ffe.reload()
+        elif self.pending["ffe"] is not None:
             self.ffe.update(self.pending["ffe"])
+        self.receive_phase = self.phase
         if self.pending["dfe"] is not None:
             self.dfe.update(self.pending["dfe"], self.pending_decision)
 
@@ -485,6 +503,12 @@ class Transceiver:
             else:
                 rx_bits = leaving
 
+        # A write lands after this frame's pass has formed its products, and the next pass
+        # updates the written value.
+        for unit, tap, coefficient in self.tap_writes:
+            unit.coefficients[tap] = coefficient
+        self.tap_writes = []
+
         self.frames += 1
         return {
             "v": v, "y": y, "echo": echo, "dfe": dfe, "z": z, "zm": zm, "d": d, "e": e,
@@ -492,7 +516,22 @@ class Transceiver:
             "rx_bits": rx_bits,
         }
 
-    # bank images as APB sees them
+    # bank writes and images as APB sees them
+
+    def write_tap(self, bank, word, half, value):
+        """An APB write of bits 31:0 of one tap, which changes only its coefficient field. A loop
+        bank takes it in the hold of the next pass, after that frame's products, and the precoder
+        before its next transmit frame."""
+        index = 2 * word + half
+        if bank < self.echo_lanes and index < LANE_TAPS:
+            coefficient = wrap(value >> 11, EchoCanceller.COEFFICIENT_BITS)
+            self.tap_writes.append((self.echo, bank * LANE_TAPS + index, coefficient))
+        elif self.echo_lanes <= bank < self.echo_lanes + 2:
+            self.tap_writes.append((self.dfe, (bank - self.echo_lanes) * 64 + index, wrap(value >> 5, 27)))
+        elif self.echo_lanes + 2 <= bank < self.echo_lanes + 4:
+            self.precoder.coefficients[(bank - self.echo_lanes - 2) * 64 + index] = wrap(value >> 14, 18)
+        else:
+            raise ValueError("only used taps of the echo, feedback and precoder banks are modelled")
 
     def bank_half(self, bank, word, half):
         """Bits 31:0 of one tap, as the last completed pass left it (used words only)."""

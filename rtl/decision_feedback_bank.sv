@@ -128,13 +128,13 @@ module decision_feedback_bank
   logic        mem_write;
   logic [5:0]  mem_address;
   logic [63:0] mem_write_data;
-  logic        mem_mask_low;
-  logic        mem_mask_high;
+  logic [63:0] mem_mask;
   logic [63:0] mem_read_data;
 
   loop_bank_control #(
     .WORDS(WORDS),
-    .RELEASE(2)
+    .RELEASE(2),
+    .COEFFICIENT_BITS(27)
   ) u_control (
     .clk(engine_clk),
     .rst_n(rst_n),
@@ -155,8 +155,7 @@ module decision_feedback_bank
     .mem_write(mem_write),
     .mem_address(mem_address),
     .mem_write_data(mem_write_data),
-    .mem_mask_low(mem_mask_low),
-    .mem_mask_high(mem_mask_high),
+    .mem_mask(mem_mask),
     .mem_read_data(mem_read_data),
     .bank_req(bank_req),
     .bank_write(bank_write),
@@ -174,7 +173,7 @@ module decision_feedback_bank
     .write(mem_write),
     .address(mem_address),
     .write_data(mem_write_data),
-    .write_mask({{32{mem_mask_high}}, {32{mem_mask_low}}}),
+    .write_mask(mem_mask),
     .read_data(mem_read_data)
   );
 
@@ -398,11 +397,11 @@ module decision_feedback_bank
     end
   end
 
-  // oldest decision for bank 1, following every write of the last tap
+  // oldest decision for bank 1, following every write of the last tap's decision
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       link <= '0;
-    end else if (mem_enable && mem_write && mem_mask_high && mem_address == LAST_WORD) begin
+    end else if (mem_enable && mem_write && mem_mask[32] && mem_address == LAST_WORD) begin
       link <= mem_write_data[36:32];
     end
   end

@@ -74,12 +74,12 @@ module echo_lane
   logic        mem_write;
   logic [5:0]  mem_address;
   logic [63:0] mem_write_data;
-  logic        mem_mask_low;
-  logic        mem_mask_high;
+  logic [63:0] mem_mask;
   logic [63:0] mem_read_data;
 
   loop_bank_control #(
-    .WORDS(LANE_WORDS)
+    .WORDS(LANE_WORDS),
+    .COEFFICIENT_BITS(21)
   ) u_control (
     .clk(clk),
     .rst_n(rst_n),
@@ -100,8 +100,7 @@ module echo_lane
     .mem_write(mem_write),
     .mem_address(mem_address),
     .mem_write_data(mem_write_data),
-    .mem_mask_low(mem_mask_low),
-    .mem_mask_high(mem_mask_high),
+    .mem_mask(mem_mask),
     .mem_read_data(mem_read_data),
     .bank_req(bank_req),
     .bank_write(bank_write),
@@ -119,7 +118,7 @@ module echo_lane
     .write(mem_write),
     .address(mem_address),
     .write_data(mem_write_data),
-    .write_mask({{32{mem_mask_high}}, {32{mem_mask_low}}}),
+    .write_mask(mem_mask),
     .read_data(mem_read_data)
   );
 
@@ -350,11 +349,12 @@ module echo_lane
   assign lane_sum = accumulator_total[37:16];
 
   // The oldest sample is kept beside the bank for the next lane's tap 0, and
-  // follows every write of the last tap, from the pass, APB or the clearing pass.
+  // follows every write of the last tap's sample field, from the pass or the
+  // clearing pass.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link <= '0;
-    end else if (mem_enable && mem_write && mem_mask_high && mem_address == LAST_WORD) begin
+    end else if (mem_enable && mem_write && mem_mask[32] && mem_address == LAST_WORD) begin
       link <= mem_write_data[42:32];
     end
   end

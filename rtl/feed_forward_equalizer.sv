@@ -1,11 +1,14 @@
-// Feed-forward equalizer: 32 taps in flops on the raw receive samples.
+// Feed-forward equalizer: 32 taps in flops on the raw receive samples, taken
+// two frames late so that the echo lanes already hold every transmit sample
+// whose echo the newest tap can hear.
 //
 // After each error the equalizer walks its taps once, one a cycle, updating
 // each coefficient and summing the products of taps 1 to 31 with the samples
-// that will be in their places next frame. The product of tap 0 with the new
-// sample is formed as the frame starts and completes the sum. The coefficient
-// registers are clocked only while the scaled error is not zero or a
-// coefficient write is pending, and the sample line only as a frame starts.
+// that will be in their places next frame. The product of tap 0 with the
+// entering sample is formed as the frame starts and completes the sum. The
+// coefficient registers are clocked only while the scaled error is not zero,
+// a reload or a coefficient write is pending, and the sample line only as a
+// frame starts.
 module feed_forward_equalizer
   import xcvr_pkg::*;
 (
@@ -19,6 +22,7 @@ module feed_forward_equalizer
   input  logic               pass_start,
   input  logic [3:0]         after_go,
   input  logic signed [11:0] error,
+  input  logic               reload,
   output logic [19:0]        equalized,
 
   // coefficient access
@@ -43,9 +47,14 @@ module feed_forward_equalizer
     end
   end
 
-  // sample line, x[n - j] at j, shifted as a frame starts
+  // two frames of delay, then the sample line with x[n - 2 - j] at j, all
+  // shifted as a frame starts
   logic                   sample_clk;
+  logic signed [15:0]     delayed [2];
+  logic signed [15:0]     entering;
   logic [FFE_TAPS*16-1:0] samples;
+
+  assign entering = delayed[1];
 
   clock_gate u_sample_gate (
     .clk(clk),
@@ -56,15 +65,32 @@ module feed_forward_equalizer
 
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
+      delayed[0] <= '0;
+      delayed[1] <= '0;
       samples <= '0;
     end else begin
-      samples <= {samples[(FFE_TAPS-1)*16-1:0], newest};
+      delayed[0] <= newest;
+      delayed[1] <= delayed[0];
+      samples <= {samples[(FFE_TAPS-1)*16-1:0], entering};
+    end
+  end
+
+  // Reload on entering echo training. The hub holds the flag for the whole
+  // pass, and the pass then writes the reset value instead of the update.
+  logic reload_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload_q <= 1'b0;
+    end else begin
+      reload_q <= reload;
     end
   end
 
   // Scaled error as Booth digits, loaded every cycle since the hub holds it
   // still through the pass. Every digit's sign is flipped, which gives the
-  // digits of -es for the subtracting update.
+  // digits of -es for the subtracting update. A reload clears them, so the
+  // update leaves the loaded value as it is.
   logic [17:0] error_digits;
   logic [17:0] error_digits_q;
   logic        adapting;
@@ -82,10 +108,10 @@ module feed_forward_equalizer
       adapting <= 1'b0;
     end else begin
       for (int k = 0; k < 6; k++) begin
-        error_digits_q[3*k+2] <= !error_digits[3*k+2];
-        error_digits_q[3*k +: 2] <= error_digits[3*k +: 2];
+        error_digits_q[3*k+2] <= !error_digits[3*k+2] && !reload_q;
+        error_digits_q[3*k +: 2] <= reload_q ? 2'b00 : error_digits[3*k +: 2];
       end
-      adapting <= error != 12'sd0;
+      adapting <= error != 12'sd0 || reload_q;
     end
   end
 
@@ -239,7 +265,11 @@ module feed_forward_equalizer
   end
 
   always_ff @(posedge clk) begin
-    read_coef <= coef_selected;
+    if (reload_q) begin
+      read_coef <= {1'b0, pass_select[2], 19'd0};
+    end else begin
+      read_coef <= coef_selected;
+    end
     read_sample <= sample_selected;
   end
 
@@ -305,8 +335,8 @@ module feed_forward_equalizer
     end
   end
 
-  // product operands: tap k with x[n+1-k], the sample read for tap k-1;
-  // tap 0 with the new sample as the frame starts
+  // product operands: tap k with the sample read for tap k-1, and tap 0
+  // with the entering sample as the frame starts
   logic signed [15:0] previous_sample;
   logic signed [15:0] product_sample;
   logic [23:0]        product_digits;
@@ -315,7 +345,7 @@ module feed_forward_equalizer
   logic               operand_first;
   logic               operand_final;
 
-  assign product_sample = go ? newest : previous_sample;
+  assign product_sample = go ? entering : previous_sample;
 
   booth_recoder #(
     .BITS(16)

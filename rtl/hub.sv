@@ -34,6 +34,7 @@ module hub
   output logic signed [11:0]       error_ffe,
   output logic signed [11:0]       error_dfe,
   output logic signed [4:0]        decision_half,
+  output logic                     equalizer_reload,
   output logic [31:0]              error_power
 );
 
@@ -80,6 +81,17 @@ module hub
       step_echo_q <= pass_step_echo;
       step_ffe_q <= pass_step_ffe;
       step_dfe_q <= pass_step_dfe;
+    end
+  end
+
+  // The equalizer reloads its reset taps in the pass for the first frame of
+  // echo training. The flag stands from here to the next frame's cycle 7,
+  // which covers the equalizer's whole pass.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      equalizer_reload <= 1'b0;
+    end else if (after_go == 4'd7) begin
+      equalizer_reload <= pass_phase == PHASE_ECHO && frame_phase != PHASE_ECHO;
     end
   end
 

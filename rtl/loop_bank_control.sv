@@ -8,10 +8,12 @@
 // word. Reads are decided in even cycles of a pass and write-backs in odd
 // ones, one cycle after the datapath has loaded the word. An access is served
 // between passes, and in the hold once every word but the last is written
-// back.
+// back. An access write changes only the coefficient field of its tap, the
+// upper COEFFICIENT_BITS of the half.
 module loop_bank_control #(
   parameter int WORDS = 45,
-  parameter int RELEASE = 3
+  parameter int RELEASE = 3,
+  parameter int COEFFICIENT_BITS = 21
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -40,8 +42,7 @@ module loop_bank_control #(
   output logic        mem_write,
   output logic [5:0]  mem_address,
   output logic [63:0] mem_write_data,
-  output logic        mem_mask_low,
-  output logic        mem_mask_high,
+  output logic [63:0] mem_mask,
   input  logic [63:0] mem_read_data,
 
   // access port
@@ -55,6 +56,7 @@ module loop_bank_control #(
 );
 
   localparam logic [5:0] LAST_WORD = 6'(WORDS - 1);
+  localparam int HISTORY_BITS = 32 - COEFFICIENT_BITS;
 
   logic       clear_pending;
   logic [5:0] clear_address;
@@ -192,6 +194,10 @@ module loop_bank_control #(
                    && !(|access_valid) && !bank_ack && !ack_seen && (!in_pass || hold_free);
 
   // bank pins, all driven from flops
+  logic mem_mask_low;
+  logic mem_mask_high;
+  logic mem_mask_history;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_enable <= 1'b0;
@@ -199,12 +205,14 @@ module loop_bank_control #(
       mem_address <= '0;
       mem_mask_low <= 1'b0;
       mem_mask_high <= 1'b0;
+      mem_mask_history <= 1'b0;
     end else if (clear_pending) begin
       mem_enable <= 1'b1;
       mem_write <= 1'b1;
       mem_address <= clear_address;
       mem_mask_low <= 1'b1;
       mem_mask_high <= 1'b1;
+      mem_mask_history <= 1'b1;
     end else if (read_now) begin
       mem_enable <= 1'b1;
       mem_write <= 1'b0;
@@ -215,6 +223,7 @@ module loop_bank_control #(
       mem_address <= write_pointer;
       mem_mask_low <= 1'b1;
       mem_mask_high <= 1'b1;
+      mem_mask_history <= 1'b1;
     end else if (restore_now) begin
       mem_enable <= 1'b1;
       mem_write <= 1'b0;
@@ -225,11 +234,15 @@ module loop_bank_control #(
       mem_address <= bank_word;
       mem_mask_low <= !bank_half;
       mem_mask_high <= bank_half;
+      mem_mask_history <= 1'b0;
     end else begin
       mem_enable <= 1'b0;
       mem_write <= 1'b0;
     end
   end
+
+  assign mem_mask = {{COEFFICIENT_BITS{mem_mask_high}}, {HISTORY_BITS{mem_mask_history}},
+                     {COEFFICIENT_BITS{mem_mask_low}}, {HISTORY_BITS{mem_mask_history}}};
 
   // write data
   always_ff @(posedge clk) begin

@@ -4,7 +4,8 @@
 // multiplied by the past output of the tap it serves, and each word is written
 // back with its past outputs moved on by one tap. The rounded sum is taken from
 // the symbol level and wrapped to 14 bits to give the frame's sample. Bank
-// accesses are served between the end of the write-back and the next frame.
+// accesses are served between the end of the write-back and the next frame,
+// and an access write changes only the coefficient field of its tap.
 module precoder (
   input  logic        clk,
   input  logic        rst_n,
@@ -77,6 +78,7 @@ module precoder (
   logic [5:0]  memory_address [2];
   logic [1:0]  mask_low;
   logic [1:0]  mask_high;
+  logic [1:0]  mask_past;
   logic [63:0] memory_data [2];
   logic [63:0] memory_out [2];
   logic [63:0] read_word [2];
@@ -88,7 +90,7 @@ module precoder (
     .write(memory_write[0]),
     .address(memory_address[0]),
     .write_data(memory_data[0]),
-    .write_mask({{32{mask_high[0]}}, {32{mask_low[0]}}}),
+    .write_mask({{18{mask_high[0]}}, {14{mask_past[0]}}, {18{mask_low[0]}}, {14{mask_past[0]}}}),
     .read_data(memory_out[0])
   );
 
@@ -99,7 +101,7 @@ module precoder (
     .write(memory_write[1]),
     .address(memory_address[1]),
     .write_data(memory_data[1]),
-    .write_mask({{32{mask_high[1]}}, {32{mask_low[1]}}}),
+    .write_mask({{18{mask_high[1]}}, {14{mask_past[1]}}, {18{mask_low[1]}}, {14{mask_past[1]}}}),
     .read_data(memory_out[1])
   );
 
@@ -158,6 +160,7 @@ module precoder (
       memory_write <= 2'b00;
       mask_low <= 2'b00;
       mask_high <= 2'b00;
+      mask_past <= 2'b00;
       access_op <= 2'b00;
       access_wait <= 2'b00;
       access_ack <= 2'b00;
@@ -168,6 +171,7 @@ module precoder (
         memory_write[b] <= clearing | word_ready | (access_accept[b] & bank_write);
         mask_low[b] <= clearing | word_ready | (access_accept[b] & ~bank_half);
         mask_high[b] <= clearing | word_ready | (access_accept[b] & bank_half);
+        mask_past[b] <= clearing | word_ready;
 
         if (clearing) begin
           memory_address[b] <= clearing_word;
@@ -202,7 +206,7 @@ module precoder (
 
   // Tap 1 takes the last sample, and tap 65 a copy of the past output that
   // the last pass wrote to tap 64, since bank 0 reaches that word only at its
-  // end. A bank write to tap 64 replaces the copy as well.
+  // end.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_past[0] <= 14'd0;
@@ -219,8 +223,6 @@ module precoder (
 
       if (word_ready & (frame_cycle == LAST_WORD)) begin
         boundary_past <= read_word[0][13:0];
-      end else if (access_accept[0] & bank_write & bank_half & (bank_word == 6'd31)) begin
-        boundary_past <= bank_wdata[13:0];
       end
     end
   end

@@ -2,8 +2,9 @@
 //
 // Each data-mode frame's zm goes to the Viterbi decoder, whose clock is gated
 // outside data mode unless a bank access or the clearing pass needs it. A
-// decoded symbol waits three frames in flops and is offered to the framer at a
-// fixed cycle, 34 frames after its zm, once 36 frames of data mode have passed.
+// decoded symbol waits one frame in flops and is offered to the framer at a
+// fixed cycle, 32 frames after its zm, once 36 frames of data mode have passed.
+// The zm of frame n belongs to the symbol whose main cursor was in x[n - 4].
 module receive_decoder
   import xcvr_pkg::*;
 (
@@ -138,17 +139,13 @@ module receive_decoder
   );
 
   // latency line, one step a data frame
-  logic [3:0] delayed [3];
+  logic [3:0] delayed;
 
   always_ff @(posedge decoder_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 3; i++) begin
-        delayed[i] <= 4'd0;
-      end
+      delayed <= 4'd0;
     end else if (start) begin
-      delayed[0] <= decoded;
-      delayed[1] <= delayed[0];
-      delayed[2] <= delayed[1];
+      delayed <= decoded;
     end
   end
 
@@ -168,7 +165,7 @@ module receive_decoder
       rx_drop <= 1'b0;
     end else begin
       framer_valid <= offer;
-      framer_data <= offer ? delayed[2] : 4'd0;
+      framer_data <= offer ? delayed : 4'd0;
       offer_sent <= framer_valid;
       offer_seen <= offer_sent;
       rx_drop <= offer_seen & ~framer_ready;

@@ -218,6 +218,7 @@ module receive_loop
 
   // feed-forward equalizer
   logic [19:0] equalized;
+  logic        equalizer_reload;
 
   feed_forward_equalizer u_ffe (
     .clk(clk),
@@ -230,6 +231,7 @@ module receive_loop
     .pass_start(pass_start),
     .after_go(after_go),
     .error(error_ffe),
+    .reload(equalizer_reload),
     .equalized(equalized),
     .ffe_req(ffe_req),
     .ffe_write(ffe_write),
@@ -271,6 +273,7 @@ module receive_loop
     .error_ffe(error_ffe),
     .error_dfe(error_dfe),
     .decision_half(decision_half),
+    .equalizer_reload(equalizer_reload),
     .error_power(error_power)
   );
 

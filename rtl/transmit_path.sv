@@ -39,11 +39,9 @@ module transmit_path
   localparam logic [6:0] FRAME_IDLE = 7'd127;
   localparam logic [6:0] OFFER_CYCLE = 7'(TX_READY_CYCLE - 3);
   localparam logic [6:0] TAKE_CYCLE = 7'(TX_READY_CYCLE);
+  localparam logic [6:0] OPENING_CYCLES = 7'(2 * (LANE_WORDS - 1));
 
   // local copies of the clearing broadcast and the ready level
-  // The ready level comes from the spine and is registered before any strobe
-  // or bank access sees it, so a strobe in the first cycle of core_ready is
-  // ignored.
   logic       clearing;
   logic [5:0] clearing_word;
   logic       ready;
@@ -60,6 +58,25 @@ module transmit_path
     end
   end
 
+  // Strobes count from the same cycle as receive strobes, in which the
+  // receive loop's first pass reaches its hold, so that both strobe counts
+  // start together and the FIFO keeps the echo lanes aligned. The count
+  // copies the spine frame timer's start of that pass and its hold.
+  logic [6:0] opening;
+  logic       opened;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      opening <= OPENING_CYCLES;
+      opened <= 1'b0;
+    end else begin
+      if (ready && opening != 7'd0) begin
+        opening <= opening - 7'd1;
+      end
+      opened <= opening == 7'd0;
+    end
+  end
+
   // frame timing
   // armed is high in every cycle in which a strobe starts a frame.
   logic [6:0] frame_cycle;
@@ -68,7 +85,7 @@ module transmit_path
   logic       early;
 
   assign frame_start = tx_strobe & armed;
-  assign early = tx_strobe & ready & ~armed;
+  assign early = tx_strobe & opened & ~armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,7 +98,7 @@ module transmit_path
       end else if (frame_cycle != FRAME_IDLE) begin
         frame_cycle <= frame_cycle + 7'd1;
       end
-      armed <= core_ready & ~frame_start & (frame_cycle >= FRAME_MIN - 7'd1);
+      armed <= (opening == 7'd0) & ~frame_start & (frame_cycle >= FRAME_MIN - 7'd1);
       tx_early <= early;
     end
   end
