@@ -19,6 +19,7 @@
     "rtl/frame_timer.sv",
     "rtl/hub.sv",
     "rtl/loop_bank_control.sv",
+    "rtl/marker_detector.sv",
     "rtl/pair_adder.sv",
     "rtl/precoder.sv",
     "rtl/receive_decoder.sv",

@@ -81,7 +81,7 @@ straight from one.
      - out
      - 1
      - clk
-     - one-cycle pulse, once a transmit frame
+          - one-cycle pulse, once a transmit frame that carries data
    * - ``fr_rx_data``
      - out
      - 4
@@ -91,7 +91,7 @@ straight from one.
      - out
      - 1
      - clk
-     - one-cycle pulse, once a receive frame in data mode
+          - one-cycle pulse, once a receive frame in receive phase 3
    * - ``fr_rx_ready``
      - in
      - 1
@@ -162,13 +162,13 @@ Transmit path
 The transmit frame starts at ``fe_tx_strobe``. Call the cycle in which the
 strobe is high at the pin cycle 0 of transmit frame ``k``.
 
-1. ``fr_tx_ready`` is high for exactly one cycle, cycle 4 of the frame at the
-   pin. If ``fr_tx_valid`` is high in that same cycle, ``fr_tx_data`` is taken
-   as the frame's bits ``b[3:0]``. Otherwise the bits are 0000 and
-   ``STATUS.TX_IDLE`` sets. In any phase but data the bits are not used, but
-   the handshake still runs.
-2. The trellis encoder turns ``b`` into ``m`` (below). In training the symbol
-   is the training symbol instead.
+1. In a data frame ``fr_tx_ready`` is high for exactly one cycle, cycle 4 of
+   the frame at the pin. If ``fr_tx_valid`` is high in that same cycle,
+   ``fr_tx_data`` is taken as the frame's bits ``b[3:0]``. Otherwise the bits
+   are 0000 and ``STATUS.TX_IDLE`` sets. In idle, training and marker frames
+   ``fr_tx_ready`` stays low, no bits are taken and ``TX_IDLE`` does not set.
+2. The trellis encoder turns ``b`` into ``m`` (below). Other frames send the
+   training symbol, a marker element or, in idle, zero.
 3. The precoder forms the transmit value ``v`` from the symbol.
 4. ``fe_tx_sample`` takes ``v`` for frame ``k`` before cycle 0 of frame
    ``k+2`` and holds it until after that cycle, so the front end's strobe
@@ -176,6 +176,30 @@ strobe is high at the pin cycle 0 of transmit frame ``k``.
 
 Transmit strobes must be at least 96 cycles apart. A strobe that comes
 earlier sets ``STATUS.TX_EARLY`` and is ignored.
+
+Data marker
+~~~~~~~~~~~
+
+``CTRL.PHASE`` is the transmit phase, taken by each transmit frame at its
+strobe. The first transmit frame that takes phase 3 after a lower phase
+starts the 52-symbol data marker, and data follows it. The marker is the
+Barker sequence ``B = (+, +, +, +, +, -, -, +, +, -, +, -, +)`` under the
+outer code ``(+, +, -, +)``, that is ``B, B, -B, B``, each element sent as
+the training level ``+16`` or ``-16``::
+
+    elements  1-13   + + + + + - - + + - + - +
+             14-26   + + + + + - - + + - + - +
+             27-39   - - - - - + + - - + - + -
+             40-52   + + + + + - - + + - + - +
+
+During the marker the precoder's feedback stays forced to zero (its history
+still fills), the trellis encoder does not step and the training register
+holds. The 53rd frame is the first data frame, and the trellis encoder is
+cleared for it. ``CTRL.TX_DATA`` reads 1 from the first data frame's strobe
+on, and 0 from the strobe of the first frame that takes a lower phase. A
+write below 3 during the marker ends it at the next transmit frame, and a
+later write of 3 starts a new marker. The transmit latency of data frames
+stays exactly 2 strobes.
 
 Trellis encoder
 ~~~~~~~~~~~~~~~
@@ -191,16 +215,17 @@ states. Its shift register ``s[5:0]`` holds the last six values of ``b[0]``,
 then ``s`` shifts by one with ``u`` entering at ``s[0]``. The symbol index is
 ``m = {b[3], b[2], b[1], y1, y0}``, so the two coded bits select one of four
 subsets 8 levels apart, and the three uncoded bits the point within it. The
-encoder state is cleared by a core reset and on entering data mode, and it
-steps only on data-mode transmit frames.
+encoder state is cleared by a core reset and for the first data frame after
+the marker, and it steps only on data frames.
 
 Training symbols
 ~~~~~~~~~~~~~~~~
 
 A 15-bit linear feedback shift register with polynomial ``x^15 + x^14 + 1``
 is loaded with ``0x7FFF`` by a core reset and on entering echo training
-(phase 1 from another phase). Each transmit frame outside idle it gives bit
-``r = q[14] ^ q[13]`` and shifts it in at ``q[0]``. The training symbol is
+(phase 1 from another phase). Each transmit frame outside idle and the
+marker, data frames included, it gives bit ``r = q[14] ^ q[13]`` and shifts
+it in at ``q[0]``. The training symbol is
 ``+16`` for ``r = 1`` and ``-16`` for ``r = 0``. In idle the symbol is 0.
 
 Precoder
@@ -214,8 +239,9 @@ For frame ``k``
 
 where ``round15(x) = (x + 16384) >> 15`` (arithmetic shift) and ``wrap14``
 keeps the low 14 bits as a signed number, which reduces ``v`` modulo 64
-levels into -32 up to 32. Outside data mode the sum is forced to 0, so ``v``
-is ``256 * a`` (and 0 in idle), while the history still fills. Past outputs
+levels into -32 up to 32. Outside data frames, the marker included, the sum is
+forced to 0, so ``v`` is ``256 * a`` (and 0 in idle), while the history still
+fills. Past outputs
 start at 0 after the clearing pass. The sum is exact, 40 bits wide.
 
 Coefficient ``p[j]`` sits in precoder bank ``(j - 1) / 64``, word
@@ -238,21 +264,20 @@ In each frame the core forms the equalized sample and the decision
 ``z[n] = y[n] - echo[n] - dfe[n]``
 
 where ``y`` is the feed-forward equalizer's output, ``echo`` the echo
-estimate and ``dfe`` the decision-feedback sum (zero outside equalizer training,
-phase 2). The
+estimate and ``dfe`` the decision-feedback sum (zero outside receive phase 2). The
 slicer decides ``d[n]`` and forms the error ``e[n] = z[n] - 64 * d[n]``
 (``z`` is formed exactly; the error is clipped to 16 bits). Every adaptive
 unit then updates with ``e[n]`` before it forms its part of ``z[n+1]``:
-there is no update delay. The update is scaled and applied under the phase
-and steps of frame ``n``, so the first frame of a new phase still applies
+there is no update delay. The update is scaled and applied under the receive
+phase and steps of frame ``n``, so the first frame of a new phase still applies
 the last update of the old one. Timing recovery keeps ``d[n-1]`` and
 ``z[n-1]`` of the last frame across a phase change.
 
 Slicer
 ~~~~~~
 
-In training (phases 1 and 2) ``d = +16`` for ``z >= 0`` and ``-16``
-otherwise, with no modulo reduction. In data mode ``z`` is first reduced
+In receive phases 0 to 2 ``d = +16`` for ``z >= 0`` and ``-16``
+otherwise, with no modulo reduction. In receive phase 3 ``z`` is first reduced
 into -32 up to 32 levels, ``zm = ((z + 2048) mod 4096) - 2048``, and ``d`` is
 the odd level nearest to ``zm``, from -31 to +31 (ties go up). The error is
 ``zm - 64 * d``. ``CTRL.MOD_TRAIN`` applies the data-mode slicer in training
@@ -289,7 +314,7 @@ taken two frames late through two sample registers.
 with ``round19(x) = (x + 262144) >> 19``, and the update is ``c[j] =
 sat21(c[j] - round(es * x[n-2-j], 12))``. The main tap is ``c[2]``, so
 ``z[n]`` refers to the symbol whose main cursor is in ``x[n-4]``. A core
-reset, and every entry into echo training (``CTRL.PHASE`` becoming 1 from
+reset, and every entry into echo training (the receive phase becoming 1 from
 another phase), load ``c[2] = 1.0`` (524288) and every other tap 0. The
 reload takes the place of the update in the first receive frame that uses
 phase 1, so an ``FFE_COEF`` write served before that frame is overwritten.
@@ -304,8 +329,10 @@ coefficient in bits 31:5, decision in bits 4:0.
 
 ``dfe[n] = round17(sum(b[j] * dh[n-j]))`` with ``dh = d >>> 1`` and
 ``round17(x) = (x + 65536) >> 17``, and the update in training is
-``b[j] = sat27(b[j] + es * dh[n-j] * 2)``. Outside phase 2 the banks stand
-still and the hub takes 0 for ``dfe``. Firmware reads the trained taps
+``b[j] = sat27(b[j] + es * dh[n-j] * 2)``. After every frame of receive
+phase 2 the decisions shift by one, ``d[n]`` becoming the newest, also with
+a zero ``STEP.DFE``, which only leaves the coefficients as they are. Outside
+receive phase 2 the banks stand still and the hub takes 0 for ``dfe``. Firmware reads the trained taps
 from the banks and sends ``b[j] >> 9`` to the far end as its precoder
 coefficients.
 
@@ -322,7 +349,7 @@ LSB at ``STEP`` 12, which the echo and equalizer taps need to settle below
 Viterbi decoder and receive latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In data mode the decoder runs on ``zm``. For each subset ``s`` (the coded
+In receive phase 3 the decoder runs on ``zm``. For each subset ``s`` (the coded
 bits ``y1 y0``) the branch metric is the distance from ``zm`` to the nearest
 point of the subset modulo 64 levels, ``|((zm - 64 * (2s - 31) + 256) mod 512)
 - 256|``, and the three uncoded bits are the index ``j`` (0 to 7) of that
@@ -339,19 +366,22 @@ receive frame ``n + 36``, which counts the equalizer's two frames of input
 delay and its main tap ``c[2]``. ``fr_rx_valid`` is then high for exactly one
 cycle, cycle 40 of that frame at the pin, with the bits ``b[3:0]``. If
 ``fr_rx_ready`` is low in that cycle the symbol is dropped and
-``STATUS.RX_DROP`` sets. The decoder and its latency line are cleared on
-entering data mode, and ``fr_rx_valid`` stays low for the first 36 frames
-after that.
+``STATUS.RX_DROP`` sets. The decoder and its latency line are cleared by the
+first frame of receive phase 3 (frame ``s``), and ``fr_rx_valid`` stays low
+in frames ``s`` to ``s + 31``. Frame ``s`` decides the far end's first data
+symbol, so the first valid output, in frame ``s + 32``, carries it, 36 frames
+after the sample ``x[s - 4]`` that holds its main cursor. Every later data
+symbol follows, one a frame.
 
 Timing recovery
 ~~~~~~~~~~~~~~~
 
-From phase 2 on, the timing error is ``ted[n] = d[n-1] * z[n] - d[n] *
-z[n-1]`` (``zm`` in data mode). The loop filter is ``acc = acc + ted``
+In receive phases 2 and 3 the timing error is ``ted[n] = d[n-1] * z[n] - d[n] *
+z[n-1]`` (``zm`` in receive phase 3). The loop filter is ``acc = acc + ted``
 (48 bits, saturating) and then ``fe_nco_step = TR_NOMINAL + (ted >>> TR_KP)
 + (acc >>> (TR_KI + 8))``, saturated to 20 bits unsigned. ``ted`` uses
 ``zm`` whenever the data-mode slicer is on. The accumulator is cleared by a core reset
-and while the phase is below 2, when ``fe_nco_step`` equals ``TR_NOMINAL``.
+and while the receive phase is below 2, when ``fe_nco_step`` equals ``TR_NOMINAL``.
 ``fe_nco_step`` changes once a receive frame.
 
 Frame timing and the error loop
@@ -395,17 +425,20 @@ it comes after.
 Phases
 ------
 
-``CTRL.PHASE`` selects what every unit does. Firmware moves through the
-phases in order.
+Firmware moves ``CTRL.PHASE`` through the phases in order, at each end of
+the line. It is the transmit phase. The receive loop and the decoder follow
+the receive phase, ``CTRL.RX_PHASE``, which switches to data only when the
+far end's marker arrives, so that each end's receiver changes over on the
+first data symbol it receives, whenever the far end enters data.
 
 .. list-table::
    :header-rows: 1
 
    * - phase
      - name
-     - transmit
-     - adapts
-     - slicer
+     - transmit (``CTRL.PHASE``)
+     - adapts (``RX_PHASE``)
+     - slicer (``RX_PHASE``)
    * - 0
      - idle
      - zero
@@ -423,16 +456,57 @@ phases in order.
      - training
    * - 3
      - data
-     - precoded data
-     - echo, feed-forward (step ``FFE_DATA``), timing
+     - marker, then precoded data
+     - echo (step ``ECHO_DATA``), feed-forward (step ``FFE_DATA``), timing
      - modulo
 
-Each unit's step is its register's field in the phases where it adapts, and
-0 elsewhere. A write to ``CTRL.PHASE`` or ``STEP`` takes effect in the
-transmit path at its next transmit frame and in the receive loop one receive
-frame later, and the decoder follows the phase one receive frame ahead of
-the slicer. The decision-feedback banks' and the feed-forward equalizer's
-clocks are gated while their step is 0, and the decoder's outside data mode.
+Each unit's step is its register's field in the receive phases where it
+adapts, and 0 elsewhere. ``RX_PHASE`` equals ``CTRL.PHASE`` while that is 0
+or 1. While ``CTRL.PHASE`` is 2 or 3, ``RX_PHASE`` is 2 until the marker
+detector fires, and then 3. A write that lowers ``CTRL.PHASE`` from 3 to 2
+sets it back to 2 and re-arms the detector, and a write to 0 or 1 sets it to
+that phase. A write that keeps ``CTRL.PHASE`` at 2 or 3, or raises it from 2
+to 3, leaves ``RX_PHASE`` as it is, so a far end that entered data first
+stays received as data. Firmware leaves data at its own end first when it
+retrains. A marker that arrives while ``RX_PHASE`` is 0 or 1 is not
+detected, and the receiver then stays in phase 2 with a high
+``ERROR_POWER`` until both ends retrain.
+
+Marker detector
+~~~~~~~~~~~~~~~
+
+Each receive frame gives the detector a match bit: the frame was sliced in
+receive phase 2, the sign of ``d`` equals that of the marker element, and
+``|e| < 256`` (4 levels). The detector compares the decisions of the last 51
+frames, oldest first, with marker elements 1 to 51. It fires on frame ``g``
+when at most 3 of the 51 fail, which is the frame that decides element 51.
+Frame ``g + 1`` decides element 52 still in phase 2, and frame ``g + 2``,
+which decides the far end's first data symbol, is the first in receive
+phase 3. The training sequence matches the marker in at most 40 of 51 places at
+any offset, and a
+silent far end fails the error test, so neither fires it. When it fires,
+its match bits are cleared.
+
+Between the two ends' changes the receiver keeps training while its own
+transmitter may already send data, or the reverse. In receive phase 2 the
+decision-feedback sum reaches the hub and the banks shift their decisions
+every frame, whatever ``STEP.DFE`` is, so the feedback history holds the
+far end's last training symbols when it switches.
+
+Timing of a change
+~~~~~~~~~~~~~~~~~~
+
+A write to ``CTRL.PHASE`` takes effect in the transmit path at its next
+transmit strobe. The receive loop takes ``RX_PHASE``, ``STEP`` and
+``MOD_TRAIN`` once a frame, at cycle 8 of the frame at the pin, for the
+frame after. A value set after cycle 8 of frame ``n`` and before cycle 8 of
+frame ``n + 1`` therefore reaches frame ``n + 2``, and the detector,
+which sets ``RX_PHASE`` at cycle 18 of frame ``g``, makes ``g + 2`` the first
+frame of phase 3. ``ERROR_POWER`` restarts from 0 with the first frame of a
+new receive phase, and reads 0 while ``RX_PHASE`` differs from the phase of
+the frame that last updated it. The decision-feedback banks' clock is gated
+outside receive phase 2, the feed-forward equalizer's while its step is 0,
+and the decoder's outside receive phase 3.
 
 Registers
 ---------
@@ -453,7 +527,8 @@ page returns 0. Writes to read-only fields are ignored.
      - 0x4C580100
    * - 0x0004
      - ``CTRL``
-     - 1:0 ``PHASE``; 4 ``MOD_TRAIN``
+     - 1:0 ``PHASE``; 4 ``MOD_TRAIN``; 8 ``TX_DATA`` (read only); 11:10
+       ``RX_PHASE`` (read only)
      - 0
    * - 0x0008
      - ``STATUS``
@@ -482,7 +557,8 @@ page returns 0. Writes to read-only fields are ignored.
    * - 0x001C
      - ``ERROR_POWER``
      - 31:0 mean square error, read only: ``p = p + ((e * e) >> 4) -
-       (p >> 8)`` each frame, saturating at 0xFFFFFFFF, restarting from 0 with the first frame of a new phase
+       (p >> 8)`` each frame, saturating at 0xFFFFFFFF, restarting from 0 with the first frame of a new
+       receive phase
      - 0
    * - 0x0020
      - ``FRAMES``
@@ -506,9 +582,9 @@ A bank access is carried out in a free cycle of that bank within one frame.
 An APB write lands after the engine's write-back of the frame in progress,
 so the next frame's pass reads it: the written value is kept and the next
 update applies on top of it. A read returns the word as the engine last wrote
-it back. Bank accesses in data mode to the decision-feedback banks, and
-in training to the Viterbi bank, wake their gated clocks and complete
-normally.
+it back. Bank accesses to the decision-feedback banks outside receive phase
+2, and to the Viterbi bank outside receive phase 3, wake their gated clocks
+and complete normally.
 
 A write to an echo-lane, decision-feedback or precoder bank changes only the
 coefficient field of the addressed tap, through the bank's bit mask: bits

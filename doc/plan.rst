@@ -23,6 +23,16 @@ modulo 64 levels and the 64-state Viterbi decoder works on the reduced
 sample. The transmit side encodes the framer's 4 bits into a PAM32 symbol
 and precodes it with the far end's 128 taps.
 
+The two directions change phase separately, because the ends of a line enter
+data at different times. ``CTRL.PHASE`` sets what we transmit, and on entering
+data the transmitter first sends a 52-symbol marker (Barker 13 under a
+four-symbol outer code). The receive side follows its own phase, which stays
+in equalizer training until a detector at the hub finds the far end's marker
+in the decisions, and switches two frames later, on the frame that decides
+the far end's first data symbol. The detector compares the last 51 decisions
+and their errors once a frame, with a popcount spread over three cycles well
+away from the error loop.
+
 .. list-table::
    :header-rows: 1
 
@@ -219,9 +229,9 @@ read data behind the acknowledge. The crossings are therefore the request,
 the acknowledge, the core-ready level and the two resets, and each has a
 bounded delay in the constraints rather than a false path.
 
-Clock gates switch off the decision-feedback engines outside equalizer
-training, the equalizer's coefficients while its step is zero, the register
-file between writes and the decoder outside data mode. Scan is full: eight
+Clock gates switch off the decision-feedback engines outside receive phase
+2, the equalizer's coefficients while its step is zero, the register file
+between writes and the decoder outside receive phase 3. Scan is full: eight
 chains on ``clk`` and one on ``pclk``, stitched by placement, with every
 bank's memory enable held low while shifting.
 

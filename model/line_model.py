@@ -1,9 +1,11 @@
 """Symbol-spaced line for the model: echo path, far-end transmitter and channel, noise."""
 
+from collections import deque
+
 import numpy as np
 
 from xcvr_model import (
-    PHASE_DATA, PHASE_ECHO, PHASE_IDLE, Precoder, TrainingSource, TrellisEncoder, sat,
+    MARKER, PHASE_DATA, PHASE_ECHO, PHASE_IDLE, Precoder, TrainingSource, TrellisEncoder, sat,
 )
 
 # Echo in levels at the receive input per level of transmit sample. Most of the
@@ -29,45 +31,61 @@ def echo_response():
 
 
 class FarEndTransmitter:
+    """The far end's transmit path. On entering data it sends the 52 marker elements, then
+    precoded data with its trellis encoder cleared."""
+
     def __init__(self, rng):
         self.rng = rng
         self.training = TrainingSource()
         self.trellis = TrellisEncoder()
         self.precoder = Precoder()
         self.phase = PHASE_IDLE
+        self.marker_element = 0
 
     def set_phase(self, phase, precoder_coefficients=None):
         if phase == PHASE_ECHO and self.phase != PHASE_ECHO:
             self.training.load()
             for _ in range(FAR_TRAINING_OFFSET):
                 self.training.next_symbol()
-        if phase == PHASE_DATA:
-            self.trellis.clear()
+        if phase == PHASE_DATA and self.phase != PHASE_DATA:
+            self.marker_element = 1
             self.precoder.load(precoder_coefficients)
+        if phase != PHASE_DATA:
+            self.marker_element = 0
         self.phase = phase
+
+    def sending_data(self):
+        return self.phase == PHASE_DATA and self.marker_element == 0
 
     def next_sample(self):
         """Returns the far-end transmit value (256 LSB a level), its level and its bits."""
         bits = None
+        data = self.sending_data()
         if self.phase == PHASE_IDLE:
             level = 0
-        elif self.phase == PHASE_DATA:
+        elif data:
             bits = int(self.rng.integers(16))
             level = 2 * self.trellis.encode(bits) - 31
+        elif self.marker_element:
+            level = MARKER[self.marker_element - 1]
+            self.marker_element = (self.marker_element + 1) % (len(MARKER) + 1)
+            if not self.marker_element:
+                self.trellis.clear()
         else:
             level = self.training.next_symbol()
-        return self.precoder.step(level, self.phase == PHASE_DATA), level, bits
+        return self.precoder.step(level, data), level, bits
 
 
 class Line:
     """Forms fe_rx_sample from our transmit samples and the far end's."""
 
-    def __init__(self, seed=1, snr_db=40.0, echo_gain=1.0, far_channel=FAR_CHANNEL):
+    def __init__(self, seed=1, snr_db=40.0, echo_gain=1.0, far_channel=FAR_CHANNEL, far_delay=0):
         self.rng = np.random.default_rng(seed)
         self.echo_taps = echo_gain * echo_response()
         self.far_taps = np.asarray(far_channel, dtype=float)
         self.far_gain = 1.0
         self.far = FarEndTransmitter(self.rng)
+        self.far_delay = deque([0.0] * far_delay)
         self.near_history = np.zeros(len(self.echo_taps))
         self.far_history = np.zeros(len(self.far_taps))
         self.noise_rms = np.sqrt((32 * 32 - 1) / 3 * 10 ** (-snr_db / 10))
@@ -79,11 +97,12 @@ class Line:
         self.near_history[1:] = self.near_history[:-1]
         self.near_history[0] = near_sample / 256
         far_sample, level, bits = self.far.next_sample()
+        self.far_delay.append(self.far_gain * far_sample / 256)
         self.far_history[1:] = self.far_history[:-1]
-        self.far_history[0] = far_sample / 256
+        self.far_history[0] = self.far_delay.popleft()
 
         self.last_echo = 64 * float(np.dot(self.echo_taps, self.near_history))
-        far = 64 * self.far_gain * float(np.dot(self.far_taps, self.far_history))
+        far = 64 * float(np.dot(self.far_taps, self.far_history))
         noise = 64 * self.noise_rms * self.rng.standard_normal()
         value = int(np.round(self.last_echo + far + noise))
         if sat(value, 16) != value:

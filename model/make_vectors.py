@@ -35,12 +35,14 @@ def data_vectors(rng):
     core = xm.Transceiver()
     core.precoder.load(coefficients)
     core.set_phase(xm.PHASE_DATA)
+    for _ in xm.MARKER:
+        core.transmit_frame()
     taken = [core.transmit_frame(value) for value in bits + [None, None]]
     samples = taken[2:]
 
-    # cross-check against a direct evaluation of the precoder formula
+    # cross-check against a direct evaluation of the precoder formula, the marker in the history
     encoder = xm.TrellisEncoder()
-    history = [0] * xm.PRE_TAPS
+    history = ([256 * level for level in reversed(xm.MARKER)] + [0] * xm.PRE_TAPS)[:xm.PRE_TAPS]
     for value, sample in zip(bits, samples):
         level = 2 * encoder.encode(value) - 31
         total = sum(c * v for c, v in zip(coefficients, history))
@@ -48,9 +50,9 @@ def data_vectors(rng):
         assert expected == sample
         history = [expected] + history[:-1]
 
-    write_hex("tx_bits.hex", bits, 4, "fr_tx_data of data-mode transmit frames 0, 1, 2, ...")
+    write_hex("tx_bits.hex", bits, 4, "fr_tx_data of data frames 0, 1, 2, ... after the marker")
     write_hex("tx_coefficients.hex", coefficients, 18, "precoder p[1] to p[128], 18 bits")
-    write_hex("tx_expected.hex", samples, 14, "fe_tx_sample at transmit strobes 2, 3, 4, ... of data mode")
+    write_hex("tx_expected.hex", samples, 14, "fe_tx_sample at transmit strobes 2, 3, 4, ... after the marker")
 
 
 def training_vectors():

@@ -12,6 +12,12 @@ PRE_TAPS = 128
 TRACEBACK = 32
 RX_LATENCY = 36
 
+# data marker, Barker 13 under the outer code (+, +, -, +), as training levels
+BARKER = (1, 1, 1, 1, 1, -1, -1, 1, 1, -1, 1, -1, 1)
+MARKER = tuple(16 * outer * element for outer in (1, 1, -1, 1) for element in BARKER)
+MARKER_MISSES = 3
+MARKER_ERROR_LIMIT = 256
+
 PHASE_IDLE = 0
 PHASE_ECHO = 1
 PHASE_EQUALIZE = 2
@@ -223,8 +229,9 @@ class DecisionFeedback:
         self.decisions = np.zeros(DFE_TAPS, dtype=np.int64)
 
     def update(self, es, decision):
-        """One pass with the last frame's scaled error and decision; only called while the step is not 0."""
-        self.coefficients = sat(self.coefficients + es * self.decisions * self.UPDATE_GAIN, 27)
+        """One pass with the last frame's scaled error (None for a zero step) and decision."""
+        if es is not None:
+            self.coefficients = sat(self.coefficients + es * self.decisions * self.UPDATE_GAIN, 27)
 
         # An odd decision (MOD_TRAIN) is halved by an arithmetic shift.
         self.decisions[1:] = self.decisions[:-1]
@@ -345,6 +352,28 @@ class ViterbiDecoder:
         return leaving
 
 
+class MarkerDetector:
+    """Sign and error test of the last 51 decisions against marker elements 1 to 51."""
+
+    CHECKED = len(MARKER) - 1
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.window = deque([False] * self.CHECKED, maxlen=self.CHECKED)
+
+    def step(self, d, e, counted):
+        """Takes one frame's decision and error; True when the marker's element 51 has just been decided."""
+        close = counted and abs(e) < MARKER_ERROR_LIMIT
+        self.window.append((close, d < 0))
+        misses = 0
+        for entry, element in zip(self.window, MARKER[:self.CHECKED]):
+            if entry is False or not entry[0] or entry[1] != (element < 0):
+                misses += 1
+        return misses <= MARKER_MISSES
+
+
 # transceiver
 
 class Transceiver:
@@ -362,6 +391,7 @@ class Transceiver:
         self.error_power = ErrorPower()
         self.timing = TimingRecovery()
         self.decoder = ViterbiDecoder()
+        self.detector = MarkerDetector()
         self.reset()
 
     def reset(self):
@@ -383,39 +413,53 @@ class Transceiver:
         self.timing.ki = (TR_GAIN_RESET >> 8) & 0x1F
         self.timing.clear()
         self.decoder.clear()
+        self.detector.clear()
         self.tx_pipe = [0, 0]
-        self.receive_phase = PHASE_IDLE
+        self.tx_phase = PHASE_IDLE
+        self.marker_element = 0
+        self.tx_data = False
+        self.rx_phase = PHASE_IDLE
+        self.pass_view = (PHASE_IDLE, STEP_RESET, False)
+        self.frame_phase = PHASE_IDLE
+        self.power_phase = PHASE_IDLE
         self.tap_writes = []
         self.pending = {"echo": None, "ffe": None, "dfe": None}
+        self.pending_shift = False
         self.pending_decision = 0
         self.rx_valid_holdoff = 0
 
     # registers
 
     def set_phase(self, phase):
-        if phase == self.phase:
-            return
-        if phase == PHASE_ECHO:
-            self.training.load()
-        if phase == PHASE_DATA:
-            self.trellis.clear()
-            self.decoder.clear()
-            self.rx_valid_holdoff = RX_LATENCY
-        self.error_power.clear()
+        """A CTRL.PHASE write. The transmit path takes it at its next frame; RX_PHASE follows it
+        at once in idle and echo training, and otherwise waits for the far end's marker."""
+        lowered = phase < self.phase
         self.phase = phase
+        if phase < PHASE_EQUALIZE:
+            self.rx_phase = phase
+        elif self.rx_phase < PHASE_EQUALIZE or lowered:
+            self.rx_phase = PHASE_EQUALIZE
 
-    def step_field(self, name):
-        return (self.step >> STEP_FIELDS[name]) & 0xF
+    def ctrl(self):
+        """CTRL as read: PHASE, MOD_TRAIN, TX_DATA and RX_PHASE."""
+        return self.phase | (int(self.mod_train) << 4) | (int(self.tx_data) << 8) | (self.rx_phase << 10)
 
-    def unit_steps(self, phase):
+    def read_error_power(self):
+        """ERROR_POWER reads 0 until a frame of the present RX_PHASE has updated it."""
+        return self.error_power.value if self.power_phase == self.rx_phase else 0
+
+    def step_field(self, name, step=None):
+        return ((self.step if step is None else step) >> STEP_FIELDS[name]) & 0xF
+
+    def unit_steps(self, phase, step=None):
         if phase in (PHASE_ECHO, PHASE_EQUALIZE):
-            echo = self.step_field("ECHO_TRAIN")
+            echo = self.step_field("ECHO_TRAIN", step)
         elif phase == PHASE_DATA:
-            echo = self.step_field("ECHO_DATA")
+            echo = self.step_field("ECHO_DATA", step)
         else:
             echo = 0
-        ffe = {PHASE_EQUALIZE: self.step_field("FFE"), PHASE_DATA: self.step_field("FFE_DATA")}.get(phase, 0)
-        dfe = self.step_field("DFE") if phase == PHASE_EQUALIZE else 0
+        ffe = {PHASE_EQUALIZE: self.step_field("FFE", step), PHASE_DATA: self.step_field("FFE_DATA", step)}.get(phase, 0)
+        dfe = self.step_field("DFE", step) if phase == PHASE_EQUALIZE else 0
         return echo, ffe, dfe
 
     def set_timing(self, nominal=None, kp=None, ki=None):
@@ -432,32 +476,57 @@ class Transceiver:
     # transmit frame
 
     def transmit_frame(self, bits=None):
-        """One transmit strobe: returns the sample the front end takes at it, v two frames back."""
+        """One transmit strobe: returns the sample the front end takes at it, v two frames back.
+        The bits are used only in a data frame, the only kind in which the framer is offered a
+        transfer."""
         taken = self.tx_pipe[0]
         self.fifo.push(taken)
         if self.fifo.full_error:
             self.status.add("FIFO_FULL")
 
-        if bits is None:
-            self.status.add("TX_IDLE")
-            bits = 0
+        # phase and marker element of this frame
+        phase = self.phase
+        if phase == PHASE_ECHO and self.tx_phase != PHASE_ECHO:
+            self.training.load()
+        if phase != PHASE_DATA:
+            self.marker_element = 0
+            self.tx_data = False
+        elif self.tx_phase != PHASE_DATA:
+            self.marker_element = 1
+        elif self.marker_element == len(MARKER):
+            self.marker_element = 0
+            self.tx_data = True
+            self.trellis.clear()
+        elif self.marker_element:
+            self.marker_element += 1
+        self.tx_phase = phase
 
-        if self.phase == PHASE_IDLE:
+        if phase == PHASE_IDLE:
             level = 0
+        elif self.marker_element:
+            level = MARKER[self.marker_element - 1]
         else:
             level = self.training.next_symbol()
-        if self.phase == PHASE_DATA:
+        if self.tx_data:
+            if bits is None:
+                self.status.add("TX_IDLE")
+                bits = 0
             level = 2 * self.trellis.encode(bits) - 31
 
-        v = self.precoder.step(level, self.phase == PHASE_DATA)
+        v = self.precoder.step(level, self.tx_data)
         self.tx_pipe = [self.tx_pipe[1], v]
         return taken
 
     # receive frame
 
     def receive_frame(self, sample):
-        """One receive strobe with its sample; returns the frame's record."""
+        """One receive strobe with its sample; returns the frame's record. The frame runs in the
+        RX_PHASE, with the STEP and MOD_TRAIN, that the loop took during the frame before, before
+        that frame's decision, so a marker found on frame g's decision makes frame g + 2 the
+        first of RX_PHASE 3."""
         sample = sat(int(sample), 16)
+        phase, step, mod_train = self.pass_view
+        self.pass_view = (self.rx_phase, self.step, self.mod_train)
         v = self.fifo.pop()
         if self.fifo.empty_error:
             self.status.add("FIFO_EMPTY")
@@ -466,42 +535,57 @@ class Transceiver:
         if self.pending["echo"] is not None:
             self.echo.update(self.pending["echo"])
         # The first frame of echo training reloads the equalizer in place of its update.
-        if self.phase == PHASE_ECHO and self.receive_phase != PHASE_ECHO:
+        if phase == PHASE_ECHO and self.frame_phase != PHASE_ECHO:
             self.ffe.reload()
         elif self.pending["ffe"] is not None:
             self.ffe.update(self.pending["ffe"])
-        self.receive_phase = self.phase
-        if self.pending["dfe"] is not None:
+        # Decisions shift after every frame of phase 2, also with a zero step.
+        if self.pending_shift:
             self.dfe.update(self.pending["dfe"], self.pending_decision)
 
         # products and hub
         y = self.ffe.output(sample)
         echo = self.echo.estimate(v)
-        dfe = self.dfe.output() if self.phase == PHASE_EQUALIZE else 0
+        dfe = self.dfe.output() if phase == PHASE_EQUALIZE else 0
         z = y - echo - dfe
 
-        modulo = self.phase == PHASE_DATA or self.mod_train
+        modulo = phase == PHASE_DATA or mod_train
         d, e, zm = Slicer.decide(z, modulo)
 
         # scaled errors for the next frame's updates
-        echo_step, ffe_step, dfe_step = self.unit_steps(self.phase)
+        echo_step, ffe_step, dfe_step = self.unit_steps(phase, step)
         self.pending = {
             "echo": self.scaled_error(e, echo_step),
             "ffe": self.scaled_error(e, ffe_step),
             "dfe": self.scaled_error(e, dfe_step),
         }
+        self.pending_shift = phase == PHASE_EQUALIZE
         self.pending_decision = d
 
+        if phase != self.power_phase:
+            self.error_power.clear()
         self.error_power.update(e)
-        self.timing.update(d, zm, self.phase >= PHASE_EQUALIZE)
+        self.power_phase = phase
+        self.timing.update(d, zm, phase >= PHASE_EQUALIZE)
 
+        # decoder, cleared by the first frame of phase 3
         rx_bits = None
-        if self.phase == PHASE_DATA:
+        if phase == PHASE_DATA:
+            if self.frame_phase != PHASE_DATA:
+                self.decoder.clear()
+                self.rx_valid_holdoff = TRACEBACK
             leaving = self.decoder.step(zm)
             if self.rx_valid_holdoff > 0:
                 self.rx_valid_holdoff -= 1
             else:
                 rx_bits = leaving
+        self.frame_phase = phase
+
+        # marker detector, on decisions of phase 2 frames
+        found = self.detector.step(d, e, phase == PHASE_EQUALIZE)
+        if found and self.rx_phase == PHASE_EQUALIZE:
+            self.rx_phase = PHASE_DATA
+            self.detector.clear()
 
         # A write lands after this frame's pass has formed its products, and the next pass
         # updates the written value.
@@ -513,7 +597,7 @@ class Transceiver:
         return {
             "v": v, "y": y, "echo": echo, "dfe": dfe, "z": z, "zm": zm, "d": d, "e": e,
             "nco_step": self.timing.nco_step, "error_power": self.error_power.value,
-            "rx_bits": rx_bits,
+            "rx_bits": rx_bits, "phase": phase, "rx_phase": self.rx_phase, "found": found,
         }
 
     # bank writes and images as APB sees them

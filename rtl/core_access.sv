@@ -20,6 +20,8 @@ module core_access
   output logic                   acknowledge,
   output logic [31:0]            acknowledge_data,
   output logic [1:0]             phase,
+  input  logic [1:0]             rx_phase,
+  input  logic                   tx_data,
   output logic                   mod_train,
   output logic [19:0]            step,
   output logic [19:0]            tr_nominal,
@@ -189,7 +191,7 @@ module core_access
   end
 
   assign register_value = ({32{register_select[0]}} & ID_VALUE)
-                        | ({32{register_select[1]}} & {27'd0, mod_train, 2'd0, phase})
+                        | ({32{register_select[1]}} & {20'd0, rx_phase, 1'b0, tx_data, 3'd0, mod_train, 2'd0, phase})
                         | ({32{register_select[2]}} & 32'(status))
                         | ({32{register_select[3]}} & {12'd0, step})
                         | ({32{register_select[4]}} & {12'd0, tr_nominal})

@@ -6,9 +6,10 @@
 // bank, so the last word is released a cycle earlier than in an echo lane.
 // Tap 1 of bank 0 takes the newest decision from the hub, and tap 1 of bank 1
 // the oldest decision of bank 0. A pass adapts, shifting the decisions, when
-// the frame before had a decision-feedback step, and it runs without adapting
-// when only its sum is needed, for a frame in equalizer training. The
-// engine's clock is gated while no pass, access or clearing is in progress.
+// the frame before was in receive phase 2, and it runs without adapting when
+// only its sum is needed, for the first frame of that phase. With a zero step
+// the scaled error is zero, so the decisions shift and the coefficients stay.
+// The engine's clock is gated while no pass, access or clearing is in progress.
 module decision_feedback_bank
   import xcvr_pkg::*;
 (
@@ -18,7 +19,6 @@ module decision_feedback_bank
   input  logic               core_ready,
   input  logic               rx_strobe,
   input  logic [1:0]         phase,
-  input  logic [3:0]         step_dfe,
   input  logic               clear_active,
   input  logic [5:0]         clear_word,
   input  logic [4:0]         incoming,
@@ -61,13 +61,11 @@ module decision_feedback_bank
     .go_distant(go_distant)
   );
 
-  // What the next pass does, from the phase and step taken with the hub's
-  // (the step a cycle after the phase, as the sequencer registers it), and
-  // the newest decision once a frame. The scaled error, which the hub holds
+  // What the next pass does, from the phase taken with the hub's, and the
+  // newest decision once a frame. The scaled error, which the hub holds
   // still through the pass, loads every cycle; it is marked keep so that
   // synthesis leaves one copy in each bank.
   logic               sum_needed;
-  logic               step_taken;
   logic               adapt;
   logic               run;
   logic signed [11:0] error_q;
@@ -76,16 +74,12 @@ module decision_feedback_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_needed <= 1'b0;
-      step_taken <= 1'b0;
       adapt <= 1'b0;
       incoming_q <= '0;
     end else begin
       if (after_go == 4'd6) begin
         sum_needed <= phase == PHASE_EQUALIZE;
-      end
-      if (after_go == 4'd7) begin
-        adapt <= step_taken;
-        step_taken <= step_dfe != 4'd0;
+        adapt <= sum_needed;
       end
       if (after_go == 4'd11) begin
         incoming_q <= incoming;

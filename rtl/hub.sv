@@ -35,6 +35,7 @@ module hub
   output logic signed [11:0]       error_dfe,
   output logic signed [4:0]        decision_half,
   output logic                     equalizer_reload,
+  output logic                     error_small,
   output logic [31:0]              error_power
 );
 
@@ -263,9 +264,13 @@ module hub
     end
   end
 
-  // A new phase reaches the frames up to two frames after CTRL.PHASE is
-  // written, so the register reads 0 from the write until the first frame
-  // of the new phase has updated.
+  // A new phase reaches the frames up to two frames after it is set, so the
+  // register reads 0 from then until the first frame of the new phase has
+  // updated.
   assign error_power = (phase == power_phase) ? power : 32'd0;
+
+  // |e| below 4 levels, for the marker detector, from the square so that the
+  // error register takes no further load
+  assign error_small = square_q[31:16] == 16'd0;
 
 endmodule

@@ -1,10 +1,11 @@
 // Receive frame timing, Viterbi decoder and the receive latency line
 //
-// Each data-mode frame's zm goes to the Viterbi decoder, whose clock is gated
-// outside data mode unless a bank access or the clearing pass needs it. A
-// decoded symbol waits one frame in flops and is offered to the framer at a
-// fixed cycle, 32 frames after its zm, once 36 frames of data mode have passed.
-// The zm of frame n belongs to the symbol whose main cursor was in x[n - 4].
+// The zm of each frame that the loop slices in receive phase 3 goes to the
+// Viterbi decoder, whose clock is gated otherwise unless a bank access or the
+// clearing pass needs it. A decoded symbol waits one frame in flops and is
+// offered to the framer at a fixed cycle, 32 frames after its zm, so the
+// first offer carries the zm of the first frame in phase 3. The zm of frame n
+// belongs to the symbol whose main cursor was in x[n - 4].
 module receive_decoder
   import xcvr_pkg::*;
 (
@@ -12,7 +13,7 @@ module receive_decoder
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        core_ready,
-  input  logic [1:0]  phase,
+  input  logic [1:0]  frame_phase,
   input  logic        z_valid,
   input  logic [11:0] zm,
   input  logic        framer_ready,
@@ -34,7 +35,7 @@ module receive_decoder
   // the framer's ready reaches us through one.
   localparam logic [6:0] FRAME_IDLE = 7'd127;
   localparam logic [6:0] OFFER_CYCLE = 7'(RX_VALID_CYCLE - Z_VALID_CYCLE - 2);
-  localparam logic [5:0] DATA_FRAMES_FULL = 6'(RX_LATENCY);
+  localparam logic [5:0] DATA_FRAMES_FULL = 6'(TRACEBACK);
 
   // local copies of the clearing broadcast and the ready level
   // The ready level comes from the spine and is registered here. z_valid and
@@ -65,7 +66,7 @@ module receive_decoder
   logic [5:0]  data_frames;
   logic [11:0] zm_sample;
 
-  assign frame_start = z_valid & ready & (phase == PHASE_DATA);
+  assign frame_start = z_valid & ready & (frame_phase == PHASE_DATA);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

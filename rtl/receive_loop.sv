@@ -35,6 +35,8 @@ module receive_loop
   output logic [11:0]           zm,
   output logic [19:0]           nco_step,
   output logic [31:0]           error_power,
+  output logic [1:0]            rx_phase,
+  output logic [1:0]            frame_phase,
   output logic                  rx_early,
 
   // equalizer coefficient access
@@ -176,8 +178,7 @@ module receive_loop
     .scan_en(scan_en),
     .core_ready(core_ready),
     .rx_strobe(rx_strobe),
-    .phase(phase),
-    .step_dfe(step_dfe),
+    .phase(rx_phase),
     .clear_active(clear_active),
     .clear_word(clear_word),
     .incoming(decision_half),
@@ -199,8 +200,7 @@ module receive_loop
     .scan_en(scan_en),
     .core_ready(core_ready),
     .rx_strobe(rx_strobe),
-    .phase(phase),
-    .step_dfe(step_dfe),
+    .phase(rx_phase),
     .clear_active(clear_active),
     .clear_word(clear_word),
     .incoming(feedback_link),
@@ -244,8 +244,8 @@ module receive_loop
   // combiner and slicer
   logic signed [Z_BITS-1:0] z;
   logic signed [5:0]        decision;
-  logic [1:0]               frame_phase;
   logic                     modulo;
+  logic                     error_small;
 
   hub #(
     .PAIRS(PAIRS),
@@ -254,7 +254,7 @@ module receive_loop
     .clk(clk),
     .rst_n(rst_n),
     .after_go(after_go),
-    .phase(phase),
+    .phase(rx_phase),
     .mod_train(mod_train),
     .step_echo(step_echo),
     .step_ffe(step_ffe),
@@ -274,7 +274,20 @@ module receive_loop
     .error_dfe(error_dfe),
     .decision_half(decision_half),
     .equalizer_reload(equalizer_reload),
+    .error_small(error_small),
     .error_power(error_power)
+  );
+
+  // receive phase and the far end's marker
+  marker_detector u_marker (
+    .clk(clk),
+    .rst_n(rst_n),
+    .after_go(after_go),
+    .phase(phase),
+    .frame_phase(frame_phase),
+    .decision(decision),
+    .error_small(error_small),
+    .rx_phase(rx_phase)
   );
 
   // timing recovery

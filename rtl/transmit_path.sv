@@ -1,10 +1,12 @@
 // Transmit frame: framer transfer, trellis encoder, training symbols, precoder
 //
-// The transmit frame starts at each accepted strobe. The framer is offered one
-// transfer at a fixed cycle, the bits become a symbol level through the trellis
-// encoder (or the training source), and the precoder turns the level into the
-// frame's sample. That sample goes to the front end at the next strobe, so the
-// front end takes it two strobes after its bits, and into the FIFO with it.
+// The transmit frame starts at each accepted strobe. In a data frame the framer
+// is offered one transfer at a fixed cycle, and the bits become a symbol level
+// through the trellis encoder; other frames send a training symbol, a marker
+// element or zero. The precoder turns the level into the frame's sample. That
+// sample goes to the front end at the next strobe, so the front end takes it
+// two strobes after its bits, and into the FIFO with it. On entering data we
+// send the 52 marker elements first, for the far end's receiver to switch on.
 module transmit_path
   import xcvr_pkg::*;
 (
@@ -18,6 +20,7 @@ module transmit_path
   input  logic        framer_valid,
   output logic        framer_ready,
   output logic [13:0] tx_sample,
+  output logic        tx_data,
   output logic        fifo_push,
   output logic [13:0] fifo_data,
   output logic        tx_early,
@@ -103,8 +106,10 @@ module transmit_path
     end
   end
 
-  // phase of the frame, taken at its strobe
+  // phase of the frame, taken at its strobe, and the marker element it sends
+  // (1 to 52, or 0 outside the marker)
   logic [1:0] frame_phase;
+  logic [5:0] marker_element;
   logic       entering_data;
   logic       entering_echo;
   logic       data_mode;
@@ -112,18 +117,31 @@ module transmit_path
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_phase <= PHASE_IDLE;
+      marker_element <= '0;
       data_mode <= 1'b0;
       entering_data <= 1'b0;
       entering_echo <= 1'b0;
     end else if (frame_start) begin
       frame_phase <= phase;
-      data_mode <= phase == PHASE_DATA;
-      entering_data <= (phase == PHASE_DATA) & (frame_phase != PHASE_DATA);
       entering_echo <= (phase == PHASE_ECHO) & (frame_phase != PHASE_ECHO);
+      entering_data <= (phase == PHASE_DATA) & (marker_element == 6'(MARKER_LENGTH));
+      if (phase != PHASE_DATA) begin
+        marker_element <= '0;
+        data_mode <= 1'b0;
+      end else if (frame_phase != PHASE_DATA) begin
+        marker_element <= 6'd1;
+      end else if (marker_element == 6'(MARKER_LENGTH)) begin
+        marker_element <= '0;
+        data_mode <= 1'b1;
+      end else if (marker_element != 6'd0) begin
+        marker_element <= marker_element + 6'd1;
+      end
     end
   end
 
-  // framer handshake
+  assign tx_data = data_mode;
+
+  // framer handshake, in data frames only
   logic       take;
   logic [3:0] bits;
 
@@ -135,20 +153,27 @@ module transmit_path
       framer_ready <= 1'b0;
       tx_idle <= 1'b0;
     end else begin
-      framer_ready <= frame_cycle == OFFER_CYCLE;
-      tx_idle <= take & ~framer_valid;
+      framer_ready <= (frame_cycle == OFFER_CYCLE) & data_mode;
+      tx_idle <= take & ~framer_valid & data_mode;
     end
   end
 
   // symbol
-  logic [4:0] symbol_index;
-  logic       coding_step;
-  logic       training_step;
-  logic       training_bit;
-  logic [5:0] level;
+  // The training source holds through the marker and runs on in data frames.
+  logic [4:0]  symbol_index;
+  logic        coding_step;
+  logic        training_step;
+  logic        training_bit;
+  logic [63:0] marker_table;
+  logic        marker_frame;
+  logic        marker_negative;
+  logic [5:0]  level;
 
+  assign marker_table = {11'd0, MARKER_NEGATIVE, 1'b0};
+  assign marker_frame = marker_element != 6'd0;
+  assign marker_negative = marker_table[marker_element];
   assign coding_step = take & data_mode;
-  assign training_step = take & (frame_phase != PHASE_IDLE);
+  assign training_step = take & (frame_phase != PHASE_IDLE) & ~marker_frame;
 
   trellis_encoder u_encoder (
     .clk(clk),
@@ -172,11 +197,15 @@ module transmit_path
     if (!rst_n) begin
       level <= 6'd0;
     end else if (take) begin
-      case (frame_phase)
-        PHASE_IDLE: level <= 6'd0;
-        PHASE_DATA: level <= {~symbol_index[4], symbol_index[3:0], 1'b1};
-        default: level <= training_bit ? 6'sd16 : -6'sd16;
-      endcase
+      if (frame_phase == PHASE_IDLE) begin
+        level <= 6'd0;
+      end else if (data_mode) begin
+        level <= {~symbol_index[4], symbol_index[3:0], 1'b1};
+      end else if (marker_frame) begin
+        level <= marker_negative ? -6'sd16 : 6'sd16;
+      end else begin
+        level <= training_bit ? 6'sd16 : -6'sd16;
+      end
     end
   end
 

@@ -142,6 +142,9 @@ module xcvr
   logic [4:0]            tr_kp;
   logic [4:0]            tr_ki;
   logic [31:0]           error_power;
+  logic [1:0]            rx_phase;
+  logic [1:0]            frame_phase;
+  logic                  tx_data;
   logic                  z_valid;
   logic [11:0]           zm;
   logic [STATUS_BITS-1:0] status_events;
@@ -171,6 +174,8 @@ module xcvr
     .acknowledge(acknowledge),
     .acknowledge_data(acknowledge_data),
     .phase(phase),
+    .rx_phase(rx_phase),
+    .tx_data(tx_data),
     .mod_train(mod_train),
     .step(step),
     .tr_nominal(tr_nominal),
@@ -204,7 +209,7 @@ module xcvr
   sequencer u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
-    .phase(phase),
+    .phase(rx_phase),
     .step(step),
     .step_echo(step_echo),
     .step_ffe(step_ffe),
@@ -242,6 +247,8 @@ module xcvr
     .zm(zm),
     .nco_step(nco_step),
     .error_power(error_power),
+    .rx_phase(rx_phase),
+    .frame_phase(frame_phase),
     .rx_early(rx_early),
     .ffe_req(ffe_req),
     .ffe_write(ffe_write),
@@ -275,6 +282,7 @@ module xcvr
     .framer_valid(framer_tx_valid),
     .framer_ready(framer_tx_ready),
     .tx_sample(tx_sample),
+    .tx_data(tx_data),
     .fifo_push(fifo_push),
     .fifo_data(fifo_data),
     .tx_early(tx_early),
@@ -313,7 +321,7 @@ module xcvr
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .core_ready(core_ready),
-    .phase(phase),
+    .frame_phase(frame_phase),
     .z_valid(z_valid),
     .zm(zm),
     .framer_ready(framer_rx_ready),

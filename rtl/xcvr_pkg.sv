@@ -31,6 +31,12 @@ package xcvr_pkg;
   localparam logic [1:0] PHASE_EQUALIZE = 2'd2;
   localparam logic [1:0] PHASE_DATA = 2'd3;
 
+  // data marker: Barker 13 under the outer code (+, +, -, +), bit k - 1 set
+  // where element k is sent as -16
+  localparam int MARKER_LENGTH = 52;
+  localparam logic [MARKER_LENGTH-1:0] MARKER_NEGATIVE = 52'h5_3056_7D4C_0A60;
+  localparam int MARKER_MISSES = 3;
+
   // register addresses
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;

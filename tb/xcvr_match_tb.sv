@@ -112,6 +112,7 @@ module xcvr_match_tb;
 
   // expectations by frame number
   logic [13:0] expected_tx [MAX_FRAMES];
+  logic        expected_tx_ready [MAX_FRAMES];
   logic [19:0] expected_nco [MAX_FRAMES];
   logic        expected_rx_valid [MAX_FRAMES];
   logic [3:0]  expected_rx_data [MAX_FRAMES];
@@ -175,7 +176,8 @@ module xcvr_match_tb;
           fail($sformatf("transmit frame %0d: fe_tx_sample %04h (the cycle before %04h), model %04h",
                          tx_frames - 1, tx_sample_before, tx_sample_earlier, expected_tx[tx_frames - 1]));
       end
-      if (fr_tx_ready !== (tx_frames > 0 && tx_position == READY_CYCLE))
+      // fr_tx_ready only in data frames, after the marker
+      if (fr_tx_ready !== (tx_frames > 0 && tx_position == READY_CYCLE && expected_tx_ready[tx_frames - 1]))
         fail($sformatf("transmit frame %0d cycle %0d: fr_tx_ready %b", tx_frames - 1, tx_position, fr_tx_ready));
     end
     tx_sample_earlier = tx_sample_before;
@@ -244,6 +246,7 @@ module xcvr_match_tb;
 
   task automatic run_frame(input logic [63:0] word, input longint n);
     expected_tx[n] = word[29:16];
+    expected_tx_ready[n] = word[59];
     expected_nco[n] = word[49:30];
     expected_rx_data[n] = word[57:54];
     expected_rx_valid[n] = word[58];
