@@ -13,14 +13,25 @@ Function
 
 Each 96-cycle symbol frame the core receives one sample and transmits one.
 The receive side is an adaptive loop: a 32-tap feed-forward equalizer in
-flops on the raw sample, 720 echo-canceller taps in eight lanes of 90, and
-during equalizer training a 128-tap decision-feedback equalizer. The hub
+flops on the raw sample delayed by two frames, 720 echo-canceller taps in
+eight lanes of 90, and during equalizer training a 128-tap decision-feedback
+equalizer. The hub
 subtracts the echo estimate and the feedback sum from the equalizer output,
 slices and forms the error, and every adaptive unit applies that error before
 its next product. In data mode the far end precodes, so the slicer reduces
 modulo 64 levels and the 64-state Viterbi decoder works on the reduced
 sample. The transmit side encodes the framer's 4 bits into a PAM32 symbol
 and precodes it with the far end's 128 taps.
+
+The two directions change phase separately, because the ends of a line enter
+data at different times. ``CTRL.PHASE`` sets what we transmit, and on entering
+data the transmitter first sends a 52-symbol marker (Barker 13 under a
+four-symbol outer code). The receive side follows its own phase, which stays
+in equalizer training until a detector at the hub finds the far end's marker
+in the decisions, and switches two frames later, on the frame that decides
+the far end's first data symbol. The detector compares the last 51 decisions
+and their errors once a frame, with a popcount spread over three cycles well
+away from the error loop.
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +88,13 @@ There are two frames. The receive frame starts at ``fe_rx_strobe`` and carries
 the echo lanes, both equalizers, the hub, the decoder and timing recovery. The
 transmit frame starts at ``fe_tx_strobe`` and carries the framer transfer, the
 trellis encoder and the precoder pass. The strobes have the same average rate
-and any phase, so the precoded samples reach the echo lanes through a 4-entry
-FIFO that starts with two entries. A receive frame that holds no transmit
-strobe, or two, then neither drops nor repeats a sample.
+and a phase that may drift within one symbol period either way, so the
+precoded samples reach the echo lanes through a 4-entry FIFO that starts with
+two entries. A receive frame that holds no transmit strobe, or two, then
+neither drops nor repeats a sample. Both strobes are taken from the same cycle
+after a core reset, and the equalizer's input is delayed by two frames, so the
+echo lanes already hold every transmit sample whose echo the equalizer can
+hear and the echo is cancelled from lag zero.
 
 Each bank word holds two 32-bit taps. An echo lane reads and writes back 45
 words a frame, 90 of its 96 cycles. The remaining cycles fall in the error
@@ -172,8 +187,8 @@ Latency
 Transmit latency is exactly 2 transmit strobes: one frame for the framer
 transfer and the encoder, one for the precoder pass. Receive latency is
 exactly 36 receive strobes from the sample to ``fr_rx_data``. The equalizer's
-reference tap costs 2 frames, the traceback 32, and the rest is pipeline,
-padded in flops to 36.
+input delay and reference tap cost 4 frames, the traceback 32, and the rest is
+pipeline, padded in flops (one frame) to 36.
 
 Clocks, resets and modes
 ------------------------
@@ -214,9 +229,9 @@ read data behind the acknowledge. The crossings are therefore the request,
 the acknowledge, the core-ready level and the two resets, and each has a
 bounded delay in the constraints rather than a false path.
 
-Clock gates switch off the decision-feedback engines outside equalizer
-training, the equalizer's coefficients while its step is zero, the register
-file between writes and the decoder outside data mode. Scan is full: eight
+Clock gates switch off the decision-feedback engines outside receive phase
+2, the equalizer's coefficients while its step is zero, the register file
+between writes and the decoder outside receive phase 3. Scan is full: eight
 chains on ``clk`` and one on ``pclk``, stitched by placement, with every
 bank's memory enable held low while shifting.
 

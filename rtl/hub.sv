@@ -34,6 +34,8 @@ module hub
   output logic signed [11:0]       error_ffe,
   output logic signed [11:0]       error_dfe,
   output logic signed [4:0]        decision_half,
+  output logic                     equalizer_reload,
+  output logic                     error_small,
   output logic [31:0]              error_power
 );
 
@@ -80,6 +82,17 @@ module hub
       step_echo_q <= pass_step_echo;
       step_ffe_q <= pass_step_ffe;
       step_dfe_q <= pass_step_dfe;
+    end
+  end
+
+  // The equalizer reloads its reset taps in the pass for the first frame of
+  // echo training. The flag stands from here to the next frame's cycle 7,
+  // which covers the equalizer's whole pass.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      equalizer_reload <= 1'b0;
+    end else if (after_go == 4'd7) begin
+      equalizer_reload <= pass_phase == PHASE_ECHO && frame_phase != PHASE_ECHO;
     end
   end
 
@@ -251,9 +264,13 @@ module hub
     end
   end
 
-  // A new phase reaches the frames up to two frames after CTRL.PHASE is
-  // written, so the register reads 0 from the write until the first frame
-  // of the new phase has updated.
+  // A new phase reaches the frames up to two frames after it is set, so the
+  // register reads 0 from then until the first frame of the new phase has
+  // updated.
   assign error_power = (phase == power_phase) ? power : 32'd0;
+
+  // |e| below 4 levels, for the marker detector, from the square so that the
+  // error register takes no further load
+  assign error_small = square_q[31:16] == 16'd0;
 
 endmodule
