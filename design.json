@@ -13,6 +13,7 @@
     "rtl/core_access.sv",
     "rtl/decision_feedback_bank.sv",
     "rtl/echo_lane.sv",
+    "rtl/error_scaler.sv",
     "rtl/fe_interface.sv",
     "rtl/feed_forward_equalizer.sv",
     "rtl/fr_interface.sv",

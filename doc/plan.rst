@@ -127,7 +127,10 @@ coefficient update takes two stages, partial products in carry-save form
 and then the final add with saturation, so the first updated coefficient
 is formed one cycle after loop cycle 6 begins it. The decision-feedback
 banks keep a plain accumulator and form their last product one cycle
-earlier.
+earlier. Their sums cross from the east stack in cycle 2, so the hub
+resolves only the carry out of the 17 bits that the rounding drops, and
+keeps the equalized sample less the feedback term as a sum and a carry row
+that the hub sum of cycle 3 takes in.
 
 .. list-table::
    :header-rows: 1
@@ -158,10 +161,14 @@ hold, never in the loop, and the hold's cycles are free bank cycles. The
 equalizer's newest tap is the only product that needs the new sample, and
 the count from the registered strobe to the hub covers it.
 
-Toward the ten loop banks, stage 5 carries nothing but the step scaling
-and the wire, and keeps at least 1.5 ns of slack at the slow corner, so
+Toward the ten loop banks, stage 5 starts at copies of the hub's error
+register and step registers that feed nothing else, one for the echo lanes
+and one for the decision-feedback banks, and carries nothing but the step
+scaling and the wire. The hub's own error register keeps the equalizer and
+the error power, whose loads would otherwise put a buffer tree in front of
+the scaling. Stage 5 keeps at least 1.5 ns of slack at the slow corner, so
 that the impulse-noise guard's 6-bit magnitude compare and zeroing gate fit
-in it later without a new cycle. The guard's compare reads only the hub's
+in it later without a new cycle. The guard's compare reads only each copy's
 error register, so it runs beside the scaling and adds one gate in series.
 The equalizer's own error path, which also forms its clock enable, is not
 zeroed by the guard.

@@ -3,9 +3,10 @@
 // The hub sums the pair sums, the feedback term and the equalizer output into
 // z, slices it and registers the raw error. The error is then shifted by each
 // unit's step and saturated on its way to the banks, which register it at the
-// end of the same cycle (stage 5 of the error loop). Phase and steps are taken
-// once a frame, as the last products of a pass are formed, so that a pass and
-// its sum always see the same phase.
+// end of the same cycle (stage 5 of the error loop). The echo lanes and the
+// decision-feedback banks each get their own copy of the error register for
+// this. Phase and steps are taken once a frame, as the last products of a pass
+// are formed, so that a pass and its sum always see the same phase.
 module hub
   import xcvr_pkg::*;
 #(
@@ -44,12 +45,8 @@ module hub
   logic [1:0] pass_phase;
   logic       pass_mod_train;
   logic       sum_mod_train;
-  logic [3:0] pass_step_echo;
   logic [3:0] pass_step_ffe;
-  logic [3:0] pass_step_dfe;
-  logic [3:0] step_echo_q;
   logic [3:0] step_ffe_q;
-  logic [3:0] step_dfe_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,50 +64,90 @@ module hub
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_step_echo <= '0;
       pass_step_ffe <= '0;
-      pass_step_dfe <= '0;
-      step_echo_q <= '0;
       step_ffe_q <= '0;
-      step_dfe_q <= '0;
     end else if (after_go == 4'd7) begin
-      pass_step_echo <= step_echo;
       pass_step_ffe <= step_ffe;
-      pass_step_dfe <= step_dfe;
-      step_echo_q <= pass_step_echo;
       step_ffe_q <= pass_step_ffe;
-      step_dfe_q <= pass_step_dfe;
     end
   end
 
-  // feedback term, dfe = round17(sum over both banks), zero outside training
-  logic signed [38:0] feedback_total;
-  logic signed [21:0] feedback_term;
+  // y - dfe, dfe = round17(sum over both banks), zero outside training
+  // The banks' sums arrive from the east stack, so only the carry c out of
+  // their low 17 bits is resolved in this cycle, and y - dfe is kept as a sum
+  // and a carry row for z. With a and b the sums shifted right by 17,
+  // y - dfe = y + ~a + ~b + (2 - c). The counters are written out rather than
+  // taken from carry_save_tree, so that synthesis sees the zeros of the short
+  // row.
+  logic signed [20:0]       feedback_high0;
+  logic signed [20:0]       feedback_high1;
+  logic [18:0]              feedback_low;
+  logic [Z_BITS-1:0]        feedback_correction;
+  logic [Z_BITS-1:0]        equalized_wide;
+  logic [Z_BITS-1:0]        first_sum;
+  logic [Z_BITS-1:0]        first_carry;
+  logic [Z_BITS-1:0]        residual_sum;
+  logic [Z_BITS-1:0]        residual_carry;
+  logic signed [Z_BITS-1:0] residual_sum_q;
+  logic signed [Z_BITS-1:0] residual_carry_q;
 
-  assign feedback_total = 39'(signed'(feedback_sum0)) + 39'(signed'(feedback_sum1)) + 39'sd65536;
+  assign feedback_high0 = feedback_sum0[37:17];
+  assign feedback_high1 = feedback_sum1[37:17];
+  assign feedback_low = 19'(feedback_sum0[16:0]) + 19'(feedback_sum1[16:0]) + 19'd65536;
+  assign feedback_correction = Z_BITS'(2'd2 - feedback_low[18:17]);
+  assign equalized_wide = Z_BITS'(signed'(equalized));
+
+  assign first_sum = equalized_wide ^ ~Z_BITS'(feedback_high0) ^ ~Z_BITS'(feedback_high1);
+  assign first_carry = Z_BITS'({(equalized_wide & ~Z_BITS'(feedback_high0))
+                              | (equalized_wide & ~Z_BITS'(feedback_high1))
+                              | (~Z_BITS'(feedback_high0) & ~Z_BITS'(feedback_high1)), 1'b0});
+  assign residual_sum = first_sum ^ first_carry ^ feedback_correction;
+  assign residual_carry = Z_BITS'({(first_sum & first_carry)
+                                 | (first_sum & feedback_correction)
+                                 | (first_carry & feedback_correction), 1'b0});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      feedback_term <= '0;
+      residual_sum_q <= '0;
+      residual_carry_q <= '0;
     end else if (after_go == 4'd8) begin
       if (frame_phase == PHASE_EQUALIZE) begin
-        feedback_term <= 22'(feedback_total >>> 17);
+        residual_sum_q <= residual_sum;
+        residual_carry_q <= residual_carry;
       end else begin
-        feedback_term <= '0;
+        residual_sum_q <= equalized_wide;
+        residual_carry_q <= '0;
       end
     end
   end
 
-  // z = y - echo - dfe
-  logic signed [Z_BITS-1:0] echo_sum;
+  // The rows take the equalized sample a cycle ahead of z, which the
+  // equalizer allows by registering it four cycles after go.
+  logic [19:0] equalized_taken;
 
-  always_comb begin
-    echo_sum = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      echo_sum = echo_sum + Z_BITS'(signed'(pair_sums[p*23 +: 23]));
+  always_ff @(posedge clk) begin
+    if (after_go == 4'd8) begin
+      equalized_taken <= equalized;
+    end
+    if (rst_n && after_go == 4'd9) begin
+      assert (equalized == equalized_taken);
     end
   end
 
+  // z = y - echo - dfe
+  // The slicer reads its own copy of z, away from the loads of the timing
+  // recovery, and keep stops synthesis from merging the two.
+  logic signed [Z_BITS-1:0] z_next;
+  logic signed [Z_BITS-1:0] slicer_z;
+
+  always_comb begin
+    z_next = residual_sum_q + residual_carry_q;
+    for (int p = 0; p < PAIRS; p++) begin
+      z_next = z_next - Z_BITS'(signed'(pair_sums[p*23 +: 23]));
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       z <= '0;
@@ -118,8 +155,17 @@ module hub
     end else begin
       z_valid <= after_go == 4'd9;
       if (after_go == 4'd9) begin
-        z <= Z_BITS'(signed'(equalized)) - echo_sum - Z_BITS'(feedback_term);
+        z <= z_next;
       end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slicer_z <= '0;
+    end else if (after_go == 4'd9) begin
+      slicer_z <= z_next;
     end
   end
 
@@ -127,28 +173,32 @@ module hub
 
   // slicer: training constellation, or PAM32 after modulo reduction
   logic                     training;
-  logic signed [Z_BITS:0]   training_error;
+  logic signed [15:0]       training_error;
   logic signed [15:0]       error_next;
   logic signed [5:0]        decision_next;
   logic signed [15:0]       error_q;
 
   assign training = frame_phase != PHASE_DATA && !sum_mod_train;
   assign modulo = !training;
-  assign training_error = z[Z_BITS-1] ? (Z_BITS+1)'(z) + 1024 : (Z_BITS+1)'(z) - 1024;
+
+  // The training error is sat16(z -+ 1024). Only a positive z can saturate
+  // high and only a negative one low, so both limits are compares of z
+  // itself, and the offset reaches the low 16 bits alone.
+  assign training_error = slicer_z[15:0] + (slicer_z[Z_BITS-1] ? 16'sd1024 : -16'sd1024);
 
   always_comb begin
     if (training) begin
-      decision_next = z[Z_BITS-1] ? -6'sd16 : 6'sd16;
-      if (training_error > 32767) begin
+      decision_next = slicer_z[Z_BITS-1] ? -6'sd16 : 6'sd16;
+      if (slicer_z > Z_BITS'(33791)) begin
         error_next = 16'sd32767;
-      end else if (training_error < -32768) begin
+      end else if (slicer_z < -Z_BITS'(33792)) begin
         error_next = -16'sd32768;
       end else begin
-        error_next = training_error[15:0];
+        error_next = training_error;
       end
     end else begin
-      decision_next = {z[11:7], 1'b1};
-      error_next = 16'(signed'({1'b0, z[6:0]})) - 16'sd64;
+      decision_next = {slicer_z[11:7], 1'b1};
+      error_next = 16'(signed'({1'b0, slicer_z[6:0]})) - 16'sd64;
     end
   end
 
@@ -191,52 +241,72 @@ module hub
     end
   endfunction
 
-  assign error_echo = scale_error(error_q, step_echo_q);
   assign error_ffe = scale_error(error_q, step_ffe_q);
-  assign error_dfe = scale_error(error_q, step_dfe_q);
+
+  // the same scaling for the loop banks, from their own copies of the error
+  error_scaler u_echo_error (
+    .clk(clk),
+    .rst_n(rst_n),
+    .after_go(after_go),
+    .step(step_echo),
+    .error_next(error_next),
+    .scaled(error_echo)
+  );
+
+  error_scaler u_feedback_error (
+    .clk(clk),
+    .rst_n(rst_n),
+    .after_go(after_go),
+    .step(step_dfe),
+    .error_next(error_next),
+    .scaled(error_dfe)
+  );
 
   // error power, p = p + ((e * e) >> 4) - (p >> 8), restarted from zero by
   // the first frame of a new phase
   logic [1:0]  power_phase;
   logic [31:0] power;
-  logic [23:0] error_digits;
-  logic [31:0] square_sum;
-  logic [31:0] square_carry;
-  logic [31:0] square_sum_q;
-  logic [31:0] square_carry_q;
+  logic        error_sign;
+  logic [14:0] magnitude;
+  logic [31:0] square_rows [16];
+  logic [31:0] square_even;
+  logic [31:0] square_odd;
+  logic [31:0] square_even_q;
+  logic [31:0] square_odd_q;
   logic [31:0] square_q;
   logic [31:0] decayed_q;
   logic [32:0] power_next;
 
-  booth_recoder #(
-    .BITS(16)
-  ) u_error_digits (
-    .value(error_q),
-    .digits(error_digits)
-  );
+  // e * e from the rows of a squarer, as (m + s)^2 = m^2 + s * (2m + 1),
+  // with s the sign of e and m its one's complement when negative. Each row
+  // holds a bit of m squared and its products with the bits above it. The
+  // even and odd rows are summed apart and added in the next cycle.
+  assign error_sign = error_q[15];
+  assign magnitude = error_sign ? ~error_q[14:0] : error_q[14:0];
 
-  booth_multiplier #(
-    .MULTIPLICAND_BITS(16),
-    .DIGITS(8),
-    .ADDENDS(0),
-    .WIDTH(32)
-  ) u_square (
-    .multiplicand(error_q),
-    .digits(error_digits),
-    .addends(32'd0),
-    .sum(square_sum),
-    .carry(square_carry)
-  );
+  always_comb begin
+    for (int i = 0; i < 15; i++) begin
+      square_rows[i] = ((32'(magnitude >> (i + 1)) & {32{magnitude[i]}}) << (2 * i + 2))
+                     | (32'(magnitude[i]) << (2 * i));
+    end
+    square_rows[15] = error_sign ? 32'({magnitude, 1'b1}) : 32'd0;
+    square_even = '0;
+    square_odd = '0;
+    for (int i = 0; i < 8; i++) begin
+      square_even = square_even + square_rows[2 * i];
+      square_odd = square_odd + square_rows[2 * i + 1];
+    end
+  end
 
   assign power_next = {1'b0, decayed_q} + 33'(square_q >> 4);
 
   always_ff @(posedge clk) begin
     if (after_go == 4'd11) begin
-      square_sum_q <= square_sum;
-      square_carry_q <= square_carry;
+      square_even_q <= square_even;
+      square_odd_q <= square_odd;
     end
     if (after_go == 4'd12) begin
-      square_q <= square_sum_q + square_carry_q;
+      square_q <= square_even_q + square_odd_q;
       decayed_q <= (frame_phase == power_phase) ? power - (power >> 8) : 32'd0;
     end
   end

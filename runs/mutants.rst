@@ -52,6 +52,10 @@ Survivors left:
        ``product_last`` stuck at 1
      - not found yet
 
+A rerun on the working tree of 08:12 (copies of the error register, carry-save
+feedback term, squarer) caught the same 27 of 30 and 15 of 20, with the same
+survivors.
+
 Each count passes by one mutant, so there is little margin. An extra bench
 does not count at a release; on the main bench alone the figures are those
 of the first run.

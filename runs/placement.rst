@@ -72,9 +72,112 @@ flops on ``clk`` and 138 on ``pclk``.
 Stage 5 keeps 0.004 ns, not the 1.5 ns that the late change needs. In run
 P2 its worst path spent 2.5 ns in the buffer tree of the hub's error
 register, which feeds every unit that uses the error, before the scaling
-and the wire to the banks (1.6 ns); the P3 path was not read in detail. The next step is a copy of the error register that feeds only the
-scaling toward the banks, placed at the hub, and a scaling stage for each
-stack at its spine end; that RTL change has not been made.
+and the wire to the banks (1.6 ns). The P3 paths are read under P4 to P6.
 
 Not run on P3: global routing, the clock tree and anything after it. Hold
 is not judged before the tree.
+
+P4 to P6: copies of the error register, carry-save feedback term
+-----------------------------------------------------------------
+
+The P3 paths, read in full after the same repair, were these::
+
+    u_hub.error_q[15] -> 5 fanout buffers -> scaling -> u_lane0.error_q[2]    0.004
+      0.30 ns at the register, 2.55 ns of buffers, 2.35 ns scaling, 1.38 ns wire
+    u_dfe0.accumulator[2] -> 39-bit add -> u_hub.feedback_term[19]           -0.386
+      one carry chain from bit 2 to bit 38, broken by two long wires of 0.98 and 0.96 ns
+    u_lane5.accumulator_sum_q[0] -> lane sum -> pair sum -> pair_sum[19]     -0.278
+    u_hub.z[25] -> 4 fanout buffers (1.9 ns) -> slicer -> u_hub.error_q[13]   0.060
+
+The RTL was changed as follows, every change bit-exact at the ports and
+registers (all twelve bench runs and the three comparison runs pass).
+
+* Two copies of the hub's error register, one for the echo lanes and one
+  for the decision-feedback banks (``error_scaler``), load the slicer's
+  error and the steps on the same cycles as the hub and feed only the
+  banks. Each decodes its step as it takes it, so only the error's bits
+  pass through logic in stage 5. The hub's own register keeps the
+  equalizer and the error power.
+* The hub resolves only the carry out of the low 17 bits of the two
+  decision-feedback sums, and keeps the equalized sample less the feedback
+  term as a sum and a carry row, which z takes in place of the feedback
+  term. The equalized sample is registered four cycles after go, so taking
+  it a cycle earlier changes nothing, and an assertion holds that.
+* The slicer reads its own copy of z, and its training limits are compares
+  of z itself rather than of a 28-bit sum.
+* To hold the area, the error power's 16 by 16 Booth multiplier became a
+  squarer (about 1,000 cells in place of 2,700).
+
+P4 was the first form: copies with a plain 4-bit step, and a pair adder
+that took both lanes' sum and carry rows into one carry-save step. Stage 5
+came to 1.458 ns, limited by the decision-feedback copy's step through its
+decode and a 1.39 ns wire. WNS was -0.531 ns on z: synthesis had merged z
+into the slicer's copy, which alone was marked keep, and built z with two
+carry chains because the unsigned residual rows kept it from merging the
+sums. P5 decoded the step and built z from a carry-save tree: stage 5 rose
+to 2.619 ns and the pair sums to +0.900 ns, but the slicer's 28-bit
+training error (3.4 ns) and a 1.7 ns wire to the copies left stage 4 at
+-0.546 ns. P5 also came to 93,797 cells and 1,353,894 um2, which would put
+the starting utilization near 54.9%, outside the floorplan check's 52 +- 2%.
+A run with the slicer's compares was stopped on that count. P6 went back to
+the P3 pair adder, whose carry-save form cost about 1,500 cells, wrote the
+hub's counters out so that synthesis sees their constant rows, and added
+the squarer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P3
+     - P6
+   * - setup WNS after repair (ns)
+     - -0.386
+     - -0.090
+   * - setup WNS before repair (ns)
+     - -2.404
+     - -2.570
+   * - TNS after repair (ns)
+     - -1.3
+     - -0.2
+   * - failing endpoints after repair
+     - 18
+     - 7
+   * - error-loop stage 5 slack (ns)
+     - 0.004
+     - 2.190
+   * - stage 4, slicer to error registers (ns)
+     - 0.060
+     - 2.345
+   * - stage 3, z (ns)
+     - 0.357
+     - 0.496
+   * - decision-feedback term (ns)
+     - -0.386
+     - 1.784
+   * - cells, by unit
+     - 90,526
+     - 89,061
+   * - cell area with scan flops (um2)
+     - 1,320,383
+     - 1,312,798
+   * - starting utilization
+     - 53.9%
+     - 53.6%
+
+On P6 (``make place``, then ``make place-timing``; a last edit of comments
+gave the same synthesized netlist, so the placement stood)::
+
+    setup before repair -2.570 ns, after -0.090 ns, TNS -0.2 ns
+    error-loop stage 5 worst slack 2.190 ns, from u_hub.u_echo_error.error_q[11] to u_lane0.error_q[6]
+    u_receive.gen_pair[1]    2   -0.090  u_pair.pair_sum[19]
+    u_receive.u_dfe0         2   -0.026  u_control.mem_write_data[42]
+    u_access                 1   -0.022  remote_data[18]
+    u_transmit.u_precoder    1   -0.017  partial_carry[14]
+    u_receive.gen_pair[0]    1   -0.002  u_pair.pair_sum[20]
+
+Stage 5 now runs 0.39 ns at the copy's register, 1.7 ns of scaling and
+2.3 ns of wire to the farthest lane. The copies sit 170 to 290 um from the
+hub's error register, beside which the spare cells are placed. The
+floorplan check passes, with channel densities of 0.49 to 0.54.
+
+Not run on P6: global routing, the clock tree and anything after it.

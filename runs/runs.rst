@@ -45,3 +45,30 @@ the floorplan counts it. The records are ``synthesis.rst`` and
      - not run
      - not run
      - 1,320,400
+   * - P4
+     - working tree 07:20, error copies, carry-save pair sums
+     - placement, repaired copy
+     - -0.531 (-3.112 before repair)
+     - -2.3
+     - not judged
+     - not run
+     - not run
+     - 1,343,900
+   * - P5
+     - working tree 07:40, decoded steps
+     - placement, repaired copy
+     - -0.546 (-3.957 before repair)
+     - -6.9
+     - not judged
+     - not run
+     - not run
+     - 1,353,900
+   * - P6
+     - working tree 08:12, squarer, P3 pair adder
+     - placement, repaired copy
+     - -0.090 (-2.570 before repair)
+     - -0.2
+     - not judged
+     - not run
+     - not run
+     - 1,312,800

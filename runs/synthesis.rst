@@ -47,6 +47,12 @@ at six lanes moved as follows.
      - 9,442
      - 1,320,400
      - 7,195
+   * - copies of the error register, carry-save feedback term, squarer
+       (working tree of 08:12, run P6)
+     - 89,061
+     - 9,552
+     - 1,312,800
+     - 7,195
 
 The floorplan's sizes were typed in from the six-lane synthesis of commit
 c6c65d2 (the 01:38 build) and frozen there, as the plan describes. The later growth, about 5%
@@ -55,8 +61,9 @@ of the cell area, is absorbed by the channels and the spine.
 The count stands at about 2.8 times the specification's estimate. The
 largest parts are the six echo lanes (two pipelined multipliers and about
 560 flops each), the feed-forward equalizer (1,632 flops for its 32 samples
-and coefficients), timing recovery (two products a frame, built in
-parallel) and the hub's squarer for the error power. Timing recovery and the
-squarer work once a frame and could be made serial, which would save about
-7,000 cells; that was not done. The sign-off bound on the synthesized
-netlist is 1.5 times the locked 64,000, or 96,000 cells.
+and coefficients) and timing recovery (two products a frame, built in
+parallel). Timing recovery works once a frame and could be made serial;
+that was not done. The hub's error power now uses a squarer, which sums
+only the distinct products of the error's bits (about 1,000 cells in place
+of the 2,700 of a 16 by 16 Booth multiplier). The sign-off bound on the
+synthesized netlist is 1.5 times the locked 64,000, or 96,000 cells.

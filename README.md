@@ -20,12 +20,12 @@ says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | placed, after repair, ideal clocks: setup WNS -0.386 ns (-2.404 ns before repair), TNS -1.3 ns, 18 endpoints | `runs/placement.rst` |
+| core clock | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | placed, after repair, ideal clocks: setup WNS -0.090 ns (-2.570 ns before repair), TNS -0.2 ns, 7 endpoints, within the 5% target | `runs/placement.rst` |
 | throughput | at most 96 cycles a symbol, at least 5.696 Mb/s | 96.00 cycles a symbol, 5.730 Mb/s | bench `workload` |
 | error loop | at most 6 cycles | 6 cycles in the echo lanes, asserted every frame | bench `loop` |
 | latency | 2 transmit, 36 receive symbol periods | exactly 2 and 36, checked on every symbol | bench `latency`, `workload` |
-| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | 0.004 ns at placement: **missed** | `runs/placement.rst` |
-| size | about 32,000 cells, 6 to 10 lanes | 90,526 cells at 6 lanes, 2.8 times the estimate | `runs/synthesis.rst` |
+| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | 2.190 ns at placement, ideal clocks | `runs/placement.rst` |
+| size | about 32,000 cells, 6 to 10 lanes | 89,061 cells at 6 lanes, 2.8 times the estimate | `runs/synthesis.rst` |
 | outline | about 2:1, 52% starting utilization | 2,506.56 x 1,387.26 um (1.81:1), 52% | `make check-floorplan` |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | `make check-floorplan` |
 | hold, both corners | 50 ps uncertainty | not measured on a built tree yet | open |
@@ -45,12 +45,7 @@ simulation), spare cells, and placement, checked in CI against the
 floorplan and scan targets and by `signoff run --early`.
 
 Open, each with its figure in `signoff/pending` or `tb/pending`:
-- Placed setup misses the 5% target by 26 ps (-0.386 ns against -0.36 ns),
-  on the decision-feedback sum into the hub and the pair adders
-  (`place_setup_wns`).
-- Stage 5 of the error loop keeps 0.004 ns at placement, not the 1.5 ns that
-  the impulse-noise guard needs (`stage5_slack`).
-- The synthesized core is 90,526 cells at six lanes, 2.8 times the
+- The synthesized core is 89,061 cells at six lanes, 2.8 times the
   specification's estimate of 32,000 (within the sign-off bound of 96,000);
   `runs/synthesis.rst` says where the cells go.
 - Clock tree with early bank clocks, routing, GDS, the whole sign-off run in
