@@ -12,6 +12,11 @@ detailed_placement
 global_route -end_incremental
 report_worst_slack -min
 
+# Antenna diodes again with a 30% margin on the ratio, since detailed routing
+# lengthens some of the global routes and each repair after it costs a route.
+repair_antennas -ratio_margin 30 -iterations 5
+check_placement -verbose
+
 # Plain fill cells only: the kit's decap cells break M1.b beside some cells,
 # and fill placed ahead of the router leaves it a clean Metal1.
 filler_placement $::env(FILL_CELLS)
