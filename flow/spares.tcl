@@ -1,7 +1,10 @@
 # Spare cells for the late change
-# Gates, multiplexers and scan flops sit beside the hub's error stage and the
-# register file, every input tied. The flops are clocked like their
-# neighbours and join the scan chains, so the change only rewires data pins.
+# Gates, multiplexers and scan flops sit beside each of the hub's two error
+# register copies, which drive stage 5 of the error loop, and beside the
+# register file, every input tied. Each copy's site holds one magnitude
+# compare and a 12-bit zeroing gate with room to spare. The flops are clocked
+# like their neighbours and join the scan chains, so the change only rewires
+# data pins.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -9,9 +12,13 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # sites: name, cells whose place and clock the spares share, and contents
 set sites {
-  hub {u_receive.u_hub.error_q*} {
-    sg13g2_sdfrbpq_1 3 sg13g2_and2_1 16 sg13g2_nand2_1 8 sg13g2_nor2_1 8
-    sg13g2_xor2_1 6 sg13g2_a21oi_1 6 sg13g2_o21ai_1 6 sg13g2_mux2_1 4 sg13g2_inv_1 4
+  echo_error {u_receive.u_hub.u_echo_error.error_q*} {
+    sg13g2_sdfrbpq_1 2 sg13g2_and2_1 14 sg13g2_nand2_1 6 sg13g2_nor2_1 6 sg13g2_xor2_1 5
+    sg13g2_xnor2_1 4 sg13g2_a21oi_1 7 sg13g2_o21ai_1 7 sg13g2_mux2_1 2 sg13g2_inv_1 4
+  }
+  feedback_error {u_receive.u_hub.u_feedback_error.error_q*} {
+    sg13g2_sdfrbpq_1 2 sg13g2_and2_1 14 sg13g2_nand2_1 6 sg13g2_nor2_1 6 sg13g2_xor2_1 5
+    sg13g2_xnor2_1 4 sg13g2_a21oi_1 7 sg13g2_o21ai_1 7 sg13g2_mux2_1 2 sg13g2_inv_1 4
   }
   register_file {u_access.*} {
     sg13g2_sdfrbpq_1 8 sg13g2_mux2_1 8 sg13g2_and2_1 8 sg13g2_nand2_1 4
