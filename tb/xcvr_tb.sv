@@ -18,16 +18,11 @@ module xcvr_tb;
   // data symbols are not checked.
   localparam int FAR_START_SYMBOLS = 4;
 
-  // Window after rst_n rises in which a receive strobe may or may not start a
-  // frame: the clearing pass, then the receive loop's first half-pass, which
-  // ends 161 cycles after the release.
-  localparam int CLEAR_FIRST = 60;
-  localparam int CLEAR_LAST = 170;
-
-  // Echo canceller tap for echo path tap 0. Receive frame n reads the FIFO
-  // entry written at transmit strobe n - 2, the sample the front end took
-  // there, and z[n] refers to x[n - 2].
-  localparam int ECHO_ALIGN = 1;
+  // Both strobes are taken from the 161st cycle after rst_n rises. A strobe
+  // within a cycle of that may or may not start a frame, because the bench
+  // counts cycles from its own process and not from the pin.
+  localparam int TAKE_FIRST = 160;
+  localparam int TAKE_LAST = 162;
 
   // ---------------------------------------------------------------------
   // clocks and ports
@@ -201,7 +196,8 @@ module xcvr_tb;
   endfunction
 
   // Far-end symbol and received sample for receive strobe n. The echo takes
-  // the samples by count: strobe n hears transmit samples n - 1 and older.
+  // the samples by time: strobe n hears every transmit sample taken up to
+  // its own cycle, echo path tap 0 on the newest.
   function automatic logic [15:0] line_sample(longint n);
     logic [3:0] bits;
     int v;
@@ -218,8 +214,8 @@ module xcvr_tb;
     far_check[n % RING] = far_data && n >= far_data_from;
     for (int i = 0; i < 4; i++) far += far_channel[i] * real'(far_history[i]) / 256.0;
     for (int k = 0; k < 9; k++) begin
-      longint m = n - 1 - k;
-      if (m >= 0 && m < tx_taken_count) echo += echo_path[k] * real'(taken[m % RING]) / 256.0;
+      longint m = tx_taken_count - 1 - k;
+      if (m >= 0) echo += echo_path[k] * real'(taken[m % RING]) / 256.0;
     end
     x = 64.0 * (far_gain * far + echo + noise_level * random.normal());
     value = longint'($floor(x + 0.5));
@@ -242,8 +238,8 @@ module xcvr_tb;
   // 0 no frame, 1 frame, 2 either
   function automatic int core_accepts();
     if (core_in_reset) return 0;
-    if (cycle < release_cycle + CLEAR_FIRST) return 0;
-    if (cycle <= release_cycle + CLEAR_LAST) return 2;
+    if (cycle < release_cycle + TAKE_FIRST) return 0;
+    if (cycle <= release_cycle + TAKE_LAST) return 2;
     return 1;
   endfunction
 
@@ -257,6 +253,7 @@ module xcvr_tb;
   longint tx_transfers = 0;
   longint tx_first_transfer = -1;
   longint tx_last_transfer = -1;
+  bit precoder_in_training = 1'b0;
 
   int our_precoder[1:128];
   Transmitter candidates[$];
@@ -351,7 +348,7 @@ module xcvr_tb;
       tx_frames++;
       tx_last_accepted = cycle;
     end else if (fe_tx_sample != 0) begin
-      fail($sformatf("fe_tx_sample %0d right after the clearing pass, expected 0", $signed(fe_tx_sample)));
+      fail($sformatf("fe_tx_sample %0d at the first transmit strobe after a core reset, expected 0", $signed(fe_tx_sample)));
     end
   endfunction
 
@@ -517,15 +514,8 @@ module xcvr_tb;
     fe_tx_strobe = 1'b0;
     fe_rx_sample = 16'(random.next());
 
-    if (line_running && cycle == next_rx) begin
-      if (rx_skip > 0) rx_skip--;
-      else begin
-        fe_rx_strobe = 1'b1;
-        receive_strobe();
-      end
-      rx_index++;
-      schedule_rx();
-    end
+    // A transmit strobe in the same cycle as a receive strobe is heard by
+    // it, so transmit strobes go first.
     if (line_running && cycle == next_tx) begin
       if (tx_skip > 0) tx_skip--;
       else begin
@@ -535,13 +525,22 @@ module xcvr_tb;
       tx_index++;
       schedule_tx();
     end
-    if (cycle == extra_rx) begin
-      fe_rx_strobe = 1'b1;
-      receive_strobe();
-    end
     if (cycle == extra_tx) begin
       fe_tx_strobe = 1'b1;
       transmit_strobe();
+    end
+    if (line_running && cycle == next_rx) begin
+      if (rx_skip > 0) rx_skip--;
+      else begin
+        fe_rx_strobe = 1'b1;
+        receive_strobe();
+      end
+      rx_index++;
+      schedule_rx();
+    end
+    if (cycle == extra_rx) begin
+      fe_rx_strobe = 1'b1;
+      receive_strobe();
     end
 
     framer_transmit();
@@ -724,13 +723,18 @@ module xcvr_tb;
     coefficient = $signed(data[31:5]);
   endtask
 
-  // our precoder, loaded in idle while its history is zero
-  task automatic load_precoder();
-    for (int j = 1; j <= 128; j++) begin
-      if (our_precoder[j] != 0)
-        write_bank(BANK_PRECODER + (j - 1) / 64, ((j - 1) % 64) / 2, (j - 1) % 2, {18'(our_precoder[j]), 14'd0});
-    end
+  // Our precoder. In idle its history is zero and only the taps in use are
+  // written. In training all 128 are written while the history fills, with
+  // junk in the past-output field, which a write must not change.
+  task automatic load_precoder(input bit in_training);
+    longint started = rx_frames;
     foreach (candidates[c]) candidates[c].coefficient = our_precoder;
+    for (int j = 1; j <= 128; j++) begin
+      logic [13:0] junk = in_training ? 14'(random.next()) : 14'd0;
+      if (in_training || our_precoder[j] != 0)
+        write_bank(BANK_PRECODER + (j - 1) / 64, ((j - 1) % 64) / 2, (j - 1) % 2, {18'(our_precoder[j]), junk});
+    end
+    if (in_training) note($sformatf("128 precoder coefficients written in %0d receive frames", rx_frames - started));
   endtask
 
   function automatic void default_precoder();
@@ -767,7 +771,7 @@ module xcvr_tb;
 
   // wait for the core to take accesses again
   task automatic wait_core_ready();
-    wait_cycles(CLEAR_LAST + 20);
+    wait_cycles(TAKE_LAST + 20);
     repeat (4) pclk_tick();
   endtask
 
@@ -794,11 +798,23 @@ module xcvr_tb;
     wait_core_ready();
   endtask
 
+  // Echo canceller tap that takes echo path tap 0 through FFE_COEF[2].
+  // Frame n reads the FIFO entry of transmit strobe n - 2 into tap 0, and
+  // z[n] refers to x[n - 4], which hears transmit strobe n - 4 when the
+  // transmit strobe comes at or before the receive strobe, else n - 5.
+  function automatic int echo_align(real phase);
+    return phase <= 0.0 ? 2 : 3;
+  endfunction
+
+  function automatic int echo_preset(int k);
+    return int'($floor(echo_path[k] * real'(FFE_GAIN) / 4.0 + 0.5));
+  endfunction
+
   // Preload the taps that a trained session would leave, so that startup
   // takes a few hundred frames instead of the canceller's full convergence.
-  task automatic preload_taps();
-    for (int k = 0; k < 9; k++)
-      write_echo_tap(ECHO_ALIGN + k, int'($floor(echo_path[k] * real'(FFE_GAIN) / 4.0 + 0.5)));
+  // Entering echo training reloads the equalizer, so this runs after it.
+  task automatic preload_taps(input int align);
+    for (int k = 0; k < 9; k++) write_echo_tap(align + k, echo_preset(k));
     for (int j = 1; j < 4; j++)
       write_dfe_tap(j, int'($floor(far_channel[j] / far_channel[0] * 16777216.0 + 0.5)));
     write_register(FFE_COEF + 8, FFE_GAIN);
@@ -808,7 +824,10 @@ module xcvr_tb;
   // mode; the far end starts data at the next receive strobe. The taps are
   // read at DFE step 1, not 0: a step of 0 gates the banks' clock and stops
   // their decision history, and the stale feedback sum then upsets the other
-  // units for the hundred frames that the reads take.
+  // units for the hundred frames that the reads take. Where our precoder is
+  // loaded in training, data mode starts right after its last coefficient
+  // write, and the feedback step drops to zero in data mode, where it is
+  // not used.
   task automatic enter_data(input logic [31:0] data_steps);
     int b;
     write_register(STEP, (data_steps & ~32'h000F_0000) | 32'h0001_0000);
@@ -816,12 +835,13 @@ module xcvr_tb;
       read_dfe_tap(j, b);
       far_end.coefficient[j] = b >>> 9;
     end
-    write_register(STEP, data_steps);
+    if (precoder_in_training) load_precoder(1'b1);
     write_control(3, 1'b0);
     @(posedge fe_rx_strobe);
     far_end.set_phase(3);
     far_data = 1'b1;
     far_data_from = rx_frames + FAR_START_SYMBOLS;
+    write_register(STEP, data_steps);
   endtask
 
   task automatic leave_data(input int phase);
@@ -836,10 +856,12 @@ module xcvr_tb;
     start_line_now(phase);
     wait_frames(2);
     default_precoder();
-    load_precoder();
-    preload_taps();
-    write_register(STEP, step_word(6, 6, 0, 8, 11));
+    if (!precoder_in_training) load_precoder(1'b0);
+    write_register(STEP, step_word(0, 6, 0, 8, 11));
     write_control(1, 1'b0);
+    wait_frames(3);
+    preload_taps(echo_align(phase));
+    write_register(STEP, step_word(6, 6, 0, 8, 11));
     wait_frames(40);
     write_control(2, 1'b0);
     wait_frames(train_frames);
@@ -853,6 +875,24 @@ module xcvr_tb;
     if (longint'(data) > limit) fail($sformatf("%s: ERROR_POWER %0d, expected at most %0d", what, data, limit));
   endtask
 
+  task automatic read_equalizer(output int taps[32]);
+    logic [31:0] data;
+    for (int j = 0; j < 32; j++) begin
+      read_register(FFE_COEF + 16'(4 * j), data);
+      taps[j] = $signed(data);
+    end
+  endtask
+
+  // the main tap stays FFE_COEF[2]
+  task automatic expect_main_tap(input string what, output int taps[32]);
+    int largest = 0;
+    read_equalizer(taps);
+    for (int j = 1; j < 32; j++)
+      if ((taps[j] < 0 ? -taps[j] : taps[j]) > (taps[largest] < 0 ? -taps[largest] : taps[largest])) largest = j;
+    if (largest != 2)
+      fail($sformatf("%s: the largest equalizer tap is c[%0d] = %0d, expected c[2] (%0d)", what, largest, taps[largest], taps[2]));
+  endtask
+
   // ---------------------------------------------------------------------
   // runs
 
@@ -862,6 +902,7 @@ module xcvr_tb;
     real per_symbol_rx;
     power_up();
     clear_status(32'h3F);
+    precoder_in_training = 1'b1;
     warm_start(37.0, 200);
     tx_transfers = 0;
     tx_first_transfer = -1;
@@ -987,12 +1028,12 @@ module xcvr_tb;
     wait_frames(80);
 
     // APB reset alone, in the middle of a bank write; the core carries on
-    write_bank(0, 60, 0, 32'h1111_1111);
+    write_bank(0, 60, 0, 32'h1111_1000);
     read_register(STEP, previous);
     fork
       begin
         pclk_tick();
-        apb_access(1'b1, bank_address(0, 60, 0), 32'h2222_2222, data, error, waited, abandoned);
+        apb_access(1'b1, bank_address(0, 60, 0), 32'h2222_2000, data, error, waited, abandoned);
       end
       begin
         repeat (3) @(posedge pclk);
@@ -1008,7 +1049,7 @@ module xcvr_tb;
     if (error || abandoned || data !== previous)
       fail($sformatf("read in the first pclk cycle after preset_n rose: %08h, apb_slverr %b, expected %08h", data, error, previous));
     read_bank(0, 60, 0, data);
-    if (data !== 32'h1111_1111 && data !== 32'h2222_2222)
+    if (data !== 32'h1111_1000 && data !== 32'h2222_2000)
       fail($sformatf("bank word written across preset_n reads %08h, expected the old or the new value", data));
     expect_register(CTRL, 3, "after preset_n alone");
     wait_frames(60);
@@ -1046,9 +1087,8 @@ module xcvr_tb;
     bit error;
     bit abandoned;
     int waited;
+    int waiting = 0;
     power_up();
-    start_line_now(37.0);
-    wait_frames(3);
 
     // accesses under a held rst_n complete at once with no effect
     clk_tick();
@@ -1083,20 +1123,28 @@ module xcvr_tb;
       expect_reset_registers(1'b0, $sformatf("rst_n after %0d writes", odd));
     end
 
-    // preset_n during a pending bank read, then a read in the first pclk
-    // cycle after release
-    write_bank(0, 50, 0, 32'hA5A5_0001);
-    write_bank(1, 51, 1, 32'h5A5A_0002);
+    // From here frames run, so a bank access waits for its bank's free cycle.
+    start_line_now(37.0);
+    wait_frames(3);
+
+    // preset_n while a bank access waits for its slot, then an access in the
+    // first pclk cycle after release: a register write, a bank write or a
+    // read. An abandoned bank write still lands.
+    write_bank(0, 50, 0, 32'hA5A5_6800);
+    write_bank(1, 51, 1, 32'h5A5A_9000);
     write_register(TR_NOMINAL, 32'h0008_1234);
     tr_nominal_now = 32'h0008_1234;
     nco_settled_frame = rx_frames + 3;
     for (int delay = 1; delay <= 12; delay++) begin
-      logic [15:0] address = delay % 3 == 0 ? TR_NOMINAL : bank_address(1, 51, 1);
-      logic [31:0] expected = delay % 3 == 0 ? 32'h0008_1234 : 32'h5A5A_0002;
+      bit pending_write = delay == 8 || delay == 11;
+      logic [15:0] pending_address = pending_write ? bank_address(0, 49, delay % 2) : bank_address(0, 50, 0);
+      logic [31:0] pending_data = {21'(delay * 40503), 11'd0};
+      logic [15:0] address;
+      logic [31:0] expected;
       fork
         begin
           pclk_tick();
-          apb_access(1'b0, bank_address(0, 50, 0), 0, data, error, waited, abandoned);
+          apb_access(pending_write, pending_address, pending_data, data, error, waited, abandoned);
         end
         begin
           repeat (delay) @(posedge pclk);
@@ -1107,16 +1155,52 @@ module xcvr_tb;
           preset_n = 1'b1;
         end
       join
-      if (!abandoned && data !== 32'hA5A5_0001)
-        fail($sformatf("bank read across preset_n completed with %08h, expected %08h", data, 32'hA5A5_0001));
-      apb_access(1'b0, address, 0, data, error, waited, abandoned);
-      if (error || abandoned || data !== expected)
-        fail($sformatf("read of %04h in the first pclk cycle after preset_n (pulse %0d cycles into a bank read): %08h, apb_slverr %b, expected %08h",
-                       address, delay, data, error, expected));
-      expect_register(bank_address(0, 50, 0), 32'hA5A5_0001, "bank read after preset_n");
+      if (abandoned) waiting++;
+      if (!pending_write && !abandoned && data !== 32'hA5A5_6800)
+        fail($sformatf("bank read across preset_n completed with %08h, expected %08h", data, 32'hA5A5_6800));
+
+      case (delay % 3)
+        0: begin
+          address = STEP;
+          expected = 32'h000F_0000 | 32'(delay * 4111);
+        end
+        1: begin
+          address = bank_address(1, 52, delay % 2);
+          expected = {21'(delay * 77773), 11'd0};
+        end
+        default: begin
+          address = delay % 2 ? TR_NOMINAL : bank_address(1, 51, 1);
+          expected = delay % 2 ? 32'h0008_1234 : 32'h5A5A_9000;
+        end
+      endcase
+      if (delay % 3 != 2) begin
+        apb_access(1'b1, address, expected, data, error, waited, abandoned);
+        if (error || abandoned)
+          fail($sformatf("write of %04h in the first pclk cycle after preset_n (pulse %0d cycles into a bank access): apb_slverr %b, abandoned %b",
+                         address, delay, error, abandoned));
+        expect_register(address, expected, "write in the first pclk cycle after preset_n");
+      end else begin
+        apb_access(1'b0, address, 0, data, error, waited, abandoned);
+        if (error || abandoned || data !== expected)
+          fail($sformatf("read of %04h in the first pclk cycle after preset_n (pulse %0d cycles into a bank access): %08h, apb_slverr %b, expected %08h",
+                         address, delay, data, error, expected));
+      end
+      if (pending_write) expect_register(pending_address, pending_data, "bank write abandoned at preset_n");
+      expect_register(bank_address(0, 50, 0), 32'hA5A5_6800, "bank read after preset_n");
       wait_cycles(random.below(200));
     end
+    note($sformatf("%0d of 12 bank accesses were still waiting when preset_n fell", waiting));
+    if (waiting < 4) fail($sformatf("only %0d of 12 bank accesses were still waiting when preset_n fell", waiting));
   endtask
+
+  // Bits of a bank half that an APB write changes. The rest of an echo,
+  // decision feedback or precoder tap keeps what its engine wrote.
+  function automatic logic [31:0] written_bits(int bank);
+    if (bank < LANES) return 32'hFFFF_F800;
+    if (bank < BANK_PRECODER) return 32'hFFFF_FFE0;
+    if (bank < BANK_VITERBI) return 32'hFFFF_C000;
+    return 32'hFFFF_FFFF;
+  endfunction
 
   // a word pattern for bank B, word w, half h
   function automatic logic [31:0] pattern(int bank, int word, int half);
@@ -1192,9 +1276,9 @@ module xcvr_tb;
     write_register(FFE_COEF + 4 * 31, 0);
     write_register(FFE_COEF + 4 * 0, 0);
 
-    // The bank window in idle. Words past those in use, the feedback banks
-    // and the Viterbi bank read back exactly; in the words in use the echo
-    // and precoder passes shift their samples, so only coefficients stay.
+    // The bank window in idle. A write changes only the coefficient of a
+    // tap, in words past those in use too, and in idle the samples, past
+    // outputs and decisions beside them are zero.
     for (int bank = 0; bank < LANES + 5; bank++) begin
       for (int half = 0; half < 2; half++) begin
         write_bank(bank, 63 - bank, half, pattern(bank, 63 - bank, half));
@@ -1203,11 +1287,8 @@ module xcvr_tb;
     end
     for (int bank = 0; bank < LANES + 5; bank++) begin
       for (int half = 0; half < 2; half++) begin
-        logic [31:0] mask = bank < LANES ? 32'hFFFF_F800 : (bank == BANK_PRECODER || bank == BANK_PRECODER + 1) ? 32'hFFFF_C000 : 32'hFFFF_FFFF;
-        expect_register(bank_address(bank, 63 - bank, half), pattern(bank, 63 - bank, half), "bank window, word past use");
-        read_bank(bank, bank, half, data);
-        if ((data & mask) !== (pattern(bank, bank, half) & mask))
-          fail($sformatf("bank window: bank %0d word %0d half %0d reads %08h, expected %08h in the bits %08h", bank, bank, half, data, pattern(bank, bank, half), mask));
+        expect_register(bank_address(bank, 63 - bank, half), pattern(bank, 63 - bank, half) & written_bits(bank), "bank window, word past use");
+        expect_register(bank_address(bank, bank, half), pattern(bank, bank, half) & written_bits(bank), "bank window, word in use");
       end
     end
 
@@ -1269,6 +1350,20 @@ module xcvr_tb;
     // the Viterbi bank wakes for an access in training
     write_bank(BANK_VITERBI, 5, 1, 32'hCAFE_0005);
     expect_register(bank_address(BANK_VITERBI, 5, 1), 32'hCAFE_0005, "Viterbi bank in training");
+
+    // With the strobes stopped the passes stand still, and a coefficient
+    // write keeps the transmit sample or past output that training left
+    // beside it, whatever the write carries in those bits.
+    line_running = 1'b0;
+    wait_cycles(300);
+    read_bank(0, 3, 1, previous);
+    if (previous[10:0] == 0) fail("echo tap 7 holds no transmit sample after training");
+    write_bank(0, 3, 1, {21'(-70001), ~previous[10:0]});
+    expect_register(bank_address(0, 3, 1), {21'(-70001), previous[10:0]}, "echo tap written in training");
+    read_bank(BANK_PRECODER, 5, 0, previous);
+    if (previous[13:0] == 0) fail("precoder tap 11 holds no past output after training");
+    write_bank(BANK_PRECODER, 5, 0, {18'(-1234), ~previous[13:0]});
+    expect_register(bank_address(BANK_PRECODER, 5, 0), {18'(-1234), previous[13:0]}, "precoder tap written in training");
     write_control(0, 1'b0);
 
     // APB during the clearing pass
@@ -1288,7 +1383,7 @@ module xcvr_tb;
     expect_register(FFE_COEF + 8, 32'h0008_0000, "FFE_COEF with no receive strobes");
     for (int bank = 0; bank < LANES + 5; bank += 3) begin
       write_bank(bank, 20, 1, pattern(bank, 20, 1));
-      expect_register(bank_address(bank, 20, 1), pattern(bank, 20, 1), "bank access with no receive strobes");
+      expect_register(bank_address(bank, 20, 1), pattern(bank, 20, 1) & written_bits(bank), "bank access with no receive strobes");
     end
   endtask
 
@@ -1297,13 +1392,14 @@ module xcvr_tb;
     power_up();
     framer_counting = 1'b1;
     far_counting = 1'b1;
-    warm_start(-5.0, 200);
+    warm_start(-60.0, 200);
     wait_frames(120);
 
-    // longer frames, then the transmit strobe moved late
+    // Longer frames, then the transmit strobe moved late. It stays before
+    // the receive strobe, so the echo keeps its alignment.
     rx_period = 131.0;
     wait_frames(80);
-    tx_phase = 70.0;
+    tx_phase = -5.0;
     wait_frames(80);
     rx_period = 96.0;
     wait_frames(80);
@@ -1344,37 +1440,87 @@ module xcvr_tb;
     note($sformatf("%0d decoded symbols checked", rx_checked));
   endtask
 
+  localparam int SHIFTED_TAPS = 48;
+
   task automatic run_phase_sweep();
     logic [31:0] data;
+    longint before_checked;
+    int equalizer[32];
+    int canceller[SHIFTED_TAPS];
     power_up();
     framer_counting = 1'b1;
     rx_period = 96.559;
     warm_start(-2.0, 200);
     wait_frames(40);
     clear_status(32'h3F);
+
+    // transmit strobe before the receive strobe, up to its cycle
     tx_phase_step = 0.01;
+    tx_phase_limit = -0.015;
+    for (int i = 0; i < 4; i++) begin
+      wait_frames(50);
+      expect_error_power_below(6400, $sformatf("transmit phase %0.2f", tx_phase));
+    end
+    before_checked = rx_checked;
+    read_equalizer(equalizer);
+
+    // Once the transmit strobe passes the receive strobe, every receive
+    // sample hears one transmit sample less, so the echo moves by one tap.
+    // The canceller stands still in echo training while the strobe crosses,
+    // and then its trained taps move up by one, as far as the equalizer's
+    // span reaches. The equalizer gets back the taps that echo training
+    // reloaded, and equalizer training settles the rest.
+    for (int i = 0; i < SHIFTED_TAPS; i++) read_echo_tap(i, canceller[i]);
+    write_register(STEP, step_word(0, 6, 0, 8, 11));
+    leave_data(1);
+    tx_phase_limit = 1.005;
+    while (tx_phase < 1.0) wait_frames(1);
+    wait_frames(2);
+    read_status(data);
+    for (int i = 0; i <= SHIFTED_TAPS; i++) write_echo_tap(i, i == 0 ? 0 : canceller[i - 1]);
+    for (int j = 0; j < 32; j++) write_register(FFE_COEF + 16'(4 * j), 32'(equalizer[j]));
+    write_register(STEP, step_word(6, 6, 0, 8, 11));
+    write_control(2, 1'b0);
+    wait_frames(200);
+    enter_data(step_word(6, 6, 0, 8, 0));
+    wait_frames(40);
+
+    // transmit strobe after the receive strobe
     tx_phase_limit = 2.0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 4; i++) begin
       wait_frames(50);
       expect_error_power_below(6400, $sformatf("transmit phase %0.2f", tx_phase));
     end
     read_status(data);
-    note($sformatf("transmit phase swept to %0.2f; %0d decoded symbols checked", tx_phase, rx_checked));
+    note($sformatf("transmit phase swept to %0.2f; %0d decoded symbols checked before the receive strobe, %0d after",
+                   tx_phase, before_checked, rx_checked - before_checked));
+    if (before_checked < 150 || rx_checked - before_checked < 100)
+      fail($sformatf("%0d and %0d decoded symbols checked before and after the receive strobe", before_checked, rx_checked - before_checked));
   endtask
 
-  // echo training from zero taps against an echo 20 dB over the far end
+  // Echo training from zero taps against an echo 20 dB over the far end.
+  // The transmit strobe comes before the receive strobe, so each sample
+  // hears the newest transmit sample at echo path tap 0, and FFE_COEF[0]
+  // passes that lag-zero echo on to z two frames later, where only echo
+  // canceller tap 0 can meet it.
   localparam longint FAR_POWER = 21_800_000;
+  localparam real ECHO_TRAIN_PHASE = -3.0;
+  // FFE_COEF[0] at a quarter of FFE_COEF[2] keeps the largest canceller tap
+  // (tap 3, 928,426) inside its 21 bits.
+  localparam int FFE_PRECURSOR = FFE_GAIN / 4;
 
   task automatic echo_training(input bit mod_train, output logic [31:0] trained, output logic [31:0] residual);
     power_up();
-    start_line_now(37.0);
+    start_line_now(ECHO_TRAIN_PHASE);
     wait_frames(2);
-    write_register(FFE_COEF + 8, FFE_GAIN);
     write_register(STEP, step_word(10, 0, 0, 0, 0));
     write_control(1, mod_train);
-    wait_frames(1000);
+    wait_frames(3);
+    write_register(FFE_COEF + 0, FFE_PRECURSOR);
+    write_register(FFE_COEF + 8, FFE_GAIN);
+    wait_frames(2000);
     write_register(STEP, step_word(9, 0, 0, 0, 0));
-    wait_frames(3000);
+    wait_frames(2000);
     read_register(ERROR_POWER, trained);
 
     // residual with every step at zero and the training slicer
@@ -1385,12 +1531,30 @@ module xcvr_tb;
     note($sformatf("ERROR_POWER %0d after echo training, %0d with the training slicer and adaptation stopped", trained, residual));
   endtask
 
+  // Tap i meets echo path tap i - j through FFE_COEF[j], for j = 0 and 2.
+  function automatic int echo_expected(int tap);
+    real sum = 0.0;
+    if (tap < 9) sum += echo_path[tap] * real'(FFE_PRECURSOR);
+    if (tap >= 2 && tap < 11) sum += echo_path[tap - 2] * real'(FFE_GAIN);
+    return int'($floor(sum / 4.0 + 0.5));
+  endfunction
+
   task automatic run_echo_startup();
     logic [31:0] trained;
     logic [31:0] residual;
+    int coefficient;
+    string taps = "";
     echo_training(1'b0, trained, residual);
     if (longint'(trained) > FAR_POWER * 3 / 2) fail($sformatf("ERROR_POWER %0d after echo training, expected at most %0d", trained, FAR_POWER * 3 / 2));
     if (longint'(residual) > FAR_POWER) fail($sformatf("residual ERROR_POWER %0d, expected at most %0d", residual, FAR_POWER));
+    // within 5% of the largest tap
+    for (int tap = 0; tap < 14; tap++) begin
+      read_echo_tap(tap, coefficient);
+      taps = {taps, $sformatf(" %0d", coefficient)};
+      if (coefficient < echo_expected(tap) - 46000 || coefficient > echo_expected(tap) + 46000)
+        fail($sformatf("echo canceller tap %0d is %0d after training, expected %0d", tap, coefficient, echo_expected(tap)));
+    end
+    note($sformatf("echo canceller taps 0 to 13:%s", taps));
   endtask
 
   task automatic run_echo_modulo();
@@ -1406,8 +1570,12 @@ module xcvr_tb;
     int first[1:4];
     int again[1:4];
     int second[1:4];
+    int equalizer[32];
+    int reloaded[32];
+    longint first_checked;
     power_up();
     warm_start(53.0, 200);
+    expect_main_tap("first training", equalizer);
     wait_frames(250);
     expect_error_power_below(6400, "first data period");
 
@@ -1422,10 +1590,22 @@ module xcvr_tb;
       if (again[j] != first[j])
         fail($sformatf("decision feedback tap %0d changed in data mode: %0d, then %0d", j, first[j], again[j]));
     end
+    expect_main_tap("first data period", equalizer);
+    first_checked = rx_checked;
 
-    // Echo training sees the far end's intersymbol interference as noise,
-    // so the canceller takes a small step until decision feedback is back.
+    // Echo training reloads the equalizer, and we put back the taps it had.
+    // The canceller stands still until then, because every tap would take
+    // the equalizer's missing gain as error. Echo training sees the far
+    // end's intersymbol interference as noise, so the canceller then takes
+    // a small step until decision feedback is back.
+    write_register(STEP, step_word(0, 6, 0, 8, 11));
     leave_data(1);
+    wait_frames(2);
+    read_equalizer(reloaded);
+    for (int j = 0; j < 32; j++)
+      if (reloaded[j] != (j == 2 ? 524288 : 0))
+        fail($sformatf("FFE_COEF[%0d] reads %0d after entering echo training, expected %0d", j, reloaded[j], j == 2 ? 524288 : 0));
+    for (int j = 0; j < 32; j++) write_register(FFE_COEF + 16'(4 * j), 32'(equalizer[j]));
     write_register(STEP, step_word(4, 6, 0, 8, 11));
     wait_frames(40);
     write_register(STEP, step_word(6, 6, 0, 8, 11));
@@ -1435,12 +1615,16 @@ module xcvr_tb;
     // error power near 7,100.
     wait_frames(700);
     enter_data(step_word(6, 6, 0, 8, 0));
+    expect_main_tap("second training", equalizer);
     wait_frames(250);
     expect_error_power_below(6400, "second data period");
+    expect_main_tap("second data period", equalizer);
     for (int j = 1; j <= 4; j++) read_dfe_tap(j, second[j]);
     read_status(data);
     note($sformatf("decision feedback taps 1 to 3: %0d %0d %0d, then %0d %0d %0d", first[1], first[2], first[3], second[1], second[2], second[3]));
-    if (rx_checked < 400) fail($sformatf("only %0d decoded symbols checked", rx_checked));
+    note($sformatf("decoded symbols checked at latency 36: %0d in the first data period, %0d in the second", first_checked, rx_checked - first_checked));
+    if (first_checked < 150 || rx_checked - first_checked < 150)
+      fail($sformatf("%0d and %0d decoded symbols checked in the two data periods, expected at least 150 each", first_checked, rx_checked - first_checked));
   endtask
 
   // The equalizer follows gain drift with a time constant of about 10^5
@@ -1470,6 +1654,7 @@ module xcvr_tb;
 
   task automatic run_fifo_framer();
     logic [31:0] data;
+    logic [31:0] tap_word;
     power_up();
     warm_start(45.0, 200);
     wait_frames(50);
@@ -1495,15 +1680,19 @@ module xcvr_tb;
     if (!data[RX_DROP]) fail("STATUS.RX_DROP not set after fr_rx_valid with fr_rx_ready low");
     clear_status(32'h20);
 
-    // decision feedback bank in data mode
+    // decision feedback bank in data mode; the tap keeps its decision
+    read_bank(BANK_DFE + 1, 17, 1, tap_word);
+    if (tap_word[4:0] == 0) fail("decision feedback tap 100 holds no decision after training");
     write_dfe_tap(100, 4242);
     read_status(data);
-    expect_register(bank_address(BANK_DFE + 1, 17, 1), {27'(4242), 5'd0}, "decision feedback bank in data mode");
+    expect_register(bank_address(BANK_DFE + 1, 17, 1), {27'(4242), tap_word[4:0]}, "decision feedback bank in data mode");
     read_status(data);
     note($sformatf("%0d decoded symbols checked before the FIFO runs", rx_checked));
 
-    // FIFO empty and full; the echo path loses its alignment from here on
+    // FIFO empty and full; the echo path loses its alignment from here on,
+    // and z reaches four frames back, so the last samples are not checked
     far_data = 1'b0;
+    for (longint n = rx_frames - 6; n < rx_frames; n++) far_check[n % RING] = 1'b0;
     tx_skip = 3;
     wait_frames(6);
     status_must |= 1 << FIFO_EMPTY;
