@@ -81,7 +81,7 @@ straight from one.
      - out
      - 1
      - clk
-          - one-cycle pulse, once a transmit frame that carries data
+     - one-cycle pulse, once a transmit frame that carries data
    * - ``fr_rx_data``
      - out
      - 4
@@ -91,7 +91,7 @@ straight from one.
      - out
      - 1
      - clk
-          - one-cycle pulse, once a receive frame in receive phase 3
+     - one-cycle pulse, once a receive frame in receive phase 3
    * - ``fr_rx_ready``
      - in
      - 1
