@@ -15,7 +15,7 @@ RESULTS := $(WORK)/results/ihp-sg13g2/xcvr/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route eco final signoff clock-report check-floorplan check-placed place-timing place-image ci FORCE
+.PHONY: synth floorplan place cts grt route final signoff clock-report check-floorplan check-placed place-timing place-image ci FORCE
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -24,7 +24,6 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/final.odb
 
 # stage inputs
@@ -38,10 +37,9 @@ CTS_INPUTS := $(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/bank_clocks.tcl
   flow/clock_arrival.tcl flow/post_cts.tcl
 GRT_INPUTS := $(BUILD)/4_cts.odb $(SETTINGS) flow/pre_global_route.tcl flow/post_global_route.tcl \
   flow/bank_retune.tcl flow/bank_chain.tcl flow/clock_arrival.tcl
-ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETTINGS) flow/pre_detail_route.tcl flow/post_detail_route.tcl
-ECO_INPUTS := $(BUILD)/5_route.odb $(SETTINGS) flow/eco.tcl flow/fastroute.tcl flow/bank_leads.tcl \
-  flow/bank_chain.tcl flow/clock_arrival.tcl
-FINAL_INPUTS := $(BUILD)/5_eco.odb $(SETTINGS) flow/final_report.tcl flow/layout_image.tcl
+ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETTINGS) flow/pre_detail_route.tcl flow/post_detail_route.tcl \
+  flow/bank_leads.tcl flow/bank_chain.tcl flow/clock_arrival.tcl
+FINAL_INPUTS := $(BUILD)/5_route.odb $(SETTINGS) flow/final_report.tcl flow/layout_image.tcl
 
 # stamps
 # The tool versions count as inputs too.
@@ -62,8 +60,6 @@ $(BUILD)/cts.stamp: $(CTS_INPUTS) FORCE
 $(BUILD)/grt.stamp: $(GRT_INPUTS) FORCE
 	$(call hash_inputs,openroad -version)
 $(BUILD)/route.stamp: $(ROUTE_INPUTS) FORCE
-	$(call hash_inputs,openroad -version)
-$(BUILD)/eco.stamp: $(ECO_INPUTS) FORCE
 	$(call hash_inputs,openroad -version)
 $(BUILD)/final.stamp: $(FINAL_INPUTS) FORCE
 	$(call hash_inputs,openroad -version)
@@ -109,19 +105,10 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(BUILD)/
 
-# repair on extracted parasitics, and routing of the nets it touched
-$(BUILD)/5_eco.odb: $(BUILD)/eco.stamp
-	mkdir -p $(RESULTS)
-	cp $(BUILD)/5_route.odb $(BUILD)/5_route.sdc $(RESULTS)/
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_4_eco.odb $(BUILD)/5_eco.odb
-
 # final database, reports and GDS
-# The finishing step reads 5_route.odb, so the repaired database takes its place.
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	mkdir -p $(RESULTS)
-	cp $(BUILD)/5_eco.odb $(RESULTS)/5_route.odb
-	cp $(BUILD)/5_route.sdc $(RESULTS)/5_route.sdc
+	cp $(BUILD)/5_route.odb $(BUILD)/5_route.sdc $(RESULTS)/
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v

@@ -1,12 +1,62 @@
-# Antenna repair after detailed routing
+# Antenna repair and a repair on the extracted wires, after detailed routing
+# Both run in the routing session, whose router routes only the nets that
+# an edit touched. A router started on the saved database reroutes every net
+# and cannot read back its own off-grid jogs at the bank and port pins.
+
 # Repair diodes need free sites, so the fill makes way for them and comes
 # back before each further detailed route.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  remove_fillers
-  repair_antennas
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  detailed_route {*}$::all_args
-  incr rounds
+proc antenna_rounds {} {
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    remove_fillers
+    repair_antennas
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    detailed_route {*}$::all_args
+    incr rounds
+  }
 }
+
+antenna_rounds
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
+
+# Some long nets route far longer than their global routes, so slew,
+# capacitance, setup and hold are repaired again on extracted parasitics,
+# with margins for the slow corner's higher wire RC at sign-off. The bank
+# clock leads are set again first, by swapping the delay cells beside each
+# bank.
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+define_process_corner -ext_model_index 0 X
+
+proc extract_and_report {spef stage} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  puts "post_detail_route: parasitics extracted $stage the repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts "post_detail_route: [sta::max_slew_violation_count] slew and\
+    [sta::max_capacitance_violation_count] capacitance violations $stage the repair"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(XCVR_SDC)
+set_propagated_clock [all_clocks]
+extract_and_report $spef before
+
+remove_fillers
+global_route -start_incremental
+source $::env(FLOW_DIR)/bank_leads.tcl
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -allow_congestion
+filler_placement $::env(FILL_CELLS)
+check_placement
+detailed_route {*}$::all_args
+antenna_rounds
+global_connect
+
+extract_and_report $spef after

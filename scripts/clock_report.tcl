@@ -1,4 +1,4 @@
-# Clock tree figures of a placed or routed database at the slow and fast corners
+# Clock tree figures and the error loop's stage-5 reserve of a placed or routed database
 
 set repo [file dirname [file dirname [file normalize [info script]]]]
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$repo/build/xcvr/final.odb"}]
@@ -9,6 +9,7 @@ set banks $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # targets
 set bank_lead_slow {0.90 1.00}
 set bank_lead_fast 0.45
+set stage5_reserve 1.5
 set port_groups {fe_ clk fr_ clk apb_ pclk}
 
 proc fail {message} {
@@ -156,8 +157,34 @@ if {[catch {
   if {!$count} {
     fail "no banks in $database"
   }
+
+  # error-loop stage 5 at the slow corner, from the hub's error register
+  # copies to the banks' error registers, which keeps 1.5 ns for the late change
+  set stage5_ends [get_pins -quiet {u_receive.gen_lane*.u_lane.error_q*/D u_receive.u_dfe*.error_q*/D}]
+  if {![llength $stage5_ends]} {
+    fail "no bank error registers found"
+  }
+  set stage5 [lindex [find_timing_paths -path_delay max -group_path_count 1 -to $stage5_ends -corner slow] 0]
+  if {$stage5 eq ""} {
+    fail "no stage-5 path found"
+  }
+  set stage5_start [get_full_name [get_property $stage5 startpoint]]
+  if {![string match {u_receive.u_hub.u_*_error.*} $stage5_start]} {
+    fail "the worst stage-5 path starts at $stage5_start, not at a copy of the error register"
+  }
+  set stage5_slack [get_property $stage5 slack]
+  puts [format "stage 5 slow worst slack %.3f ns, from %s to %s" $stage5_slack $stage5_start \
+    [get_full_name [get_property $stage5 endpoint]]]
+
+  set failures {}
   if {$misses} {
-    fail "$misses of $count bank leads outside the window"
+    lappend failures "$misses of $count bank leads outside the window"
+  }
+  if {$stage5_slack < $stage5_reserve} {
+    lappend failures [format "stage 5 keeps %.3f ns, under %.1f ns" $stage5_slack $stage5_reserve]
+  }
+  if {[llength $failures]} {
+    fail [join $failures "; "]
   }
 } message]} {
   fail $message
