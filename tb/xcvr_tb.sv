@@ -14,9 +14,16 @@ module xcvr_tb;
   localparam int RX_LATENCY = 36;
   localparam int TX_LATENCY = 2;
 
-  // The decoder starts on the last training samples, so the far end's first
-  // data symbols are not checked.
-  localparam int FAR_START_SYMBOLS = 4;
+  // z[n] refers to x[n - 4], and fr_rx_valid stays low for the first 32
+  // frames of receive phase 3
+  localparam int DECISION_DELAY = 4;
+  localparam int DECODER_HOLD = 32;
+
+  // The far end's signal reaches our receiver this many symbols after it
+  // leaves the far end.
+  localparam int FAR_DELAY = 36;
+
+  localparam longint NEVER = 1 << 40;
 
   // Both strobes are taken from the 161st cycle after rst_n rises. A strobe
   // within a cycle of that may or may not start a frame, because the bench
@@ -135,14 +142,37 @@ module xcvr_tb;
   localparam int FFE_GAIN = 873813;
 
   Transmitter far_end = new();
-  int far_history[4] = '{0, 0, 0, 0};
   int taken[RING];
   longint tx_taken_count = 0;
-  bit far_data = 1'b0;
   bit far_counting = 1'b0;
   logic [3:0] far_count = '0;
-  longint far_data_from = 0;
   int clipped = 0;
+
+  // The far end sends frame f with our receive strobe f, and x[n] carries
+  // its frame n - FAR_DELAY at the main cursor.
+  int far_sent[RING];
+  logic [3:0] far_sent_bits[RING];
+  bit far_sent_data[RING];
+
+  // far-end phase changes, each taking effect with the far frame given
+  longint far_change_at[$];
+  int far_change_phase[$];
+  int far_coefficient[1:128];
+
+  // A stretch of far frames that the line does not carry, and received
+  // samples moved by a number of levels.
+  longint far_mute_from = NEVER;
+  longint far_mute_until = NEVER;
+  longint disturbed_sample[$];
+  real disturbance[$];
+
+  // A marker element, 1 to 51, whose received sample is pushed across the
+  // slicer threshold, and one pushed away from it so that its error fails
+  // the detector's test; 0 for none. The wrong decision upsets the feedback
+  // sum of the next two frames too, so it costs three misses, the most that
+  // the detector allows.
+  int marker_error_element = 0;
+  int marker_miss_element = 0;
 
   // strobe schedule: grid point k at grid[k], receive strobe at grid plus
   // jitter, transmit strobe at grid plus tx_phase
@@ -195,7 +225,7 @@ module xcvr_tb;
     line_running = 1'b1;
   endfunction
 
-  // Far-end symbol and received sample for receive strobe n. The echo takes
+  // Far-end frame and received sample for receive strobe n. The echo takes
   // the samples by time: strobe n hears every transmit sample taken up to
   // its own cycle, echo path tap 0 on the newest.
   function automatic logic [15:0] line_sample(longint n);
@@ -205,19 +235,31 @@ module xcvr_tb;
     real echo = 0.0;
     real x;
     longint value;
+    while (far_change_at.size() > 0 && far_change_at[0] <= n) begin
+      if (far_change_phase[0] == 3) far_end.coefficient = far_coefficient;
+      far_end.set_phase(far_change_phase[0]);
+      void'(far_change_at.pop_front());
+      void'(far_change_phase.pop_front());
+    end
     bits = far_counting ? far_count : 4'(random.below(16));
     far_count++;
     v = far_end.frame(bits);
-    for (int i = 3; i > 0; i--) far_history[i] = far_history[i - 1];
-    far_history[0] = v;
-    far_bits[n % RING] = bits;
-    far_check[n % RING] = far_data && n >= far_data_from;
-    for (int i = 0; i < 4; i++) far += far_channel[i] * real'(far_history[i]) / 256.0;
+    far_sent[n % RING] = (n >= far_mute_from && n < far_mute_until) ? 0 : v;
+    far_sent_bits[n % RING] = bits;
+    far_sent_data[n % RING] = far_end.data;
+    if (n >= FAR_DELAY) begin
+      far_bits[n % RING] = far_sent_bits[(n - FAR_DELAY) % RING];
+      far_check[n % RING] = far_sent_data[(n - FAR_DELAY) % RING];
+    end
+    for (int i = 0; i < 4; i++)
+      if (n - FAR_DELAY - i >= 0) far += far_channel[i] * real'(far_sent[(n - FAR_DELAY - i) % RING]) / 256.0;
     for (int k = 0; k < 9; k++) begin
       longint m = tx_taken_count - 1 - k;
       if (m >= 0) echo += echo_path[k] * real'(taken[m % RING]) / 256.0;
     end
     x = 64.0 * (far_gain * far + echo + noise_level * random.normal());
+    foreach (disturbed_sample[i])
+      if (n == disturbed_sample[i]) x += 64.0 * disturbance[i];
     value = longint'($floor(x + 0.5));
     if (value > 32767 || value < -32768) begin
       clipped++;
@@ -232,6 +274,7 @@ module xcvr_tb;
   longint release_cycle = -1000000;
   bit core_in_reset = 1'b1;
   int phase_now = 0;
+  bit mod_now = 1'b0;
   logic [31:0] tr_nominal_now = TR_NOMINAL_RESET;
   longint nco_settled_frame = 0;
 
@@ -260,8 +303,8 @@ module xcvr_tb;
   longint tx_frames = 0;
   longint tx_last_accepted = -1000000;
   logic [3:0] tx_bits[RING];
+  bit tx_ready_seen[RING];
   longint ready_due = -1;
-  int ready_mode = 0;
   logic [13:0] previous_tx_sample = '0;
 
   // Phase changes, each with the first frame that may and the first frame
@@ -269,6 +312,12 @@ module xcvr_tb;
   int change_phase[$];
   longint tx_change_lo[$];
   longint tx_change_hi[$];
+
+  // transmit frames in which CTRL.TX_DATA may and must read 1
+  longint tx_data_from_lo = NEVER;
+  longint tx_data_from_hi = NEVER;
+  longint tx_data_until_lo = NEVER;
+  longint tx_data_until_hi = NEVER;
 
   longint status_must = 0;
   longint status_may = 0;
@@ -308,22 +357,32 @@ module xcvr_tb;
     foreach (candidates[c]) values.push_back(candidates[c].frame(tx_bits[k % RING]));
   endfunction
 
+  // A candidate stays when its value matches and fr_tx_ready came in
+  // exactly its data frames.
   function automatic void check_transmit_output(longint k, logic [13:0] now, logic [13:0] earlier);
     int values[$];
     Transmitter kept[$];
     string list = "";
+    bit ready = tx_ready_seen[(k - TX_LATENCY) % RING];
+    bit value_matched = 1'b0;
     if (k < TX_LATENCY) begin
       if (now != 0 || earlier != 0) fail($sformatf("transmit frame %0d after reset: fe_tx_sample %0d, expected 0", k, $signed(now)));
       return;
     end
     transmit_frame(k - TX_LATENCY, values);
     foreach (candidates[c]) begin
-      if (14'(values[c]) == now && 14'(values[c]) == earlier) kept.push_back(candidates[c]);
-      list = {list, $sformatf(" %0d", values[c])};
+      bit matched = 14'(values[c]) == now && 14'(values[c]) == earlier;
+      value_matched |= matched;
+      if (matched && candidates[c].data == ready) kept.push_back(candidates[c]);
+      list = {list, $sformatf(" %0d%s", values[c], candidates[c].data ? " (data)" : "")};
     end
     if (kept.size() == 0) begin
-      fail($sformatf("transmit strobe of frame %0d: fe_tx_sample %0d (the cycle before: %0d), expected v[%0d] =%s",
-                     k, $signed(now), $signed(earlier), k - TX_LATENCY, list));
+      if (value_matched)
+        fail($sformatf("fr_tx_ready %0s in transmit frame %0d, which %0s data", ready ? "high" : "low",
+                       k - TX_LATENCY, ready ? "carries no" : "carries"));
+      else
+        fail($sformatf("transmit strobe of frame %0d: fe_tx_sample %0d (the cycle before: %0d), expected v[%0d] =%s",
+                       k, $signed(now), $signed(earlier), k - TX_LATENCY, list));
       kept.push_back(candidates[0]);
     end
     if (kept.size() > 8) kept = kept[0:7];
@@ -340,16 +399,15 @@ module xcvr_tb;
       if (early && accepts != 0) status_must |= 1 << TX_EARLY;
       return;
     end
-    // the frame starts here unless the clearing pass still runs
+    // The frame starts here unless the clearing pass still runs. Frames
+    // after a reset are idle, so a strobe that may start one is counted.
     ready_due = cycle + READY_CYCLE;
-    ready_mode = accepts;
-    if (accepts == 1) begin
-      check_transmit_output(tx_frames, fe_tx_sample, previous_tx_sample);
-      tx_frames++;
-      tx_last_accepted = cycle;
-    end else if (fe_tx_sample != 0) begin
+    tx_ready_seen[tx_frames % RING] = 1'b0;
+    if (accepts == 1) check_transmit_output(tx_frames, fe_tx_sample, previous_tx_sample);
+    else if (fe_tx_sample != 0)
       fail($sformatf("fe_tx_sample %0d at the first transmit strobe after a core reset, expected 0", $signed(fe_tx_sample)));
-    end
+    tx_frames++;
+    tx_last_accepted = cycle;
   endfunction
 
   // The framer offers its symbol in every cycle and moves to the next one
@@ -368,13 +426,9 @@ module xcvr_tb;
     if (!checking) return;
     if (fr_tx_ready !== 1'b0 && cycle != ready_due) fail("fr_tx_ready outside cycle 4 of a transmit frame");
     if (cycle != ready_due) return;
-    if (ready_mode == 1 && fr_tx_ready !== 1'b1) fail("fr_tx_ready missing in cycle 4 of a transmit frame");
-    if (ready_mode == 2) begin
-      if (fr_tx_ready !== 1'b1) return;
-      tx_frames++;
-      tx_last_accepted = cycle - READY_CYCLE;
-    end
+    if (fr_tx_ready !== 1'b1 && fr_tx_ready !== 1'b0) fail("fr_tx_ready unknown in cycle 4 of a transmit frame");
     if (fr_tx_ready !== 1'b1) return;
+    tx_ready_seen[(tx_frames - 1) % RING] = 1'b1;
     framer_advance = 1'b1;
     if (framer_valid) begin
       tx_bits[(tx_frames - 1) % RING] = fr_tx_data;
@@ -406,20 +460,23 @@ module xcvr_tb;
   longint core_frames = 0;
   longint core_frames_unsure = 0;
 
-  // data-mode interval in receive frame numbers, with its uncertain edges
-  longint data_from_lo = 1 << 40;
-  longint data_from_hi = 1 << 40;
-  longint data_until_lo = 1 << 40;
-  longint data_until_hi = 1 << 40;
+  // Receive phase 3 starts exactly with frame rx_data_first, which the far
+  // end's marker sets, and ends with a CTRL write in a window of frames.
+  // Decoded symbols come from DECODER_HOLD frames after its start.
+  longint rx_data_first = NEVER;
+  longint rx_data_until_lo = NEVER;
+  longint rx_data_until_hi = NEVER;
   longint rx_change_lo = -1;
   longint rx_change_hi = -1;
+  bit rx_compare = 1'b1;
+  bit rx_first_valid_seen = 1'b0;
 
   function automatic bit data_possible(longint n);
-    return n >= data_from_lo && n <= data_until_hi;
+    return n >= rx_data_first + DECODER_HOLD && n <= rx_data_until_hi;
   endfunction
 
   function automatic bit data_certain(longint n);
-    return n >= data_from_hi && n < data_until_lo;
+    return n >= rx_data_first + DECODER_HOLD && n < rx_data_until_lo;
   endfunction
 
   function automatic longint current_frame();
@@ -475,8 +532,9 @@ module xcvr_tb;
         fail($sformatf("fr_rx_valid in cycle %0d of receive frame %0d, expected cycle %0d", position, n, VALID_CYCLE));
       if (valid_seen[n % RING]) begin
         fail($sformatf("second fr_rx_valid in receive frame %0d", n));
-      end else if (!(data_possible(n) && data_possible(symbol))) begin
-        fail($sformatf("fr_rx_valid in receive frame %0d, which is not 36 frames into data mode", n));
+      end else if (!data_possible(n)) begin
+        fail($sformatf("fr_rx_valid in receive frame %0d, outside frames %0d to %0d of receive phase 3", n,
+                       rx_data_first + DECODER_HOLD, rx_data_until_hi));
       end else begin
         valid_seen[n % RING] = 1'b1;
         if (!fr_rx_ready) status_must |= 1 << RX_DROP;
@@ -485,7 +543,14 @@ module xcvr_tb;
           if (rx_first_delivery < 0) rx_first_delivery = cycle;
           rx_last_delivery = cycle;
         end
-        if (symbol >= 0 && far_check[symbol % RING] && data_certain(symbol)) begin
+        if (n == rx_data_first + DECODER_HOLD) begin
+          rx_first_valid_seen = 1'b1;
+          note($sformatf("first fr_rx_valid in receive frame %0d with %04b, the far end's first data symbol, main cursor in x[%0d]",
+                         n, fr_rx_data, symbol));
+          if (!far_check[symbol % RING] || (symbol >= 1 && far_check[(symbol - 1) % RING]))
+            fail($sformatf("x[%0d] does not carry the far end's first data symbol", symbol));
+        end
+        if (rx_compare && far_check[symbol % RING]) begin
           rx_checked++;
           if (fr_rx_data !== far_bits[symbol % RING]) begin
             rx_wrong++;
@@ -498,8 +563,8 @@ module xcvr_tb;
       fail("fr_rx_valid unknown");
     end
 
-    if (position == VALID_CYCLE + 1 && !valid_seen[n % RING] && data_certain(n) && data_certain(symbol) && symbol >= data_from_hi)
-      fail($sformatf("fr_rx_valid missing in cycle %0d of receive frame %0d in data mode", VALID_CYCLE, n));
+    if (position == VALID_CYCLE + 1 && !valid_seen[n % RING] && data_certain(n))
+      fail($sformatf("fr_rx_valid missing in cycle %0d of receive frame %0d in receive phase 3", VALID_CYCLE, n));
 
     if (rx_drop_every > 0) rx_ready_low = random.below(rx_drop_every) == 0;
   endfunction
@@ -655,6 +720,19 @@ module xcvr_tb;
     while (rx_frames < target) @(posedge clk);
   endtask
 
+  // Close to the far end's switch CTRL is read back to back, so RX_PHASE
+  // is seen to change in the frame that decides marker element 51.
+  task automatic watch_frames(input longint count);
+    logic [31:0] data;
+    longint target = rx_frames + count;
+    while (rx_frames < target) begin
+      if (rx_data_first != NEVER && rx_frames >= rx_data_first - 5 && rx_frames <= rx_data_first + 1)
+        expect_control("around the far end's marker", data);
+      else
+        @(posedge clk);
+    end
+  endtask
+
   task automatic read_status(output logic [31:0] data);
     read_register(STATUS, data);
     if ((data & ~status_may & ~status_must) != 0 || (data & status_must) != status_must)
@@ -666,33 +744,75 @@ module xcvr_tb;
     status_must &= ~longint'(bits);
   endtask
 
-  // CTRL writes open a window of frames in which the new phase may start
+  // CTRL writes open a window of frames in which the new phase may start.
+  // A write that lowers the phase ends receive phase 3.
   task automatic write_control(input int phase, input bit mod_train);
     bit change = phase != phase_now;
+    bit ends_receive = rx_data_first != NEVER && rx_data_until_lo == NEVER && (phase < 2 || (phase == 2 && phase_now == 3));
     if (change) begin
-      nco_settled_frame = 1 << 40;
+      nco_settled_frame = NEVER;
       change_phase.push_back(phase);
       tx_change_lo.push_back(tx_frames - 2);
       tx_change_hi.push_back(-1);
       rx_change_lo = rx_frames - 1;
       if (phase == 3) begin
-        data_from_lo = rx_change_lo;
-        data_from_hi = 1 << 40;
-        data_until_lo = 1 << 40;
-        data_until_hi = 1 << 40;
+        tx_data_from_lo = tx_change_lo[$] + MARKER_LENGTH;
+        tx_data_from_hi = NEVER;
+        tx_data_until_lo = NEVER;
+        tx_data_until_hi = NEVER;
       end else if (phase_now == 3) begin
-        data_until_lo = rx_change_lo;
+        tx_data_until_lo = tx_change_lo[$];
       end
+      if (ends_receive) rx_data_until_lo = rx_change_lo;
     end
+    mod_now = mod_train;
     write_register(CTRL, 32'(phase) | (32'(mod_train) << 4));
     if (change) begin
       tx_change_hi[$] = tx_frames;
       rx_change_hi = rx_frames;
-      if (phase == 3) data_from_hi = rx_change_hi;
-      if (phase_now == 3) data_until_hi = rx_change_hi;
+      if (phase == 3) tx_data_from_hi = tx_frames + MARKER_LENGTH;
+      if (phase_now == 3) tx_data_until_hi = tx_frames;
+      if (ends_receive) rx_data_until_hi = rx_change_hi;
       phase_now = phase;
       nco_settled_frame = rx_frames + 2;
     end
+  endtask
+
+  // CTRL.RX_PHASE while receive frame m runs, and CTRL.TX_DATA while
+  // transmit frame k runs; -1 where either value may show
+  function automatic int rx_phase_expected(longint m);
+    if (m >= rx_change_lo && m <= rx_change_hi + 1) return -1;
+    if (rx_data_first != NEVER) begin
+      if (m == rx_data_first - 2) return -1;
+      if (m > rx_data_first - 2 && m < rx_data_until_lo) return 3;
+    end
+    return phase_now < 2 ? phase_now : 2;
+  endfunction
+
+  function automatic int tx_data_expected(longint k);
+    if (k >= tx_data_from_hi && k < tx_data_until_lo) return 1;
+    if (k < tx_data_from_lo || k >= tx_data_until_hi) return 0;
+    return -1;
+  endfunction
+
+  // Every field of CTRL. RX_PHASE and TX_DATA are checked where they
+  // cannot change while the read crosses into the core.
+  task automatic expect_control(input string what, output logic [31:0] data);
+    longint rx_start = current_frame();
+    longint tx_start = tx_frames - 1;
+    int rx_phase;
+    int tx_data;
+    read_register(CTRL, data);
+    rx_phase = rx_phase_expected(rx_start);
+    if (rx_phase_expected(current_frame()) != rx_phase) rx_phase = -1;
+    tx_data = tx_data_expected(tx_start);
+    if (tx_data_expected(tx_frames - 1) != tx_data) tx_data = -1;
+    if (data[1:0] != 2'(phase_now) || data[4] != mod_now || (data & ~32'h0000_0D13) != 0)
+      fail($sformatf("%s: CTRL reads %08h, expected PHASE %0d and MOD_TRAIN %0d", what, data, phase_now, mod_now));
+    if (rx_phase >= 0 && data[11:10] != 2'(rx_phase))
+      fail($sformatf("%s: CTRL.RX_PHASE reads %0d in receive frame %0d, expected %0d", what, data[11:10], rx_start, rx_phase));
+    if (tx_data >= 0 && data[8] != tx_data[0])
+      fail($sformatf("%s: CTRL.TX_DATA reads %0d in transmit frame %0d, expected %0d", what, data[8], tx_start, tx_data));
   endtask
 
   task automatic write_bank(input int bank, input int word, input int half, input logic [31:0] data);
@@ -747,19 +867,28 @@ module xcvr_tb;
     our_precoder[128] = 131071;
   endfunction
 
+  // what the bench expects of the core after a core reset
+  function automatic void forget_core();
+    phase_now = 0;
+    mod_now = 1'b0;
+    tr_nominal_now = TR_NOMINAL_RESET;
+    status_must = 0;
+    status_may = 0;
+    rx_data_first = NEVER;
+    rx_data_until_lo = NEVER;
+    rx_data_until_hi = NEVER;
+    tx_data_from_lo = NEVER;
+    tx_data_from_hi = NEVER;
+    tx_data_until_lo = NEVER;
+    tx_data_until_hi = NEVER;
+    reset_transmit_model();
+  endfunction
+
   task automatic reset_core(input int cycles);
     clk_tick();
     rst_n = 1'b0;
     core_in_reset = 1'b1;
-    phase_now = 0;
-    tr_nominal_now = TR_NOMINAL_RESET;
-    status_must = 0;
-    status_may = 0;
-    data_from_lo = 1 << 40;
-    data_from_hi = 1 << 40;
-    data_until_lo = 1 << 40;
-    data_until_hi = 1 << 40;
-    reset_transmit_model();
+    forget_core();
     wait_cycles(cycles);
     clk_tick();
     rst_n = 1'b1;
@@ -820,39 +949,80 @@ module xcvr_tb;
     write_register(FFE_COEF + 8, FFE_GAIN);
   endtask
 
-  // Send b >> 9 of the decision feedback taps to the far end and enter data
-  // mode; the far end starts data at the next receive strobe. The taps are
-  // read at DFE step 1, not 0: a step of 0 gates the banks' clock and stops
-  // their decision history, and the stale feedback sum then upsets the other
-  // units for the hundred frames that the reads take. Where our precoder is
-  // loaded in training, data mode starts right after its last coefficient
-  // write, and the feedback step drops to zero in data mode, where it is
-  // not used.
-  task automatic enter_data(input logic [31:0] data_steps);
+  // The far end takes a new phase from its frame at on. Entering data sends
+  // its marker, which fixes our first receive phase 3 frame unless the line
+  // breaks it.
+  function automatic void far_phase(input longint at, input int phase, input bit broken = 1'b0);
+    far_change_at.push_back(at);
+    far_change_phase.push_back(phase);
+    if (phase == 3 && marker_error_element > 0) begin
+      disturbed_sample.push_back(at + FAR_DELAY + marker_error_element - 1);
+      disturbance.push_back(-1.25 * real'(marker_level(marker_error_element)));
+    end
+    if (phase == 3 && marker_miss_element > 0) begin
+      disturbed_sample.push_back(at + FAR_DELAY + marker_miss_element - 1);
+      disturbance.push_back(0.5 * real'(marker_level(marker_miss_element)));
+    end
+    if (phase == 3 && !broken) begin
+      rx_data_first = at + FAR_DELAY + MARKER_LENGTH + DECISION_DELAY;
+      rx_data_until_lo = NEVER;
+      rx_data_until_hi = NEVER;
+      rx_first_valid_seen = 1'b0;
+      note($sformatf("far end enters data with frame %0d, so receive phase 3 starts with frame %0d", at, rx_data_first));
+    end
+  endfunction
+
+  // Send b >> 9 of the decision feedback taps to the far end and enter data.
+  // The far end enters data far_after frames after our CTRL write, or
+  // before it where far_after is below zero. The feedback step is zero from
+  // here, so the taps hold still while they are read, and the banks keep
+  // shifting their decisions until receive phase 3. Where our precoder is
+  // loaded in training, data starts right after its last coefficient write.
+  task automatic enter_data(input logic [31:0] data_steps, input int far_after);
+    logic [31:0] data;
     int b;
-    write_register(STEP, (data_steps & ~32'h000F_0000) | 32'h0001_0000);
+    write_register(STEP, data_steps & ~32'h000F_0000);
     for (int j = 1; j <= 128; j++) begin
       read_dfe_tap(j, b);
-      far_end.coefficient[j] = b >>> 9;
+      far_coefficient[j] = b >>> 9;
+    end
+    if (far_after < 0) begin
+      far_phase(rx_frames, 3);
+      watch_frames(-far_after);
+      expect_control("far end in data first", data);
+      if (rx_frames > rx_data_first + 2 && data !== (32'(phase_now) | 32'h0000_0C00))
+        fail($sformatf("CTRL reads %08h with the far end in data first, expected %08h", data, 32'(phase_now) | 32'h0000_0C00));
     end
     if (precoder_in_training) load_precoder(1'b1);
     write_control(3, 1'b0);
-    @(posedge fe_rx_strobe);
-    far_end.set_phase(3);
-    far_data = 1'b1;
-    far_data_from = rx_frames + FAR_START_SYMBOLS;
+    if (far_after >= 0) far_phase(rx_frames + far_after, 3);
     write_register(STEP, data_steps);
   endtask
 
-  task automatic leave_data(input int phase);
+  // We leave data first, and the far end far_after frames later.
+  task automatic leave_data(input int phase, input int far_phase_next, input int far_after);
     write_control(phase, 1'b0);
-    @(posedge fe_rx_strobe);
-    far_end.set_phase(2);
-    far_data = 1'b0;
+    far_phase(rx_frames + far_after, far_phase_next);
   endtask
 
-  // warm start: idle, echo training, equalizer training, data
-  task automatic warm_start(input real phase, input int train_frames);
+  // Waits for the far end's first data symbol on fr_rx_data.
+  task automatic wait_receive_data();
+    if (rx_data_first == NEVER) begin
+      fail("no far-end marker to wait for");
+      return;
+    end
+    watch_frames(rx_data_first + DECODER_HOLD + 2 - rx_frames);
+    if (!rx_first_valid_seen) fail($sformatf("no fr_rx_valid in receive frame %0d", rx_data_first + DECODER_HOLD));
+  endtask
+
+  // warm start: idle, echo training, equalizer training, then data
+  task automatic warm_start(input real phase, input int train_frames, input int far_after);
+    train_start(phase, train_frames);
+    enter_data(step_word(6, 6, 0, 8, 0), far_after);
+    wait_receive_data();
+  endtask
+
+  task automatic train_start(input real phase, input int train_frames);
     start_line_now(phase);
     wait_frames(2);
     default_precoder();
@@ -865,7 +1035,6 @@ module xcvr_tb;
     wait_frames(40);
     write_control(2, 1'b0);
     wait_frames(train_frames);
-    enter_data(step_word(6, 6, 0, 8, 0));
   endtask
 
   task automatic expect_error_power_below(input longint limit, input string what);
@@ -903,7 +1072,7 @@ module xcvr_tb;
     power_up();
     clear_status(32'h3F);
     precoder_in_training = 1'b1;
-    warm_start(37.0, 200);
+    warm_start(37.0, 200, 20);
     tx_transfers = 0;
     tx_first_transfer = -1;
     rx_delivered = 0;
@@ -969,18 +1138,10 @@ module xcvr_tb;
         #(clk_period / 4.0 + 0.01);
         rst_n = 1'b0;
         core_in_reset = 1'b1;
+        forget_core();
       end
     join
     if (abandoned) fail($sformatf("%s: the bank read pending at rst_n did not complete", what));
-    phase_now = 0;
-    tr_nominal_now = TR_NOMINAL_RESET;
-    status_must = 0;
-    status_may = 0;
-    data_from_lo = 1 << 40;
-    data_from_hi = 1 << 40;
-    data_until_lo = 1 << 40;
-    data_until_hi = 1 << 40;
-    reset_transmit_model();
 
     // accesses while rst_n is held, once the ready level has crossed
     repeat (4) pclk_tick();
@@ -1024,7 +1185,7 @@ module xcvr_tb;
     bit abandoned;
     int waited;
     power_up();
-    warm_start(37.0, 200);
+    warm_start(37.0, 200, 0);
     wait_frames(80);
 
     // APB reset alone, in the middle of a bank write; the core carries on
@@ -1051,7 +1212,8 @@ module xcvr_tb;
     read_bank(0, 60, 0, data);
     if (data !== 32'h1111_1000 && data !== 32'h2222_2000)
       fail($sformatf("bank word written across preset_n reads %08h, expected the old or the new value", data));
-    expect_register(CTRL, 3, "after preset_n alone");
+    expect_control("after preset_n alone", data);
+    if (data !== 32'h0000_0D03) fail($sformatf("CTRL reads %08h in data at both ends, expected 00000D03", data));
     wait_frames(60);
     expect_error_power_below(6400, "data mode after preset_n alone");
 
@@ -1066,7 +1228,7 @@ module xcvr_tb;
     rst_n = 1'b0;
     preset_n = 1'b0;
     core_in_reset = 1'b1;
-    reset_transmit_model();
+    forget_core();
     wait_cycles(20);
     clk_tick();
     rst_n = 1'b1;
@@ -1094,7 +1256,7 @@ module xcvr_tb;
     clk_tick();
     rst_n = 1'b0;
     core_in_reset = 1'b1;
-    reset_transmit_model();
+    forget_core();
     repeat (4) pclk_tick();
     for (int i = 0; i < 5; i++) begin
       pclk_tick();
@@ -1319,7 +1481,7 @@ module xcvr_tb;
     tx_skip = 2;
     wait_frames(6);
     read_status(data);
-    if (data[5:0] !== 6'b011111) fail($sformatf("STATUS reads %02h after early strobes, an idle framer and FIFO runs, expected 1F", data));
+    if (data[5:0] !== 6'b001111) fail($sformatf("STATUS reads %02h after early strobes, an idle framer and FIFO runs, expected 0F", data));
     clear_status(32'h0000_0011);
     status_may = 32'h0E;
     read_status(data);
@@ -1337,6 +1499,8 @@ module xcvr_tb;
     read_register(ERROR_POWER, data);
     if (previous < 32'd100000 || data > previous / 4)
       fail($sformatf("ERROR_POWER %0d before and %0d right after a phase change, expected a large value cleared", previous, data));
+    expect_control("echo training", data);
+    if (data !== 32'h0000_0401) fail($sformatf("CTRL reads %08h in echo training, expected 00000401", data));
 
     // in echo training an APB write is kept and adapted on top
     write_register(STEP, step_word(9, 0, 0, 0, 0));
@@ -1392,7 +1556,7 @@ module xcvr_tb;
     power_up();
     framer_counting = 1'b1;
     far_counting = 1'b1;
-    warm_start(-60.0, 200);
+    warm_start(-60.0, 200, -150);
     wait_frames(120);
 
     // Longer frames, then the transmit strobe moved late. It stays before
@@ -1411,7 +1575,7 @@ module xcvr_tb;
   task automatic run_loop();
     logic [31:0] data;
     power_up();
-    warm_start(29.0, 200);
+    warm_start(29.0, 200, 5);
     wait_frames(50);
     clear_status(32'h3F);
 
@@ -1438,6 +1602,51 @@ module xcvr_tb;
     read_status(data);
     expect_error_power_below(6400, "early strobes");
     note($sformatf("%0d decoded symbols checked", rx_checked));
+
+    // Back to equalizer training at both ends, with adaptation stopped,
+    // which re-arms the marker detector. Our own marker is cut short once.
+    // The far end's marker comes back with one decision error in it, and
+    // receive phase 3 still starts on the frame after element 52.
+    write_register(STEP, 0);
+    leave_data(2, 2, 10);
+    wait_frames(FAR_DELAY + 20);
+    write_control(3, 1'b0);
+    wait_frames(20);
+    write_control(2, 1'b0);
+    wait_frames(5);
+    write_control(3, 1'b0);
+    marker_error_element = 2;
+    far_phase(rx_frames + 10, 3);
+    marker_error_element = 0;
+    wait_receive_data();
+    wait_frames(40);
+
+    // With one more miss the marker is not found.
+    leave_data(2, 2, 10);
+    wait_frames(FAR_DELAY + 20);
+    write_control(3, 1'b0);
+    marker_error_element = 2;
+    marker_miss_element = 30;
+    far_phase(rx_frames, 3, 1'b1);
+    marker_error_element = 0;
+    marker_miss_element = 0;
+    wait_frames(FAR_DELAY + MARKER_LENGTH + DECISION_DELAY + 10);
+    expect_control("after a far-end marker with four misses", data);
+    if (data !== 32'h0000_0903) fail($sformatf("CTRL reads %08h after a far-end marker with four misses, expected 00000903", data));
+
+    // A far end whose marker loses ten elements on the line is not
+    // received as data either, and its data shows in ERROR_POWER.
+    far_phase(rx_frames, 2);
+    wait_frames(FAR_DELAY + 20);
+    far_mute_from = rx_frames + 20;
+    far_mute_until = rx_frames + 30;
+    far_phase(rx_frames, 3, 1'b1);
+    wait_frames(FAR_DELAY + MARKER_LENGTH + DECISION_DELAY + DECODER_HOLD + 20);
+    expect_control("after a broken far-end marker", data);
+    if (data !== 32'h0000_0903) fail($sformatf("CTRL reads %08h after a broken far-end marker, expected 00000903", data));
+    read_register(ERROR_POWER, data);
+    note($sformatf("far end in data after a broken marker: ERROR_POWER %0d", data));
+    if (data < 32'd1000000) fail($sformatf("ERROR_POWER %0d with the far end's data missed, expected over 1000000", data));
   endtask
 
   localparam int SHIFTED_TAPS = 48;
@@ -1450,7 +1659,7 @@ module xcvr_tb;
     power_up();
     framer_counting = 1'b1;
     rx_period = 96.559;
-    warm_start(-2.0, 200);
+    warm_start(-2.0, 200, 40);
     wait_frames(40);
     clear_status(32'h3F);
 
@@ -1472,7 +1681,7 @@ module xcvr_tb;
     // reloaded, and equalizer training settles the rest.
     for (int i = 0; i < SHIFTED_TAPS; i++) read_echo_tap(i, canceller[i]);
     write_register(STEP, step_word(0, 6, 0, 8, 11));
-    leave_data(1);
+    leave_data(1, 2, 10);
     tx_phase_limit = 1.005;
     while (tx_phase < 1.0) wait_frames(1);
     wait_frames(2);
@@ -1482,7 +1691,8 @@ module xcvr_tb;
     write_register(STEP, step_word(6, 6, 0, 8, 11));
     write_control(2, 1'b0);
     wait_frames(200);
-    enter_data(step_word(6, 6, 0, 8, 0));
+    enter_data(step_word(6, 6, 0, 8, 0), -30);
+    wait_receive_data();
     wait_frames(40);
 
     // transmit strobe after the receive strobe
@@ -1574,8 +1784,19 @@ module xcvr_tb;
     int reloaded[32];
     longint first_checked;
     power_up();
-    warm_start(53.0, 200);
+
+    // We enter data first and the far end 300 frames later. Once our marker
+    // is out, we send data while our receiver still trains.
+    train_start(53.0, 200);
+    enter_data(step_word(6, 6, 0, 8, 0), 300);
     expect_main_tap("first training", equalizer);
+    wait_frames(250);
+    expect_control("waiting for the far end's marker", data);
+    if (data !== 32'h0000_0903) fail($sformatf("CTRL reads %08h while we wait for the far end's marker, expected 00000903", data));
+    read_register(ERROR_POWER, data);
+    note($sformatf("waiting for the far end's marker: ERROR_POWER %0d", data));
+    if (data == 0 || data > 6400) fail($sformatf("ERROR_POWER %0d while we wait for the far end's marker, expected 1 to 6400", data));
+    wait_receive_data();
     wait_frames(250);
     expect_error_power_below(6400, "first data period");
 
@@ -1597,27 +1818,37 @@ module xcvr_tb;
     // The canceller stands still until then, because every tap would take
     // the equalizer's missing gain as error. Echo training sees the far
     // end's intersymbol interference as noise, so the canceller then takes
-    // a small step until decision feedback is back.
+    // a small step until decision feedback is back. The far end follows us
+    // into echo training 30 frames later, and into equalizer training 60
+    // frames after us.
     write_register(STEP, step_word(0, 6, 0, 8, 11));
-    leave_data(1);
+    leave_data(1, 1, 30);
     wait_frames(2);
     read_equalizer(reloaded);
     for (int j = 0; j < 32; j++)
       if (reloaded[j] != (j == 2 ? 524288 : 0))
         fail($sformatf("FFE_COEF[%0d] reads %0d after entering echo training, expected %0d", j, reloaded[j], j == 2 ? 524288 : 0));
+    expect_control("echo training after data", data);
+    if (data !== 32'h0000_0401) fail($sformatf("CTRL reads %08h in echo training after data, expected 00000401", data));
     for (int j = 0; j < 32; j++) write_register(FFE_COEF + 16'(4 * j), 32'(equalizer[j]));
     write_register(STEP, step_word(4, 6, 0, 8, 11));
     wait_frames(40);
     write_register(STEP, step_word(6, 6, 0, 8, 11));
     write_control(2, 1'b0);
+    far_phase(rx_frames + 60, 2);
+
     // After the small echo steps the canceller needs about 700 frames of
-    // equalizer training to settle again; 250 left the second data period's
-    // error power near 7,100.
-    wait_frames(700);
-    enter_data(step_word(6, 6, 0, 8, 0));
+    // training to settle again; 250 left the second data period's error
+    // power near 7,100. This time the far end enters data 200 frames before
+    // us, and our receiver goes on adapting in data mode.
+    wait_frames(500);
+    enter_data(step_word(6, 6, 0, 8, 0), -200);
+    wait_receive_data();
     expect_main_tap("second training", equalizer);
     wait_frames(250);
     expect_error_power_below(6400, "second data period");
+    expect_control("second data period", data);
+    if (data !== 32'h0000_0D03) fail($sformatf("CTRL reads %08h in data at both ends, expected 00000D03", data));
     expect_main_tap("second data period", equalizer);
     for (int j = 1; j <= 4; j++) read_dfe_tap(j, second[j]);
     read_status(data);
@@ -1636,7 +1867,7 @@ module xcvr_tb;
     int previous;
     int after;
     power_up();
-    warm_start(41.0, 200);
+    warm_start(41.0, 200, 10);
     wait_frames(500);
     read_register(FFE_COEF + 8, data);
     previous = $signed(data[20:0]);
@@ -1656,7 +1887,7 @@ module xcvr_tb;
     logic [31:0] data;
     logic [31:0] tap_word;
     power_up();
-    warm_start(45.0, 200);
+    warm_start(45.0, 200, -10);
     wait_frames(50);
     clear_status(32'h3F);
 
@@ -1691,7 +1922,7 @@ module xcvr_tb;
 
     // FIFO empty and full; the echo path loses its alignment from here on,
     // and z reaches four frames back, so the last samples are not checked
-    far_data = 1'b0;
+    rx_compare = 1'b0;
     for (longint n = rx_frames - 6; n < rx_frames; n++) far_check[n % RING] = 1'b0;
     tx_skip = 3;
     wait_frames(6);
@@ -1734,6 +1965,10 @@ module xcvr_tb;
       rx_start_at[i] = 0;
       rx_strobe_at[i] = 0;
       tx_bits[i] = '0;
+      tx_ready_seen[i] = 1'b0;
+      far_sent[i] = 0;
+      far_sent_bits[i] = '0;
+      far_sent_data[i] = 1'b0;
     end
 
     // the far end runs its training sequence far from ours

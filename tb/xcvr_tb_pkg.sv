@@ -52,8 +52,20 @@ package xcvr_tb_pkg;
     return {q[13:0], q[14] ^ q[13]};
   endfunction
 
-  // Trellis encoder, training source and Tomlinson-Harashima precoder of one
-  // transmitter. Our transmit check and the far end both use it.
+  // data marker: Barker 13 under the outer code (+, +, -, +)
+  localparam int MARKER_LENGTH = 52;
+  localparam logic [12:0] BARKER = 13'b1111100110101;
+  localparam logic [3:0] MARKER_OUTER = 4'b1101;
+
+  // element i, 1 to 52, as a training level
+  function automatic int marker_level(int i);
+    bit inner = BARKER[12 - (i - 1) % 13];
+    bit outer = MARKER_OUTER[3 - (i - 1) / 13];
+    return (inner == outer) ? 16 : -16;
+  endfunction
+
+  // Trellis encoder, training source, data marker and Tomlinson-Harashima
+  // precoder of one transmitter. Our transmit check and the far end both use it.
   class Transmitter;
     int phase;
     logic [14:0] lfsr;
@@ -61,12 +73,16 @@ package xcvr_tb_pkg;
     int coefficient[1:128];
     int history[1:128];
     int switched;
+    int marker;
+    bit data;
 
     function new();
       phase = 0;
       lfsr = 15'h7FFF;
       state = '0;
       switched = 0;
+      marker = MARKER_LENGTH;
+      data = 1'b0;
       foreach (coefficient[j]) coefficient[j] = 0;
       foreach (history[j]) history[j] = 0;
     endfunction
@@ -77,14 +93,21 @@ package xcvr_tb_pkg;
       other.lfsr = lfsr;
       other.state = state;
       other.switched = switched;
+      other.marker = marker;
+      other.data = data;
       other.coefficient = coefficient;
       other.history = history;
       return other;
     endfunction
 
+    // Entering data starts the marker. The trellis encoder does not step
+    // during it, so clearing it here clears it for the first data frame.
     function void set_phase(int next);
       if (next == 1 && phase != 1) lfsr = 15'h7FFF;
-      if (next == 3 && phase != 3) state = '0;
+      if (next == 3 && phase != 3) begin
+        state = '0;
+        marker = 0;
+      end
       phase = next;
     endfunction
 
@@ -93,11 +116,15 @@ package xcvr_tb_pkg;
       logic y0;
       logic u;
       logic [4:0] index;
+      data = 1'b0;
       if (phase == 0) return 0;
-      if (phase != 3) begin
-        lfsr = lfsr_step(lfsr);
-        return lfsr[0] ? 16 : -16;
+      if (phase == 3 && marker < MARKER_LENGTH) begin
+        marker++;
+        return marker_level(marker);
       end
+      lfsr = lfsr_step(lfsr);
+      if (phase != 3) return lfsr[0] ? 16 : -16;
+      data = 1'b1;
       u = bits[0];
       y1 = u ^ state[0] ^ state[1] ^ state[2] ^ state[5];
       y0 = u ^ state[1] ^ state[2] ^ state[4] ^ state[5];
@@ -112,7 +139,7 @@ package xcvr_tb_pkg;
       int a;
       int v;
       a = level(bits);
-      if (phase == 3) begin
+      if (data) begin
         for (int j = 1; j <= 128; j++) sum += longint'(coefficient[j]) * longint'(history[j]);
         v = wrap14(longint'(256 * a) - round_shift(sum, 15));
       end else begin
