@@ -181,3 +181,181 @@ scaling and the wire. The same review was made of that change.
      - moderate (older than the change)
      - Accesses are served in the hold's cycles too.
      - ``+test=registers`` (accesses with the strobes stopped)
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the specification gave five cases.
+Each was worked through the design as built, and the four that held were
+fixed at their cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Frame ``n`` gave the echo lanes the value of transmit strobe ``n-2``
+       as their newest sample, while the equalizer's newest taps worked on
+       ``x[n]`` and ``x[n-1]``, which already hold echo of strobes ``n-1``
+       and ``n``. Once ``c[0]`` or ``c[1]`` left zero, that echo reached the
+       hub with no lane tap to cancel it. A bench whose echo starts one
+       symbol late passed.
+     - serious
+     - The equalizer takes its samples two frames late, transmit strobes
+       are taken from the same cycle as receive strobes, and the interface
+       states the strobe rule under which echo is cancelled from lag zero.
+     - ``+test=phase_sweep`` and ``+test=echo_startup`` with echo at lag
+       zero, the comparison bench
+   * - P2
+     - One ``CTRL.PHASE`` switched both directions, so a core entering data
+       before the far end sliced the far end's training with the data slicer
+       and no decision feedback, and one entering after it sliced precoded
+       data as training, adapting every unit on false errors meanwhile.
+     - serious
+     - Separate transmit and receive phases: entering data sends a
+       52-symbol marker, and the receiver switches on the far end's first
+       data symbol (next table).
+     - ``+test=retrain`` (each end first, far end 36 symbols away),
+       ``+test=latency``, the comparison bench (three switches)
+   * - P3
+     - The plan fixed no main tap, so a training that settled one tap later
+       would move the receive latency by a symbol.
+     - moderate
+     - The main tap is ``c[2]``, counted in the 36 symbols, and every entry
+       into echo training reloads it.
+     - ``+test=retrain`` (latency in both data periods, largest tap)
+   * - P4
+     - A ``preset_n`` pulse while a bank access waits for its slot, then a
+       new write: an ordinary four-phase receiver would finish the old
+       access and acknowledge the new one with it.
+     - none
+     - None needed: the core finishes an access whose request fell without
+       an acknowledge, and takes the next request only after it. The
+       interface now says so.
+     - ``+test=handshake``
+   * - P5
+     - An APB write to a precoder tap wrote its past-output field too, so
+       coefficients loaded while the precoder ran left zeros in its history,
+       and data mode started right after precoded from a history the line
+       never carried.
+     - serious
+     - An APB write to an echo, decision-feedback or precoder tap changes
+       only its coefficient, through the bank's bit mask.
+     - ``+test=workload`` (all 128 coefficients loaded just before data
+       mode), ``+test=registers``
+
+Receive phase change
+--------------------
+
+The fix for P2 was reviewed before it was built. The first proposal used a
+marker of 24 symbols of +16 and 8 of -16, detected by a run counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - While waiting for the marker with ``STEP.DFE`` at 0, the
+       decision-feedback clock stopped its history but the hub kept
+       subtracting the stale sum: 31 wrong training decisions before the far
+       end switched, and 87 of 330 symbols right after it.
+     - serious
+     - In receive phase 2 the banks shift their decisions every frame and
+       a zero step only stops the coefficient update.
+     - the comparison bench, ``+test=retrain``
+   * - M2
+     - One decision error inside the run-length marker missed it or moved
+       the switch by a frame, a miss never recovered, three scattered errors
+       in training could fire it, and a far end reset in the marker fired it
+       in 17 of 20 trials.
+     - serious
+     - A 52-symbol Barker-13 marker under the outer code ``++-+``, matched
+       over 51 frames with up to 3 misses, each match also needing an error
+       under 4 levels.
+     - ``+test=loop`` (one decision error in the marker, four misses that
+       must not switch, a far end lost in its marker), the reference
+       model's cases
+   * - M3
+     - The hub takes the phase one frame ahead, so a switch formed from the
+       last marker decision reached the slicer one frame late and sliced the
+       first data symbol as training.
+     - moderate
+     - The detector fires on element 51, so the existing path lands on the
+       first data symbol.
+     - every bench run that enters data (exact first frame), the
+       comparison bench
+   * - M4
+     - The receive phase left data only on a write of 0 or 1, so a retrain
+       through phase 2 kept the data slicer and an undecoded decoder.
+     - moderate
+     - Any write that lowers the phase takes the receive phase down.
+     - ``+test=retrain`` (3 to 1 to 2 to 3), ``+test=loop`` (3 to 2
+       re-arms), the comparison bench
+   * - M5
+     - ``ERROR_POWER`` read 0 while the written phase differed from the
+       frames' phase, so a missed marker looked converged.
+     - moderate
+     - ``ERROR_POWER`` is compared with the receive phase.
+     - ``+test=loop`` (far end lost in its marker, ``ERROR_POWER`` over
+       1,000,000), ``+test=retrain`` (while waiting)
+   * - M6
+     - With a hold-off of 36 frames the framer never got the far end's
+       first two data symbols.
+     - minor
+     - A hold-off of 32 frames, so the first valid output carries the first
+       data symbol.
+     - every bench run that enters data, the comparison bench
+   * - M7
+     - During the marker the framer's bits were taken and dropped.
+     - minor
+     - ``fr_tx_ready`` is offered only in data frames, and ``CTRL.TX_DATA``
+       shows when they start.
+     - every bench run (``fr_tx_ready`` expected in data frames only),
+       ``+test=registers``
+
+Error register copies
+---------------------
+
+Stage 5 was later cut down to copies of the hub's error register, one for
+the echo lanes and one for the decision-feedback banks, with the feedback
+term kept in carry-save form and a squarer for the error power. The change
+was reviewed after it was built, against the merged design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The spare cells were still placed by the hub's own error register,
+       170 to 290 um from the copies that now drive stage 5, and their one
+       site held 20 gates fit for zeroing where the guard needs 24 at two
+       places. The guard would either add about 110 cells or send stage 5
+       out to the spares and back, 0.65 to 1.1 ns of its 2.19 ns.
+     - moderate
+     - A spare site beside each copy, sized for a magnitude compare and a
+       12-bit zeroing gate (57 cells each), and the plan's guard estimate
+       raised to about 140 cells.
+     - ``flow/spares.tcl``, placement of commit d87a741
+   * - S2
+     - The 1.5 ns reserve of stage 5 was measured only at placement, with
+       ideal clocks, yet its open item had been removed.
+     - minor
+     - ``make clock-report`` measures stage 5 on the routed database and
+       fails under 1.5 ns, and the item stays open until a routed figure
+       meets it.
+     - ``scripts/clock_report.tcl``, run R2

@@ -12,5 +12,5 @@ gui::set_display_controls "Misc/Instances/Pins" visible true
 
 # An explicit area, since the offscreen view has no size of its own
 set die [[ord::get_db_block] getDieArea]
-save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 1200 $::env(IMAGE_FILE)
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}] $::env(IMAGE_FILE)
 exit

@@ -45,11 +45,17 @@ read_sdc $::env(XCVR_SDC)
 set_propagated_clock [all_clocks]
 extract_and_report $spef before
 
+# Global routing takes the edits in two rounds, and setup repair keeps every
+# buffer: removing one that repair_design had just made stopped the global
+# router (GRT-0013, a net missing from its structures).
 remove_fillers
 global_route -start_incremental
 source $::env(FLOW_DIR)/bank_leads.tcl
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.15 -repair_tns 100
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -25,6 +25,16 @@ it, and failed.
      - a copy of the placed database with one echo lane's bank flipped, and
        a missing database
      - three failures and exit 1; exit 1
+   * - ``scripts/check_floorplan.tcl``, pending rows
+     - the placed database of commit d87a741 (starting utilization 54.1%),
+       once without and once with its row in ``signoff/pending``
+     - ``FAIL starting utilization``, exit 1; then ``OPEN starting
+       utilization``, ``0 failures, 1 open``, exit 0
+   * - ``scripts/clock_report.tcl``, stage 5
+     - the routed database of run R1, whose stage 5 still starts at the
+       hub's own error register
+     - ``the worst stage-5 path starts at u_receive.u_hub.error_q[15] ...,
+       not at a copy of the error register``, ``CLOCK REPORT FAIL``, exit 1
    * - ``scripts/scan_shift.sh``
      - copies of a placed database with one flop's scan enable tied low, a
        chain's scan input moved to skip two flops, one flop moved to

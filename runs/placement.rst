@@ -181,3 +181,26 @@ hub's error register, beside which the spare cells are placed. The
 floorplan check passes, with channel densities of 0.49 to 0.54.
 
 Not run on P6: global routing, the clock tree and anything after it.
+
+P7: commit d87a741, the second review's fixes merged
+----------------------------------------------------
+
+P6's RTL merged with the equalizer's two-frame input delay, the data marker
+and its detector, the coefficient-only bank writes, and spare sites beside
+each error register copy. On ``make place`` and ``make place-timing``::
+
+    setup before repair -2.636 ns, after -0.535 ns, TNS -2.2 ns
+    error-loop stage 5 worst slack 2.378 ns, from u_hub.u_echo_error.error_q[13] to u_lane0.error_q[0]
+    u_receive.gen_pair[2]    5   -0.535  u_pair.pair_sum[19]
+    u_receive.gen_pair[1]    3   -0.178  u_pair.pair_sum[19]
+    u_receive.u_dfe1         3   -0.171  u_control.mem_write_data[55]
+    u_access                 1   -0.059  remote_data[19]
+    u_receive.gen_pair[0]    4   -0.046  u_pair.pair_sum[17]
+
+The pair adders miss the target again. Their worst path is logic, not
+wire: lane 5's 38-bit add of its carry-save accumulator (3.7 ns) and the
+23-bit pair add (3.0 ns) in series, where P6's placement and mapping had
+left 0.45 ns more. The cells grew to 89,807 and 1,329,845 um2, and the
+starting utilization to 54.1%, over the floorplan check's 52 +- 2%, since
+the outline was frozen from the first synthesis (``make check-floorplan``
+lists it as open). Both stand in ``signoff/pending``.

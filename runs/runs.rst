@@ -3,8 +3,10 @@ Runs
 
 Setup is at the slow corner with 5% derates and 220 ps uncertainty, ideal
 clocks before the clock tree. Area is standard cells with scan flops, as
-the floorplan counts it. The records are ``synthesis.rst`` and
-``placement.rst``.
+the floorplan counts it, except for the routed runs, whose figures are
+sign-off's: setup and hold at the worst corner of either mode, and the
+placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
+``route.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +48,7 @@ the floorplan counts it. The records are ``synthesis.rst`` and
      - not run
      - 1,320,400
    * - P4
-     - working tree 07:20, error copies, carry-save pair sums
+     - trial before commit 9bab6a0: error copies, carry-save pair sums
      - placement, repaired copy
      - -0.531 (-3.112 before repair)
      - -2.3
@@ -55,7 +57,7 @@ the floorplan counts it. The records are ``synthesis.rst`` and
      - not run
      - 1,343,900
    * - P5
-     - working tree 07:40, decoded steps
+     - trial before commit 9bab6a0: decoded steps
      - placement, repaired copy
      - -0.546 (-3.957 before repair)
      - -6.9
@@ -64,7 +66,7 @@ the floorplan counts it. The records are ``synthesis.rst`` and
      - not run
      - 1,353,900
    * - P6
-     - working tree 08:12, squarer, P3 pair adder
+     - commit 9bab6a0: squarer, P3 pair adder
      - placement, repaired copy
      - -0.090 (-2.570 before repair)
      - -0.2
@@ -72,3 +74,22 @@ the floorplan counts it. The records are ``synthesis.rst`` and
      - not run
      - not run
      - 1,312,800
+   * - P7
+     - commit d87a741: P6 with the second review's fixes and spares beside
+       the error copies
+     - placement, repaired copy
+     - -0.535 (-2.636 before repair)
+     - -2.2
+     - not judged
+     - not run
+     - not run
+     - 1,329,845
+   * - R1
+     - RTL of 3ba93f3, flow of cbf492b
+     - whole sign-off
+     - -2.020
+     - -85.8
+     - -0.093 slow, -0.019 fast
+     - 0 at global route
+     - 0
+     - 1,602,113
