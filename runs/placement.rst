@@ -204,3 +204,32 @@ left 0.45 ns more. The cells grew to 89,807 and 1,329,845 um2, and the
 starting utilization to 54.1%, over the floorplan check's 52 +- 2%, since
 the outline was frozen from the first synthesis (``make check-floorplan``
 lists it as open). Both stand in ``signoff/pending``.
+
+Trials after P7 (not committed)
+-------------------------------
+
+Four trials on a working tree from commit a902b94 looked for the pair
+adders' lost 0.45 ns, each bit-exact on the comparison bench. The cause is
+in synthesis: with the hierarchy kept, ABC maps each module for delay along
+its own worst path, so the lane's 38-bit add, which ends at the lane's
+output, was mapped as if it had slack (3.7 ns). Handing the pair adder each
+lane's carry-out of its low 16 bits made it worse (-0.700 ns), since that
+carry alone took 2.6 ns inside the lane. Putting all of stage 2 in the pair
+adder (both lanes' sum and carry rows, two levels of 3:2 counters and one
+23-bit add) closed every pair path, and dropping the lanes' and banks'
+``even_coef`` register (the even tap's coefficient is still in ``coef_q``
+the cycle after) saved 14,755 um2, bringing the starting utilization to
+53.7%. Setup then read -1.010 ns on timing recovery's ``ted`` register,
+which the placement had put 900 um from its adder, untouched by the change
+and at -0.114 ns one trial earlier::
+
+    trial                    WNS after repair  TNS    pair sums        area (um2)  utilization
+    P7                       -0.535            -2.2   -0.535           1,329,845   54.1%
+    low carry in the lane    -0.700            -3.0   -0.700           1,333,343   54.2%
+    stage 2 in one module    -0.222            -1.1   -0.222           1,332,980   54.2%
+    ... without even_coef    -0.533            -3.8   -0.533           1,310,518   53.6%
+    ... carry-save pair add  -1.010            -2.3   met              1,315,090   53.7%
+
+None of these changes is in the RTL of this commit. The last form is the
+next step, with a look at why placement left the timing-recovery register
+so far from its logic.

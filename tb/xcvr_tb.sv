@@ -1353,6 +1353,16 @@ module xcvr_tb;
     end
     note($sformatf("%0d of 12 bank accesses were still waiting when preset_n fell", waiting));
     if (waiting < 4) fail($sformatf("only %0d of 12 bank accesses were still waiting when preset_n fell", waiting));
+
+    // With test_mode high and scan_en low the reset synchronizers pass both
+    // resets straight through, so a register access still completes.
+    read_register(TR_NOMINAL, data);
+    test_mode = 1'b1;
+    repeat (4) pclk_tick();
+    write_register(TR_NOMINAL, data);
+    expect_register(TR_NOMINAL, data, "register write and read with test_mode high");
+    test_mode = 1'b0;
+    repeat (4) pclk_tick();
   endtask
 
   // Bits of a bank half that an APB write changes. The rest of an echo,
