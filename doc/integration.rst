@@ -16,30 +16,28 @@ Views
      - made by
      - file
    * - GDS
-     - ``make gds``
+     - ``make final``
      - ``build/xcvr/final.gds``
-   * - LEF abstract
-     - ``make views``
-     - ``build/views/xcvr.lef``
-   * - Liberty, slow and fast
-     - ``make views``, one session a corner
-     - ``build/views/xcvr_slow.lib``, ``build/views/xcvr_fast.lib``
    * - netlist
-     - ``make views``
-     - ``build/views/xcvr.v``
-   * - SPEF, slow and fast
-     - ``make views``
-     - ``build/views/xcvr_slow.spef``, ``build/views/xcvr_fast.spef``
+     - ``make final``
+     - ``build/xcvr/final.v``
+   * - SPEF, nominal
+     - ``make final``
+     - ``build/xcvr/final.spef``
    * - SDC
      - committed
      - ``flow/xcvr.sdc``, ``flow/xcvr_shift.sdc``
    * - pin order
      - committed
      - ``flow/pin_order.cfg``
+   * - LEF abstract, Liberty slow and fast, SPEF by corner
+     - not built yet
+     -
 
-Each Liberty view is written in a session with only its own corner loaded,
-because with several corners loaded the fast view takes the slow corner's
-clock-to-output and hides hold misses at the top.
+When the Liberty views are built, each will be written in a session with
+only its own corner loaded, because with several corners loaded the fast
+view takes the slow corner's clock-to-output and hides hold misses at the
+top.
 
 Placement at the top
 --------------------
@@ -82,3 +80,24 @@ Nine chains, eight on ``clk`` and one on ``pclk``, run from ``scan_in[i]`` to
 ``scan_out[i]``. The tester holds ``test_mode`` and ``scan_en`` high and both
 resets high while shifting at 25 MHz, and every bank's memory enable stays
 low.
+
+Front end and firmware
+----------------------
+
+The front end starts its two strobes within one symbol period of each other
+and keeps their average rates equal, so that transmit strobe k always comes
+after receive strobe k-1 and before receive strobe k+1. Outside that window
+the transmit FIFO empties, or echo reaches a lag that no lane tap holds.
+
+Each end of the line enters data on its own. ``CTRL.PHASE`` sets the
+transmit phase, and the receiver follows the far end's data marker, so
+firmware writes phase 3 at each end when that end's taps are ready and
+polls ``CTRL.RX_PHASE`` for the far end's switch. A receiver that stays in
+phase 2 with a high ``ERROR_POWER`` long after the far end entered data has
+missed the marker, and both ends retrain. When retraining, firmware leaves
+data at its own end first.
+
+Entering echo training reloads the feed-forward equalizer with its main tap
+alone. Firmware that restores trained equalizer taps afterwards holds the
+echo step at 0 until they are written back, since the canceller otherwise
+adapts to the reloaded equalizer and keeps what it picked up there.

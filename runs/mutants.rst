@@ -65,3 +65,40 @@ when a register write takes effect: a ``CTRL.PHASE`` or ``STEP`` write
 reaches the transmit path one frame before the receive loop, and the
 decoder takes the phase one frame ahead of the slicer. The script writes
 its expected values with those offsets, and the interface now states them.
+
+On the RTL of this commit (the second review's fixes, the data marker and
+the error register copies) the draw changed with the RTL. A clean clone's
+CI gave 25 of 30 at first, one short: the APB reset bypass in test mode was
+again a survivor, and the bench had no run with ``test_mode`` high. The
+handshake run now ends with a register write and read with ``test_mode``
+high and ``scan_en`` low, and the same clean clone then gave::
+
+    mutants: all 26 of 30 caught (2 proved equivalent), control 15 of 20 caught (1 set aside)
+
+Survivors on this RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why no run sees it
+   * - ``transmit_path`` ``data_mode`` stuck at 1 in the encoder's step
+     - the encoder is cleared for the first data frame; probably
+       equivalent, not proved
+   * - ``marker_detector`` ``found_now`` inverted
+     - the switch then comes one cycle later in the same frame, before the
+       hub takes the phase; probably equivalent, not proved
+   * - ``tx_fifo`` entries never reset
+     - after a mid-traffic core reset the two stale entries reach the
+       lanes' delay line while every tap is zero; no run reads them back
+   * - echo lane ``sum_valid`` stuck or forced to 1 (two draws)
+     - the pair adder is read only at one fixed cycle; probably
+       equivalent, not proved
+   * - ``error_scaler`` step load forced every cycle
+     - a ``STEP`` write would have to land between cycles 7 and 10 of a
+       frame for the copy to take it early; no run aims one there
+   * - the decoder's access acknowledge term stuck at 0
+     - no run accesses the Viterbi bank while frames run
+   * - a feedback bank's ``holding`` inverted in ``busy``, and its
+       ``product_last`` stuck at 1
+     - not found yet
