@@ -94,6 +94,79 @@ for 7 of the 11 banks; the other four already had the fastest cells in
 every slot. Its repair left setup at -0.17 ns on the flow's extraction,
 before any rerouting.
 
-Not run on R1: the scan shift simulation was run and passed
-(``scripts/scan_shift.sh``, 94 s); the four-state simulation was not run on
-this RTL.
+The scan shift simulation passed on R1's database
+(``scripts/scan_shift.sh``, 94 s). The four-state simulation was not run on
+R1's RTL.
+
+R2: the RTL of this commit, commit 28d17b5
+------------------------------------------
+
+The second pass ran on the RTL with the second review's fixes, the error
+register copies and the spare sites beside them (placement P7), with the
+flow of commit 28d17b5 and the bench of this commit, at ten threads for
+detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - 10 of 11 leads in the band at once; lane 3's at 0.830 ns slow
+   * - global routing
+     - no overflow; setup -0.52 ns (pair adders), hold -0.01 ns; all 11
+       leads 0.93 to 0.98 ns slow and 0.44 to 0.55 ns fast after the retune
+   * - detailed routing
+     - 27 min, no router violations; the antenna repair on the global
+       routes left 30 nets, and three rounds after routing cleared them all
+   * - repair on the extracted wires
+     - before it: setup -1.53 ns, TNS -48.5 ns, hold -0.25 ns, 147 slew
+       and 24 capacitance misses; the bank leads were set again (0.79 to
+       0.99 ns slow); slew repair inserted 163 buffers, then setup repair
+       stopped the session with GRT-0013
+
+The repair stopped when setup repair removed a buffer that slew repair had
+just made, in the same incremental global route::
+
+    [ERROR GRT-0013] Net net18546 is not present in FastRouteCore structures when trying to merge with net net18544
+
+The fix (setup repair without buffer removal, and global routing taking the
+edits in two rounds) is in ``flow/post_detail_route.tcl`` and has not run.
+For this pass, the database saved just before the repair went on to fill,
+the final database and sign-off, so R2 shows the routed design without
+repair.
+
+Sign-off (``signoff run signoff/xcvr.toml``, both modes, slow, typical and
+fast corners)::
+
+    FAIL  slack        setup func slow -2.200 ns, 297 of 20,830 endpoints, TNS -121.6 ns
+                       hold func slow -0.242 ns (76 endpoints), typ -0.109 ns (48), fast -0.050 ns (6)
+                       recovery func slow -0.267 ns (16 endpoints)
+    FAIL  electrical   slow corner: 272 pins over their slew limit, 67 over capacitance
+    FAIL  clocks       2 clock pins at 289 ps at the typical corner (at most 150)
+    FAIL  mutants      25 of 30 caught, one short (the bench had no run with test_mode high yet)
+    PASS  drc, lvs, antenna, routing, equiv, rtl, gatesim, power, ir, coverage,
+          crossings, structure, sdc, constrained, exceptions and 10 more
+
+    core 3,477,250 um2, utilisation 62.7%, 116,945 cells placed
+    wire 5.07 m, 705,293 vias
+    power 159.8 mW on the workload (clock 54.1 mW, banks 41.1 mW)
+    static IR drop 0.12% (1.48 mV), fed over every TopMetal1 pin shape
+    clock latency 3.21 ns, skew 0.72 ns; port registers within 0.21 ns of the mean
+
+Setup fails on the lanes' accumulator (``coef_first`` to
+``accumulator_sum_q[34]`` in lane 4) and on the same kind of long routed
+nets as in R1; hold fails on the precoder bank's data inputs, whose lead
+fell to 0.70 ns. The antenna check passes: the repair with a 30% margin on
+the global routes and three rounds after routing left no net.
+
+``make clock-report`` on this database::
+
+    tree clk slow, 9,697 registers; port registers within 0.158 ns of the mean
+    10 of 11 bank leads outside 0.90 to 1.00 ns slow (0.702 to 1.001 ns)
+    stage 5 slow worst slack 1.509 ns, u_hub.u_feedback_error.error_q[12] to u_dfe1.error_q[3]
+    CLOCK REPORT FAIL
+
+Stage 5 keeps its 1.5 ns on the flow's nominal extraction; sign-off's slow
+corner carries 12% more wire capacitance. ``scripts/scan_shift.sh`` passed
+on this database (118 s), and the four-state simulation passed on this RTL.

@@ -93,3 +93,12 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - 0 at global route
      - 0
      - 1,602,113
+   * - R2
+     - RTL of this commit, flow of 28d17b5, without the routed repair
+     - whole sign-off
+     - -2.200
+     - -121.6
+     - -0.242 slow, -0.050 fast
+     - 0 at global route
+     - 0
+     - 1,625,906
