@@ -162,7 +162,8 @@ the global routes and three rounds after routing left no net.
 
 ``make clock-report`` on this database::
 
-    tree clk slow, 9,697 registers; port registers within 0.158 ns of the mean
+    tree clk slow, 9,556 registers, insertion mean 3.136 ns, spread 0.690 ns (fast 1.398 ns, 0.436 ns)
+    port registers within 0.158 ns of the mean at the slow corner, 0.099 ns at the fast one
     10 of 11 bank leads outside 0.90 to 1.00 ns slow (0.702 to 1.001 ns)
     stage 5 slow worst slack 1.509 ns, u_hub.u_feedback_error.error_q[12] to u_dfe1.error_q[3]
     CLOCK REPORT FAIL

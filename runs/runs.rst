@@ -86,7 +86,7 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - 1,329,845
    * - R1
      - RTL of 3ba93f3, flow of cbf492b
-     - whole sign-off
+     - whole sign-off, static IR drop 0.11%
      - -2.020
      - -85.8
      - -0.093 slow, -0.019 fast
@@ -95,7 +95,7 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - 1,602,113
    * - R2
      - RTL of this commit, flow of 28d17b5, without the routed repair
-     - whole sign-off
+     - whole sign-off, static IR drop 0.12%
      - -2.200
      - -121.6
      - -0.242 slow, -0.050 fast
