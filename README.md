@@ -60,7 +60,7 @@ sign-off run (R2):
   (`flow/post_detail_route.tcl`) but stopped in R2 on a global-routing
   error (GRT-0013); the fix, setup repair without buffer removal and global
   routing in two rounds, has not run yet. R2 went on from the unrepaired
-  routes.
+  routes, so `make signoff` has not run end to end on this commit.
 - Placed setup misses the 5% target on the pair adders (`place_setup_wns`,
   P7); trials that put all of stage 2 in one module closed those paths
   (`runs/placement.rst`) and are the next step.
