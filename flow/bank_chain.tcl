@@ -151,6 +151,51 @@ proc slot_options {slots delay count} {
   return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
 }
 
+# Clocked banks by name, each with its macro, its clock pin in the timer and
+# in the database, and the registers around it
+proc clocked_banks {} {
+  set banks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      if {[sta::is_clock $pin]} {
+        dict set banks [string map {.u_macro ""} [$inst getName]] \
+          [list $inst $pin [sta::sta_to_db_pin $pin] [bank_registers $cell]]
+      }
+    }
+  }
+  return $banks
+}
+
+# Lead of a bank clock pin on its registers' mean arrival, slow and fast, ns
+proc bank_lead {registers pin} {
+  return [list [expr {[mean_arrival $registers slow] - [pin_arrival $pin slow]}] \
+    [expr {[mean_arrival $registers fast] - [pin_arrival $pin fast]}]]
+}
+
+# Distance of a lead from the aim, with a shortfall at the fast corner
+# counted twice
+proc lead_miss {lead_slow lead_fast} {
+  return [expr {abs($lead_slow - $::bank_lead_aim) + 2 * max(0.0, $::bank_lead_fast - $lead_fast)}]
+}
+
+# Nearest filling of a chain's delay slots, with a driver, not tried yet;
+# empty once every candidate has been tried
+proc next_filling {slots wanted tried} {
+  foreach option [slot_options $slots $wanted $::bank_options] {
+    foreach driver $::bank_drivers {
+      set masters [list {*}$option $driver]
+      if {$masters ni $tried} {
+        return $masters
+      }
+    }
+  }
+  return {}
+}
+
 proc swap_cells {cells masters} {
   foreach cell $cells master $masters {
     if {[[$cell getMaster] getName] ne $master} {

@@ -100,10 +100,9 @@ foreach bank $banks {
       set cells [lindex $trials $index]
       incr rounds
       lassign [build_chain $name $net $gate $cells $bank $pin_iterm] made repeaters
-      set lead_slow [expr {[mean_arrival $registers slow] - [pin_arrival $pin slow]}]
-      set lead_fast [expr {[mean_arrival $registers fast] - [pin_arrival $pin fast]}]
+      lassign [bank_lead $registers $pin] lead_slow lead_fast
       set inside [expr {$lead_slow >= $low && $lead_slow <= $high && $lead_fast >= $::bank_lead_fast}]
-      set miss [expr {abs($lead_slow - $::bank_lead_aim) + 2 * max(0.0, $::bank_lead_fast - $lead_fast)}]
+      set miss [lead_miss $lead_slow $lead_fast]
       if {$inside || ![llength $best] || $miss < [lindex $best 0]} {
         set best [list $miss $net $cells $lead_slow $lead_fast $repeaters]
       }

@@ -9,25 +9,14 @@
 source [file join [file dirname [info script]] bank_chain.tcl]
 set ::bank_lead_rounds 12
 
-set banks {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set cell [get_cells [$inst getName]]
-  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
-    if {[sta::is_clock $pin]} {
-      dict set banks [string map {.u_macro ""} [$inst getName]] [list $pin [sta::sta_to_db_pin $pin] [bank_registers $cell]]
-    }
-  }
-}
+set banks [clocked_banks]
 if {![dict size $banks]} {
   error "bank_leads: no clocked bank"
 }
 
 lassign $::bank_lead_slow low high
 dict for {name entry} $banks {
-  lassign $entry pin pin_iterm registers
+  lassign $entry inst pin pin_iterm registers
   set cells [lindex [cluster_of $pin_iterm] 1]
   if {![llength $cells]} {
     error "bank_leads: no delay cells beside $name"
@@ -36,9 +25,8 @@ dict for {name entry} $banks {
   set best {}
   for {set round 0} {$round <= $::bank_lead_rounds} {incr round} {
     set masters [lmap cell $cells {[$cell getMaster] getName}]
-    set lead_slow [expr {[mean_arrival $registers slow] - [pin_arrival $pin slow]}]
-    set lead_fast [expr {[mean_arrival $registers fast] - [pin_arrival $pin fast]}]
-    set miss [expr {abs($lead_slow - $::bank_lead_aim) + 2 * max(0.0, $::bank_lead_fast - $lead_fast)}]
+    lassign [bank_lead $registers $pin] lead_slow lead_fast
+    set miss [lead_miss $lead_slow $lead_fast]
     lappend tried $masters
     if {![llength $best] || $miss < [lindex $best 0]} {
       set best [list $miss $masters $lead_slow $lead_fast]
@@ -47,18 +35,7 @@ dict for {name entry} $banks {
       break
     }
     set wanted [expr {[model_delay [lrange $masters 0 end-1]] + $lead_slow - $::bank_lead_aim}]
-    set choice {}
-    foreach option [slot_options [expr {[llength $cells] - 1}] $wanted $::bank_options] {
-      foreach driver $::bank_drivers {
-        if {[list {*}$option $driver] ni $tried} {
-          set choice [list {*}$option $driver]
-          break
-        }
-      }
-      if {[llength $choice]} {
-        break
-      }
-    }
+    set choice [next_filling [expr {[llength $cells] - 1}] $wanted $tried]
     if {![llength $choice]} {
       break
     }

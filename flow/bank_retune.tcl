@@ -13,19 +13,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # banks, clock pins and registers
-set banks {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set cell [get_cells [$inst getName]]
-  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
-    if {[sta::is_clock $pin]} {
-      dict set banks [string map {.u_macro ""} [$inst getName]] \
-        [list $inst $pin [sta::sta_to_db_pin $pin] [bank_registers $cell]]
-    }
-  }
-}
+set banks [clocked_banks]
 if {![dict size $banks]} {
   error "bank_retune: no clocked bank"
 }
@@ -56,9 +44,8 @@ for {set round 0} {$round <= $::bank_retune_rounds} {incr round} {
     lassign $entry inst pin pin_iterm registers
     lassign [cluster_of $pin_iterm] head cells
     set masters [lmap cell $cells {[$cell getMaster] getName}]
-    set lead_slow [expr {[mean_arrival $registers slow] - [pin_arrival $pin slow]}]
-    set lead_fast [expr {[mean_arrival $registers fast] - [pin_arrival $pin fast]}]
-    set miss [expr {abs($lead_slow - $::bank_lead_aim) + 2 * max(0.0, $::bank_lead_fast - $lead_fast)}]
+    lassign [bank_lead $registers $pin] lead_slow lead_fast
+    set miss [lead_miss $lead_slow $lead_fast]
     dict lappend tried $name $masters
     if {![dict exists $best $name] || $miss < [lindex [dict get $best $name] 0]} {
       dict set best $name [list $miss $masters $lead_slow $lead_fast]
@@ -77,19 +64,7 @@ for {set round 0} {$round <= $::bank_retune_rounds} {incr round} {
     lassign $state head cells masters lead_slow
     lassign [dict get $banks $name] inst pin pin_iterm registers
     set wanted [expr {[model_delay [lrange $masters 0 end-1]] + $lead_slow - $::bank_lead_aim}]
-    set choice {}
-    foreach option [slot_options [expr {[llength $cells] - 1}] $wanted $::bank_options] {
-      foreach driver $::bank_drivers {
-        set masters [list {*}$option $driver]
-        if {$masters ni [dict get $tried $name]} {
-          set choice $masters
-          break
-        }
-      }
-      if {[llength $choice]} {
-        break
-      }
-    }
+    set choice [next_filling [expr {[llength $cells] - 1}] $wanted [dict get $tried $name]]
     if {[llength $choice]} {
       swap_cells $cells $choice
     }
@@ -121,8 +96,7 @@ if {$restored} {
 dict for {name entry} $banks {
   lassign $entry inst pin pin_iterm registers
   puts [format "bank_retune: %s lead %.3f ns slow, %.3f ns fast, input hold slack %.3f ns slow, %.3f ns fast, cells %s" $name \
-    [expr {[mean_arrival $registers slow] - [pin_arrival $pin slow]}] \
-    [expr {[mean_arrival $registers fast] - [pin_arrival $pin fast]}] \
+    {*}[bank_lead $registers $pin] \
     [input_hold_slack $inst slow] [input_hold_slack $inst fast] \
     [lmap cell [lindex [cluster_of $pin_iterm] 1] {[$cell getMaster] getName}]]
 }

@@ -158,23 +158,12 @@ if {[catch {
     fail "no banks in $database"
   }
 
-  # error-loop stage 5 at the slow corner, from the hub's error register
-  # copies to the banks' error registers, which keeps 1.5 ns for the late change
-  set stage5_ends [get_pins -quiet {u_receive.gen_lane*.u_lane.error_q*/D u_receive.u_dfe*.error_q*/D}]
-  if {![llength $stage5_ends]} {
-    fail "no bank error registers found"
-  }
-  set stage5 [lindex [find_timing_paths -path_delay max -group_path_count 1 -to $stage5_ends -corner slow] 0]
-  if {$stage5 eq ""} {
-    fail "no stage-5 path found"
-  }
-  set stage5_start [get_full_name [get_property $stage5 startpoint]]
-  if {![string match {u_receive.u_hub.u_*_error.*} $stage5_start]} {
-    fail "the worst stage-5 path starts at $stage5_start, not at a copy of the error register"
-  }
+  # error-loop stage 5 at the slow corner, which keeps 1.5 ns for the late change
+  source $repo/scripts/stage5.tcl
+  set stage5 [stage5_path -corner slow]
   set stage5_slack [get_property $stage5 slack]
-  puts [format "stage 5 slow worst slack %.3f ns, from %s to %s" $stage5_slack $stage5_start \
-    [get_full_name [get_property $stage5 endpoint]]]
+  puts [format "stage 5 slow worst slack %.3f ns, from %s to %s" $stage5_slack \
+    [get_full_name [get_property $stage5 startpoint]] [get_full_name [get_property $stage5 endpoint]]]
 
   set failures {}
   if {$misses} {

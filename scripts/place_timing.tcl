@@ -28,23 +28,12 @@ puts $report [format "setup before repair %.3f ns, after %.3f ns, TNS %.1f ns" \
   $before [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 
 # stage 5 of the error loop, which keeps 1.5 ns for the late change
-# It ends at the banks' error registers and must start at the hub's copies of
-# the error and decoded step that feed only the banks. A path from anywhere
-# else means that the error stage has changed, so the script stops.
-set stage5_ends [get_pins -quiet {u_receive.gen_lane*.u_lane.error_q*/D u_receive.u_dfe*.error_q*/D}]
-if {![llength $stage5_ends]} {
-  error "place_timing: no bank error registers found"
+source $::env(REPO_DIR)/scripts/stage5.tcl
+if {[catch {stage5_path} stage5]} {
+  error "place_timing: $stage5"
 }
-set stage5 [find_timing_paths -path_delay max -group_path_count 1 -to $stage5_ends]
-if {[llength $stage5] != 1} {
-  error "place_timing: no stage-5 path found"
-}
-set stage5_start [get_full_name [get_property [lindex $stage5 0] startpoint]]
-if {![string match {u_receive.u_hub.u_*_error.*} $stage5_start]} {
-  error "place_timing: the worst stage-5 path starts at $stage5_start, not at a copy of the error register"
-}
-puts $report [format "error-loop stage 5 worst slack %.3f ns, from %s to %s" [get_property [lindex $stage5 0] slack] \
-  [get_full_name [get_property [lindex $stage5 0] startpoint]] [get_full_name [get_property [lindex $stage5 0] endpoint]]]
+puts $report [format "error-loop stage 5 worst slack %.3f ns, from %s to %s" [get_property $stage5 slack] \
+  [get_full_name [get_property $stage5 startpoint]] [get_full_name [get_property $stage5 endpoint]]]
 set worst {}
 set count {}
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {

@@ -1,0 +1,20 @@
+# Worst path of the error loop's stage 5, shared by the placed-timing script
+# and the clock report
+# It ends at the banks' error registers and must start at one of the hub's
+# error register copies that feed only the banks. A path from anywhere else
+# means that the error stage has changed, so this stops with an error.
+proc stage5_path {args} {
+  set ends [get_pins -quiet {u_receive.gen_lane*.u_lane.error_q*/D u_receive.u_dfe*.error_q*/D}]
+  if {![llength $ends]} {
+    error "no bank error registers found"
+  }
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -to $ends {*}$args] 0]
+  if {$path eq ""} {
+    error "no stage-5 path found"
+  }
+  set start [get_full_name [get_property $path startpoint]]
+  if {![string match {u_receive.u_hub.u_*_error.*} $start]} {
+    error "the worst stage-5 path starts at $start, not at a copy of the error register"
+  }
+  return $path
+}
