@@ -15,7 +15,7 @@ RESULTS := $(WORK)/results/ihp-sg13g2/xcvr/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route final signoff clock-report check-floorplan check-placed place-timing place-image ci FORCE
+.PHONY: synth floorplan place cts grt route final views signoff clock-report check-floorplan check-placed place-timing place-image ci FORCE
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -118,6 +118,39 @@ $(BUILD)/final.odb: $(BUILD)/final.stamp
 	  openroad -gui -no_init -no_splash flow/layout_image.tcl > $(BUILD)/final_image.log 2>&1
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 
+# hand-off views
+# The abstract and one Liberty view a corner, each view in an openroad session
+# with only its corner's libraries loaded. Give sign-off's extracted parasitics
+# as SLOW_SPEF, TYP_SPEF and FAST_SPEF. A corner without one is timed with the
+# flow's nominal final.spef.
+views: $(BUILD)/xcvr.lef $(BUILD)/xcvr_slow.lib $(BUILD)/xcvr_typ.lib $(BUILD)/xcvr_fast.lib
+	python3 scripts/check_views.py $(BUILD)
+
+$(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
+
+VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef $(SLOW_SPEF) $(TYP_SPEF) $(FAST_SPEF) \
+  flow/xcvr.sdc flow/views.tcl flow/abstract.tcl
+$(BUILD)/views.stamp: $(VIEW_INPUTS) FORCE
+	$(call hash_inputs,openroad -version; echo $(SLOW_SPEF) $(TYP_SPEF) $(FAST_SPEF))
+
+$(BUILD)/xcvr.lef: $(BUILD)/views.stamp
+	mkdir -p $(BUILD)/views
+	VIEW_DB=$(BUILD)/final.odb VIEW_LEF=$@ \
+	  openroad -no_init -no_splash -exit flow/abstract.tcl > $(BUILD)/views/abstract.log 2>&1 \
+	  || { tail -20 $(BUILD)/views/abstract.log; exit 1; }
+
+define liberty_view
+$(BUILD)/xcvr_$(1).lib: $(BUILD)/views.stamp
+	mkdir -p $(BUILD)/views
+	VIEW_CORNER=$(2) VIEW_SPEF=$(or $(3),$(BUILD)/final.spef) VIEW_DB=$(BUILD)/final.odb \
+	  VIEW_SDC=$(BUILD)/views/$(1).sdc VIEW_LIB=$$@ REPO_DIR=$(CURDIR) \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views.tcl > $(BUILD)/views/$(1).log 2>&1 \
+	  || { tail -20 $(BUILD)/views/$(1).log; exit 1; }
+endef
+$(eval $(call liberty_view,slow,slow_1p08V_125C,$(SLOW_SPEF)))
+$(eval $(call liberty_view,typ,typ_1p20V_25C,$(TYP_SPEF)))
+$(eval $(call liberty_view,fast,fast_1p32V_m40C,$(FAST_SPEF)))
+
 # checks
 check-floorplan: $(BUILD)/3_place.odb
 	PLACED_DB=$(BUILD)/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -154,5 +187,8 @@ signoff: $(BUILD)/final.odb
 	scripts/four_state.sh || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	parasitics=build/signoff/xcvr/parasitics; \
+	$(MAKE) --no-print-directory views SLOW_SPEF=$$parasitics/slow_1p08V_125C.spef \
+	  TYP_SPEF=$$parasitics/typ_1p20V_25C.spef FAST_SPEF=$$parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
 

@@ -1,0 +1,4 @@
+# LEF abstract of the final database
+
+read_db $::env(VIEW_DB)
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)

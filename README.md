@@ -88,8 +88,9 @@ sign-off run (R2):
   understood yet.
 - Mutants: 26 of 30 and 15 of 20 caught, each by one mutant; the survivors
   stand in `runs/mutants.rst`.
-- The hand-off LEF abstract and Liberty views are not built yet
-  (`doc/integration.rst`).
+- The hand-off views (`make views`: LEF abstract and a Liberty view for
+  each corner) have been written and checked only from R2's final
+  database; no top level has read them yet (`doc/integration.rst`).
 - The impulse-noise guard revision has not been started.
 
 ## RTL freeze
@@ -113,6 +114,7 @@ with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, grid, scan and placement into `build/xcvr/3_place.odb` |
 | `make place-timing` | setup timing of the placed design after a repair, by unit |
 | `make cts`, `make grt`, `make route`, `make final` | the later stages, each from the saved database of the one before; routing includes a repair on the extracted wires |
+| `make views` | the LEF abstract and the slow, typical and fast Liberty views of the final database, each view in a session of its own, then their check |
 | `make clock-report` | clock insertion, port-register skew, bank clock leads and stage-5 slack of the final database |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/xcvr.toml` and the project's own checks |
 
