@@ -45,6 +45,13 @@ it, and failed.
        shifting``; ``is missing``; ``Verilator build timed out``; each
        with ``SCAN SHIFT FAIL`` and exit 1
 
+   * - ``scripts/check_views.py``
+     - copies of the views of R2's final database with one pin's direction
+       flipped in the typical view, a fast view written with the slow and
+       fast libraries loaded together, a session's constraints with the
+       driving cell left on the clocks, and a missing view
+     - 169 failures and exit 1; exit 1 for the missing view
+
 A fault that a check did not catch: with the reset of ``fr_rx_valid``'s
 port register removed, the four-state run still passed, because that flop
 takes a known value at the first clock edge while the reset is held. The
