@@ -137,7 +137,8 @@ cycles from the last echo product to the first updated coefficient.
 An echo lane updates one tap a cycle and must fit 90 taps and the 6 loop
 cycles into a 96-cycle frame, so it has no cycle to spare for a separate
 product register. Its product goes straight into a carry-save accumulator,
-and the pair adder resolves the two lane sums before it adds them. The
+and the pair adder takes both lanes' sum and carry rows, reduces the four
+rows with two levels of 3:2 counters and resolves them in one add. The
 coefficient update takes two stages, partial products in carry-save form
 and then the final add with saturation, so the first updated coefficient
 is formed one cycle after loop cycle 6 begins it. The decision-feedback

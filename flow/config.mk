@@ -47,9 +47,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PRE_PDN_TCL = $(FLOW_DIR)/scan.tcl
 
 # placement
-# Timing-driven placement would resize and buffer the netlist before the chains
-# are stitched, so placement is driven by wire length and routability.
-export GPL_TIMING_DRIVEN = 0
+# Placement is timing-driven. Driven by wire length alone, it stretched
+# single-cycle adders across hundreds of microns of wire. The placer's resized
+# cells and buffers are kept, and the chains are stitched after it.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl

@@ -316,19 +316,24 @@ module decision_feedback_bank
     end
   end
 
-  // write-back word, loaded when the odd tap's coefficient is formed
-  logic signed [26:0] even_coef;
+  // Write-back word, sent when the odd tap's coefficient is formed. The even
+  // tap always comes the cycle before, so its coefficient is still in coef_q.
   logic signed [4:0]  even_decision;
 
   always_ff @(posedge engine_clk) begin
     if (update_valid && !update_odd) begin
-      even_coef <= coef;
       even_decision <= update_decision_q;
     end
   end
 
   assign word_ready = update_valid && update_odd;
-  assign word_data = {coef, update_decision_q, even_coef, even_decision};
+  assign word_data = {coef, update_decision_q, coef_q, even_decision};
+
+  always_ff @(posedge engine_clk) begin
+    if (rst_n) begin
+      assert (!word_ready || coef_valid);
+    end
+  end
 
   // product stage, left as a sum and a carry row
   logic [37:0] product_sum;

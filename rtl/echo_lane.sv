@@ -5,11 +5,12 @@
 // coefficient by the sample shifted in from the tap before, and writes both
 // back. The update takes two stages, partial products in carry-save form and
 // then the carry-propagate add and saturation, and the product is added into
-// a carry-save accumulator in the stage after; the lane sum is resolved on its
-// way to the pair adder. Tap 0 takes the sample that the lane loads two cycles
-// into its pass: the transmit FIFO's output in lane 0, the previous lane's
-// oldest sample in the others. The first updated coefficient of a frame is
-// formed six cycles after the last product of the frame before.
+// a carry-save accumulator in the stage after. The accumulator's two rows go
+// to the pair adder, which resolves the lane sum. Tap 0 takes the sample that
+// the lane loads two cycles into its pass: the transmit FIFO's output in lane
+// 0, the previous lane's oldest sample in the others. The first updated
+// coefficient of a frame is formed six cycles after the last product of the
+// frame before.
 module echo_lane
   import xcvr_pkg::*;
 (
@@ -23,8 +24,8 @@ module echo_lane
   input  logic [10:0]        incoming,
   input  logic signed [11:0] error,
   output logic [10:0]        link,
-  output logic [21:0]        lane_sum,
-  output logic               sum_valid,
+  output logic [37:0]        sum_row,
+  output logic [37:0]        carry_row,
 
   // access port
   input  logic               bank_req,
@@ -288,19 +289,24 @@ module echo_lane
     end
   end
 
-  // write-back word, loaded when the odd tap's coefficient is formed
-  logic signed [20:0] even_coef;
+  // Write-back word, sent when the odd tap's coefficient is formed. The even
+  // tap always comes the cycle before, so its coefficient is still in coef_q.
   logic signed [10:0] even_sample;
 
   always_ff @(posedge clk) begin
     if (update_valid && !update_odd) begin
-      even_coef <= coef;
       even_sample <= update_sample_q;
     end
   end
 
   assign word_ready = update_valid && update_odd;
-  assign word_data = {coef, update_sample_q, even_coef, even_sample};
+  assign word_data = {coef, update_sample_q, coef_q, even_sample};
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!word_ready || coef_valid);
+    end
+  end
 
   // Product and accumulation in one stage: the product's rows go into the
   // same tree as the accumulator's sum and carry rows, and the accumulator
@@ -309,7 +315,6 @@ module echo_lane
   logic [37:0] accumulator_carry_q;
   logic [37:0] accumulator_sum;
   logic [37:0] accumulator_carry;
-  logic [37:0] accumulator_total;
   logic [37:0] total_sum;
   logic [37:0] total_carry;
 
@@ -336,17 +341,9 @@ module echo_lane
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= coef_valid && coef_last;
-    end
-  end
-
   // The accumulator's carry-propagate add is left to the pair adder's stage.
-  assign accumulator_total = accumulator_sum_q + accumulator_carry_q;
-  assign lane_sum = accumulator_total[37:16];
+  assign sum_row = accumulator_sum_q;
+  assign carry_row = accumulator_carry_q;
 
   // The oldest sample is kept beside the bank for the next lane's tap 0, and
   // follows every write of the last tap's sample field, from the pass or the

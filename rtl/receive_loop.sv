@@ -119,8 +119,8 @@ module receive_loop
 
   // echo lanes
   logic [10:0]            lane_link [ECHO_LANES];
-  logic [21:0]            lane_sum [ECHO_LANES];
-  logic [ECHO_LANES-1:0]  lane_sum_valid;
+  logic [37:0]            lane_sum_row [ECHO_LANES];
+  logic [37:0]            lane_carry_row [ECHO_LANES];
 
   for (genvar L = 0; L < ECHO_LANES; L++) begin : gen_lane
     logic [10:0] incoming;
@@ -142,8 +142,8 @@ module receive_loop
       .incoming(incoming),
       .error(error_echo),
       .link(lane_link[L]),
-      .lane_sum(lane_sum[L]),
-      .sum_valid(lane_sum_valid[L]),
+      .sum_row(lane_sum_row[L]),
+      .carry_row(lane_carry_row[L]),
       .bank_req(bank_req[L]),
       .bank_write(bank_write),
       .bank_word(bank_word),
@@ -160,9 +160,10 @@ module receive_loop
   for (genvar p = 0; p < PAIRS; p++) begin : gen_pair
     pair_adder u_pair (
       .clk(clk),
-      .load(lane_sum_valid[2*p]),
-      .lane_sum_even(lane_sum[2*p]),
-      .lane_sum_odd(lane_sum[2*p+1]),
+      .sum_row_even(lane_sum_row[2*p]),
+      .carry_row_even(lane_carry_row[2*p]),
+      .sum_row_odd(lane_sum_row[2*p+1]),
+      .carry_row_odd(lane_carry_row[2*p+1]),
       .pair_sum(pair_sums[p*23 +: 23])
     );
   end
