@@ -66,7 +66,7 @@ reaches the transmit path one frame before the receive loop, and the
 decoder takes the phase one frame ahead of the slicer. The script writes
 its expected values with those offsets, and the interface now states them.
 
-On the RTL of this commit (the second review's fixes, the data marker and
+On the RTL of commit 4c17f8b (the second review's fixes, the data marker and
 the error register copies) the draw changed with the RTL. A clean clone's
 CI gave 25 of 30 at first, one short: the APB reset bypass in test mode was
 again a survivor, and the bench had no run with ``test_mode`` high. The
@@ -75,7 +75,7 @@ high and ``scan_en`` low, and the same clean clone then gave::
 
     mutants: all 26 of 30 caught (2 proved equivalent), control 15 of 20 caught (1 set aside)
 
-Survivors on this RTL:
+Survivors on that RTL:
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,18 @@ Survivors on this RTL:
    * - a feedback bank's ``holding`` inverted in ``busy``, and its
        ``product_last`` stuck at 1
      - not found yet
+
+On the RTL of commit d1f318b (stage 2 in the pair adder, no ``even_coef``),
+in a working tree with only those changes, ``signoff run --only
+coverage,mutants`` at three cores took 16 minutes::
+
+    mutants: all 27 of 30 caught (2 proved equivalent), control 15 of 20 caught (1 set aside)
+    coverage: 98.1% of lines, 95.9% of branches
+
+The lanes' ``sum_valid`` is gone with that change. The survivors are the
+encoder's ``data_mode`` step, the marker detector's ``found_now``, the
+FIFO's entries reset, the ``error_scaler`` load at cycle 7 forced, the
+decoder's access acknowledge term, a feedback bank's ``holding`` in
+``busy`` and its ``product_last`` stuck at 1, and a lane's last-word term
+in ``hold_free`` stuck at 1, which is new in this draw and not yet looked
+at.

@@ -230,6 +230,32 @@ and at -0.114 ns one trial earlier::
     ... without even_coef    -0.533            -3.8   -0.533           1,310,518   53.6%
     ... carry-save pair add  -1.010            -2.3   met              1,315,090   53.7%
 
-None of these changes is in the RTL of this commit. The last form is the
-next step, with a look at why placement left the timing-recovery register
-so far from its logic.
+The last form became the RTL of commit d1f318b.
+
+P8 and P9: commit d1f318b, stage 2 in the pair adder
+----------------------------------------------------
+
+P8 is the last trial's RTL in the flow of this commit with wire-length-driven
+placement, and reads exactly as the trial did (-1.010 ns on ``ted[32]``).
+Without the limit of five repair passes, the repair still ended at
+-1.005 ns, so the miss is the placement's. Timing recovery's carry-save
+registers ``ted_sum_q`` and ``ted_carry_q`` lay 400 to 500 um below the
+``ted`` register, which the loop filter's registers had pulled to their
+side, and the 34-bit add between them spread out along the way. The
+``xnor2_1`` before the last gate drove the whole distance (1.54 ns).
+
+P9 makes placement timing-driven (``GPL_TIMING_DRIVEN = 1``): the placer
+runs a repair on its own estimates twice while it spreads the cells, keeps
+the buffers and sizes it chose (53,885 um2, 3.5% more cell area), and
+weights the nets of critical paths. On ``make place`` and ``make
+place-timing``::
+
+    setup before repair 0.192 ns, after 0.192 ns, TNS 0.0 ns
+    error-loop stage 5 worst slack 2.497 ns, from u_hub.u_echo_error.error_q[11] to u_lane0.error_q[6]
+
+The worst path is the precoder's partial sum, a logic path of 6.4 ns. No
+unit has a failing endpoint. The chains, pins, banks and keep-outs pass the
+floorplan check, and the starting utilization, counted from the
+synthesized cells with scan as the plan defines it, is 53.7%
+(``make check-floorplan``). Placement took 7 minutes at four threads, two
+more than without timing.

@@ -84,6 +84,25 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - not run
      - not run
      - 1,329,845
+   * - P8
+     - commit d1f318b without timing-driven placement: stage 2 in the
+       pair adder, no even_coef
+     - placement, repaired copy
+     - -1.010 (-3.151 before repair)
+     - -2.3
+     - not judged
+     - not run
+     - not run
+     - 1,315,090
+   * - P9
+     - commit d1f318b, timing-driven placement
+     - placement, repaired copy
+     - +0.192 (+0.192 before repair)
+     - 0.0
+     - not judged
+     - not run
+     - not run
+     - 1,315,090
    * - R1
      - RTL of 3ba93f3, flow of cbf492b
      - whole sign-off, static IR drop 0.11%
@@ -94,7 +113,7 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - 0
      - 1,602,113
    * - R2
-     - RTL of this commit, flow of 28d17b5, without the routed repair
+     - RTL of 4c17f8b, flow of 28d17b5, without the routed repair
      - whole sign-off, static IR drop 0.12%
      - -2.200
      - -121.6
