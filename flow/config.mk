@@ -30,6 +30,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export HOLD_SLACK_MARGIN = 0.05
 
+# Wire capacitance by layer from our own routed design. The platform's values
+# put Metal5 at half of what extraction gives, so long Metal5 routes looked
+# fast until they were extracted after detailed routing.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # floorplan
 # initialize_floorplan needs an outline to start from. floorplan.tcl replaces
 # this one with the outline derived from the stacks, the spine and the strips.

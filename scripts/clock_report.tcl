@@ -59,11 +59,11 @@ if {[catch {
     read_spef $spef
     puts "parasitics: $spef"
   } elseif {[grt::have_routes]} {
-    source $platform/setRC.tcl
+    source $repo/flow/layer_rc.tcl
     estimate_parasitics -global_routing
     puts "parasitics: estimated from global routing"
   } else {
-    source $platform/setRC.tcl
+    source $repo/flow/layer_rc.tcl
     estimate_parasitics -placement
     puts "parasitics: estimated from placement"
   }
