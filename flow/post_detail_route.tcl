@@ -1,4 +1,4 @@
-# Antenna repair and a repair on the extracted wires, after detailed routing
+# A repair on the extracted wires and antenna repair, after detailed routing
 # Both run in the routing session, whose router routes only the nets that
 # an edit touched. A router started on the saved database reroutes every net
 # and cannot read back its own off-grid jogs at the bank and port pins.
@@ -17,7 +17,9 @@ proc antenna_rounds {} {
   }
 }
 
-antenna_rounds
+# Antenna repair waits until after the timing repair, because its rerouting
+# breaks the ratio on other nets again and each round costs most of a
+# detailed route.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
 # Some long nets route far longer than their global routes, so slew,
