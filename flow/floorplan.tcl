@@ -136,6 +136,33 @@ set core_area [expr {($cell_area + $bank_area) / $utilization}]
 set core_height [expr {max(max($west_top, $east_top) - $core_y0, sqrt($core_area / $aspect))}]
 set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# Each stack then spans the core's full height, its channels taller in
+# proportion to their planned heights. Space left beyond a stack's last bank
+# filled with logic whose pins lie across the bank, and Metal5, the only layer
+# over a bank, runs east-west, so those wires went round the bank.
+proc stretch_rows {rows extra} {
+  set total 0.0
+  foreach row $rows {
+    set total [expr {$total + [lindex $row end]}]
+  }
+  return [lmap row $rows {
+    lreplace $row end end [expr {[lindex $row end] * (1.0 + $extra / $total)}]
+  }]
+}
+set west_rows [stretch_rows $west_rows [expr {$core_y0 + $core_height - $west_top}]]
+set east_rows [stretch_rows $east_rows [expr {$core_y0 + $core_height - $east_top}]]
+lassign [stack_layout $west_rows] west_banks west_channels west_top
+lassign [stack_layout $east_rows] east_banks east_channels east_top
+for {set round 0} {$west_top > $core_y0 + $core_height || $east_top > $core_y0 + $core_height} {incr round} {
+  if {$round == 10} {
+    error "floorplan: stacks end at $west_top and $east_top um, above the core"
+  }
+  set west_rows [stretch_rows $west_rows [expr {min(0.0, $core_y0 + $core_height - $west_top)}]]
+  set east_rows [stretch_rows $east_rows [expr {min(0.0, $core_y0 + $core_height - $east_top)}]]
+  lassign [stack_layout $west_rows] west_banks west_channels west_top
+  lassign [stack_layout $east_rows] east_banks east_channels east_top
+}
+puts [format "floorplan: stacks end at %.2f and %.2f um, core top %.2f um" $west_top $east_top [expr {$core_y0 + $core_height}]]
 set stack_width [expr {$bank_width + 2 * $end_halo}]
 set spine_width [expr {$core_width - 2 * $strip_width - 2 * $stack_width}]
 set core_x1 [expr {$core_x0 + $core_width}]
