@@ -359,3 +359,81 @@ was reviewed after it was built, against the merged design.
        fails under 1.5 ns, and the item stays open until a routed figure
        meets it.
      - ``scripts/clock_report.tcl``, run R2
+
+Stacks spanning the core
+------------------------
+
+The east stack had ended 300 um below the core's top, and placement filled
+that space with lane 5's registers and part of pair adder 2, beyond lane 5's
+bank from its pins. Each stack now spans the core's height, with its channels
+stretched in proportion to their planned heights (east: decoder 98 um,
+decision-feedback 412 um, echo 537 um; west unchanged within 2 um). The
+change was reviewed on its floorplan database before the routed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The channels no longer follow their logic at 60% local density
+       (east channels at about 42 to 48% of their area), against the rule
+       that a lane spills into the spine before a channel grows.
+     - moderate
+     - The plan states the stretch; the old lane 4 and 5 channel held two
+       lanes and a pair adder at 66 to 68% of its area.
+     - the plan's floorplan sizes, ``make check-floorplan`` channel
+       densities 0.47 to 0.53 (R6)
+   * - T2
+     - Lanes 4 and 5 move 144 and 295 um farther from the hub, so stage 5
+       of the error loop gets longer to them (about 1,311 um to lane 5, as
+       to lane 3).
+     - moderate
+     - None in the floorplan; stage 5 is measured by bank.
+     - placement of R6: 2.224 ns worst, to lane 0; routed figure open
+       (``stage5_slack``)
+   * - T3
+     - Lane 4's and lane 5's logic lie 325 um apart in a 537 um channel,
+       which lengthens the pair adder's input rows by about 75 um and its
+       path to the hub past the plan's 700 um.
+     - minor
+     - None; pair 1 in the west is already farther.
+     - global routing of R6: 0.00 ns worst setup, no pair path failing
+   * - T4
+     - Lane 5 now sits in the top corner of its stack, as lane 3 does,
+       whose bank clock lead has come out short in every routed run.
+     - moderate
+     - Open.
+     - global routing of R6: lanes 3 and 5 at 0.733 and 0.723 ns slow
+       (``bank_clock_leads``)
+   * - T5
+     - The floorplan check has only an upper bound on channel density, so
+       it passed P9 with 506 of lane 5's registers beyond its bank.
+     - moderate
+     - ``make check-floorplan`` counts each lane's, pair adder's,
+       feedback bank's and precoder's named cells that lie beside their
+       stack but outside their own channel, and fails on any.
+     - P9 fails it (lane 5: 506); R6 still has 8 to 32 in four lanes
+       (``unit_containment``)
+   * - T6
+     - The floorplan printed the planned channel heights, not the built
+       ones.
+     - minor
+     - It prints each stack's channel heights as built.
+     - ``flow/floorplan.tcl``
+   * - T7
+     - The loop banks no longer take the rows nearest the hub: lane 5's
+       bank is farther from the hub's row than the decoder's.
+     - minor
+     - The check holds what is built (loop banks above the others).
+     - ``make check-floorplan``
+   * - T8
+     - The stretch has no upper bound: at eight or nine lanes the west
+       channels would grow to 472 and 574 um.
+     - minor
+     - None at the frozen lane count of six.
+     - not applicable at six lanes

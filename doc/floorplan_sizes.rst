@@ -71,3 +71,11 @@ um.
      - 69.9 um
 
 These figures are the floorplan script's own, printed by it on every run.
+
+Once the outline is set, each stack is stretched to span the core's height,
+its channels taller in proportion to their planned heights, so that no
+space is left beyond a stack's last bank. Logic placed there would have its
+pins across the bank, and nothing crosses a bank north-south. The west stack
+moves by less than a row. The east stack's channels become 98 um for the
+decoder, 412 um for the decision-feedback pair and 537 um for the echo pair,
+which puts lane 5's bank at the top of the core, level with lane 3's.

@@ -162,14 +162,17 @@ for {set round 0} {$west_top > $core_y0 + $core_height || $east_top > $core_y0 +
   lassign [stack_layout $west_rows] west_banks west_channels west_top
   lassign [stack_layout $east_rows] east_banks east_channels east_top
 }
-puts [format "floorplan: stacks end at %.2f and %.2f um, core top %.2f um" $west_top $east_top [expr {$core_y0 + $core_height}]]
+foreach stack {west east} {
+  set heights [lmap channel [set ${stack}_channels] {format %.1f [expr {[lindex $channel 1] - [lindex $channel 0]}]}]
+  puts "floorplan: $stack channels, south to north, $heights um, stack top [format %.2f [set ${stack}_top]] um"
+}
 set stack_width [expr {$bank_width + 2 * $end_halo}]
 set spine_width [expr {$core_width - 2 * $strip_width - 2 * $stack_width}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_x0}]
 set die_y1 [expr {$core_y1 + $core_y0}]
-puts [format "floorplan: %d echo lanes, core %.2f x %.2f um, spine %.1f um, channels echo %.1f feedback %.1f precoder %.1f decoder %.1f um" \
+puts [format "floorplan: %d echo lanes, core %.2f x %.2f um, spine %.1f um, planned channels echo %.1f feedback %.1f precoder %.1f decoder %.1f um" \
   $echo_lanes $core_width $core_height $spine_width $echo_channel $feedback_channel $precoder_channel $viterbi_channel]
 
 initialize_floorplan -site CoreSite \

@@ -257,6 +257,49 @@ proc check {} {
     figure "channel $name density" [format "%.2f (%.0f um high)" $density [um [expr {$y1 - $y0}]]] \
       [expr {$density <= 0.80}] "(<= 0.80)"
   }
+  # units beyond their channel
+  # Nothing crosses a bank north-south, so an engine's cells that lie beside
+  # the stack but outside the engine's own channel route round a bank. Only
+  # named cells (registers, mostly) carry their unit's name.
+  set unit_channels {}
+  foreach {name channel} $channels {
+    foreach bank [split $name /] {
+      dict set unit_channels $bank $channel
+    }
+  }
+  set strays {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_receive\.gen_lane\\?\[(\d+)\\?\]\.} $name -> lane]} {
+      set unit lane$lane
+    } elseif {[regexp {^u_receive\.gen_pair\\?\[(\d+)\\?\]\.} $name -> pair]} {
+      set unit lane[expr {2 * $pair}]
+    } elseif {[regexp {^u_receive\.u_dfe([01])\.} $name -> bank]} {
+      set unit feedback$bank
+    } elseif {[string match u_transmit.u_precoder.* $name]} {
+      set unit precoder0
+    } else {
+      continue
+    }
+    if {![dict exists $unit_channels $unit] || ![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [dict get $unit_channels $unit] x0 y0 x1 y1
+    set box [$inst getBBox]
+    set beside [expr {[$box xMax] > $x0 && [$box xMin] < $x1}]
+    set inside [expr {[$box yMin] >= $y0 && [$box yMax] <= $y1}]
+    if {$beside && !$inside} {
+      dict incr strays $unit
+      if {[info exists ::env(LIST_STRAYS)]} {
+        puts "stray $unit $name [um [$box xMin]] [um [$box yMin]]"
+      }
+    }
+  }
+  foreach unit [lsort [dict keys $unit_channels]] {
+    set count [expr {[dict exists $strays $unit] ? [dict get $strays $unit] : 0}]
+    figure "$unit cells beside the stack outside their channel" $count [expr {$count == 0}] "(0)" unit_containment
+  }
+
   dict for {name keep_out} $keep_outs {
     lassign $keep_out x0 y0 x1 y1
     set intruders 0
