@@ -27,12 +27,18 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 # with margins for the slow corner's higher wire RC at sign-off. The bank
 # clock leads are set again first, by swapping the delay cells beside each
 # bank.
+# Extraction runs in a session of its own on a saved copy, because
+# extract_parasitics drops the router's min-area patches from every wire.
 set spef $::env(RESULTS_DIR)/5_2_route.spef
-define_process_corner -ext_model_index 0 X
 
 proc extract_and_report {spef stage} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set copy $::env(RESULTS_DIR)/5_2_route_extract.odb
+  write_db $copy
+  set ::env(EXTRACT_DB) $copy
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(FLOW_DIR)/extract.tcl \
+    > $::env(RESULTS_DIR)/5_2_route_extract.log 2>@1
+  file delete $copy
   read_spef $spef
   puts "post_detail_route: parasitics extracted $stage the repair"
   report_worst_slack -max
