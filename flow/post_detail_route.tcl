@@ -7,7 +7,7 @@
 # back before each further detailed route.
 proc antenna_rounds {} {
   set rounds 0
-  while {[check_antennas] && $rounds < 3} {
+  while {[check_antennas] && $rounds < 5} {
     remove_fillers
     repair_antennas
     filler_placement $::env(FILL_CELLS)

@@ -259,3 +259,21 @@ floorplan check, and the starting utilization, counted from the
 synthesized cells with scan as the plan defines it, is 53.7%
 (``make check-floorplan``). Placement took 7 minutes at four threads, two
 more than without timing.
+
+P10: commit 6763f38, stacks spanning the core
+---------------------------------------------
+
+R4's routed run showed that P9 had put lane 5's datapath above lane 5's
+bank, in space the east stack left free, and that the nets from there went
+round the bank (``runs/route.rst``, R4). With each stack's channels stretched
+to the core's height, on ``make place`` and ``make place-timing``::
+
+    setup before repair 0.434 ns, after 0.418 ns, TNS 0.0 ns
+    error-loop stage 5 worst slack 2.224 ns, from u_hub.u_echo_error.error_q[11] to u_lane0.error_q[2]
+
+The channels read 0.47 to 0.53 of their area (decoder 98 um, feedback
+412 um, east echo 537 um high). The new containment check of ``make
+check-floorplan`` still finds named cells across a back-to-back bank pair
+from their own channel: lane 0 32 (low accumulator bits in the precoder
+channel), lane 1 11, lane 2 9 and lane 4 8 (pair 2's low ``pair_sum`` bits
+in the feedback channel), against 506 for lane 5 alone in P9.

@@ -171,3 +171,125 @@ the global routes and three rounds after routing left no net.
 Stage 5 keeps its 1.5 ns on the flow's nominal extraction; sign-off's slow
 corner carries 12% more wire capacitance. ``scripts/scan_shift.sh`` passed
 on this database (118 s), and the four-state simulation passed on this RTL.
+
+R3: the routed repair run to the end, commit ebdf185
+----------------------------------------------------
+
+R3 took R2's placed database (RTL of 4c17f8b) through the clock tree,
+global routing and detailed routing again with the flow of commit ebdf185,
+whose repair on the extracted wires keeps every buffer in setup repair and
+gives global routing the edits in two rounds. It ran at eight threads and
+was not taken to sign-off, since the RTL had moved on; the figures are the
+flow's, on its nominal extraction (``rcx_patterns.rules``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - clock tree
+     - setup -0.01 ns, TNS -0.02 ns, hold +0.05 ns after repair
+   * - global routing
+     - no overflow; setup -0.52 ns, TNS -4.0 ns, hold -0.01 ns; 5 bank
+       leads outside the band after six retune rounds
+   * - detailed routing
+     - 29 minutes, no router violations; three antenna rounds (30, 10 and
+       3 nets)
+   * - extraction before the repair
+     - setup -1.53 ns, TNS -48.5 ns, hold -0.25 ns, 147 slew and 24
+       capacitance misses
+   * - repair
+     - bank leads set again (lane 3 at 0.874 ns, the Viterbi bank at
+       0.786 ns slow, the rest 0.95 to 0.99 ns); 163 buffers for slew and
+       capacitance; setup repair from -1.167 to +0.150 ns with its 0.15 ns
+       margin (12 buffers, 27 cells sized up); 42 hold buffers
+   * - rerouting
+     - the touched nets rerouted without violations; two antenna rounds
+       (50 and 6 nets)
+   * - extraction after the repair
+     - setup +0.01 ns, TNS 0.00 ns, hold +0.03 ns, 19 slew and 10
+       capacitance misses
+
+The repair ran to the end without GRT-0013, and took 77 minutes of the
+routing stage's 126, most of it in the five antenna rounds. The antenna
+rounds before the repair were wasted, since the rerouting broke the ratio on
+other nets again, so the flow now runs them only after the repair.
+
+R4: the pair adder and timing-driven placement, commit d1f318b
+--------------------------------------------------------------
+
+R4 took placement P9 (commit d1f318b) through the clock tree, global
+routing, detailed routing with the repair on the extracted wires, the final
+database and ``make signoff``, at eight threads for the flow and six for
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - clock tree
+     - setup +0.04 ns, hold +0.05 ns after repair
+   * - global routing
+     - no overflow, 30.4% of the tracks; setup -0.37 ns, TNS -0.71 ns, hold
+       -0.04 ns; all 11 leads 0.94 to 0.98 ns slow and 0.45 to 0.65 ns fast
+   * - detailed routing
+     - 30 minutes, no router violations; three antenna rounds (20, 3 and
+       0 nets)
+   * - extraction before the repair
+     - setup -3.38 ns, TNS -52.8 ns, hold -0.29 ns, 74 slew and 3
+       capacitance misses
+   * - repair
+     - 67 buffers for slew and capacitance; setup repair from -3.360 to
+       -0.967 ns, where it stopped on ``gen_pair[2].pair_sum[13]``; 34 hold
+       endpoints mended by resizing
+   * - rerouting
+     - three antenna rounds (23, 4 and 1 nets), one net left
+   * - extraction after the repair
+     - setup -1.73 ns, TNS -3.41 ns, hold +0.03 ns, 2 slew misses
+
+The failing paths run from lane 4's accumulator rows to pair adder 2's
+register, through gates that drive 0.15 to 0.24 pF. Placement had put lane
+5's coefficient and accumulator registers (506 named cells) and part of the
+pair adder above lane 5's bank, in the 300 um that the east stack left free
+at the core's top, beyond the bank from its pins and from lane 4. Global
+routing had already routed those nets round the bank's east end (about
+900 um), but estimated them at half the capacitance that extraction found:
+the platform's Metal5 capacitance is 0.086 fF/um, and a fit over 4,089 of
+R4's routed nets gives 0.172 fF/um (``scripts/rc_fit.py``,
+``flow/layer_rc.tcl``).
+
+R5: wire capacitance fitted to extraction, commit 0cb6e88
+---------------------------------------------------------
+
+R5 is R4 with the fitted layer capacitances. Placement was unchanged
+(+0.192 ns), since the placer's estimate uses the wire's average RC, and the
+clock tree read +0.04 ns. Global routing now read what R4's extraction had
+found and stopped the flow, as it should for a miss over 1 ns::
+
+    setup WNS -1.857 ns after global routing is worse than -1.0 ns: detailed routing not started
+
+Its repair had stopped at -1.834 ns on ``gen_pair[2].pair_sum[13]``.
+
+R6: stacks spanning the core, commit 6763f38
+--------------------------------------------
+
+R6 stretches each stack's channels to the core's height (``doc/design_review.rst``,
+T1 to T8), so that no space lies beyond a stack's last bank, with the
+fitted capacitances and the antenna rounds after the repair only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - placement
+     - setup +0.418 ns after the repaired copy (P10), stage 5 2.224 ns;
+       channel densities 0.47 to 0.53
+   * - clock tree
+     - setup +0.16 ns, hold +0.05 ns after repair
+   * - global routing
+     - no overflow, 29.4% of the tracks; setup 0.00 ns, TNS 0.00 ns, hold
+       +0.05 ns on the fitted capacitances; leads 0.93 to 0.97 ns slow for
+       nine banks, 0.723 and 0.733 ns for lanes 5 and 3, and 0.35 to
+       0.44 ns fast for all eleven

@@ -121,3 +121,30 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - 0 at global route
      - 0
      - 1,625,906
+   * - P10
+     - commit 6763f38, stacks spanning the core
+     - placement, repaired copy
+     - +0.418 (+0.434 before repair)
+     - 0.0
+     - not judged
+     - not run
+     - not run
+     - 1,315,090
+   * - R3
+     - RTL of 4c17f8b, flow of ebdf185, routed repair to the end
+     - detailed routing, flow's extraction
+     - +0.01 (flow)
+     - 0.00 (flow)
+     - +0.03 (flow)
+     - 0 at global route
+     - not run
+     - not judged
+   * - R5
+     - commit 0cb6e88, fitted wire capacitance
+     - global routing, stopped by the flow at -1.857
+     - -1.857 (global routing)
+     - -3.85
+     - +0.05
+     - 0 at global route
+     - not run
+     - not judged
