@@ -181,7 +181,7 @@ signoff: $(BUILD)/final.odb
 	mkdir -p build/signoff
 	@status=0; \
 	echo "signoff run signoff/xcvr.toml, log in build/signoff/xcvr.log"; \
-	signoff run signoff/xcvr.toml -j $(NUM_CORES) > build/signoff/xcvr.log 2>&1 || status=1; \
+	signoff run signoff/xcvr.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > build/signoff/xcvr.log 2>&1 || status=1; \
 	tail -n 1 build/signoff/xcvr.log; \
 	scripts/scan_shift.sh $(BUILD)/final.odb || status=1; \
 	scripts/four_state.sh || status=1; \

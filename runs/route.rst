@@ -259,6 +259,35 @@ the platform's Metal5 capacitance is 0.086 fF/um, and a fit over 4,089 of
 R4's routed nets gives 0.172 fF/um (``scripts/rc_fit.py``,
 ``flow/layer_rc.tcl``).
 
+Sign-off (``make signoff``: ``signoff run signoff/xcvr.toml``, both modes,
+slow, typical and fast corners, then the project's checks)::
+
+    OPEN  slack        setup func slow -2.434 ns, 49 of 20,446 endpoints, TNS -13.66 ns,
+                       lane 5's accumulator_sum_q[21] to gen_pair[2].pair_sum[13]; hold and recovery met
+    OPEN  electrical   slow corner: 9 pins over their slew limit (pair_sum[13]/D 2.846 ns), 5 over capacitance
+    FAIL  routing      17,287 Metal2, 1,506 Metal3 and 555 Metal4 min-area faults, 16 Metal2 spacing
+    FAIL  drc          84,767 M2.d, 8,727 M3.d, 3,340 M4.d (minimum area); 11 M2.a and 17 M2.b at
+                       lane 0's and lane 2's pin edges
+    FAIL  antenna      1 net at a ratio of 266.5 (at most 200)
+    FAIL  rtl          998 of 9,496 registers' next states and 37 bank inputs differ from the RTL,
+                       all through 44 registers that synthesis removed or merged
+    FAIL  clocks       every clock item passes; R2's pending row had to go
+    FAIL  record       the figures moved from R2's in runs/signoff.csv
+    PASS  lvs, equiv, gatesim, power, ir, mutants, coverage, crossings, structure, sdc,
+          constrained, exceptions, macros, grid, bench and 7 more
+
+    cell area 1,576,900 um2, wire 4.75 m, power 148.0 mW, 45,043 timed endpoints
+
+The min-area faults are the router's patches, which ``extract_parasitics``
+removes from every wire it reads; the repair extracted inside the routing
+session (sign-off's routing check notes that no wire has a patch). The
+extraction now runs in a session of its own on a saved copy. The antenna
+net was left after the third round; the flow now allows five. The ``rtl``
+failure is not understood yet: R2's netlist had the same removed and merged
+registers (``integral[47:39]``, the squares' top bits, the Viterbi
+decoder's ``pair_state``) and passed, while the gate-level simulation and
+``equiv`` pass on R4. The clock slew misses of R1 and R2 are gone.
+
 R5: wire capacitance fitted to extraction, commit 0cb6e88
 ---------------------------------------------------------
 
@@ -293,3 +322,24 @@ fitted capacitances and the antenna rounds after the repair only.
        +0.05 ns on the fitted capacitances; leads 0.93 to 0.97 ns slow for
        nine banks, 0.723 and 0.733 ns for lanes 5 and 3, and 0.35 to
        0.44 ns fast for all eleven
+   * - detailed routing
+     - 28 minutes, no router violations
+   * - extraction before the repair
+     - setup -0.36 ns, TNS -1.05 ns, hold -0.10 ns, 22 slew and 1
+       capacitance misses (R4: -3.38 ns, TNS -52.8 ns)
+   * - repair
+     - bank leads set again, 0.94 to 1.01 ns slow for nine banks, 0.774
+       and 0.791 ns for lanes 5 and 3; 53 buffers for slew and capacitance,
+       5 cells sized up for setup (+0.205 ns with its margin), 113 hold
+       buffers
+   * - rerouting
+     - no router violations; four antenna rounds (44, 4, 1 and 0 nets)
+   * - extraction after the repair
+     - setup +0.14 ns, TNS 0.00 ns, hold +0.04 ns, no slew or capacitance
+       miss, no antenna violation
+
+The routing stage took 70 minutes at eight threads (R4: 97), 41 of them in
+the repair and its antenna rounds. R6 ran the floorplan script of commit
+6763f38 and the routing scripts of commit c0b2e04 (extraction in a session
+of its own, up to five antenna rounds); the later commits change only what
+the floorplan prints and what the checks report.
