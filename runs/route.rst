@@ -338,6 +338,15 @@ fitted capacitances and the antenna rounds after the repair only.
      - setup +0.14 ns, TNS 0.00 ns, hold +0.04 ns, no slew or capacitance
        miss, no antenna violation
 
+The fitted layer file of commit 0cb6e88 gave each layer only a
+capacitance, and ``set_layer_rc`` then set the layer's resistance to zero.
+R5's and R6's estimates from global routing therefore carried no wire
+resistance, and R6's final stage stopped in its IR-drop report (PSM-0021,
+zero resistance on Metal1 to Metal5). The file now repeats the platform's
+resistances, and R6's final database and sign-off
+were made with it. The repair after detailed routing and every routed
+figure come from extraction, which the layer file does not touch.
+
 The routing stage took 70 minutes at eight threads (R4: 97), 41 of them in
 the repair and its antenna rounds. R6 ran the floorplan script of commit
 6763f38 and the routing scripts of commit c0b2e04 (extraction in a session

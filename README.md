@@ -7,71 +7,66 @@ equalizer, a Tomlinson-Harashima precoder, a 64-state Viterbi decoder, timing
 recovery and an APB slave. It is built in IHP SG13G2 at 137.5 MHz and closed
 flat as one level, `xcvr`, with eleven 64x64 SRAM banks.
 
-![Routed design, run R2](runs/xcvr_route.png)
+![Routed design, run R6](runs/xcvr_route.png)
 
-The design is **not signed off**. It has been taken to GDS twice and through
-two whole sign-off runs in both modes: R1 on the RTL of commit 3ba93f3, and
-R2 on the RTL of this commit. Both fail on setup, hold, slew and
-capacitance at the slow corner, on nets that detailed routing made far
-longer than their global routes; DRC and LVS are clean.
+The design is **not signed off**. Its last routed run, R6, on the RTL and
+flow of this commit, went through a whole `make signoff`: @VERDICT@
+Earlier whole runs are R1 and R2 (older RTL) and R4 (this RTL, before the
+floorplan and flow fixes of R6).
 
 ## Targets
 
 Figures come from the runs named in the last column, whose records are in
-`runs/` (`runs/runs.rst` has the table, `runs/signoff.csv` R2's main
-figures). R2 and P7 are on the RTL of this commit; R1 is on the RTL of
-3ba93f3.
+`runs/` (`runs/runs.rst` has the table, `runs/route.rst` the routed runs,
+`runs/signoff.csv` R6's recorded figures). R6, P10 and R4 are on the RTL of
+this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | routed: -2.200 ns, TNS -121.6 ns, 297 endpoints, on routes without the repair; placed, ideal clocks, after repair: -0.535 ns against the 5% target of -0.36 ns | R2, P7 (`runs/route.rst`, `runs/placement.rst`) |
-| hold, both corners | 50 ps uncertainty | -0.242 ns slow, -0.109 ns typical, -0.050 ns fast (76, 48 and 6 endpoints); recovery -0.267 ns | R2 |
-| slew, capacitance | Liberty's limits | 272 slew and 67 capacitance misses at the slow corner; 2 clock pins at 289 ps at the typical corner | R2 |
+| core clock, setup | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | @SETUP@ | R6 (`runs/route.rst`), P10 (`runs/placement.rst`) |
+| hold, both corners | 50 ps uncertainty | @HOLD@ | R6 |
+| slew, capacitance | Liberty's limits | @ELEC@ | R6 |
 | throughput | at most 96 cycles a symbol, at least 5.696 Mb/s | 96.00 cycles a symbol, 5.730 Mb/s | bench `workload` |
 | error loop | at most 6 cycles | 6 cycles in the echo lanes, asserted every frame | bench `loop` |
 | latency | 2 transmit, 36 receive symbol periods | exactly 2 and 36, checked on every symbol, from the far end's first data symbol | bench `latency`, `workload`, `retrain` |
-| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | 2.378 ns at placement, ideal clocks; 1.509 ns on the routed database by the flow's nominal extraction | P7, R2 (`make clock-report`) |
-| size | about 32,000 cells, 6 to 10 lanes | 89,807 cells at 6 lanes, 2.8 times the estimate | P7 (`build/xcvr/synth_units.txt`) |
-| outline | about 2:1, 52% starting utilization | 2,506.56 x 1,387.26 um (1.81:1), 54.1% | `make check-floorplan` (P7) |
+| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | @STAGE5@ | R6 (`make clock-report`), P10 |
+| size | about 32,000 cells, 6 to 10 lanes | 89,414 cells at 6 lanes, 2.8 times the estimate | P10 (`build/xcvr/synth_units.txt`) |
+| outline | about 2:1, 52% starting utilization | 2,506.56 x 1,387.26 um (1.81:1), 53.7% | `make check-floorplan` (P10) |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | `make check-floorplan`, sign-off `routing` |
-| static IR drop | 3% a rail | 0.12% (1.48 mV) at 159.8 mW, fed over every TopMetal1 pin shape | R2 |
-| DRC, LVS | clean | clean: 0 DRC results, LVS 10 of 10, router check clean | R2 |
-| modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through | R2, `scripts/scan_shift.sh` |
+| static IR drop | 3% a rail | @IR@ | R6 |
+| DRC, LVS | clean | @DRC@ | R6 |
+| modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through | R6, `scripts/scan_shift.sh` |
 
 ## What is closed and what is open
 
 Closed: the interface and plan (`doc/`), the reference model and its
 precision study, the whole RTL at full size, the testbench (twelve runs
 from the specification, all passing) with a second bench that compares
-every port with the reference model frame by frame, coverage (98.2% of
-lines, 96.0% of branches) and mutants in CI, the constraints of both modes,
-synthesis, the floorplan of bank stacks and spine, the power grid, scan,
-spare cells, placement, the clock tree with early bank clocks, routing, GDS
-and the whole sign-off run. The five cases of the plan's second review are
-settled (`doc/design_review.rst`, P1 to P5): echo is cancelled from lag
-zero, each end's receiver switches to data on the far end's marker, the
-equalizer's main tap is fixed at c[2], a `preset_n` during a bank wait is
-covered, and APB tap writes keep the history.
+every port with the reference model frame by frame, coverage (98.1% of
+lines, 95.9% of branches) and mutants (27 of 30, 15 of 20) in CI, the
+constraints of both modes, synthesis, the floorplan of bank stacks and
+spine, the power grid, scan, spare cells, timing-driven placement within
+the 5% target (+0.418 ns, P10), the clock tree with early bank clocks,
+routing with a repair on the extracted wires, GDS, the hand-off views and
+`make signoff` end to end. The five cases of the plan's second review are
+settled (`doc/design_review.rst`, P1 to P5).
 
-Open, each with its figure in `signoff/pending`, or from the last whole
-sign-off run (R2):
-- Routed timing and electrical rules at the slow corner (R2). A repair on
-  the extracted wires inside the routing session is written
-  (`flow/post_detail_route.tcl`) but stopped in R2 on a global-routing
-  error (GRT-0013); the fix, setup repair without buffer removal and global
-  routing in two rounds, has not run yet. R2 went on from the unrepaired
-  routes, so `make signoff` has not run end to end on this commit.
-- Placed setup misses the 5% target on the pair adders (`place_setup_wns`,
-  P7); trials that put all of stage 2 in one module closed those paths
-  (`runs/placement.rst`) and are the next step.
-- The starting utilization is 54.1% against 52 +- 2% with the outline
-  frozen from the first synthesis (`starting_utilization`).
-- Stage 5 keeps 1.509 ns on R2's routed database by the flow's nominal
-  extraction, against its 1.5 ns for the late change; not yet measured at
-  sign-off's slow corner or after the repair (`stage5_slack`).
-- The bank clock leads moved in detailed routing: 10 of 11 lie outside
-  0.9 to 1.0 ns (0.70 to 1.00 ns, `bank_clock_leads`), and hold at the
-  precoder bank's inputs fails by 0.24 ns.
+What R4 to R6 changed: stage 2 of the error loop now sits in the pair
+adder, placement is timing-driven, the flow's wire capacitance by layer is
+fitted to our own extraction (the platform's Metal5 figure was half of
+it), each bank stack spans the core so that no logic lands beyond a bank
+from its pins, and the repair's extraction runs in a session of its own
+because extraction in the routing session dropped the router's min-area
+patches.
+
+Open, each with its figure in `signoff/pending` or in R6's record:
+@OPEN@
+- Named cells of four lanes still sit across a back-to-back bank pair from
+  their own channel (8 to 32 each, `unit_containment`, P10); the placer does
+  not see that nothing crosses a bank north-south.
+- Bank clock leads: lanes 3 and 5, in the top corners of the stacks, come
+  out near 0.77 to 0.79 ns slow against 0.9 to 1.0 ns, and the fast leads
+  sit near 0.45 ns (`bank_clock_leads`).
 - The synthesized core is 2.8 times the specification's estimate of
   32,000 cells (within the sign-off bound of 96,000); `runs/synthesis.rst`
   says where the cells go.
@@ -86,20 +81,18 @@ sign-off run (R2):
   entering data 1,000 frames before a far end 36 symbols away clipped three
   samples during the wait and decoded poorly afterwards; it is not
   understood yet.
-- Mutants: 26 of 30 and 15 of 20 caught, each by one mutant; the survivors
-  stand in `runs/mutants.rst`.
-- The hand-off views (`make views`: LEF abstract and a Liberty view for
-  each corner) have been written and checked only from R2's final
-  database; no top level has read them yet (`doc/integration.rst`).
+- Mutants pass by one in each count; the survivors stand in
+  `runs/mutants.rst`.
+- No top level has read the hand-off views yet (`doc/integration.rst`).
 - The impulse-noise guard revision has not been started.
 
 ## RTL freeze
 
-The RTL is frozen as it stands in this commit, unchanged since commit
-4c17f8b, which is the RTL of placement P7 and routed run R2. A later RTL
-change needs a reason from a report, a review finding or a failing test.
-The first such change waiting is the pair adder's, for the setup miss that
-P7 and R2 report (`runs/placement.rst`).
+RTL freeze was declared on the RTL of commit 4c17f8b. The one change since,
+in commit d1f318b, moved stage 2 of the error loop into the pair adder and
+dropped the `even_coef` registers, for the placed setup miss of P7 and the
+starting utilization of 54.1% (`runs/placement.rst`). The RTL is frozen
+again as it stands in this commit.
 
 ## Building
 
@@ -116,7 +109,7 @@ with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cts`, `make grt`, `make route`, `make final` | the later stages, each from the saved database of the one before; routing includes a repair on the extracted wires |
 | `make views` | the LEF abstract and the slow, typical and fast Liberty views of the final database, each view in a session of its own, then their check |
 | `make clock-report` | clock insertion, port-register skew, bank clock leads and stage-5 slack of the final database |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/xcvr.toml` and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/xcvr.toml` (with `SIGNOFF_ARGS=--record` to write `runs/signoff.csv`), the project's own checks and the hand-off views |
 
 Each stage keeps its database under `build/xcvr/` and runs again only when
 the content of one of its inputs has changed. `build/` may be a link to a
