@@ -291,7 +291,8 @@ decoder's ``pair_state``) and passed, while the gate-level simulation and
 R5: wire capacitance fitted to extraction, commit 0cb6e88
 ---------------------------------------------------------
 
-R5 is R4 with the fitted layer capacitances. Placement was unchanged
+R5 is R4 with the fitted layer capacitances (and, unnoticed at the time, no
+layer resistance). Placement was unchanged
 (+0.192 ns), since the placer's estimate uses the wire's average RC, and the
 clock tree read +0.04 ns. Global routing now read what R4's extraction had
 found and stopped the flow, as it should for a miss over 1 ns::
@@ -319,7 +320,8 @@ fitted capacitances and the antenna rounds after the repair only.
      - setup +0.16 ns, hold +0.05 ns after repair
    * - global routing
      - no overflow, 29.4% of the tracks; setup 0.00 ns, TNS 0.00 ns, hold
-       +0.05 ns on the fitted capacitances; leads 0.93 to 0.97 ns slow for
+       +0.05 ns on the fitted capacitances, without wire resistance (see
+       below); leads 0.93 to 0.97 ns slow for
        nine banks, 0.723 and 0.733 ns for lanes 5 and 3, and 0.35 to
        0.44 ns fast for all eleven
    * - detailed routing
