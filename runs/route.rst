@@ -283,10 +283,14 @@ removes from every wire it reads; the repair extracted inside the routing
 session (sign-off's routing check notes that no wire has a patch). The
 extraction now runs in a session of its own on a saved copy. The antenna
 net was left after the third round; the flow now allows five. The ``rtl``
-failure is not understood yet: R2's netlist had the same removed and merged
-registers (``integral[47:39]``, the squares' top bits, the Viterbi
-decoder's ``pair_state``) and passed, while the gate-level simulation and
-``equiv`` pass on R4. The clock slew misses of R1 and R2 are gone.
+failure did not come back: ``signoff run signoff/xcvr.toml --only rtl`` on
+R4's database, at two cores while R6's sign-off ran beside it, passed all
+7 items in 173 s (41 of 31,818 points on random runs, as on R2). The
+whole run had it fail while the machine also routed R6 at eight threads.
+The cause of the difference is not known, and the failed verdict of the
+whole run stands in its report. R2's netlist had the same removed
+and merged registers (``integral[47:39]``, the squares' top bits, the
+Viterbi decoder's ``pair_state``). The clock slew misses of R1 and R2 are gone.
 
 R5: wire capacitance fitted to extraction, commit 0cb6e88
 ---------------------------------------------------------
