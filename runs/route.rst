@@ -358,3 +358,51 @@ the repair and its antenna rounds. R6 ran the floorplan script of commit
 6763f38 and the routing scripts of commit c0b2e04 (extraction in a session
 of its own, up to five antenna rounds); the later commits change only what
 the floorplan prints and what the checks report.
+
+Sign-off (``make signoff SIGNOFF_ARGS=--record``, at fourteen cores: ``signoff
+run signoff/xcvr.toml``, both modes, slow, typical and fast corners, then
+the project's checks and the hand-off views)::
+
+    FAIL  slack        setup func slow -0.321 ns, 7 of 20,446 endpoints, TNS -1.03 ns,
+                       lane 0's sample_digits_q[9] to accumulator_sum_q[8]; hold and recovery met
+    FAIL  electrical   slow corner: 4 pins over capacitance (fanout35003/X 322.1 fF, at most 300);
+                       clkbuf_1_0_0_pclk and clkbuf_1_1_0_pclk at a fanout of 16 (at most 8), every corner
+    FAIL  clocks       2 register clock pins at 166 ps at the typical corner (at most 150),
+                       u_receive.u_ffe.equalized[8]
+    PASS  drc          862 KLayout rules, 0 results (64 minutes)
+    PASS  routing, antenna, lvs, rtl, equiv, gatesim, power, ir, mutants, coverage, bench,
+          crossings, structure, sdc, constrained, exceptions, macros, grid and more
+
+Figures::
+
+    core 3,477,250 um2, utilisation 61.3%, 114,406 cells placed, cell area 1,574,781 um2
+    wire 4.61 m, 680,452 vias
+    power 147.4 mW on the workload (clock 43.4 mW, banks 41.0 mW)
+    static IR drop 0.095% (1.14 mV) on VDD, 0.073% on VSS
+    clock latency 3.16 ns, skew 0.56 ns; port registers within 0.20 ns of the mean
+    hold +0.066 ns slow, +0.086 ns typical, +0.028 ns fast
+
+``make signoff`` then passed the scan shift simulation (9 chains, 4,812
+cycles at 40 ns) and the four-state simulation (no unknown control output
+over 200 frames). Its next step, ``make check-floorplan``, found the layer
+file newer than R6's floorplan and started to rebuild the floorplan and
+placement, so the run was stopped there. The floorplan check (on R6's own
+placed database, 0 failures, the 4 containment figures open), the clock
+report below and ``make views`` (``CHECK VIEWS PASS``) were then run by
+hand on R6's databases.
+
+``make clock-report`` on R6's final database, on the flow's nominal
+extraction::
+
+    tree clk slow, 9,364 registers, insertion mean 3.076 ns, spread 0.553 ns (fast 1.357 ns, 0.360 ns)
+    port registers within 0.158 ns of the clk mean at the slow corner, 0.026 ns of the pclk mean
+    6 of 11 bank leads outside 0.90 to 1.00 ns slow or under 0.45 ns fast
+    stage 5 slow worst slack 1.821 ns, u_hub.u_echo_error.error_q[11] to u_lane0.error_q[2]
+    CLOCK REPORT FAIL
+
+The setup misses lie inside lane 0, on paths that the flow's repair left at
++0.14 ns on nominal extraction; sign-off's slow corner carries 12% more
+wire capacitance, which the repair's margin of 0.15 ns did not cover. The
+min-area faults of R4 are gone with the extraction in a session of its own,
+and the antenna rounds after the repair cleared every net. Stage 5 keeps
+1.821 ns for the late change.

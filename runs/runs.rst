@@ -148,3 +148,21 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - 0 at global route
      - not run
      - not judged
+   * - R4
+     - commit d1f318b, timing-driven placement P9
+     - whole sign-off (``make signoff``), static IR drop in its report
+     - -2.434
+     - -13.66
+     - +0.046
+     - 0 at global route
+     - 96,862 (min-area, the router's patches dropped)
+     - 1,576,900
+   * - R6
+     - RTL of d1f318b, stacks spanning the core, flow of c0b2e04
+     - whole sign-off (``make signoff``), static IR drop 0.095%
+     - -0.321
+     - -1.03
+     - +0.028
+     - 0 at global route
+     - 0
+     - 1,574,781

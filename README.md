@@ -10,9 +10,15 @@ flat as one level, `xcvr`, with eleven 64x64 SRAM banks.
 ![Routed design, run R6](runs/xcvr_route.png)
 
 The design is **not signed off**. Its last routed run, R6, on the RTL and
-flow of this commit, went through a whole `make signoff`: @VERDICT@
-Earlier whole runs are R1 and R2 (older RTL) and R4 (this RTL, before the
-floorplan and flow fixes of R6).
+flow of this commit, went through a whole sign-off run in both modes at
+three corners. 26 checks pass, DRC and LVS among them. Slack (setup
+-0.321 ns at the slow corner, inside lane 0), electrical rules (4
+capacitance misses, two `pclk` tree buffers over their fanout) and clock
+slew (2 pins at 166 ps) fail. R6's global-routing estimates ran without
+wire resistance, a fault of the layer file since mended; its routed
+figures all come from extraction (`runs/route.rst`). Earlier whole runs are
+R1 and R2 (older RTL) and R4 (this RTL, before the floorplan and flow fixes
+of R6).
 
 ## Targets
 
@@ -23,18 +29,18 @@ this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | @SETUP@ | R6 (`runs/route.rst`), P10 (`runs/placement.rst`) |
-| hold, both corners | 50 ps uncertainty | @HOLD@ | R6 |
-| slew, capacitance | Liberty's limits | @ELEC@ | R6 |
+| core clock, setup | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | routed: -0.321 ns, TNS -1.03 ns, 7 of 20,446 endpoints, all inside lane 0 (+0.14 ns on the flow's nominal extraction); placed, ideal clocks, after repair: +0.418 ns against the 5% target of -0.36 ns | R6 (`runs/route.rst`), P10 (`runs/placement.rst`) |
+| hold, both corners | 50 ps uncertainty | met at every corner in both modes: worst +0.066 ns slow, +0.086 ns typical, +0.028 ns fast; recovery and removal met | R6 |
+| slew, capacitance | Liberty's limits | 4 capacitance misses at the slow corner (322 fF against 300); the two upper pclk tree buffers at a fanout of 16 against 8; 2 register clock pins at 166 ps at the typical corner against 150 | R6 |
 | throughput | at most 96 cycles a symbol, at least 5.696 Mb/s | 96.00 cycles a symbol, 5.730 Mb/s | bench `workload` |
 | error loop | at most 6 cycles | 6 cycles in the echo lanes, asserted every frame | bench `loop` |
 | latency | 2 transmit, 36 receive symbol periods | exactly 2 and 36, checked on every symbol, from the far end's first data symbol | bench `latency`, `workload`, `retrain` |
-| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | @STAGE5@ | R6 (`make clock-report`), P10 |
+| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | 1.821 ns on the routed database by the flow's nominal extraction; 2.224 ns at placement, ideal clocks | R6 (`make clock-report`), P10 |
 | size | about 32,000 cells, 6 to 10 lanes | 89,414 cells at 6 lanes, 2.8 times the estimate | P10 (`build/xcvr/synth_units.txt`) |
 | outline | about 2:1, 52% starting utilization | 2,506.56 x 1,387.26 um (1.81:1), 53.7% | `make check-floorplan` (P10) |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | `make check-floorplan`, sign-off `routing` |
-| static IR drop | 3% a rail | @IR@ | R6 |
-| DRC, LVS | clean | @DRC@ | R6 |
+| static IR drop | 3% a rail | 0.095% on VDD (1.14 mV), 0.073% on VSS, at 147.4 mW on the workload, fed over every TopMetal1 pin shape | R6 |
+| DRC, LVS | clean | clean: KLayout deck (862 rules) 0 results, LVS 10 of 10, router check clean, antenna clean | R6 |
 | modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through | R6, `scripts/scan_shift.sh` |
 
 ## What is closed and what is open
@@ -60,13 +66,26 @@ because extraction in the routing session dropped the router's min-area
 patches.
 
 Open, each with its figure in `signoff/pending` or in R6's record:
-@OPEN@
+- Setup at sign-off's slow corner: -0.321 ns on 7 endpoints inside lane 0
+  (R6, `xcvr:slack`). The flow's repair read +0.14 ns on its nominal
+  extraction, and sign-off's slow corner adds 12% of wire capacitance.
+- Electrical: 4 capacitance misses at the slow corner (322 fF against 300),
+  and the two upper `pclk` tree buffers at a fanout of 16 against 8
+  (`xcvr:electrical`).
+- Clock slew: 2 register clock pins at 166 ps at the typical corner against
+  150 ps (`xcvr:clocks`).
 - Named cells of four lanes still sit across a back-to-back bank pair from
   their own channel (8 to 32 each, `unit_containment`, P10); the placer does
   not see that nothing crosses a bank north-south.
-- Bank clock leads: lanes 3 and 5, in the top corners of the stacks, come
-  out near 0.77 to 0.79 ns slow against 0.9 to 1.0 ns, and the fast leads
-  sit near 0.45 ns (`bank_clock_leads`).
+- Bank clock leads: 6 of 11 outside the window in R6 (`make clock-report`).
+  Lanes 3 and 5, in the top corners of the stacks, come out at 0.788 and
+  0.777 ns slow against 0.9 to 1.0 ns, and the feedback banks' fast leads
+  at 0.449 and 0.448 ns against at least 0.45 (`bank_clock_leads`).
+- The `make signoff` of R6 ran from stages built one by one in the same
+  session, not from an empty build folder in one invocation, and was
+  stopped before its floorplan check, which would have rebuilt placement
+  for the mended layer file; the remaining checks ran by hand on R6's
+  databases (`runs/route.rst`).
 - The synthesized core is 2.8 times the specification's estimate of
   32,000 cells (within the sign-off bound of 96,000); `runs/synthesis.rst`
   says where the cells go.
