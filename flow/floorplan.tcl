@@ -149,22 +149,24 @@ proc stretch_rows {rows extra} {
     lreplace $row end end [expr {[lindex $row end] * (1.0 + $extra / $total)}]
   }]
 }
-set west_rows [stretch_rows $west_rows [expr {$core_y0 + $core_height - $west_top}]]
-set east_rows [stretch_rows $east_rows [expr {$core_y0 + $core_height - $east_top}]]
-lassign [stack_layout $west_rows] west_banks west_channels west_top
-lassign [stack_layout $east_rows] east_banks east_channels east_top
-for {set round 0} {$west_top > $core_y0 + $core_height || $east_top > $core_y0 + $core_height} {incr round} {
-  if {$round == 10} {
-    error "floorplan: stacks end at $west_top and $east_top um, above the core"
-  }
-  set west_rows [stretch_rows $west_rows [expr {min(0.0, $core_y0 + $core_height - $west_top)}]]
-  set east_rows [stretch_rows $east_rows [expr {min(0.0, $core_y0 + $core_height - $east_top)}]]
-  lassign [stack_layout $west_rows] west_banks west_channels west_top
-  lassign [stack_layout $east_rows] east_banks east_channels east_top
-}
+set core_top [expr {$core_y0 + $core_height}]
 foreach stack {west east} {
-  set heights [lmap channel [set ${stack}_channels] {format %.1f [expr {[lindex $channel 1] - [lindex $channel 0]}]}]
-  puts "floorplan: $stack channels, south to north, $heights um, stack top [format %.2f [set ${stack}_top]] um"
+  set stack_rows [set ${stack}_rows]
+  set extra [expr {$core_top - [set ${stack}_top]}]
+  for {set round 0} {1} {incr round} {
+    set stack_rows [stretch_rows $stack_rows $extra]
+    lassign [stack_layout $stack_rows] stack_banks stack_channels stack_top
+    if {$stack_top <= $core_top} {
+      break
+    }
+    if {$round == 10} {
+      error "floorplan: $stack stack ends at $stack_top um, above the core"
+    }
+    set extra [expr {$core_top - $stack_top}]
+  }
+  lassign [list $stack_rows $stack_banks $stack_channels $stack_top] ${stack}_rows ${stack}_banks ${stack}_channels ${stack}_top
+  set heights [lmap channel $stack_channels {format %.1f [expr {[lindex $channel 1] - [lindex $channel 0]}]}]
+  puts "floorplan: $stack channels, south to north, $heights um, stack top [format %.2f $stack_top] um"
 }
 set stack_width [expr {$bank_width + 2 * $end_halo}]
 set spine_width [expr {$core_width - 2 * $strip_width - 2 * $stack_width}]

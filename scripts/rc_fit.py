@@ -17,14 +17,22 @@ import odb
 
 LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
 
-# the platform's setRC.tcl, kOhm/um
-PLATFORM_RESISTANCE = {'Metal1': '8.54576E-03', 'Metal2': '2.53519E-03', 'Metal3': '1.54329E-03',
-                       'Metal4': '6.31424E-04', 'Metal5': '6.84051E-04'}
 MINIMUM_LENGTH = 200.0
+PLATFORM_RC = os.path.join(os.environ['FLOW_HOME'], 'platforms', 'ihp-sg13g2', 'setRC.tcl')
 
 if len(sys.argv) != 4:
     sys.exit('usage: rc_fit.py ROUTED.odb EXTRACTED.spef OUTPUT.tcl')
 database_file, spef_file, output_file = sys.argv[1:]
+
+# the platform's resistances, which the fitted file repeats
+resistances = {}
+with open(PLATFORM_RC) as platform_rc:
+    for line in platform_rc:
+        entry = re.match(r'set_layer_rc -layer (\S+) -resistance (\S+) ', line)
+        if entry:
+            resistances[entry.group(1)] = entry.group(2)
+if set(LAYERS) - set(resistances):
+    sys.exit(f'rc_fit: no resistance for {sorted(set(LAYERS) - set(resistances))} in {PLATFORM_RC}')
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_file)
@@ -97,6 +105,6 @@ lines.append('# Resistances and vias are the platform\'s. set_layer_rc sets both
 lines.append('# so the resistance is given again.')
 lines.append('source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl')
 for layer, capacitance in zip(LAYERS, fit):
-    lines.append(f'set_layer_rc -layer {layer} -resistance {PLATFORM_RESISTANCE[layer]} -capacitance {capacitance:.5E}')
+    lines.append(f'set_layer_rc -layer {layer} -resistance {resistances[layer]} -capacitance {capacitance:.5E}')
 with open(output_file, 'w') as output:
     output.write('\n'.join(lines) + '\n')
