@@ -356,8 +356,10 @@ figure come from extraction, which the layer file does not touch.
 The routing stage took 70 minutes at eight threads (R4: 97), 41 of them in
 the repair and its antenna rounds. R6 ran the floorplan script of commit
 6763f38 and the routing scripts of commit c0b2e04 (extraction in a session
-of its own, up to five antenna rounds); the later commits change only what
-the floorplan prints and what the checks report.
+of its own, up to five antenna rounds); the later commits change what
+the floorplan prints and what the checks report, the layer file's
+resistances (below), and the floorplan script's form, which gives R6's
+banks and blockages unchanged.
 
 Sign-off (``make signoff SIGNOFF_ARGS=--record``, at fourteen cores: ``signoff
 run signoff/xcvr.toml``, both modes, slow, typical and fast corners, then
