@@ -2,7 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# about 32,000 cells planned; a ceiling of twice that
+# about 32,000 cells planned; a ceiling of twice that. Trial synthesis at
+# the fewest echo lanes (six) came to about 89,000 logic cells, inside the
+# bound of 1.5 times this figure.
 cells = 64000
 
 [limits]
@@ -73,3 +75,10 @@ max = 96
 figure = "line_rate_mbps"
 value = "4000.0 / (bench_cycles_per_symbol * period_ns)"
 min = 5.696
+
+# outline at 52% starting utilization of the frozen RTL: about 1,868,000 um2
+# of standard cells (scan flops included) and banks give a core of
+# 3,592,000 um2, and its 10 um ring a die of about 3,681,000 um2 at 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 3690000
