@@ -30,14 +30,15 @@ final: $(BUILD)/final.odb
 RTL := $(DESIGN_JSON) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SETTINGS := flow/config.mk flow/xcvr.sdc flow/layer_rc.tcl
 SYNTH_INPUTS := $(RTL) flow/synth.tcl
-FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SETTINGS) rtl/xcvr_pkg.sv flow/floorplan.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SETTINGS) rtl/xcvr_pkg.sv flow/floorplan.tcl flow/unit_regions.tcl flow/pins.tcl \
   flow/pin_order.cfg flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETTINGS) flow/spares.tcl flow/scan.tcl flow/pre_detail_place.tcl
-CTS_INPUTS := $(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/bank_clocks.tcl flow/bank_chain.tcl \
+CTS_INPUTS := $(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/clock_leaves.tcl flow/bank_clocks.tcl flow/bank_chain.tcl \
   flow/clock_arrival.tcl flow/post_cts.tcl
 GRT_INPUTS := $(BUILD)/4_cts.odb $(SETTINGS) flow/pre_global_route.tcl flow/post_global_route.tcl \
   flow/bank_retune.tcl flow/bank_chain.tcl flow/clock_arrival.tcl
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETTINGS) flow/pre_detail_route.tcl flow/post_detail_route.tcl \
+  flow/corner_spef.tcl flow/extract.tcl \
   flow/bank_leads.tcl flow/bank_chain.tcl flow/clock_arrival.tcl
 FINAL_INPUTS := $(BUILD)/5_route.odb $(SETTINGS) flow/final_report.tcl flow/layout_image.tcl
 
@@ -173,7 +174,7 @@ ci:
 	scripts/ci.sh
 
 clock-report: $(BUILD)/final.odb
-	CLOCK_DB=$(BUILD)/final.odb openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl
+	CLOCK_DB=$(BUILD)/final.odb $(if $(CLOCK_SLOW_SPEF),CLOCK_SLOW_SPEF=$(CLOCK_SLOW_SPEF) CLOCK_FAST_SPEF=$(CLOCK_FAST_SPEF)) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl
 
 # sign-off from a clean checkout
 # Every check runs even after one has failed, and any failure fails the target.
@@ -186,8 +187,9 @@ signoff: $(BUILD)/final.odb
 	scripts/scan_shift.sh $(BUILD)/final.odb || status=1; \
 	scripts/four_state.sh || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
 	parasitics=build/signoff/xcvr/parasitics; \
+	$(MAKE) --no-print-directory clock-report CLOCK_SLOW_SPEF=$$parasitics/slow_1p08V_125C.spef \
+	  CLOCK_FAST_SPEF=$$parasitics/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) --no-print-directory views SLOW_SPEF=$$parasitics/slow_1p08V_125C.spef \
 	  TYP_SPEF=$$parasitics/typ_1p20V_25C.spef FAST_SPEF=$$parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status

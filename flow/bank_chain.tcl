@@ -13,7 +13,13 @@ set ::bank_lead_fast 0.47
 set ::bank_slots 3
 set ::bank_chain_delay {0.4 1.4}
 set ::bank_reach 2400.0
-set ::bank_repeater_spacing 300.0
+
+# Repeaters on the way to a far bank are strong and far apart. With buf_4
+# every 300 um, the six repeaters to a bank at the top of a stack took the
+# whole chain's delay, and its lead stayed near 0.78 ns whichever tap it had.
+set ::bank_repeater sg13g2_buf_8
+set ::bank_repeater_spacing 500.0
+set ::bank_repeater_delay 0.13
 set ::bank_trials 24
 set ::bank_options 6
 
@@ -177,9 +183,10 @@ proc bank_lead {registers pin} {
 }
 
 # Distance of a lead from the aim, with a shortfall at the fast corner
-# counted twice
+# counted four times, so that a bank whose fast lead is short takes a slow
+# lead above the aim rather than one on it
 proc lead_miss {lead_slow lead_fast} {
-  return [expr {abs($lead_slow - $::bank_lead_aim) + 2 * max(0.0, $::bank_lead_fast - $lead_fast)}]
+  return [expr {abs($lead_slow - $::bank_lead_aim) + 4 * max(0.0, $::bank_lead_fast - $lead_fast)}]
 }
 
 # Nearest filling of a chain's delay slots, with a driver, not tried yet;
@@ -281,7 +288,7 @@ proc build_chain {name tap gate cells bank pin_iterm} {
 
   set made {}
   for {set index 1} {$index <= $repeaters} {incr index} {
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::bank_driver] "${name}_clock_repeater_$index"]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::bank_repeater] "${name}_clock_repeater_$index"]
     set place [path_point $path [expr {$length * $index / ($repeaters + 1)}]]
     lappend made [list $cell [input_iterm $cell] $place]
   }

@@ -68,7 +68,7 @@ foreach bank $banks {
     set chain [expr {$mean_slow - $::bank_lead_aim - [pin_arrival [get_pins [$net_driver getName]] slow]}]
     set share [expr {round(10 * [dict get $shares $net]) / 10.0}]
     set repeaters [expr {int($span / $::bank_repeater_spacing)}]
-    set fixed [expr {($repeaters + 1 + ($gate ne "" ? 1 : 0)) * [dict get $::bank_delays sg13g2_buf_2]}]
+    set fixed [expr {($repeaters * $::bank_repeater_delay + (1 + ($gate ne "" ? 1 : 0)) * [dict get $::bank_delays sg13g2_buf_2])}]
     if {$span <= $::bank_reach && $chain >= $fixed + $shortest && $chain <= $fixed + $longest} {
       lappend taps [list $share $span $net $chain]
     }
@@ -93,7 +93,7 @@ foreach bank $banks {
       continue
     }
     set repeaters [expr {int($span / $::bank_repeater_spacing)}]
-    set wanted [expr {$chain - ($repeaters + 1 + ($gate ne "" ? 1 : 0)) * [dict get $::bank_delays sg13g2_buf_2]}]
+    set wanted [expr {$chain - ($repeaters * $::bank_repeater_delay + (1 + ($gate ne "" ? 1 : 0)) * [dict get $::bank_delays sg13g2_buf_2])}]
     set trials [list [list {*}[lindex [slot_options $::bank_slots $wanted 1] 0] $::bank_driver]]
     set on_aim 0
     for {set index 0} {$index < [llength $trials] && $index < $::bank_trials} {incr index} {

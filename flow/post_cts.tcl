@@ -1,5 +1,6 @@
 # Bank clocks and timing repair after the tree
 
+source $::env(FLOW_DIR)/clock_leaves.tcl
 source $::env(FLOW_DIR)/bank_clocks.tcl
 global_connect
 

@@ -24,11 +24,12 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
 # Some long nets route far longer than their global routes, so slew,
 # capacitance, setup and hold are repaired again on extracted parasitics,
-# with margins for the slow corner's higher wire RC at sign-off. The bank
-# clock leads are set again first, by swapping the delay cells beside each
-# bank.
+# scaled to sign-off's slow corner for setup and slew and to its fast corner
+# for hold. The bank clock leads are set again first, by swapping the delay
+# cells beside each bank.
 # Extraction runs in a session of its own on a saved copy, because
 # extract_parasitics drops the router's min-area patches from every wire.
+source $::env(FLOW_DIR)/corner_spef.tcl
 set spef $::env(RESULTS_DIR)/5_2_route.spef
 
 proc extract_and_report {spef stage} {
@@ -39,7 +40,7 @@ proc extract_and_report {spef stage} {
   exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(FLOW_DIR)/extract.tcl \
     > $::env(RESULTS_DIR)/5_2_route_extract.log 2>@1
   file delete $copy
-  read_spef $spef
+  read_corner_spefs $spef
   puts "post_detail_route: parasitics extracted $stage the repair"
   report_worst_slack -max
   report_worst_slack -min
@@ -63,7 +64,7 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -allow_congestion
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -allow_congestion

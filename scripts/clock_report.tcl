@@ -39,8 +39,9 @@ if {[catch {
   read_sdc $repo/flow/xcvr.sdc
   set_propagated_clock [all_clocks]
 
-  # parasitics: the flow's SPEF beside a routed database, or extracted here;
-  # estimated before detailed routing
+  # parasitics: sign-off's corner SPEFs where given, else the flow's SPEF
+  # beside a routed database, or one extracted here, scaled to the slow and
+  # fast corners as sign-off scales them; estimated before detailed routing
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -48,7 +49,17 @@ if {[catch {
       break
     }
   }
-  if {$routed} {
+  if {$routed && [info exists ::env(CLOCK_SLOW_SPEF)] && [info exists ::env(CLOCK_FAST_SPEF)]} {
+    foreach corner {slow fast} {
+      set spef $::env(CLOCK_[string toupper $corner]_SPEF)
+      if {![file exists $spef]} {
+        fail "$spef is missing"
+      }
+      read_spef -corner $corner $spef
+      puts "parasitics, $corner: $spef"
+    }
+  } elseif {$routed} {
+    source $repo/flow/corner_spef.tcl
     set spef [file rootname $database].spef
     if {![file exists $spef]} {
       set spef [file join [file dirname $database] clock_report.spef]
@@ -56,8 +67,8 @@ if {[catch {
       extract_parasitics -ext_model_file $platform/rcx_patterns.rules
       write_spef $spef
     }
-    read_spef $spef
-    puts "parasitics: $spef"
+    read_corner_spefs $spef
+    puts "parasitics: $spef, scaled to the slow and fast corners"
   } elseif {[grt::have_routes]} {
     source $repo/flow/layer_rc.tcl
     estimate_parasitics -global_routing
