@@ -79,7 +79,8 @@ class FarEndTransmitter:
 class Line:
     """Forms fe_rx_sample from our transmit samples and the far end's."""
 
-    def __init__(self, seed=1, snr_db=40.0, echo_gain=1.0, far_channel=FAR_CHANNEL, far_delay=0):
+    def __init__(self, seed=1, snr_db=40.0, echo_gain=1.0, far_channel=FAR_CHANNEL, far_delay=0,
+                 sample_bits=16):
         self.rng = np.random.default_rng(seed)
         self.echo_taps = echo_gain * echo_response()
         self.far_taps = np.asarray(far_channel, dtype=float)
@@ -89,8 +90,10 @@ class Line:
         self.near_history = np.zeros(len(self.echo_taps))
         self.far_history = np.zeros(len(self.far_taps))
         self.noise_rms = np.sqrt((32 * 32 - 1) / 3 * 10 ** (-snr_db / 10))
+        self.sample_bits = sample_bits
         self.clipped = 0
         self.last_echo = 0.0
+        self.last_value = 0
 
     def step(self, near_sample):
         """Takes our fe_tx_sample of this strobe, returns fe_rx_sample, the far-end level and bits."""
@@ -105,9 +108,12 @@ class Line:
         far = 64 * float(np.dot(self.far_taps, self.far_history))
         noise = 64 * self.noise_rms * self.rng.standard_normal()
         value = int(np.round(self.last_echo + far + noise))
+        self.last_value = value
+
+        # Samples beyond 16 bits count as clipped also where a study widens the sample.
         if sat(value, 16) != value:
             self.clipped += 1
-        return sat(value, 16), level, bits
+        return sat(value, self.sample_bits), level, bits
 
     def echo_to_far_db(self):
         """Echo power over far-end power at the receive input, for equal symbol power."""

@@ -93,10 +93,12 @@ class Case:
                        (xm.PHASE_EQUALIZE, training[1]), (xm.PHASE_DATA, DATA_FRAMES))
 
 
-def start_core(case, seed):
-    line = Line(seed=seed, snr_db=case.snr_db, echo_gain=case.echo_gain)
+def start_core(case, seed, far_delay=0, sample_bits=16):
+    line = Line(seed=seed, snr_db=case.snr_db, echo_gain=case.echo_gain, far_delay=far_delay,
+                sample_bits=sample_bits)
     line.far_gain = case.far_gain
     core = StudyTransceiver(case.lanes, case.form)
+    core.SAMPLE_BITS = sample_bits
     core.step = case.step
     core.mod_train = case.mod_train
     core.precoder.load(OWN_PRECODER + [0] * (xm.PRE_TAPS - len(OWN_PRECODER)))
@@ -219,6 +221,203 @@ def gain_step(step_db=-0.1, frames=300000, block=20000, seed=1):
           f"toward {best[2]:.4f}")
 
 
+# steps that the testbench's firmware writes before entering data: ECHO_TRAIN 6, FFE 0, DFE 0
+BENCH_WAIT_STEP = with_step("DFE", 0, with_step("FFE", 0, with_step("ECHO_TRAIN", 6)))
+FAR_DELAY = 36
+
+
+class Wait:
+    """Data mode entered by us first and by the far end some frames later.
+
+    sample_bits 17 takes the receive sample unclipped, and clip_from and clip_until (frames
+    from our entry) keep the 16-bit clip in that window only. wait_step is STEP from our
+    entry on, and guard zeroes the echo and feedback errors of a frame whose |e| reaches it
+    (LSB) from our entry on, or from echo training with guard_training, as the impulse-noise
+    guard would."""
+
+    def __init__(self, name, wait=1000, echo_gain=1.0, sample_bits=16, clip_from=0, clip_until=None,
+                 wait_step=None, taps_at_far=False, guard=None, guard_training=False):
+        self.case = Case(name, echo_gain=echo_gain)
+        self.name = name
+        self.wait = wait
+        self.sample_bits = sample_bits
+        self.clip_from = clip_from
+        self.clip_until = clip_until
+        self.wait_step = wait_step
+        self.taps_at_far = taps_at_far
+        self.guard = guard
+        self.guard_training = guard_training
+
+
+def wait_run(variant, seed=1):
+    case = variant.case
+    clip_window = variant.clip_until is not None or variant.clip_from > 0
+    line, core = start_core(case, seed, FAR_DELAY, 17 if clip_window else variant.sample_bits)
+    framer = np.random.default_rng(seed + 100)
+    delay = xm.FeedForwardEqualizer.INPUT_DELAY
+    cursor = delay + xm.FeedForwardEqualizer.MAIN_TAP + FAR_DELAY
+    echo_at_input = np.zeros(delay + xm.FFE_TAPS)
+    far_levels = []
+    far_bits = []
+    trace = []
+
+    def frame():
+        sample, level, bits = line.step(core.transmit_frame(int(framer.integers(16))))
+        far_levels.append(level)
+        far_bits.append(bits)
+        record = core.receive_frame(sample)
+        if guarded and abs(record["e"]) >= variant.guard:
+            core.pending["echo"] = None
+            core.pending["dfe"] = None
+        echo_at_input[1:] = echo_at_input[:-1]
+        echo_at_input[0] = line.last_echo
+        residual = float(np.dot(core.ffe.gain(), echo_at_input[delay:])) - record["echo"]
+        trace.append((record, residual, line.last_value))
+
+    def taps():
+        return {"echo": core.echo.coefficients.copy(), "ffe": core.ffe.coefficients.copy(),
+                "dfe": core.dfe.coefficients.copy()}
+
+    # training with both ends together
+    guarded = False
+    for phase, count in case.phases[:-1]:
+        enter_phase(line, core, phase)
+        guarded = variant.guard_training and phase != xm.PHASE_IDLE
+        for _ in range(count):
+            frame()
+    training_end = len(trace)
+    entry = taps()
+
+    # we enter data, the far end follows after the wait
+    far_coefficients = core.dfe.precoder_coefficients()
+    core.set_phase(xm.PHASE_DATA)
+    if variant.wait_step is not None:
+        core.step = variant.wait_step
+    guarded = variant.guard is not None
+    switch = None
+    missed = False
+    clips = []
+    k = 0
+    while switch is None or k < switch + DATA_FRAMES:
+        if k == variant.wait:
+            if variant.taps_at_far:
+                far_coefficients = core.dfe.precoder_coefficients()
+            line.far.set_phase(xm.PHASE_DATA, far_coefficients)
+        if clip_window:
+            inside = k >= variant.clip_from and (variant.clip_until is None or k < variant.clip_until)
+            line.sample_bits = 16 if inside else 17
+        clipped = line.clipped
+        frame()
+        if line.clipped != clipped:
+            clips.append(k)
+        if switch is None and trace[-1][0]["phase"] == xm.PHASE_DATA:
+            switch = k
+            at_switch = taps()
+
+        # A missed marker leaves the receiver in phase 2, so the data windows start late.
+        if switch is None and k == variant.wait + FAR_DELAY + len(xm.MARKER) + 1000:
+            switch = k
+            missed = True
+            at_switch = taps()
+        k += 1
+
+    # figures by window, frames counted from our entry into data
+    records = trace[training_end:]
+
+    def window(first, last):
+        part = records[first:last]
+        power = DATA_POWER if part[0][0]["phase"] == xm.PHASE_DATA else TRAINING_POWER
+        return (relative_db(np.mean([r[0]["e"] ** 2 for r in part]), power),
+                relative_db(np.mean([r[1] ** 2 for r in part]), power))
+
+    end_of_training = trace[training_end - 2000:training_end]
+    windows = {
+        "training": (relative_db(np.mean([r[0]["e"] ** 2 for r in end_of_training]), TRAINING_POWER),
+                     relative_db(np.mean([r[1] ** 2 for r in end_of_training]), TRAINING_POWER)),
+        "wait": window(0, variant.wait) if variant.wait else None,
+        "marker": window(variant.wait, switch),
+        "data start": window(switch, switch + DATA_SKIP),
+        "data": window(switch + DATA_SKIP, switch + DATA_FRAMES),
+    }
+
+    slicer_errors = 0
+    decoded_errors = 0
+    decoded = 0
+    first = training_end + switch + DATA_SKIP
+    for n in range(first, training_end + switch + DATA_FRAMES):
+        record = trace[n][0]
+        slicer_errors += record["d"] != far_levels[n - cursor]
+        if record["rx_bits"] is not None:
+            decoded += 1
+            decoded_errors += record["rx_bits"] != far_bits[n - xm.RX_LATENCY - FAR_DELAY]
+
+    # each clip: frame, phase, sample over full scale, the largest error of the next 8 frames
+    # and the echo over 100 frames before it and after them
+    clip_rows = []
+    for k in clips:
+        value = records[k][2]
+        beyond = (abs(value) - 32767) / 64.0
+        following = [abs(r[0]["e"]) for r in records[k:k + 8]]
+        phase = records[min(k + 4, len(records) - 1)][0]["phase"]
+        power = DATA_POWER if phase == xm.PHASE_DATA else TRAINING_POWER
+        echo = [relative_db(np.mean([r[1] ** 2 for r in trace[training_end + start:training_end + start + 100]]),
+                            power) for start in (k - 100, k + 8)]
+        clip_rows.append((k, phase, beyond, max(following) / 64.0, echo))
+
+    def change(unit, fraction):
+        return float(np.sqrt(np.sum(np.square((at_switch[unit] - entry[unit]) / float(1 << fraction)))))
+
+    return {
+        "name": variant.name, "clips": clip_rows, "switch": switch, "missed": missed, "windows": windows,
+        "echo_change": change("echo", 17),
+        "ffe_change": change("ffe", 19),
+        "dfe_change": change("dfe", 24),
+        "nco": [r[0]["nco_step"] - core.timing.nominal for r in records[:switch]],
+        "slicer_ser": slicer_errors / (DATA_FRAMES - DATA_SKIP),
+        "decoded_ser": decoded_errors / max(decoded, 1),
+    }
+
+
+WAITS = [
+    Wait("with us", wait=0),
+    Wait("wait"),
+    Wait("wait 17-bit", sample_bits=17),
+    Wait("wait early clips", clip_until=1000),
+    Wait("wait late clips", clip_from=1000),
+    Wait("wait echo -3 dB", echo_gain=0.7),
+    Wait("wait taps late", taps_at_far=True),
+    Wait("wait bench steps", wait_step=BENCH_WAIT_STEP),
+    Wait("wait guard", guard=512),
+    Wait("wait guard always", guard=512, guard_training=True),
+]
+
+
+def wait_table(results):
+    print(f"we enter data first, the far end follows after the wait, {FAR_DELAY} symbols away; "
+          f"echo, MSE in dB over the window, frames from our entry")
+    for result in results:
+        w = result["windows"]
+        wait = "" if w["wait"] is None else f"wait {w['wait'][0]:.1f} / {w['wait'][1]:.1f}, "
+        if result["missed"]:
+            print(f"{result['name']}: marker missed, still in receive phase 2 at frame {result['switch']}")
+        else:
+            print(f"{result['name']}: receive phase 3 from frame {result['switch']}")
+        print(f"  MSE / echo: training {w['training'][0]:.1f} / {w['training'][1]:.1f}, {wait}"
+              f"marker {w['marker'][0]:.1f} / {w['marker'][1]:.1f}, data 0-1000 {w['data start'][0]:.1f} / "
+              f"{w['data start'][1]:.1f}, data 1000-16000 {w['data'][0]:.1f} / {w['data'][1]:.1f}")
+        print(f"  change from our entry to our receive switch: echo taps {result['echo_change']:.4f}, "
+              f"equalizer taps {result['ffe_change']:.5f}, feedback taps {result['dfe_change']:.4f} (norm); "
+              f"fe_nco_step {min(result['nco'])} to {max(result['nco'])} from nominal")
+        print(f"  slicer SER {result['slicer_ser']:.1e}, decoded SER {result['decoded_ser']:.1e}")
+        for k, phase, beyond, error, echo in result["clips"]:
+            if k < result["switch"] + 100:
+                print(f"  clip at frame {k}, receive phase {phase}: {beyond:.1f} levels over full scale, "
+                      f"largest |e| of the next 8 frames {error:.1f} levels, echo {echo[0]:.1f} dB before, "
+                      f"{echo[1]:.1f} dB after")
+        later = [c for c in result["clips"] if c[0] >= result["switch"] + 100]
+        print(f"  {len(later)} clips in data mode after that")
+
+
 def clipping(symbols=1000000, seed=1):
     """Data-mode rate of receive samples beyond 16 bits, with uniform precoded samples at both ends."""
     rng = np.random.default_rng(seed)
@@ -294,9 +493,18 @@ def main():
     parser.add_argument("--only", help="run only these cases, names separated by commas")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--gain-step", action="store_true", help="far-end gain step in data mode instead")
+    parser.add_argument("--wait", action="store_true", help="far end entering data after us instead")
     arguments = parser.parse_args()
     if arguments.gain_step:
         gain_step()
+        return
+    if arguments.wait:
+        names = None if arguments.only is None else arguments.only.split(",")
+        variants = [variant for variant in WAITS if names is None or variant.name in names]
+        if names is not None and len(variants) != len(names):
+            parser.error(f"unknown case in {names}")
+        with multiprocessing.Pool(arguments.jobs) as pool:
+            wait_table(pool.starmap(wait_run, [(variant, arguments.seed) for variant in variants]))
         return
     names = None if arguments.only is None else arguments.only.split(",")
     cases = [case for case in CASES if names is None or case.name in names]

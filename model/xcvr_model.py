@@ -378,6 +378,7 @@ class MarkerDetector:
 
 class Transceiver:
     ERROR_SHIFT = 12
+    SAMPLE_BITS = 16
 
     def __init__(self, echo_lanes=ECHO_LANES):
         self.echo_lanes = echo_lanes
@@ -524,7 +525,7 @@ class Transceiver:
         RX_PHASE, with the STEP and MOD_TRAIN, that the loop took during the frame before, before
         that frame's decision, so a marker found on frame g's decision makes frame g + 2 the
         first of RX_PHASE 3."""
-        sample = sat(int(sample), 16)
+        sample = sat(int(sample), self.SAMPLE_BITS)
         phase, step, mod_train = self.pass_view
         self.pass_view = (self.rx_phase, self.step, self.mod_train)
         v = self.fifo.pop()
