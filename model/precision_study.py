@@ -286,6 +286,7 @@ def wait_run(variant, seed=1):
         for _ in range(count):
             frame()
     training_end = len(trace)
+    training_clips = line.clipped
     entry = taps()
 
     # we enter data, the far end follows after the wait
@@ -368,7 +369,8 @@ def wait_run(variant, seed=1):
         return float(np.sqrt(np.sum(np.square((at_switch[unit] - entry[unit]) / float(1 << fraction)))))
 
     return {
-        "name": variant.name, "clips": clip_rows, "switch": switch, "missed": missed, "windows": windows,
+        "name": variant.name, "clips": clip_rows, "training_clips": training_clips, "switch": switch,
+        "missed": missed, "windows": windows,
         "echo_change": change("echo", 17),
         "ffe_change": change("ffe", 19),
         "dfe_change": change("dfe", 24),
@@ -408,7 +410,8 @@ def wait_table(results):
         print(f"  change from our entry to our receive switch: echo taps {result['echo_change']:.4f}, "
               f"equalizer taps {result['ffe_change']:.5f}, feedback taps {result['dfe_change']:.4f} (norm); "
               f"fe_nco_step {min(result['nco'])} to {max(result['nco'])} from nominal")
-        print(f"  slicer SER {result['slicer_ser']:.1e}, decoded SER {result['decoded_ser']:.1e}")
+        decoded = "none decoded" if result["missed"] else f"decoded SER {result['decoded_ser']:.1e}"
+        print(f"  slicer SER {result['slicer_ser']:.1e}, {decoded}; {result['training_clips']} clips in training")
         for k, phase, beyond, error, echo in result["clips"]:
             if k < result["switch"] + 100:
                 print(f"  clip at frame {k}, receive phase {phase}: {beyond:.1f} levels over full scale, "
