@@ -295,6 +295,98 @@ specification expects.
 it spans 540 symbols, and the part of this echo tail beyond that is too
 small to show.
 
+Data mode ahead of the far end
+------------------------------
+
+Each end enters data on its own, so our receiver may still train in receive
+phase 2 while our transmitter already sends precoded data. We ran that case
+with the far end 36 symbols away, entering data 1,000 frames after us. Both
+ends train as in the results table, with the adopted formats, steps and
+line. We then write phase 3, and the far end loads our trained feedback taps
+into its precoder. Frames are counted from our entry, so the far end's
+marker reaches us at frame 1,036 and our receive phase 3 starts at frame
+1,092. The figures come from commit 5b9471d, with the second command run
+for seeds 2 to 5, each in under a minute with two processes::
+
+    python3 model/precision_study.py --wait
+    python3 model/precision_study.py --wait --seed 2 --only "with us,wait,wait 17-bit,wait bench steps"
+
+In the table below, "wait" covers frames 0 to 999, "marker" the frames from
+the far end's entry to our receive phase 3, and "data" data symbols 1,000 to
+16,000 after it. Echo and MSE are taken as in the results table, relative
+to the training symbol power while the receiver is in phase 2. A clip is
+given as the receive level over full scale (512 levels) before it was
+saturated. The testbench steps are those that the testbench's firmware
+writes when it enters data (``ECHO_TRAIN`` 6, ``FFE`` and ``DFE`` 0), and
+the guard zeroes the echo and feedback errors of a frame whose error reaches
+8 levels, from our entry on. Seed 1 gives:
+
+.. csv-table::
+   :header: case, clips before our receive phase 3 (levels), wait MSE / echo (dB), marker MSE / echo (dB), data MSE / echo (dB), slicer SER, decoded SER
+
+   far end enters with us, none, , -36.4 / -39.4, -35.8 / -39.4, 1.9e-3, 1.1e-3
+   "**far end 1,000 frames later**", "0.9, 23.0, 16.3, 52.2", -24.1 / -33.1, -9.3 / -27.1, -30.1 / -17.3, 0.68, 0.62
+   "same, 17-bit receive sample", none, -35.1 / -38.9, -35.1 / -37.8, -36.0 / -39.4, 3.3e-4, 0
+   "same, clipped before frame 1,000 only", "0.9, 23.0, 16.3", -24.1 / -33.1, -29.6 / -30.8, -35.0 / -37.5, 2.8e-3, 0
+   "same, clipped from frame 1,000 only", 52.2, -35.1 / -38.9, -9.4 / -29.2, -30.1 / -16.7, 0.70, 0.63
+   "same, echo 3 dB lower", none, -36.1 / -40.8, -35.8 / -39.1, -36.9 / -40.9, 6.7e-5, 0
+   "same, taps sent at the far end's entry", "0.9, 23.0, 16.3, 52.2", -24.1 / -33.1, -9.3 / -27.1, -30.1 / -15.6, 0.71, 0.64
+   "same, testbench steps", "0.9, 23.0, 16.3, 52.2", -23.4 / -37.8, -9.4 / -34.2, -35.5 / -38.5, 2.3e-3, 8.7e-4
+   "same, guard at 8 levels", "0.9, 23.0, 16.3, 52.2", -23.4 / -38.1, -9.4 / -35.8, -35.9 / -39.2, 1.9e-3, 8.7e-4
+
+The three samples that clip before the far end's entry (frames 274, 275 and
+571) are not what breaks the link. They raise the residual echo from -40 to
+-31.5 dB, and alone they leave data mode without a decoded error. The
+damage comes from a fourth clip at frame 1,062, 52.2 levels over full
+scale, which falls inside the far end's marker while our receiver is still
+in phase 2. The training slicer has no modulo reduction, so the whole
+excess reaches the error, 51.9 levels (about 3,320 LSB). At ``ECHO_TRAIN``
+8 that is a scaled error of about 208, and that one update takes the
+canceller from -31.2 to -23.9 dB. The feedback taps take ``es`` saturated
+to 12 bits as well. Data mode starts 30 frames later with the echo near
+-24 dB. At ``ECHO_DATA`` 6 a tap moves by at most an LSB or two a frame, so
+the slicer loses lock (-30 dB MSE) and the canceller drifts to -17 dB on
+the wrong decisions. In data mode the same clip is harmless. The modulo slicer keeps the error
+within one level, and in seed 4 a clip 32.4 levels over full scale in
+receive phase 3 gave an error of 0.5 level.
+
+The rest of the wait costs little. With the 17-bit sample the canceller
+sits 1.4 dB higher on our own data echo, the taps move from our entry to
+our receive phase 3 by a norm of 0.0086 (echo), 0.00055 (equalizer) and
+0.0056 (feedback) against 0.0529, 0.00057 and 0.0249 with the clips, and
+decoding afterwards is error-free. ``fe_nco_step`` stays within one LSB of
+``TR_NOMINAL`` in every row of the table. Sending the far end our feedback
+taps at its own entry, after they have taken the clips, fails in the same
+way, so the precoder is not the path. With seeds 2 to 5 the 1,000-frame wait kept lock
+every time, with 0 to 6 clips of up to 26.9 levels, all before frame 650,
+and decoded errors of 1.0e-3 to 1.6e-3 against 1.1e-3 to 2.6e-3 with the far
+end entering with us.
+
+The cause lies in the line set-up, not in the design. The line's echo,
+18.6 dB above the far-end signal, is outside the front-end range given
+under Receive sample range. At that level the receive level reaches 656
+levels in 10^6 data symbols, 144 over full scale, against 530 at 16.7 dB
+(printed by the first command of this page at the same commit). A clip of
+18.4 levels during the wait (seed 4) cost 4 dB of echo and the link kept
+lock. With the echo 3 dB lower nothing clips and the wait decodes without
+error. In training our own ``+16`` and ``-16`` symbols keep the echo below
+full scale (no clip in the 28,000 training frames of any run), so the wait
+is the one time at which a clip meets the training slicer. The core does
+what the interface specification defines for receive phase 2, and a single
+error of this size is the case that the specification's impulse-noise
+guard is for.
+
+Two things keep the link in this case, and they are worth keeping in mind
+for firmware and for the guard revision. Firmware that lowers the steps
+when it enters data, as the testbench does, keeps lock through the 52-level
+clip, with decoded errors of 8.7e-4, about what the data-mode clips cost
+with the far end entering with us. The integration notes do not yet ask for
+it. A guard at 8 levels written when entering data does the same, but
+written before echo training it stops the training itself. Every early
+error then exceeds the threshold, the echo stays 4.2 dB above the training
+symbol power after phase 2, and the far end's marker is missed ("wait guard
+always" in the same run).
+
 Not covered
 -----------
 
