@@ -15,7 +15,7 @@ RESULTS := $(WORK)/results/ihp-sg13g2/xcvr/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route final views signoff clock-report check-floorplan check-placed place-timing place-image ci FORCE
+.PHONY: synth floorplan place cts grt route final views signoff clock-report check-floorplan check-placed place-timing place-image place-units ci FORCE
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -159,6 +159,13 @@ check-floorplan: $(BUILD)/3_place.odb
 place-image: $(BUILD)/3_place.odb
 	IMAGE_DB=$(BUILD)/3_place.odb IMAGE_FILE=$(CURDIR)/$(BUILD)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash flow/layout_image.tcl > $(BUILD)/3_place_image.log 2>&1
+
+# placed cells coloured by unit, over the banks
+place-units: $(BUILD)/3_place.odb
+	PLACED_DB=$(BUILD)/3_place.odb UNITS_FILE=$(BUILD)/3_place_units.txt \
+	  openroad -no_init -no_splash -exit scripts/unit_picture.tcl > $(BUILD)/3_place_units.log 2>&1 \
+	  || { tail -20 $(BUILD)/3_place_units.log; exit 1; }
+	python3 scripts/unit_picture.py $(BUILD)/3_place_units.txt $(BUILD)/3_place_units.png
 
 # placed timing after a repair on a copy, at the slow corner
 place-timing: $(BUILD)/3_place.odb
