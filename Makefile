@@ -30,7 +30,7 @@ final: $(BUILD)/final.odb
 RTL := $(DESIGN_JSON) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SETTINGS := flow/config.mk flow/xcvr.sdc flow/layer_rc.tcl
 SYNTH_INPUTS := $(RTL) flow/synth.tcl
-FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SETTINGS) rtl/xcvr_pkg.sv flow/floorplan.tcl flow/unit_regions.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SETTINGS) rtl/xcvr_pkg.sv flow/floorplan.tcl flow/pins.tcl \
   flow/pin_order.cfg flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETTINGS) flow/spares.tcl flow/scan.tcl flow/pre_detail_place.tcl
 CTS_INPUTS := $(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/clock_leaves.tcl flow/bank_clocks.tcl flow/bank_chain.tcl \
@@ -40,7 +40,7 @@ GRT_INPUTS := $(BUILD)/4_cts.odb $(SETTINGS) flow/pre_global_route.tcl flow/post
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETTINGS) flow/pre_detail_route.tcl flow/post_detail_route.tcl \
   flow/corner_spef.tcl flow/extract.tcl \
   flow/bank_leads.tcl flow/bank_chain.tcl flow/clock_arrival.tcl
-FINAL_INPUTS := $(BUILD)/5_route.odb $(SETTINGS) flow/final_report.tcl flow/layout_image.tcl
+FINAL_INPUTS := $(BUILD)/5_route.odb $(SETTINGS) flow/final_report.tcl flow/corner_spef.tcl flow/layout_image.tcl
 
 # stamps
 # The tool versions count as inputs too.
@@ -194,6 +194,7 @@ signoff: $(BUILD)/final.odb
 	scripts/scan_shift.sh $(BUILD)/final.odb || status=1; \
 	scripts/four_state.sh || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory place-units || status=1; \
 	parasitics=build/signoff/xcvr/parasitics; \
 	$(MAKE) --no-print-directory clock-report CLOCK_SLOW_SPEF=$$parasitics/slow_1p08V_125C.spef \
 	  CLOCK_FAST_SPEF=$$parasitics/fast_1p32V_m40C.spef || status=1; \
