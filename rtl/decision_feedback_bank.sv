@@ -405,17 +405,20 @@ module decision_feedback_bank
     end
   end
 
-  // Error loop bound: last product to the first stage of the next frame's
-  // first update, or to a pass start that does not run. The first updated
-  // coefficient itself is formed a cycle later.
+  // Error loop bound, from the frame's last echo product to the first
+  // updated coefficient of the next pass, counted as in the echo lanes. The
+  // frame timers step in lockstep, so the last echo product falls in the
+  // same cycle after go here as in every lane. A pass that does not run has
+  // no update to wait for.
+  localparam logic [3:0] LAST_ECHO_PRODUCT = 4'd7;
   logic [2:0] loop_age;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_age <= '0;
-    end else if (coef_valid && coef_last) begin
+    end else if (after_go == LAST_ECHO_PRODUCT && run) begin
       loop_age <= 3'd1;
-    end else if ((operand_valid && operand_first) || (pass_start && !run)) begin
+    end else if (update_valid && update_first) begin
       loop_age <= '0;
     end else if (loop_age != 3'd0 && loop_age != 3'd7) begin
       loop_age <= loop_age + 3'd1;
@@ -426,7 +429,7 @@ module decision_feedback_bank
   // reset in a four-state simulation do not fire it.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (loop_age != 3'd7);
+      error_loop: assert (loop_age != 3'd7);
     end
   end
 

@@ -356,14 +356,17 @@ module echo_lane
     end
   end
 
-  // error loop bound: last product to the first updated coefficient of the
-  // next frame
+  // Error loop bound, from the frame's last echo product to the first
+  // updated coefficient of the next pass. The decision-feedback banks count
+  // the same interval from the same frame timer cycle, so the lanes also
+  // check that their last product falls in it.
+  localparam logic [3:0] LAST_ECHO_PRODUCT = 4'd7;
   logic [2:0] loop_age;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_age <= '0;
-    end else if (coef_valid && coef_last) begin
+    end else if (after_go == LAST_ECHO_PRODUCT) begin
       loop_age <= 3'd1;
     end else if (update_valid && update_first) begin
       loop_age <= '0;
@@ -376,7 +379,8 @@ module echo_lane
   // reset in a four-state simulation do not fire it.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (loop_age != 3'd7);
+      last_echo_product: assert ((after_go == LAST_ECHO_PRODUCT) == (coef_valid && coef_last));
+      error_loop: assert (loop_age != 3'd7);
     end
   end
 
