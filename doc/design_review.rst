@@ -154,9 +154,15 @@ scaling and the wire. The same review was made of that change.
        form its first coefficient 7 cycles after the last echo product and
        still pass.
      - minor
-     - None yet: both assertions stand as they are and the case is listed
-       as open.
-     - open
+     - Both assertions count the same interval, from the frame timer's
+       cycle of the last echo product (cycle 7 after the registered strobe)
+       to the first updated coefficient of the next pass, and fire when it
+       reaches 7 cycles. The lanes also check that their last product falls
+       in that cycle. A feedback bank that skips the next pass is not
+       counted.
+     - ``+test=loop`` and every other bench run, ``tests/late_feedback_bank.sh``
+       (the banks' schedule one cycle late fires the assertion in their first
+       pass, and the previous assertions passed that copy)
    * - L2
      - An ``FFE_COEF`` access that arrives just after the equalizer's
        access cycle waited a whole frame, up to 269 cycles at the lowest
