@@ -28,7 +28,7 @@ final: $(BUILD)/final.odb
 
 # stage inputs
 RTL := $(DESIGN_JSON) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-SETTINGS := flow/config.mk flow/xcvr.sdc flow/layer_rc.tcl
+SETTINGS := flow/config.mk flow/xcvr.sdc flow/layer_rc.tcl flow/layer_rc_corners.tcl flow/corner_spef.tcl
 SYNTH_INPUTS := $(RTL) flow/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SETTINGS) rtl/xcvr_pkg.sv flow/floorplan.tcl flow/pins.tcl \
   flow/pin_order.cfg flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/pdn.tcl

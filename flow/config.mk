@@ -32,8 +32,9 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Wire capacitance by layer from our own routed design. The platform's values
 # put Metal5 at half of what extraction gives, so long Metal5 routes looked
-# fast until they were extracted after detailed routing.
-export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+# fast until they were extracted after detailed routing. Each corner takes
+# sign-off's scaling of it.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc_corners.tcl
 
 # floorplan
 # initialize_floorplan needs an outline to start from. floorplan.tcl replaces

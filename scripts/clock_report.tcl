@@ -70,11 +70,11 @@ if {[catch {
     read_corner_spefs $spef
     puts "parasitics: $spef, scaled to the slow and fast corners"
   } elseif {[grt::have_routes]} {
-    source $repo/flow/layer_rc.tcl
+    source $repo/flow/layer_rc_corners.tcl
     estimate_parasitics -global_routing
     puts "parasitics: estimated from global routing"
   } else {
-    source $repo/flow/layer_rc.tcl
+    source $repo/flow/layer_rc_corners.tcl
     estimate_parasitics -placement
     puts "parasitics: estimated from placement"
   }

@@ -9,7 +9,7 @@ read_liberty $sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(PLACED_DB)
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(REPO_DIR)/flow/xcvr.sdc
-source $::env(REPO_DIR)/flow/layer_rc.tcl
+source $::env(REPO_DIR)/flow/layer_rc_corners.tcl
 set_thread_count $::env(NUM_CORES)
 estimate_parasitics -placement
 
