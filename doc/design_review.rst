@@ -443,3 +443,85 @@ change was reviewed on its floorplan database before the routed run.
      - minor
      - None at the frozen lane count of six.
      - not applicable at six lanes
+
+Impulse-noise guard
+-------------------
+
+The late change's first interface text was reviewed against the
+specification, the plan and the RTL before any guard RTL was written. Each
+case below was worked through the design as built. The fixes are those of
+the revised interface text; the testbench runs of the guard revision that
+cover them are not written yet, so every row is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The threshold counted single LSB of the error, so its largest value,
+       63, was under one level (64 LSB). The case the guard is for, a clip
+       while the far end's marker arrives (``doc/precision.rst``, Data
+       mode ahead of the far end), gives an error of 51.9 levels, and the
+       firmware rule of four times the RMS error, capped at 63, fell under
+       one RMS error (69 LSB) during that wait.
+     - major
+     - The threshold counts quarter levels (16 LSB). The compared
+       magnitude is the error's bits 15:4, inverted when negative.
+     - open
+   * - G2
+     - A write to the threshold in the middle of a frame's pass split the
+       pass: with ``e`` = +50 and a write from 0 to 40 at cycle 50, words 0
+       to 17 of each lane took the error and words 18 to 44 did not.
+     - major
+     - The decision is taken once a frame, into a register at each error
+       copy that loads with the copy, and held for the frame.
+     - open
+   * - G3
+     - As a level, the event could not be cleared during a guarded frame:
+       a clear at pin cycle 40 of a guarded frame was set again at once.
+     - major
+     - The event is a one-cycle pulse from the echo copy's site.
+     - open
+   * - G4
+     - The threshold's path from the register file into stage 5 was not
+       budgeted, and the stage-5 check stops on any path that does not
+       start at an error copy.
+     - major
+     - With the decision registered, the threshold path ends at the
+       decision register in a cycle of its own; stage 5 gains only the
+       zeroing gate.
+     - open
+   * - G5
+     - An exact compare of all 16 bits took about 61 cells a copy, over a
+       site's 57, with 15 exclusive-or cells needed against 9 stocked.
+     - minor
+     - The quarter-level compare needs no carry-in; the ECO maps it onto
+       the stocked cells or the plan's site contents are corrected.
+     - open
+   * - G6
+     - The spare flops' reset pins are tied high, so a core reset would
+       leave the threshold set and the next echo training guarded
+       throughout.
+     - major
+     - The new registers take the core reset; the ECO rewires the spare
+       flops' reset pins and counts those cells.
+     - open
+   * - G7
+     - The interface gave the bench no way to check that exactly the
+       guarded frames leave the taps unchanged.
+     - minor
+     - Directed impulses in receive phase 1, spaced apart, with the bank
+       images compared with the reference model.
+     - open
+   * - G8
+     - The precision study guarded at an error that reaches the threshold,
+       the interface at one that exceeds it, and in data mode a training
+       symbol gives ``e`` = -64 in every frame.
+     - minor
+     - One boundary, strictly greater, stated once with examples.
+     - open

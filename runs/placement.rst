@@ -277,3 +277,55 @@ check-floorplan`` still finds named cells across a back-to-back bank pair
 from their own channel: lane 0 32 (low accumulator bits in the precoder
 channel), lane 1 11, lane 2 9 and lane 4 8 (pair 2's low ``pair_sum`` bits
 in the feedback channel), against 506 for lane 5 alone in P9.
+
+Unit containment: three attempts with regions
+---------------------------------------------
+
+Run C1 (flow of commit f0a7566, placement as P10) still has named cells
+beside a stack but outside their own channel, the same as P10: lane 0's low
+``accumulator_sum_q`` bits and their buffers in the precoder channel, lane
+1's ``link`` registers in the lane 2/3 channel (they feed lane 2), nine of
+lane 2's ``u_control`` cells, and pair 2's low ``pair_sum`` bits in the
+feedback channel. Lane 0's accumulator bits are the ends of the worst paths
+of R6 and of C1's first extraction (``sample_digits_q[9]`` to
+``accumulator_sum_q[8]``). Three ways of holding each unit in its channel
+with regions were tried on C1's floorplan, and none gave a placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - regions
+     - result
+   * - 1
+     - one inclusive region a unit, the channel's height from the core's
+       edge to the middle of the spine, the unit's named cells as members,
+       made with the floorplan
+     - The global placer gave each region an area that did not fit its box
+       (precoder 67,740 um2 for a box of 260,400 um2) and counted 200,923
+       um2 of fixed cells in each, so utilization read -1.5 to -31%, and
+       the groups of lanes 0 and 1, which shared a box, stayed at an
+       overflow of 14 after 370 iterations. Stopped.
+   * - 2
+     - one inclusive region a channel, the box between the banks' pin
+       edges; every cell of the unit as a member, named for its unit by
+       Yosys ``autoname`` before flattening (cell statistics unchanged)
+     - ``[ERROR GPL-0301] Utilization 202.657 % exceeds 100%`` for lanes 0
+       and 1: the region's 284,672 um2 less the same 200,923 um2 of
+       blockage held 169,723 um2 of cells. The top level read 68.2%, so the
+       placer keeps every other cell out of a region whatever its type.
+   * - 3
+     - the regions of attempt 2 with the named cells only, and the spine
+       and the strip beside the stack added to each region, made after
+       global placement so that only the detailed placer sees them
+     - ``[ERROR DPL-0017] cannot place instance
+       u_receive.gen_lane\[0\].u_lane.u_timer.hold_count\[2\]...`` at the
+       default displacement (500 sites, 100 rows); with 1,000 um allowed
+       it had not finished after 25 minutes (without regions: 2 minutes)
+       and was stopped.
+
+The blockage area that the global placer charges to every region is the sum
+of the banks' pin keep-outs (88,500 um2) and the soft blockages at the
+channel mouths (101,300 um2). The containment check stays open in
+``signoff/pending`` with P10's figures. Moving the cells after placement
+would not count.
