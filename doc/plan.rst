@@ -304,11 +304,15 @@ Late change
 The impulse-noise guard comes after netlist freeze, with floorplan, macros,
 clock tree and grid frozen and at most 250 cells added or moved. Stage 5
 starts at the hub's two error register copies, so the guard needs a
-magnitude compare and a 12-bit zeroing gate at each copy, about 57 cells
-each as synthesized, plus the threshold register and the sticky bit: about
-140 cells and 7 flops in all. The base design leaves room for it: stage 5 of
-the error loop keeps its 1.5 ns, the register map reserves the threshold
-field and the sticky bit, and spare gates, multiplexers and flops sit beside
-each error register copy (57 cells a site) and beside the register file
-(48 cells, 8 of them flops). The spare flops are on the base clock tree and
-in the base scan chains, so the change only rewires their data pins.
+magnitude compare, a decision register and a 12-bit zeroing gate at each
+copy, plus the threshold register and the sticky bit. The guard RTL
+synthesizes to 44 cells at the echo copy, 41 at the feedback copy and about
+35 at the register file with the whole library, 120 cells and 10 flops in
+all, but mapped onto the few cell types that spares offer it takes 64 cells
+a copy and 62 at the register file. The base design leaves room for it:
+stage 5 of the error loop keeps its 1.5 ns, the register map reserves the
+threshold field and the sticky bit, and spare gates, multiplexers and flops
+sit beside each error register copy (95 cells a site, 2 of them flops) and
+beside the register file (80 cells, 8 of them flops). The spare flops are
+on the base clock tree and in the base scan chains, so the change rewires
+their data pins and their resets.

@@ -7,8 +7,7 @@ puts "final_report: parasitics scaled to the slow and fast corners"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-puts "final_report: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance\
-  and [sta::max_fanout_violation_count] fanout violations"
+puts "final_report: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
 # The flow would draw its pictures next, which needs a display and stops the
 # session without one. The Makefile draws the layout picture on its own.

@@ -52,26 +52,39 @@ proc extract_and_report {spef stage} {
 set ::clock_tree_built 1
 read_sdc $::env(XCVR_SDC)
 set_propagated_clock [all_clocks]
-extract_and_report $spef before
+extract_and_report $spef "before round 1 of"
 
 # Global routing takes the edits in two rounds, and setup repair keeps every
 # buffer: removing one that repair_design had just made stopped the global
 # router (GRT-0013, a net missing from its structures).
-remove_fillers
-global_route -start_incremental
-source $::env(FLOW_DIR)/bank_leads.tcl
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-global_route -end_incremental -allow_congestion
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-global_route -end_incremental -allow_congestion
-filler_placement $::env(FILL_CELLS)
-check_placement
-detailed_route {*}$::all_args
-antenna_rounds
-global_connect
+proc repair_round {} {
+  remove_fillers
+  global_route -start_incremental
+  source $::env(FLOW_DIR)/bank_leads.tcl
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  detailed_route {*}$::all_args
+  antenna_rounds
+  global_connect
+}
 
-extract_and_report $spef after
+# A round's rerouting moves the wires of the nets it touched, and in run C1
+# one round left a path at -0.17 ns that the repair had read at +0.06 ns. So
+# rounds follow on the new extraction while setup, hold, slew or capacitance
+# still miss, three at most.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_round
+  extract_and_report $spef "after round $round of"
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0 && $misses == 0} {
+    break
+  }
+}

@@ -1,8 +1,11 @@
 # Spare cells for the late change
 # Gates, multiplexers and scan flops sit beside each of the hub's two error
 # register copies, which drive stage 5 of the error loop, and beside the
-# register file, every input tied. Each copy's site holds one magnitude
-# compare and a 12-bit zeroing gate with room to spare. The flops are clocked
+# register file, every input tied. Each copy's site holds the guard's
+# compare, its registers and the zeroing gate as synthesis maps them onto
+# these cell types (64 cells, mostly nor2 and inverters), with room to
+# spare, and the register file's the threshold, the status bit and their
+# decode (62 cells). The flops are clocked
 # like their neighbours and join the scan chains, so the change only rewires
 # data pins.
 
@@ -13,16 +16,16 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # sites: name, cells whose place and clock the spares share, and contents
 set sites {
   echo_error {u_receive.u_hub.u_echo_error.error_q*} {
-    sg13g2_sdfrbpq_1 2 sg13g2_and2_1 14 sg13g2_nand2_1 6 sg13g2_nor2_1 6 sg13g2_xor2_1 5
-    sg13g2_xnor2_1 4 sg13g2_a21oi_1 7 sg13g2_o21ai_1 7 sg13g2_mux2_1 2 sg13g2_inv_1 4
+    sg13g2_sdfrbpq_1 2 sg13g2_and2_1 14 sg13g2_nand2_1 14 sg13g2_nor2_1 24 sg13g2_xor2_1 5
+    sg13g2_xnor2_1 4 sg13g2_a21oi_1 7 sg13g2_o21ai_1 7 sg13g2_mux2_1 2 sg13g2_inv_1 16
   }
   feedback_error {u_receive.u_hub.u_feedback_error.error_q*} {
-    sg13g2_sdfrbpq_1 2 sg13g2_and2_1 14 sg13g2_nand2_1 6 sg13g2_nor2_1 6 sg13g2_xor2_1 5
-    sg13g2_xnor2_1 4 sg13g2_a21oi_1 7 sg13g2_o21ai_1 7 sg13g2_mux2_1 2 sg13g2_inv_1 4
+    sg13g2_sdfrbpq_1 2 sg13g2_and2_1 14 sg13g2_nand2_1 14 sg13g2_nor2_1 24 sg13g2_xor2_1 5
+    sg13g2_xnor2_1 4 sg13g2_a21oi_1 7 sg13g2_o21ai_1 7 sg13g2_mux2_1 2 sg13g2_inv_1 16
   }
   register_file {u_access.*} {
-    sg13g2_sdfrbpq_1 8 sg13g2_mux2_1 8 sg13g2_and2_1 8 sg13g2_nand2_1 4
-    sg13g2_nor2_1 4 sg13g2_a21oi_1 4 sg13g2_inv_1 4
+    sg13g2_sdfrbpq_1 8 sg13g2_mux2_1 8 sg13g2_and2_1 10 sg13g2_nand2_1 14 sg13g2_nor2_1 14
+    sg13g2_xor2_1 2 sg13g2_xnor2_1 2 sg13g2_a21oi_1 6 sg13g2_o21ai_1 4 sg13g2_inv_1 12
   }
 }
 
