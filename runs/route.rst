@@ -408,3 +408,72 @@ wire capacitance, which the repair's margin of 0.15 ns did not cover. The
 min-area faults of R4 are gone with the extraction in a session of its own,
 and the antenna rounds after the repair cleared every net. Stage 5 keeps
 1.821 ns for the late change.
+
+C1: repair on sign-off's corner wire RC, commit f0a7566
+-------------------------------------------------------
+
+C1 keeps R6's floorplan and RTL and changes the clock tree and routing
+scripts (commit f0a7566, built stage by stage at 8 threads to global
+routing and 10 after it):
+
+- ``flow/clock_leaves.tcl`` moves the registers that the tree builder hung
+  on branch nets under leaf buffers. R6's two slow clock pins were such
+  registers: ``u_receive.u_ffe.equalized[8]`` sat on
+  ``clknet_7_81_0_clk_regs``, a branch net that also fed eight leaf buffers
+  spread over 510 um, and read 166 ps at the typical corner against 25 ps
+  for its neighbours. C1 moved 41 registers, 25 of them under a leaf buffer
+  of their own since no leaf within 80 um had room. The script also splits
+  any clock net over a fanout of 8: the tree builder had left out the middle
+  levels of the small ``pclk`` tree, so ``clkbuf_1_0_0_pclk`` and
+  ``clkbuf_1_1_0_pclk`` each drove the 16 leaf-level buffers.
+- Bank-chain repeaters are ``buf_8`` every 500 um, in place of ``buf_4``
+  every 300 um. Lanes 3 and 5 now read 0.979 and 1.002 ns at the tree
+  (R6: 0.740 and 0.782 ns), and every bank is inside 0.937 to 1.000 ns slow
+  and above 0.451 ns fast after global routing.
+- The repair after routing reads the extraction scaled as sign-off scales
+  it (``flow/corner_spef.tcl``): capacitance times 1.12 at the slow corner
+  and 0.88 at the fast one, resistance as extracted, and the contact and
+  top-via resistances that sign-off sets. Its setup margin is 0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - C1
+   * - clock tree
+     - setup +0.16 ns, hold +0.05 ns (nominal estimates)
+   * - global routing
+     - setup +0.01 ns, hold 0.00 ns, TNS 0.00 ns (nominal estimates), 12
+       minutes
+   * - detailed routing
+     - 27 minutes, no router violations
+   * - extraction before the repair, slow and fast corner wire RC
+     - setup -1.13 ns, TNS -4.93 ns, hold -0.04 ns, 40 slew and 9
+       capacitance misses
+   * - repair
+     - 76 buffers for slew, capacitance and fanout, 11 cells sized up and
+       1 buffer for setup (read +0.009 ns with its 0.05 ns margin), 16 hold
+       buffers
+   * - rerouting
+     - antenna rounds of 43, 10 and 0 nets
+   * - extraction after the repair
+     - setup -0.17 ns on one endpoint, hold +0.05 ns, 7 slew and 1
+       capacitance misses
+
+The extraction at sign-off's slow-corner wire RC read 1.13 ns worse than
+global routing had estimated with nominal wires, so the repairs before
+routing had aimed at the wrong wires, and one repair round after routing
+could not make up for it. The one failing path after the repair starts at
+lane 0's ``accumulator_sum_q[5]``, one of the cells placed in the precoder
+channel (``runs/placement.rst``), whose ``o21ai_1`` drives 110 fF of wire
+to the pair adder (1.36 ns). The slew misses are three bank data pins (0.60
+to 0.66 ns against 0.60) and four pins of one 2.5 ns net, and the
+capacitance miss is one fanout buffer at 0.35 pF. The final stage then
+stopped in its own report: ``sta::max_fanout_violation_count`` crashed
+OpenROAD (signal 11 in ``CheckFanouts::check``), and the call was dropped.
+C1 was not signed off.
+
+The next run takes three changes from this: the estimates from placement
+on use the same corner scaling (``flow/layer_rc_corners.tcl``), the repair
+after routing repeats on a new extraction while anything misses, three
+rounds at most, and the spares are restocked for the guard.
