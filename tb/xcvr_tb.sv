@@ -1222,6 +1222,17 @@ module xcvr_tb;
     wait_frames(20);
     expect_register(FFE_COEF + 8, 32'h0008_0000, "after rst_n alone");
 
+    // The FIFO comes out of rst_n with two zero entries, so the idle
+    // transmitter has put nothing but zeros into the echo delay lines. The
+    // line stops after a transmit strobe, so that it restarts in step.
+    @(posedge fe_tx_strobe);
+    line_running = 1'b0;
+    wait_cycles(300);
+    for (int tap = 0; tap < 90 * LANES; tap++)
+      expect_register(bank_address(tap / 90, (tap % 90) / 2, tap % 2), 0, "echo tap after rst_n in traffic");
+    start_line_now(37.0);
+    wait_frames(4);
+
     // both resets
     write_register(STEP, 32'h0000_0011);
     clk_tick();
