@@ -60,6 +60,7 @@ class Script:
         self.far_sent = []
         self.waiting = []
         self.switches = []
+        self.rearmed = []
         self.first_valid = []
         self.delivered = []
 
@@ -136,9 +137,22 @@ class Script:
             word |= int(core.tx_data) << 59
             self.words.append(word)
 
+    def frames_to_switch(self, limit):
+        """Runs frames until the core finds the far end's marker."""
+        found = len(self.switches)
+        for _ in range(limit):
+            self.frames(1)
+            if len(self.switches) > found:
+                return
+        raise RuntimeError(f"no marker found in {limit} frames")
+
     def phase(self, phase):
         self.write(CTRL, phase)
         self.core.set_phase(phase)
+
+    def set_step(self, step):
+        self.write(STEP, step)
+        self.core.step = step
 
     def far_phase(self, phase):
         """The far end changes phase before the next frame; on entering data it takes the core's
@@ -166,7 +180,8 @@ class Script:
 
 def session(lanes):
     """Echo and equalizer training with TR_KP at 0, then three entries into data mode: the core
-    first, the far end first, and after a retrain from echo training."""
+    first, the far end first, and after a retrain from echo training. Last come new steps in
+    equalizer training and a fourth marker, after which firmware lowers the phase at once."""
     script = Script(lanes, np.random.default_rng(SEED))
     core = script.core
     last_lane = lanes * xm.LANE_TAPS
@@ -256,6 +271,31 @@ def session(lanes):
     script.frames(150)
     script.readout([3], [], [2])
     script.frames(20)
+
+    # Every unit's step changed in equalizer training, taken for the frame after next, and back
+    script.phase(xm.PHASE_EQUALIZE)
+    script.frames(3)
+    script.far_phase(xm.PHASE_EQUALIZE)
+    script.frames(40)
+    script.set_step(0x000DA567)
+    script.frames(4)
+    script.readout([3, 86, 87, 5 * xm.LANE_TAPS + 1], [2, 62, 65], [2, 3])
+    script.set_step(0x000CA466)
+    script.frames(4)
+    script.readout([3, 86, 87], [2, 62], [2])
+
+    # A write that lowers CTRL.PHASE right after the marker is found takes RX_PHASE back to 2 and
+    # re-arms the detector, which the far end's data then never fires
+    script.phase(xm.PHASE_DATA)
+    script.frames(10)
+    script.far_phase(xm.PHASE_DATA)
+    script.frames_to_switch(120)
+    script.rearmed.append(script.switches[-1])
+    script.read(CTRL, script.core.ctrl())
+    script.phase(xm.PHASE_EQUALIZE)
+    script.read(CTRL, script.core.ctrl())
+    script.frames(20)
+    script.readout([], [], [])
     return script
 
 
@@ -265,11 +305,14 @@ def check_switches(script):
     session is too short to train the core fully, so decoding errors are counted, not failed."""
     cursor = xm.FeedForwardEqualizer.INPUT_DELAY + xm.FeedForwardEqualizer.MAIN_TAP
     last_elements = [n for n, sent in enumerate(script.far_sent) if sent[0] == len(xm.MARKER) - 1]
-    assert len(script.switches) == len(last_elements) == len(script.first_valid)
-    lines = []
-    for f, g, valid in zip(last_elements, script.switches, script.first_valid):
-        first_data = f + 2
+    assert len(script.switches) == len(last_elements)
+    for f, g in zip(last_elements, script.switches):
         assert g == f + cursor
+    kept = [(f, g) for f, g in zip(last_elements, script.switches) if g not in script.rearmed]
+    assert len(kept) == len(script.first_valid)
+    lines = []
+    for (f, g), valid in zip(kept, script.first_valid):
+        first_data = f + 2
         assert valid == g + 2 + xm.TRACEBACK
         assert valid - first_data == xm.RX_LATENCY
         count = min(100, len(script.delivered) - valid)
@@ -277,6 +320,9 @@ def check_switches(script):
         lines.append(f"far element 51 in x[{f}], decided in frame {g}, RX_PHASE 3 from frame {g + 2}, "
                      f"first fr_rx_valid in frame {valid} with the bits of x[{first_data}], "
                      f"{right} of its first {count} symbols right")
+    for f, g in zip(last_elements, script.switches):
+        if g in script.rearmed:
+            lines.append(f"far element 51 in x[{f}], decided in frame {g}, then CTRL.PHASE lowered to 2")
     return lines
 
 
