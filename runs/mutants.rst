@@ -117,3 +117,148 @@ decoder's access acknowledge term, a feedback bank's ``holding`` in
 ``busy`` and its ``product_last`` stuck at 1, and a lane's last-word term
 in ``hold_free`` stuck at 1, which is new in this draw and not yet looked
 at.
+
+Survivors answered
+------------------
+
+On commit f706d59 ``signoff run signoff/xcvr.toml --only
+lock,design,bench,mutants -j 3`` took 16 minutes and drew the same mutants
+as the d1f318b run above::
+
+    PASS  mutants      2 of 2 items passed, 968 s
+          all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+          control: 75 % (at least 70), 15 of 20 caught (1 others proved equivalent, 1 set aside)
+          note: all: 76.7% by the design's own bench alone, which is what binds at a release
+
+We took each survivor's exact change from ``mutants/mutants.csv`` and the
+mutated netlist, and rebuilt it by hand in a copy of the RTL outside the
+repository, switched on by a plusarg, so that a new test could be tried on
+it in a minute rather than in a whole mutant run. Three of the eight
+change an output, and a run now fails on each. The other five change none.
+Two of those are proved with SymbiYosys, and for three we give an argument.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - outcome
+   * - 17, ``marker_detector`` ``found_now`` inverted
+     - Caught by the match bench. The switch to receive phase 3 comes one
+       cycle later, and the detector's ``found`` then switches RX_PHASE to
+       3 in any cycle until the next frame's count in which it is 2. A
+       ``CTRL.PHASE`` write that lowers the phase just after a marker is
+       found therefore does not stick. The match session now ends with a
+       fourth marker, after which the script lowers the phase at once and
+       reads ``CTRL``: the mutant gives 00000D02, the model 00000902.
+   * - 20, ``tx_fifo`` entries never reset
+     - Caught by the resets run. The mutant is entry 1 alone, which Yosys
+       keeps as a register of its own. It is the second of the two zero
+       entries that a core reset leaves, so an old data-mode sample
+       reaches echo lane 0 in the second frame after the reset and then
+       moves along the delay line, where in idle no coefficient multiplies
+       it. The resets run now stops the line after the core reset in
+       traffic and reads every echo lane tap, which must all be zero.
+   * - 93, ``error_scaler`` step load at cycle 7 forced every cycle (echo
+       copy)
+     - Caught by the match bench. The copy takes a new ``STEP.ECHO_TRAIN``
+       at once instead of for the frame after next, and no run changed an
+       echo step inside a phase while the lanes held samples. The match
+       session now writes new steps for every unit in equalizer training
+       and then the old ones back. In the hand-built copy ``fe_nco_step``
+       differs from the model in the next frame (804DC against 804CC).
+   * - 2, ``transmit_path`` ``data_mode`` stuck at 1 in the encoder's step
+     - Equivalent, proved: ``tests/formal/coding_step.sby`` (PASS, 96 s).
+       It is a miter of the transmit path against its mutant, with the
+       precoder cut out so that its inputs are compared and its outputs
+       are inputs shared by both copies. Both start from all zeros and
+       ``rst_n`` is free.
+   * - 111, lane 3 ``hold_free`` with ``write_pointer == LAST_WORD`` stuck
+       at 1
+     - Equivalent, proved: ``tests/formal/lane_hold.sby`` (PASS, 108 s)
+       shows on the echo lane, bank cut out and every input free, that in
+       the hold every cycle before the last write-back has ``word_ready``
+       or ``write_now``. ``hold_free`` also asks for ``!word_ready`` and
+       ``access_now`` for ``!write_now``, so the stuck term never decides
+       an access. This is a proof of the property. That the property is
+       all the mutant needs is the short argument just given.
+   * - 94, Viterbi ``access_ack`` stuck at 0 in ``access_accept``
+     - Equivalent by argument, not proved. The core holds a bank request
+       until two cycles after the bank's acknowledge, so the mutant takes
+       the same request once more in its acknowledge cycle. That access
+       reads the same word, or writes the same data under the same mask,
+       since address, data and half stay behind the request and the
+       survivor register follows the access data outside the butterfly
+       steps. It cannot meet a survivor write or a traceback read, because
+       the access window must be open in both accept cycles and the first
+       50 cycles of a data frame close it. Its acknowledge comes three
+       cycles after the first one, when the core is no longer waiting for
+       a bank, and the next request cannot be decoded that soon because it
+       waits for the acknowledge to cross to ``pclk`` and a new request to
+       cross back. The extra cycles of the decoder's gated clock outside
+       data frames load only flops that a data frame reloads before use.
+   * - 100, ``u_dfe1`` ``holding`` inverted in ``busy``
+     - Equivalent by argument, not proved. ``holding`` is high only inside
+       a pass, while ``pass_busy`` is high, so with it inverted the bank's
+       clock enable is always high: the engine runs on the free clock.
+       With the gate closed every engine flop either holds its value
+       (enables, valid flags, pointers, the bank pins) or is a pipeline or
+       read register that a pass or an access reloads before its valid
+       flag lets anything use it. The accumulator loads only with
+       ``product_valid``.
+   * - 104, ``u_dfe1`` ``product_last`` stuck at 1 in ``pass_busy``
+     - Equivalent by argument, not proved. ``pass_busy`` only holds the
+       clock gate open, and now falls at the first product of a pass.
+       ``run`` keeps the clock on until cycle 6 after the next ``go``, and
+       a trace of the retrain run puts the last write-back at the bank
+       pins in cycle 6 and the last product in cycle 7. So only the last
+       accumulation is late, and only when ``run`` falls there, which is
+       the adapting pass after the last frame of receive phase 2. The hub
+       does not take that frame's feedback sum, because its frame phase is
+       not 2, and the held product stage adds the missing product on the
+       next clock edge, before the next pass clears the accumulator.
+
+The five equivalent mutants also pass every run of both benches in the
+hand-built copies, including the frame-by-frame comparison with the model,
+which is consistent with the arguments and proves nothing more. As a check
+of the two proof scripts, a property without ``write_now`` fails at step
+92, and a miter whose mutant steps the training source in marker frames
+fails at step 1440.
+
+The new session is 2,100 frames against 1,964 before, and the resets run
+simulates 619 us against 507 us. On commit 6cab9c5, in a clean worktree,
+the same command took 16 minutes::
+
+    PASS  bench        16 of 16 items passed, 154 s
+    PASS  mutants      2 of 2 items passed, 825 s
+          all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+          control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+          note: all: 80.0% by the design's own bench alone, which is what binds at a release
+          note: control: 40.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - all (26 needed)
+     - control (14 needed)
+     - all, main bench alone
+     - control, main bench alone
+   * - f706d59
+     - 27 of 30
+     - 15 of 20
+     - 76.7%
+     - 40.0%
+   * - 6cab9c5
+     - 29 of 30
+     - 16 of 20
+     - 80.0%
+     - 40.0%
+
+The command still lists 2, 94, 100, 104 and 111 as survivors, since it
+cannot decide them within its minute on the whole design. The two proofs
+are of single modules with their bank or precoder cut out, and neither runs
+in CI. The hold property is proved for the echo lane only, not for the
+decision-feedback banks, which share the control with other parameters.
+The match bench does not count at a release. On the main bench alone the
+draws give 24 of 30 (26 needed) and 8 of 20 (14 needed), so a release run
+of this draw would still fail the mutant check.
