@@ -101,3 +101,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan replacement and stitching run after synthesis, in the floorplan and placement stages"
+
+# the error-loop assertion against decision-feedback banks one cycle late
+[[fault]]
+patch = "tests/cases/late_feedback_bank.patch"
+fails = "bench"
