@@ -465,8 +465,8 @@ cover them are not written yet, so every row is still open.
    * - G1
      - The threshold counted single LSB of the error, so its largest value,
        63, was under one level (64 LSB). The case the guard is for, a clip
-       while the far end's marker arrives (``doc/precision.rst``, Data
-       mode ahead of the far end), gives an error of 51.9 levels, and the
+       while the far end's marker arrives (precision study, Data mode
+       ahead of the far end), gives an error of 51.9 levels, and the
        firmware rule of four times the RMS error, capped at 63, fell under
        one RMS error (69 LSB) during that wait.
      - major
