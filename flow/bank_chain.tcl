@@ -184,9 +184,18 @@ proc bank_lead {registers pin} {
 
 # Distance of a lead from the aim, with a shortfall at the fast corner
 # counted four times, so that a bank whose fast lead is short takes a slow
-# lead above the aim rather than one on it
+# lead above the aim rather than one on it. Anything outside the plan's
+# window counts far more: with the fast shortfall alone weighted, run W2 left
+# two banks behind a clock gate at 1.013 and 1.018 ns slow to keep 0.47 ns
+# fast, where 0.99 ns and 0.46 ns were on offer.
+set ::bank_window_slow {0.90 1.00}
+set ::bank_window_fast 0.45
+
 proc lead_miss {lead_slow lead_fast} {
-  return [expr {abs($lead_slow - $::bank_lead_aim) + 4 * max(0.0, $::bank_lead_fast - $lead_fast)}]
+  lassign $::bank_window_slow low high
+  set outside [expr {max(0.0, $low - $lead_slow) + max(0.0, $lead_slow - $high) \
+    + max(0.0, $::bank_window_fast - $lead_fast)}]
+  return [expr {abs($lead_slow - $::bank_lead_aim) + 4 * max(0.0, $::bank_lead_fast - $lead_fast) + 20 * $outside}]
 }
 
 # Nearest filling of a chain's delay slots, with a driver, not tried yet;
