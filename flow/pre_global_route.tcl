@@ -29,6 +29,61 @@ proc is_constant {inst} {
   return 1
 }
 
+# Buffers at far bank outputs
+# A bank output may drive 64 fF. In run W2 three data outputs whose loads lay
+# 285 to 302 um away carried 68 to 72 fF at sign-off's slow corner, which the
+# repairs after routing did not mend, so an output whose farthest load lies
+# over 150 um from its pin drives a buffer just beyond the pin keep-out.
+proc output_buffer {net pin_x y index} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "bank_output_buffer_$index"]
+  $buffer setLocation $pin_x $y
+  $buffer setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block "bank_output_net_$index"]
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+      $sink disconnect
+      $sink connect $far_net
+    }
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $far_net
+    }
+  }
+}
+
+set output_reach [ord::microns_to_dbu 150.0]
+set output_buffers 0
+foreach bank [$block getInsts] {
+  if {![[$bank getMaster] isBlock]} {
+    continue
+  }
+  set bank_box [$bank getBBox]
+  set middle [expr {([$bank_box yMin] + [$bank_box yMax]) / 2}]
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set far 0
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        lassign [[$sink getInst] getLocation] x y
+        set far [expr {max($far, abs($x - [$box xMin]) + abs($y - [$box yMin]))}]
+      }
+    }
+    if {$far > $output_reach} {
+      set y [expr {[$box yMin] < $middle ? [$bank_box yMin] - [ord::microns_to_dbu 12.0] : [$bank_box yMax] + [ord::microns_to_dbu 12.0]}]
+      output_buffer $net [$box xMin] $y [incr output_buffers]
+    }
+  }
+}
+puts "pre_global_route: $output_buffers bank outputs buffered beside their pins"
+
 set ::bank_diodes 0
 foreach bank [$block getInsts] {
   if {![[$bank getMaster] isBlock]} {
