@@ -346,6 +346,57 @@ bits). The scaled error thus keeps three fractional bits below the error's
 LSB at ``STEP`` 12, which the echo and equalizer taps need to settle below
 -40 dB.
 
+Impulse-noise guard
+~~~~~~~~~~~~~~~~~~~
+
+The guard revision adds an impulse-noise guard to the error loop, and the
+base revision has none. Each frame, the error ``e[n]`` is compared with
+``GUARD.THRESHOLD`` (``T``). When ``T`` is not 0 and ``|e[n]| > T``, the
+scaled error ``es`` that frame ``n`` sends to the echo canceller and to the
+decision-feedback banks is 0, so neither changes a coefficient in frame
+``n + 1``, and ``STATUS.IMPULSE`` sets. ``T = 0`` turns the guard off, and
+the core then behaves exactly as the base revision.
+
+The value compared is the slicer error as the hub's two error register
+copies hold it, the copies from which the echo lanes' and the
+decision-feedback banks' step scaling starts. That is ``e`` itself, all 16
+bits in two's complement, in LSB of ``fe_rx_sample``, taken before the step
+scaling and with no rounding, truncation or saturation. Its magnitude is
+exact, so that of -64 is 64 and that of -32768 is 32768, and any ``T`` from
+1 to 63 guards both. The compare is strictly greater. With ``T = 40``, for
+example, errors from -40 to +40 adapt as before, while +41 and -41 are
+guarded. The threshold does not depend on ``STEP``, and ``T`` is the same
+for both copies, so the echo canceller and the feedback banks are always
+guarded on the same frames.
+
+The guard acts in every receive phase, training and data alike, and a frame
+over the threshold sets ``IMPULSE`` even where a unit's step is 0. With
+the data-mode slicer the error lies between -64 and +63, so every threshold
+guards part of that range, and with the training slicer it can take all 16
+bits. The guard zeroes nothing else. The feed-forward equalizer still adapts
+on ``e``, ``ERROR_POWER`` and the marker detector's error test still take
+it, timing recovery is unchanged, and in receive phase 2 the
+decision-feedback banks still shift in ``d[n]`` while their coefficients
+hold. The compare sits beside the step scaling in stage 5 of the error loop,
+so the 6-cycle loop and the latencies of 2 and 36 symbols stay as they are.
+It reads ``THRESHOLD`` as the register holds it in that cycle, a little after
+``z``, so a write applies from the frame in which it lands or from the next.
+
+Because the equalizer brings the far end onto the level grid whatever the
+line's loss, ``e`` is measured in the far end's levels at the slicer, 64 LSB
+a level, and not at ``fe_rx_sample``. Firmware therefore sets ``T`` as a
+fraction of one far-end level. It must be above the ordinary error, whose RMS
+value is about ``sqrt(ERROR_POWER) / 4`` LSB once ``ERROR_POWER`` has
+settled, and a good rule is four times that, at most 63. For example, an
+``ERROR_POWER`` of 1,600 in data mode means an RMS error of 10 LSB (0.16
+level), so ``T = 40`` guards every symbol whose error is over 0.625 level.
+Before equalizer training has settled, errors of many levels are normal,
+and any threshold would hold the canceller nearly still. Firmware therefore
+writes 0 to ``GUARD`` before echo training and sets the threshold once the
+error power is low. ``IMPULSE`` shows that at least one frame has been guarded
+since it was last cleared. Firmware reads ``STATUS`` and writes 1 to bit 6 to
+clear it.
+
 Viterbi decoder and receive latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -535,7 +586,7 @@ page returns 0. Writes to read-only fields are ignored.
      - sticky, write 1 to clear (an event in the same cycle as the clear
        leaves the bit set): 0 ``RX_EARLY``, 1 ``TX_EARLY``,
        2 ``FIFO_EMPTY``, 3 ``FIFO_FULL``, 4 ``TX_IDLE``, 5 ``RX_DROP``,
-       6 reserved (reads 0)
+       6 ``IMPULSE`` (a frame guarded; reads 0 in the base revision)
      - 0
    * - 0x000C
      - ``STEP``
@@ -544,7 +595,8 @@ page returns 0. Writes to read-only fields are ignored.
      - 0x000C8468
    * - 0x0010
      - ``GUARD``
-     - 5:0 reserved for the impulse-noise threshold (reads 0)
+     - 5:0 ``THRESHOLD``, impulse-noise guard, 0 turns it off (reads 0
+       and ignores writes in the base revision)
      - 0
    * - 0x0014
      - ``TR_NOMINAL``
