@@ -27,6 +27,9 @@ STEP_RESET = 0x000C8468
 STEP_FIELDS = {"ECHO_TRAIN": 0, "ECHO_DATA": 4, "FFE": 8, "FFE_DATA": 12, "DFE": 16}
 TR_NOMINAL_RESET = 0x80000
 TR_GAIN_RESET = 0x00001410
+GUARD_BITS = 6
+STATUS_BITS = {"RX_EARLY": 0, "TX_EARLY": 1, "FIFO_EMPTY": 2, "FIFO_FULL": 3, "TX_IDLE": 4, "RX_DROP": 5,
+               "IMPULSE": 6}
 
 
 def sat(value, bits):
@@ -50,6 +53,11 @@ def round_shift(value, shift):
 
 def to_unsigned(value, bits):
     return value & ((1 << bits) - 1)
+
+
+def guarded(error, threshold):
+    """Impulse-noise guard: |e| strictly over a nonzero threshold, on the exact 16-bit error."""
+    return threshold != 0 and abs(error) > threshold
 
 
 def scale_error(error, step, shift=12):
@@ -398,6 +406,7 @@ class Transceiver:
         self.phase = PHASE_IDLE
         self.mod_train = False
         self.step = STEP_RESET
+        self.guard_threshold = 0
         self.frames = 0
         self.status = set()
         self.trellis.clear()
@@ -461,6 +470,16 @@ class Transceiver:
         ffe = {PHASE_EQUALIZE: self.step_field("FFE", step), PHASE_DATA: self.step_field("FFE_DATA", step)}.get(phase, 0)
         dfe = self.step_field("DFE", step) if phase == PHASE_EQUALIZE else 0
         return echo, ffe, dfe
+
+    def status_word(self):
+        return sum(1 << STATUS_BITS[name] for name in self.status)
+
+    def clear_status(self, bits):
+        self.status = {name for name in self.status if not (bits >> STATUS_BITS[name]) & 1}
+
+    def set_guard(self, threshold):
+        """A GUARD write; the guard revision keeps bits 5:0."""
+        self.guard_threshold = threshold & ((1 << GUARD_BITS) - 1)
 
     def set_timing(self, nominal=None, kp=None, ki=None):
         if nominal is not None:
@@ -552,13 +571,20 @@ class Transceiver:
         modulo = phase == PHASE_DATA or mod_train
         d, e, zm = Slicer.decide(z, modulo)
 
-        # scaled errors for the next frame's updates
+        # scaled errors for the next frame's updates; a guarded frame sends zero to the echo
+        # canceller and the feedback banks, and the equalizer keeps its own
         echo_step, ffe_step, dfe_step = self.unit_steps(phase, step)
+        impulse = guarded(e, self.guard_threshold)
         self.pending = {
             "echo": self.scaled_error(e, echo_step),
             "ffe": self.scaled_error(e, ffe_step),
             "dfe": self.scaled_error(e, dfe_step),
         }
+        if impulse:
+            self.status.add("IMPULSE")
+            for unit in ("echo", "dfe"):
+                if self.pending[unit] is not None:
+                    self.pending[unit] = 0
         self.pending_shift = phase == PHASE_EQUALIZE
         self.pending_decision = d
 
@@ -598,6 +624,7 @@ class Transceiver:
             "v": v, "y": y, "echo": echo, "dfe": dfe, "z": z, "zm": zm, "d": d, "e": e,
             "nco_step": self.timing.nco_step, "error_power": self.error_power.value,
             "rx_bits": rx_bits, "phase": phase, "rx_phase": self.rx_phase, "found": found,
+            "impulse": impulse,
         }
 
     # bank writes and images as APB sees them
