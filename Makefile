@@ -15,7 +15,7 @@ RESULTS := $(WORK)/results/ihp-sg13g2/xcvr/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route final views signoff clock-report check-floorplan check-placed place-timing place-image ci FORCE
+.PHONY: synth floorplan place cts grt route final views signoff clock-report check-floorplan check-placed place-timing place-image place-units ci FORCE
 .DEFAULT_GOAL := place
 
 synth: $(BUILD)/synth.v
@@ -28,18 +28,19 @@ final: $(BUILD)/final.odb
 
 # stage inputs
 RTL := $(DESIGN_JSON) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-SETTINGS := flow/config.mk flow/xcvr.sdc flow/layer_rc.tcl
+SETTINGS := flow/config.mk flow/xcvr.sdc flow/layer_rc.tcl flow/layer_rc_corners.tcl flow/corner_spef.tcl
 SYNTH_INPUTS := $(RTL) flow/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SETTINGS) rtl/xcvr_pkg.sv flow/floorplan.tcl flow/pins.tcl \
   flow/pin_order.cfg flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETTINGS) flow/spares.tcl flow/scan.tcl flow/pre_detail_place.tcl
-CTS_INPUTS := $(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/bank_clocks.tcl flow/bank_chain.tcl \
+CTS_INPUTS := $(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/clock_leaves.tcl flow/bank_clocks.tcl flow/bank_chain.tcl \
   flow/clock_arrival.tcl flow/post_cts.tcl
 GRT_INPUTS := $(BUILD)/4_cts.odb $(SETTINGS) flow/pre_global_route.tcl flow/post_global_route.tcl \
   flow/bank_retune.tcl flow/bank_chain.tcl flow/clock_arrival.tcl
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETTINGS) flow/pre_detail_route.tcl flow/post_detail_route.tcl \
+  flow/corner_spef.tcl flow/extract.tcl \
   flow/bank_leads.tcl flow/bank_chain.tcl flow/clock_arrival.tcl
-FINAL_INPUTS := $(BUILD)/5_route.odb $(SETTINGS) flow/final_report.tcl flow/layout_image.tcl
+FINAL_INPUTS := $(BUILD)/5_route.odb $(SETTINGS) flow/final_report.tcl flow/corner_spef.tcl flow/layout_image.tcl
 
 # stamps
 # The tool versions count as inputs too.
@@ -160,6 +161,13 @@ place-image: $(BUILD)/3_place.odb
 	IMAGE_DB=$(BUILD)/3_place.odb IMAGE_FILE=$(CURDIR)/$(BUILD)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash flow/layout_image.tcl > $(BUILD)/3_place_image.log 2>&1
 
+# placed cells coloured by unit, over the banks
+place-units: $(BUILD)/3_place.odb
+	PLACED_DB=$(BUILD)/3_place.odb UNITS_FILE=$(BUILD)/3_place_units.txt \
+	  openroad -no_init -no_splash -exit scripts/unit_picture.tcl > $(BUILD)/3_place_units.log 2>&1 \
+	  || { tail -20 $(BUILD)/3_place_units.log; exit 1; }
+	python3 scripts/unit_picture.py $(BUILD)/3_place_units.txt $(BUILD)/3_place_units.png
+
 # placed timing after a repair on a copy, at the slow corner
 place-timing: $(BUILD)/3_place.odb
 	PLACED_DB=$(BUILD)/3_place.odb REPORT=$(BUILD)/3_place_timing.rpt REPO_DIR=$(CURDIR) \
@@ -173,7 +181,7 @@ ci:
 	scripts/ci.sh
 
 clock-report: $(BUILD)/final.odb
-	CLOCK_DB=$(BUILD)/final.odb openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl
+	CLOCK_DB=$(BUILD)/final.odb $(if $(CLOCK_SLOW_SPEF),CLOCK_SLOW_SPEF=$(CLOCK_SLOW_SPEF) CLOCK_FAST_SPEF=$(CLOCK_FAST_SPEF)) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl
 
 # sign-off from a clean checkout
 # Every check runs even after one has failed, and any failure fails the target.
@@ -186,8 +194,10 @@ signoff: $(BUILD)/final.odb
 	scripts/scan_shift.sh $(BUILD)/final.odb || status=1; \
 	scripts/four_state.sh || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory place-units || status=1; \
 	parasitics=build/signoff/xcvr/parasitics; \
+	$(MAKE) --no-print-directory clock-report CLOCK_SLOW_SPEF=$$parasitics/slow_1p08V_125C.spef \
+	  CLOCK_FAST_SPEF=$$parasitics/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) --no-print-directory views SLOW_SPEF=$$parasitics/slow_1p08V_125C.spef \
 	  TYP_SPEF=$$parasitics/typ_1p20V_25C.spef FAST_SPEF=$$parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status

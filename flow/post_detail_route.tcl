@@ -24,11 +24,12 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
 # Some long nets route far longer than their global routes, so slew,
 # capacitance, setup and hold are repaired again on extracted parasitics,
-# with margins for the slow corner's higher wire RC at sign-off. The bank
-# clock leads are set again first, by swapping the delay cells beside each
-# bank.
+# scaled to sign-off's slow corner for setup and slew and to its fast corner
+# for hold. The bank clock leads are set again first, by swapping the delay
+# cells beside each bank.
 # Extraction runs in a session of its own on a saved copy, because
 # extract_parasitics drops the router's min-area patches from every wire.
+source $::env(FLOW_DIR)/corner_spef.tcl
 set spef $::env(RESULTS_DIR)/5_2_route.spef
 
 proc extract_and_report {spef stage} {
@@ -39,7 +40,7 @@ proc extract_and_report {spef stage} {
   exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(FLOW_DIR)/extract.tcl \
     > $::env(RESULTS_DIR)/5_2_route_extract.log 2>@1
   file delete $copy
-  read_spef $spef
+  read_corner_spefs $spef
   puts "post_detail_route: parasitics extracted $stage the repair"
   report_worst_slack -max
   report_worst_slack -min
@@ -51,26 +52,39 @@ proc extract_and_report {spef stage} {
 set ::clock_tree_built 1
 read_sdc $::env(XCVR_SDC)
 set_propagated_clock [all_clocks]
-extract_and_report $spef before
+extract_and_report $spef "before round 1 of"
 
 # Global routing takes the edits in two rounds, and setup repair keeps every
 # buffer: removing one that repair_design had just made stopped the global
 # router (GRT-0013, a net missing from its structures).
-remove_fillers
-global_route -start_incremental
-source $::env(FLOW_DIR)/bank_leads.tcl
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-global_route -end_incremental -allow_congestion
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-global_route -end_incremental -allow_congestion
-filler_placement $::env(FILL_CELLS)
-check_placement
-detailed_route {*}$::all_args
-antenna_rounds
-global_connect
+proc repair_round {} {
+  remove_fillers
+  global_route -start_incremental
+  source $::env(FLOW_DIR)/bank_leads.tcl
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  detailed_route {*}$::all_args
+  antenna_rounds
+  global_connect
+}
 
-extract_and_report $spef after
+# A round's rerouting moves the wires of the nets it touched, and in run C1
+# one round left a path at -0.17 ns that the repair had read at +0.06 ns. So
+# rounds follow on the new extraction while setup, hold, slew or capacitance
+# still miss, three at most.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_round
+  extract_and_report $spef "after round $round of"
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0 && $misses == 0} {
+    break
+  }
+}
