@@ -55,9 +55,14 @@ def to_unsigned(value, bits):
     return value & ((1 << bits) - 1)
 
 
+def error_quarters(error):
+    """Magnitude of the 16-bit error in quarter levels, e[15:4] or its one's complement."""
+    return (error if error >= 0 else ~error) >> 4
+
+
 def guarded(error, threshold):
-    """Impulse-noise guard: |e| strictly over a nonzero threshold, on the exact 16-bit error."""
-    return threshold != 0 and abs(error) > threshold
+    """Impulse-noise guard: the error's quarter levels strictly over a nonzero threshold."""
+    return threshold != 0 and error_quarters(error) > threshold
 
 
 def scale_error(error, step, shift=12):
