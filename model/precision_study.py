@@ -231,9 +231,8 @@ class Wait:
 
     sample_bits 17 takes the receive sample unclipped, and clip_from and clip_until (frames
     from our entry) keep the 16-bit clip in that window only. wait_step is STEP from our
-    entry on, and guard zeroes the echo and feedback errors of a frame whose |e| reaches it
-    (LSB) from our entry on, or from echo training with guard_training, as the impulse-noise
-    guard would."""
+    entry on, and guard is GUARD.THRESHOLD (quarter levels), written as we enter data, or as
+    we enter echo training with guard_training."""
 
     def __init__(self, name, wait=1000, echo_gain=1.0, sample_bits=16, clip_from=0, clip_until=None,
                  wait_step=None, taps_at_far=False, guard=None, guard_training=False):
@@ -266,9 +265,6 @@ def wait_run(variant, seed=1):
         far_levels.append(level)
         far_bits.append(bits)
         record = core.receive_frame(sample)
-        if guarded and abs(record["e"]) >= variant.guard:
-            core.pending["echo"] = None
-            core.pending["dfe"] = None
         echo_at_input[1:] = echo_at_input[:-1]
         echo_at_input[0] = line.last_echo
         residual = float(np.dot(core.ffe.gain(), echo_at_input[delay:])) - record["echo"]
@@ -279,10 +275,10 @@ def wait_run(variant, seed=1):
                 "dfe": core.dfe.coefficients.copy()}
 
     # training with both ends together
-    guarded = False
     for phase, count in case.phases[:-1]:
         enter_phase(line, core, phase)
-        guarded = variant.guard_training and phase != xm.PHASE_IDLE
+        if phase == xm.PHASE_ECHO and variant.guard_training:
+            core.set_guard(variant.guard)
         for _ in range(count):
             frame()
     training_end = len(trace)
@@ -294,7 +290,8 @@ def wait_run(variant, seed=1):
     core.set_phase(xm.PHASE_DATA)
     if variant.wait_step is not None:
         core.step = variant.wait_step
-    guarded = variant.guard is not None
+    if variant.guard is not None:
+        core.set_guard(variant.guard)
     switch = None
     missed = False
     clips = []
@@ -365,12 +362,17 @@ def wait_run(variant, seed=1):
                             power) for start in (k - 100, k + 8)]
         clip_rows.append((k, phase, beyond, max(following) / 64.0, echo))
 
+    # guarded frames in training, from our entry to our receive switch, and after it
+    guarded = [sum(r[0]["impulse"] for r in part)
+               for part in (trace[:training_end], records[:switch], records[switch:])]
+
     def change(unit, fraction):
         return float(np.sqrt(np.sum(np.square((at_switch[unit] - entry[unit]) / float(1 << fraction)))))
 
     return {
         "name": variant.name, "clips": clip_rows, "training_clips": training_clips, "switch": switch,
-        "missed": missed, "windows": windows,
+        "missed": missed, "windows": windows, "guarded": guarded,
+        "error_power": (trace[training_end - 1][0]["error_power"], trace[-1][0]["error_power"]),
         "echo_change": change("echo", 17),
         "ffe_change": change("ffe", 19),
         "dfe_change": change("dfe", 24),
@@ -389,8 +391,8 @@ WAITS = [
     Wait("wait echo -3 dB", echo_gain=0.7),
     Wait("wait taps late", taps_at_far=True),
     Wait("wait bench steps", wait_step=BENCH_WAIT_STEP),
-    Wait("wait guard", guard=512),
-    Wait("wait guard always", guard=512, guard_training=True),
+    Wait("wait guard", guard=32),
+    Wait("wait guard always", guard=32, guard_training=True),
 ]
 
 
@@ -412,6 +414,9 @@ def wait_table(results):
               f"fe_nco_step {min(result['nco'])} to {max(result['nco'])} from nominal")
         decoded = "none decoded" if result["missed"] else f"decoded SER {result['decoded_ser']:.1e}"
         print(f"  slicer SER {result['slicer_ser']:.1e}, {decoded}; {result['training_clips']} clips in training")
+        print(f"  ERROR_POWER {result['error_power'][0]} at our entry, {result['error_power'][1]} at the end; "
+              f"guarded frames {result['guarded'][0]} in training, {result['guarded'][1]} to our receive switch, "
+              f"{result['guarded'][2]} after it")
         for k, phase, beyond, error, echo in result["clips"]:
             if k < result["switch"] + 100:
                 print(f"  clip at frame {k}, receive phase {phase}: {beyond:.1f} levels over full scale, "
