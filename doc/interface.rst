@@ -350,52 +350,100 @@ Impulse-noise guard
 ~~~~~~~~~~~~~~~~~~~
 
 The guard revision adds an impulse-noise guard to the error loop, and the
-base revision has none. Each frame, the error ``e[n]`` is compared with
-``GUARD.THRESHOLD`` (``T``). When ``T`` is not 0 and ``|e[n]| > T``, the
-scaled error ``es`` that frame ``n`` sends to the echo canceller and to the
-decision-feedback banks is 0, so neither changes a coefficient in frame
-``n + 1``, and ``STATUS.IMPULSE`` sets. ``T = 0`` turns the guard off, and
+base revision has none. Once a frame the guard compares the size of the
+slicer error ``e[n]`` with ``GUARD.THRESHOLD`` (``T``). When ``T`` is not 0
+and the error is over it, frame ``n`` is guarded: the scaled error ``es``
+that frame ``n`` sends to the echo canceller and to the decision-feedback
+banks is 0, so no echo or feedback coefficient changes in the pass that
+applies it, and ``STATUS.IMPULSE`` sets. ``T = 0`` turns the guard off, and
 the core then behaves exactly as the base revision.
 
-The value compared is the slicer error as the hub's two error register
-copies hold it, the copies from which the echo lanes' and the
-decision-feedback banks' step scaling starts. That is ``e`` itself, all 16
-bits in two's complement, in LSB of ``fe_rx_sample``, taken before the step
-scaling and with no rounding, truncation or saturation. Its magnitude is
-exact, so that of -64 is 64 and that of -32768 is 32768, and any ``T`` from
-1 to 63 guards both. The compare is strictly greater. With ``T = 40``, for
-example, errors from -40 to +40 adapt as before, while +41 and -41 are
-guarded. The threshold does not depend on ``STEP``, and ``T`` is the same
-for both copies, so the echo canceller and the feedback banks are always
-guarded on the same frames.
+The value compared is the slicer error ``e`` itself (16 bits, two's
+complement, in LSB of ``z``, 64 LSB a level), the value that the hub's two
+error register copies load for the echo lanes and the decision-feedback
+banks, before any step scaling. Its magnitude ``m`` is counted in quarter
+levels (16 LSB) and truncated, from the one's complement of a negative
+error, so it has 11 bits:
 
-The guard acts in every receive phase, training and data alike, and a frame
-over the threshold sets ``IMPULSE`` even where a unit's step is 0. With
-the data-mode slicer the error lies between -64 and +63, so every threshold
-guards part of that range, and with the training slicer it can take all 16
-bits. The guard zeroes nothing else. The feed-forward equalizer still adapts
-on ``e``, ``ERROR_POWER`` and the marker detector's error test still take
-it, timing recovery is unchanged, and in receive phase 2 the
-decision-feedback banks still shift in ``d[n]`` while their coefficients
-hold. The compare sits beside the step scaling in stage 5 of the error loop,
-so the 6-cycle loop and the latencies of 2 and 36 symbols stay as they are.
-It reads ``THRESHOLD`` as the register holds it in that cycle, a little after
-``z``, so a write applies from the frame in which it lands or from the next.
+* ``m = e[15:4]`` for ``e >= 0``, which is ``floor(e / 16)``
+* ``m = ~e[15:4]`` for ``e < 0``, which is ``floor((-e - 1) / 16)``
+
+A frame is guarded when ``T`` is not 0 and ``m > T``. A threshold ``T``
+thus guards ``e >= 16 T + 16`` and ``e <= -16 T - 17``, and the largest,
+63, stands for 15.75 levels. With ``T = 2``, for example:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``e``
+     - ``m``
+     - frame
+   * - +47
+     - 2
+     - adapts
+   * - +48
+     - 3
+     - guarded
+   * - -48
+     - 2
+     - adapts
+   * - -49
+     - 3
+     - guarded
+
+Each error register copy takes the decision from ``e[n]`` and ``T`` in cycle
+12 of frame ``n`` at the pin, registers it as it loads the error, and holds
+it until it loads ``e[n + 1]``, so it stands for every update that uses
+``e[n]``. Both copies decide from the same error and the same threshold, so
+the echo canceller and the feedback banks are guarded on the same frames,
+and the threshold does not depend on ``STEP``. A ``THRESHOLD`` write applies
+from the first frame whose error is loaded after the write lands: the value
+that the register holds in cycle 12 of frame ``n`` decides frame ``n``, and
+a pass is never split. A guarded frame gives one event, a one-cycle pulse in
+cycle 13, and ``IMPULSE`` is set in ``STATUS`` from cycle 14 of that frame.
+
+The guard acts in every receive phase, training and data alike, and a
+guarded frame sets ``IMPULSE`` even where a unit's step is 0. It zeroes
+nothing else. The feed-forward equalizer still adapts on ``e``,
+``ERROR_POWER`` and the marker detector's error test still take it, timing
+recovery is unchanged, and in receive phase 2 the decision-feedback banks
+still shift in ``d[n]`` while their coefficients hold. The 6-cycle error
+loop and the latencies of 2 and 36 symbols stay as they are.
 
 Because the equalizer brings the far end onto the level grid whatever the
-line's loss, ``e`` is measured in the far end's levels at the slicer, 64 LSB
-a level, and not at ``fe_rx_sample``. Firmware therefore sets ``T`` as a
-fraction of one far-end level. It must be above the ordinary error, whose RMS
-value is about ``sqrt(ERROR_POWER) / 4`` LSB once ``ERROR_POWER`` has
-settled, and a good rule is four times that, at most 63. For example, an
-``ERROR_POWER`` of 1,600 in data mode means an RMS error of 10 LSB (0.16
-level), so ``T = 40`` guards every symbol whose error is over 0.625 level.
-Before equalizer training has settled, errors of many levels are normal,
-and any threshold would hold the canceller nearly still. Firmware therefore
-writes 0 to ``GUARD`` before echo training and sets the threshold once the
-error power is low. ``IMPULSE`` shows that at least one frame has been guarded
-since it was last cleared. Firmware reads ``STATUS`` and writes 1 to bit 6 to
-clear it.
+line's loss, ``e`` and ``T`` are in the far end's levels at the slicer, not
+at ``fe_rx_sample``. ``T`` must sit well above the ordinary error, whose RMS
+value is ``sqrt(ERROR_POWER) / 4`` LSB once ``ERROR_POWER`` has settled.
+Four times that is ``sqrt(ERROR_POWER) / 16`` quarter levels, the smallest
+threshold to use. For example, the line of the precision study ends
+equalizer training with an ``ERROR_POWER`` of 4,896, an RMS error of 17.5
+LSB (0.27 level), so ``T`` must be at least 5. The study ran ``T = 32``
+(8 levels), which guards every error beyond 8.25 levels (``e >= 528`` or
+``e <= -529``). On a line that clips while the far end's marker arrives
+(Precision study, Data mode ahead of the far end) it guarded only the 7
+frames that clips had hit, the 52-level one among them, and the link kept
+its lock (decoded errors 8.7e-4, against 0.62 without the guard).
+
+Before and during training, errors of many levels are normal, and a guard
+then stops the training itself. With ``T = 32`` written before echo
+training, the study guarded 22,705 of its 28,000 training frames. The echo
+then stayed 4.2 dB above the training symbol power, and the far end's
+marker was missed. Firmware therefore keeps ``GUARD`` at 0 through echo
+and equalizer training, writes ``T`` when it enters data (``CTRL.PHASE`` =
+3), and writes 0 again before it retrains. A core reset also clears it.
+``IMPULSE`` shows that at least one frame has been guarded
+since it was last cleared. Firmware reads ``STATUS`` and writes 1 to bit 6
+to clear it.
+
+The data-mode slicer (receive phase 3, or ``MOD_TRAIN``) keeps ``e``
+between -64 and +63, so ``m`` is at most 3 there, and no threshold from 3 to
+63 guards a frame. ``T = 1`` and ``T = 2`` guard ordinary errors of a data
+symbol, from half and from three quarters of a level up. Training symbols
+received with the data-mode slicer give ``e = -64`` (``m = 3``) in every
+frame, so they set ``IMPULSE`` continuously at those two thresholds only.
+With the training slicer ``e`` can take all 16 bits. A silent line in idle,
+for instance, gives ``e = -1024`` (``m = 63``) in every frame, which every
+``T`` from 1 to 62 guards.
 
 Viterbi decoder and receive latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -595,8 +643,8 @@ page returns 0. Writes to read-only fields are ignored.
      - 0x000C8468
    * - 0x0010
      - ``GUARD``
-     - 5:0 ``THRESHOLD``, impulse-noise guard, 0 turns it off (reads 0
-       and ignores writes in the base revision)
+     - 5:0 ``THRESHOLD``, impulse-noise guard in quarter levels, 0 turns it
+       off (reads 0 and ignores writes in the base revision)
      - 0
    * - 0x0014
      - ``TR_NOMINAL``
