@@ -306,7 +306,9 @@ line. We then write phase 3, and the far end loads our trained feedback taps
 into its precoder. Frames are counted from our entry, so the far end's
 marker reaches us at frame 1,036 and our receive phase 3 starts at frame
 1,092. The figures come from commit 5b9471d, with the second command run
-for seeds 2 to 5, each in under a minute with two processes::
+for seeds 2 to 5, each in under a minute with two processes. The two guard
+rows come from the first command at commit 046f180, which runs the guard
+through the model's ``GUARD`` register and gives the other rows unchanged::
 
     python3 model/precision_study.py --wait
     python3 model/precision_study.py --wait --seed 2 --only "with us,wait,wait 17-bit,wait bench steps"
@@ -317,9 +319,11 @@ the far end's entry to our receive phase 3, and "data" data symbols 1,000 to
 to the training symbol power while the receiver is in phase 2. A clip is
 given as the receive level over full scale (512 levels) before it was
 saturated. The testbench steps are those that the testbench's firmware
-writes when it enters data (``ECHO_TRAIN`` 6, ``FFE`` and ``DFE`` 0), and
-the guard zeroes the echo and feedback errors of a frame whose error reaches
-8 levels, from our entry on. Seed 1 gives:
+writes when it enters data (``ECHO_TRAIN`` 6, ``FFE`` and ``DFE`` 0). The
+guard runs at a ``THRESHOLD`` of 32 quarter levels (8 levels), so it zeroes
+the echo and feedback errors of a frame whose error is beyond 8.25 levels.
+It is written either as we enter data or as we enter echo training. Seed 1
+gives:
 
 .. csv-table::
    :header: case, clips before our receive phase 3 (levels), wait MSE / echo (dB), marker MSE / echo (dB), data MSE / echo (dB), slicer SER, decoded SER
@@ -332,7 +336,8 @@ the guard zeroes the echo and feedback errors of a frame whose error reaches
    "same, echo 3 dB lower", none, -36.1 / -40.8, -35.8 / -39.1, -36.9 / -40.9, 6.7e-5, 0
    "same, taps sent at the far end's entry", "0.9, 23.0, 16.3, 52.2", -24.1 / -33.1, -9.3 / -27.1, -30.1 / -15.6, 0.71, 0.64
    "same, testbench steps", "0.9, 23.0, 16.3, 52.2", -23.4 / -37.8, -9.4 / -34.2, -35.5 / -38.5, 2.3e-3, 8.7e-4
-   "same, guard at 8 levels", "0.9, 23.0, 16.3, 52.2", -23.4 / -38.1, -9.4 / -35.8, -35.9 / -39.2, 1.9e-3, 8.7e-4
+   "same, guard at 8 levels from our entry", "0.9, 23.0, 16.3, 52.2", -23.4 / -38.1, -9.4 / -35.8, -35.9 / -39.2, 1.9e-3, 8.7e-4
+   "same, guard at 8 levels from echo training", "0.9, 23.0, 16.3, 52.2, 27.2, 33.1", 1.5 / 4.8, 0.8 / 4.3, -0.5 / 3.1, 1.0, none decoded
 
 The three samples that clip before the far end's entry (frames 274, 275 and
 571) are not what breaks the link. They raise the residual echo from -40 to
@@ -381,11 +386,19 @@ for firmware and for the guard revision. Firmware that lowers the steps
 when it enters data, as the testbench does, keeps lock through the 52-level
 clip, with decoded errors of 8.7e-4, about what the data-mode clips cost
 with the far end entering with us. The integration notes do not yet ask for
-it. A guard at 8 levels written when entering data does the same, but
-written before echo training it stops the training itself. Every early
-error then exceeds the threshold, the echo stays 4.2 dB above the training
-symbol power after phase 2, and the far end's marker is missed ("wait guard
-always" in the same run).
+it. A guard at 8 levels written when entering data does the same. It guards
+7 frames of the wait, those that the clips reach through the equalizer's
+main tap four frames later (279 to 282, 575 and 576, and 1,066 with an
+error of 51.7 levels), and no frame from our receive phase 3 on, where the
+modulo slicer keeps every error within a level. ``ERROR_POWER`` reads 4,896
+as we enter data, so four RMS errors are 70 LSB, well under the threshold's
+528. Written before echo training, the same guard stops the training
+itself. Early errors of many levels are the rule there, so it guards 11,318
+of the 12,000 frames of echo training and 11,387 of the 16,000 of equalizer
+training, the echo stays 4.2 dB above the training symbol power after
+phase 2, and the far end's marker is missed. That row's receiver stays in
+phase 2, so its marker window runs to frame 2,088 and its data window
+follows it in phase 2.
 
 Not covered
 -----------
