@@ -275,12 +275,15 @@ def wait_run(variant, seed=1):
                 "dfe": core.dfe.coefficients.copy()}
 
     # training with both ends together
+    training_guarded = []
     for phase, count in case.phases[:-1]:
         enter_phase(line, core, phase)
         if phase == xm.PHASE_ECHO and variant.guard_training:
             core.set_guard(variant.guard)
         for _ in range(count):
             frame()
+        if phase != xm.PHASE_IDLE:
+            training_guarded.append(sum(r[0]["impulse"] for r in trace[-count:]))
     training_end = len(trace)
     training_clips = line.clipped
     entry = taps()
@@ -362,16 +365,17 @@ def wait_run(variant, seed=1):
                             power) for start in (k - 100, k + 8)]
         clip_rows.append((k, phase, beyond, max(following) / 64.0, echo))
 
-    # guarded frames in training, from our entry to our receive switch, and after it
-    guarded = [sum(r[0]["impulse"] for r in part)
-               for part in (trace[:training_end], records[:switch], records[switch:])]
+    # guarded frames in echo and equalizer training, from our entry to our receive switch,
+    # and after it, with the frame and error of the first few after our entry
+    guarded = training_guarded + [sum(r[0]["impulse"] for r in part) for part in (records[:switch], records[switch:])]
+    guarded_frames = [(k, r[0]["e"] / 64.0) for k, r in enumerate(records) if r[0]["impulse"]][:8]
 
     def change(unit, fraction):
         return float(np.sqrt(np.sum(np.square((at_switch[unit] - entry[unit]) / float(1 << fraction)))))
 
     return {
         "name": variant.name, "clips": clip_rows, "training_clips": training_clips, "switch": switch,
-        "missed": missed, "windows": windows, "guarded": guarded,
+        "missed": missed, "windows": windows, "guarded": guarded, "guarded_frames": guarded_frames,
         "error_power": (trace[training_end - 1][0]["error_power"], trace[-1][0]["error_power"]),
         "echo_change": change("echo", 17),
         "ffe_change": change("ffe", 19),
@@ -414,9 +418,13 @@ def wait_table(results):
               f"fe_nco_step {min(result['nco'])} to {max(result['nco'])} from nominal")
         decoded = "none decoded" if result["missed"] else f"decoded SER {result['decoded_ser']:.1e}"
         print(f"  slicer SER {result['slicer_ser']:.1e}, {decoded}; {result['training_clips']} clips in training")
+        echo, equalizer, before, after = result["guarded"]
         print(f"  ERROR_POWER {result['error_power'][0]} at our entry, {result['error_power'][1]} at the end; "
-              f"guarded frames {result['guarded'][0]} in training, {result['guarded'][1]} to our receive switch, "
-              f"{result['guarded'][2]} after it")
+              f"guarded frames {echo} in echo training, {equalizer} in equalizer training, "
+              f"{before} from our entry to our receive switch, {after} after it")
+        if result["guarded_frames"]:
+            print("  first guarded frames after our entry (frame, e in levels): " +
+                  ", ".join(f"{k} {e:.1f}" for k, e in result["guarded_frames"]))
         for k, phase, beyond, error, echo in result["clips"]:
             if k < result["switch"] + 100:
                 print(f"  clip at frame {k}, receive phase {phase}: {beyond:.1f} levels over full scale, "
