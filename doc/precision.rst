@@ -307,7 +307,7 @@ into its precoder. Frames are counted from our entry, so the far end's
 marker reaches us at frame 1,036 and our receive phase 3 starts at frame
 1,092. The figures come from commit 5b9471d, with the second command run
 for seeds 2 to 5, each in under a minute with two processes. The two guard
-rows come from the first command at commit 046f180, which runs the guard
+rows come from the first command at commit 0f543d9, which runs the guard
 through the model's ``GUARD`` register and gives the other rows unchanged::
 
     python3 model/precision_study.py --wait
