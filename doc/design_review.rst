@@ -523,5 +523,7 @@ cover them are not written yet, so every row is still open.
        the interface at one that exceeds it, and in data mode a training
        symbol gives ``e`` = -64 in every frame.
      - minor
-     - One boundary, strictly greater, stated once with examples.
+     - One boundary, strictly greater, stated once with examples and used
+       by the model and the precision study. In data mode ``e`` = -64 is 3
+       quarter levels, which only thresholds 1 and 2 guard.
      - open
