@@ -21,11 +21,17 @@ set handle [open $design_json]
 set design [::json::json2dict [read $handle]]
 close $handle
 set top [dict get $design top]
+set defines {}
+if {[dict exists $design defines]} {
+  foreach name [dict get $design defines] {
+    lappend defines -D $name
+  }
+}
 
 # The banks and the clock-gate cell stay black boxes from their Liberty views.
 read_liberty -lib -overwrite $cell_lib
 read_liberty -lib -overwrite $sram_lib
-read_slang --top $top --keep-hierarchy --ignore-assertions {*}[dict get $design files]
+read_slang --top $top --keep-hierarchy --ignore-assertions {*}$defines {*}[dict get $design files]
 hierarchy -check -top $top
 
 # coarse synthesis, hierarchy kept
