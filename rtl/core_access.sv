@@ -27,6 +27,10 @@ module core_access
   output logic [19:0]            tr_nominal,
   output logic [4:0]             tr_kp,
   output logic [4:0]             tr_ki,
+`ifdef GUARD
+  output logic [5:0]             guard_threshold,
+  output logic                   guard_enabled,
+`endif
   input  logic [31:0]            error_power,
   input  logic                   frame_pulse,
   input  logic [STATUS_BITS-1:0] status_events,
@@ -168,11 +172,31 @@ module core_access
     end
   end
 
+`ifdef GUARD
+  // guard threshold
+  // It takes the same write strobe as the control registers, but runs on the
+  // free-running clock with a hold, because its flops are spares on a leaf of
+  // that clock. The zero test is made once here for both error copies.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_threshold <= '0;
+    end else if (decode && access_write && access_address == ADDR_GUARD[15:2]) begin
+      guard_threshold <= access_data[5:0];
+    end
+  end
+
+  assign guard_enabled = guard_threshold != 6'd0;
+
+`endif
   // register read
   // The address is decoded into a one-hot select in the decode cycle, and the
   // read completes in the cycle after, so the address lines, which also run
   // to every bank, stay out of the read path.
+`ifdef GUARD
+  logic [8:0]  register_select;
+`else
   logic [7:0]  register_select;
+`endif
   logic [31:0] register_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -187,6 +211,9 @@ module core_access
       register_select[5] <= access_address == ADDR_TR_GAIN[15:2];
       register_select[6] <= access_address == ADDR_ERROR_POWER[15:2];
       register_select[7] <= access_address == ADDR_FRAMES[15:2];
+`ifdef GUARD
+      register_select[8] <= access_address == ADDR_GUARD[15:2];
+`endif
     end
   end
 
@@ -197,6 +224,9 @@ module core_access
                         | ({32{register_select[4]}} & {12'd0, tr_nominal})
                         | ({32{register_select[5]}} & {19'd0, tr_ki, 3'd0, tr_kp})
                         | ({32{register_select[6]}} & error_power)
+`ifdef GUARD
+                        | ({32{register_select[8]}} & 32'(guard_threshold))
+`endif
                         | ({32{register_select[7]}} & frames);
 
   // equalizer and bank routing
