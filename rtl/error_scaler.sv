@@ -5,13 +5,26 @@
 // error register also feeds the equalizer and the error power, so a copy that
 // feeds only the banks keeps stage 5 down to this register, the scaling and
 // the wire. The step is decoded as it is taken, so that only the error's bits
-// pass through logic in stage 5.
-module error_scaler (
+// pass through logic in stage 5. In the guard revision the copy sends zero
+// for a frame that its impulse-noise guard has stopped.
+module error_scaler
+`ifdef GUARD
+#(
+  parameter bit REPORT = 1'b0
+)
+`endif
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic [3:0]         after_go,
   input  logic [3:0]         step,
   input  logic signed [15:0] error_next,
+`ifdef GUARD
+  input  logic [5:0]         guard_threshold,
+  input  logic               guard_enabled,
+  output logic               guarded,
+  output logic               impulse,
+`endif
   output logic signed [11:0] scaled
 );
 
@@ -47,6 +60,22 @@ module error_scaler (
     end
   end
 
+`ifdef GUARD
+  // decision taken with the error
+  impulse_guard #(
+    .REPORT(REPORT)
+  ) u_guard (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(after_go == 4'd10),
+    .error_next(error_next[15:4]),
+    .threshold(guard_threshold),
+    .enabled(guard_enabled),
+    .guarded(guarded),
+    .impulse(impulse)
+  );
+
+`endif
   // es = sat12(e >>> (12 - STEP)), a left shift for STEP above 12
   logic [11:0] shifted;
   logic        overflow;
@@ -65,6 +94,10 @@ module error_scaler (
   end
 
   assign overflow = |(overflow_mask & (error_q[14:8] ^ {7{error_q[15]}}));
+`ifdef GUARD
+  assign scaled = guarded ? 12'sd0 : overflow ? (error_q[15] ? -12'sd2048 : 12'sd2047) : signed'(shifted);
+`else
   assign scaled = overflow ? (error_q[15] ? -12'sd2048 : 12'sd2047) : signed'(shifted);
+`endif
 
 endmodule

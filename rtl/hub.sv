@@ -25,6 +25,11 @@ module hub
   input  logic [37:0]              feedback_sum0,
   input  logic [37:0]              feedback_sum1,
   input  logic [19:0]              equalized,
+`ifdef GUARD
+  input  logic [5:0]               guard_threshold,
+  input  logic                     guard_enabled,
+  output logic                     impulse,
+`endif
   output logic                     z_valid,
   output logic [11:0]              zm,
   output logic signed [Z_BITS-1:0] z,
@@ -257,12 +262,31 @@ module hub
   assign error_ffe = scale_error(error_q, step_ffe_q);
 
   // the same scaling for the loop banks, from their own copies of the error
-  error_scaler u_echo_error (
+`ifdef GUARD
+  // Both copies take the guard's decision from the same error and threshold,
+  // and the echo copy alone reports it.
+  logic echo_guarded;
+  logic feedback_guarded;
+
+`endif
+  error_scaler
+`ifdef GUARD
+  #(
+    .REPORT(1'b1)
+  )
+`endif
+  u_echo_error (
     .clk(clk),
     .rst_n(rst_n),
     .after_go(after_go),
     .step(step_echo),
     .error_next(error_next),
+`ifdef GUARD
+    .guard_threshold(guard_threshold),
+    .guard_enabled(guard_enabled),
+    .guarded(echo_guarded),
+    .impulse(impulse),
+`endif
     .scaled(error_echo)
   );
 
@@ -272,8 +296,22 @@ module hub
     .after_go(after_go),
     .step(step_dfe),
     .error_next(error_next),
+`ifdef GUARD
+    .guard_threshold(guard_threshold),
+    .guard_enabled(guard_enabled),
+    .guarded(feedback_guarded),
+    .impulse(),
+`endif
     .scaled(error_dfe)
   );
+`ifdef GUARD
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (echo_guarded == feedback_guarded);
+    end
+  end
+`endif
 
   // error power, p = p + ((e * e) >> 4) - (p >> 8), restarted from zero by
   // the first frame of a new phase

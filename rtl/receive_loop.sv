@@ -38,6 +38,11 @@ module receive_loop
   output logic [1:0]            rx_phase,
   output logic [1:0]            frame_phase,
   output logic                  rx_early,
+`ifdef GUARD
+  input  logic [5:0]            guard_threshold,
+  input  logic                  guard_enabled,
+  output logic                  impulse,
+`endif
 
   // equalizer coefficient access
   input  logic                  ffe_req,
@@ -264,6 +269,11 @@ module receive_loop
     .feedback_sum0(feedback_sum0),
     .feedback_sum1(feedback_sum1),
     .equalized(equalized),
+`ifdef GUARD
+    .guard_threshold(guard_threshold),
+    .guard_enabled(guard_enabled),
+    .impulse(impulse),
+`endif
     .z_valid(z_valid),
     .zm(zm),
     .z(z),

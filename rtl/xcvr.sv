@@ -148,6 +148,11 @@ module xcvr
   logic                  z_valid;
   logic [11:0]           zm;
   logic [STATUS_BITS-1:0] status_events;
+`ifdef GUARD
+  logic [5:0]            guard_threshold;
+  logic                  guard_enabled;
+  logic                  impulse;
+`endif
   logic                  ffe_req;
   logic                  ffe_write;
   logic [4:0]            ffe_index;
@@ -181,6 +186,10 @@ module xcvr
     .tr_nominal(tr_nominal),
     .tr_kp(tr_kp),
     .tr_ki(tr_ki),
+`ifdef GUARD
+    .guard_threshold(guard_threshold),
+    .guard_enabled(guard_enabled),
+`endif
     .error_power(error_power),
     .frame_pulse(z_valid),
     .status_events(status_events),
@@ -250,6 +259,11 @@ module xcvr
     .rx_phase(rx_phase),
     .frame_phase(frame_phase),
     .rx_early(rx_early),
+`ifdef GUARD
+    .guard_threshold(guard_threshold),
+    .guard_enabled(guard_enabled),
+    .impulse(impulse),
+`endif
     .ffe_req(ffe_req),
     .ffe_write(ffe_write),
     .ffe_index(ffe_index),
@@ -346,5 +360,8 @@ module xcvr
   assign status_events[STATUS_FIFO_FULL] = fifo_full;
   assign status_events[STATUS_TX_IDLE] = tx_idle;
   assign status_events[STATUS_RX_DROP] = rx_drop;
+`ifdef GUARD
+  assign status_events[STATUS_IMPULSE] = impulse;
+`endif
 
 endmodule

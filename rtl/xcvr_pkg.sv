@@ -64,6 +64,11 @@ package xcvr_pkg;
   localparam int STATUS_FIFO_FULL = 3;
   localparam int STATUS_TX_IDLE = 4;
   localparam int STATUS_RX_DROP = 5;
+`ifdef GUARD
+  localparam int STATUS_IMPULSE = 6;
+  localparam int STATUS_BITS = 7;
+`else
   localparam int STATUS_BITS = 6;
+`endif
 
 endpackage
