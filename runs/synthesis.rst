@@ -67,3 +67,61 @@ that was not done. The hub's error power now uses a squarer, which sums
 only the distinct products of the error's bits (about 1,000 cells in place
 of the 2,700 of a 16 by 16 Booth multiplier). The sign-off bound on the
 synthesized netlist is 1.5 times the locked 64,000, or 96,000 cells.
+
+Guard revision
+--------------
+
+The guard revision is the same RTL read with the define ``GUARD``, which
+``designs/xcvr_guard.json`` sets and ``flow/synth.tcl`` passes to
+``read_slang``. We ran the script three times: on commit cdb9bbc and on
+commit 45da815 with the base design file (``SYNTH_DIR=build/synth_base
+yosys -c flow/synth.tcl``), and on 45da815 with
+``DESIGN_JSON=designs/xcvr_guard.json``.
+
+The two base netlists are the same byte for byte, as are their
+``synth_stat.txt`` and ``synth_units.txt`` (104,567 cells, 9,497 flops).
+So the guard's ``ifdef`` blocks and the script's define handling leave the
+frozen base untouched.
+
+The guard revision adds 11 flops and no others change name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - base cells
+     - guard cells
+     - new flops
+   * - ``u_receive.u_hub.u_echo_error``
+     - 444
+     - 488
+     - ``u_guard.guarded``, ``u_guard.impulse``
+   * - ``u_receive.u_hub.u_feedback_error``
+     - 444
+     - 485
+     - ``u_guard.guarded``
+   * - ``u_access``
+     - 1,098
+     - 1,133
+     - ``guard_threshold[5:0]``, ``register_select[8]``, ``status[6]``
+   * - whole core
+     - 89,414
+     - 89,444
+     - 11
+
+Counts are from ``synth_units.txt``, without ABC's buffers. At each error
+copy the decision (``impulse_guard``, a unit of its own) takes 43 cells at
+the echo copy and 40 at the feedback copy, flops included. The zeroing gate
+merges into the scaler's output stage, which grows by one cell. The largest
+cell types in the decision are ``nand2`` (14 at the echo copy), ``inv`` (6),
+``nor2`` (6), ``xor2`` and ``xnor2`` (5 together) and ``a21oi`` (2).
+
+ABC maps each unit from the order in which Yosys numbers its cells, and the
+guard's extra objects shift that numbering. Units with no change in their
+RTL therefore come out a few cells apart: the feed-forward equalizer has 95
+fewer cells, the Viterbi decoder 6 more and each feedback bank control one
+fewer. The register file's net gain of 35 cells contains the same effect,
+since about 60 of its gates swap between ``a21oi``/``nor2`` and
+``o21ai``/``nand2`` forms. These differences belong to this synthesis only.
+The guard revision is built as a change to the base database, so it
+contains the guard's cells alone.
