@@ -527,3 +527,55 @@ cover them are not written yet, so every row is still open.
        by the model and the precision study. In data mode ``e`` = -64 is 3
        quarter levels, which only thresholds 1 and 2 guard.
      - open
+
+Closure runs
+------------
+
+Runs C1 and W2 (``runs/route.rst``) showed these faults in the flow and the
+clock plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The flow estimated and repaired on nominal wire capacitance while
+       sign-off times the slow corner on 1.12 times the extraction: C1 read
+       +0.01 ns at global routing and -1.13 ns on the first extraction at
+       sign-off's slow-corner RC.
+     - major
+     - Every stage from placement on uses sign-off's corner scaling, and
+       the repair after routing repeats on a new extraction while anything
+       misses.
+     - W2: the flow's final setup equals sign-off's (+0.26 ns)
+   * - K2
+     - The tree builder hung registers on branch nets beside the leaf
+       buffers they feed; ``u_ffe.equalized[8]`` saw 510 um of branch wire
+       and 166 ps of clock slew in R6.
+     - moderate
+     - Such registers move under a leaf buffer after the tree
+       (``flow/clock_leaves.tcl``).
+     - W2: sign-off ``clocks`` 16 of 16
+   * - K3
+     - On the small ``pclk`` tree the builder left out the middle levels,
+       so two buffers drove 16 each against the kit's fanout of 8.
+     - moderate
+     - Clock nets over a fanout of 8 are split after the tree.
+     - C1 (2 nets split); W2 built none
+   * - K4
+     - Bank outputs whose loads lie 285 to 302 um away carry 68 to 72 fF
+       against the banks' 64 fF, and no repair after routing mends them.
+     - moderate
+     - Such outputs drive a buffer beside the pin from global routing on.
+     - open: not yet through a whole run
+   * - K5
+     - The lead tuning weighted only a short fast lead, so two gated banks
+       ended at 1.014 and 1.021 ns slow, over the window.
+     - minor
+     - A lead outside the window costs twenty times its distance.
+     - open: not yet through a whole run

@@ -477,3 +477,78 @@ The next run takes three changes from this: the estimates from placement
 on use the same corner scaling (``flow/layer_rc_corners.tcl``), the repair
 after routing repeats on a new extraction while anything misses, three
 rounds at most, and the spares are restocked for the guard.
+
+W2: the whole run, commit 29fb66e
+---------------------------------
+
+W2 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from an empty
+build folder, in one invocation, on commit 29fb66e (a first start, W1 on
+1040ead, was stopped at global routing once C1's final stage had crashed in
+the report that W1 would also have run). From C1 it adds the corner scaling
+of the estimates from placement on (``flow/layer_rc_corners.tcl``), repair
+rounds after routing until nothing misses (three at most), the final
+report on the scaled extraction, and the restocked spares. It took
+@W2TIME@.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - C1
+     - W2
+   * - clock tree
+     - setup +0.16 ns, hold +0.05 ns, nominal estimates
+     - setup +0.11 ns, hold +0.05 ns, slow and fast estimates
+   * - global routing
+     - setup +0.01 ns (nominal)
+     - setup +0.03 ns, hold -0.02 ns (slow and fast); leads 0.944 to
+       1.020 ns slow, 0.459 to 0.543 ns fast
+   * - detailed routing
+     - 27 minutes
+     - 20 minutes, no router violations
+   * - first extraction, sign-off's corner RC
+     - setup -1.13 ns, TNS -4.93 ns, 40 slew and 9 capacitance misses
+     - setup -0.08 ns, TNS -0.11 ns, 16 slew and 3 capacitance misses
+   * - after repair round 1
+     - -0.17 ns, 7 slew and 1 capacitance misses (its only round)
+     - +0.26 ns, hold +0.06 ns, 0 slew and 3 capacitance misses
+   * - after rounds 2 and 3
+     -
+     - +0.11 and +0.26 ns, 3 capacitance misses each time
+   * - the flow's final report
+     - crashed (``sta::max_fanout_violation_count``)
+     - setup +0.26 ns, hold +0.04 ns, TNS 0, 0 slew and 3 capacitance
+       misses
+   * - sign-off, same database
+     - not run
+     - setup +0.2597 ns slow (func), hold +0.0546 ns fast (both modes)
+
+The flow's final setup figure equals sign-off's to 1 ps, and its hold
+figure is 15 ps under sign-off's, so the scaled extraction is what sign-off
+sees. The setup margin of the repair after routing, 0.05 ns, stays: it
+covers what one reroute moves, which was 0.2 ns in C1's single round. The
+routing stage took 70 minutes, 49 of them in the three repair rounds and
+their antenna rounds (35, 10, 1 and 0 nets in the first).
+
+The three repair rounds could not mend the capacitance misses: they are the
+outputs of banks, ``A_DOUT[42]`` of precoder bank 1, ``A_DOUT[60]`` of lane
+3's bank and ``A_DOUT[63]`` of feedback bank 0, whose loads lie 285 to
+302 um from the pin, and repair_design left them. On W2's clock-tree
+database 50 of the 704 bank outputs have a load more than 150 um away.
+Commit d721abe gives each of those a ``buf_4`` just beyond the pin
+keep-out before global routing.
+
+The bank leads came out of the tree at 0.947 to 1.048 ns slow. After
+routing the tuning left the decoder's bank at 1.021 ns and feedback bank
+1's at 1.014 ns slow, over the window's 1.00 ns edge: the miss function
+then weighted only a fast lead short of 0.47 ns, so it kept both at 0.47 ns
+fast where 0.99 and 0.46 ns were on offer. Commit 54499d0 charges any
+lead outside the plan's window twenty times its distance.
+
+Sign-off::
+
+@W2SIGNOFF@
+
+Project checks of ``make signoff``::
+
+@W2CHECKS@

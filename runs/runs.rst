@@ -166,3 +166,21 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - 0 at global route
      - 0
      - 1,574,781
+   * - C1
+     - RTL of d1f318b, flow of f0a7566: repair on sign-off's corner RC after routing
+     - routing and one repair round; final report crashed
+     - -0.17 (the flow's scaled extraction)
+     - -0.17
+     - +0.05
+     - 0 at global route
+     - not run
+     - not run
+   * - W2
+     - commit 29fb66e (base netlist of this commit)
+     - whole sign-off from an empty build folder (``make signoff``)
+     - +0.260
+     - 0
+     - +0.055
+     - 0 at global route
+     - @W2DRC@
+     - @W2AREA@
