@@ -488,7 +488,7 @@ the report that W1 would also have run). From C1 it adds the corner scaling
 of the estimates from placement on (``flow/layer_rc_corners.tcl``), repair
 rounds after routing until nothing misses (three at most), the final
 report on the scaled extraction, and the restocked spares. It took
-@W2TIME@.
+3 hours 11 minutes wall time at 12 threads, about 70 minutes of it in sign-off, whose DRC took 68.
 
 .. list-table::
    :header-rows: 1
@@ -547,8 +547,30 @@ lead outside the plan's window twenty times its distance.
 
 Sign-off::
 
-@W2SIGNOFF@
+    FAIL  electrical   15 of 19 items passed
+          fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_transmit.u_precoder.u_bank1.u_macro/A_DOUT[42]
+          71.73 fF (at most 64), u_receive.gen_lane[3].u_lane.u_bank.u_macro/A_DOUT[60] 67.66 fF (at most 64)
+          fail capacitance/func/typ_1p20V_25C: 1 pins over; worst ...A_DOUT[42] 64.57 fF (at most 64)
+          (the same in shift mode)
+    PASS  slack 36 of 36, clocks 16 of 16, drc 3 of 3 (0 results), lvs 10 of 10, routing, antenna,
+          equiv, rtl (41 of 31,818 points on random runs), gatesim, power, ir, mutants, coverage,
+          bench, crossings, structure, sdc, constrained, exceptions, macros, grid, goals and 6 more
+    SIGNOFF FAIL xcvr (not signed off): 28 passed; failed: electrical
+
+    setup +0.2597 ns (func, slow), hold +0.0546 ns (fast); cell area 1,577,909 um2, utilization 61.3%,
+    wire 4.60 m, power 147.8 mW, static IR drop 0.085% (1.02 mV) on VDD
 
 Project checks of ``make signoff``::
 
-@W2CHECKS@
+    SCAN SHIFT PASS: 9 chains, 4812 cycles at 40 ns
+    FOUR-STATE PASS: no unknown control output over 200 frames
+    check_floorplan: 0 failures, 4 open in signoff/pending (starting utilization 53.7%;
+      containment lane 0 37, lane 1 11, lane 2 10, lane 4 2)
+    place-units: 1600 x 1044 pixels, 109231 cells, 11 banks
+    tree clk slow 9364 registers, insertion mean 3.250 ns, spread 0.681 ns (fast 1.391, 0.333)
+    port registers within 0.166 ns of the clk mean, 0.011 ns of the pclk mean
+    bank leads 0.960 to 0.991 ns slow and 0.458 to 0.492 ns fast for nine banks;
+      decoder 1.021 ns, feedback bank 1 1.012 ns slow
+    stage 5 slow worst slack 1.719 ns, u_hub.u_echo_error.error_q[11] to u_lane0.error_q[6]
+    CLOCK REPORT FAIL: 2 of 11 bank leads outside the window
+    CHECK VIEWS PASS

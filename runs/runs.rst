@@ -182,5 +182,5 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - 0
      - +0.055
      - 0 at global route
-     - @W2DRC@
-     - @W2AREA@
+     - 0
+     - 1,577,909

@@ -16,11 +16,11 @@ signoff/xcvr.toml` in both modes at three corners and the project's own
 checks. Setup, hold, clock slew, DRC and LVS now pass (setup +0.260 ns at
 the slow corner, where R6 read -0.321 ns). Sign-off fails on one class,
 electrical: three bank data outputs carry 68 to 72 fF against the banks'
-64 fF. @VERDICT@ The fix for it, a buffer beside each bank output whose
+64 fF. The verdict is SIGNOFF FAIL: 28 checks pass (DRC 0 results, LVS 10 of 10, equiv, rtl, gatesim, IR, power and mutants among them) and electrical fails. Of the project's checks, the scan shift, the four-state simulation, the floorplan check (containment open in `signoff/pending`) and the views pass, and the clock report fails on two bank leads (1.021 and 1.012 ns slow against at most 1.00 ns). The fix for it, a buffer beside each bank output whose
 loads lie far away, and a fix for two bank clock leads are committed after
 W2 and have not been through a whole run yet (`runs/route.rst`, W2).
 
-![Placed design by unit, run W2](runs/xcvr_place_units.png)
+![Placed design by unit, run W2 (`make place-units`)](runs/xcvr_place_units.png)
 
 ## Targets
 
@@ -33,18 +33,18 @@ with the `GUARD` define off, whose netlist is byte-identical.
 |---|---|---|---|
 | core clock, setup | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | +0.260 ns at the slow corner, +2.41 typical, +2.77 fast; shift mode +3.71; the flow's own final figure on the same database +0.26 ns | W2 |
 | hold, both corners | 50 ps uncertainty | met at every corner in both modes: worst +0.118 ns slow, +0.101 typical, +0.055 fast | W2 |
-| slew, capacitance, fanout | Liberty's limits | slew and fanout met; 3 bank outputs over their 64 fF at the slow corner (71.7, 67.7 and 64.x fF), one of them at the typical corner (64.6 fF) | W2 |
+| slew, capacitance, fanout | Liberty's limits | slew and fanout met; 3 bank outputs over their 64 fF at the slow corner (worst 71.7 and 67.7 fF), one of them at the typical corner (64.6 fF) | W2 |
 | clock-pin slew | at most 150 ps at the typical corner | met (`clocks` 16 of 16) | W2 |
 | throughput | at most 96 cycles a symbol, at least 5.696 Mb/s | 96.00 cycles a symbol, 5.730 Mb/s | bench `workload` |
 | error loop | at most 6 cycles | 6 cycles, from the last echo product to the first updated coefficient, asserted in every echo lane and feedback bank; a feedback bank one cycle late fails it | bench `loop`, sign-off `faults` |
 | latency | 2 transmit, 36 receive symbol periods | exactly 2 and 36, checked on every symbol | bench `latency`, `workload`, `retrain` |
-| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | @STAGE5@ | W2 (`make clock-report` on sign-off's slow-corner parasitics) |
+| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | 1.719 ns on sign-off's slow-corner parasitics, from the echo error copy's `error_q[11]` to lane 0's `error_q[6]` | W2 (`make clock-report` on sign-off's slow-corner parasitics) |
 | size | about 32,000 cells, 6 to 10 lanes | 89,290 logic cells at 6 lanes, 2.8 times the estimate | W2 (`size`) |
-| outline | about 2:1, 52% starting utilization, die at most 3,690,000 um2 | 2,506.56 x 1,387.26 um core (1.81:1), die 3,562,524 um2, @UTIL@ | W2 (`make check-floorplan`, sign-off `goals`) |
+| outline | about 2:1, 52% starting utilization, die at most 3,690,000 um2 | 2,506.56 x 1,387.26 um core (1.81:1), die 3,562,524 um2, 53.7% starting utilization | W2 (`make check-floorplan`, sign-off `goals`) |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | sign-off `routing`, `grid` |
-| static IR drop | 3% a rail | @IR@ | W2 |
-| DRC, LVS | clean | @DRC@ | W2 |
-| modes | functional and scan shift | both timed at slow, typical and fast; @SCAN@ | W2 |
+| static IR drop | 3% a rail | 0.085% on VDD (1.02 mV) at 147.8 mW on the workload, fed over every TopMetal1 pin shape | W2 |
+| DRC, LVS | clean | clean: KLayout deck 0 results, LVS 10 of 10, router check clean, antenna clean | W2 |
+| modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through (4,812 cycles at 40 ns) | W2 |
 
 ## What is closed and what is open
 
@@ -86,9 +86,10 @@ Open, each with its figure in `signoff/pending` or in W2's record:
   slow corner (W2). Commit d721abe buffers every bank output whose farthest
   load lies over 150 um from its pin (50 of 704 on W2's tree database); it
   has not been through a whole run.
-- Bank clock leads: @LEADS@ Commit 54499d0 makes the lead tuning weigh the
+- Bank clock leads: 9 of 11 inside the window in W2; the decoder's bank reads 1.021 ns and feedback bank 1's 1.012 ns slow, against at most 1.00 ns (`make clock-report` on sign-off's parasitics; `bank_clock_leads`). Commit 54499d0 makes the lead tuning weigh the
   window's edges; it has not been through a whole run.
-- Unit containment: named cells of lanes 0, 1, 2 and 4 still sit across a
+- Unit containment: named cells of lanes 0, 1, 2 and 4 (37, 11, 10 and 2 in
+  W2) still sit across a
   back-to-back bank pair from their own channel (`unit_containment`). Three
   attempts with regions gave no placement (placement runs, Unit
   containment): the global placer of this OpenROAD build treats every region
