@@ -14,11 +14,16 @@ signoff SIGNOFF_ARGS=--record` from an empty build folder in one invocation
 on commit 29fb66e, at 12 threads: synthesis to GDS, then `signoff run
 signoff/xcvr.toml` in both modes at three corners and the project's own
 checks. Setup, hold, clock slew, DRC and LVS now pass (setup +0.260 ns at
-the slow corner, where R6 read -0.321 ns). Sign-off fails on one class,
-electrical: three bank data outputs carry 68 to 72 fF against the banks'
-64 fF. The verdict is SIGNOFF FAIL: 28 checks pass (DRC 0 results, LVS 10 of 10, equiv, rtl, gatesim, IR, power and mutants among them) and electrical fails. Of the project's checks, the scan shift, the four-state simulation, the floorplan check (containment open in `signoff/pending`) and the views pass, and the clock report fails on two bank leads (1.021 and 1.012 ns slow against at most 1.00 ns). The fix for it, a buffer beside each bank output whose
-loads lie far away, and a fix for two bank clock leads are committed after
-W2 and have not been through a whole run yet (`runs/route.rst`, W2).
+the slow corner, where R6 read -0.321 ns). The verdict is SIGNOFF FAIL:
+28 checks pass, among them DRC (0 results), LVS (10 of 10), equiv, rtl,
+gatesim, IR drop, power and mutants, and electrical fails, because three
+bank data outputs carry 68 to 72 fF against the banks' 64 fF. Of the
+project's checks, the scan shift, the four-state simulation, the floorplan
+check (containment open in `signoff/pending`) and the views pass. The clock
+report fails on two bank leads, at 1.021 and 1.012 ns slow against at most
+1.00 ns. Fixes for both, a buffer beside each bank output whose loads lie
+far away and a lead tuning that weighs the window's edges, are committed
+after W2 and have not been through a whole run yet (`runs/route.rst`, W2).
 
 ![Placed design by unit, run W2 (`make place-units`)](runs/xcvr_place_units.png)
 
