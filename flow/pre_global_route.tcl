@@ -20,6 +20,16 @@ proc add_diode {net x y} {
   }
 }
 
+# y just beyond the keep-out of the bank edge that holds a pin
+proc beyond_pin_edge {bank pin_box} {
+  set bank_box [$bank getBBox]
+  set middle [expr {([$bank_box yMin] + [$bank_box yMax]) / 2}]
+  if {[$pin_box yMin] < $middle} {
+    return [expr {[$bank_box yMin] - [ord::microns_to_dbu 12.0]}]
+  }
+  return [expr {[$bank_box yMax] + [ord::microns_to_dbu 12.0]}]
+}
+
 proc is_constant {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -61,8 +71,6 @@ foreach bank [$block getInsts] {
   if {![[$bank getMaster] isBlock]} {
     continue
   }
-  set bank_box [$bank getBBox]
-  set middle [expr {([$bank_box yMin] + [$bank_box yMax]) / 2}]
   foreach iterm [$bank getITerms] {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL"} {
@@ -77,7 +85,7 @@ foreach bank [$block getInsts] {
       }
     }
     if {$far > $output_reach} {
-      set y [expr {[$box yMin] < $middle ? [$bank_box yMin] - [ord::microns_to_dbu 12.0] : [$bank_box yMax] + [ord::microns_to_dbu 12.0]}]
+      set y [beyond_pin_edge $bank $box]
       output_buffer $net [$box xMin] $y [incr output_buffers]
     }
   }
@@ -89,8 +97,6 @@ foreach bank [$block getInsts] {
   if {![[$bank getMaster] isBlock]} {
     continue
   }
-  set bank_box [$bank getBBox]
-  set middle [expr {([$bank_box yMin] + [$bank_box yMax]) / 2}]
   foreach iterm [$bank getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -102,7 +108,7 @@ foreach bank [$block getInsts] {
         continue
       }
       set box [$iterm getBBox]
-      set y [expr {[$box yMin] < $middle ? [$bank_box yMin] - [ord::microns_to_dbu 12.0] : [$bank_box yMax] + [ord::microns_to_dbu 12.0]}]
+      set y [beyond_pin_edge $bank $box]
       add_diode $net [$box xMin] $y
     } elseif {[$iterm isOutputSignal]} {
       foreach sink [$net getITerms] {
