@@ -129,8 +129,8 @@ views: $(BUILD)/xcvr.lef $(BUILD)/xcvr_slow.lib $(BUILD)/xcvr_typ.lib $(BUILD)/x
 
 $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
-VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef $(SLOW_SPEF) $(TYP_SPEF) $(FAST_SPEF) \
-  flow/xcvr.sdc flow/views.tcl flow/abstract.tcl
+VIEW_INPUTS := $(BUILD)/final.odb $(if $(and $(SLOW_SPEF),$(TYP_SPEF),$(FAST_SPEF)),,$(BUILD)/final.spef) \
+  $(SLOW_SPEF) $(TYP_SPEF) $(FAST_SPEF) flow/xcvr.sdc flow/views.tcl flow/abstract.tcl
 $(BUILD)/views.stamp: $(VIEW_INPUTS) FORCE
 	$(call hash_inputs,openroad -version; echo $(SLOW_SPEF) $(TYP_SPEF) $(FAST_SPEF))
 
@@ -151,6 +151,45 @@ endef
 $(eval $(call liberty_view,slow,slow_1p08V_125C,$(SLOW_SPEF)))
 $(eval $(call liberty_view,typ,typ_1p20V_25C,$(TYP_SPEF)))
 $(eval $(call liberty_view,fast,fast_1p32V_m40C,$(FAST_SPEF)))
+
+# hand-off of one revision
+# REVISION=base hands off build/xcvr, REVISION=guard build/xcvr_guard. The
+# revision's final database is taken as it stands, never rebuilt here: the
+# views come from the rules above with sign-off's parasitics of that revision,
+# and the check ties the GDS and the constraints to the sign-off run that
+# judged them.
+REVISION ?= base
+HANDOFF_NAME := $(if $(filter guard,$(REVISION)),xcvr_guard,xcvr)
+HANDOFF_BUILD := build/$(HANDOFF_NAME)
+HANDOFF_SIGNOFF := build/signoff/$(HANDOFF_NAME)
+HANDOFF := build/handoff/$(HANDOFF_NAME)
+
+.PHONY: handoff
+handoff:
+	@case "$(REVISION)" in base|guard) ;; *) echo "handoff: REVISION must be base or guard"; exit 1;; esac
+	$(MAKE) --no-print-directory views $(HANDOFF_BUILD)/xcvr_pins.txt BUILD=$(HANDOFF_BUILD) \
+	  -o $(HANDOFF_BUILD)/final.odb \
+	  SLOW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  TYP_SPEF=$(HANDOFF_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  FAST_SPEF=$(HANDOFF_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+	rm -rf $(HANDOFF)
+	python3 scripts/handoff.py $(HANDOFF) $(REVISION) $(HANDOFF_SIGNOFF)/report.json \
+	  xcvr.gds=$(HANDOFF_BUILD)/final.gds xcvr.lef=$(HANDOFF_BUILD)/xcvr.lef xcvr.v=$(HANDOFF_BUILD)/final.v \
+	  xcvr_slow.lib=$(HANDOFF_BUILD)/xcvr_slow.lib xcvr_typ.lib=$(HANDOFF_BUILD)/xcvr_typ.lib \
+	  xcvr_fast.lib=$(HANDOFF_BUILD)/xcvr_fast.lib \
+	  xcvr_slow.spef=$(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  xcvr_typ.spef=$(HANDOFF_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  xcvr_fast.spef=$(HANDOFF_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	  xcvr_func.sdc=flow/xcvr.sdc xcvr_shift.sdc=flow/xcvr_shift.sdc xcvr_pins.txt=$(HANDOFF_BUILD)/xcvr_pins.txt
+	@status=0; python3 scripts/check_handoff.py $(HANDOFF) > $(HANDOFF)/check.txt || status=1; \
+	  cat $(HANDOFF)/check.txt; exit $$status
+
+# pin order as placed, read back from the database
+$(BUILD)/xcvr_pins.txt: $(BUILD)/views.stamp flow/pin_table.tcl
+	mkdir -p $(BUILD)/views
+	VIEW_DB=$(BUILD)/final.odb VIEW_PINS=$@ \
+	  openroad -no_init -no_splash -exit flow/pin_table.tcl > $(BUILD)/views/pins.log 2>&1 \
+	  || { tail -20 $(BUILD)/views/pins.log; exit 1; }
 
 # checks
 check-floorplan: $(BUILD)/3_place.odb
