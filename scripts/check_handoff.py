@@ -13,6 +13,7 @@ REPO = Path(__file__).resolve().parent.parent
 FILES = ("xcvr.gds", "xcvr.lef", "xcvr.v", "xcvr_slow.lib", "xcvr_typ.lib", "xcvr_fast.lib",
          "xcvr_slow.spef", "xcvr_typ.spef", "xcvr_fast.spef", "xcvr_func.sdc", "xcvr_shift.sdc", "xcvr_pins.txt")
 OWN_FILES = ("manifest.txt", "check.txt")
+SIGNOFF_NAMES = {"base": "xcvr", "guard": "xcvr_guard"}
 
 # corner, library name, volts, degrees
 CORNERS = (
@@ -194,6 +195,9 @@ def main():
         gds_source = files.get("xcvr.gds", (0, "", ""))[2]
         if gds_source not in judged:
             fail(f"{report_path.relative_to(REPO)} did not judge {gds_source}")
+        if report.get("name") != SIGNOFF_NAMES.get(header["revision"]):
+            fail(f"{report_path.relative_to(REPO)} is the sign-off of {report.get('name')}, "
+                 f"the {header['revision']} revision's is {SIGNOFF_NAMES.get(header['revision'], 'unknown')}")
         verdict = f"SIGNOFF {report['verdict']} {report['name']}"
         if not header["verdict"].startswith(verdict):
             fail(f"manifest.txt verdict '{header['verdict']}' is not the report's {verdict}")
