@@ -51,6 +51,28 @@ it, and failed.
        fast libraries loaded together, a session's constraints with the
        driving cell left on the clocks, and a missing view
      - 169 failures and exit 1; exit 1 for the missing view
+   * - ``scripts/check_handoff.py``
+     - copies of hand-off H1's folder (W2's database, commit 369daaf):
+       the typical view's checksum in the manifest with one digit
+       changed; the typical view delivered as the fast one, with a
+       manifest that matches it; the fast SPEF removed; and H1's own
+       folder against a pin order file with ``fe_tx_sample`` and
+       ``fe_tx_strobe`` swapped
+     - ``xcvr_typ.lib: sha256 differs from manifest.txt``, 1 failure;
+       ``library ['xcvr_typ_1p20V_25C'], expected xcvr_fast_1p32V_m40C``,
+       ``operating conditions 1.2 V, 25.0 C, expected 1.32 V, -40.0 C``
+       and four latencies not below typical, 6 failures; ``xcvr_fast.spef:
+       listed in manifest.txt, missing from the folder``, 2 failures;
+       ``west edge: pin 1 is fe_tx_sample[0] in the database,
+       fe_tx_strobe in swapped_pin_order.cfg``, 1 failure; each with
+       ``CHECK HANDOFF FAIL`` and exit 1
+   * - ``make handoff REVISION=guard``
+     - copies of W2's final database, parasitics and sign-off report placed
+       as the guard revision's, only to exercise the target by name
+     - views written and ``CHECK VIEWS PASS``, then ``report.json did not
+       judge build/xcvr_guard/final.gds`` and ``is the sign-off of xcvr,
+       the guard revision's is xcvr_guard``, ``CHECK HANDOFF FAIL: 2
+       failures``, make exit 2
 
 A fault that a check did not catch: with the reset of ``fr_rx_valid``'s
 port register removed, the four-state run still passed, because that flop
