@@ -1,162 +1,426 @@
 Lamproite-XCVR integration notes
 ================================
 
-The core is delivered as a hard block, one instance for each line of the
+The core is a hard block, ``xcvr``, placed once for each line of the
 line-card chip. It comes in two revisions, the base revision and the
-impulse-noise guard revision, which share outline, pins, macros, clock tree
-and grid, so either can be placed in the same slot.
+impulse-noise guard revision. The guard is an ECO on the base's final
+database with floorplan, macros, pins, clock tree and grid frozen, so both
+revisions have the same outline, pins and supplies and either can be
+placed in the same slot.
 
-Views
------
+Figures on this page come from two runs. W2 is ``make signoff`` on commit
+29fb66e, whose sign-off verdict is SIGNOFF FAIL (28 checks pass,
+electrical fails on three bank outputs). H1 is ``make handoff
+REVISION=base`` at commit 369daaf on W2's final database and sign-off
+parasitics, and its manifest and check output are kept as
+``runs/handoff_base.txt``. W2 is the last whole run. The base's final
+database comes from the closure run after it, and its hand-off replaces
+H1. Until then every base figure here is W2's. No guard database exists
+yet, so nothing below is measured on the guard revision.
+
+Hand-off folder
+---------------
+
+``make handoff`` writes one folder for each revision. Every file is listed
+in ``manifest.txt`` with its size, its SHA-256 and the file it was copied
+from, together with the commit (and whether the tree was clean) and the
+verdict and date of the sign-off report of that database.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - made by
-     - file
-   * - GDS
-     - ``make final``
-     - ``build/xcvr/final.gds``
-   * - netlist
-     - ``make final``
-     - ``build/xcvr/final.v``
-   * - SPEF, nominal
-     - ``make final``
-     - ``build/xcvr/final.spef``
-   * - SDC
-     - committed
-     - ``flow/xcvr.sdc``, ``flow/xcvr_shift.sdc``
-   * - pin order
-     - committed
-     - ``flow/pin_order.cfg``
-   * - SPEF by corner
-     - ``make signoff``
-     - ``build/signoff/xcvr/parasitics/CORNER.spef``
-   * - LEF abstract
-     - ``make views``
-     - ``build/xcvr/xcvr.lef``
-   * - Liberty, slow, typical and fast
-     - ``make views``
-     - ``build/xcvr/xcvr_slow.lib``, ``xcvr_typ.lib``, ``xcvr_fast.lib``
+   * - file
+     - contents
+   * - ``xcvr.gds``
+     - layout, the database that sign-off judged
+   * - ``xcvr.lef``
+     - abstract, every layer from Metal1 to TopMetal1 blocked over the
+       whole outline, so only TopMetal2 is free over the block
+   * - ``xcvr_slow.lib``, ``xcvr_typ.lib``, ``xcvr_fast.lib``
+     - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+   * - ``xcvr.v``
+     - final netlist, one module
+   * - ``xcvr_slow.spef``, ``xcvr_typ.spef``, ``xcvr_fast.spef``
+     - sign-off's extraction at each corner
+   * - ``xcvr_func.sdc``, ``xcvr_shift.sdc``
+     - the block's constraints in functional and scan shift mode
+   * - ``xcvr_pins.txt``
+     - every signal pin's edge, order, direction, layer and centre, read
+       from the database
+   * - ``manifest.txt``, ``check.txt``
+     - the manifest and the output of the folder's check
 
-``make views`` writes the abstract and the Liberty views from the final
-database and then checks them. The abstract is OpenROAD's
-``write_abstract_lef`` with every layer that the block uses blocked over the
-whole outline, Metal1 to TopMetal1, so only TopMetal2 is free over the block.
-
-Liberty views
--------------
-
-The Liberty views are written by ``write_timing_model``, one for each
-corner: slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
--40 C). Each view is written in an openroad session of its own, with only
-that corner's cell and bank libraries loaded, because with several corners
-loaded the fast view takes the slow corner's clock-to-output and hides hold
-misses at the top. The banks have no view at -40 C, so the fast session
-reads their -55 C view, as the flow and sign-off do.
-
-The session reads the functional constraints (``flow/xcvr.sdc``) with both
-clocks propagated, but leaves the driving cell off ``clk`` and ``pclk``.
+Each Liberty view is written in an openroad session of its own with only
+its corner's cell and bank libraries loaded. With the slow and fast
+libraries loaded together, the fast view took the slow corner's
+clock-to-output and would hide hold misses at the top. The banks have no
+-40 C view, so the fast session reads their -55 C one, as the flow and
+sign-off do. The sessions read the functional constraints with both clocks
+propagated and leave the driving cell off ``clk`` and ``pclk``, because
 ``write_timing_model`` adds a clock port's driving cell to every arc from
-that clock, so the top would see every clock-to-output too late and every
-hold time too long. The constraints that each session used are kept as
-``build/xcvr/views/CORNER.sdc``. The views carry no derate, and the top
-applies its own 5% to them. ``scan_en`` and ``test_mode`` are held at 0 and
-have no arcs, nor have ``apb_addr[1:0]``, which the block ignores. VDD and
-VSS appear as plain input pins without arcs.
+that clock. The views carry no derate, so the top applies its own 5%.
+``scan_en`` and ``test_mode`` are held at 0 and have no arcs, nor have
+``apb_addr[1:0]``, which the block ignores. VDD and VSS appear as plain
+pins without arcs.
 
-The parasitics should be sign-off's extraction, given as
-``make views SLOW_SPEF=... TYP_SPEF=... FAST_SPEF=...``. Its slow and fast
-files scale every capacitance by 1.12 and 0.88. A corner without one is
-timed with the flow's nominal ``final.spef``, which on run R2's final
-database made the slow view's ``clk`` to ``fe_tx_sample[0]`` 55 ps early
-(3.269 ns) and the fast view's 27 ps late (1.513 ns).
+The two SDC files are the constraints that sign-off ran. Their port delays
+are referenced to the register nearest the mean clock arrival, through
+``at_mean_arrival`` from the sign-off installation's ``sdc.tcl``, so they
+are read in a session that has the block's database and parasitics. The
+constraints that each view session resolved, with the reference pins
+written out, stay in ``build/NAME/views/CORNER.sdc``.
 
-The check that ends ``make views`` fails when a port of ``final.v`` is
-missing from the abstract or from a view or has the wrong direction, when an
-output has no arc from its clock, when the views differ in their arcs, when
-a clock arc is not faster at fast than at typical and at typical than at
-slow, or when a session's constraints put a driving cell on a clock port.
+Outline and pins
+----------------
 
-The views below were written from run R2's final database with sign-off's
-parasitics of each corner. Delays are at a load of 10 fF, and the insertion
-delay is the longest from the clock pin to a register.
+The die is 2,526.72 x 1,409.94 um (H1). Signal pins are 1.0 x 0.3 um
+shapes on Metal3 on the west and east edges and 0.3 x 1.0 um shapes on
+Metal2 on the north and south edges, placed from the pin order file
+(``flow/pin_order.cfg``). West and east pins count from the south, north
+and south pins from the west, and every bus runs from bit 0. The table
+gives the placed order and the span along each edge, from the die's
+south-west corner (H1, ``xcvr_pins.txt``).
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``clk`` to ``fe_tx_sample[0]``
-     - ``clk`` to ``fe_`` outputs
-     - ``clk`` insertion delay
-     - ``pclk`` insertion delay
-   * - fast
-     - 1.486 ns
-     - 1.422 to 1.686 ns
-     - 1.564 ns
-     - 0.277 ns
-   * - typical
-     - 2.134 ns
-     - 2.043 to 2.434 ns
-     - 2.208 ns
-     - 0.400 ns
+   * - edge
+     - order
+     - port
+     - dir
+     - span (um)
+   * - west
+     - 1 to 14
+     - ``fe_tx_sample[13:0]``
+     - out
+     - y 152.04 to 433.86
+   * - west
+     - 15
+     - ``fe_tx_strobe``
+     - in
+     - y 455.70
+   * - west
+     - 16 to 35
+     - ``fe_nco_step[19:0]``
+     - out
+     - y 477.12 to 889.14
+   * - west
+     - 36
+     - ``fe_rx_strobe``
+     - in
+     - y 910.98
+   * - west
+     - 37 to 52
+     - ``fe_rx_sample[15:0]``
+     - in
+     - y 932.82 to 1,257.90
+   * - east
+     - 1 to 4
+     - ``fr_rx_data[3:0]``
+     - out
+     - y 188.16 to 469.98
+   * - east
+     - 5, 6, 7, 8
+     - ``fr_rx_valid``, ``fr_rx_ready``, ``fr_tx_ready``, ``fr_tx_valid``
+     - out, in, out, in
+     - y 564.06 to 845.88
+   * - east
+     - 9 to 12
+     - ``fr_tx_data[3:0]``
+     - in
+     - y 939.96 to 1,221.78
+   * - north
+     - 1 to 16
+     - ``apb_addr[15:0]``
+     - in
+     - x 878.88 to 1,013.28
+   * - north
+     - 17, 18, 19
+     - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - x 1,021.92 to 1,039.68
+   * - north
+     - 20 to 51
+     - ``apb_wdata[31:0]``
+     - in
+     - x 1,048.80 to 1,325.76
+   * - north
+     - 52, 53
+     - ``pclk``, ``preset_n``
+     - in
+     - x 1,334.88 and 1,344.00
+   * - north
+     - 54, 55
+     - ``apb_ready``, ``apb_slverr``
+     - out
+     - x 1,352.64 and 1,361.76
+   * - north
+     - 56 to 87
+     - ``apb_rdata[31:0]``
+     - out
+     - x 1,370.40 to 1,647.84
+   * - south
+     - 1 to 9
+     - ``scan_in[8:0]``
+     - in
+     - x 892.32 to 1,175.04
+   * - south
+     - 10, 11
+     - ``scan_en``, ``test_mode``
+     - in
+     - x 1,210.56 and 1,245.60
+   * - south
+     - 12
+     - ``clk``
+     - in
+     - x 1,281.12
+   * - south
+     - 13
+     - ``rst_n``
+     - in
+     - x 1,316.16
+   * - south
+     - 14 to 22
+     - ``scan_out[8:0]``
+     - out
+     - x 1,351.68 to 1,634.40
+
+The front-end pins face the front end, which sits right beside the west
+edge. The framer is across a routing channel from the east edge. The north
+and south pins sit over the spine, so the APB logic and the clock root are
+at the middle of the block.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` runs at 137.5 MHz (7.272 ns) and ``pclk`` at 50 MHz (20 ns),
+asynchronous to each other. In scan shift both come from the tester at
+25 MHz (40 ns). Every port is registered next to its pin with no logic
+between, every input expects a driver no weaker than ``sg13g2_buf_2``,
+and the block was closed with the loads below. A port's budget is the
+share of the period that the top may use outside the block, counted from
+the clock edge at the block's registers' mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input and output budget
+     - load
+   * - front end, ``fe_``
+     - ``clk``
+     - 2.6 ns
+     - 10 fF
+   * - framer, ``fr_``
+     - ``clk``
+     - 3.6 ns
+     - 30 fF
+   * - APB, ``apb_``
+     - ``pclk``
+     - 8.0 ns
+     - 20 fF
+   * - scan chains 0 to 7, functional mode
+     - ``clk``
+     - 1.45 ns
+     - 10 fF
+   * - scan chain 8, functional mode
+     - ``pclk``
+     - 4.0 ns
+     - 10 fF
+   * - every scan port, shift mode
+     - its chain's clock at 40 ns
+     - 8.0 ns
+     - 10 fF
+
+The functional ports keep their budgets in shift mode. ``rst_n`` and
+``preset_n`` are bounded by one core period from the pin and have no hold
+check. In W2 the port registers were clocked close to the mean, so the
+budgets hold at the pins: the 52 front-end registers came 0.101 ns after
+the ``clk`` mean at the slow corner (worst 0.132 ns), the 12 framer
+registers 0.116 ns (worst 0.166 ns) and the 83 APB registers 0.003 ns
+after the ``pclk`` mean (``make clock-report`` on sign-off's parasitics).
+
+Clock latency in the views
+--------------------------
+
+The Liberty views carry the block's clock tree as ``min_clock_tree_path``
+and ``max_clock_tree_path`` on ``clk`` and ``pclk``, and every arc is
+counted from the edge at the clock pin. The top's clock tree must allow for
+that latency. The block's registers see ``clk`` about 3.2 ns after its pin
+at the slow corner, so the top delivers the block's ``clk`` early by about
+that much, or its registers that talk to the block see hold times of up to
+1.9 ns on the front-end inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view (H1)
+     - ``clk`` latency
+     - ``pclk`` latency
+     - ``clk`` to ``fe_`` outputs at 10 fF
+     - ``fe_`` input setup, hold
+     - ``pclk`` to ``apb_`` outputs at 20 fF
    * - slow
-     - 3.324 ns
-     - 3.191 to 3.815 ns
-     - 3.285 ns
-     - 0.612 ns
+     - 1.428 to 3.194 ns
+     - 0.461 to 0.502 ns
+     - 3.320 to 3.984 ns
+     - -1.836 to -1.589 ns, 1.676 to 1.914 ns
+     - 1.083 to 1.242 ns
+   * - typical
+     - 0.930 to 2.115 ns
+     - 0.295 to 0.332 ns
+     - 2.129 to 2.533 ns
+     - -1.211 to -1.075 ns, 1.127 to 1.255 ns
+     - 0.685 to 0.782 ns
+   * - fast
+     - 0.646 to 1.478 ns
+     - 0.205 to 0.234 ns
+     - 1.483 to 1.747 ns
+     - -0.861 to -0.790 ns, 0.819 to 0.893 ns
+     - 0.467 to 0.523 ns
 
-Two sessions on the same database showed what the precautions are for.
-With the driving cell left on the clock ports, every clock-to-output arc of
-the fast view was 126 to 133 ps later from ``clk`` and 60 ps later from
-``pclk`` (``fe_tx_sample[0]`` at 1.619 ns). With the slow and fast
-libraries loaded together, the fast view's ``clk`` to ``fe_tx_sample[0]``
-was 3.262 ns, almost the slow corner's figure, and the check rejects such a
-view. As a cross-check, the slow path to ``fe_tx_sample[0]`` reads 3.295 ns
-in the timer without derates and 3.460 ns with them.
+The top should balance against the longest latency, which ends at the
+registers. The shortest ``clk`` path is not a register's. It ends at the
+decoder bank's clock pin, read in a slow-corner timing session on W2's
+database. The clock-tree script clocks every SRAM bank ahead of the
+registers around it, by 0.90 to 1.00 ns at the slow corner and at least
+0.45 ns at the fast corner, because the banks' address and data-in hold
+times are longer than a scan flop's clock to output. In W2 the leads were
+0.960 to 0.991 ns slow for nine banks, 1.012 ns for feedback bank 1 and
+1.021 ns for the decoder bank, and 0.458 to 0.492 ns fast (``make
+clock-report`` on sign-off's parasitics). The two over 1.00 ns are open
+items of the block. The leads are inside the block and need nothing from
+the top beyond a clean ``clk`` edge.
 
-Placement at the top
---------------------
+The ``clk`` pin loads its driver with 164 fF at the slow corner and 143 fF
+at the fast corner, and ``pclk`` with 36 fF (H1's views).
 
-The front-end pins are on the west edge and must face the front end, which
-sits right beside the block. The framer pins are on the east edge, across a
-routing channel. APB and ``pclk`` are on the north edge, and ``clk``, the
-resets and the scan pins on the south edge, with ``clk`` at the centre.
-Metal5 over the block carries signals east to west and the block's own
-straps. TopMetal1 carries the block's supply pins north to south; the top
-joins them from TopMetal2.
+Supplies and grid
+-----------------
 
-Clocks and budgets
-------------------
+The block has one supply pair, VDD and VSS, as TopMetal1 straps 4.0 um
+wide running the full height of the block. Each net has a strap every
+60 um, and the two nets alternate 30 um apart: VSS has 42 straps from
+x = 28.08 um, VDD 41 from x = 58.08 um (H1, ``xcvr.lef``). Inside the
+block, Metal1 rails join the TopMetal1 straps directly, and Metal5 straps
+over each bank join its Metal4 supply pins (VDD!, VDDARRAY! and VSS!) to
+TopMetal1. Signals use Metal1 to Metal5, so the top reaches the block's
+supplies from TopMetal2, which crosses the straps east to west.
 
-``clk`` is 137.5 MHz and ``pclk`` 50 MHz, asynchronous to each other. The port
-budgets count from the mean clock arrival at the block's registers: the front
-end has 2.6 ns in and out, the framer 3.6 ns, and APB 8 ns of its 20 ns
-period. Every port is registered next to its pin, and every input expects a
-driver no weaker than ``sg13g2_buf_2``.
+Static IR drop inside the block was 0.085% on VDD (1.01 mV) and 0.064% on
+VSS (0.77 mV) at 147.8 mW, the power of the testbench's sustained workload
+(W2). Sign-off took every TopMetal1 pin shape as an ideal source, so the
+top must join every strap. The chip's drop budget is shared between the
+levels because their drops add, and the top's grid may use what the
+block's own drop leaves of it.
 
 Resets
 ------
 
-``rst_n`` and ``preset_n`` are asserted asynchronously and released inside the
-block through reset synchronizers, so the top needs no synchronizer of its
-own. Either may be pulsed alone; the interface description gives the outcome.
-
-Static IR drop
---------------
-
-The block's own static drop is held to 3% of the supply on each rail. The
-chip's budget is shared between the levels, since their drops add, so the
-top must keep its own grid's drop to what remains.
+``rst_n`` (core) and ``preset_n`` (APB) are low active, asserted
+asynchronously and released inside the block through a reset synchronizer
+in each clock's own domain, so the top needs no synchronizer of its own.
+Either may be pulsed alone. A core reset clears every register and, by
+the clearing pass, every bank, and the APB side keeps running. After
+``rst_n`` rises, strobes from the front end are taken only from the 161st
+``clk`` cycle, and APB accesses complete with ``apb_slverr`` until the
+core's ready level has crossed into the ``pclk`` domain. The interface
+description gives each reset's outcome in full (Clearing pass and resets).
+In scan shift both resets must be held high.
 
 Scan
 ----
 
-Nine chains, eight on ``clk`` and one on ``pclk``, run from ``scan_in[i]`` to
-``scan_out[i]``. The tester holds ``test_mode`` and ``scan_en`` high and both
-resets high while shifting at 25 MHz, and every bank's memory enable stays
-low.
+Scan is full, in nine chains from ``scan_in[i]`` to ``scan_out[i]``, each
+shifting on the rising edge of its clock. The chain lengths below are
+W2's, traced on its final database by the scan shift check, which shifted
+every chain through in 4,812 cycles at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops (W2)
+   * - 0, 1, 2, 4, 5, 6
+     - ``clk``
+     - 1,170 each
+   * - 3, 7
+     - ``clk``
+     - 1,171 each
+   * - 8
+     - ``pclk``
+     - 138
+
+Chains 0 to 7 take the ``clk`` flops in eight strips from west to east, and
+each runs north through the west half of its strip and back south through
+the east half, so both ends are near the south edge. Chain 8 holds every
+``pclk`` flop. No chain mixes the clocks, and no chain passes through a
+synchronizer's first stage. The flop order of every chain, first flop
+after ``scan_in`` first, is written to ``build/scan_shift/chain_order.txt``
+by ``scripts/scan_shift.sh``. It follows placement, so it is read again
+from each revision's database.
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` high and both
+resets high, and every bank's memory enable stays low while ``scan_en`` is
+high. In functional mode ``test_mode`` and ``scan_en`` must be held low.
+
+The two revisions
+-----------------
+
+Both revisions have the same ports, pins, outline, macros, clock tree and
+grid. The guard's sign-off compares its ports, pins, pin order, outline,
+placement and clock tree with the base's final database (its ``[frozen]``
+table). What differs is seen at two registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - guard revision
+   * - ``GUARD`` (0x0010), bits 5:0 ``THRESHOLD``
+     - reads 0, writes are ignored
+     - threshold in quarter levels, 0 turns the guard off, reset 0
+   * - ``STATUS`` bit 6 ``IMPULSE``
+     - reads 0
+     - sticky, set by a guarded frame, write 1 to clear
+   * - ``ID`` (0x0000)
+     - 0x4C580100
+     - 0x4C580100
+   * - database
+     - ``build/xcvr/final.odb``
+     - ``build/xcvr_guard/final.odb``, the ECO on the base's
+   * - sign-off
+     - ``signoff/xcvr.toml``
+     - ``signoff/xcvr_guard.toml``
+   * - hand-off
+     - ``build/handoff/xcvr``
+     - ``build/handoff/xcvr_guard``
+
+``ID`` is the same in both, so firmware tells the revisions apart by
+writing a nonzero ``THRESHOLD`` and reading it back. With ``THRESHOLD`` at
+0 the guard revision behaves exactly as the base. When the size of a
+frame's slicer error is over the threshold, that frame's scaled error to
+the echo canceller and the decision-feedback banks is zero and ``IMPULSE``
+sets.
+The interface description gives the compare and its timing (Impulse-noise
+guard).
+
+Errors of many levels are normal in training, and a guard set then stops
+the training itself. Firmware therefore keeps ``GUARD`` at 0 through echo
+and equalizer training, writes the threshold when it enters data
+(``CTRL.PHASE`` = 3), and writes 0 again before it retrains. The threshold
+must be at least ``sqrt(ERROR_POWER) / 16`` quarter levels, four times the
+RMS error, read once ``ERROR_POWER`` has settled at the end of equalizer
+training.
+
+The guard's timing views, pin table, parasitics and cell count are not
+known yet, because its database does not exist. Its pins and clock tree
+are frozen to the base's, so its views must show the same pins, and its
+clock latency should stay close to the base's. That is to be confirmed on
+its hand-off, not assumed.
 
 Front end and firmware
 ----------------------
@@ -178,3 +442,32 @@ Entering echo training reloads the feed-forward equalizer with its main tap
 alone. Firmware that restores trained equalizer taps afterwards holds the
 echo step at 0 until they are written back, since the canceller otherwise
 adapts to the reloaded equalizer and keeps what it picked up there.
+
+Building a hand-off
+-------------------
+
+A hand-off is made from a revision's final database and the sign-off run
+that judged it. Neither is rebuilt by ``make handoff``.
+
+1. Base revision: ``make signoff`` builds ``build/xcvr/final.odb`` and runs
+   ``signoff run signoff/xcvr.toml``, which leaves its parasitics and
+   ``report.json`` in ``build/signoff/xcvr``. Then ``make handoff
+   REVISION=base`` writes ``build/handoff/xcvr``.
+2. Guard revision: the ECO writes ``build/xcvr_guard/final.odb``,
+   ``final.gds``, ``final.v`` and ``final.sdc``, and ``signoff run
+   signoff/xcvr_guard.toml`` writes ``build/signoff/xcvr_guard``. Then
+   ``make handoff REVISION=guard`` writes ``build/handoff/xcvr_guard``.
+
+The target writes the abstract, the three Liberty views and the pin table
+through ``make views`` on the revision's own folder, with sign-off's
+parasitics of each corner, copies the rest, writes the manifest and runs
+``scripts/check_handoff.py`` on the folder. The views take about two and a
+half minutes at two threads (H1), and the target does nothing more when
+its inputs have not changed. The check fails when a listed file is missing
+or its size or checksum differs, when a file is not listed, when the
+sign-off report is not the revision's own or did not judge that GDS and
+those constraints, when the abstract, the database's pins, the netlist and
+the pin order file disagree on a pin's name, direction, layer, place or
+order, when a view has the wrong operating conditions or pins or lacks the
+clock latency, when a SPEF names another design, or when the netlist's top
+module is not ``xcvr``. It prints the figures quoted on this page.
