@@ -462,8 +462,8 @@ The target writes the abstract, the three Liberty views and the pin table
 through ``make views`` on the revision's own folder, with sign-off's
 parasitics of each corner, copies the rest, writes the manifest and runs
 ``scripts/check_handoff.py`` on the folder. The views take about two and a
-half minutes at two threads (H1), and the target does nothing more when
-its inputs have not changed. The check fails when a listed file is missing
+half minutes at two threads (H1). When their inputs have not changed they
+are kept, and the target only copies and checks, in a few seconds. The check fails when a listed file is missing
 or its size or checksum differs, when a file is not listed, when the
 sign-off report is not the revision's own or did not judge that GDS and
 those constraints, when the abstract, the database's pins, the netlist and
