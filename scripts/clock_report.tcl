@@ -164,6 +164,28 @@ if {[catch {
     incr count
     puts [format "bank %-44s lead %.3f ns slow, %.3f ns fast%s" [get_full_name $cell] $lead(slow) $lead(fast) \
       [expr {$inside ? "" : ", outside $low to $high ns slow or under $bank_lead_fast ns fast"}]]
+
+    # the bank's own slack, which the lead trades: setup and hold into its
+    # inputs, and from its data outputs to the registers that take them
+    set inputs [get_pins -of_objects $cell -filter "direction==input"]
+    set inputs [lsearch -all -inline -not -exact $inputs $pin]
+    set outputs [get_pins -of_objects $cell -filter "direction==output"]
+    set slacks {}
+    foreach corner {slow fast} {
+      foreach {side delay} {in_setup max in_hold min} {
+        set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -to $inputs -corner $corner] 0]
+        lappend slacks [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+      }
+      foreach {side delay} {read_setup max read_hold min} {
+        set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -through $outputs -corner $corner] 0]
+        lappend slacks [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+      }
+    }
+    if {"none" in $slacks} {
+      fail "no timed path into or out of [get_full_name $cell]"
+    }
+    puts [format "bank %-44s slack slow: inputs setup %s hold %s, read setup %s hold %s; fast: inputs setup %s hold %s, read setup %s hold %s" \
+      [get_full_name $cell] {*}$slacks]
   }
   if {!$count} {
     fail "no banks in $database"
