@@ -174,6 +174,16 @@ module xcvr_tb;
   int marker_error_element = 0;
   int marker_miss_element = 0;
 
+`ifdef GUARD
+  // Received samples that the guard run sets in place of the line's, and
+  // strobes at planned cycles with the line stopped.
+  bit forcing = 1'b0;
+  int forced_base = 1024;
+  int forced_next[$];
+  longint rx_plan[$];
+  longint tx_plan[$];
+`endif
+
   // strobe schedule: grid point k at grid[k], receive strobe at grid plus
   // jitter, transmit strobe at grid plus tx_phase
   bit line_running = 1'b0;
@@ -510,6 +520,9 @@ module xcvr_tb;
     if (accepts == 1) core_frames++;
     if (accepts == 2) core_frames_unsure++;
     fe_rx_sample = line_sample(n);
+`ifdef GUARD
+    if (forcing) fe_rx_sample = 16'(forced_next.size() > 0 ? forced_next.pop_front() : forced_base);
+`endif
     if (!checking) return;
 
     // fe_nco_step is TR_NOMINAL below phase 2
@@ -594,6 +607,13 @@ module xcvr_tb;
       fe_tx_strobe = 1'b1;
       transmit_strobe();
     end
+`ifdef GUARD
+    if (tx_plan.size() > 0 && cycle == tx_plan[0]) begin
+      void'(tx_plan.pop_front());
+      fe_tx_strobe = 1'b1;
+      transmit_strobe();
+    end
+`endif
     if (line_running && cycle == next_rx) begin
       if (rx_skip > 0) rx_skip--;
       else begin
@@ -607,6 +627,13 @@ module xcvr_tb;
       fe_rx_strobe = 1'b1;
       receive_strobe();
     end
+`ifdef GUARD
+    if (rx_plan.size() > 0 && cycle == rx_plan[0]) begin
+      void'(rx_plan.pop_front());
+      fe_rx_strobe = 1'b1;
+      receive_strobe();
+    end
+`endif
 
     framer_transmit();
     framer_receive();
@@ -1424,8 +1451,15 @@ module xcvr_tb;
     write_register(TR_GAIN, 32'hFFFF_FFFF);
     expect_register(TR_GAIN, 32'h0000_1F1F, "TR_GAIN fields");
     write_register(TR_GAIN, TR_GAIN_RESET);
+`ifdef GUARD
+    write_register(GUARD, 32'hFFFF_FFFF);
+    expect_register(GUARD, 32'h0000_003F, "GUARD.THRESHOLD field");
+    write_register(GUARD, 0);
+    expect_register(GUARD, 0, "GUARD.THRESHOLD written to 0");
+`else
     write_register(GUARD, 32'h0000_003F);
     expect_register(GUARD, 0, "GUARD reserved");
+`endif
     write_register(ID, 0);
     expect_register(ID, ID_VALUE, "ID read only");
     write_register(TR_NOMINAL, 32'hFFFF_FFFF);
@@ -1578,6 +1612,9 @@ module xcvr_tb;
     framer_counting = 1'b1;
     far_counting = 1'b1;
     warm_start(-60.0, 200, -150);
+`ifdef GUARD
+    guard_in_data(40, 15);
+`endif
     wait_frames(120);
 
     // Longer frames, then the transmit strobe moved late. It stays before
@@ -1591,12 +1628,18 @@ module xcvr_tb;
     read_status(data);
     note($sformatf("%0d transmit frames, %0d decoded symbols checked at latency 36", tx_frames, rx_checked));
     if (rx_checked < 300) fail($sformatf("only %0d decoded symbols checked", rx_checked));
+`ifdef GUARD
+    expect_impulse(1, "impulses in data mode");
+`endif
   endtask
 
   task automatic run_loop();
     logic [31:0] data;
     power_up();
     warm_start(29.0, 200, 5);
+`ifdef GUARD
+    guard_in_data(40, 30);
+`endif
     wait_frames(50);
     clear_status(32'h3F);
 
@@ -1623,6 +1666,9 @@ module xcvr_tb;
     read_status(data);
     expect_error_power_below(6400, "early strobes");
     note($sformatf("%0d decoded symbols checked", rx_checked));
+`ifdef GUARD
+    expect_impulse(1, "impulses in data mode");
+`endif
 
     // Back to equalizer training at both ends, with adaptation stopped,
     // which re-arms the marker detector. Our own marker is cut short once.
@@ -1965,6 +2011,32 @@ module xcvr_tb;
     wait_frames(4);
     read_status(data);
   endtask
+
+`ifdef GUARD
+  // ---------------------------------------------------------------------
+  // impulse-noise guard
+
+  task automatic set_guard(input int threshold);
+    write_register(GUARD, 32'(threshold));
+  endtask
+
+  task automatic expect_impulse(input bit expected, input string what);
+    logic [31:0] data;
+    read_register(STATUS, data);
+    if (data[IMPULSE] !== expected) fail($sformatf("%s: STATUS.IMPULSE reads %b, expected %b", what, data[IMPULSE], expected));
+  endtask
+
+  // The guard on in data mode, with impulses of half a level on the line
+  // that it trips on and the decoder rides through.
+  task automatic guard_in_data(input int threshold, input int impulses);
+    status_may |= 32'h1 << IMPULSE;
+    set_guard(threshold);
+    for (int k = 0; k < impulses; k++) begin
+      disturbed_sample.push_back(rx_frames + 20 + 23 * k);
+      disturbance.push_back(k % 2 ? 0.5 : -0.5);
+    end
+  endtask
+`endif
 
   // ---------------------------------------------------------------------
   // main

@@ -28,6 +28,7 @@ package xcvr_tb_pkg;
   localparam int FIFO_FULL = 3;
   localparam int TX_IDLE = 4;
   localparam int RX_DROP = 5;
+  localparam int IMPULSE = 6;
 
   // STEP fields
   function automatic logic [31:0] step_word(int echo_train, int echo_data, int ffe, int ffe_data, int dfe);
