@@ -2036,6 +2036,325 @@ module xcvr_tb;
       disturbance.push_back(k % 2 ? 0.5 : -0.5);
     end
   endtask
+
+  // One forced sample among quiet ones. Its error reaches the compare four
+  // frames later, through FFE_COEF[2].
+  task automatic guard_sample(input int sample, input bit trips, input string what);
+    clear_status(32'h1 << IMPULSE);
+    forced_next.push_back(sample);
+    wait_frames(6);
+    expect_impulse(trips, $sformatf("%s (sample %0d)", what, sample));
+  endtask
+
+  // In idle, with zero transmit samples, zero echo taps and FFE_COEF[2] at
+  // 1.0, z[n] is x[n - 4] exactly, so the training slicer's error is
+  // x - 1024 for a positive sample and the data-mode slicer's is
+  // x[6:0] - 64. With FFE_COEF[2] just under 2.0, a sample of -32768
+  // saturates the error to -32768.
+  task automatic guard_boundaries();
+    forcing = 1'b1;
+    forced_base = 1024;
+    start_line_now(37.0);
+    wait_frames(8);
+    clear_status(32'h1 << IMPULSE);
+    set_guard(40);
+    wait_frames(6);
+    expect_impulse(0, "quiet samples against 40");
+    guard_sample(1024 + 40, 0, "error +40 against 40");
+    guard_sample(1024 + 41, 1, "error +41 against 40");
+    guard_sample(1024 - 40, 0, "error -40 against 40");
+    guard_sample(1024 - 41, 1, "error -41 against 40");
+    set_guard(1);
+    guard_sample(1025, 0, "error +1 against 1");
+    guard_sample(1026, 1, "error +2 against 1");
+    guard_sample(1023, 0, "error -1 against 1");
+    guard_sample(1022, 1, "error -2 against 1");
+    set_guard(0);
+    guard_sample(1024 + 5000, 0, "error +5000, guard off");
+
+    write_register(FFE_COEF + 8, 32'h000F_FFFF);
+    forced_base = 512;
+    wait_frames(6);
+    guard_sample(-32768, 0, "error -32768, guard off");
+    set_guard(63);
+    guard_sample(512, 0, "error 0 against 63");
+    guard_sample(-32768, 1, "error -32768 against 63");
+    write_register(FFE_COEF + 8, 32'h0008_0000);
+
+    write_control(0, 1'b1);
+    forced_base = 64;
+    wait_frames(6);
+    guard_sample(127, 0, "error +63 against 63, data-mode slicer");
+    guard_sample(0, 1, "error -64 against 63, data-mode slicer");
+    guard_sample(1, 0, "error -63 against 63, data-mode slicer");
+    set_guard(62);
+    guard_sample(127, 1, "error +63 against 62, data-mode slicer");
+    write_control(0, 1'b0);
+    forced_base = 1024;
+    wait_frames(6);
+
+    // sticky, and cleared only by a 1 in bit 6
+    set_guard(40);
+    guard_sample(1024 + 100, 1, "error +100 against 40");
+    clear_status(~(32'h1 << IMPULSE));
+    expect_impulse(1, "after a STATUS write of 0 to bit 6");
+    wait_frames(10);
+    expect_impulse(1, "ten quiet frames after a guarded one");
+    clear_status(32'h1 << IMPULSE);
+    expect_impulse(0, "after a STATUS write of 1 to bit 6");
+    wait_frames(10);
+    expect_impulse(0, "ten quiet frames after the clear");
+  endtask
+
+  // The same-cycle rule, from the pins. Every trial starts in the same
+  // phase of clk against pclk, so its STATUS access reaches the core in the
+  // same cycle, and the strobe that makes the event moves one cycle at a
+  // time against it. With the event k cycles after its strobe, the last
+  // offset at which a read still sees a bit is S - k - 1, and the first at
+  // which the bit outlasts a clear in cycle L is L - k, or L - k + 1 where
+  // the clear wins a tie. The difference of the two offsets is free of k,
+  // so IMPULSE must show the same difference as RX_EARLY. Both bits are
+  // taken to be read and cleared through the same register.
+  longint trial_period = 0;
+  longint trial_start = 0;
+
+  task automatic sticky_trial(input int bit_index, input bit clearing, input int offset, output bit set);
+    logic [31:0] data;
+    longint at;
+    trial_start += trial_period;
+    at = trial_start + offset;
+    if (cycle + 10 > at - 400) fail($sformatf("sticky trial at cycle %0d planned too late", trial_start));
+
+    // five frames, the first sample guarded in the last, or an early strobe
+    if (bit_index == IMPULSE) begin
+      forced_next.push_back(1024 + 200);
+      for (int k = 4; k >= 0; k--) begin
+        rx_plan.push_back(at - 100 * k);
+        tx_plan.push_back(at - 100 * k + 37);
+      end
+    end else begin
+      rx_plan.push_back(at - 60);
+      tx_plan.push_back(at - 23);
+      rx_plan.push_back(at);
+      tx_plan.push_back(at + 77);
+    end
+
+    while (cycle < trial_start) @(posedge clk);
+    if (clearing) begin
+      write_register(STATUS, 32'h1 << bit_index);
+    end else begin
+      read_register(STATUS, data);
+      set = data[bit_index];
+    end
+    while (rx_plan.size() > 0 || tx_plan.size() > 0 || cycle < at + 200) @(posedge clk);
+    if (clearing) begin
+      read_register(STATUS, data);
+      set = data[bit_index];
+    end
+    clear_status(32'h1 << bit_index);
+  endtask
+
+  // last offset that a read sees, or first that outlasts a clear
+  task automatic sticky_edge(input int bit_index, input bit clearing, output int limit, output bit found);
+    int lo = -96;
+    int hi = 160;
+    bit at_lo;
+    bit at_hi;
+    bit set;
+    string name = bit_index == IMPULSE ? "IMPULSE" : "RX_EARLY";
+    sticky_trial(bit_index, clearing, lo, at_lo);
+    sticky_trial(bit_index, clearing, hi, at_hi);
+    found = at_lo == !clearing && at_hi == clearing;
+    if (!found) begin
+      fail($sformatf("STATUS.%s %s: %b with the event %0d cycles before the access, %b with it %0d cycles after, expected %b and %b",
+                     name, clearing ? "across a clear" : "read", at_lo, -lo, at_hi, hi, !clearing, clearing));
+      return;
+    end
+    while (hi - lo > 1) begin
+      int middle = (lo + hi) >>> 1;
+      sticky_trial(bit_index, clearing, middle, set);
+      if (set == at_lo) lo = middle;
+      else hi = middle;
+    end
+    limit = clearing ? hi : lo;
+    note($sformatf("STATUS.%s: %s at a strobe offset of %0d", name, clearing ? "first kept across a clear" : "last seen by a read", limit));
+  endtask
+
+  task automatic guard_same_cycle();
+    longint clk_ps = 2 * longint'($floor(clk_period * 500.0 + 0.5));
+    longint pclk_ps = longint'($floor(pclk_period * 1000.0 + 0.5));
+    longint a = clk_ps;
+    longint b = pclk_ps;
+    int read_early;
+    int clear_early;
+    int read_impulse;
+    int clear_impulse;
+    bit found[4];
+    while (b != 0) begin
+      longint r = a % b;
+      a = b;
+      b = r;
+    end
+    trial_period = pclk_ps / a;
+    note($sformatf("sticky trials every %0d clk cycles", trial_period));
+
+    // the line stopped after a transmit strobe, quiet samples
+    forcing = 1'b1;
+    forced_base = 1024;
+    set_guard(40);
+    wait_frames(1);
+    wait_cycles(60);
+    line_running = 1'b0;
+    clear_status(32'h3F | (32'h1 << IMPULSE));
+    trial_start = cycle + 600;
+
+    sticky_edge(RX_EARLY, 1'b0, read_early, found[0]);
+    sticky_edge(RX_EARLY, 1'b1, clear_early, found[1]);
+    sticky_edge(IMPULSE, 1'b0, read_impulse, found[2]);
+    sticky_edge(IMPULSE, 1'b1, clear_impulse, found[3]);
+    if (found[0] && found[1] && found[2] && found[3]) begin
+      if (clear_impulse - read_impulse != clear_early - read_early)
+        fail($sformatf("STATUS.IMPULSE lost an event in the cycle of its clear: %0d cycles from the last strobe offset a read sees to the first a clear keeps, against %0d for RX_EARLY",
+                       clear_impulse - read_impulse, clear_early - read_early));
+    end
+    set_guard(0);
+    forcing = 1'b0;
+    status_must = 0;
+  endtask
+
+  // Every echo and feedback coefficient, and the equalizer's.
+  localparam int ECHO_TAPS = 90 * LANES;
+
+  task automatic read_adaptive(output int echo[ECHO_TAPS], output int feedback[1:128], output int equalizer[32]);
+    for (int i = 0; i < ECHO_TAPS; i++) read_echo_tap(i, echo[i]);
+    for (int j = 1; j <= 128; j++) read_dfe_tap(j, feedback[j]);
+    read_equalizer(equalizer);
+  endtask
+
+  // A bank pass holds before its last word, so after frame n every word but
+  // the last carries frame n's update and the last word frame n - 1's.
+  function automatic bit last_echo_word(int tap);
+    return (tap % 90) / 2 == 44;
+  endfunction
+
+  function automatic bit last_feedback_word(int j);
+    return ((j - 1) % 64) / 2 == 31;
+  endfunction
+
+  // Frames one at a time in equalizer training, with an impulse of four
+  // levels on the sample that frame IMPULSE_FRAME takes at its main tap.
+  // A guarded frame leaves every echo and feedback coefficient as it was,
+  // while the equalizer still adapts. The first two frames take a sample
+  // pushed down by 0.3 level, which makes their error negative and under
+  // the threshold, so that every unit's scaled error is at least one LSB
+  // and they must adapt.
+  localparam int GUARD_STEPS = 6;
+  localparam int IMPULSE_FRAME = 4;
+
+  task automatic guard_coefficients();
+    int echo_before[ECHO_TAPS];
+    int echo_after[ECHO_TAPS];
+    int feedback_before[1:128];
+    int feedback_after[1:128];
+    int equalizer_before[32];
+    int equalizer_after[32];
+    bit hit[GUARD_STEPS];
+    int echo_changed[GUARD_STEPS];
+    int echo_last_changed[GUARD_STEPS];
+    int feedback_changed[GUARD_STEPS];
+    int feedback_last_changed[GUARD_STEPS];
+    int equalizer_changed[GUARD_STEPS];
+    logic [31:0] data;
+    longint first;
+    string line = "";
+
+    reset_core(20);
+    wait_core_ready();
+    status_may = 32'h1 << IMPULSE;
+    train_start(37.0, 600);
+    read_register(ERROR_POWER, data);
+    note($sformatf("equalizer training before the steps: ERROR_POWER %0d", data));
+    if (data > 6400) fail($sformatf("ERROR_POWER %0d in equalizer training, expected at most 6400 before the guard steps", data));
+
+    // echo, equalizer and feedback steps that move their taps on any error
+    // of a few LSB, and a threshold well above the ordinary error
+    write_register(STEP, step_word(9, 6, 8, 8, 11));
+    set_guard(63);
+    first = rx_frames + DECISION_DELAY;
+    for (int k = 0; k < 2; k++) begin
+      disturbed_sample.push_back(first + k - DECISION_DELAY);
+      disturbance.push_back(-0.3);
+    end
+    disturbed_sample.push_back(first + IMPULSE_FRAME - DECISION_DELAY);
+    disturbance.push_back(4.0);
+    wait_frames(DECISION_DELAY);
+    wait_cycles(60);
+    line_running = 1'b0;
+    if (rx_frames != first) fail($sformatf("line stopped after receive frame %0d, expected %0d", rx_frames - 1, first - 1));
+    clear_status(32'h1 << IMPULSE);
+    read_adaptive(echo_before, feedback_before, equalizer_before);
+
+    for (int k = 0; k < GUARD_STEPS; k++) begin
+      rx_plan.push_back(cycle + 20);
+      tx_plan.push_back(cycle + 57);
+      while (rx_plan.size() > 0 || tx_plan.size() > 0) @(posedge clk);
+      wait_cycles(200);
+      read_register(STATUS, data);
+      hit[k] = data[IMPULSE];
+      clear_status(32'h1 << IMPULSE);
+      read_adaptive(echo_after, feedback_after, equalizer_after);
+      echo_changed[k] = 0;
+      echo_last_changed[k] = 0;
+      feedback_changed[k] = 0;
+      feedback_last_changed[k] = 0;
+      equalizer_changed[k] = 0;
+      for (int i = 0; i < ECHO_TAPS; i++)
+        if (echo_after[i] != echo_before[i]) begin
+          if (last_echo_word(i)) echo_last_changed[k]++;
+          else echo_changed[k]++;
+        end
+      for (int j = 1; j <= 128; j++)
+        if (feedback_after[j] != feedback_before[j]) begin
+          if (last_feedback_word(j)) feedback_last_changed[k]++;
+          else feedback_changed[k]++;
+        end
+      for (int j = 0; j < 32; j++)
+        if (equalizer_after[j] != equalizer_before[j]) equalizer_changed[k]++;
+      echo_before = echo_after;
+      feedback_before = feedback_after;
+      equalizer_before = equalizer_after;
+      line = {line, $sformatf(" %0d%s %0d/%0d/%0d/%0d/%0d", first + k, hit[k] ? " guarded" : "", echo_changed[k],
+                              echo_last_changed[k], feedback_changed[k], feedback_last_changed[k], equalizer_changed[k])};
+    end
+    note($sformatf("frames, with echo, echo last word, feedback, feedback last word and equalizer taps changed:%s", line));
+
+    if (!hit[IMPULSE_FRAME])
+      fail($sformatf("receive frame %0d, with an error of about 400 LSB against a threshold of 63, was not guarded", first + IMPULSE_FRAME));
+    if (hit[0] || hit[1]) fail($sformatf("frames %0d and %0d, before the impulse, guarded: %b %b", first, first + 1, hit[0], hit[1]));
+    for (int k = 0; k < GUARD_STEPS; k++) begin
+      if (hit[k] && (echo_changed[k] != 0 || feedback_changed[k] != 0))
+        fail($sformatf("guarded receive frame %0d changed %0d echo and %0d feedback taps", first + k, echo_changed[k], feedback_changed[k]));
+      if (k > 0 && hit[k - 1] && (echo_last_changed[k] != 0 || feedback_last_changed[k] != 0))
+        fail($sformatf("guarded receive frame %0d changed %0d echo and %0d feedback taps in the last words", first + k - 1,
+                       echo_last_changed[k], feedback_last_changed[k]));
+    end
+    for (int k = 0; k < 2; k++)
+      if (echo_changed[k] == 0 || feedback_changed[k] == 0)
+        fail($sformatf("receive frame %0d, before the impulse and not guarded, changed %0d echo and %0d feedback taps", first + k,
+                       echo_changed[k], feedback_changed[k]));
+    if (equalizer_changed[IMPULSE_FRAME] == 0)
+      fail($sformatf("the equalizer did not adapt on guarded frame %0d", first + IMPULSE_FRAME));
+  endtask
+
+  task automatic run_guard();
+    power_up();
+    expect_register(GUARD, 0, "reset value");
+    expect_register(STATUS, 0, "reset value");
+    status_may = 32'h1 << IMPULSE;
+    guard_boundaries();
+    guard_same_cycle();
+    guard_coefficients();
+  endtask
 `endif
 
   // ---------------------------------------------------------------------
@@ -2081,6 +2400,9 @@ module xcvr_tb;
       "retrain": run_retrain();
       "gain_track": run_gain_track();
       "fifo_framer": run_fifo_framer();
+`ifdef GUARD
+      "guard": run_guard();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
