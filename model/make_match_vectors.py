@@ -22,7 +22,9 @@ READ = 3
 
 # registers
 CTRL = 0x0004
+STATUS = 0x0008
 STEP = 0x000C
+GUARD = 0x0010
 TR_GAIN = 0x0018
 ERROR_POWER = 0x001C
 FRAMES = 0x0020
@@ -63,6 +65,8 @@ class Script:
         self.rearmed = []
         self.first_valid = []
         self.delivered = []
+        self.impulses = {}
+        self.guarded = []
 
     # commands
 
@@ -107,7 +111,8 @@ class Script:
         self.far_sent.append((element, bits))
         far = sum(g * self.far_levels[n - k] for k, g in enumerate(FAR_CHANNEL) if n - k >= 0)
         echo = sum(g * self.taken[n - 1 - k] / 256.0 for k, g in enumerate(ECHO_PATH) if n - 1 - k >= 0)
-        x = int(np.floor(64.0 * (far + echo) + NOISE_LSB * self.rng.normal() + 0.5))
+        impulse = self.impulses.get(n, 0.0)
+        x = int(np.floor(64.0 * (far + echo + impulse) + NOISE_LSB * self.rng.normal() + 0.5))
         return xm.sat(x, 16)
 
     def frames(self, count):
@@ -125,6 +130,8 @@ class Script:
             if record["rx_bits"] is not None and self.delivered[-1:] == [None]:
                 self.first_valid.append(n)
             self.delivered.append(record["rx_bits"])
+            if record["impulse"]:
+                self.guarded.append(n)
             if self.waiting:
                 self.settle_reads()
             rx_bits = record["rx_bits"]
@@ -160,6 +167,21 @@ class Script:
         coefficients = self.core.dfe.precoder_coefficients() if phase == xm.PHASE_DATA else None
         self.far.set_phase(phase, coefficients)
 
+    def guard(self, threshold):
+        self.write(GUARD, threshold)
+        self.core.set_guard(threshold)
+
+    def status(self):
+        self.read(STATUS, self.core.status_word())
+
+    def clear_status(self, bits):
+        self.write(STATUS, bits)
+        self.core.clear_status(bits)
+
+    def impulse(self, after, levels):
+        """Adds some levels to the received sample that many frames from now, 0 the next."""
+        self.impulses[len(self.taken) + after] = levels
+
     def readout(self, echo_taps, dfe_taps, ffe_taps):
         core = self.core
         self.read(CTRL, core.ctrl())
@@ -178,10 +200,8 @@ class Script:
         return "\n".join(f"{word:016x}" for word in self.words) + "\n"
 
 
-def session(lanes):
-    """Echo and equalizer training with TR_KP at 0, then three entries into data mode: the core
-    first, the far end first, and after a retrain from echo training. Last come new steps in
-    equalizer training and a fourth marker, after which firmware lowers the phase at once."""
+def train(lanes):
+    """Echo and equalizer training with TR_KP at 0."""
     script = Script(lanes, np.random.default_rng(SEED))
     core = script.core
     last_lane = lanes * xm.LANE_TAPS
@@ -211,6 +231,15 @@ def session(lanes):
     script.far_phase(xm.PHASE_EQUALIZE)
     script.frames(450)
     script.readout([3, 5, 100], [2, 3, 4, 70, 120], [0, 1, 2, 3, 4, 31])
+    return script
+
+
+def session(lanes):
+    """Training, then three entries into data mode: the core first, the far end first, and after
+    a retrain from echo training. Last come new steps in equalizer training and a fourth marker,
+    after which firmware lowers the phase at once."""
+    script = train(lanes)
+    core = script.core
     script.frames(1)
 
     # coefficient writes to an echo and a feedback tap, with the field below set
@@ -299,6 +328,57 @@ def session(lanes):
     return script
 
 
+def guard_session(lanes):
+    """Training, then the impulse-noise guard: impulses in equalizer training against thresholds of
+    63 and 0, and in data mode against 56. Ordinary errors of this short session pass the threshold
+    often too, so guarded and unguarded frames alternate."""
+    script = train(lanes)
+    core = script.core
+    last_lane = lanes * xm.LANE_TAPS
+    script.frames(1)
+
+    # equalizer training, impulses of 3 levels
+    script.guard(63)
+    script.status()
+    for after in (10, 40, 41, 75):
+        script.impulse(after, 3.0 if after % 2 else -3.0)
+    script.frames(100)
+    script.status()
+    script.readout([2, 3, 4, 95, 181, last_lane - 1], [1, 2, 3, 64, 65, 128], [1, 2, 3])
+    script.clear_status(0x40)
+    script.status()
+    script.frames(1)
+
+    # threshold 0: the same impulses pass
+    script.guard(0)
+    for after in (10, 30):
+        script.impulse(after, 3.0)
+    script.frames(60)
+    script.status()
+    script.readout([3, 4, 5], [2, 3], [2])
+    script.frames(1)
+
+    # data mode, the core first, impulses of half a level
+    script.guard(56)
+    script.write(STEP, 0x000CA466)
+    core.step = 0x000CA466
+    script.phase(xm.PHASE_DATA)
+    script.frames(60)
+    script.far_phase(xm.PHASE_DATA)
+    script.frames(120)
+    for after in range(20, 200, 15):
+        script.impulse(after, 0.5 if after % 2 else -0.5)
+    script.frames(200)
+    script.status()
+    script.readout([2, 3, 4, 97, 2 * xm.LANE_TAPS + 10], [3], [1, 2, 3, 30])
+    script.clear_status(0x40)
+    script.frames(20)
+    script.status()
+    script.readout([3], [], [2])
+    script.frames(20)
+    return script
+
+
 def check_switches(script):
     """Each far-end marker switches the core on the frame that decides its element 51, and the
     first decoded symbol is the far end's first data symbol, 36 frames after its sample. The
@@ -331,9 +411,15 @@ def main():
     script = session(lanes)
     for line in check_switches(script):
         print(line)
-    text = script.text()
     path = CASES / "match_session.hex"
-    path.write_text(f"{HEADER}: training and data session, {lanes} echo lanes\n" + text)
+    path.write_text(f"{HEADER}: training and data session, {lanes} echo lanes\n" + script.text())
+
+    script = guard_session(lanes)
+    for line in check_switches(script):
+        print(line)
+    print(f"guard session: {len(script.guarded)} of {len(script.taken)} frames guarded")
+    path = CASES / "match_guard.hex"
+    path.write_text(f"{HEADER}: impulse-noise guard session, {lanes} echo lanes\n" + script.text())
 
 
 if __name__ == "__main__":
