@@ -344,7 +344,7 @@ def guard_session(lanes):
         script.impulse(after, 3.0 if after % 2 else -3.0)
     script.frames(100)
     script.status()
-    script.readout([2, 3, 4, 95, 181, last_lane - 1], [1, 2, 3, 64, 65, 128], [1, 2, 3])
+    script.readout([2, 3, 4, 95, 181, last_lane - 3], [1, 2, 3, 62, 65, 126], [1, 2, 3])
     script.clear_status(0x40)
     script.status()
     script.frames(1)
