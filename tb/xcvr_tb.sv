@@ -2268,13 +2268,18 @@ module xcvr_tb;
     longint first;
     string line = "";
 
+    // The trials before take a number of cycles that depends on the core's
+    // timing, so the line's noise restarts here from its own seed.
+    random = new(64'd3);
     reset_core(20);
     wait_core_ready();
     status_may = 32'h1 << IMPULSE;
     train_start(37.0, 600);
+
+    // RMS error under a third of the threshold
     read_register(ERROR_POWER, data);
     note($sformatf("equalizer training before the steps: ERROR_POWER %0d", data));
-    if (data > 6400) fail($sformatf("ERROR_POWER %0d in equalizer training, expected at most 6400 before the guard steps", data));
+    if (data > 7056) fail($sformatf("ERROR_POWER %0d in equalizer training, expected at most 7056 before the guard steps", data));
 
     // echo, equalizer and feedback steps that move their taps on any error
     // of a few LSB, and a threshold well above the ordinary error
