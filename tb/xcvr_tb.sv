@@ -2161,13 +2161,20 @@ module xcvr_tb;
     bit at_lo;
     bit at_hi;
     bit set;
-    string name = bit_index == IMPULSE ? "IMPULSE" : "RX_EARLY";
+    string name = "RX_EARLY";
+    string access = "read";
+    string outcome = "last seen by a read";
+    if (bit_index == IMPULSE) name = "IMPULSE";
+    if (clearing) begin
+      access = "across a clear";
+      outcome = "first kept across a clear";
+    end
     sticky_trial(bit_index, clearing, lo, at_lo);
     sticky_trial(bit_index, clearing, hi, at_hi);
     found = at_lo == !clearing && at_hi == clearing;
     if (!found) begin
-      fail($sformatf("STATUS.%s %s: %b with the event %0d cycles before the access, %b with it %0d cycles after, expected %b and %b",
-                     name, clearing ? "across a clear" : "read", at_lo, -lo, at_hi, hi, !clearing, clearing));
+      fail($sformatf("STATUS.%s %s: %b with the strobe %0d cycles before the access, %b with it %0d cycles after, expected %b and %b",
+                     name, access, at_lo, -lo, at_hi, hi, !clearing, clearing));
       return;
     end
     while (hi - lo > 1) begin
@@ -2177,7 +2184,7 @@ module xcvr_tb;
       else hi = middle;
     end
     limit = clearing ? hi : lo;
-    note($sformatf("STATUS.%s: %s at a strobe offset of %0d", name, clearing ? "first kept across a clear" : "last seen by a read", limit));
+    note($sformatf("STATUS.%s: %s at a strobe offset of %0d", name, outcome, limit));
   endtask
 
   task automatic guard_same_cycle();
