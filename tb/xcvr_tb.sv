@@ -1214,6 +1214,13 @@ module xcvr_tb;
     power_up();
     warm_start(37.0, 200, 0);
     wait_frames(80);
+`ifdef GUARD
+    // The threshold and IMPULSE belong to the core, so preset_n alone keeps
+    // them and each core reset below clears them.
+    guard_in_data(1, 4);
+    wait_frames(100);
+    expect_impulse(1, "threshold 1 in data mode");
+`endif
 
     // APB reset alone, in the middle of a bank write; the core carries on
     write_bank(0, 60, 0, 32'h1111_1000);
@@ -1241,6 +1248,10 @@ module xcvr_tb;
       fail($sformatf("bank word written across preset_n reads %08h, expected the old or the new value", data));
     expect_control("after preset_n alone", data);
     if (data !== 32'h0000_0D03) fail($sformatf("CTRL reads %08h in data at both ends, expected 00000D03", data));
+`ifdef GUARD
+    expect_register(GUARD, 1, "after preset_n alone");
+    expect_impulse(1, "after preset_n alone");
+`endif
     wait_frames(60);
     expect_error_power_below(6400, "data mode after preset_n alone");
 
@@ -1259,6 +1270,12 @@ module xcvr_tb;
       expect_register(bank_address(tap / 90, (tap % 90) / 2, tap % 2), 0, "echo tap after rst_n in traffic");
     start_line_now(37.0);
     wait_frames(4);
+`ifdef GUARD
+    // in idle the far end's data gives errors of several levels
+    guard_in_data(5, 0);
+    wait_frames(4);
+    expect_impulse(1, "threshold 5 in idle");
+`endif
 
     // both resets
     write_register(STEP, 32'h0000_0011);
@@ -1604,6 +1621,9 @@ module xcvr_tb;
       write_bank(bank, 20, 1, pattern(bank, 20, 1));
       expect_register(bank_address(bank, 20, 1), pattern(bank, 20, 1) & written_bits(bank), "bank access with no receive strobes");
     end
+`ifdef GUARD
+    run_guard();
+`endif
   endtask
 
   task automatic run_latency();
@@ -1613,7 +1633,7 @@ module xcvr_tb;
     far_counting = 1'b1;
     warm_start(-60.0, 200, -150);
 `ifdef GUARD
-    guard_in_data(40, 15);
+    guard_in_data(2, 15);
 `endif
     wait_frames(120);
 
@@ -1638,7 +1658,7 @@ module xcvr_tb;
     power_up();
     warm_start(29.0, 200, 5);
 `ifdef GUARD
-    guard_in_data(40, 30);
+    guard_in_data(1, 30);
 `endif
     wait_frames(50);
     clear_status(32'h3F);
@@ -1668,6 +1688,7 @@ module xcvr_tb;
     note($sformatf("%0d decoded symbols checked", rx_checked));
 `ifdef GUARD
     expect_impulse(1, "impulses in data mode");
+    set_guard(0);
 `endif
 
     // Back to equalizer training at both ends, with adaptation stopped,
@@ -2026,8 +2047,9 @@ module xcvr_tb;
     if (data[IMPULSE] !== expected) fail($sformatf("%s: STATUS.IMPULSE reads %b, expected %b", what, data[IMPULSE], expected));
   endtask
 
-  // The guard on in data mode, with impulses of half a level on the line
-  // that it trips on and the decoder rides through.
+  // The guard on in data mode, with impulses of half a level on the line.
+  // The data-mode slicer keeps the error within a level, so only
+  // thresholds 1 and 2 guard there, and the decoder rides through.
   task automatic guard_in_data(input int threshold, input int impulses);
     status_may |= 32'h1 << IMPULSE;
     set_guard(threshold);
@@ -2037,73 +2059,158 @@ module xcvr_tb;
     end
   endtask
 
-  // One forced sample among quiet ones. Its error reaches the compare four
-  // frames later, through FFE_COEF[2].
-  task automatic guard_sample(input int sample, input bit trips, input string what);
-    clear_status(32'h1 << IMPULSE);
+  // size of a 16-bit error in quarter levels, and the guard's decision
+  function automatic int error_quarters(int error);
+    return error >= 0 ? error >>> 4 : (-error - 1) >>> 4;
+  endfunction
+
+  function automatic bit guarded(int error, int threshold);
+    return threshold != 0 && error_quarters(error) > threshold;
+  endfunction
+
+  // With zero echo and feedback taps and FFE_COEF[2] at 1.0, z[n] is
+  // x[n - 4] exactly. The training slicer's error is then x - 1024 for
+  // x >= 0 and x + 1024 below, and the data-mode slicer's is x - 64 for x
+  // from 0 to 127.
+  function automatic int sample_for(int error, bit modulo);
+    if (modulo) return 64 + error;
+    return error >= -1024 ? error + 1024 : error - 1024;
+  endfunction
+
+  // Frames one at a time with the line stopped. Each forced sample carries
+  // the error that it gives four frames later and the threshold to hold
+  // then, which is written just before that frame. After every frame
+  // STATUS.IMPULSE must show whether that frame was guarded, and while
+  // guard_clearing is set it is cleared for the next.
+  localparam int NOT_CHECKED = 1 << 20;
+  int guard_errors[$];
+  int guard_thresholds[$];
+  int threshold_now = 0;
+  bit guard_clearing = 1'b1;
+  bit impulse_held = 1'b0;
+  int guard_frames = 0;
+  int guard_hits = 0;
+
+  task automatic guard_frame(input int sample, input int error, input int threshold);
+    logic [31:0] data;
+    int sliced = NOT_CHECKED;
+    int due;
+    bit expected;
     forced_next.push_back(sample);
-    wait_frames(6);
-    expect_impulse(trips, $sformatf("%s (sample %0d)", what, sample));
+    guard_errors.push_back(error);
+    guard_thresholds.push_back(threshold);
+    if (guard_errors.size() > DECISION_DELAY) begin
+      sliced = guard_errors.pop_front();
+      due = guard_thresholds.pop_front();
+      if (due != threshold_now) begin
+        set_guard(due);
+        threshold_now = due;
+      end
+    end
+
+    rx_plan.push_back(cycle + 20);
+    tx_plan.push_back(cycle + 57);
+    while (rx_plan.size() > 0 || tx_plan.size() > 0) @(posedge clk);
+    wait_cycles(40);
+    read_status(data);
+    if (sliced != NOT_CHECKED) begin
+      expected = guarded(sliced, threshold_now);
+      impulse_held |= expected;
+      guard_frames++;
+      if (expected) guard_hits++;
+      if (data[IMPULSE] !== impulse_held)
+        fail($sformatf("receive frame %0d, error %0d (%0d quarter levels) against THRESHOLD %0d: STATUS.IMPULSE reads %b, expected %b",
+                       rx_frames - 1, sliced, error_quarters(sliced), threshold_now, data[IMPULSE], impulse_held));
+    end else begin
+      impulse_held = data[IMPULSE];
+    end
+    if (guard_clearing && data[IMPULSE]) begin
+      clear_status(32'h1 << IMPULSE);
+      impulse_held = 1'b0;
+    end
   endtask
 
-  // In idle, with zero transmit samples, zero echo taps and FFE_COEF[2] at
-  // 1.0, z[n] is x[n - 4] exactly, so the training slicer's error is
-  // x - 1024 for a positive sample and the data-mode slicer's is
-  // x[6:0] - 64. With FFE_COEF[2] just under 2.0, a sample of -32768
-  // saturates the error to -32768.
+  task automatic guard_error(input int error, input int threshold, input bit modulo);
+    guard_frame(sample_for(error, modulo), error, threshold);
+  endtask
+
+  // every error in the list against one threshold
+  task automatic guard_errors_at(input int threshold, input bit modulo, input int errors[$]);
+    foreach (errors[i]) guard_error(errors[i], threshold, modulo);
+  endtask
+
+  // training slicer, quarter levels equal to the threshold and one more
+  task automatic guard_edges(input int threshold);
+    guard_errors_at(threshold, 1'b0, '{16 * threshold + 15, 16 * threshold + 16, -16 * threshold - 16, -16 * threshold - 17, 0});
+  endtask
+
+  // Both sides of the compare at each sign: quarter levels equal to the
+  // threshold do not guard, one more does. Thresholds 21 and 42 between
+  // them hold every bit at 0 and at 1, and errors of 64 and more quarter
+  // levels reach the compare's upper bits.
   task automatic guard_boundaries();
+    logic [31:0] data;
+    line_running = 1'b0;
     forcing = 1'b1;
     forced_base = 1024;
-    start_line_now(37.0);
-    wait_frames(8);
-    clear_status(32'h1 << IMPULSE);
-    set_guard(40);
-    wait_frames(6);
-    expect_impulse(0, "quiet samples against 40");
-    guard_sample(1024 + 40, 0, "error +40 against 40");
-    guard_sample(1024 + 41, 1, "error +41 against 40");
-    guard_sample(1024 - 40, 0, "error -40 against 40");
-    guard_sample(1024 - 41, 1, "error -41 against 40");
-    set_guard(1);
-    guard_sample(1025, 0, "error +1 against 1");
-    guard_sample(1026, 1, "error +2 against 1");
-    guard_sample(1023, 0, "error -1 against 1");
-    guard_sample(1022, 1, "error -2 against 1");
-    set_guard(0);
-    guard_sample(1024 + 5000, 0, "error +5000, guard off");
+    wait_cycles(300);
+    guard_frames = 0;
+    guard_hits = 0;
+    repeat (DECISION_DELAY) guard_frame(1024, NOT_CHECKED, 0);
 
+    // idle: off at 0, and a silent line (-1024, 63 quarter levels)
+    guard_errors_at(0, 1'b0, '{0, 31743, -31744, -1024, 1024});
+    guard_errors_at(62, 1'b0, '{-1024, 0, -1024});
+    guard_errors_at(63, 1'b0, '{-1024, 1023, 1024, -1025, 16384, 31743, -31744, 0});
+    guard_errors_at(1, 1'b0, '{0, 15, 16, 31, 32, -16, -17, -32, -33, 1024, -1040});
+
+    // With FFE_COEF[2] just under 2.0, samples of -32768 and 32767 give
+    // errors beyond 16 bits, which the slicer clips. The samples in flight
+    // across each coefficient write are not checked.
+    repeat (DECISION_DELAY) guard_frame(1024, NOT_CHECKED, 63);
     write_register(FFE_COEF + 8, 32'h000F_FFFF);
-    forced_base = 512;
-    wait_frames(6);
-    guard_sample(-32768, 0, "error -32768, guard off");
-    set_guard(63);
-    guard_sample(512, 0, "error 0 against 63");
-    guard_sample(-32768, 1, "error -32768 against 63");
+    guard_frame(512, 0, 63);
+    guard_frame(-32768, -32768, 63);
+    guard_frame(512, 0, 63);
+    guard_frame(32767, 32767, 63);
+    guard_frame(512, 0, 63);
+    repeat (DECISION_DELAY) guard_frame(512, NOT_CHECKED, 63);
     write_register(FFE_COEF + 8, 32'h0008_0000);
 
-    write_control(0, 1'b1);
-    forced_base = 64;
-    wait_frames(6);
-    guard_sample(127, 0, "error +63 against 63, data-mode slicer");
-    guard_sample(0, 1, "error -64 against 63, data-mode slicer");
-    guard_sample(1, 0, "error -63 against 63, data-mode slicer");
-    set_guard(62);
-    guard_sample(127, 1, "error +63 against 62, data-mode slicer");
-    write_control(0, 1'b0);
-    forced_base = 1024;
-    wait_frames(6);
+    // echo and equalizer training, every step at 0
+    write_register(STEP, 0);
+    write_control(1, 1'b0);
+    guard_edges(40);
+    guard_edges(21);
+    write_control(2, 1'b0);
+    guard_edges(42);
 
-    // sticky, and cleared only by a 1 in bit 6
-    set_guard(40);
-    guard_sample(1024 + 100, 1, "error +100 against 40");
+    // A marker at the slicer takes the receiver into data mode, where every
+    // frame's sample is known too. Frame s, the first of receive phase 3,
+    // slices the sample after element 52, and the bits stay undelivered
+    // until frame s + 32, long before which the phase is left again.
+    for (int i = 1; i <= MARKER_LENGTH; i++) guard_frame(64 * marker_level(i), 0, 2);
+    guard_errors_at(2, 1'b1, '{0, 47, 48, -48, -49, 63, -64});
+    guard_errors_at(1, 1'b1, '{31, 32, -32, -33, 0});
+    guard_errors_at(3, 1'b1, '{63, -64});
+    read_register(CTRL, data);
+    if (data[11:10] != 2'd3) fail($sformatf("CTRL reads %08h after a marker at the slicer, expected RX_PHASE 3", data));
+    guard_errors_at(0, 1'b1, '{-64, 0, 0, 0, 0});
+    write_control(0, 1'b0);
+    repeat (DECISION_DELAY) guard_frame(1024, 0, 0);
+    note($sformatf("guard compare: %0d frames checked, %0d guarded", guard_frames, guard_hits));
+  endtask
+
+  // IMPULSE is sticky and only a 1 in bit 6 clears it
+  task automatic guard_sticky();
+    guard_clearing = 1'b0;
+    guard_errors_at(8, 1'b0, '{400, 0, 0, 0, 0, 0, 0, 0, 0});
     clear_status(~(32'h1 << IMPULSE));
-    expect_impulse(1, "after a STATUS write of 0 to bit 6");
-    wait_frames(10);
-    expect_impulse(1, "ten quiet frames after a guarded one");
+    guard_errors_at(8, 1'b0, '{0, 0});
     clear_status(32'h1 << IMPULSE);
-    expect_impulse(0, "after a STATUS write of 1 to bit 6");
-    wait_frames(10);
-    expect_impulse(0, "ten quiet frames after the clear");
+    impulse_held = 1'b0;
+    guard_errors_at(8, 1'b0, '{0, 0, 0, 0, 0, 0, 0, 0});
+    guard_clearing = 1'b1;
   endtask
 
   // The same-cycle rule, from the pins. Every trial starts in the same
@@ -2127,7 +2234,7 @@ module xcvr_tb;
 
     // five frames, the first sample guarded in the last, or an early strobe
     if (bit_index == IMPULSE) begin
-      forced_next.push_back(1024 + 200);
+      forced_next.push_back(1024 + 400);
       for (int k = 4; k >= 0; k--) begin
         rx_plan.push_back(at - 100 * k);
         tx_plan.push_back(at - 100 * k + 37);
@@ -2187,6 +2294,7 @@ module xcvr_tb;
     note($sformatf("STATUS.%s: %s at a strobe offset of %0d", name, outcome, limit));
   endtask
 
+  // with the line stopped and quiet samples
   task automatic guard_same_cycle();
     longint clk_ps = 2 * longint'($floor(clk_period * 500.0 + 0.5));
     longint pclk_ps = longint'($floor(pclk_period * 1000.0 + 0.5));
@@ -2205,13 +2313,9 @@ module xcvr_tb;
     trial_period = pclk_ps / a;
     note($sformatf("sticky trials every %0d clk cycles", trial_period));
 
-    // the line stopped after a transmit strobe, quiet samples
-    forcing = 1'b1;
     forced_base = 1024;
-    set_guard(40);
-    wait_frames(1);
-    wait_cycles(60);
-    line_running = 1'b0;
+    set_guard(8);
+    threshold_now = 8;
     clear_status(32'h3F | (32'h1 << IMPULSE));
     trial_start = cycle + 600;
 
@@ -2225,6 +2329,7 @@ module xcvr_tb;
                        clear_impulse - read_impulse, clear_early - read_early));
     end
     set_guard(0);
+    threshold_now = 0;
     forcing = 1'b0;
     status_must = 0;
   endtask
@@ -2248,15 +2353,50 @@ module xcvr_tb;
     return ((j - 1) % 64) / 2 == 31;
   endfunction
 
-  // Frames one at a time in equalizer training, with an impulse of four
-  // levels on the sample that frame IMPULSE_FRAME takes at its main tap.
-  // A guarded frame leaves every echo and feedback coefficient as it was,
-  // while the equalizer still adapts. The first two frames take a sample
-  // pushed down by 0.3 level, which makes their error negative and under
-  // the threshold, so that every unit's scaled error is at least one LSB
-  // and they must adapt.
-  localparam int GUARD_STEPS = 6;
-  localparam int IMPULSE_FRAME = 4;
+  // How a set of taps moved in one frame: how many moved, and the least and
+  // largest size of a move. In training every echo sample is +-512 and
+  // every past decision +-8, so a pass that applies the scaled error es
+  // moves every echo tap by exactly es and every feedback tap by 16 es.
+  typedef struct {
+    int moved;
+    int total;
+    int smallest;
+    int largest;
+  } moves_t;
+
+  function automatic moves_t add_move(input moves_t moves, input int old_value, input int new_value);
+    int size = new_value > old_value ? new_value - old_value : old_value - new_value;
+    if (moves.total == 0 || size < moves.smallest) moves.smallest = size;
+    if (moves.total == 0 || size > moves.largest) moves.largest = size;
+    moves.total++;
+    if (size != 0) moves.moved++;
+    return moves;
+  endfunction
+
+  // all taps moved by one size, or none moved
+  function automatic bit one_size(moves_t moves);
+    return moves.smallest == moves.largest;
+  endfunction
+
+  function automatic string show(moves_t moves);
+    if (moves.moved == 0) return $sformatf("0/%0d", moves.total);
+    return $sformatf("%0d/%0d by %0d..%0d", moves.moved, moves.total, moves.smallest, moves.largest);
+  endfunction
+
+  // Frames one at a time in equalizer training, with impulses of four
+  // levels on the samples that some frames take at their main tap, against
+  // a threshold of 8 (2 levels). A guarded frame leaves every echo and
+  // feedback coefficient as it was, while the equalizer still adapts. The
+  // first two frames take a sample pushed down by 0.3 level, which makes
+  // their error negative and under the threshold, so that every unit's
+  // scaled error is at least one LSB and they must adapt. Two threshold
+  // writes land in the middle of a pass, after the frame's decision: from
+  // 0 to 8 on an impulse, which must still adapt in full, and from 8 to 0
+  // on another, which must stay guarded in full.
+  localparam int GUARD_STEPS = 10;
+  int step_impulse[GUARD_STEPS] = '{0, 0, 0, 0, 1, 0, 1, 1, 1, 0};
+  int step_threshold[GUARD_STEPS] = '{8, 8, 8, 8, 8, 8, 0, 8, 8, 0};
+  int step_written[GUARD_STEPS] = '{-1, -1, -1, -1, -1, -1, 8, -1, 0, -1};
 
   task automatic guard_coefficients();
     int echo_before[ECHO_TAPS];
@@ -2266,11 +2406,11 @@ module xcvr_tb;
     int equalizer_before[32];
     int equalizer_after[32];
     bit hit[GUARD_STEPS];
-    int echo_changed[GUARD_STEPS];
-    int echo_last_changed[GUARD_STEPS];
-    int feedback_changed[GUARD_STEPS];
-    int feedback_last_changed[GUARD_STEPS];
-    int equalizer_changed[GUARD_STEPS];
+    moves_t echo_body[GUARD_STEPS + 1];
+    moves_t echo_last[GUARD_STEPS + 1];
+    moves_t feedback_body[GUARD_STEPS + 1];
+    moves_t feedback_last[GUARD_STEPS + 1];
+    int equalizer_moved[GUARD_STEPS];
     logic [31:0] data;
     longint first;
     string line = "";
@@ -2280,25 +2420,28 @@ module xcvr_tb;
     random = new(64'd3);
     reset_core(20);
     wait_core_ready();
+    threshold_now = 0;
     status_may = 32'h1 << IMPULSE;
     train_start(37.0, 600);
 
-    // RMS error under a third of the threshold
+    // RMS error under a seventh of the threshold
     read_register(ERROR_POWER, data);
     note($sformatf("equalizer training before the steps: ERROR_POWER %0d", data));
     if (data > 7056) fail($sformatf("ERROR_POWER %0d in equalizer training, expected at most 7056 before the guard steps", data));
 
     // echo, equalizer and feedback steps that move their taps on any error
-    // of a few LSB, and a threshold well above the ordinary error
+    // of a few LSB
     write_register(STEP, step_word(9, 6, 8, 8, 11));
-    set_guard(63);
     first = rx_frames + DECISION_DELAY;
     for (int k = 0; k < 2; k++) begin
       disturbed_sample.push_back(first + k - DECISION_DELAY);
       disturbance.push_back(-0.3);
     end
-    disturbed_sample.push_back(first + IMPULSE_FRAME - DECISION_DELAY);
-    disturbance.push_back(4.0);
+    for (int k = 0; k < GUARD_STEPS; k++)
+      if (step_impulse[k]) begin
+        disturbed_sample.push_back(first + k - DECISION_DELAY);
+        disturbance.push_back(4.0);
+      end
     wait_frames(DECISION_DELAY);
     wait_cycles(60);
     line_running = 1'b0;
@@ -2306,64 +2449,102 @@ module xcvr_tb;
     clear_status(32'h1 << IMPULSE);
     read_adaptive(echo_before, feedback_before, equalizer_before);
 
+    for (int k = 0; k <= GUARD_STEPS; k++) begin
+      echo_body[k] = '{0, 0, 0, 0};
+      echo_last[k] = '{0, 0, 0, 0};
+      feedback_body[k] = '{0, 0, 0, 0};
+      feedback_last[k] = '{0, 0, 0, 0};
+    end
     for (int k = 0; k < GUARD_STEPS; k++) begin
+      if (step_threshold[k] != threshold_now) set_guard(step_threshold[k]);
+      threshold_now = step_threshold[k];
       rx_plan.push_back(cycle + 20);
       tx_plan.push_back(cycle + 57);
+
+      // a write that starts after the frame's decision and lands in its pass
+      if (step_written[k] >= 0) begin
+        while (rx_plan.size() > 0) @(posedge clk);
+        wait_cycles(20);
+        set_guard(step_written[k]);
+        threshold_now = step_written[k];
+      end
       while (rx_plan.size() > 0 || tx_plan.size() > 0) @(posedge clk);
       wait_cycles(200);
+
       read_register(STATUS, data);
       hit[k] = data[IMPULSE];
       clear_status(32'h1 << IMPULSE);
       read_adaptive(echo_after, feedback_after, equalizer_after);
-      echo_changed[k] = 0;
-      echo_last_changed[k] = 0;
-      feedback_changed[k] = 0;
-      feedback_last_changed[k] = 0;
-      equalizer_changed[k] = 0;
       for (int i = 0; i < ECHO_TAPS; i++)
-        if (echo_after[i] != echo_before[i]) begin
-          if (last_echo_word(i)) echo_last_changed[k]++;
-          else echo_changed[k]++;
-        end
+        if (last_echo_word(i)) echo_last[k] = add_move(echo_last[k], echo_before[i], echo_after[i]);
+        else echo_body[k] = add_move(echo_body[k], echo_before[i], echo_after[i]);
       for (int j = 1; j <= 128; j++)
-        if (feedback_after[j] != feedback_before[j]) begin
-          if (last_feedback_word(j)) feedback_last_changed[k]++;
-          else feedback_changed[k]++;
-        end
+        if (last_feedback_word(j)) feedback_last[k] = add_move(feedback_last[k], feedback_before[j], feedback_after[j]);
+        else feedback_body[k] = add_move(feedback_body[k], feedback_before[j], feedback_after[j]);
+      equalizer_moved[k] = 0;
       for (int j = 0; j < 32; j++)
-        if (equalizer_after[j] != equalizer_before[j]) equalizer_changed[k]++;
+        if (equalizer_after[j] != equalizer_before[j]) equalizer_moved[k]++;
       echo_before = echo_after;
       feedback_before = feedback_after;
       equalizer_before = equalizer_after;
-      line = {line, $sformatf(" %0d%s %0d/%0d/%0d/%0d/%0d", first + k, hit[k] ? " guarded" : "", echo_changed[k],
-                              echo_last_changed[k], feedback_changed[k], feedback_last_changed[k], equalizer_changed[k])};
     end
-    note($sformatf("frames, with echo, echo last word, feedback, feedback last word and equalizer taps changed:%s", line));
+    for (int k = 0; k < GUARD_STEPS; k++)
+      line = {line, $sformatf("\n  frame %0d%s: echo %s, last words %s; feedback %s, last words %s; equalizer %0d/32",
+                              first + k, hit[k] ? " guarded" : "", show(echo_body[k]), show(echo_last[k + 1]),
+                              show(feedback_body[k]), show(feedback_last[k + 1]), equalizer_moved[k])};
+    note($sformatf("taps moved by each frame's error:%s", line));
 
-    if (!hit[IMPULSE_FRAME])
-      fail($sformatf("receive frame %0d, with an error of about 400 LSB against a threshold of 63, was not guarded", first + IMPULSE_FRAME));
-    if (hit[0] || hit[1]) fail($sformatf("frames %0d and %0d, before the impulse, guarded: %b %b", first, first + 1, hit[0], hit[1]));
     for (int k = 0; k < GUARD_STEPS; k++) begin
-      if (hit[k] && (echo_changed[k] != 0 || feedback_changed[k] != 0))
-        fail($sformatf("guarded receive frame %0d changed %0d echo and %0d feedback taps", first + k, echo_changed[k], feedback_changed[k]));
-      if (k > 0 && hit[k - 1] && (echo_last_changed[k] != 0 || feedback_last_changed[k] != 0))
-        fail($sformatf("guarded receive frame %0d changed %0d echo and %0d feedback taps in the last words", first + k - 1,
-                       echo_last_changed[k], feedback_last_changed[k]));
+      bit expected = step_impulse[k] && step_threshold[k] != 0;
+      int echo_size = echo_body[k].largest;
+      int feedback_size = feedback_body[k].largest / 16;
+      if (hit[k] != expected)
+        fail($sformatf("receive frame %0d, %0s against a threshold of %0d at its decision: STATUS.IMPULSE %b, expected %b",
+                       first + k, step_impulse[k] ? "an impulse of 4 levels" : "no impulse", step_threshold[k], hit[k], expected));
+
+      // a guarded frame moves nothing, in its pass and in its last words
+      if (hit[k] && (echo_body[k].moved != 0 || feedback_body[k].moved != 0 || echo_last[k + 1].moved != 0 || feedback_last[k + 1].moved != 0))
+        fail($sformatf("guarded receive frame %0d moved echo taps %s and %s in the last words, feedback taps %s and %s",
+                       first + k, show(echo_body[k]), show(echo_last[k + 1]), show(feedback_body[k]), show(feedback_last[k + 1])));
+
+      // Any other frame moves every tap of a unit by the same size, or none,
+      // and the last words follow a frame later by that size. The feedback
+      // step is four times the echo step (a shift of 2), so the echo's
+      // scaled error is the feedback one's divided by four, rounded down.
+      if (!hit[k]) begin
+        if (!one_size(echo_body[k]) || !one_size(feedback_body[k]))
+          fail($sformatf("receive frame %0d moved echo taps %s and feedback taps %s, expected every tap of a unit by one size",
+                         first + k, show(echo_body[k]), show(feedback_body[k])));
+        if (feedback_body[k].largest % 16 != 0 || (echo_size != feedback_size / 4 && echo_size != (feedback_size + 3) / 4))
+          fail($sformatf("receive frame %0d moved echo taps by %0d and feedback taps by %0d, which is no common error",
+                         first + k, echo_size, feedback_body[k].largest));
+      end
+      if (!hit[k] && k + 1 < GUARD_STEPS &&
+          (echo_last[k + 1].smallest != echo_size || echo_last[k + 1].largest != echo_size ||
+           feedback_last[k + 1].smallest != feedback_body[k].largest || feedback_last[k + 1].largest != feedback_body[k].largest))
+        fail($sformatf("receive frame %0d moved its last words by %s (echo) and %s (feedback), expected %0d and %0d",
+                       first + k, show(echo_last[k + 1]), show(feedback_last[k + 1]), echo_size, feedback_body[k].largest));
+      if ((k < 2 || (step_impulse[k] && !expected)) && (echo_body[k].moved != echo_body[k].total || feedback_body[k].moved != feedback_body[k].total))
+        fail($sformatf("receive frame %0d, not guarded, moved echo taps %s and feedback taps %s, expected all",
+                       first + k, show(echo_body[k]), show(feedback_body[k])));
+      if (hit[k] && equalizer_moved[k] == 0)
+        fail($sformatf("the equalizer did not adapt on guarded frame %0d", first + k));
     end
-    for (int k = 0; k < 2; k++)
-      if (echo_changed[k] == 0 || feedback_changed[k] == 0)
-        fail($sformatf("receive frame %0d, before the impulse and not guarded, changed %0d echo and %0d feedback taps", first + k,
-                       echo_changed[k], feedback_changed[k]));
-    if (equalizer_changed[IMPULSE_FRAME] == 0)
-      fail($sformatf("the equalizer did not adapt on guarded frame %0d", first + IMPULSE_FRAME));
+    set_guard(0);
+    threshold_now = 0;
   endtask
 
+  // STATUS and GUARD after a core reset, then the checks above
   task automatic run_guard();
-    power_up();
+    reset_core(20);
+    wait_core_ready();
+    apb_wait_limit = 6000;
     expect_register(GUARD, 0, "reset value");
     expect_register(STATUS, 0, "reset value");
     status_may = 32'h1 << IMPULSE;
+    threshold_now = 0;
     guard_boundaries();
+    guard_sticky();
     guard_same_cycle();
     guard_coefficients();
   endtask
@@ -2413,7 +2594,10 @@ module xcvr_tb;
       "gain_track": run_gain_track();
       "fifo_framer": run_fifo_framer();
 `ifdef GUARD
-      "guard": run_guard();
+      "guard": begin
+        power_up();
+        run_guard();
+      end
 `endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
