@@ -40,6 +40,11 @@ NOISE_LSB = 3.0
 
 PRECODER = {1: 16384, 2: -6554, 3: 3277, 64: 1200, 65: -977, 128: 131071}
 
+# Impulses in levels by frame, in training. Once the far end's training symbols arrive, ordinary
+# errors there stay within about 3 levels, so a threshold of 4 levels guards every impulse of 8 and
+# some of 4.
+TRAINING_IMPULSES = {10: 8.0, 25: -8.0, 26: 4.0, 40: -4.0, 70: 8.0, 71: -8.0, 72: 8.0, 100: 4.0, 130: -8.0}
+
 
 def echo_lanes():
     text = (ROOT / "rtl" / "xcvr_pkg.sv").read_text()
@@ -65,7 +70,7 @@ class Script:
         self.rearmed = []
         self.first_valid = []
         self.delivered = []
-        self.impulses = {}
+        self.planned = {}
         self.guarded = []
 
     # commands
@@ -111,7 +116,7 @@ class Script:
         self.far_sent.append((element, bits))
         far = sum(g * self.far_levels[n - k] for k, g in enumerate(FAR_CHANNEL) if n - k >= 0)
         echo = sum(g * self.taken[n - 1 - k] / 256.0 for k, g in enumerate(ECHO_PATH) if n - 1 - k >= 0)
-        impulse = self.impulses.get(n, 0.0)
+        impulse = self.planned.get(n, 0.0)
         x = int(np.floor(64.0 * (far + echo + impulse) + NOISE_LSB * self.rng.normal() + 0.5))
         return xm.sat(x, 16)
 
@@ -131,7 +136,7 @@ class Script:
                 self.first_valid.append(n)
             self.delivered.append(record["rx_bits"])
             if record["impulse"]:
-                self.guarded.append(n)
+                self.guarded.append(record["phase"])
             if self.waiting:
                 self.settle_reads()
             rx_bits = record["rx_bits"]
@@ -178,9 +183,10 @@ class Script:
         self.write(STATUS, bits)
         self.core.clear_status(bits)
 
-    def impulse(self, after, levels):
-        """Adds some levels to the received sample that many frames from now, 0 the next."""
-        self.impulses[len(self.taken) + after] = levels
+    def impulses(self, levels_after):
+        """Adds levels to the received samples that many frames from now, 0 the next."""
+        for after, levels in levels_after.items():
+            self.planned[len(self.taken) + after] = levels
 
     def readout(self, echo_taps, dfe_taps, ffe_taps):
         core = self.core
@@ -200,8 +206,9 @@ class Script:
         return "\n".join(f"{word:016x}" for word in self.words) + "\n"
 
 
-def train(lanes):
-    """Echo and equalizer training with TR_KP at 0."""
+def train(lanes, threshold=0):
+    """Echo and equalizer training with TR_KP at 0. A nonzero threshold turns the guard on before
+    echo training, with impulses on the line in both training phases."""
     script = Script(lanes, np.random.default_rng(SEED))
     core = script.core
     last_lane = lanes * xm.LANE_TAPS
@@ -222,13 +229,25 @@ def train(lanes):
 
     script.phase(xm.PHASE_ECHO)
     script.far_phase(xm.PHASE_ECHO)
+    if threshold:
+        script.guard(threshold)
+        script.impulses(TRAINING_IMPULSES)
     script.frames(150)
     script.readout([3, 7, 93, last_lane - 5], [], [2])
+    if threshold:
+        script.status()
+        script.clear_status(0x40)
+        script.impulses(TRAINING_IMPULSES)
     script.frames(150)
     script.readout([2, 4, 6, 185, 2 * xm.LANE_TAPS + 10], [], [])
 
     script.phase(xm.PHASE_EQUALIZE)
     script.far_phase(xm.PHASE_EQUALIZE)
+    if threshold:
+        script.status()
+        script.clear_status(0x40)
+        script.impulses(TRAINING_IMPULSES)
+        script.impulses({after + 200: levels for after, levels in TRAINING_IMPULSES.items()})
     script.frames(450)
     script.readout([3, 5, 100], [2, 3, 4, 70, 120], [0, 1, 2, 3, 4, 31])
     return script
@@ -329,52 +348,46 @@ def session(lanes):
 
 
 def guard_session(lanes):
-    """Training, then the impulse-noise guard: impulses in equalizer training against thresholds of
-    63 and 0, and in data mode against 56. Ordinary errors of this short session pass the threshold
-    often too, so guarded and unguarded frames alternate."""
-    script = train(lanes)
-    core = script.core
+    """Training with the guard at 16 quarter levels (4 levels) and impulses of 4 and 8 levels, the
+    same impulses with the guard off, and data mode at thresholds of 2 and 3, where the data-mode
+    slicer keeps every error under a level."""
+    script = train(lanes, 16)
     last_lane = lanes * xm.LANE_TAPS
-    script.frames(1)
-
-    # equalizer training, impulses of 3 levels
-    script.guard(63)
     script.status()
-    for after in (10, 40, 41, 75):
-        script.impulse(after, 3.0 if after % 2 else -3.0)
-    script.frames(100)
-    script.status()
-    script.readout([2, 3, 4, 95, 181, last_lane - 3], [1, 2, 3, 62, 65, 126], [1, 2, 3])
+    script.readout([95, 181, 4 * xm.LANE_TAPS + 3, last_lane - 3], [1, 62, 65, 126], [1, 2, 3])
     script.clear_status(0x40)
     script.status()
     script.frames(1)
 
     # threshold 0: the same impulses pass
     script.guard(0)
-    for after in (10, 30):
-        script.impulse(after, 3.0)
+    script.impulses(TRAINING_IMPULSES)
     script.frames(60)
     script.status()
-    script.readout([3, 4, 5], [2, 3], [2])
+    script.readout([3, 4, 5, 3 * xm.LANE_TAPS + 1], [2, 3], [2])
     script.frames(1)
 
-    # data mode, the core first, impulses of half a level
-    script.guard(56)
-    script.write(STEP, 0x000CA466)
-    core.step = 0x000CA466
+    # data mode, the core first, impulses of three quarters of a level
+    script.guard(2)
+    script.set_step(0x000CA466)
     script.phase(xm.PHASE_DATA)
     script.frames(60)
     script.far_phase(xm.PHASE_DATA)
     script.frames(120)
-    for after in range(20, 200, 15):
-        script.impulse(after, 0.5 if after % 2 else -0.5)
+    script.impulses({after: 0.75 if after % 2 else -0.75 for after in range(20, 200, 15)})
     script.frames(200)
     script.status()
     script.readout([2, 3, 4, 97, 2 * xm.LANE_TAPS + 10], [3], [1, 2, 3, 30])
     script.clear_status(0x40)
-    script.frames(20)
+
+    # threshold 3 guards no error of the data-mode slicer
+    script.guard(3)
+    script.read(GUARD, 3)
+    script.impulses({after: 0.75 if after % 2 else -0.75 for after in range(10, 100, 15)})
+    script.frames(100)
     script.status()
-    script.readout([3], [], [2])
+    script.readout([3, 5 * xm.LANE_TAPS + 20], [], [2])
+    script.guard(0)
     script.frames(20)
     return script
 
@@ -417,7 +430,8 @@ def main():
     script = guard_session(lanes)
     for line in check_switches(script):
         print(line)
-    print(f"guard session: {len(script.guarded)} of {len(script.taken)} frames guarded")
+    counts = ", ".join(f"{script.guarded.count(phase)} in receive phase {phase}" for phase in range(4))
+    print(f"guard session: {len(script.guarded)} of {len(script.taken)} frames guarded, {counts}")
     path = CASES / "match_guard.hex"
     path.write_text(f"{HEADER}: impulse-noise guard session, {lanes} echo lanes\n" + script.text())
 

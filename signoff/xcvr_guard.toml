@@ -57,12 +57,14 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
-# frame-by-frame bit-exact comparison with the reference model
+# frame-by-frame bit-exact comparison with the reference model: the base
+# session with the threshold at 0, and the guard session
 [[extra_bench]]
 top = "xcvr_match_tb"
 files = ["tb/xcvr_match_tb.sv"]
 defines = ["GUARD"]
-plusargs = ["+spacing=96", "+spacing=97", "+spacing=268"]
+plusargs = ["+spacing=96", "+spacing=97", "+spacing=268",
+            "+vectors=tests/cases/match_guard.hex +spacing=97", "+vectors=tests/cases/match_guard.hex +spacing=268"]
 
 # APB handshake between pclk and clk
 [[crossing]]
