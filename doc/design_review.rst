@@ -450,8 +450,10 @@ Impulse-noise guard
 The late change's first interface text was reviewed against the
 specification, the plan and the RTL before any guard RTL was written. Each
 case below was worked through the design as built. The fixes are those of
-the revised interface text; the testbench runs of the guard revision that
-cover them are not written yet, so every row is still open.
+the revised interface text. In the guard revision ``+test=registers`` also
+carries the guard's own checks, and the comparison bench adds a guard
+session from the reference model. Rows that no testbench can settle stay
+open.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +474,10 @@ cover them are not written yet, so every row is still open.
      - major
      - The threshold counts quarter levels (16 LSB). The compared
        magnitude is the error's bits 15:4, inverted when negative.
-     - open
+     - ``+test=registers`` (guard revision): quarter levels equal to the
+       threshold and one more at each sign, at thresholds 1, 21, 40, 42,
+       62 and 63, up to the clipped error; the comparison bench's guard
+       session
    * - G2
      - A write to the threshold in the middle of a frame's pass split the
        pass: with ``e`` = +50 and a write from 0 to 40 at cycle 50, words 0
@@ -480,13 +485,17 @@ cover them are not written yet, so every row is still open.
      - major
      - The decision is taken once a frame, into a register at each error
        copy that loads with the copy, and held for the frame.
-     - open
+     - ``+test=registers`` (guard revision): writes from 0 to 8 and from
+       8 to 0 that land in a pass move every echo and feedback tap, or
+       none
    * - G3
      - As a level, the event could not be cleared during a guarded frame:
        a clear at pin cycle 40 of a guarded frame was set again at once.
      - major
      - The event is a one-cycle pulse from the echo copy's site.
-     - open
+     - ``+test=registers`` (guard revision): a clear after a guarded
+       frame's event holds for the next frame, and one in the event's
+       cycle leaves ``IMPULSE`` set, as for ``RX_EARLY``
    * - G4
      - The threshold's path from the register file into stage 5 was not
        budgeted, and the stage-5 check stops on any path that does not
@@ -495,14 +504,15 @@ cover them are not written yet, so every row is still open.
      - With the decision registered, the threshold path ends at the
        decision register in a cycle of its own; stage 5 gains only the
        zeroing gate.
-     - open
+     - open: sign-off timing of the guard revision, not a testbench
+       matter
    * - G5
      - An exact compare of all 16 bits took about 61 cells a copy, over a
        site's 57, with 15 exclusive-or cells needed against 9 stocked.
      - minor
      - The quarter-level compare needs no carry-in; the ECO maps it onto
        the stocked cells or the plan's site contents are corrected.
-     - open
+     - open: the ECO's cell count, not a testbench matter
    * - G6
      - The spare flops' reset pins are tied high, so a core reset would
        leave the threshold set and the next echo training guarded
@@ -510,14 +520,19 @@ cover them are not written yet, so every row is still open.
      - major
      - The new registers take the core reset; the ECO rewires the spare
        flops' reset pins and counts those cells.
-     - open
+     - ``+test=resets`` (guard revision, RTL only): ``GUARD`` and
+       ``IMPULSE`` clear on ``rst_n`` alone and on both resets and stay
+       across ``preset_n`` alone; the ECO netlist is not yet simulated
    * - G7
      - The interface gave the bench no way to check that exactly the
        guarded frames leave the taps unchanged.
      - minor
      - Directed impulses in receive phase 1, spaced apart, with the bank
        images compared with the reference model.
-     - open
+     - ``+test=registers`` (guard revision): every echo and feedback tap
+       frame by frame around impulses; the comparison bench's guard
+       session, impulses in receive phases 1 and 2 with taps read against
+       the model
    * - G8
      - The precision study guarded at an error that reaches the threshold,
        the interface at one that exceeds it, and in data mode a training
@@ -526,7 +541,8 @@ cover them are not written yet, so every row is still open.
      - One boundary, strictly greater, stated once with examples and used
        by the model and the precision study. In data mode ``e`` = -64 is 3
        quarter levels, which only thresholds 1 and 2 guard.
-     - open
+     - ``+test=registers`` (guard revision): in receive phase 3 ``e`` =
+       -64 is guarded at 2 and not at 3, ``e`` = +63 likewise
 
 Closure runs
 ------------
