@@ -51,6 +51,21 @@ it, and failed.
        fast libraries loaded together, a session's constraints with the
        driving cell left on the clocks, and a missing view
      - 169 failures and exit 1; exit 1 for the missing view
+   * - guard checks of the testbench (``+test=registers``, guard revision),
+       and the comparison bench's guard session
+     - four copies of the guard revision's RTL: the compare at ``>=``;
+       ``IMPULSE``'s clear winning over its event; the decision taken from
+       the live threshold instead of registered with the error; the event
+       held as a level until the next frame's error
+     - ``receive frame 196, error -1024 (63 quarter levels) against
+       THRESHOLD 63: STATUS.IMPULSE reads 1, expected 0`` (18 errors);
+       ``STATUS.IMPULSE lost an event in the cycle of its clear: 1 cycles
+       ... against 0 for RX_EARLY`` (1 error); ``receive frame 1141 moved
+       echo taps 108/528 by 0..52 and feedback taps 36/124 by 0..3360``
+       (4 errors); ``receive frame 194, error 0 ... STATUS.IMPULSE reads
+       1, expected 0`` (23 errors); each ``BENCH FAIL``. With the
+       ``>=`` copy the guard session gives ``receive frame 840 cycle 40:
+       fe_nco_step 800e8, model 800d8`` and ``BENCH FAIL: 20 mismatches``
 
 A fault that a check did not catch: with the reset of ``fr_rx_valid``'s
 port register removed, the four-state run still passed, because that flop
