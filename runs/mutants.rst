@@ -262,3 +262,51 @@ decision-feedback banks, which share the control with other parameters.
 The match bench does not count at a release. On the main bench alone the
 draws give 24 of 30 (26 needed) and 8 of 20 (14 needed), so a release run
 of this draw would still fail the mutant check.
+
+Guard revision
+--------------
+
+The guard revision builds from the same RTL and bench with ``GUARD``
+defined. Its comparison bench runs the base session at 96, 97/96 and
+268/269 cycles a frame, with the threshold at 0 throughout, and the guard
+session (``tests/cases/match_guard.hex``) at 97/96 and 268/269. On commit
+3faedbf ``signoff run signoff/xcvr_guard.toml --only mutants -j 2`` took 21
+minutes::
+
+    PASS  mutants      2 of 2 items passed, 1232 s
+          all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+          control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+          note: all: 80.0% by the design's own bench alone, which is what binds at a release
+          note: control: 55.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, commit
+     - all (26 needed)
+     - control (14 needed)
+     - all, main bench alone
+     - control, main bench alone
+   * - base, 6cab9c5
+     - 29 of 30
+     - 16 of 20
+     - 80.0%
+     - 40.0%
+   * - guard, 3faedbf
+     - 29 of 30
+     - 16 of 20
+     - 80.0%
+     - 55.0%
+
+The survivors are the five of the base draw, 2, 94, 100, 104 and 111, with
+the proofs and arguments given above, and none is in the guard's logic. The
+draw holds one mutant of the guard itself, 12, the compare in
+``impulse_guard`` inverted, for which ``mutants.csv`` names
+``+test=resets`` as the failing run. Since one draw reaches so little of
+the guard, its checks were also run on four broken copies of the guard RTL,
+each of which fails them (The project's own checks on bad inputs).
+``mutants.csv`` names the guard session as the failing run for eight other
+mutants, none of them in the guard.
+
+A release run of this draw would fail here as well: the main bench alone
+catches 24 of 30 (26 needed) and 11 of 20 (14 needed).
