@@ -22,7 +22,9 @@ READ = 3
 
 # registers
 CTRL = 0x0004
+STATUS = 0x0008
 STEP = 0x000C
+GUARD = 0x0010
 TR_GAIN = 0x0018
 ERROR_POWER = 0x001C
 FRAMES = 0x0020
@@ -37,6 +39,11 @@ FAR_CHANNEL = [1.0, 0.1, -0.05]
 NOISE_LSB = 3.0
 
 PRECODER = {1: 16384, 2: -6554, 3: 3277, 64: 1200, 65: -977, 128: 131071}
+
+# Impulses in levels by frame, in training. Once the far end's training symbols arrive, ordinary
+# errors there stay within about 3 levels, so a threshold of 4 levels guards every impulse of 8 and
+# some of 4.
+TRAINING_IMPULSES = {10: 8.0, 25: -8.0, 26: 4.0, 40: -4.0, 70: 8.0, 71: -8.0, 72: 8.0, 100: 4.0, 130: -8.0}
 
 
 def echo_lanes():
@@ -63,6 +70,8 @@ class Script:
         self.rearmed = []
         self.first_valid = []
         self.delivered = []
+        self.planned = {}
+        self.guarded = []
 
     # commands
 
@@ -107,7 +116,8 @@ class Script:
         self.far_sent.append((element, bits))
         far = sum(g * self.far_levels[n - k] for k, g in enumerate(FAR_CHANNEL) if n - k >= 0)
         echo = sum(g * self.taken[n - 1 - k] / 256.0 for k, g in enumerate(ECHO_PATH) if n - 1 - k >= 0)
-        x = int(np.floor(64.0 * (far + echo) + NOISE_LSB * self.rng.normal() + 0.5))
+        impulse = self.planned.get(n, 0.0)
+        x = int(np.floor(64.0 * (far + echo + impulse) + NOISE_LSB * self.rng.normal() + 0.5))
         return xm.sat(x, 16)
 
     def frames(self, count):
@@ -125,6 +135,8 @@ class Script:
             if record["rx_bits"] is not None and self.delivered[-1:] == [None]:
                 self.first_valid.append(n)
             self.delivered.append(record["rx_bits"])
+            if record["impulse"]:
+                self.guarded.append(record["phase"])
             if self.waiting:
                 self.settle_reads()
             rx_bits = record["rx_bits"]
@@ -160,6 +172,22 @@ class Script:
         coefficients = self.core.dfe.precoder_coefficients() if phase == xm.PHASE_DATA else None
         self.far.set_phase(phase, coefficients)
 
+    def guard(self, threshold):
+        self.write(GUARD, threshold)
+        self.core.set_guard(threshold)
+
+    def status(self):
+        self.read(STATUS, self.core.status_word())
+
+    def clear_status(self, bits):
+        self.write(STATUS, bits)
+        self.core.clear_status(bits)
+
+    def impulses(self, levels_after):
+        """Adds levels to the received samples that many frames from now, 0 the next."""
+        for after, levels in levels_after.items():
+            self.planned[len(self.taken) + after] = levels
+
     def readout(self, echo_taps, dfe_taps, ffe_taps):
         core = self.core
         self.read(CTRL, core.ctrl())
@@ -178,10 +206,9 @@ class Script:
         return "\n".join(f"{word:016x}" for word in self.words) + "\n"
 
 
-def session(lanes):
-    """Echo and equalizer training with TR_KP at 0, then three entries into data mode: the core
-    first, the far end first, and after a retrain from echo training. Last come new steps in
-    equalizer training and a fourth marker, after which firmware lowers the phase at once."""
+def train(lanes, threshold=0):
+    """Echo and equalizer training with TR_KP at 0. A nonzero threshold turns the guard on before
+    echo training, with impulses on the line in both training phases."""
     script = Script(lanes, np.random.default_rng(SEED))
     core = script.core
     last_lane = lanes * xm.LANE_TAPS
@@ -202,15 +229,36 @@ def session(lanes):
 
     script.phase(xm.PHASE_ECHO)
     script.far_phase(xm.PHASE_ECHO)
+    if threshold:
+        script.guard(threshold)
+        script.impulses(TRAINING_IMPULSES)
     script.frames(150)
     script.readout([3, 7, 93, last_lane - 5], [], [2])
+    if threshold:
+        script.status()
+        script.clear_status(0x40)
+        script.impulses(TRAINING_IMPULSES)
     script.frames(150)
     script.readout([2, 4, 6, 185, 2 * xm.LANE_TAPS + 10], [], [])
 
     script.phase(xm.PHASE_EQUALIZE)
     script.far_phase(xm.PHASE_EQUALIZE)
+    if threshold:
+        script.status()
+        script.clear_status(0x40)
+        script.impulses(TRAINING_IMPULSES)
+        script.impulses({after + 200: levels for after, levels in TRAINING_IMPULSES.items()})
     script.frames(450)
     script.readout([3, 5, 100], [2, 3, 4, 70, 120], [0, 1, 2, 3, 4, 31])
+    return script
+
+
+def session(lanes):
+    """Training, then three entries into data mode: the core first, the far end first, and after
+    a retrain from echo training. Last come new steps in equalizer training and a fourth marker,
+    after which firmware lowers the phase at once."""
+    script = train(lanes)
+    core = script.core
     script.frames(1)
 
     # coefficient writes to an echo and a feedback tap, with the field below set
@@ -299,6 +347,51 @@ def session(lanes):
     return script
 
 
+def guard_session(lanes):
+    """Training with the guard at 16 quarter levels (4 levels) and impulses of 4 and 8 levels, the
+    same impulses with the guard off, and data mode at thresholds of 2 and 3, where the data-mode
+    slicer keeps every error under a level."""
+    script = train(lanes, 16)
+    last_lane = lanes * xm.LANE_TAPS
+    script.status()
+    script.readout([95, 181, 4 * xm.LANE_TAPS + 3, last_lane - 3], [1, 62, 65, 126], [1, 2, 3])
+    script.clear_status(0x40)
+    script.status()
+    script.frames(1)
+
+    # threshold 0: the same impulses pass
+    script.guard(0)
+    script.impulses(TRAINING_IMPULSES)
+    script.frames(60)
+    script.status()
+    script.readout([3, 4, 5, 3 * xm.LANE_TAPS + 1], [2, 3], [2])
+    script.frames(1)
+
+    # data mode, the core first, impulses of three quarters of a level
+    script.guard(2)
+    script.set_step(0x000CA466)
+    script.phase(xm.PHASE_DATA)
+    script.frames(60)
+    script.far_phase(xm.PHASE_DATA)
+    script.frames(120)
+    script.impulses({after: 0.75 if after % 2 else -0.75 for after in range(20, 200, 15)})
+    script.frames(200)
+    script.status()
+    script.readout([2, 3, 4, 97, 2 * xm.LANE_TAPS + 10], [3], [1, 2, 3, 30])
+    script.clear_status(0x40)
+
+    # threshold 3 guards no error of the data-mode slicer
+    script.guard(3)
+    script.read(GUARD, 3)
+    script.impulses({after: 0.75 if after % 2 else -0.75 for after in range(10, 100, 15)})
+    script.frames(100)
+    script.status()
+    script.readout([3, 5 * xm.LANE_TAPS + 20], [], [2])
+    script.guard(0)
+    script.frames(20)
+    return script
+
+
 def check_switches(script):
     """Each far-end marker switches the core on the frame that decides its element 51, and the
     first decoded symbol is the far end's first data symbol, 36 frames after its sample. The
@@ -331,9 +424,16 @@ def main():
     script = session(lanes)
     for line in check_switches(script):
         print(line)
-    text = script.text()
     path = CASES / "match_session.hex"
-    path.write_text(f"{HEADER}: training and data session, {lanes} echo lanes\n" + text)
+    path.write_text(f"{HEADER}: training and data session, {lanes} echo lanes\n" + script.text())
+
+    script = guard_session(lanes)
+    for line in check_switches(script):
+        print(line)
+    counts = ", ".join(f"{script.guarded.count(phase)} in receive phase {phase}" for phase in range(4))
+    print(f"guard session: {len(script.guarded)} of {len(script.taken)} frames guarded, {counts}")
+    path = CASES / "match_guard.hex"
+    path.write_text(f"{HEADER}: impulse-noise guard session, {lanes} echo lanes\n" + script.text())
 
 
 if __name__ == "__main__":

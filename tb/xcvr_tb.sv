@@ -174,6 +174,16 @@ module xcvr_tb;
   int marker_error_element = 0;
   int marker_miss_element = 0;
 
+`ifdef GUARD
+  // Received samples that the guard run sets in place of the line's, and
+  // strobes at planned cycles with the line stopped.
+  bit forcing = 1'b0;
+  int forced_base = 1024;
+  int forced_next[$];
+  longint rx_plan[$];
+  longint tx_plan[$];
+`endif
+
   // strobe schedule: grid point k at grid[k], receive strobe at grid plus
   // jitter, transmit strobe at grid plus tx_phase
   bit line_running = 1'b0;
@@ -510,6 +520,9 @@ module xcvr_tb;
     if (accepts == 1) core_frames++;
     if (accepts == 2) core_frames_unsure++;
     fe_rx_sample = line_sample(n);
+`ifdef GUARD
+    if (forcing) fe_rx_sample = 16'(forced_next.size() > 0 ? forced_next.pop_front() : forced_base);
+`endif
     if (!checking) return;
 
     // fe_nco_step is TR_NOMINAL below phase 2
@@ -594,6 +607,13 @@ module xcvr_tb;
       fe_tx_strobe = 1'b1;
       transmit_strobe();
     end
+`ifdef GUARD
+    if (tx_plan.size() > 0 && cycle == tx_plan[0]) begin
+      void'(tx_plan.pop_front());
+      fe_tx_strobe = 1'b1;
+      transmit_strobe();
+    end
+`endif
     if (line_running && cycle == next_rx) begin
       if (rx_skip > 0) rx_skip--;
       else begin
@@ -607,6 +627,13 @@ module xcvr_tb;
       fe_rx_strobe = 1'b1;
       receive_strobe();
     end
+`ifdef GUARD
+    if (rx_plan.size() > 0 && cycle == rx_plan[0]) begin
+      void'(rx_plan.pop_front());
+      fe_rx_strobe = 1'b1;
+      receive_strobe();
+    end
+`endif
 
     framer_transmit();
     framer_receive();
@@ -1187,6 +1214,13 @@ module xcvr_tb;
     power_up();
     warm_start(37.0, 200, 0);
     wait_frames(80);
+`ifdef GUARD
+    // The threshold and IMPULSE belong to the core, so preset_n alone keeps
+    // them and each core reset below clears them.
+    guard_in_data(1, 4);
+    wait_frames(100);
+    expect_impulse(1, "threshold 1 in data mode");
+`endif
 
     // APB reset alone, in the middle of a bank write; the core carries on
     write_bank(0, 60, 0, 32'h1111_1000);
@@ -1214,6 +1248,10 @@ module xcvr_tb;
       fail($sformatf("bank word written across preset_n reads %08h, expected the old or the new value", data));
     expect_control("after preset_n alone", data);
     if (data !== 32'h0000_0D03) fail($sformatf("CTRL reads %08h in data at both ends, expected 00000D03", data));
+`ifdef GUARD
+    expect_register(GUARD, 1, "after preset_n alone");
+    expect_impulse(1, "after preset_n alone");
+`endif
     wait_frames(60);
     expect_error_power_below(6400, "data mode after preset_n alone");
 
@@ -1232,6 +1270,12 @@ module xcvr_tb;
       expect_register(bank_address(tap / 90, (tap % 90) / 2, tap % 2), 0, "echo tap after rst_n in traffic");
     start_line_now(37.0);
     wait_frames(4);
+`ifdef GUARD
+    // in idle the far end's data gives errors of several levels
+    guard_in_data(5, 0);
+    wait_frames(4);
+    expect_impulse(1, "threshold 5 in idle");
+`endif
 
     // both resets
     write_register(STEP, 32'h0000_0011);
@@ -1424,8 +1468,15 @@ module xcvr_tb;
     write_register(TR_GAIN, 32'hFFFF_FFFF);
     expect_register(TR_GAIN, 32'h0000_1F1F, "TR_GAIN fields");
     write_register(TR_GAIN, TR_GAIN_RESET);
+`ifdef GUARD
+    write_register(GUARD, 32'hFFFF_FFFF);
+    expect_register(GUARD, 32'h0000_003F, "GUARD.THRESHOLD field");
+    write_register(GUARD, 0);
+    expect_register(GUARD, 0, "GUARD.THRESHOLD written to 0");
+`else
     write_register(GUARD, 32'h0000_003F);
     expect_register(GUARD, 0, "GUARD reserved");
+`endif
     write_register(ID, 0);
     expect_register(ID, ID_VALUE, "ID read only");
     write_register(TR_NOMINAL, 32'hFFFF_FFFF);
@@ -1570,6 +1621,9 @@ module xcvr_tb;
       write_bank(bank, 20, 1, pattern(bank, 20, 1));
       expect_register(bank_address(bank, 20, 1), pattern(bank, 20, 1) & written_bits(bank), "bank access with no receive strobes");
     end
+`ifdef GUARD
+    run_guard();
+`endif
   endtask
 
   task automatic run_latency();
@@ -1578,6 +1632,9 @@ module xcvr_tb;
     framer_counting = 1'b1;
     far_counting = 1'b1;
     warm_start(-60.0, 200, -150);
+`ifdef GUARD
+    guard_in_data(2, 15);
+`endif
     wait_frames(120);
 
     // Longer frames, then the transmit strobe moved late. It stays before
@@ -1591,12 +1648,18 @@ module xcvr_tb;
     read_status(data);
     note($sformatf("%0d transmit frames, %0d decoded symbols checked at latency 36", tx_frames, rx_checked));
     if (rx_checked < 300) fail($sformatf("only %0d decoded symbols checked", rx_checked));
+`ifdef GUARD
+    expect_impulse(1, "impulses in data mode");
+`endif
   endtask
 
   task automatic run_loop();
     logic [31:0] data;
     power_up();
     warm_start(29.0, 200, 5);
+`ifdef GUARD
+    guard_in_data(1, 30);
+`endif
     wait_frames(50);
     clear_status(32'h3F);
 
@@ -1623,6 +1686,10 @@ module xcvr_tb;
     read_status(data);
     expect_error_power_below(6400, "early strobes");
     note($sformatf("%0d decoded symbols checked", rx_checked));
+`ifdef GUARD
+    expect_impulse(1, "impulses in data mode");
+    set_guard(0);
+`endif
 
     // Back to equalizer training at both ends, with adaptation stopped,
     // which re-arms the marker detector. Our own marker is cut short once.
@@ -1966,6 +2033,523 @@ module xcvr_tb;
     read_status(data);
   endtask
 
+`ifdef GUARD
+  // ---------------------------------------------------------------------
+  // impulse-noise guard
+
+  task automatic set_guard(input int threshold);
+    write_register(GUARD, 32'(threshold));
+  endtask
+
+  task automatic expect_impulse(input bit expected, input string what);
+    logic [31:0] data;
+    read_register(STATUS, data);
+    if (data[IMPULSE] !== expected) fail($sformatf("%s: STATUS.IMPULSE reads %b, expected %b", what, data[IMPULSE], expected));
+  endtask
+
+  // The guard on in data mode, with impulses of half a level on the line.
+  // The data-mode slicer keeps the error within a level, so only
+  // thresholds 1 and 2 guard there, and the decoder rides through.
+  task automatic guard_in_data(input int threshold, input int impulses);
+    status_may |= 32'h1 << IMPULSE;
+    set_guard(threshold);
+    for (int k = 0; k < impulses; k++) begin
+      disturbed_sample.push_back(rx_frames + 20 + 23 * k);
+      disturbance.push_back(k % 2 ? 0.5 : -0.5);
+    end
+  endtask
+
+  // size of a 16-bit error in quarter levels, and the guard's decision
+  function automatic int error_quarters(int error);
+    return error >= 0 ? error >>> 4 : (-error - 1) >>> 4;
+  endfunction
+
+  function automatic bit guarded(int error, int threshold);
+    return threshold != 0 && error_quarters(error) > threshold;
+  endfunction
+
+  // With zero echo and feedback taps and FFE_COEF[2] at 1.0, z[n] is
+  // x[n - 4] exactly. The training slicer's error is then x - 1024 for
+  // x >= 0 and x + 1024 below, and the data-mode slicer's is x - 64 for x
+  // from 0 to 127.
+  function automatic int sample_for(int error, bit modulo);
+    if (modulo) return 64 + error;
+    return error >= -1024 ? error + 1024 : error - 1024;
+  endfunction
+
+  // Frames one at a time with the line stopped. Each forced sample carries
+  // the error that it gives four frames later and the threshold to hold
+  // then, which is written just before that frame. After every frame
+  // STATUS.IMPULSE must show whether that frame was guarded, and while
+  // guard_clearing is set it is cleared for the next.
+  localparam int NOT_CHECKED = 1 << 20;
+  int guard_errors[$];
+  int guard_thresholds[$];
+  int threshold_now = 0;
+  bit guard_clearing = 1'b1;
+  bit impulse_held = 1'b0;
+  int guard_frames = 0;
+  int guard_hits = 0;
+
+  task automatic guard_frame(input int sample, input int error, input int threshold);
+    logic [31:0] data;
+    int sliced = NOT_CHECKED;
+    int due;
+    bit expected;
+    forced_next.push_back(sample);
+    guard_errors.push_back(error);
+    guard_thresholds.push_back(threshold);
+    if (guard_errors.size() > DECISION_DELAY) begin
+      sliced = guard_errors.pop_front();
+      due = guard_thresholds.pop_front();
+      if (due != threshold_now) begin
+        set_guard(due);
+        threshold_now = due;
+      end
+    end
+
+    rx_plan.push_back(cycle + 20);
+    tx_plan.push_back(cycle + 57);
+    while (rx_plan.size() > 0 || tx_plan.size() > 0) @(posedge clk);
+    wait_cycles(40);
+    read_status(data);
+    if (sliced != NOT_CHECKED) begin
+      expected = guarded(sliced, threshold_now);
+      impulse_held |= expected;
+      guard_frames++;
+      if (expected) guard_hits++;
+      if (data[IMPULSE] !== impulse_held)
+        fail($sformatf("receive frame %0d, error %0d (%0d quarter levels) against THRESHOLD %0d: STATUS.IMPULSE reads %b, expected %b",
+                       rx_frames - 1, sliced, error_quarters(sliced), threshold_now, data[IMPULSE], impulse_held));
+    end else begin
+      impulse_held = data[IMPULSE];
+    end
+    if (guard_clearing && data[IMPULSE]) begin
+      clear_status(32'h1 << IMPULSE);
+      impulse_held = 1'b0;
+    end
+  endtask
+
+  task automatic guard_error(input int error, input int threshold, input bit modulo);
+    guard_frame(sample_for(error, modulo), error, threshold);
+  endtask
+
+  // every error in the list against one threshold
+  task automatic guard_errors_at(input int threshold, input bit modulo, input int errors[$]);
+    foreach (errors[i]) guard_error(errors[i], threshold, modulo);
+  endtask
+
+  // training slicer, quarter levels equal to the threshold and one more
+  task automatic guard_edges(input int threshold);
+    guard_errors_at(threshold, 1'b0, '{16 * threshold + 15, 16 * threshold + 16, -16 * threshold - 16, -16 * threshold - 17, 0});
+  endtask
+
+  // Both sides of the compare at each sign: quarter levels equal to the
+  // threshold do not guard, one more does. Thresholds 21 and 42 between
+  // them hold every bit at 0 and at 1, and errors of 64 and more quarter
+  // levels reach the compare's upper bits.
+  task automatic guard_boundaries();
+    logic [31:0] data;
+    line_running = 1'b0;
+    forcing = 1'b1;
+    forced_base = 1024;
+    wait_cycles(300);
+    guard_frames = 0;
+    guard_hits = 0;
+    repeat (DECISION_DELAY) guard_frame(1024, NOT_CHECKED, 0);
+
+    // idle: off at 0, and a silent line (-1024, 63 quarter levels)
+    guard_errors_at(0, 1'b0, '{0, 31743, -31744, -1024, 1024});
+    guard_errors_at(62, 1'b0, '{-1024, 0, -1024});
+    guard_errors_at(63, 1'b0, '{-1024, 1023, 1024, -1025, 16384, 31743, -31744, 0});
+    guard_errors_at(1, 1'b0, '{0, 15, 16, 31, 32, -16, -17, -32, -33, 1024, -1040});
+
+    // With FFE_COEF[2] just under 2.0, samples of -32768 and 32767 give
+    // errors beyond 16 bits, which the slicer clips. The samples in flight
+    // across each coefficient write are not checked.
+    repeat (DECISION_DELAY) guard_frame(1024, NOT_CHECKED, 63);
+    write_register(FFE_COEF + 8, 32'h000F_FFFF);
+    guard_frame(512, 0, 63);
+    guard_frame(-32768, -32768, 63);
+    guard_frame(512, 0, 63);
+    guard_frame(32767, 32767, 63);
+    guard_frame(512, 0, 63);
+    repeat (DECISION_DELAY) guard_frame(512, NOT_CHECKED, 63);
+    write_register(FFE_COEF + 8, 32'h0008_0000);
+
+    // echo and equalizer training, every step at 0
+    write_register(STEP, 0);
+    write_control(1, 1'b0);
+    guard_edges(40);
+    guard_edges(21);
+    write_control(2, 1'b0);
+    guard_edges(42);
+
+    // A marker at the slicer takes the receiver into data mode, where every
+    // frame's sample is known too. Frame s, the first of receive phase 3,
+    // slices the sample after element 52, and the bits stay undelivered
+    // until frame s + 32, long before which the phase is left again.
+    for (int i = 1; i <= MARKER_LENGTH; i++) guard_frame(64 * marker_level(i), 0, 2);
+    guard_errors_at(2, 1'b1, '{0, 47, 48, -48, -49, 63, -64});
+    guard_errors_at(1, 1'b1, '{31, 32, -32, -33, 0});
+    guard_errors_at(3, 1'b1, '{63, -64});
+    read_register(CTRL, data);
+    if (data[11:10] != 2'd3) fail($sformatf("CTRL reads %08h after a marker at the slicer, expected RX_PHASE 3", data));
+    guard_errors_at(0, 1'b1, '{-64, 0, 0, 0, 0});
+    write_control(0, 1'b0);
+    repeat (DECISION_DELAY) guard_frame(1024, 0, 0);
+    note($sformatf("guard compare: %0d frames checked, %0d guarded", guard_frames, guard_hits));
+  endtask
+
+  // IMPULSE is sticky and only a 1 in bit 6 clears it
+  task automatic guard_sticky();
+    guard_clearing = 1'b0;
+    guard_errors_at(8, 1'b0, '{400, 0, 0, 0, 0, 0, 0, 0, 0});
+    clear_status(~(32'h1 << IMPULSE));
+    guard_errors_at(8, 1'b0, '{0, 0});
+    clear_status(32'h1 << IMPULSE);
+    impulse_held = 1'b0;
+    guard_errors_at(8, 1'b0, '{0, 0, 0, 0, 0, 0, 0, 0});
+    guard_clearing = 1'b1;
+  endtask
+
+  // The same-cycle rule, from the pins. Every trial starts in the same
+  // phase of clk against pclk, so its STATUS access reaches the core in the
+  // same cycle, and the strobe that makes the event moves one cycle at a
+  // time against it. With the event k cycles after its strobe, the last
+  // offset at which a read still sees a bit is S - k - 1, and the first at
+  // which the bit outlasts a clear in cycle L is L - k, or L - k + 1 where
+  // the clear wins a tie. The difference of the two offsets is free of k,
+  // so IMPULSE must show the same difference as RX_EARLY. Both bits are
+  // taken to be read and cleared through the same register.
+  longint trial_period = 0;
+  longint trial_start = 0;
+
+  task automatic sticky_trial(input int bit_index, input bit clearing, input int offset, output bit set);
+    logic [31:0] data;
+    longint at;
+    trial_start += trial_period;
+    at = trial_start + offset;
+    if (cycle + 10 > at - 400) fail($sformatf("sticky trial at cycle %0d planned too late", trial_start));
+
+    // five frames, the first sample guarded in the last, or an early strobe
+    if (bit_index == IMPULSE) begin
+      forced_next.push_back(1024 + 400);
+      for (int k = 4; k >= 0; k--) begin
+        rx_plan.push_back(at - 100 * k);
+        tx_plan.push_back(at - 100 * k + 37);
+      end
+    end else begin
+      rx_plan.push_back(at - 60);
+      tx_plan.push_back(at - 23);
+      rx_plan.push_back(at);
+      tx_plan.push_back(at + 77);
+    end
+
+    while (cycle < trial_start) @(posedge clk);
+    if (clearing) begin
+      write_register(STATUS, 32'h1 << bit_index);
+    end else begin
+      read_register(STATUS, data);
+      set = data[bit_index];
+    end
+    while (rx_plan.size() > 0 || tx_plan.size() > 0 || cycle < at + 200) @(posedge clk);
+    if (clearing) begin
+      read_register(STATUS, data);
+      set = data[bit_index];
+    end
+    clear_status(32'h1 << bit_index);
+  endtask
+
+  // last offset that a read sees, or first that outlasts a clear
+  task automatic sticky_edge(input int bit_index, input bit clearing, output int limit, output bit found);
+    int lo = -96;
+    int hi = 160;
+    bit at_lo;
+    bit at_hi;
+    bit set;
+    string name = "RX_EARLY";
+    string access = "read";
+    string outcome = "last seen by a read";
+    if (bit_index == IMPULSE) name = "IMPULSE";
+    if (clearing) begin
+      access = "across a clear";
+      outcome = "first kept across a clear";
+    end
+    sticky_trial(bit_index, clearing, lo, at_lo);
+    sticky_trial(bit_index, clearing, hi, at_hi);
+    found = at_lo == !clearing && at_hi == clearing;
+    if (!found) begin
+      fail($sformatf("STATUS.%s %s: %b with the strobe %0d cycles before the access, %b with it %0d cycles after, expected %b and %b",
+                     name, access, at_lo, -lo, at_hi, hi, !clearing, clearing));
+      return;
+    end
+    while (hi - lo > 1) begin
+      int middle = (lo + hi) >>> 1;
+      sticky_trial(bit_index, clearing, middle, set);
+      if (set == at_lo) lo = middle;
+      else hi = middle;
+    end
+    limit = clearing ? hi : lo;
+    note($sformatf("STATUS.%s: %s at a strobe offset of %0d", name, outcome, limit));
+  endtask
+
+  // with the line stopped and quiet samples
+  task automatic guard_same_cycle();
+    longint clk_ps = 2 * longint'($floor(clk_period * 500.0 + 0.5));
+    longint pclk_ps = longint'($floor(pclk_period * 1000.0 + 0.5));
+    longint a = clk_ps;
+    longint b = pclk_ps;
+    int read_early;
+    int clear_early;
+    int read_impulse;
+    int clear_impulse;
+    bit found[4];
+    while (b != 0) begin
+      longint r = a % b;
+      a = b;
+      b = r;
+    end
+    trial_period = pclk_ps / a;
+    note($sformatf("sticky trials every %0d clk cycles", trial_period));
+
+    forced_base = 1024;
+    set_guard(8);
+    threshold_now = 8;
+    clear_status(32'h3F | (32'h1 << IMPULSE));
+    trial_start = cycle + 600;
+
+    sticky_edge(RX_EARLY, 1'b0, read_early, found[0]);
+    sticky_edge(RX_EARLY, 1'b1, clear_early, found[1]);
+    sticky_edge(IMPULSE, 1'b0, read_impulse, found[2]);
+    sticky_edge(IMPULSE, 1'b1, clear_impulse, found[3]);
+    if (found[0] && found[1] && found[2] && found[3]) begin
+      if (clear_impulse - read_impulse != clear_early - read_early)
+        fail($sformatf("STATUS.IMPULSE lost an event in the cycle of its clear: %0d cycles from the last strobe offset a read sees to the first a clear keeps, against %0d for RX_EARLY",
+                       clear_impulse - read_impulse, clear_early - read_early));
+    end
+    set_guard(0);
+    threshold_now = 0;
+    forcing = 1'b0;
+    status_must = 0;
+  endtask
+
+  // Every echo and feedback coefficient, and the equalizer's.
+  localparam int ECHO_TAPS = 90 * LANES;
+
+  task automatic read_adaptive(output int echo[ECHO_TAPS], output int feedback[1:128], output int equalizer[32]);
+    for (int i = 0; i < ECHO_TAPS; i++) read_echo_tap(i, echo[i]);
+    for (int j = 1; j <= 128; j++) read_dfe_tap(j, feedback[j]);
+    read_equalizer(equalizer);
+  endtask
+
+  // A bank pass holds before its last word, so after frame n every word but
+  // the last carries frame n's update and the last word frame n - 1's.
+  function automatic bit last_echo_word(int tap);
+    return (tap % 90) / 2 == 44;
+  endfunction
+
+  function automatic bit last_feedback_word(int j);
+    return ((j - 1) % 64) / 2 == 31;
+  endfunction
+
+  // How a set of taps moved in one frame: how many moved, and the least and
+  // largest size of a move. In training every echo sample is +-512 and
+  // every past decision +-8, so a pass that applies the scaled error es
+  // moves every echo tap by exactly es and every feedback tap by 16 es.
+  typedef struct {
+    int moved;
+    int total;
+    int smallest;
+    int largest;
+  } moves_t;
+
+  function automatic moves_t add_move(input moves_t moves, input int old_value, input int new_value);
+    int size = new_value > old_value ? new_value - old_value : old_value - new_value;
+    if (moves.total == 0 || size < moves.smallest) moves.smallest = size;
+    if (moves.total == 0 || size > moves.largest) moves.largest = size;
+    moves.total++;
+    if (size != 0) moves.moved++;
+    return moves;
+  endfunction
+
+  // all taps moved by one size, or none moved
+  function automatic bit one_size(moves_t moves);
+    return moves.smallest == moves.largest;
+  endfunction
+
+  function automatic string show(moves_t moves);
+    if (moves.moved == 0) return $sformatf("0/%0d", moves.total);
+    return $sformatf("%0d/%0d by %0d..%0d", moves.moved, moves.total, moves.smallest, moves.largest);
+  endfunction
+
+  // Frames one at a time in equalizer training, with impulses of four
+  // levels on the samples that some frames take at their main tap, against
+  // a threshold of 8 (2 levels). A guarded frame leaves every echo and
+  // feedback coefficient as it was, while the equalizer still adapts. The
+  // first two frames take a sample pushed down by 0.3 level, which makes
+  // their error negative and under the threshold, so that every unit's
+  // scaled error is at least one LSB and they must adapt. Two threshold
+  // writes land in the middle of a pass, after the frame's decision: from
+  // 0 to 8 on an impulse, which must still adapt in full, and from 8 to 0
+  // on another, which must stay guarded in full.
+  localparam int GUARD_STEPS = 10;
+  int step_impulse[GUARD_STEPS] = '{0, 0, 0, 0, 1, 0, 1, 1, 1, 0};
+  int step_threshold[GUARD_STEPS] = '{8, 8, 8, 8, 8, 8, 0, 8, 8, 0};
+  int step_written[GUARD_STEPS] = '{-1, -1, -1, -1, -1, -1, 8, -1, 0, -1};
+
+  task automatic guard_coefficients();
+    int echo_before[ECHO_TAPS];
+    int echo_after[ECHO_TAPS];
+    int feedback_before[1:128];
+    int feedback_after[1:128];
+    int equalizer_before[32];
+    int equalizer_after[32];
+    bit hit[GUARD_STEPS];
+    moves_t echo_body[GUARD_STEPS + 1];
+    moves_t echo_last[GUARD_STEPS + 1];
+    moves_t feedback_body[GUARD_STEPS + 1];
+    moves_t feedback_last[GUARD_STEPS + 1];
+    int equalizer_moved[GUARD_STEPS];
+    logic [31:0] data;
+    longint first;
+    string line = "";
+
+    // The trials before take a number of cycles that depends on the core's
+    // timing, so the line's noise restarts here from its own seed.
+    random = new(64'd3);
+    reset_core(20);
+    wait_core_ready();
+    threshold_now = 0;
+    status_may = 32'h1 << IMPULSE;
+    train_start(37.0, 600);
+
+    // RMS error under a seventh of the threshold
+    read_register(ERROR_POWER, data);
+    note($sformatf("equalizer training before the steps: ERROR_POWER %0d", data));
+    if (data > 7056) fail($sformatf("ERROR_POWER %0d in equalizer training, expected at most 7056 before the guard steps", data));
+
+    // echo, equalizer and feedback steps that move their taps on any error
+    // of a few LSB
+    write_register(STEP, step_word(9, 6, 8, 8, 11));
+    first = rx_frames + DECISION_DELAY;
+    for (int k = 0; k < 2; k++) begin
+      disturbed_sample.push_back(first + k - DECISION_DELAY);
+      disturbance.push_back(-0.3);
+    end
+    for (int k = 0; k < GUARD_STEPS; k++)
+      if (step_impulse[k]) begin
+        disturbed_sample.push_back(first + k - DECISION_DELAY);
+        disturbance.push_back(4.0);
+      end
+    wait_frames(DECISION_DELAY);
+    wait_cycles(60);
+    line_running = 1'b0;
+    if (rx_frames != first) fail($sformatf("line stopped after receive frame %0d, expected %0d", rx_frames - 1, first - 1));
+    clear_status(32'h1 << IMPULSE);
+    read_adaptive(echo_before, feedback_before, equalizer_before);
+
+    for (int k = 0; k <= GUARD_STEPS; k++) begin
+      echo_body[k] = '{0, 0, 0, 0};
+      echo_last[k] = '{0, 0, 0, 0};
+      feedback_body[k] = '{0, 0, 0, 0};
+      feedback_last[k] = '{0, 0, 0, 0};
+    end
+    for (int k = 0; k < GUARD_STEPS; k++) begin
+      if (step_threshold[k] != threshold_now) set_guard(step_threshold[k]);
+      threshold_now = step_threshold[k];
+      rx_plan.push_back(cycle + 20);
+      tx_plan.push_back(cycle + 57);
+
+      // a write that starts after the frame's decision and lands in its pass
+      if (step_written[k] >= 0) begin
+        while (rx_plan.size() > 0) @(posedge clk);
+        wait_cycles(20);
+        set_guard(step_written[k]);
+        threshold_now = step_written[k];
+      end
+      while (rx_plan.size() > 0 || tx_plan.size() > 0) @(posedge clk);
+      wait_cycles(200);
+
+      read_register(STATUS, data);
+      hit[k] = data[IMPULSE];
+      clear_status(32'h1 << IMPULSE);
+      read_adaptive(echo_after, feedback_after, equalizer_after);
+      for (int i = 0; i < ECHO_TAPS; i++)
+        if (last_echo_word(i)) echo_last[k] = add_move(echo_last[k], echo_before[i], echo_after[i]);
+        else echo_body[k] = add_move(echo_body[k], echo_before[i], echo_after[i]);
+      for (int j = 1; j <= 128; j++)
+        if (last_feedback_word(j)) feedback_last[k] = add_move(feedback_last[k], feedback_before[j], feedback_after[j]);
+        else feedback_body[k] = add_move(feedback_body[k], feedback_before[j], feedback_after[j]);
+      equalizer_moved[k] = 0;
+      for (int j = 0; j < 32; j++)
+        if (equalizer_after[j] != equalizer_before[j]) equalizer_moved[k]++;
+      echo_before = echo_after;
+      feedback_before = feedback_after;
+      equalizer_before = equalizer_after;
+    end
+    for (int k = 0; k < GUARD_STEPS; k++)
+      line = {line, $sformatf("\n  frame %0d%s: echo %s, last words %s; feedback %s, last words %s; equalizer %0d/32",
+                              first + k, hit[k] ? " guarded" : "", show(echo_body[k]), show(echo_last[k + 1]),
+                              show(feedback_body[k]), show(feedback_last[k + 1]), equalizer_moved[k])};
+    note($sformatf("taps moved by each frame's error:%s", line));
+
+    for (int k = 0; k < GUARD_STEPS; k++) begin
+      bit expected = step_impulse[k] && step_threshold[k] != 0;
+      int echo_size = echo_body[k].largest;
+      int feedback_size = feedback_body[k].largest / 16;
+      if (hit[k] != expected)
+        fail($sformatf("receive frame %0d, %0s against a threshold of %0d at its decision: STATUS.IMPULSE %b, expected %b",
+                       first + k, step_impulse[k] ? "an impulse of 4 levels" : "no impulse", step_threshold[k], hit[k], expected));
+
+      // a guarded frame moves nothing, in its pass and in its last words
+      if (hit[k] && (echo_body[k].moved != 0 || feedback_body[k].moved != 0 || echo_last[k + 1].moved != 0 || feedback_last[k + 1].moved != 0))
+        fail($sformatf("guarded receive frame %0d moved echo taps %s and %s in the last words, feedback taps %s and %s",
+                       first + k, show(echo_body[k]), show(echo_last[k + 1]), show(feedback_body[k]), show(feedback_last[k + 1])));
+
+      // Any other frame moves every tap of a unit by the same size, or none,
+      // and the last words follow a frame later by that size. The feedback
+      // step is four times the echo step (a shift of 2), so the echo's
+      // scaled error is the feedback one's divided by four, rounded down.
+      if (!hit[k]) begin
+        if (!one_size(echo_body[k]) || !one_size(feedback_body[k]))
+          fail($sformatf("receive frame %0d moved echo taps %s and feedback taps %s, expected every tap of a unit by one size",
+                         first + k, show(echo_body[k]), show(feedback_body[k])));
+        if (feedback_body[k].largest % 16 != 0 || (echo_size != feedback_size / 4 && echo_size != (feedback_size + 3) / 4))
+          fail($sformatf("receive frame %0d moved echo taps by %0d and feedback taps by %0d, which is no common error",
+                         first + k, echo_size, feedback_body[k].largest));
+      end
+      if (!hit[k] && k + 1 < GUARD_STEPS &&
+          (echo_last[k + 1].smallest != echo_size || echo_last[k + 1].largest != echo_size ||
+           feedback_last[k + 1].smallest != feedback_body[k].largest || feedback_last[k + 1].largest != feedback_body[k].largest))
+        fail($sformatf("receive frame %0d moved its last words by %s (echo) and %s (feedback), expected %0d and %0d",
+                       first + k, show(echo_last[k + 1]), show(feedback_last[k + 1]), echo_size, feedback_body[k].largest));
+      if ((k < 2 || (step_impulse[k] && !expected)) && (echo_body[k].moved != echo_body[k].total || feedback_body[k].moved != feedback_body[k].total))
+        fail($sformatf("receive frame %0d, not guarded, moved echo taps %s and feedback taps %s, expected all",
+                       first + k, show(echo_body[k]), show(feedback_body[k])));
+      if (hit[k] && equalizer_moved[k] == 0)
+        fail($sformatf("the equalizer did not adapt on guarded frame %0d", first + k));
+    end
+    set_guard(0);
+    threshold_now = 0;
+  endtask
+
+  // STATUS and GUARD after a core reset, then the checks above
+  task automatic run_guard();
+    reset_core(20);
+    wait_core_ready();
+    apb_wait_limit = 6000;
+    expect_register(GUARD, 0, "reset value");
+    expect_register(STATUS, 0, "reset value");
+    status_may = 32'h1 << IMPULSE;
+    threshold_now = 0;
+    guard_boundaries();
+    guard_sticky();
+    guard_same_cycle();
+    guard_coefficients();
+  endtask
+`endif
+
   // ---------------------------------------------------------------------
   // main
 
@@ -2009,6 +2593,12 @@ module xcvr_tb;
       "retrain": run_retrain();
       "gain_track": run_gain_track();
       "fifo_framer": run_fifo_framer();
+`ifdef GUARD
+      "guard": begin
+        power_up();
+        run_guard();
+      end
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
