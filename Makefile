@@ -237,7 +237,6 @@ signoff: $(BUILD)/final.odb
 	parasitics=build/signoff/xcvr/parasitics; \
 	$(MAKE) --no-print-directory clock-report CLOCK_SLOW_SPEF=$$parasitics/slow_1p08V_125C.spef \
 	  CLOCK_FAST_SPEF=$$parasitics/fast_1p32V_m40C.spef || status=1; \
-	$(MAKE) --no-print-directory views SLOW_SPEF=$$parasitics/slow_1p08V_125C.spef \
-	  TYP_SPEF=$$parasitics/typ_1p20V_25C.spef FAST_SPEF=$$parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) --no-print-directory handoff REVISION=base || status=1; \
 	exit $$status
 

@@ -57,6 +57,11 @@ extract_and_report $spef "before round 1 of"
 # Global routing takes the edits in two rounds, and setup repair keeps every
 # buffer: removing one that repair_design had just made stopped the global
 # router (GRT-0013, a net missing from its structures).
+# Setup repair swaps no pins here. On extracted nets a swap is timed with the
+# old pin's parasitics: in run W3 two rounds each swapped the inputs of one
+# gate on lane 0's accumulator path and read +0.08 and +0.10 ns, and the new
+# extraction gave -0.07 ns both times, so the rounds never sized the weak
+# drivers on that path.
 proc repair_round {} {
   remove_fillers
   global_route -start_incremental
@@ -65,7 +70,7 @@ proc repair_round {} {
   detailed_placement
   global_route -end_incremental -allow_congestion
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
   repair_timing -hold -hold_margin 0.05
   detailed_placement
   global_route -end_incremental -allow_congestion
