@@ -574,3 +574,49 @@ Project checks of ``make signoff``::
     stage 5 slow worst slack 1.719 ns, u_hub.u_echo_error.error_q[11] to u_lane0.error_q[6]
     CLOCK REPORT FAIL: 2 of 11 bank leads outside the window
     CHECK VIEWS PASS
+
+W3: the whole run with the electrical and lead fixes, commit bb3d0a5
+-------------------------------------------------------------------
+
+W3 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from an empty
+build folder on commit bb3d0a5, which adds to W2 the buffer beside every
+bank output whose farthest load lies over 150 um away (50 outputs) and the
+lead tuning that charges any lead outside the plan's window. It was stopped
+in its second repair round after routing, 1 hour 45 minutes in, because the
+rounds could not move its one setup miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - W2
+     - W3
+   * - clock tree
+     - setup +0.11 ns, hold +0.05 ns
+     - setup +0.11 ns, hold +0.05 ns
+   * - global routing
+     - setup +0.03 ns, hold -0.02 ns
+     - setup +0.02 ns, hold +0.04 ns; leads 0.938 to 1.007 ns slow,
+       0.442 to 0.538 ns fast
+   * - detailed routing
+     - 20 minutes
+     - 25 minutes, no router violations
+   * - first extraction, sign-off's corner RC
+     - setup -0.08 ns, 16 slew and 3 capacitance misses
+     - setup -0.06 ns, TNS -0.06 ns, 22 slew and 0 capacitance misses
+   * - after repair round 1
+     - +0.26 ns, 3 capacitance misses
+     - -0.07 ns, 1 slew and 0 capacitance misses; leads 0.943 to
+       0.995 ns slow, 0.455 to 0.498 ns fast (the flow's extraction)
+
+The bank-output buffers removed the capacitance misses: none at the first
+extraction, where W2 had three that no round could mend.
+
+The setup miss is one path in lane 0, from ``sample_digits_q[9]`` to
+``accumulator_sum_q[8]``. Its scan flop drives 0.17 pF at a slew of
+1.06 ns, and the ``buf_1`` after it 0.14 pF at 0.90 ns. In both rounds the
+setup repair swapped the inputs of one gate on the path and stopped,
+reading +0.081 and +0.101 ns; the new extraction gave -0.071 ns after the
+first. A swap on an extracted net is timed with the parasitics of the old
+pin, so the rounds never sized the drivers. Commit 770689d runs the
+repair after routing without pin swaps. W3's sign-off was not run.

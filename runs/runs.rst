@@ -184,3 +184,12 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - 0 at global route
      - 0
      - 1,577,909
+   * - W3
+     - commit bb3d0a5
+     - whole run, stopped in the second repair round after routing
+     - -0.07 (the flow's scaled extraction)
+     - -0.07
+     - +0.04
+     - 0 at global route
+     - not run
+     - not run
