@@ -547,7 +547,7 @@ open.
 Closure runs
 ------------
 
-Runs C1 and W2 (``runs/route.rst``) showed these faults in the flow and the
+Runs C1, W2 and W3 (``runs/route.rst``) showed these faults in the flow and the
 clock plan.
 
 .. list-table::
@@ -595,3 +595,12 @@ clock plan.
      - minor
      - A lead outside the window costs twenty times its distance.
      - open: not yet through a whole run
+   * - K6
+     - The repair after routing swapped the inputs of a gate on lane 0's
+       accumulator path and read +0.08 ns, but a swap on an extracted net
+       is timed with the old pin's parasitics: W3's next extraction read
+       -0.07 ns in two rounds running, and the weak drivers on the path
+       were never sized.
+     - major
+     - The repair after routing swaps no pins.
+     - W4: round 1 sized one driver, +0.10 ns on the next extraction

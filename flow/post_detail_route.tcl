@@ -62,11 +62,16 @@ extract_and_report $spef "before round 1 of"
 # gate on lane 0's accumulator path and read +0.08 and +0.10 ns, and the new
 # extraction gave -0.07 ns both times, so the rounds never sized the weak
 # drivers on that path.
+# Slew and capacitance are repaired 20% inside the limits. At 10%, W4 ended
+# its third round with a bank input at 0.61 ns against 0.60 ns and a buf_1
+# at 0.30 pF against 0.30 pF, both driven by buf_1 over 700 um or more. The
+# second net carries a diode that the round's antenna repair had added after
+# repair_design.
 proc repair_round {} {
   remove_fillers
   global_route -start_incremental
   source $::env(FLOW_DIR)/bank_leads.tcl
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   detailed_placement
   global_route -end_incremental -allow_congestion
   global_route -start_incremental
