@@ -620,3 +620,87 @@ reading +0.081 and +0.101 ns; the new extraction gave -0.071 ns after the
 first. A swap on an extracted net is timed with the parasitics of the old
 pin, so the rounds never sized the drivers. Commit 770689d runs the
 repair after routing without pin swaps. W3's sign-off was not run.
+
+W4: the whole run without pin swaps after routing, commit 770689d
+------------------------------------------------------------------
+
+W4 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from an empty
+build folder, in one invocation, on commit 770689d. It differs from W3
+only in the repair after routing, which no longer swaps pins, and in
+``make signoff`` ending with the base hand-off. Up to the first extraction
+it repeated W3 exactly (setup -0.06 ns, 22 slew misses, no capacitance
+miss), as a run at a fixed thread count should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - W3
+     - W4
+   * - first extraction, sign-off's corner RC
+     - setup -0.06 ns, 22 slew and 0 capacitance misses
+     - the same
+   * - repair round 1
+     - one pin swap, read +0.081 ns
+     - one driver sized up, read +0.115 ns
+   * - after round 1
+     - -0.07 ns, 1 slew miss
+     - +0.10 ns, hold +0.04 ns, 1 slew miss
+   * - after rounds 2 and 3
+     - (stopped in round 2)
+     - +0.10 ns both times; 1 slew miss, then 1 slew and 1 capacitance
+       miss
+   * - routing stage
+     -
+     - 1 hour 41 minutes, 21 minutes of it in detailed routing and most
+       of the rest in the three rounds
+
+Sizing closed the setup miss in one round. The rounds then ran on for one
+slew miss each time and ended with two misses, each within 2% of its
+limit: the bank input ``A_DIN[59]`` of lane 3 at 0.605 ns (0.595 ns
+allowed) and ``fanout35505/X``, a ``buf_1`` on the lanes' clear address, at
+301.6 fF (300 allowed). Both nets are driven by a ``buf_1`` over 700 um or
+more, and the second carries a diode that the round's antenna repair added
+after ``repair_design``. Commit cfc953e repairs slew and capacitance 20%
+inside the limits in every round; it has not been through a whole run.
+
+The run took about 3 hours 25 minutes: 2 hours 12 minutes to GDS, 71
+minutes of sign-off (DRC 71 of them, the other checks within 20), and
+15 minutes of the project's checks and the hand-off.
+
+Sign-off::
+
+    OPEN  electrical   15 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 1 pins over; worst u_receive.gen_lane[3].u_lane.u_bank.u_macro/A_DIN[59]
+          0.6048 ns (at most 0.5952)
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout35505/X 301.6 fF (at most 300)
+          (the same in shift mode)
+    PASS  slack 36 of 36, clocks 16 of 16, drc 3 of 3 (0 results), lvs 10 of 10, routing, antenna,
+          equiv, rtl (41 of 31,818 points on random runs), gatesim, power, ir, mutants, coverage,
+          bench, crossings, structure, sdc, constrained, exceptions, macros, grid, goals, faults and 6 more
+    SIGNOFF OPEN xcvr (not signed off): 29 passed; open: electrical
+
+    setup +0.1002 ns (func, slow), hold +0.0429 ns (fast, both modes); cell area 1,579,147 um2,
+    utilization 61.4%, 147.9 mW, IR drop 0.082%
+
+The flow's final report read +0.10 ns and +0.04 ns on the same database.
+Of the project's checks, the scan shift (9 chains, 4,812 cycles), the
+four-state simulation, the floorplan check (0 failures, containment open
+as in W2: 37, 11, 10 and 2 cells of lanes 0, 1, 2 and 4), the unit
+picture and the hand-off (``CHECK VIEWS PASS``, ``CHECK HANDOFF PASS``)
+pass. The clock report fails on three bank leads::
+
+    bank u_decoder.u_viterbi.u_bank.u_macro    lead 1.003 ns slow, 0.463 ns fast, outside 0.90 to 1.00 ns slow
+    bank u_decoder.u_viterbi.u_bank.u_macro    slack slow: inputs setup 3.635 hold 0.227, read setup 2.06 hold 3.803;
+                                               fast: inputs setup 5.657 hold 0.132, read setup 5.304 hold 1.245
+    bank u_receive.u_dfe1.u_bank.u_macro       lead 1.005 ns slow, 0.470 ns fast, outside 0.90 to 1.00 ns slow
+    bank u_transmit.u_precoder.u_bank1.u_macro lead 1.001 ns slow, 0.488 ns fast, outside 0.90 to 1.00 ns slow
+    stage 5 slow worst slack 1.833 ns, from u_receive.u_hub.u_echo_error.error_q[11] to u_receive.gen_lane[0].u_lane.error_q[5]
+
+The flow's last tuning, in the third repair round, left these three
+leads at 0.998, 1.001 and 0.997 ns on its own extraction: on the window's
+edge, where the fast corner's weight pushes the banks behind a clock-gate
+copy, and 2 to 4 ps under sign-off's figures. At 1.001 to
+1.005 ns each of the three banks keeps at least 3.6 ns of input setup,
+0.13 ns of input hold, 1.8 ns of read setup and 1.2 ns of read hold, so
+the window's upper edge is not what binds them.

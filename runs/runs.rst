@@ -193,3 +193,12 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - 0 at global route
      - not run
      - not run
+   * - W4
+     - commit 770689d (base netlist of this commit)
+     - whole sign-off from an empty build folder (``make signoff``)
+     - +0.100
+     - 0
+     - +0.043
+     - 0 at global route
+     - 0
+     - 1,579,147

@@ -7,49 +7,50 @@ equalizer, a Tomlinson-Harashima precoder, a 64-state Viterbi decoder, timing
 recovery and an APB slave. It is built in IHP SG13G2 at 137.5 MHz and closed
 flat as one level, `xcvr`, with eleven 64x64 SRAM banks.
 
-![Routed design, run W2](runs/xcvr_route.png)
+![Routed design, run W4](runs/xcvr_route.png)
 
-The design is **not signed off**. Its last run, W2, is a whole `make
+The design is **not signed off**. Its last run, W4, is a whole `make
 signoff SIGNOFF_ARGS=--record` from an empty build folder in one invocation
-on commit 29fb66e, at 12 threads: synthesis to GDS, then `signoff run
-signoff/xcvr.toml` in both modes at three corners and the project's own
-checks. Setup, hold, clock slew, DRC and LVS now pass (setup +0.260 ns at
-the slow corner, where R6 read -0.321 ns). The verdict is SIGNOFF FAIL:
-28 checks pass, among them DRC (0 results), LVS (10 of 10), equiv, rtl,
-gatesim, IR drop, power and mutants, and electrical fails, because three
-bank data outputs carry 68 to 72 fF against the banks' 64 fF. Of the
-project's checks, the scan shift, the four-state simulation, the floorplan
-check (containment open in `signoff/pending`) and the views pass. The clock
-report fails on two bank leads, at 1.021 and 1.012 ns slow against at most
-1.00 ns. Fixes for both, a buffer beside each bank output whose loads lie
-far away and a lead tuning that weighs the window's edges, are committed
-after W2 and have not been through a whole run yet (`runs/route.rst`, W2).
+on commit 770689d, at 12 threads: synthesis to GDS, then `signoff run
+signoff/xcvr.toml` in both modes at three corners, the project's own
+checks and the hand-off. The verdict is SIGNOFF OPEN: 29 checks pass,
+among them setup (+0.100 ns at the slow corner), hold, clock slew, DRC
+(0 results), LVS (10 of 10), equiv, rtl, gatesim, IR drop, power and
+mutants, and electrical is open on two pins, each within 2% of its limit
+(a bank input's slew at 0.605 ns against 0.595 ns, and a `buf_1` at
+301.6 fF against 300 fF). Of the project's checks, the scan shift, the
+four-state simulation, the floorplan check (containment open in
+`signoff/pending`) and the hand-off pass. The clock report fails on three
+bank leads at 1.001 to 1.005 ns slow against at most 1.00 ns. The fix for
+the two electrical misses (slew and capacitance repaired 20% inside the
+limits after routing) is committed after W4 and has not been through a
+whole run (`runs/route.rst`, W4).
 
-![Placed design by unit, run W2 (`make place-units`)](runs/xcvr_place_units.png)
+![Placed design by unit, run W4 (`make place-units`)](runs/xcvr_place_units.png)
 
 ## Targets
 
 Figures come from the runs named in the last column, whose records are in
 `runs/` (`runs/runs.rst` has the table, `runs/route.rst` the routed runs,
-`runs/signoff.csv` W2's recorded figures). W2 ran the RTL of this commit
+`runs/signoff.csv` W4's recorded figures). W4 ran the RTL of this commit
 with the `GUARD` define off, whose netlist is byte-identical.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | +0.260 ns at the slow corner, +2.41 typical, +2.77 fast; shift mode +3.71; the flow's own final figure on the same database +0.26 ns | W2 |
-| hold, both corners | 50 ps uncertainty | met at every corner in both modes: worst +0.118 ns slow, +0.101 typical, +0.055 fast | W2 |
-| slew, capacitance, fanout | Liberty's limits | slew and fanout met; 3 bank outputs over their 64 fF at the slow corner (worst 71.7 and 67.7 fF), one of them at the typical corner (64.6 fF) | W2 |
-| clock-pin slew | at most 150 ps at the typical corner | met (`clocks` 16 of 16) | W2 |
+| core clock, setup | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | +0.100 ns at the slow corner, +2.48 typical, +2.82 fast; shift mode +3.72; the flow's own final figure on the same database +0.10 ns | W4 |
+| hold, both corners | 50 ps uncertainty | met at every corner in both modes: worst +0.139 ns slow, +0.120 typical, +0.043 fast | W4 |
+| slew, capacitance, fanout | Liberty's limits | fanout met; at the slow corner one bank input at 0.605 ns slew (0.595 allowed) and one `buf_1` at 301.6 fF (300 allowed); the bank outputs' capacitance misses of W2 are gone | W4 |
+| clock-pin slew | at most 150 ps at the typical corner | met (`clocks` 16 of 16) | W4 |
 | throughput | at most 96 cycles a symbol, at least 5.696 Mb/s | 96.00 cycles a symbol, 5.730 Mb/s | bench `workload` |
 | error loop | at most 6 cycles | 6 cycles, from the last echo product to the first updated coefficient, asserted in every echo lane and feedback bank; a feedback bank one cycle late fails it | bench `loop`, sign-off `faults` |
 | latency | 2 transmit, 36 receive symbol periods | exactly 2 and 36, checked on every symbol | bench `latency`, `workload`, `retrain` |
-| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | 1.719 ns on sign-off's slow-corner parasitics, from the echo error copy's `error_q[11]` to lane 0's `error_q[6]` | W2 (`make clock-report` on sign-off's slow-corner parasitics) |
-| size | about 32,000 cells, 6 to 10 lanes | 89,290 logic cells at 6 lanes, 2.8 times the estimate | W2 (`size`) |
-| outline | about 2:1, 52% starting utilization, die at most 3,690,000 um2 | 2,506.56 x 1,387.26 um core (1.81:1), die 3,562,524 um2, 53.7% starting utilization | W2 (`make check-floorplan`, sign-off `goals`) |
+| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | 1.833 ns on sign-off's slow-corner parasitics, from the echo error copy's `error_q[11]` to lane 0's `error_q[5]` | W4 (`make clock-report` on sign-off's slow-corner parasitics) |
+| size | about 32,000 cells, 6 to 10 lanes | 89,290 logic cells at 6 lanes, 2.8 times the estimate | W4 (`size`) |
+| outline | about 2:1, 52% starting utilization, die at most 3,690,000 um2 | 2,506.56 x 1,387.26 um core (1.81:1), die 3,562,524 um2, 53.7% starting utilization | W4 (`make check-floorplan`, sign-off `goals`) |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | sign-off `routing`, `grid` |
-| static IR drop | 3% a rail | 0.085% on VDD (1.02 mV) at 147.8 mW on the workload, fed over every TopMetal1 pin shape | W2 |
-| DRC, LVS | clean | clean: KLayout deck 0 results, LVS 10 of 10, router check clean, antenna clean | W2 |
-| modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through (4,812 cycles at 40 ns) | W2 |
+| static IR drop | 3% a rail | 0.082% (0.99 mV) at 147.9 mW on the workload, fed over every TopMetal1 pin shape | W4 |
+| DRC, LVS | clean | clean: KLayout deck 0 results, LVS 10 of 10, router check clean, antenna clean | W4 |
+| modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through (4,812 cycles at 40 ns) | W4 |
 
 ## What is closed and what is open
 
