@@ -119,6 +119,51 @@ $(BUILD)/final.odb: $(BUILD)/final.stamp
 	  openroad -gui -no_init -no_splash flow/layout_image.tcl > $(BUILD)/final_image.log 2>&1
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 
+# impulse-noise guard revision
+# A metal-only ECO of the base's final database: the guard's logic goes onto
+# the spare cells, only the nets that it touches are routed again, and the
+# flow's final report and GDS then run on the result as FLOW_VARIANT guard.
+GUARD := build/xcvr_guard
+GUARD_DESIGN := designs/xcvr_guard.json
+GUARD_WORK := $(CURDIR)/$(GUARD)/orfs
+GUARD_RESULTS := $(GUARD_WORK)/results/ihp-sg13g2/xcvr/guard
+GUARD_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(GUARD_WORK) FLOW_VARIANT=guard NUM_CORES=$(NUM_CORES)
+GUARD_RTL := $(GUARD_DESIGN) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GUARD_DESIGN)"))["files"]))')
+GUARD_INPUTS := $(BUILD)/final.odb $(BUILD)/final.sdc $(GUARD)/synth.v $(SETTINGS) flow/final_report.tcl \
+  eco/guard.tcl eco/patch_synth.py eco/guard_patch.sv eco/guard_copy_site.sv eco/guard_relay.sv \
+  eco/guard_register_site.sv rtl/xcvr_pkg.sv
+
+.PHONY: guard guard-synth guard-count
+guard: $(GUARD)/final.odb
+guard-synth: $(GUARD)/synth.v
+
+$(GUARD)/synth.stamp: $(GUARD_RTL) flow/synth.tcl FORCE
+	$(call hash_inputs,yosys -V)
+$(GUARD)/final.stamp: $(GUARD_INPUTS) FORCE
+	$(call hash_inputs,openroad -version; yosys -V)
+
+$(GUARD)/synth.v: $(GUARD)/synth.stamp
+	DESIGN_JSON=$(GUARD_DESIGN) SYNTH_DIR=$(GUARD) yosys -c flow/synth.tcl > $(GUARD)/synth.log 2>&1 \
+	  || { tail -20 $(GUARD)/synth.log; exit 1; }
+
+$(GUARD)/final.odb: $(GUARD)/final.stamp
+	mkdir -p $(GUARD_RESULTS)
+	GUARD_BASE_DB=$(BUILD)/final.odb GUARD_WORK_DIR=$(GUARD)/eco GUARD_RESULT_DB=$(GUARD_RESULTS)/6_1_fill.odb \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/guard.tcl > $(GUARD)/eco.log 2>&1 \
+	  || { tail -20 $(GUARD)/eco.log; exit 1; }
+	cp $(BUILD)/final.sdc $(GUARD_RESULTS)/6_1_fill.sdc
+	$(GUARD_ORFS) do-6_report do-gds
+	cp $(GUARD_RESULTS)/6_final.gds $(GUARD)/final.gds
+	cp $(GUARD_RESULTS)/6_final.v $(GUARD)/final.v
+	cp $(GUARD_RESULTS)/6_final.sdc $(GUARD)/final.sdc
+	cp $(GUARD_RESULTS)/6_final.spef $(GUARD)/final.spef
+	cp $(GUARD_RESULTS)/6_final.odb $(GUARD)/final.odb
+
+# cells that the ECO added, removed or moved, against the bar of 250
+guard-count:
+	openroad -python -no_splash scripts/eco_count.py $(BUILD)/final.odb $(GUARD)/final.odb
+
 # hand-off views
 # The abstract and one Liberty view a corner, each view in an openroad session
 # with only its corner's libraries loaded. Give sign-off's extracted parasitics
