@@ -124,9 +124,17 @@ module four_state_tb;
     apb_access(1'b1, 16'h0004, 32'd2);
     repeat (60 * 97) @(posedge clk);
     apb_access(1'b1, 16'h0004, 32'd3);
+`ifdef GUARD
+    // guard on in data mode, as firmware sets it
+    apb_access(1'b1, 16'h0010, 32'd2);
+`endif
     repeat (80 * 97) @(posedge clk);
     apb_access(1'b0, 16'h1000, 32'd0);
     apb_access(1'b0, 16'h0008, 32'd0);
+`ifdef GUARD
+    apb_access(1'b0, 16'h0010, 32'd0);
+    apb_access(1'b1, 16'h0008, 32'h40);
+`endif
 
     if (unknowns == 0)
       $display("FOUR-STATE PASS: no unknown control output over 200 frames");
