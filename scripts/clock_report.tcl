@@ -9,7 +9,8 @@ set banks $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # targets
 set bank_lead_slow {0.90 1.00}
 set bank_lead_fast 0.45
-set stage5_reserve 1.5
+# The guard revision spends the base's stage-5 reserve, and gives 0 here.
+set stage5_reserve [expr {[info exists ::env(CLOCK_STAGE5_RESERVE)] ? $::env(CLOCK_STAGE5_RESERVE) : 1.5}]
 set port_groups {fe_ clk fr_ clk apb_ pclk}
 
 proc fail {message} {
@@ -175,13 +176,18 @@ if {[catch {
   set stage5_slack [get_property $stage5 slack]
   puts [format "stage 5 slow worst slack %.3f ns, from %s to %s" $stage5_slack \
     [get_full_name [get_property $stage5 startpoint]] [get_full_name [get_property $stage5 endpoint]]]
+  set guard [stage5_guard_path -corner slow]
+  if {$guard ne ""} {
+    puts [format "stage 5 slow worst slack from the guard decision %.3f ns, from %s to %s" [get_property $guard slack] \
+      [get_full_name [get_property $guard startpoint]] [get_full_name [get_property $guard endpoint]]]
+  }
 
   set failures {}
   if {$misses} {
     lappend failures "$misses of $count bank leads outside the window"
   }
   if {$stage5_slack < $stage5_reserve} {
-    lappend failures [format "stage 5 keeps %.3f ns, under %.1f ns" $stage5_slack $stage5_reserve]
+    lappend failures [format "stage 5 keeps %.3f ns, under %.2f ns" $stage5_slack $stage5_reserve]
   }
   if {[llength $failures]} {
     fail [join $failures "; "]
