@@ -7,6 +7,7 @@ database="${1:-build/xcvr/final.odb}"
 out="${SCAN_SHIFT_DIR:-build/scan_shift}"
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 bench=tests/scan_shift_tb.sv
+jobs="${SCAN_SHIFT_JOBS:-4}"
 started=$SECONDS
 
 fail() {
@@ -42,7 +43,7 @@ mkdir -p "$out"
 
 # chains and netlist
 SCAN_DB="$database" SCAN_DIR="$out" timeout 600 \
-  openroad -no_init -no_splash -threads 4 -exit scripts/scan_chains.tcl 2>&1 | tee "$out/chains.log"
+  openroad -no_init -no_splash -threads "$jobs" -exit scripts/scan_chains.tcl 2>&1 | tee "$out/chains.log"
 status=${PIPESTATUS[0]}
 if [ "$status" -eq 124 ]; then
   fail "chain trace timed out after 600 s"
@@ -55,7 +56,7 @@ fi
 run_step "cell models" 120 "$out/models.log" \
   python3 scripts/liberty_models.py "$liberty" "$out/xcvr.v" "$out/cells.v"
 run_step "Verilator build" 1200 "$out/verilator.log" \
-  verilator --binary --timing -j 4 --top-module scan_shift_tb -Mdir "$out/obj" \
+  verilator --binary --timing -j "$jobs" --top-module scan_shift_tb -Mdir "$out/obj" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
   "$out/cells.v" "$out/macros.v" "$out/xcvr.v" "$bench"
 
