@@ -10,8 +10,8 @@ gds = "build/xcvr_guard/final.gds"
 
 [frozen]
 start = "build/xcvr/final.odb"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the guard is a late change on the signed-off base: floorplan, macros, pins, clock tree and grid stay as they are, and the guard's cells are spares placed with the base"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the guard is a metal-only change on the signed-off base: eco/guard.tcl rewires spare cells that were placed, clocked and stitched with the base, and leaves the tie cells that it frees in place, so every cell, fill cell and clock-tree cell keeps its place, and pins and outline stay as they are"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -114,3 +114,11 @@ reason = "scan replacement and stitching run after synthesis, in the floorplan a
 [[fault]]
 patch = "tests/cases/late_feedback_bank.patch"
 fails = "bench"
+
+# the ECO's own cell count against a copy of its database with 300 cells moved
+[[fault]]
+name = "eco_moved_cells"
+build = "openroad -no_init -no_splash -exit tests/eco_moved_cells.tcl"
+command = "make guard-count"
+says = "ECO COUNT FAIL"
+needs = ["build/xcvr/final.odb", "build/xcvr_guard/final.odb"]
