@@ -530,6 +530,10 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# The touched nets are routed from Metal4 up. Routed from Metal1, ten of
+# them broke the antenna rule on long Metal3 runs, and a diode would need
+# room that the fill holds.
+set_routing_layers -signal Metal4-Metal5
 global_route -end_incremental
 step "global routes of the touched nets"
 
