@@ -13,6 +13,7 @@ proc step {message} {
 }
 
 read_db $base_db
+set db [ord::get_db]
 set block [ord::get_db_block]
 source $repo/flow/fastroute.tcl
 step "read $base_db"
@@ -114,6 +115,21 @@ proc buffer_tree {net} {
   return $tree
 }
 
+proc span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [location [$iterm getInst]] px py
+    lappend xs $px
+    lappend ys $py
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys]}]
+}
+
 proc distance {net x y} {
   set best ""
   foreach iterm [$net getITerms] {
@@ -126,9 +142,11 @@ proc distance {net x y} {
   return $best
 }
 
-# The net of the signal's buffer tree nearest to x y that has room for
-# count more loads, or else an inverter's output from that tree, as
-# {net inverted}. Loads that the patch has already claimed count too.
+# The net of the signal's buffer tree that has room for count more loads
+# and is nearest to x y, counting its own span too, or else an inverter's
+# output from that tree, as {net inverted}. A tapped net is routed again
+# whole, so a short one near the site costs least, and long ones risk the
+# antenna rule. Loads that the patch has already claimed count too.
 set claimed {}
 proc tap {net x y count} {
   set best {}
@@ -148,7 +166,7 @@ proc tap {net x y count} {
         if {$used + ($inverted ? 1 : $count) > 8} {
           continue
         }
-        set d [distance $option $x $y]
+        set d [expr {[distance $option $x $y] + [span $option]}]
         if {![llength $best] || $d < [lindex $best 2]} {
           set best [list $option $inverted $d]
         }
@@ -351,14 +369,16 @@ foreach sequential {1 0} {
   }
 }
 
-# nets of the patch
-# A flop's Q keeps the net that takes it along its scan chain. Spliced
-# outputs take the base net over, and their drivers move to a new one.
-set touched {}
-set patch_nets {}
+# edits, planned first
+# Each edit is kept as {kind iterm net} and made later in one of two routing
+# rounds, so that the long nets can be routed on their own.
+set edits {}
 
-proc touch {net} {
-  dict set ::touched [$net getId] $net
+proc plan {kind iterm {net ""}} {
+  if {$kind eq "free"} {
+    set net [$iterm getNet]
+  }
+  lappend ::edits [list $kind $iterm $net]
 }
 
 proc new_net {name} {
@@ -369,6 +389,10 @@ proc new_net {name} {
   return $net
 }
 
+# nets of the patch
+# A flop's Q keeps the net that takes it along its scan chain. Spliced
+# outputs take the base net over, and their drivers move to a new one.
+set patch_nets {}
 foreach cell $patch_cells {
   lassign $cell site name master pins
   if {[string match *dfrbpq* $master]} {
@@ -377,24 +401,18 @@ foreach cell $patch_cells {
 }
 dict for {port target} $splices {
   if {[string match register_read_out* $port]} {
-    set old [pin_net $target D]
     set iterm [$target findITerm D]
-    $iterm disconnect
     set net [new_net $port]
-    $iterm connect $net
+    dict set patch_nets [string map {_out _in} $port] [$iterm getNet]
     dict set patch_nets $port $net
-    dict set patch_nets [string map {_out _in} $port] $old
-    touch $old
   } else {
     set iterm [driver $target]
-    $iterm disconnect
     set net [new_net [string map {scaled scaled_in} $port]]
-    $iterm connect $net
-    dict set patch_nets $port $target
     dict set patch_nets [string map {scaled scaled_in} $port] $net
-    touch $target
+    dict set patch_nets $port $target
   }
-  touch $net
+  plan disconnect $iterm [$iterm getNet]
+  plan connect $iterm $net
 }
 
 # loads of each patch net, for the taps
@@ -419,24 +437,16 @@ proc invert_at {site source name} {
     set net [new_net $name]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
-        free_input $iterm
-        $iterm connect $source
+        plan free $iterm
+        plan connect $iterm $source
       } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $net
+        plan connect $iterm $net
       }
     }
     puts "guard: $name inverted again by [$inst getName]"
     return $net
   }
   error "guard: no spare left at $site to invert $name"
-}
-
-proc free_input {iterm} {
-  set tie [$iterm getNet]
-  $iterm disconnect
-  if {$tie ne "NULL" && [llength [$tie getITerms]] <= 1} {
-    odb::dbNet_destroy $tie
-  }
 }
 
 dict for {name source} $sources {
@@ -452,7 +462,6 @@ dict for {name source} $sources {
     set net [invert_at [lindex $users 0 0] $net $name]
   }
   dict set patch_nets $name $net
-  touch $net
 }
 
 # spares rewired
@@ -485,7 +494,6 @@ foreach cell $patch_cells {
       continue
     }
     if {$pin eq "Q"} {
-      touch [$iterm getNet]
       continue
     }
     if {$pin eq "RESET_B"} {
@@ -501,17 +509,159 @@ foreach cell $patch_cells {
       set net [dict get $patch_nets $net_name]
     }
     if {[$iterm isInputSignal]} {
-      free_input $iterm
+      plan free $iterm
     } elseif {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
+      plan disconnect $iterm [$iterm getNet]
     }
-    $iterm connect $net
-    touch $net
+    plan connect $iterm $net
   }
 }
 dict for {key count} $used {
   puts "guard: $key $count"
 }
+
+# register names
+# Equivalence and the RTL comparison pair registers by instance or output
+# net name. The spare flops keep their own names, so their outputs take the
+# names that the guard revision's synthesis gives the same registers.
+set register_names {
+  echo_error/guarded u_receive.u_hub.u_echo_error.u_guard.guarded
+  impulse u_receive.u_hub.u_echo_error.u_guard.impulse
+  feedback_error/guarded u_receive.u_hub.u_feedback_error.u_guard.guarded
+  register_file/impulse_status u_access.status[6]
+  register_file/guard_select u_access.register_select[8]
+  threshold[0] u_access.guard_threshold[0]
+  threshold[1] u_access.guard_threshold[1]
+  threshold[2] u_access.guard_threshold[2]
+  threshold[3] u_access.guard_threshold[3]
+  threshold[4] u_access.guard_threshold[4]
+  threshold[5] u_access.guard_threshold[5]
+}
+set handle [open $::env(GUARD_NETLIST)]
+set netlist [read $handle]
+close $handle
+foreach cell $patch_cells {
+  lassign $cell site name master pins
+  if {![string match *dfrbpq* $master]} {
+    continue
+  }
+  set register [dict get $register_names [dict get $pins Q]]
+  set pattern "\\\\[string map {[ {\[} ] {\]} . {\.}} $register]\\\$\\S* +\\((\[^;\]*)\\);"
+  if {![regexp -- $pattern $netlist -> body] || ![regexp {\.Q\(\\?(\S+) ?\)} $body -> output]} {
+    error "guard: no register $register in $::env(GUARD_NETLIST)"
+  }
+  set output [string map {[ {\[} ] {\]}} $output]
+  set inst [dict get $bound $name]
+  if {[$block findNet $output] ne "NULL"} {
+    error "guard: the base already has a net $output"
+  }
+  [[$inst findITerm Q] getNet] rename $output
+  puts "guard: $register on [$inst getName], output $output"
+}
+
+# long nets
+# A net whose pins will span more than 150 um is routed from Metal4 up.
+# Routed from Metal1, ten such nets broke the antenna rule on long Metal3
+# runs, and a diode would need room that the fill holds. Routing every
+# touched net from Metal4 up crowded the via stacks beside their pins
+# instead (2,084 router violations, still 1,489 after three passes).
+set pins_after {}
+foreach edit $edits {
+  lassign $edit kind iterm net
+  set id [$net getId]
+  if {![dict exists $pins_after $id]} {
+    dict set pins_after $id {}
+    foreach other [$net getITerms] {
+      dict set pins_after $id [$other getId] $other
+    }
+  }
+  if {$kind eq "connect"} {
+    dict set pins_after $id [$iterm getId] $iterm
+  } else {
+    dict unset pins_after $id [$iterm getId]
+  }
+}
+set long {}
+set long_span [ord::microns_to_dbu 150.0]
+dict for {id pins} $pins_after {
+  set xs {}
+  set ys {}
+  foreach iterm [dict values $pins] {
+    lassign [location [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $long_span} {
+    dict set long $id 1
+  }
+}
+
+# An edit of a pin goes to the first round when it connects the pin to a
+# long net or takes it off one, and so does the pin's disconnection ahead of
+# its connection to a long net.
+set first {}
+set count [llength $edits]
+for {set index 0} {$index < $count} {incr index} {
+  lassign [lindex $edits $index] kind iterm net
+  if {[dict exists $long [$net getId]]} {
+    dict set first $index 1
+    if {$kind eq "connect"} {
+      for {set earlier [expr {$index - 1}]} {$earlier >= 0} {incr earlier -1} {
+        if {[lindex $edits $earlier 1] eq $iterm} {
+          dict set first $earlier 1
+        }
+      }
+    }
+  }
+}
+
+# Every net that an edit reaches is routed again, tie nets left empty are
+# removed, and their tie cells stay in place unconnected.
+set touched {}
+proc apply_edits {round} {
+  set count [llength $::edits]
+  for {set index 0} {$index < $count} {incr index} {
+    if {[dict exists $::first $index] != ($round == 1)} {
+      continue
+    }
+    lassign [lindex $::edits $index] kind iterm net
+    if {$kind eq "connect"} {
+      $iterm connect $net
+      dict set ::touched [$net getId] $net
+    } else {
+      $iterm disconnect
+      if {$kind eq "free" && [llength [$net getITerms]] <= 1} {
+        dict unset ::touched [$net getId]
+        odb::dbNet_destroy $net
+      } else {
+        dict set ::touched [$net getId] $net
+      }
+    }
+  }
+}
+
+proc destroy_wires {} {
+  foreach net [dict values $::touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# routing, long nets first
+set_routing_layers -signal Metal4-Metal5
+apply_edits 1
+destroy_wires
+global_route -end_incremental
+step "[dict size $long] long nets routed globally from Metal4"
+
+global_route -start_incremental
+source $repo/flow/fastroute.tcl
+apply_edits 2
+destroy_wires
+global_route -end_incremental
+step "[llength $patch_cells] spares bound, [dict size $touched] nets touched and routed globally"
 
 # Every touched net must stay within the kit's fanout of 8.
 foreach net [dict values $touched] {
@@ -522,20 +672,6 @@ foreach net [dict values $touched] {
     error "guard: [$net getName] has no driver after the patch"
   }
 }
-step "[llength $patch_cells] spares bound, [dict size $touched] nets touched"
-
-# routing of the touched nets
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-# The touched nets are routed from Metal4 up. Routed from Metal1, ten of
-# them broke the antenna rule on long Metal3 runs, and a diode would need
-# room that the fill holds.
-set_routing_layers -signal Metal4-Metal5
-global_route -end_incremental
-step "global routes of the touched nets"
 
 detailed_route -output_drc $work_dir/route_drc.rpt -output_maze $work_dir/maze.log -verbose 1
 step "detailed routing"
@@ -553,10 +689,11 @@ if {$unrouted} {
 if {[file size $work_dir/route_drc.rpt] > 0} {
   error "guard: detailed routing left violations, see $work_dir/route_drc.rpt"
 }
-set antennas [check_antennas -report_file $work_dir/antennas.log]
-if {$antennas} {
-  error "guard: $antennas nets break the antenna rule, see $work_dir/antennas.log"
-}
+
+# A copy of the routed database before any diode, to restart the antenna
+# rounds from.
+write_db $work_dir/routed.odb
+source $repo/eco/antenna_diodes.tcl
 
 write_db $result_db
 set handle [open $work_dir/touched_nets.txt w]

@@ -25,6 +25,7 @@ module guard_copy_site #(
   logic        sign_high_n;
   logic        sign_low_n;
   logic [10:0] magnitude;
+  logic [5:0]  threshold;
   logic        load;
   logic        guard_next;
 
@@ -40,8 +41,9 @@ module guard_copy_site #(
 
   assign magnitude[10:6] = error_next[14:10] ^ {5{~sign_high_n}};
   assign magnitude[5:0] = error_next[9:4] ^ {6{~sign_low_n}};
+  assign threshold = ~threshold_n;
   assign load = after_go == 4'd10;
-  assign guard_next = !enabled_n && magnitude > 11'(~threshold_n);
+  assign guard_next = !enabled_n && magnitude > 11'(threshold);
 
   // decision, held for the frame
   logic guarded;

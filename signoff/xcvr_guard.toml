@@ -10,8 +10,8 @@ gds = "build/xcvr_guard/final.gds"
 
 [frozen]
 start = "build/xcvr/final.odb"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the guard is a metal-only change on the signed-off base: eco/guard.tcl rewires spare cells that were placed, clocked and stitched with the base, and leaves the tie cells that it frees in place, so every cell, fill cell and clock-tree cell keeps its place, and pins and outline stay as they are"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the guard is a late change on the signed-off base: eco/guard.tcl rewires spare cells that were placed, clocked and stitched with the base and leaves the tie cells that it frees in place, so no cell of the base moves, and pins and outline stay as they are; only fill gives way, to an antenna diode beside a gate of a rerouted net, so base_layers is not kept"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
