@@ -1,5 +1,6 @@
 # Cells added, removed and moved by an ECO, against the specification's bar of 250
 # Run as: openroad -python scripts/eco_count.py BASE.odb ECO.odb
+import os
 import sys
 
 import odb
@@ -9,8 +10,8 @@ LIMIT = 250
 
 def cells(path):
     db = odb.dbDatabase.create()
-    if odb.read_db(db, path) is None:
-        sys.exit(f"ECO COUNT FAIL: cannot read {path}")
+    if not os.path.exists(path) or odb.read_db(db, path) is None:
+        return None
     table = {}
     for inst in db.getChip().getBlock().getInsts():
         connections = tuple(sorted((iterm.getMTerm().getName(), iterm.getNet().getName())
@@ -22,10 +23,15 @@ def cells(path):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: openroad -python scripts/eco_count.py BASE.odb ECO.odb")
+        print("usage: openroad -python scripts/eco_count.py BASE.odb ECO.odb")
+        return 2
     base_path, eco_path = sys.argv[1:]
     base = cells(base_path)
     eco = cells(eco_path)
+    for path, table in ((base_path, base), (eco_path, eco)):
+        if table is None:
+            print(f"ECO COUNT FAIL: cannot read {path}")
+            return 1
 
     added = sorted(set(eco) - set(base))
     removed = sorted(set(base) - set(eco))
@@ -48,8 +54,13 @@ def main():
           f"{len(rewired) - len(spares) - len(ties)} other cells")
     if total > LIMIT:
         print(f"ECO COUNT FAIL: {total} cells added, removed, moved or resized, over {LIMIT}")
-        sys.exit(1)
+        return 1
     print(f"ECO COUNT PASS: {total} cells added, removed, moved or resized, at most {LIMIT}")
+    return 0
 
 
-main()
+# openroad -python prints a traceback for SystemExit, so the status is set
+# by os._exit once the report is out.
+status = main()
+sys.stdout.flush()
+os._exit(status)
