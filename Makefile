@@ -173,7 +173,7 @@ guard-count:
 views: $(BUILD)/xcvr.lef $(BUILD)/xcvr_slow.lib $(BUILD)/xcvr_typ.lib $(BUILD)/xcvr_fast.lib
 	python3 scripts/check_views.py $(BUILD)
 
-$(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
+$(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.sdc: $(BUILD)/final.odb ;
 
 VIEW_INPUTS := $(BUILD)/final.odb $(if $(and $(SLOW_SPEF),$(TYP_SPEF),$(FAST_SPEF)),,$(BUILD)/final.spef) \
   $(SLOW_SPEF) $(TYP_SPEF) $(FAST_SPEF) flow/xcvr.sdc flow/views.tcl flow/abstract.tcl
