@@ -64,59 +64,68 @@ clock tree with early bank clocks, routing with repair rounds on the
 extracted wires, GDS, the hand-off views and `make signoff` from an empty
 build folder.
 
-What C1 and W2 changed (`runs/route.rst`):
+What the closure runs C1 to W4 changed (`runs/route.rst`):
 - The flow times the slow and fast corners on the wire RC that sign-off
-  uses, its extraction scaled by 1.12 and 0.88, from placement on. R6's
-  repair had read nominal extraction. C1, which scaled only the extraction
-  after routing, found -1.13 ns there against +0.01 ns at global routing;
-  W2 found -0.08 ns, and its final figure equals sign-off's to 1 ps.
+  uses, its extraction scaled by 1.12 and 0.88, from placement on. C1,
+  which scaled only the extraction after routing, found -1.13 ns there;
+  W2 and W4 found -0.08 and -0.06 ns, and their final figures equal
+  sign-off's to 1 ps.
 - The repair after routing repeats on a new extraction while anything
-  misses, three rounds at most.
+  misses, three rounds at most, and swaps no pins: in W3 a pin swap read
+  +0.08 ns and the next extraction -0.07 ns twice, while W4's sizing of
+  the same path held +0.10 ns.
+- Bank outputs with loads over 150 um away drive a buffer beside the pin:
+  W2's three capacitance misses at the bank outputs are gone in W4.
 - Registers that the tree builder hung on branch nets go under leaf
-  buffers, and clock nets over a fanout of 8 are split. The two 166 ps
-  clock pins and the two `pclk` buffers at a fanout of 16 of R6 are gone.
-- Bank-chain repeaters are `buf_8` every 500 um. Lanes 3 and 5, at the top
-  corners, reach the window (R6: 0.78 ns).
+  buffers, and clock nets over a fanout of 8 are split (R6's 166 ps clock
+  pins and `pclk` fanout of 16 are gone).
+- Bank-chain repeaters are `buf_8` every 500 um, and the lead tuning
+  charges any lead outside the window. The clock report prints each
+  bank's own input and read slack at both corners.
 - The error-loop assertions of the echo lanes and the feedback banks
-  measure the same interval, the specification's (design review L1), and
-  sign-off plants a feedback bank one cycle late as a project fault.
+  measure the same interval (design review L1), and sign-off plants a
+  feedback bank one cycle late as a project fault.
 - The model's case of data mode entered 1,000 frames before the far end is
-  explained: one sample clipped 52 levels over full scale during the far
-  end's marker, with the line's echo 18.6 dB above the far end, outside the
-  front-end range (precision study, Data mode ahead of the far end).
-- Mutants: three more survivors are caught by new bench checks and two are
-  proved equivalent (`runs/mutants.rst`).
+  explained by one sample clipped during the far end's marker (precision
+  study, Data mode ahead of the far end).
+- `make signoff` ends with the base revision's hand-off folder, its
+  manifest and its check (`runs/handoff_base.txt`).
 
-Open, each with its figure in `signoff/pending` or in W2's record:
-- Electrical: three bank data outputs at 68 to 72 fF against 64 fF at the
-  slow corner (W2). Commit d721abe buffers every bank output whose farthest
-  load lies over 150 um from its pin (50 of 704 on W2's tree database); it
-  has not been through a whole run.
-- Bank clock leads: 9 of 11 inside the window in W2; the decoder's bank reads 1.021 ns and feedback bank 1's 1.012 ns slow, against at most 1.00 ns (`make clock-report` on sign-off's parasitics; `bank_clock_leads`). Commit 54499d0 makes the lead tuning weigh the
-  window's edges; it has not been through a whole run.
+Open, each with its figure in `signoff/pending` or in W4's record:
+- Electrical (W4): one bank input at 0.605 ns slew against 0.595 ns and
+  one `buf_1` at 301.6 fF against 300 fF, at the slow corner. Commit
+  cfc953e repairs slew and capacitance 20% inside the limits after
+  routing; it has not been through a whole run.
+- Bank clock leads (W4): 8 of 11 inside the window; the decoder's bank,
+  feedback bank 1 and precoder bank 1 read 1.003, 1.005 and 1.001 ns slow
+  against at most 1.00 ns. The tuning leaves them on the window's edge.
+  Each keeps at least 3.6 ns of input setup, 0.13 ns of input hold and
+  1.2 ns of read hold there, so the next step is each bank's own window
+  from that slack, in the plan and the design review.
 - Unit containment: named cells of lanes 0, 1, 2 and 4 (37, 11, 10 and 2 in
-  W2) still sit across a
-  back-to-back bank pair from their own channel (`unit_containment`). Three
-  attempts with regions gave no placement (placement runs, Unit
-  containment): the global placer of this OpenROAD build treats every region
-  as exclusive and charges each one with all the blockage area, and the
-  detailed placer with the regions did not finish.
+  W4) still sit across a back-to-back bank pair from their own channel.
+  Three attempts with regions gave no placement (placement runs, Unit
+  containment).
 - The rtl check passes, with 41 of 31,818 compare points, all carry-save
   registers that synthesis merged, resting on random runs.
 - The synthesized core is 2.8 times the specification's estimate of
   32,000 cells (within the sign-off bound of 96,000).
 - The `gain_track` run drops the far-end gain by 0.1 dB, not the 1 dB of the
   design review's case (`doc/precision.rst`).
-- Mutants on the main bench alone give 24 of 30 and 8 of 20, under the bars
-  that bind at a release; the match bench brings them to 29 of 30 and 16 of
-  20. Five survivors change no output: two are proved equivalent, three are
-  argued (`runs/mutants.rst`).
-- The impulse-noise guard revision: its interface text (reviewed, findings
-  G1 to G8 in `doc/design_review.rst`), reference model and RTL (define
-  `GUARD`, `designs/xcvr_guard.json`) are in this commit; the base netlist
-  is byte-identical with the define off. Its bench runs, its sign-off
-  configuration, the ECO script and its sign-off are not done.
-- No top level has read the hand-off views yet (`doc/integration.rst`).
+- Mutants on the main bench alone give 80% of all and 40% of control
+  mutants in W4, under the bars that bind at a release (85% and 70%); the
+  comparison bench brings them to 29 of 30 and 16 of 20. Five survivors
+  change no output: two are proved equivalent, three are argued
+  (`runs/mutants.rst`).
+- The impulse-noise guard revision: interface (reviewed, G1 to G8), model,
+  RTL (define `GUARD`), bench (the guard checks in `+test=registers`, a
+  guard session of the comparison bench, mutants 29 of 30 and 16 of 20
+  with the comparison bench), its sign-off configuration
+  (`signoff/xcvr_guard.toml`) and the ECO script (`make guard`,
+  `eco/guard.tcl`, `runs/eco.rst` where present) are in this commit. The
+  ECO has run only on a copy of W2's database, not on a signed-off base,
+  and the guard revision has no sign-off run, hand-off or release yet.
+- Release 1.0 is not made: neither revision has a release run.
 
 ## RTL freeze
 
@@ -145,7 +154,10 @@ with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place-units` | a picture of the placed cells coloured by unit, with the regions and banks |
 | `tests/late_feedback_bank.sh` | the error-loop assertion against a copy of the RTL whose feedback banks run one cycle late (sign-off runs the same patch under `faults`) |
 | `DESIGN_JSON=designs/xcvr_guard.json SYNTH_DIR=build/xcvr_guard yosys -c flow/synth.tcl` | the guard revision's netlist |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/xcvr.toml` (with `SIGNOFF_ARGS=--record` to write `runs/signoff.csv`), the project's own checks and the hand-off views |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/xcvr.toml` (with `SIGNOFF_ARGS=--record` to write `runs/signoff.csv`), the project's own checks and the base hand-off |
+| `make handoff REVISION=base` or `guard` | one revision's hand-off folder in `build/handoff/` (GDS, LEF, a Liberty view and a SPEF a corner, netlist, both SDCs, pin table), its manifest and its check, from that revision's final database and sign-off report |
+| `make guard` | the guard revision: its synthesis, then `eco/guard.tcl` on the base's final database, the final report and GDS, into `build/xcvr_guard/` |
+| `make guard-count` | cells added, removed and moved by the ECO, against the bar of 250 |
 
 Each stage keeps its database under `build/xcvr/` and runs again only when
 the content of one of its inputs has changed. `build/` may be a link to a
@@ -165,3 +177,4 @@ cache folder.
 | `doc/` | the plan, the interface, integration notes, the design review and the precision study |
 | `runs/` | the run table, run records, report excerpts and layout pictures |
 | `designs/` | the design file of the guard revision |
+| `eco/` | the guard revision's ECO: its patch by spare site, the patch synthesis onto spare cell types and the binding and routing script |
