@@ -13,10 +13,12 @@ Figures on this page come from two runs. W2 is ``make signoff`` on commit
 electrical fails on three bank outputs). H1 is ``make handoff
 REVISION=base`` at commit 369daaf on W2's final database and sign-off
 parasitics, and its manifest and check output are kept as
-``runs/handoff_base.txt``. W2 is the last whole run. The base's final
-database comes from the closure run after it, and its hand-off replaces
-H1. Until then every base figure here is W2's. No guard database exists
-yet, so nothing below is measured on the guard revision.
+``runs/handoff_base.txt``. The whole run after it, W4 on commit 770689d
+(SIGNOFF OPEN, electrical open on two pins), ended with its own hand-off,
+whose manifest and check now stand in ``runs/handoff_base.txt`` in place
+of H1's. The figures on this page have not yet been renewed from W4 and
+remain W2's and H1's. No signed-off guard database exists yet, so nothing
+below is measured on the guard revision.
 
 Hand-off folder
 ---------------
