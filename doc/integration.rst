@@ -12,7 +12,7 @@ Figures on this page come from two runs. W2 is ``make signoff`` on commit
 29fb66e, whose sign-off verdict is SIGNOFF FAIL (28 checks pass,
 electrical fails on three bank outputs). H1 is ``make handoff
 REVISION=base`` at commit 369daaf on W2's final database and sign-off
-parasitics, and its manifest and check output are kept as
+parasitics, and its manifest and check output were kept as
 ``runs/handoff_base.txt``. The whole run after it, W4 on commit 770689d
 (SIGNOFF OPEN, electrical open on two pins), ended with its own hand-off,
 whose manifest and check now stand in ``runs/handoff_base.txt`` in place
