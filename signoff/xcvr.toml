@@ -53,7 +53,7 @@ output_ns = [0.0, 8.0]
 # frame-by-frame bit-exact comparison with the reference model
 [[extra_bench]]
 top = "xcvr_match_tb"
-files = ["tb/xcvr_match_tb.sv"]
+files = ["tb/xcvr_tb_pkg.sv", "tb/xcvr_match_tb.sv"]
 plusargs = ["+spacing=96", "+spacing=97", "+spacing=268"]
 
 # APB handshake between pclk and clk

@@ -61,7 +61,7 @@ output_ns = [0.0, 8.0]
 # session with the threshold at 0, and the guard session
 [[extra_bench]]
 top = "xcvr_match_tb"
-files = ["tb/xcvr_match_tb.sv"]
+files = ["tb/xcvr_tb_pkg.sv", "tb/xcvr_match_tb.sv"]
 defines = ["GUARD"]
 plusargs = ["+spacing=96", "+spacing=97", "+spacing=268",
             "+vectors=tests/cases/match_guard.hex +spacing=97", "+vectors=tests/cases/match_guard.hex +spacing=268"]

@@ -21,6 +21,10 @@ package xcvr_tb_pkg;
   localparam logic [31:0] TR_NOMINAL_RESET = 32'h0008_0000;
   localparam logic [31:0] TR_GAIN_RESET = 32'h0000_1410;
 
+  // frame timing at the pins
+  localparam int READY_CYCLE = 4;
+  localparam int VALID_CYCLE = 40;
+
   // STATUS bits
   localparam int RX_EARLY = 0;
   localparam int TX_EARLY = 1;
