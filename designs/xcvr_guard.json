@@ -79,17 +79,17 @@
     "seconds": 16,
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=resets,handshake",
       "+test=latency",
       "+test=loop",
       "+test=phase_sweep",
-      "+test=handshake",
       "+test=echo_startup",
       "+test=echo_modulo",
       "+test=retrain",
       "+test=gain_track",
       "+test=fifo_framer",
-      "+test=registers"
+      "+test=registers",
+      "+test=match"
     ]
   },
   "spec": "doc/interface.rst",

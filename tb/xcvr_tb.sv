@@ -8,9 +8,7 @@ module xcvr_tb;
   localparam int BANK_VITERBI = LANES + 4;
   localparam int RING = 256;
 
-  // frame timing at the pins
-  localparam int READY_CYCLE = 4;
-  localparam int VALID_CYCLE = 40;
+  // latencies in symbol periods
   localparam int RX_LATENCY = 36;
   localparam int TX_LATENCY = 2;
 
@@ -585,9 +583,16 @@ module xcvr_tb;
   // ---------------------------------------------------------------------
   // per-cycle process in the clk domain, a quarter period after the edge
 
+  // The model's scripts drive the pins themselves.
+  bit scripted = 1'b0;
+
   always @(posedge clk) begin
     #(clk_period / 4.0);
     cycle++;
+    if (!scripted) line_cycle();
+  end
+
+  function automatic void line_cycle();
     fe_rx_strobe = 1'b0;
     fe_tx_strobe = 1'b0;
     fe_rx_sample = 16'(random.next());
@@ -642,7 +647,7 @@ module xcvr_tb;
     previous_tx_sample = fe_tx_sample;
     if (fe_nco_step !== nco_last) nco_changes++;
     nco_last = fe_nco_step;
-  end
+  endfunction
 
   // ---------------------------------------------------------------------
   // APB master
@@ -2033,6 +2038,29 @@ module xcvr_tb;
     read_status(data);
   endtask
 
+  // ---------------------------------------------------------------------
+  // comparison with the reference model
+
+`include "model_match.svh"
+
+  // The model's sessions one after another, each from both resets. In the
+  // guard revision the guard session, with impulses and thresholds, takes
+  // the place of the base session at a constant 96 cycles a frame, which
+  // keeps the run within its time. Spacing 97 alternates 97 and 96.
+  task automatic run_match();
+    scripted = 1'b1;
+    watchdog_us = int'($realtime / 1000.0) + 20000;
+    play_script("tests/cases/match_session.hex", 97);
+    play_script("tests/cases/match_session.hex", 268);
+`ifdef GUARD
+    play_script("tests/cases/match_guard.hex", 97);
+    play_script("tests/cases/match_guard.hex", 268);
+`else
+    play_script("tests/cases/match_session.hex", 96);
+`endif
+    scripted = 1'b0;
+  endtask
+
 `ifdef GUARD
   // ---------------------------------------------------------------------
   // impulse-noise guard
@@ -2553,13 +2581,60 @@ module xcvr_tb;
   // ---------------------------------------------------------------------
   // main
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": run_workload();
+      "resets": run_resets();
+      "handshake": run_handshake();
+      "registers": run_registers();
+      "latency": run_latency();
+      "loop": run_loop();
+      "phase_sweep": run_phase_sweep();
+      "echo_startup": run_echo_startup();
+      "echo_modulo": run_echo_modulo();
+      "retrain": run_retrain();
+      "gain_track": run_gain_track();
+      "fifo_framer": run_fifo_framer();
+      "match": run_match();
+`ifdef GUARD
+      "guard": begin
+        power_up();
+        run_guard();
+      end
+`endif
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Between two tests of one run the line stops, the core is taken as
+  // unknown until the next test resets it, and the traffic starts again
+  // from the run's seed.
+  task automatic restart(input longint seed);
+    line_running = 1'b0;
+    wait_cycles(300);
+    checking = 1'b0;
+    core_in_reset = 1'b1;
+    forget_core();
+    random = new(word64'(seed));
+  endtask
+
   initial begin
     longint seed = 1;
+    string tests[$];
+    int from = 0;
     $timeformat(-9, 1, " ns", 0);
     print_all = $test$plusargs("all_errors");
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random = new(word64'(seed));
+
+    // tests named in one run, comma-separated
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+
     default_precoder();
     reset_transmit_model();
     for (int i = 0; i < RING; i++) begin
@@ -2580,32 +2655,16 @@ module xcvr_tb;
     far_end.set_phase(2);
     for (int i = 0; i < 12345; i++) far_end.lfsr = lfsr_step(far_end.lfsr);
 
-    case (test_name)
-      "workload": run_workload();
-      "resets": run_resets();
-      "handshake": run_handshake();
-      "registers": run_registers();
-      "latency": run_latency();
-      "loop": run_loop();
-      "phase_sweep": run_phase_sweep();
-      "echo_startup": run_echo_startup();
-      "echo_modulo": run_echo_modulo();
-      "retrain": run_retrain();
-      "gain_track": run_gain_track();
-      "fifo_framer": run_fifo_framer();
-`ifdef GUARD
-      "guard": begin
-        power_up();
-        run_guard();
-      end
-`endif
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[t]) begin
+      if (t > 0) restart(seed);
+      run_test(tests[t]);
+    end
     finish();
   end
 
+  // A test may move the limit as it starts.
   initial begin
-    #(real'(watchdog_us) * 1000.0);
+    while ($realtime < real'(watchdog_us) * 1000.0) #(1000.0);
     fail("watchdog: the run did not finish");
     finish();
   end
