@@ -153,8 +153,15 @@
     repeat (count) script_tick();
   endtask
 
-  // 96 on its own; 97 alternates 97 and 96, 268 alternates 268 and 269
+  // Cycles from each receive strobe to the next: 96 on its own; 97
+  // alternates 97 and 96, 268 alternates 268 and 269. MIXED_SPACING puts
+  // short frames back to back, and long frames of either parity between
+  // them, in 1,115 cycles for eight frames against 2,148 at 268 and 269.
+  localparam int MIXED_SPACING = 0;
+  localparam int MIXED_PATTERN[8] = '{96, 96, 97, 96, 268, 97, 96, 269};
+
   function automatic int script_frame_spacing(longint n);
+    if (script_spacing == MIXED_SPACING) return MIXED_PATTERN[n % 8];
     if (script_spacing == 97) return n % 2 == 0 ? 97 : 96;
     if (script_spacing == 268) return n % 2 == 0 ? 268 : 269;
     return script_spacing;
@@ -245,5 +252,6 @@
     script_wait(PAUSE_CYCLES);
     script_checking = 1'b0;
     script_watchdog = 0;
-    $display("%0d frames of %s at spacing %0d compared with the model", frames, name, spacing);
+    $display("%0d frames of %s at spacing %0s compared with the model", frames, name,
+             spacing == MIXED_SPACING ? "mixed" : $sformatf("%0d", spacing));
   endtask

@@ -2043,20 +2043,17 @@ module xcvr_tb;
 
 `include "model_match.svh"
 
-  // The model's sessions one after another, each from both resets. In the
-  // guard revision the guard session, with impulses and thresholds, takes
-  // the place of the base session at a constant 96 cycles a frame, which
-  // keeps the run within its time. Spacing 97 alternates 97 and 96.
+  // The model's sessions one after another, each from both resets: the
+  // base session at 96 and at the mixed spacing, which holds 96, 97, 268
+  // and 269 cycles a frame, and in the guard revision the guard session
+  // with its impulses and thresholds.
   task automatic run_match();
     scripted = 1'b1;
     watchdog_us = int'($realtime / 1000.0) + 20000;
-    play_script("tests/cases/match_session.hex", 97);
-    play_script("tests/cases/match_session.hex", 268);
-`ifdef GUARD
-    play_script("tests/cases/match_guard.hex", 97);
-    play_script("tests/cases/match_guard.hex", 268);
-`else
     play_script("tests/cases/match_session.hex", 96);
+    play_script("tests/cases/match_session.hex", MIXED_SPACING);
+`ifdef GUARD
+    play_script("tests/cases/match_guard.hex", MIXED_SPACING);
 `endif
     scripted = 1'b0;
   endtask
