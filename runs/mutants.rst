@@ -310,3 +310,98 @@ mutants, none of them in the guard.
 
 A release run of this draw would fail here as well: the main bench alone
 catches 24 of 30 (26 needed) and 11 of 20 (14 needed).
+
+Main bench alone
+----------------
+
+A release counts only the design file's own bench, ``xcvr_tb``, and not the
+comparison bench. On the draws above that left 24 of 30 and 8 of 20 in the
+base revision and 24 of 30 and 11 of 20 in the guard revision, against bars
+of 26 and 14. The missing mutants were the ones that only the frame-by-frame
+comparison with the model sees.
+
+The comparison now runs in the main bench too. Its script player and frame
+checks sit in ``tb/model_match.svh``, which both ``xcvr_match_tb`` and
+``xcvr_tb`` include, so each bench plays the model's script on its own
+``dut``. In ``xcvr_tb`` the run ``+test=match`` stops the bench's line model
+and plays the base session at 96 cycles a frame and at a mixed spacing, and
+in the guard revision the guard session at the mixed spacing as well. Every
+session starts from both resets. The mixed spacing repeats eight frames of
+96, 96, 97, 96, 268, 97, 96 and 269 cycles, so one session holds short
+frames back to back, the 97/96 step and long frames of both parities. To
+stay at twelve runs, ``+test=resets,handshake`` runs the two reset tests one
+after the other. Between them the line stops, the bench forgets what it
+knew of the core, and the traffic starts again from the run's seed.
+
+A first version (commit 918d082) played all five sessions of the comparison
+bench and caught the same mutants. Its match run took 9.2 s in the guard
+revision and 9.7 s in the base, up to 12 s under the mutant check's load,
+where the guard bench's twelve runs added up to 40 s. With the mixed spacing
+the match run takes 3.7 s (guard) and 2.9 s (base), and all twelve runs
+23.6 s and 19.9 s (``signoff run ... --only design,bench -j 2``, both PASS,
+16 of 16 items). Against the guard draw's mutated netlist, run by hand with
+the comparison bench, the base session at the mixed spacing fails on each
+of the ten mutants that only the comparison caught. The guard session alone
+misses two of them, 18 and 93 (the marker detector's ``found_now`` and the
+echo copy's step load), for which the base session has its own steps, so
+the base session stays in both revisions.
+
+``signoff run signoff/xcvr.toml --only mutants --release`` is refused
+(``SIGNOFF ERROR: a release runs every check: drop --only``). The two runs
+that decide it therefore used a copy of each configuration without its
+``[[extra_bench]]`` table, kept outside the repository, so that only the
+main bench counts. Both are on commit 8fed9c4, at two cores, with the
+default draw::
+
+    copy of signoff/xcvr.toml, --only mutants -j 2
+    PASS  mutants      2 of 2 items passed, 1072 s
+          all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+          control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+
+    copy of signoff/xcvr_guard.toml, --only mutants -j 2
+    PASS  mutants      2 of 2 items passed, 1657 s
+          all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+          control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The committed guard configuration, with the comparison bench as its extra
+bench, gives the same counts and states the release figure itself
+(``signoff run signoff/xcvr_guard.toml --only mutants -j 2``, same commit)::
+
+    PASS  mutants      2 of 2 items passed, 1698 s
+          note: all: 96.7% by the design's own bench alone, which is what binds at a release
+          note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, main bench alone
+     - all (26 needed)
+     - control (14 needed)
+   * - base, 6cab9c5
+     - 24 of 30
+     - 8 of 20
+   * - base, 8fed9c4
+     - 29 of 30
+     - 16 of 20
+   * - guard, 3faedbf
+     - 24 of 30
+     - 11 of 20
+   * - guard, 8fed9c4
+     - 29 of 30
+     - 16 of 20
+
+The survivors are the same five in both revisions, 2, 94, 100, 104 and 111,
+with the proofs and arguments given above. ``mutants.csv`` names
+``+test=match`` as the failing run for 13 mutants of the base draw (1, 4,
+9, 11, 17, 90, 93, 95, 96, 103, 105, 106 and 108) and for 10 of the guard
+draw (1, 4, 9, 11, 18, 90, 93, 103, 105 and 106). In the guard revision its
+own checks in ``+test=registers`` fail first on 95, 96 and 108. In the base
+run, mutant 92 is listed as hung rather than caught: its registers run
+reached the check's time limit while APB accesses waited out 6,000
+``pclk`` cycles each, and in the first version's run the same run failed
+on it in time. Both count as caught.
+
+The base revision's committed configuration was not run again with its
+extra bench. Coverage and gate-level simulation were not run on this
+bench. ``+test=match`` adds about 3 to 4 s of RTL simulation to every
+netlist start of the gate-level check.
