@@ -339,9 +339,10 @@ revision and 9.7 s in the base, up to 12 s under the mutant check's load,
 where the guard bench's twelve runs added up to 40 s. With the mixed spacing
 the match run takes 3.7 s (guard) and 2.9 s (base), and all twelve runs
 23.6 s and 19.9 s (``signoff run ... --only design,bench -j 2``, both PASS,
-16 of 16 items). Against the guard draw's mutated netlist, run by hand with
-the comparison bench, the base session at the mixed spacing fails on each
-of the ten mutants that only the comparison caught. The guard session alone
+16 of 16 items). We also ran the comparison bench by hand on the mutated
+netlist of the guard run on 3faedbf, whose RTL is unchanged since. There
+the base session at the mixed spacing fails on each of the ten mutants that
+only the comparison caught, and passes with no mutant on. The guard session alone
 misses two of them, 18 and 93 (the marker detector's ``found_now`` and the
 echo copy's step load), for which the base session has its own steps, so
 the base session stays in both revisions.
