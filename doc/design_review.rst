@@ -4,7 +4,8 @@ Lamproite-XCVR design review
 This table keeps the faults that the architecture review showed in the plan,
 each with its failing case, its severity, the fix now in the plan and the
 testbench run or flow run that covers it. Testbench runs are named by their
-``+test`` plusarg.
+``+test`` plusarg. The bench's own list runs ``resets`` and ``handshake``
+one after the other in a single run, ``+test=resets,handshake``.
 
 .. list-table::
    :header-rows: 1

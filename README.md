@@ -56,7 +56,7 @@ with the `GUARD` define off, whose netlist is byte-identical.
 
 Closed: the interface and plan (`doc/`), the reference model and its
 precision study, the whole RTL at full size, the testbench (twelve runs
-from the specification) with a second bench that compares every port with
+from the specification, one of them replaying the reference model's sessions) with a second bench that compares every port with
 the reference model frame by frame, coverage (98.2% of lines, 95.9% of
 branches) and mutants in CI, the constraints of both modes, synthesis, the
 floorplan, the power grid, scan, spare cells, timing-driven placement, the
@@ -112,11 +112,15 @@ Open, each with its figure in `signoff/pending` or in W4's record:
   32,000 cells (within the sign-off bound of 96,000).
 - The `gain_track` run drops the far-end gain by 0.1 dB, not the 1 dB of the
   design review's case (`doc/precision.rst`).
-- Mutants on the main bench alone give 80% of all and 40% of control
-  mutants in W4, under the bars that bind at a release (85% and 70%); the
-  comparison bench brings them to 29 of 30 and 16 of 20. Five survivors
-  change no output: two are proved equivalent, three are argued
-  (`runs/mutants.rst`).
+- Mutants: W4, on its commit, caught 80% of all and 40% of control
+  mutants with the design's own bench alone, under the bars that bind at a
+  release (85% and 70%). Since then `+test=match` plays the model's
+  sessions bit-exact in that bench (with `resets` and `handshake` sharing
+  one run), and the bench alone catches 29 of 30 and 16 of 20 in both
+  revisions, on copies of the configurations without the comparison bench
+  (`runs/mutants.rst`, Main bench alone). No whole run has used it yet.
+  Five survivors change no output: two are proved equivalent, three are
+  argued.
 - The impulse-noise guard revision: interface (reviewed, G1 to G8), model,
   RTL (define `GUARD`), bench (the guard checks in `+test=registers`, a
   guard session of the comparison bench, mutants 29 of 30 and 16 of 20
