@@ -46,13 +46,19 @@ module guard_copy_site #(
   assign guard_next = !enabled_n && magnitude > 11'(threshold);
 
   // decision, held for the frame
+  // The impulse register takes the decision's next state under the load,
+  // which is the same as the new decision, so that the compare drives one
+  // gate and the path to the decision register stays short.
   logic guarded;
+  logic guarded_next;
+
+  assign guarded_next = load ? guard_next : guarded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       guarded <= 1'b0;
-    end else if (load) begin
-      guarded <= guard_next;
+    end else begin
+      guarded <= guarded_next;
     end
   end
 
@@ -61,7 +67,7 @@ module guard_copy_site #(
       if (!rst_n) begin
         impulse <= 1'b0;
       end else begin
-        impulse <= load && guard_next;
+        impulse <= load && guarded_next;
       end
     end
   end else begin : g_quiet

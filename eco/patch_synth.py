@@ -21,6 +21,8 @@ INVERTER = "sg13g2_inv_1"
 # ABC fails without a buffer in its library, though the patch needs none.
 BUFFER = "sg13g2_buf_1"
 BASIC = {"sg13g2_nand2_1", "sg13g2_nor2_1", INVERTER}
+# ABC's own mapping, and one for delay
+TARGETS = ["", "-D 1000"]
 
 
 def yosys(script, log):
@@ -52,12 +54,12 @@ def read_sources():
             f"read_slang --top {TOP} --keep-hierarchy -D GUARD {' '.join(SOURCES)}")
 
 
-def map_instance(name, module_name, allowed, out_dir):
+def map_instance(name, module_name, allowed, target, out_dir):
     result = os.path.join(out_dir, f"{name}.json")
     yosys(f"{read_sources()}; hierarchy -check -top {module_name}; "
           f"synth -top {module_name} -flatten; "
           f"dfflibmap -liberty {LIBERTY} {barred({FLOP})}; "
-          f"abc -liberty {LIBERTY} {barred(set(allowed) | {BUFFER})}; opt_clean -purge; "
+          f"abc -liberty {LIBERTY} {target} {barred(set(allowed) | {BUFFER})}; opt_clean -purge; "
           f"write_json {result}",
           os.path.join(out_dir, f"{name}.log"))
     with open(result) as handle:
@@ -84,6 +86,30 @@ SUBSTITUTES = {
                ("sg13g2_a21oi_1", {"A1": "A", "A2": "A", "B1": "A", "Y": "Y"}),
                ("sg13g2_o21ai_1", {"A1": "A", "A2": "A", "B1": "A", "Y": "Y"})],
 }
+
+
+def depth(module):
+    """Most gates from the late error to a flop's D, in a copy's decision."""
+    late = set(module["ports"].get("error_next", {}).get("bits", []))
+    drivers = {}
+    for cell in module["cells"].values():
+        for pin, bits in cell["connections"].items():
+            if pin in ("X", "Y", "Q"):
+                drivers[bits[0]] = cell
+    levels = {}
+
+    def level(bit):
+        if bit not in levels:
+            cell = drivers.get(bit)
+            if cell is None or cell["type"] == FLOP:
+                levels[bit] = 0 if bit in late else -len(module["cells"])
+            else:
+                levels[bit] = 1 + max(level(bits[0]) for pin, bits in cell["connections"].items()
+                                      if pin not in ("X", "Y"))
+        return levels[bit]
+
+    return max([level(cell["connections"]["D"][0]) for cell in module["cells"].values() if cell["type"] == FLOP]
+               + [0])
 
 
 def substitutions(counts, free):
@@ -127,28 +153,33 @@ def main():
             sys.exit(f"patch_synth: instance {name} belongs to no spare site")
         instances[name] = {"site": site, "module": cell["type"], "connections": cell["connections"]}
 
-    # Each site is mapped with every choice of its optional cell types, and
-    # the mapping with the fewest cells that its free spares can take is kept.
+    # Each site is mapped with every choice of its optional cell types, both
+    # ways, and
+    # of the mappings that its free spares can take, the one with the fewest
+    # gates from the late error to a flop is kept, then the one with the
+    # fewest cells.
     # ABC knows no cell budget, and barring types one at a time went round in
-    # circles.
+    # circles. The echo copy's decision missed setup by 0.26 ns at 11 gates.
     modules = {}
     usage = {}
     for site in free:
         names = [name for name, instance in instances.items() if instance["site"] == site]
         optional = sorted(set(free[site]) - BASIC - {SPARE_FLOP})
         best = None
-        for size in range(len(optional), -1, -1):
+        for size, target in itertools.product(range(len(optional), -1, -1), TARGETS):
             for extra in itertools.combinations(optional, size):
                 allowed = (BASIC & set(free[site])) | set(extra)
-                mapped = {name: map_instance(name, instances[name]["module"], allowed, out_dir) for name in names}
+                mapped = {name: map_instance(name, instances[name]["module"], allowed, target, out_dir)
+                          for name in names}
                 counts = count(mapped.values())
                 moves = substitutions(counts, free[site])
                 total = sum(counts.values())
-                if moves is not None and (best is None or total < best[0]):
-                    best = (total, mapped, counts, moves)
+                levels = max(depth(module) for module in mapped.values())
+                if moves is not None and (best is None or (levels, total) < best[0]):
+                    best = ((levels, total), mapped, counts, moves)
         if best is None:
             sys.exit(f"patch_synth: no mapping of {site} fits its free spares {free[site]}")
-        total, mapped, counts, moves = best
+        (levels, total), mapped, counts, moves = best
         for name in names:
             for cell in mapped[name]["cells"].values():
                 for spare, pins in SUBSTITUTES.get(cell["type"], []):
@@ -159,7 +190,8 @@ def main():
                         break
         modules.update(mapped)
         usage[site] = count(mapped.values())
-        print(f"patch_synth: {site} takes {total} of its {sum(free[site].values())} free spares")
+        print(f"patch_synth: {site} takes {total} of its {sum(free[site].values())} free spares, "
+              f"at most {levels} gates from the error to a flop")
 
     # top-level nets by name, ports first
     top_bits = {}
