@@ -548,7 +548,7 @@ open.
 Closure runs
 ------------
 
-Runs C1, W2 and W3 (``runs/route.rst``) showed these faults in the flow and the
+Runs C1, W2, W3 and W4 (``runs/route.rst``) showed these faults in the flow and the
 clock plan.
 
 .. list-table::
@@ -589,13 +589,13 @@ clock plan.
        against the banks' 64 fF, and no repair after routing mends them.
      - moderate
      - Such outputs drive a buffer beside the pin from global routing on.
-     - open: not yet through a whole run
+     - W4: no bank output over its limit at sign-off
    * - K5
      - The lead tuning weighted only a short fast lead, so two gated banks
        ended at 1.014 and 1.021 ns slow, over the window.
      - minor
      - A lead outside the window costs twenty times its distance.
-     - open: not yet through a whole run
+     - W4: the two gated banks at 1.003 and 1.005 ns; K7
    * - K6
      - The repair after routing swapped the inputs of a gate on lane 0's
        accumulator path and read +0.08 ns, but a swap on an extracted net
@@ -605,3 +605,18 @@ clock plan.
      - major
      - The repair after routing swaps no pins.
      - W4: round 1 sized one driver, +0.10 ns on the next extraction
+   * - K7
+     - The tree script tunes each bank's lead inside 0.94 to 0.98 ns slow
+       and at least 0.47 ns fast, but the chains beside the decoder's bank,
+       feedback bank 1 and the precoder banks lose 2.1 to 2.2 times their
+       lead from the slow corner to the fast one: at 0.47 ns fast they stand
+       at 0.98 to 1.01 ns slow. W4 left three of them at 1.001 to 1.005 ns
+       slow on sign-off's parasitics, over the plan's 1.00 ns, after three
+       whole runs of tuning.
+     - minor
+     - The plan's upper edge binds no path. These four banks have their own
+       edge of 1.05 ns slow, derived from their input setup (at least
+       3.6 ns slow) and read hold (at least 1.2 ns fast), which the lead
+       takes one for one; the clock report holds them to it only while they
+       keep 3.0 ns and 1.0 ns of those slacks (the plan, SRAM timing).
+     - the next whole run's ``make clock-report``

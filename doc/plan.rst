@@ -255,6 +255,61 @@ tree script clocks each bank 0.9 to 1.0 ns ahead of the registers around it
 (at least 0.45 ns at the fast corner). That early clock is sized by input
 hold and also widens the read path's margin.
 
+Every picosecond of lead is taken from the bank's input setup at the slow
+corner and from its read hold at the fast corner, and given to its input hold
+and read setup. The upper edge of 1.00 ns therefore binds no path: it keeps
+the leads of all banks alike. Four banks have an upper edge of their own at
+the slow corner, derived from their own slack:
+
+.. list-table:: Banks with their own window, figures of run W4 on sign-off's
+   parasitics (``make clock-report``)
+   :header-rows: 1
+
+   * - bank
+     - lead, slow / fast
+     - input setup, slow
+     - read hold, fast
+     - input hold, fast
+     - read setup, slow
+   * - Viterbi decoder
+     - 1.003 / 0.463 ns
+     - 3.635 ns
+     - 1.245 ns
+     - 0.132 ns
+     - 2.060 ns
+   * - decision feedback 1
+     - 1.005 / 0.470 ns
+     - 4.290 ns
+     - 1.274 ns
+     - 0.148 ns
+     - 1.938 ns
+   * - precoder 0
+     - 0.993 / 0.486 ns
+     - 4.447 ns
+     - 1.217 ns
+     - 0.139 ns
+     - 1.604 ns
+   * - precoder 1
+     - 1.001 / 0.488 ns
+     - 4.741 ns
+     - 1.200 ns
+     - 0.146 ns
+     - 1.807 ns
+
+Their window is 0.90 to 1.05 ns at the slow corner and at least 0.45 ns at
+the fast corner. The tree script tunes each lead by the delay cells beside
+the bank inside a band of 0.94 to 0.98 ns slow and at least 0.47 ns fast, a
+guard band for the routing that follows. These chains lose 2.1 to 2.2 times
+their lead from the slow corner to the fast one, so at 0.47 ns fast they
+stand at 0.98 to 1.01 ns slow, and three whole runs (W2, W3 to its routing,
+W4) left three of them between 0.997 and 1.021 ns slow. The fourth, precoder
+bank 0, ended W4 7 ps under the plan's edge. A lead of 1.05 ns costs each of
+them at most 0.05 ns of the 3.6 ns of input setup and the 1.2 ns of read
+hold in the table, and moves the other slacks the other way. The clock
+report holds each of these banks to its own edge only while it keeps at
+least 3.0 ns of input setup at the slow corner and 1.0 ns of read hold at the
+fast corner, and to 1.00 ns otherwise.
+
 Floorplan
 ---------
 

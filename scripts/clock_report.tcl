@@ -9,6 +9,19 @@ set banks $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # targets
 set bank_lead_slow {0.90 1.00}
 set bank_lead_fast 0.45
+# Banks with a window of their own (the plan, SRAM timing): the upper edge at
+# the slow corner is derived from the bank's own slack, which the lead takes
+# from its input setup at the slow corner and from its read hold at the fast
+# one, one for one. The derived edge stands only while the bank keeps at
+# least these slacks at its measured lead.
+set bank_lead_derived {
+  u_decoder.u_viterbi.u_bank.u_macro      1.05
+  u_receive.u_dfe1.u_bank.u_macro         1.05
+  u_transmit.u_precoder.u_bank0.u_macro   1.05
+  u_transmit.u_precoder.u_bank1.u_macro   1.05
+}
+set derived_input_setup_slow 3.0
+set derived_read_hold_fast 1.0
 # The guard revision spends the base's stage-5 reserve, and gives 0 here.
 set stage5_reserve [expr {[info exists ::env(CLOCK_STAGE5_RESERVE)] ? $::env(CLOCK_STAGE5_RESERVE) : 1.5}]
 set port_groups {fe_ clk fr_ clk apb_ pclk}
@@ -136,6 +149,7 @@ if {[catch {
   # bank leads
   set misses 0
   set count 0
+  set derived_seen {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -157,14 +171,6 @@ if {[catch {
     foreach corner {slow fast} {
       set lead($corner) [expr {[mean_arrival $around $corner] - [pin_arrival $pin $corner]}]
     }
-    lassign $bank_lead_slow low high
-    set inside [expr {$lead(slow) >= $low && $lead(slow) <= $high && $lead(fast) >= $bank_lead_fast}]
-    if {!$inside} {
-      incr misses
-    }
-    incr count
-    puts [format "bank %-44s lead %.3f ns slow, %.3f ns fast%s" [get_full_name $cell] $lead(slow) $lead(fast) \
-      [expr {$inside ? "" : ", outside $low to $high ns slow or under $bank_lead_fast ns fast"}]]
 
     # the bank's own slack, which the lead trades: setup and hold into its
     # inputs, and from its data outputs to the registers that take them
@@ -175,21 +181,50 @@ if {[catch {
     foreach corner {slow fast} {
       foreach {side delay} {in_setup max in_hold min} {
         set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -to $inputs -corner $corner] 0]
-        lappend slacks [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+        set slack($side,$corner) [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+        lappend slacks $slack($side,$corner)
       }
       foreach {side delay} {read_setup max read_hold min} {
         set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -through $outputs -corner $corner] 0]
-        lappend slacks [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+        set slack($side,$corner) [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+        lappend slacks $slack($side,$corner)
       }
     }
     if {"none" in $slacks} {
       fail "no timed path into or out of [get_full_name $cell]"
     }
+
+    # the plan's window, or the bank's own upper edge while its slack holds
+    set name [get_full_name $cell]
+    lassign $bank_lead_slow low high
+    set own ""
+    if {[dict exists $bank_lead_derived $name]} {
+      lappend derived_seen $name
+      set high [dict get $bank_lead_derived $name]
+      set own ", own window to $high ns slow"
+      if {$slack(in_setup,slow) < $derived_input_setup_slow || $slack(read_hold,fast) < $derived_read_hold_fast} {
+        set own [format "%s, void: input setup %.3f ns slow (at least %.1f), read hold %.3f ns fast (at least %.1f)" \
+          $own $slack(in_setup,slow) $derived_input_setup_slow $slack(read_hold,fast) $derived_read_hold_fast]
+        set high [lindex $bank_lead_slow 1]
+      }
+    }
+    set inside [expr {$lead(slow) >= $low && $lead(slow) <= $high && $lead(fast) >= $bank_lead_fast}]
+    if {!$inside} {
+      incr misses
+    }
+    incr count
+    puts [format "bank %-44s lead %.3f ns slow, %.3f ns fast%s%s" $name $lead(slow) $lead(fast) $own \
+      [expr {$inside ? "" : ", outside $low to $high ns slow or under $bank_lead_fast ns fast"}]]
     puts [format "bank %-44s slack slow: inputs setup %s hold %s, read setup %s hold %s; fast: inputs setup %s hold %s, read setup %s hold %s" \
-      [get_full_name $cell] {*}$slacks]
+      $name {*}$slacks]
   }
   if {!$count} {
     fail "no banks in $database"
+  }
+  foreach name [dict keys $bank_lead_derived] {
+    if {$name ni $derived_seen} {
+      fail "no bank $name for its own window"
+    }
   }
 
   # error-loop stage 5 at the slow corner, which keeps 1.5 ns for the late change
