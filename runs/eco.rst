@@ -1,0 +1,226 @@
+Guard ECO
+=========
+
+The guard revision is the base revision's final database with the
+impulse-noise guard wired onto the spare cells that the base placed for it.
+``make guard`` runs ``eco/guard.tcl`` on ``build/xcvr/final.odb`` and then
+the flow's final report and GDS on the result, so no cell of the base is
+placed again. These runs took the previous whole run's database (W2, commit
+29fb66e) as their base, copied, because the closure run that makes the
+signed-off base was still running. The script finds everything by query and
+must run unchanged on that database once it exists.
+
+What the ECO does
+-----------------
+
+``eco/patch_synth.py`` synthesizes the guard, written by site in
+``eco/guard_*.sv``, onto only the cell types that each site still has
+free. Each site is mapped with every choice of its optional types, with
+ABC's own mapping and with one for delay, and the mapping kept is the one
+with the fewest gates from the late error to a flop, then the fewest cells,
+among those that the site's spares can take. ABC knows no cell budget, and
+barring one overused type at a time went round in circles. A site short of
+inverters or NANDs takes NORs, NANDs or AOI/OAI cells with joined inputs.
+``eco/guard.tcl`` then binds each cell to the nearest free spare of its
+master and wires it to base nets that it finds from register names:
+
+* the D side of the copies' ``error_q[15:4]``, which carries the slicer's
+  error in the one cycle that the decision loads;
+* ``u_receive.u_timer.after_go``, decoded to that load at each copy;
+* the net where each bank error register's input leaves its copy, found
+  back from every lane's or feedback bank's ``error_q`` through buffers,
+  which the zeroing AND takes over;
+* ``u_access`` registers for the writes, and the D side of
+  ``acknowledge_data[6:0]``, which takes the read-back OR under
+  ``local_done``.
+
+A tap goes to the net of the signal's buffer tree that has room under the
+fanout limit of 8 and lies nearest, counting the net's own span, since a
+tapped net is routed again whole. Where only an inverter's output has room
+(``after_go[2]`` and ``[3]`` at both copies, ``decode`` and
+``access_address[9]``), a leftover spare inverts it back. The new flops are
+spare flops already on the free-running ``clk`` tree and in the base chains.
+Only their D and RESET_B change, and each takes its reset from the tree of
+its RTL neighbours. Their outputs are renamed as the guard revision's
+synthesis names the same registers (``u_receive.u_hub.echo_guarded``,
+``impulse``, ``u_access.status[6]``, ``guard_threshold[5:0]`` and so on),
+because equivalence pairs registers by instance or output name.
+
+.. list-table:: Spares used, run E6
+   :header-rows: 1
+
+   * - site
+     - patch
+     - inverters at taps
+     - free before
+     - flops
+   * - beside ``u_echo_error``
+     - 78: compare, decision, impulse register, zeroing, threshold relay
+       and its zero test
+     - 2
+     - 95
+     - 2 of 2
+   * - beside ``u_feedback_error``
+     - 63: compare, decision, zeroing
+     - 2
+     - 95
+     - 1 of 2
+   * - beside the register file
+     - 59: threshold, read select, IMPULSE, decodes, read-back
+     - 2
+     - 80
+     - 8 of 8
+
+Routing
+-------
+
+Only the nets whose pins change get new routes: their wires are destroyed
+between ``global_route -start_incremental`` and ``-end_incremental``, and
+``detailed_route`` follows in the same session. A net whose pins will span
+more than 150 um is routed first and from Metal4 up. A gate that the router
+still leaves over the antenna ratio gets an ``sg13g2_antennanp`` in the
+nearest run of fill in its row wide enough for it, with new fill for the
+rest of the gap, and its net is routed again. E6 needed three diodes in one
+round, two on ``u_receive.after_go[0]`` and one on ``guard_threshold_n[0]``.
+
+.. list-table:: Runs on W2's database
+   :header-rows: 1
+
+   * - run
+     - change
+     - outcome
+   * - E1, abd0a76
+     - all touched nets on Metal1 to Metal5
+     - router clean in 26 minutes; 10 nets over the antenna ratio of 200
+       on Metal3 (222 to 460), long patch nets and long base nets that were
+       tapped
+   * - E2, 5413cfd
+     - all touched nets from Metal4 up
+     - 2,084 router violations after the first pass, 1,489 after the third,
+       at the via stacks beside the pins; stopped after 43 minutes
+   * - E3, working tree
+     - long nets first from Metal4, the rest from Metal1
+     - router clean; 2 nets over (205 to 407)
+   * - E4, working tree
+     - taps counting span, diodes in place of fill
+     - 5 diodes in one round, antennas clean; sign-off failed equiv and rtl
+       on the decision registers
+   * - E5, 7017349
+     - compare fixed, flop outputs renamed
+     - equiv and rtl pass; setup -0.262 ns at the echo copy's decision
+   * - E6, a28c4df
+     - shallowest mapping chosen, impulse from the decision's next state
+     - the results below
+
+E4's equivalence failure was a fault of the patch. ``11'(~threshold_n)``
+extends ``threshold_n`` to 11 bits before it inverts it, so the threshold
+stood at 1,984 or more and no error past 63 quarter levels was guarded. The
+compare now takes ``threshold = ~threshold_n`` and extends that. Before
+the outputs were renamed, sign-off also left the new registers without
+a partner (``note: 4 registers of the synthesised netlist have no
+partner``). In E5 the echo copy's decision sat 11 gates behind the error
+register's D side, which itself arrives 7.96 ns into the clock's 10.18 ns
+window at the slow corner, and the mapping with the fewest cells was kept.
+E6 keeps the shallowest mapping instead and feeds the impulse register from
+the decision's next state, so the compare drives one gate: 8 gates, +0.216
+ns.
+
+Results
+-------
+
+.. list-table:: E6 against the base (W2)
+   :header-rows: 1
+
+   * - figure
+     - W2
+     - guard, E6
+   * - setup, func, slow
+     - +0.260 ns
+     - +0.216 ns (``u_receive.u_hub.frame_phase[0]`` to the echo
+       decision)
+   * - hold, fast
+     - +0.055 ns
+     - +0.052 ns
+   * - stage 5, slow
+     - 1.719 ns
+     - 1.284 ns through the zeroing gate, 2.779 ns from the decision
+   * - cells added, removed, moved (``make guard-count``)
+     -
+     - 7, 3, 0: three diodes and four fill cells in place of three fill
+       cells
+   * - spares rewired
+     -
+     - 206, and 404 tie cells left in place unconnected
+   * - nets routed again
+     -
+     - 298 touched, 930 changed in all (sign-off's ``nets_rerouted``)
+   * - wire length
+     - 4.605 m
+     - 4.634 m
+
+The router also moved 632 nets that the ECO did not touch, clock nets among
+them. Sign-off's ``clock_tree`` keeps its cells, places and sinks, but the
+leads of the decoder's bank and feedback bank 1 moved from 1.021 and 1.012
+ns to 1.019 and 1.016 ns, still outside the window as in W2. Sign-off counts
+the freed tie cells as removed (``cells_removed`` 404); they stay placed
+with no net, so its ``placement`` item passes.
+
+Sign-off, ``signoff run signoff/xcvr_guard.toml --only
+frozen,equiv,rtl,timing,routing,antenna,placement -j 3 --out
+build/signoff/guard``::
+
+    PASS  placement 3 of 3, antenna 1 of 1, frozen 6 of 6, equiv 6 of 6, parasitics 3 of 3,
+          slack 36 of 36, corners 12 of 12, routing 6 of 6, clocks 16 of 16, exceptions 3 of 3,
+          constrained 19 of 19, sdc 21 of 21
+    PASS  rtl 7 of 7; not a full proof: 41 of 31851 compare points rest on 20000 random
+          cycles (the lanes' accumulator_carry_q, as in W2)
+    FAIL  electrical 15 of 19: capacitance/func/slow_1p08V_125C: 3 pins over; worst
+          u_transmit.u_precoder.u_bank1.u_macro/A_DOUT[42] 71.73 fF (at most 64), ...
+    SIGNOFF FAIL xcvr_guard (not signed off): 13 passed; failed: electrical
+
+The electrical misses are W2's three bank outputs, as listed for the base in
+the pending list, and the ECO adds none. Project checks::
+
+    SCAN SHIFT PASS: 9 chains, 4812 cycles at 40 ns
+    FOUR-STATE PASS: no unknown control output over 200 frames   (DESIGN_JSON=designs/xcvr_guard.json)
+    stage 5 slow worst slack 1.284 ns, from u_receive.u_hub.u_echo_error.error_q[11] to u_receive.gen_lane[0].u_lane.error_q[8]
+    stage 5 slow worst slack from the guard decision 2.779 ns
+    CLOCK REPORT FAIL: 2 of 11 bank leads outside the window
+    ECO COUNT PASS: 10 cells added, removed, moved or resized, at most 250
+
+The count's own fault (``[[fault]] eco_moved_cells``) was run by hand in a
+copy of the project: its build moved 300 cells of the guard database, and
+``make guard-count`` then printed ``ECO COUNT FAIL: 310 cells added,
+removed, moved or resized, over 250`` and exited 1, after passing on the
+clean copy. Sign-off's ``faults`` group was not run, since it takes no
+single fault and would also build the bench for the late-bank fault.
+
+.. list-table:: Time at 3 threads, on a machine shared with a closure run
+   :header-rows: 1
+
+   * - step
+     - time
+   * - guard netlist (``make guard-synth``)
+     - 1.5 minutes
+   * - ``make guard`` (E6)
+     - 54 minutes: patch synthesis 4, binding and global routing under
+       1, detailed routing 21, one antenna round 22, final report 6, GDS
+       under 1
+   * - ``make guard-count``
+     - 20 seconds
+   * - sign-off, the groups above
+     - 12 minutes
+   * - clock report (``scripts/clock_report.tcl``) on sign-off's parasitics
+     - 1.2 minutes
+   * - scan shift
+     - 1.6 minutes
+   * - four-state simulation
+     - 20 seconds
+
+Not run or open
+---------------
+
+* DRC and LVS were not run on E6's database.
+* Sign-off's bench, gatesim, coverage, mutants, crossings, structure,
+  power, IR, goals and faults were not run on E6's database.
+* The ECO has run only on W2's database, not yet on the signed-off base.
