@@ -549,7 +549,8 @@ Closure runs
 ------------
 
 Runs C1, W2, W3 and W4 (``runs/route.rst``) showed these faults in the flow and the
-clock plan.
+clock plan. K7 to K9 came from a review of the banks' own windows, worked
+through on W4's database with sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -610,13 +611,35 @@ clock plan.
        and at least 0.47 ns fast, but the chains beside the decoder's bank,
        feedback bank 1 and the precoder banks lose 2.1 to 2.2 times their
        lead from the slow corner to the fast one: at 0.47 ns fast they stand
-       at 0.98 to 1.01 ns slow. W4 left three of them at 1.001 to 1.005 ns
+       at 0.98 to 1.01 ns slow. W4 left three of them at 1.008 to 1.012 ns
        slow on sign-off's parasitics, over the plan's 1.00 ns, after three
        whole runs of tuning.
      - minor
-     - The plan's upper edge binds no path. These four banks have their own
-       edge of 1.05 ns slow, derived from their input setup (at least
-       3.6 ns slow) and read hold (at least 1.2 ns fast), which the lead
-       takes one for one; the clock report holds them to it only while they
-       keep 3.0 ns and 1.0 ns of those slacks (the plan, SRAM timing).
-     - the next whole run's ``make clock-report``
+     - The plan's upper edge binds no path. These four banks get an
+       allowance to 1.05 ns slow, which the clock report grants only while
+       each keeps 3.0 ns of input setup slow and 1.0 ns of read hold fast
+       (W4: at least 3.6 and 1.2 ns). A lead of 0.1 ns more on the
+       decoder's bank cost 0.094 ns of input setup and 0.037 ns of read
+       hold, and gave input hold 0.041 ns (the plan, SRAM timing).
+     - W4's database with this revision's clock report: pass; the same
+       with the floor at 4.0 ns: fail (``runs/checks.rst``)
+   * - K8
+     - The lead's mean counted the bank's own clock pin among the
+       registers around it, since that pin starts paths to the bank's
+       inputs. Every lead read about 7 ps short (W4's decoder bank 1.003
+       against 1.010 ns), and a true lead of 1.057 ns would have passed an
+       edge of 1.05 ns.
+     - minor
+     - The clock report leaves macro clock pins out of the mean. The tree
+       script's tuning shares the old measure and aims 7 ps long, which
+       its band of 0.94 to 0.98 ns covers.
+     - W4's database: every lead 6 to 7 ps longer than before
+   * - K9
+     - The tuning still charges a slow lead over 1.00 ns twenty times its
+       distance, so for the decoder's bank it prefers 0.990 ns slow with
+       0.127 ns of fast input hold over 1.012 ns with 0.137 ns, giving up
+       the bank's tightest slack for an edge that no longer applies to it.
+     - minor
+     - open: the tuning and the clock report should read one table of
+       windows. The flow is left as it ran in W5.
+     - none

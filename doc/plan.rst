@@ -261,8 +261,8 @@ and read setup. The upper edge of 1.00 ns therefore binds no path: it keeps
 the leads of all banks alike. Four banks have an upper edge of their own at
 the slow corner, derived from their own slack:
 
-.. list-table:: Banks with their own window, figures of run W4 on sign-off's
-   parasitics (``make clock-report``)
+.. list-table:: Banks with their own window, on run W4's database and
+   sign-off's parasitics (``scripts/clock_report.tcl`` of this revision)
    :header-rows: 1
 
    * - bank
@@ -272,25 +272,25 @@ the slow corner, derived from their own slack:
      - input hold, fast
      - read setup, slow
    * - Viterbi decoder
-     - 1.003 / 0.463 ns
+     - 1.010 / 0.467 ns
      - 3.635 ns
      - 1.245 ns
      - 0.132 ns
      - 2.060 ns
    * - decision feedback 1
-     - 1.005 / 0.470 ns
+     - 1.012 / 0.473 ns
      - 4.290 ns
      - 1.274 ns
      - 0.148 ns
      - 1.938 ns
    * - precoder 0
-     - 0.993 / 0.486 ns
+     - 1.000 / 0.489 ns
      - 4.447 ns
      - 1.217 ns
      - 0.139 ns
      - 1.604 ns
    * - precoder 1
-     - 1.001 / 0.488 ns
+     - 1.008 / 0.492 ns
      - 4.741 ns
      - 1.200 ns
      - 0.146 ns
@@ -302,13 +302,16 @@ the bank inside a band of 0.94 to 0.98 ns slow and at least 0.47 ns fast, a
 guard band for the routing that follows. These chains lose 2.1 to 2.2 times
 their lead from the slow corner to the fast one, so at 0.47 ns fast they
 stand at 0.98 to 1.01 ns slow, and three whole runs (W2, W3 to its routing,
-W4) left three of them between 0.997 and 1.021 ns slow. The fourth, precoder
-bank 0, ended W4 7 ps under the plan's edge. A lead of 1.05 ns costs each of
-them at most 0.05 ns of the 3.6 ns of input setup and the 1.2 ns of read
-hold in the table, and moves the other slacks the other way. The clock
-report holds each of these banks to its own edge only while it keeps at
-least 3.0 ns of input setup at the slow corner and 1.0 ns of read hold at the
-fast corner, and to 1.00 ns otherwise.
+W4) left three of them over 1.00 ns slow. The fourth, precoder bank 0, ended
+W4 on the edge. The 1.05 ns is an allowance for such chains, not an edge
+that their slack sets: at the slack floors below, every bank could take a
+lead of about 1.6 ns. A step of lead at the slow corner costs input setup
+one for one there, and read hold at the fast corner about 0.4 times as much,
+since the fast lead moves less. The clock report holds each of these banks
+to 1.05 ns only while it keeps at least 3.0 ns of input setup at the slow
+corner and 1.0 ns of read hold at the fast corner, and to 1.00 ns otherwise.
+The lead is measured from the mean clock arrival of the registers that drive
+the bank's inputs or take its outputs, the bank's own clock pin left out.
 
 Floorplan
 ---------

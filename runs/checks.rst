@@ -35,6 +35,15 @@ it, and failed.
        hub's own error register
      - ``the worst stage-5 path starts at u_receive.u_hub.error_q[15] ...,
        not at a copy of the error register``, ``CLOCK REPORT FAIL``, exit 1
+   * - ``scripts/clock_report.tcl``, banks' own windows
+     - W4's database on sign-off's parasitics, with a copy of the script
+       whose input-setup floor is 4.0 ns in place of 3.0 ns, so that the
+       decoder's bank (3.635 ns) loses its own window
+     - ``own window to 1.05 ns slow, void: input setup 3.635 ns slow (at
+       least 4.0) ...``, ``CLOCK REPORT FAIL: 1 of 11 bank leads outside
+       the window``, exit 1; the script as committed passes on the same
+       database. A copy naming a bank that does not exist
+       (``u_receive.u_dfe2``) printed ``no bank ... for its own window``.
    * - ``scripts/scan_shift.sh``
      - copies of a placed database with one flop's scan enable tied low, a
        chain's scan input moved to skip two flops, one flop moved to

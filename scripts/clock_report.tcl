@@ -164,7 +164,14 @@ if {[catch {
     if {$pin eq ""} {
       fail "[get_full_name $cell] has no clock"
     }
-    set around [bank_registers $cell]
+    # The bank's own clock pin starts paths to its inputs, and in the mean it
+    # would pull the lead about 7 ps short.
+    set around {}
+    foreach register [bank_registers $cell] {
+      if {![[[sta::sta_to_db_inst [get_cells -of_objects $register]] getMaster] isBlock]} {
+        lappend around $register
+      }
+    }
     if {![llength $around]} {
       fail "no registers around [get_full_name $cell]"
     }
