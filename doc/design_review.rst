@@ -548,7 +548,7 @@ open.
 Closure runs
 ------------
 
-Runs C1, W2, W3 and W4 (``runs/route.rst``) showed these faults in the flow and the
+Runs C1, W2, W3, W4 and W5 (``runs/route.rst``) showed these faults in the flow and the
 clock plan. K7 to K9 came from a review of the banks' own windows, worked
 through on W4's database with sign-off's parasitics.
 
@@ -643,3 +643,15 @@ through on W4's database with sign-off's parasitics.
      - open: the tuning and the clock report should read one table of
        windows. The flow is left as it ran in W5.
      - none
+   * - K10
+     - The tree script tunes the leads before the repair rounds after
+       routing and measures none after the last round. In W5 it left lane
+       1's bank at 0.947 ns slow on its own extraction; after the round,
+       on sign-off's parasitics, the clock report read 1.003 ns, over the
+       window, with 4.56 ns of input setup and 1.21 ns of read hold left.
+       About 7 ps of the 56 ps is K8's measure; the rest was not traced.
+     - minor
+     - open: measure every lead after the last repair round, with the
+       clock report's measure, and tune again where one leaves its window.
+       Not yet written or run.
+     - W5's clock report: fail, 1 of 11 leads

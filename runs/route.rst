@@ -704,3 +704,88 @@ copy, and 2 to 4 ps under sign-off's figures. At 1.001 to
 1.005 ns each of the three banks keeps at least 3.6 ns of input setup,
 0.13 ns of input hold, 1.8 ns of read setup and 1.2 ns of read hold, so
 the window's upper edge is not what binds them.
+
+W5: the whole run with repair inside the limits, commit 1120276
+----------------------------------------------------------------
+
+W5 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from an empty
+build folder, in one invocation, on commit 1120276 (11:08 to 15:51). It
+differs from W4 in the repair after routing, which repairs slew and
+capacitance 20% inside Liberty's limits in every round (commit cfc953e),
+and in the clock report, which leaves each bank's own clock pin out of the
+lead's mean and gives four banks their own window to 1.05 ns (commits
+6f4a7e6 and 1120276). Up to the first extraction it repeated W3 and W4
+exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - W4
+     - W5
+   * - first extraction, sign-off's corner RC
+     - setup -0.06 ns, 22 slew and 0 capacitance misses
+     - the same
+   * - after repair round 1
+     - +0.10 ns, hold +0.04 ns, 1 slew miss
+     - +0.11 ns, TNS 0, hold +0.04 ns, 0 slew and 0 capacitance misses;
+       no further round
+   * - routing stage
+     - 1 hour 41 minutes
+     - 1 hour 35 minutes, 51 minutes of it in round 1
+   * - flow's final report (scaled extraction)
+     - +0.10 ns, hold +0.04 ns
+     - +0.11 ns, TNS 0, hold +0.04 ns, 0 slew and 0 capacitance misses
+
+The run took 4 hours 43 minutes on a machine shared with the CI check,
+the guard revision's function checks and the guard ECO: 2 hours 30 minutes
+to GDS, 2 hours 5 minutes of sign-off (DRC 118 minutes of it, the other
+checks within 37), and 8 minutes of the project's checks and the hand-off
+(``CHECK HANDOFF PASS``, ``runs/handoff_base.txt``). ``make signoff``
+exited with an error, from the clock report.
+
+Sign-off::
+
+    PASS  slack 36 of 36, electrical 19 of 19, clocks 16 of 16, drc 3 of 3, lvs 10 of 10,
+          routing, antenna, equiv, rtl (41 of 31,818 points on random runs), gatesim, power,
+          ir, mutants (96.7% and 80.0% by the design's own bench), coverage, bench, crossings,
+          structure, sdc, constrained, exceptions, macros, grid, placement, parasitics,
+          corners, goals, faults, size, design, lock
+    N/A   frozen, rebuilt, levels, record (written by --record)
+    SIGNOFF PASS xcvr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+    setup +0.1113 ns (func, slow), from u_access.access_address[5] to
+          u_receive.u_dfe0.u_control.mem_write_data[57]; +2.483 typical, +2.825 fast;
+          shift +3.574 slow
+    hold  +0.0382 ns (fast, both modes), +0.142 slow, +0.120 typical
+    clock-pin slew 34.7 ps at the typical corner (150 allowed); cell area 1,579,740 um2;
+    147.9 mW on the workload; IR drop 0.084% VDD, 0.064% VSS
+
+The flow's final report read +0.11 ns, TNS 0 and hold +0.04 ns on the same
+database, within 2 ps of sign-off. Of the project's checks, the scan shift
+(9 chains, 4,812 cycles at 40 ns), the four-state simulation, the floorplan
+check (0 failures; containment open as in W4: 37, 11, 10 and 2 cells of
+lanes 0, 1, 2 and 4) and the unit picture pass. The clock report fails on
+one bank lead::
+
+    bank u_receive.gen_lane[1].u_lane.u_bank.u_macro  lead 1.003 ns slow, 0.506 ns fast,
+         outside 0.90 to 1.00 ns slow or under 0.45 ns fast
+         slack slow: inputs setup 4.56 hold 0.229, read setup 1.942 hold 3.825;
+               fast: inputs setup 5.919 hold 0.145, read setup 5.315 hold 1.206
+    stage 5 slow worst slack 1.842 ns, from u_receive.u_hub.u_echo_error.error_q[11]
+         to u_receive.gen_lane[0].u_lane.error_q[5]
+
+The four banks with their own window read 0.991 (decoder), 1.020
+(feedback bank 1), 0.999 (precoder bank 0) and 1.009 ns (precoder bank 1)
+slow, each with at least 3.59 ns of input setup and 1.19 ns of read hold,
+inside their window. The other six lie at 0.953 to 0.977 ns slow and 0.457
+to 0.492 ns fast.
+
+Lane 1's bank is the new miss. The flow tuned it to 0.947 ns slow before
+repair round 1, on its own extraction and with the bank's clock pin in the
+mean, and did not measure the leads again after the round. The clock
+report read 1.003 ns on sign-off's parasitics after the round, 56 ps
+later; the bank's pin in the mean accounts for about 7 ps of that (design
+review K8), and the rest was not traced in this run. The bank keeps 4.56 ns
+of input setup at the slow corner and 1.21 ns of read hold at the fast
+corner at that lead.

@@ -202,3 +202,13 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - 0 at global route
      - 0
      - 1,579,147
+   * - W5
+     - commit 1120276 (base netlist of this commit)
+     - whole sign-off from an empty build folder (``make signoff``),
+       SIGNOFF PASS
+     - +0.111
+     - 0
+     - +0.038
+     - 0 at global route
+     - 0
+     - 1,579,740
