@@ -131,7 +131,7 @@ GUARD_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(GUARD_WORK) FLOW_VARIANT=guard NUM_CORES=$(NUM_CORES)
 GUARD_RTL := $(GUARD_DESIGN) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GUARD_DESIGN)"))["files"]))')
 GUARD_INPUTS := $(BUILD)/final.odb $(BUILD)/final.sdc $(GUARD)/synth.v $(SETTINGS) flow/final_report.tcl \
-  eco/guard.tcl eco/antenna_diodes.tcl eco/patch_synth.py eco/guard_patch.sv eco/guard_copy_site.sv eco/guard_relay.sv \
+  eco/guard.tcl eco/guard_timing.tcl eco/antenna_diodes.tcl eco/patch_synth.py eco/guard_patch.sv eco/guard_copy_site.sv eco/guard_relay.sv \
   eco/guard_register_site.sv rtl/xcvr_pkg.sv
 
 .PHONY: guard guard-synth guard-count
@@ -150,9 +150,10 @@ $(GUARD)/synth.v: $(GUARD)/synth.stamp
 $(GUARD)/final.odb: $(GUARD)/final.stamp
 	mkdir -p $(GUARD_RESULTS)
 	GUARD_BASE_DB=$(BUILD)/final.odb GUARD_NETLIST=$(GUARD)/synth.v GUARD_WORK_DIR=$(GUARD)/eco \
-	  GUARD_RESULT_DB=$(GUARD_RESULTS)/6_1_fill.odb \
+	  GUARD_RESULT_DB=$(GUARD)/eco/patched.odb \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/guard.tcl > $(GUARD)/eco.log 2>&1 \
 	  || { tail -20 $(GUARD)/eco.log; exit 1; }
+	$(MAKE) --no-print-directory guard-timing
 	cp $(BUILD)/final.sdc $(GUARD_RESULTS)/6_1_fill.sdc
 	$(GUARD_ORFS) do-6_report do-gds
 	cp $(GUARD_RESULTS)/6_final.gds $(GUARD)/final.gds
@@ -160,6 +161,16 @@ $(GUARD)/final.odb: $(GUARD)/final.stamp
 	cp $(BUILD)/final.sdc $(GUARD)/final.sdc
 	cp $(GUARD_RESULTS)/6_final.spef $(GUARD)/final.spef
 	cp $(GUARD_RESULTS)/6_final.odb $(GUARD)/final.odb
+
+# setup repair of the patched database: named base buffers sized up where
+# they stand, their nets routed again (eco/guard_timing.tcl)
+.PHONY: guard-timing
+guard-timing:
+	mkdir -p $(GUARD_RESULTS)
+	GUARD_TIMING_INPUT_DB=$(GUARD)/eco/patched.odb GUARD_WORK_DIR=$(GUARD)/eco \
+	  GUARD_RESULT_DB=$(GUARD_RESULTS)/6_1_fill.odb \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/guard_timing.tcl > $(GUARD)/eco_timing.log 2>&1 \
+	  || { tail -20 $(GUARD)/eco_timing.log; exit 1; }
 
 # cells that the ECO added, removed or moved, against the bar of 250
 guard-count:

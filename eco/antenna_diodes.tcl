@@ -1,12 +1,21 @@
-# Antenna diodes in place of fill, sourced by eco/guard.tcl after detailed routing
+# Antenna diodes in place of fill, sourced by eco/guard.tcl and eco/guard_timing.tcl
+# after detailed routing
 # The router can leave a long net over the antenna ratio at a gate. Such a
 # gate gets a diode from the kit in the nearest run of fill cells in its
 # row wide enough for it, and the net is routed again, three rounds at most.
 
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set fill_masters [lmap name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {[ord::get_db] findMaster $name}]
+# Names go on from the diodes and fill cells that an earlier stage placed.
 set diodes 0
 set fills 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^guard_antenna_([0-9]+)$} [$inst getName] -> index] && $index > $diodes} {
+    set diodes $index
+  } elseif {[regexp {^guard_fill_([0-9]+)$} [$inst getName] -> index] && $index > $fills} {
+    set fills $index
+  }
+}
 
 proc fill_gap {x y orient width} {
   foreach master $::fill_masters {

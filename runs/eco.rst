@@ -224,3 +224,72 @@ Not run or open
 * Sign-off's bench, gatesim, coverage, mutants, crossings, structure,
   power, IR, goals and faults were not run on E6's database.
 * The ECO has run only on W2's database, not yet on the signed-off base.
+
+E7 and E8: the ECO on W5's signed-off database
+-----------------------------------------------
+
+E7 is ``make guard NUM_CORES=4`` on a copy of W5's final database (commit
+1120276, SIGNOFF PASS), from 13:39 to 15:06, beside W5's own sign-off. The
+script ran unchanged on the new database: the patch of 200 cells was
+synthesized in 6 minutes, 200 spares were bound, 298 nets touched and
+routed globally (77 long ones from Metal4 up), detailed routing took 43
+minutes, and one antenna round placed three diodes. ``make
+guard-count`` printed::
+
+    cells added 6, removed 3, moved 0, resized 0
+    rewired in place: 206 spares, 404 tie cells freed, 42 other cells
+    ECO COUNT PASS: 9 cells added, removed, moved or resized, at most 250
+
+The flow's final report read setup -0.05 ns, TNS -0.14 ns and hold
++0.03 ns, with no slew or capacitance miss. A timing session on the same
+database and parasitics (the flow's extraction scaled to the slow corner)
+gave seven failing endpoints, all on base paths that the patch loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - W5
+     - E7
+     - cause
+   * - ``u_receive.u_dfe0.u_control.mem_write_data[57]`` (and 58 to 62)
+     - +0.111 ns
+     - -0.049 ns
+     - the register decode of the patch taps ``access_address[5]`` at its
+       flop's output (net ``bank_word[2]``), 65 um away: the flop's clock
+       to output grows from 0.376 to 0.475 ns on a path that runs on
+       through two ``buf_1`` at 195 and 109 fF
+   * - ``spare_echo_error_sdfrbpq_1_1`` (the echo copy's guard flop)
+     - a spare
+     - -0.030 ns
+     - the compare starts from the slicer error bit 15 before its
+       register, whose base buffer ``place27710`` is a ``buf_1`` 430 um
+       from its loads (174 fF, 1.01 ns)
+
+The patch's taps are chosen by distance alone (``tap`` in
+``eco/guard.tcl``), since the ECO session has no timing.
+
+E8 is the repair stage written for these two causes,
+``eco/guard_timing.tcl`` (``make guard-timing``, which ``make guard`` now
+runs after ``eco/guard.tcl``), run on E7's patched database at 6 threads
+from 15:18 to 15:42, then the flow's final report and GDS. It sizes
+``place27710`` and ``fanout35436`` from ``buf_1`` to ``buf_2`` where they
+stand: each keeps its origin and orientation and takes the fill cell on
+its right, whose rest is filled again. Only their four nets were routed
+again (detailed routing 23 minutes, no violation, antennas clean). The
+flow's final report read::
+
+    worst slack max 0.12
+    worst slack min 0.04
+    tns max 0.00
+    final_report: 0 slew and 0 capacitance violations
+
+and ``make guard-count`` on E8's database::
+
+    cells added 7, removed 5, moved 0, resized 2
+    rewired in place: 206 spares, 404 tie cells freed, 42 other cells
+    ECO COUNT PASS: 14 cells added, removed, moved or resized, at most 250
+
+E8's cells and nets were run by hand with the commands of ``make guard``
+after ``eco/guard.tcl``, on E7's patched database, not by one ``make
+guard`` from the base; a whole ``make guard`` with the stage has not run.

@@ -7,50 +7,51 @@ equalizer, a Tomlinson-Harashima precoder, a 64-state Viterbi decoder, timing
 recovery and an APB slave. It is built in IHP SG13G2 at 137.5 MHz and closed
 flat as one level, `xcvr`, with eleven 64x64 SRAM banks.
 
-![Routed design, run W4](runs/xcvr_route.png)
+![Routed design, run W5](runs/xcvr_route.png)
 
-The design is **not signed off**. Its last run, W4, is a whole `make
-signoff SIGNOFF_ARGS=--record` from an empty build folder in one invocation
-on commit 770689d, at 12 threads: synthesis to GDS, then `signoff run
-signoff/xcvr.toml` in both modes at three corners, the project's own
-checks and the hand-off. The verdict is SIGNOFF OPEN: 29 checks pass,
-among them setup (+0.100 ns at the slow corner), hold, clock slew, DRC
-(0 results), LVS (10 of 10), equiv, rtl, gatesim, IR drop, power and
-mutants, and electrical is open on two pins, each within 2% of its limit
-(a bank input's slew at 0.605 ns against 0.595 ns, and a `buf_1` at
-301.6 fF against 300 fF). Of the project's checks, the scan shift, the
-four-state simulation, the floorplan check (containment open in
-`signoff/pending`) and the hand-off pass. The clock report fails on three
-bank leads at 1.001 to 1.005 ns slow against at most 1.00 ns. The fix for
-the two electrical misses (slew and capacitance repaired 20% inside the
-limits after routing) is committed after W4 and has not been through a
-whole run (`runs/route.rst`, W4).
+The base revision is **signed off**: run W5, a whole `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder in one invocation on
+commit 1120276 at 12 threads, ended in `SIGNOFF PASS xcvr: 30 passed;
+not applicable: frozen, rebuilt, levels, record`. It ran synthesis to
+GDS, then `signoff run signoff/xcvr.toml` in both modes at three corners,
+the project's own checks and the hand-off. Setup is +0.111 ns at the slow
+corner, hold +0.038 ns, electrical 19 of 19, DRC 0 results, LVS 10 of 10.
+Of the project's checks, the scan shift, the four-state simulation, the
+floorplan check, the unit picture and the hand-off pass. Two are open,
+each in `signoff/pending`: the clock report fails on one bank lead (lane
+1's bank at 1.003 ns slow against at most 1.00 ns), and unit containment
+is open as in W4 (`runs/route.rst`, W5).
 
-![Placed design by unit, run W4 (`make place-units`)](runs/xcvr_place_units.png)
+The impulse-noise guard revision is **not signed off**: its ECO on W5's
+database missed setup by 0.05 ns (run E7), and the repair stage written
+for it (run E8, +0.12 ns on the flow's final report) has not been through
+a whole sign-off run (`runs/eco.rst`, E7 and E8).
+
+![Placed design by unit, run W5 (`make place-units`)](runs/xcvr_place_units.png)
 
 ## Targets
 
 Figures come from the runs named in the last column, whose records are in
 `runs/` (`runs/runs.rst` has the table, `runs/route.rst` the routed runs,
-`runs/signoff.csv` W4's recorded figures). W4 ran the RTL of this commit
+`runs/signoff.csv` W5's recorded figures). W5 ran the RTL of commit 1120276
 with the `GUARD` define off, whose netlist is byte-identical.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | +0.100 ns at the slow corner, +2.48 typical, +2.82 fast; shift mode +3.72; the flow's own final figure on the same database +0.10 ns | W4 |
-| hold, both corners | 50 ps uncertainty | met at every corner in both modes: worst +0.139 ns slow, +0.120 typical, +0.043 fast | W4 |
-| slew, capacitance, fanout | Liberty's limits | fanout met; at the slow corner one bank input at 0.605 ns slew (0.595 allowed) and one `buf_1` at 301.6 fF (300 allowed); the bank outputs' capacitance misses of W2 are gone | W4 |
-| clock-pin slew | at most 150 ps at the typical corner | met (`clocks` 16 of 16) | W4 |
+| core clock, setup | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | +0.111 ns at the slow corner, +2.48 typical, +2.82 fast; shift mode +3.57; the flow's own final figure on the same database +0.11 ns | W5 |
+| hold, both corners | 50 ps uncertainty | met at every corner in both modes: worst +0.142 ns slow, +0.120 typical, +0.038 fast | W5 |
+| slew, capacitance, fanout | Liberty's limits | met at every corner in both modes (`electrical` 19 of 19): worst slew 0.524 ns at a bank address pin (0.595 allowed), worst bank output 36.9 fF (64 allowed), fanout 8 at most | W5 |
+| clock-pin slew | at most 150 ps at the typical corner | met, worst 34.7 ps (`clocks` 16 of 16) | W5 |
 | throughput | at most 96 cycles a symbol, at least 5.696 Mb/s | 96.00 cycles a symbol, 5.730 Mb/s | bench `workload` |
 | error loop | at most 6 cycles | 6 cycles, from the last echo product to the first updated coefficient, asserted in every echo lane and feedback bank; a feedback bank one cycle late fails it | bench `loop`, sign-off `faults` |
 | latency | 2 transmit, 36 receive symbol periods | exactly 2 and 36, checked on every symbol | bench `latency`, `workload`, `retrain` |
-| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | 1.833 ns on sign-off's slow-corner parasitics, from the echo error copy's `error_q[11]` to lane 0's `error_q[5]` | W4 (`make clock-report` on sign-off's slow-corner parasitics) |
-| size | about 32,000 cells, 6 to 10 lanes | 89,290 logic cells at 6 lanes, 2.8 times the estimate | W4 (`size`) |
-| outline | about 2:1, 52% starting utilization, die at most 3,690,000 um2 | 2,506.56 x 1,387.26 um core (1.81:1), die 3,562,524 um2, 53.7% starting utilization | W4 (`make check-floorplan`, sign-off `goals`) |
+| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | 1.842 ns on sign-off's slow-corner parasitics, from the echo error copy's `error_q[11]` to lane 0's `error_q[5]` | W5 (`make clock-report` on sign-off's slow-corner parasitics) |
+| size | about 32,000 cells, 6 to 10 lanes | 89,290 logic cells at 6 lanes, 2.8 times the estimate | W5 (`size`) |
+| outline | about 2:1, 52% starting utilization, die at most 3,690,000 um2 | 2,506.56 x 1,387.26 um core (1.81:1), die 3,562,524 um2, 53.7% starting utilization | W5 (`make check-floorplan`, sign-off `goals`) |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | sign-off `routing`, `grid` |
-| static IR drop | 3% a rail | 0.082% (0.99 mV) at 147.9 mW on the workload, fed over every TopMetal1 pin shape | W4 |
-| DRC, LVS | clean | clean: KLayout deck 0 results, LVS 10 of 10, router check clean, antenna clean | W4 |
-| modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through (4,812 cycles at 40 ns) | W4 |
+| static IR drop | 3% a rail | 0.084% (1.01 mV) on VDD and 0.064% on VSS at 147.9 mW on the workload, fed over every TopMetal1 pin shape | W5 |
+| DRC, LVS | clean | clean: KLayout deck 0 results, LVS 10 of 10, router check clean, antenna clean | W5 |
+| modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through (4,812 cycles at 40 ns) | W5 |
 
 ## What is closed and what is open
 
@@ -64,24 +65,29 @@ clock tree with early bank clocks, routing with repair rounds on the
 extracted wires, GDS, the hand-off views and `make signoff` from an empty
 build folder.
 
-What the closure runs C1 to W4 changed (`runs/route.rst`):
+What the closure runs C1 to W5 changed (`runs/route.rst`):
 - The flow times the slow and fast corners on the wire RC that sign-off
   uses, its extraction scaled by 1.12 and 0.88, from placement on. C1,
   which scaled only the extraction after routing, found -1.13 ns there;
-  W2 and W4 found -0.08 and -0.06 ns, and their final figures equal
-  sign-off's to 1 ps.
+  W2, W4 and W5 found -0.08, -0.06 and -0.06 ns, and their final figures
+  equal sign-off's to 2 ps.
 - The repair after routing repeats on a new extraction while anything
-  misses, three rounds at most, and swaps no pins: in W3 a pin swap read
-  +0.08 ns and the next extraction -0.07 ns twice, while W4's sizing of
-  the same path held +0.10 ns.
+  misses, three rounds at most, swaps no pins, and repairs slew and
+  capacitance 20% inside Liberty's limits: W5 closed setup, slew and
+  capacitance in one round, where W4 ended three rounds with two pins
+  within 2% over their limits.
 - Bank outputs with loads over 150 um away drive a buffer beside the pin:
-  W2's three capacitance misses at the bank outputs are gone in W4.
+  W2's three capacitance misses at the bank outputs are gone since W4.
 - Registers that the tree builder hung on branch nets go under leaf
   buffers, and clock nets over a fanout of 8 are split (R6's 166 ps clock
   pins and `pclk` fanout of 16 are gone).
 - Bank-chain repeaters are `buf_8` every 500 um, and the lead tuning
-  charges any lead outside the window. The clock report prints each
-  bank's own input and read slack at both corners.
+  charges any lead outside the window. Four banks whose delay chains
+  cannot hold 1.00 ns slow at 0.47 ns fast have their own window to
+  1.05 ns, granted only while they keep 3.0 ns of input setup and 1.0 ns
+  of read hold (the plan, SRAM timing; design review K7 and K8). The
+  clock report prints each bank's own input and read slack at both
+  corners.
 - The error-loop assertions of the echo lanes and the feedback banks
   measure the same interval (design review L1), and sign-off plants a
   feedback bank one cycle late as a project fault.
@@ -89,46 +95,46 @@ What the closure runs C1 to W4 changed (`runs/route.rst`):
   explained by one sample clipped during the far end's marker (precision
   study, Data mode ahead of the far end).
 - `make signoff` ends with the base revision's hand-off folder, its
-  manifest and its check (`runs/handoff_base.txt`).
+  manifest and its check (`runs/handoff_base.txt`, from W5).
 
-Open, each with its figure in `signoff/pending` or in W4's record:
-- Electrical (W4): one bank input at 0.605 ns slew against 0.595 ns and
-  one `buf_1` at 301.6 fF against 300 fF, at the slow corner. Commit
-  cfc953e repairs slew and capacitance 20% inside the limits after
-  routing; it has not been through a whole run.
-- Bank clock leads (W4): 8 of 11 inside the window; the decoder's bank,
-  feedback bank 1 and precoder bank 1 read 1.003, 1.005 and 1.001 ns slow
-  against at most 1.00 ns. The tuning leaves them on the window's edge.
-  Each keeps at least 3.6 ns of input setup, 0.13 ns of input hold and
-  1.2 ns of read hold there, so the next step is each bank's own window
-  from that slack, in the plan and the design review.
+Open, each with its figure in `signoff/pending` or in W5's record:
+- Bank clock leads (W5): 10 of 11 inside their window; lane 1's bank reads
+  1.003 ns slow against at most 1.00 ns, with 4.56 ns of input setup and
+  1.21 ns of read hold left. The flow tuned it to 0.947 ns before the
+  repair round after routing and measured no lead after it (design
+  review K10); the tuner also still counts the bank's own clock pin in
+  the mean (K8) and charges the four own-window banks over 1.00 ns (K9).
+  The fix has not been written.
 - Unit containment: named cells of lanes 0, 1, 2 and 4 (37, 11, 10 and 2 in
-  W4) still sit across a back-to-back bank pair from their own channel.
-  Three attempts with regions gave no placement (placement runs, Unit
-  containment).
+  W4 and W5) still sit across a back-to-back bank pair from their own
+  channel. Three attempts with regions gave no placement (placement
+  runs, Unit containment).
 - The rtl check passes, with 41 of 31,818 compare points, all carry-save
   registers that synthesis merged, resting on random runs.
 - The synthesized core is 2.8 times the specification's estimate of
   32,000 cells (within the sign-off bound of 96,000).
 - The `gain_track` run drops the far-end gain by 0.1 dB, not the 1 dB of the
   design review's case (`doc/precision.rst`).
-- Mutants: W4, on its commit, caught 80% of all and 40% of control
-  mutants with the design's own bench alone, under the bars that bind at a
-  release (85% and 70%). Since then `+test=match` plays the model's
-  sessions bit-exact in that bench (with `resets` and `handshake` sharing
-  one run), and the bench alone catches 29 of 30 and 16 of 20 in both
-  revisions, on copies of the configurations without the comparison bench
-  (`runs/mutants.rst`, Main bench alone). No whole run has used it yet.
+- Mutants: the design's own bench catches 29 of 30 (96.7%) and 16 of 20
+  (80.0%) in W5, over the bars that bind at a release (85% and 70%).
   Five survivors change no output: two are proved equivalent, three are
-  argued.
+  argued (`runs/mutants.rst`).
+- The integration notes (`doc/integration.rst`) still quote W2's and H1's
+  figures; W5's hand-off check (`runs/handoff_base.txt`) has the current
+  ones.
 - The impulse-noise guard revision: interface (reviewed, G1 to G8), model,
-  RTL (define `GUARD`), bench (the guard checks in `+test=registers`, a
-  guard session of the comparison bench, mutants 29 of 30 and 16 of 20
-  with the comparison bench), its sign-off configuration
-  (`signoff/xcvr_guard.toml`) and the ECO script (`make guard`,
-  `eco/guard.tcl`, `runs/eco.rst` where present) are in this commit. The
-  ECO has run only on a copy of W2's database, not on a signed-off base,
-  and the guard revision has no sign-off run, hand-off or release yet.
+  RTL (define `GUARD`), bench, sign-off configuration
+  (`signoff/xcvr_guard.toml`) and the ECO (`make guard`, `eco/guard.tcl`)
+  are in this commit. The ECO ran on W5's signed-off database as run E7
+  (`runs/eco.rst`): 200 spares bound, 298 nets touched, 6 cells added
+  and 3 removed (diodes and fill), none moved (`make guard-count`). The
+  flow's final report read setup -0.05 ns: the patch's loads slowed two
+  base paths. The repair stage `eco/guard_timing.tcl` (run E8) sizes two
+  base buffers up where they stand and routes their four nets again; the
+  flow's final report then read setup +0.12 ns, hold +0.04 ns, and the
+  count 14 cells added, removed or resized. E8 ran by hand after E7, not
+  in one `make guard`, and no whole sign-off run has judged it. The guard
+  revision has no SIGNOFF PASS, no hand-off and no release yet.
 - Release 1.0 is not made: neither revision has a release run.
 
 ## RTL freeze
@@ -161,6 +167,7 @@ with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/xcvr.toml` (with `SIGNOFF_ARGS=--record` to write `runs/signoff.csv`), the project's own checks and the base hand-off |
 | `make handoff REVISION=base` or `guard` | one revision's hand-off folder in `build/handoff/` (GDS, LEF, a Liberty view and a SPEF a corner, netlist, both SDCs, pin table), its manifest and its check, from that revision's final database and sign-off report |
 | `make guard` | the guard revision: its synthesis, then `eco/guard.tcl` on the base's final database, the final report and GDS, into `build/xcvr_guard/` |
+| `make guard-timing` | the setup repair after the ECO: named base buffers sized up where they stand and their nets routed again (`eco/guard_timing.tcl`); `make guard` runs it |
 | `make guard-count` | cells added, removed and moved by the ECO, against the bar of 250 |
 
 Each stage keeps its database under `build/xcvr/` and runs again only when
