@@ -8,17 +8,15 @@ database with floorplan, macros, pins, clock tree and grid frozen, so both
 revisions have the same outline, pins and supplies and either can be
 placed in the same slot.
 
-Figures on this page come from two runs. W2 is ``make signoff`` on commit
-29fb66e, whose sign-off verdict is SIGNOFF FAIL (28 checks pass,
-electrical fails on three bank outputs). H1 is ``make handoff
-REVISION=base`` at commit 369daaf on W2's final database and sign-off
-parasitics, and its manifest and check output were kept as
-``runs/handoff_base.txt``. The whole run after it, W4 on commit 770689d
-(SIGNOFF OPEN, electrical open on two pins), ended with its own hand-off,
-whose manifest and check now stand in ``runs/handoff_base.txt`` in place
-of H1's. The figures on this page have not yet been renewed from W4 and
-remain W2's and H1's. No signed-off guard database exists yet, so nothing
-below is measured on the guard revision.
+Figures on this page name their run. W5 is ``make signoff`` on commit
+1120276, whose sign-off verdict is SIGNOFF PASS; it ends with the base
+hand-off, whose manifest and check output are kept as
+``runs/handoff_base.txt``. Figures marked W2 or H1 come from earlier runs
+of the same floorplan, pins and grid and have not been renewed from W5:
+W2 is ``make signoff`` on commit 29fb66e (SIGNOFF FAIL, electrical), and
+H1 is ``make handoff REVISION=base`` at commit 369daaf on W2's database.
+No signed-off guard database exists yet, so nothing below is measured on
+the guard revision.
 
 Hand-off folder
 ---------------
@@ -237,10 +235,10 @@ the clock edge at the block's registers' mean arrival.
 
 The functional ports keep their budgets in shift mode. ``rst_n`` and
 ``preset_n`` are bounded by one core period from the pin and have no hold
-check. In W2 the port registers were clocked close to the mean, so the
-budgets hold at the pins: the 52 front-end registers came 0.101 ns after
-the ``clk`` mean at the slow corner (worst 0.132 ns), the 12 framer
-registers 0.116 ns (worst 0.166 ns) and the 83 APB registers 0.003 ns
+check. In W5 the port registers were clocked close to the mean, so the
+budgets hold at the pins: the 52 front-end registers came 0.113 ns after
+the ``clk`` mean at the slow corner (worst 0.138 ns), the 12 framer
+registers 0.174 ns (worst 0.225 ns) and the 83 APB registers 0.002 ns
 after the ``pclk`` mean (``make clock-report`` on sign-off's parasitics).
 
 Clock latency in the views
@@ -282,18 +280,27 @@ that much, or its registers that talk to the block see hold times of up to
      - -0.861 to -0.790 ns, 0.819 to 0.893 ns
      - 0.467 to 0.523 ns
 
+W5's views carry ``clk`` latencies of 1.340 to 3.158 ns slow, 0.855 to
+2.091 ns typical and 0.584 to 1.460 ns fast, and the same ``pclk``
+latencies as H1 (``runs/handoff_base.txt``); the other columns above are
+H1's.
+
 The top should balance against the longest latency, which ends at the
 registers. The shortest ``clk`` path is not a register's. It ends at the
 decoder bank's clock pin, read in a slow-corner timing session on W2's
 database. The clock-tree script clocks every SRAM bank ahead of the
 registers around it, by 0.90 to 1.00 ns at the slow corner and at least
 0.45 ns at the fast corner, because the banks' address and data-in hold
-times are longer than a scan flop's clock to output. In W2 the leads were
-0.960 to 0.991 ns slow for nine banks, 1.012 ns for feedback bank 1 and
-1.021 ns for the decoder bank, and 0.458 to 0.492 ns fast (``make
-clock-report`` on sign-off's parasitics). The two over 1.00 ns are open
-items of the block. The leads are inside the block and need nothing from
-the top beyond a clean ``clk`` edge.
+times are longer than a scan flop's clock to output. Four banks (the
+decoder's, feedback bank 1 and both precoder banks) have their own window
+to 1.05 ns slow, granted while each keeps 3.0 ns of input setup and 1.0 ns
+of read hold (the plan, SRAM timing). In W5 the leads were 0.953 to
+0.977 ns slow for six banks, 0.991 to 1.020 ns for the four with their own
+window, and 1.003 ns for lane 1's bank, which is over its window and an
+open item of the block (it keeps 4.56 ns of input setup and 1.21 ns of
+read hold); at the fast corner they were 0.456 to 0.506 ns (``make
+clock-report`` on sign-off's parasitics). The leads are inside the block
+and need nothing from the top beyond a clean ``clk`` edge.
 
 The ``clk`` pin loads its driver with 164 fF at the slow corner and 143 fF
 at the fast corner, and ``pclk`` with 36 fF (H1's views).
@@ -310,9 +317,9 @@ over each bank join its Metal4 supply pins (VDD!, VDDARRAY! and VSS!) to
 TopMetal1. Signals use Metal1 to Metal5, so the top reaches the block's
 supplies from TopMetal2, which crosses the straps east to west.
 
-Static IR drop inside the block was 0.085% on VDD (1.01 mV) and 0.064% on
-VSS (0.77 mV) at 147.8 mW, the power of the testbench's sustained workload
-(W2). Sign-off took every TopMetal1 pin shape as an ideal source, so the
+Static IR drop inside the block was 0.084% on VDD (1.01 mV) and 0.064% on
+VSS (0.77 mV) at 147.9 mW, the power of the testbench's sustained workload
+(W5). Sign-off took every TopMetal1 pin shape as an ideal source, so the
 top must join every strap. The chip's drop budget is shared between the
 levels because their drops add, and the top's grid may use what the
 block's own drop leaves of it.
@@ -337,7 +344,8 @@ Scan
 Scan is full, in nine chains from ``scan_in[i]`` to ``scan_out[i]``, each
 shifting on the rising edge of its clock. The chain lengths below are
 W2's, traced on its final database by the scan shift check, which shifted
-every chain through in 4,812 cycles at 40 ns.
+every chain through in 4,812 cycles at 40 ns. W5's chains have the same
+lengths and shifted through in the same 4,812 cycles.
 
 .. list-table::
    :header-rows: 1

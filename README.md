@@ -119,9 +119,10 @@ Open, each with its figure in `signoff/pending` or in W5's record:
   (80.0%) in W5, over the bars that bind at a release (85% and 70%).
   Five survivors change no output: two are proved equivalent, three are
   argued (`runs/mutants.rst`).
-- The integration notes (`doc/integration.rst`) still quote W2's and H1's
-  figures; W5's hand-off check (`runs/handoff_base.txt`) has the current
-  ones.
+- The integration notes (`doc/integration.rst`) give W5's port-register,
+  bank-lead, clock-latency, IR and scan figures; the view table's output
+  delays and input setup and hold, and the pin spans, are still H1's (W2's
+  database, same floorplan and pins).
 - The impulse-noise guard revision: interface (reviewed, G1 to G8), model,
   RTL (define `GUARD`), bench, sign-off configuration
   (`signoff/xcvr_guard.toml`) and the ECO (`make guard`, `eco/guard.tcl`)
