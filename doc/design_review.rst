@@ -548,9 +548,10 @@ open.
 Closure runs
 ------------
 
-Runs C1, W2, W3, W4 and W5 (``runs/route.rst``) showed these faults in the flow and the
-clock plan. K7 to K9 came from a review of the banks' own windows, worked
-through on W4's database with sign-off's parasitics.
+Runs C1, W2, W3, W4 and W5 (``runs/route.rst``) and the guard ECO's runs
+E7 and E8 (``runs/eco.rst``) showed these faults in the flow, the clock
+plan and the ECO. K7 to K9 came from a review of the banks' own windows,
+worked through on W4's database with sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -655,3 +656,16 @@ through on W4's database with sign-off's parasitics.
        clock report's measure, and tune again where one leaves its window.
        Not yet written or run.
      - W5's clock report: fail, 1 of 11 leads
+   * - K11
+     - The guard ECO chooses its taps on base nets by distance alone, with
+       no timing in its session. On W5's database (run E7) the register
+       decode's tap at the output of the ``access_address[5]`` flop took
+       a path into feedback bank 0's write data from +0.111 to -0.049 ns,
+       and the compare's load on slicer error bit 15 left the echo copy's
+       guard flop at -0.030 ns behind a base ``buf_1`` at 174 fF.
+     - moderate
+     - ``eco/guard_timing.tcl`` sizes the two base buffers on these paths
+       from ``buf_1`` to ``buf_2`` where they stand, in fill beside them,
+       and routes their four nets again.
+     - E8: the flow's final report +0.12 ns setup, +0.04 ns hold; no whole
+       sign-off run of the guard revision yet
