@@ -293,3 +293,50 @@ and ``make guard-count`` on E8's database::
 E8's cells and nets were run by hand with the commands of ``make guard``
 after ``eco/guard.tcl``, on E7's patched database, not by one ``make
 guard`` from the base; a whole ``make guard`` with the stage has not run.
+
+Checks on E8's database, with ``signoff run signoff/xcvr_guard.toml
+--only timing,logic,layout -j 6`` (its own output folder, not a sign-off)::
+
+    PASS  slack 36 of 36, electrical 19 of 19, clocks 16 of 16, frozen 6 of 6, equiv 6 of 6,
+          rtl 7 of 7 (41 of 31,851 points on random runs, the lanes' accumulator_carry_q),
+          routing 6 of 6, antenna, placement, grid, macros, power, ir, parasitics, corners,
+          sdc, constrained, exceptions, crossings, structure, size
+    SIGNOFF PARTIAL xcvr_guard (not signed off): 21 passed; not run: lock, design, bench,
+          coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
+
+    setup +0.1220 ns (func, slow), from lane 0's coef_first to accumulator_carry_q[8];
+    hold +0.0351 ns (fast); frozen figures: cells_added 0, cells_removed 404,
+    cells_resized 2, cells_moved 0, nets_rerouted 920; 147.9 mW; IR drop 0.085% VDD
+
+Project checks on E8's database and the guard RTL::
+
+    SCAN SHIFT PASS: 9 chains, 4812 cycles at 40 ns
+    FOUR-STATE PASS: no unknown control output over 200 frames   (DESIGN_JSON=designs/xcvr_guard.json)
+    stage 5 slow worst slack 1.346 ns, from u_receive.u_hub.u_echo_error.error_q[11]
+          to u_receive.gen_lane[0].u_lane.error_q[8]
+    stage 5 slow worst slack from the guard decision 2.871 ns, from spare_echo_error_sdfrbpq_1_1
+          to u_receive.gen_lane[0].u_lane.error_q[8]
+    CLOCK REPORT FAIL: 1 of 11 bank leads outside the window   (lane 1's bank at 1.003 ns, as in W5)
+
+The clock report ran on the partial run's parasitics with
+``CLOCK_STAGE5_RESERVE=0``, since the guard spends the base's reserve: of
+W5's 1.842 ns on stage 5 the guard's zeroing gate leaves 1.346 ns. The
+frozen tree keeps W5's leads within 8 ps, and lane 1's bank stays over its
+window as in the base.
+
+The function group (design, bench, coverage, mutants) passed on the guard
+RTL at this commit's RTL in a separate run (``--only function``: bench 16
+of 16, coverage 98.4% of lines and 96.3% of branches, mutants 96.7% and
+80.0% by the design's own bench); its gatesim item could not run then, for
+want of a database. DRC, LVS, gatesim, goals and faults have not run on
+E8's database. A whole ``signoff run signoff/xcvr_guard.toml`` on E7's
+database (before the sizing) was still in DRC when this record was
+written; up to then it had passed lock, design, size, structure, frozen,
+placement, antenna, grid, LVS (10 of 10), bench and crossings.
+
+Sign-off counts the 404 tie cells that the patch frees as removed
+(``cells_removed``), since they keep their places but lose every net; the
+project's count (``make guard-count``) lists them as freed and leaves them
+out of its bar, where sign-off's figure would be over 250. The
+``[frozen]`` table names no ``except`` entry for them; whether one would
+take them out of sign-off's figure has not been tried.

@@ -23,9 +23,10 @@ each in `signoff/pending`: the clock report fails on one bank lead (lane
 is open as in W4 (`runs/route.rst`, W5).
 
 The impulse-noise guard revision is **not signed off**: its ECO on W5's
-database missed setup by 0.05 ns (run E7), and the repair stage written
-for it (run E8, +0.12 ns on the flow's final report) has not been through
-a whole sign-off run (`runs/eco.rst`, E7 and E8).
+database missed setup by 0.05 ns (run E7), and with the repair stage
+written for it (run E8) sign-off's timing, logic and layout groups pass at
++0.122 ns setup, but no whole sign-off run has judged it (`runs/eco.rst`,
+E7 and E8).
 
 ![Placed design by unit, run W5 (`make place-units`)](runs/xcvr_place_units.png)
 
@@ -134,8 +135,15 @@ Open, each with its figure in `signoff/pending` or in W5's record:
   base buffers up where they stand and routes their four nets again; the
   flow's final report then read setup +0.12 ns, hold +0.04 ns, and the
   count 14 cells added, removed or resized. E8 ran by hand after E7, not
-  in one `make guard`, and no whole sign-off run has judged it. The guard
-  revision has no SIGNOFF PASS, no hand-off and no release yet.
+  in one `make guard`. Sign-off's timing, logic and layout groups (`--only`,
+  not a sign-off) pass 21 of 21 on E8's database: setup +0.122 ns, hold
+  +0.035 ns, frozen 6 of 6, equiv and rtl; scan shift and the four-state
+  simulation pass; stage 5 keeps 1.346 ns through the guard's zeroing gate.
+  DRC, LVS, gatesim and faults have not run on it. Sign-off's frozen
+  figures count the 404 tie cells that the patch frees as removed, over
+  the bar of 250 if they count; the project's count leaves them out
+  (`runs/eco.rst`, E8). The guard revision has no SIGNOFF PASS, no
+  hand-off and no release yet.
 - Release 1.0 is not made: neither revision has a release run.
 
 ## RTL freeze
