@@ -34,8 +34,8 @@ E7 and E8).
 
 Figures come from the runs named in the last column, whose records are in
 `runs/` (`runs/runs.rst` has the table, `runs/route.rst` the routed runs,
-`runs/signoff.csv` W5's recorded figures). W5 ran the RTL of commit 1120276
-with the `GUARD` define off, whose netlist is byte-identical.
+`runs/signoff.csv` W5's recorded figures). W5 ran the RTL of commit 1120276,
+which is this commit's RTL, with the `GUARD` define off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,6 +53,21 @@ with the `GUARD` define off, whose netlist is byte-identical.
 | static IR drop | 3% a rail | 0.084% (1.01 mV) on VDD and 0.064% on VSS at 147.9 mW on the workload, fed over every TopMetal1 pin shape | W5 |
 | DRC, LVS | clean | clean: KLayout deck 0 results, LVS 10 of 10, router check clean, antenna clean | W5 |
 | modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through (4,812 cycles at 40 ns) | W5 |
+
+### Guard revision (not signed off)
+
+Figures of run E8, the guard ECO on W5's database with the sizing stage,
+from sign-off's timing, logic and layout groups run with `--only` (not a
+sign-off) and the project's checks (`runs/eco.rst`, E7 and E8).
+
+| figure | E8 |
+|---|---|
+| cells added, removed, moved, resized (`make guard-count`) | 7, 5, 0, 2: three antenna diodes and four fill cells added, five fill cells removed, two base buffers sized up in place; 206 spares rewired, 404 tie cells freed |
+| sign-off's frozen figures | cells_added 0, cells_removed 404 (the freed tie cells), cells_moved 0, cells_resized 2, nets_rerouted 920 (298 nets touched by the patch, 4 by the sizing) |
+| setup, hold | +0.122 ns at the slow corner, +0.035 ns at the fast corner |
+| guard path, stage 5 at the slow corner | 1.346 ns through the zeroing gate, 2.871 ns from the guard decision (base W5: 1.842 ns) |
+| frozen, equiv, rtl | frozen 6 of 6 (ports, clock tree, placement, pins, pin order, outline), equiv 6 of 6 against the guard RTL's netlist, rtl 7 of 7 |
+| not run on E8 | DRC, LVS, gatesim, goals, faults; no whole run, no hand-off |
 
 ## What is closed and what is open
 
