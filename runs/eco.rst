@@ -337,6 +337,10 @@ placement, antenna, grid, LVS (10 of 10), bench and crossings.
 Sign-off counts the 404 tie cells that the patch frees as removed
 (``cells_removed``), since they keep their places but lose every net; the
 project's count (``make guard-count``) lists them as freed and leaves them
-out of its bar, where sign-off's figure would be over 250. The
-``[frozen]`` table names no ``except`` entry for them; whether one would
-take them out of sign-off's figure has not been tried.
+out of its bar, where sign-off's figure would be over 250. A copy of
+the configuration with ``except = ["spare_*_tie"]`` in ``[frozen]``, run
+with ``--only frozen`` on E8's database, failed with ``fail listed: 1
+frozen.except names that match no change: spare_*_tie`` and the same
+``cells_removed=404``: the kept items (placement among them) find no
+change in the tie cells, so there is nothing for an ``except`` entry to
+free, and the figure stays. The configuration is left without one.
