@@ -176,6 +176,19 @@ guard-timing:
 guard-count:
 	openroad -python -no_splash scripts/eco_count.py $(BUILD)/final.odb $(GUARD)/final.odb
 
+# picture of the guard revision with the nets that the ECO touched
+.PHONY: guard-image
+guard-image:
+	IMAGE_DB=$(GUARD)/final.odb IMAGE_NETS=$(GUARD)/eco/touched_nets.txt IMAGE_FILE=$(CURDIR)/$(GUARD)/final_eco.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/eco_image.tcl > $(GUARD)/final_eco_image.log 2>&1 \
+	  || { tail -20 $(GUARD)/final_eco_image.log; exit 1; }
+
+# the same bar on sign-off's frozen figures (cells_added + cells_removed +
+# cells_moved) of the guard revision's last sign-off run
+.PHONY: guard-frozen-count
+guard-frozen-count:
+	python3 scripts/frozen_count.py build/signoff/xcvr_guard/report.json
+
 # hand-off views
 # The abstract and one Liberty view a corner, each view in an openroad session
 # with only its corner's libraries loaded. Give sign-off's extracted parasitics

@@ -669,3 +669,18 @@ worked through on W4's database with sign-off's parasitics.
        and routes their four nets again.
      - E8: the flow's final report +0.12 ns setup, +0.04 ns hold; no whole
        sign-off run of the guard revision yet
+   * - K12
+     - Each spare cell's input has a tie cell of its own (the plan, Late
+       change), so every spare input that the guard ECO rewires leaves
+       its tie cell in place with no load. Sign-off's frozen figures count
+       those tie cells as removed: 404 on W5's database (run E8), over the
+       bar of 250 cells added, removed or moved, while the specification's
+       bar on cells added or moved reads 0 by the same figures.
+     - moderate
+     - open for the guard revision on W5's base. ``scripts/frozen_count.py``
+       (``make guard-frozen-count``) reads the bar from sign-off's figures
+       and fails. A later base would give each spare group one tie cell of
+       each polarity, so that a rewired input frees none. No ``except``
+       entry applies, since no kept item changes in those cells.
+     - E8's sign-off report: ``FROZEN COUNT FAIL: 404 cells added, removed
+       or moved, over 250``; ``tests/frozen_count.sh`` on made-up reports

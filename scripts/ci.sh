@@ -28,6 +28,7 @@ signoff_partial() {
   signoff run "$@" -j "$cores" | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PARTIAL'
 }
 
+run_check frozen_count tests/frozen_count.sh
 run_check function signoff_partial signoff/xcvr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 run_check place make place NUM_CORES="$cores"
 run_check placed_design make check-placed NUM_CORES="$cores"
