@@ -15,8 +15,10 @@ hand-off, whose manifest and check output are kept as
 of the same floorplan, pins and grid and have not been renewed from W5:
 W2 is ``make signoff`` on commit 29fb66e (SIGNOFF FAIL, electrical), and
 H1 is ``make handoff REVISION=base`` at commit 369daaf on W2's database.
-No signed-off guard database exists yet, so nothing below is measured on
-the guard revision.
+Figures of the guard revision come from E9, ``make guard`` on W5's final
+database at commit f4977c2, and its whole sign-off run (SIGNOFF PASS xcvr_guard, 31 passed);
+its hand-off's manifest and check output are kept as
+``runs/handoff_guard.txt``.
 
 Hand-off folder
 ---------------
@@ -426,11 +428,38 @@ must be at least ``sqrt(ERROR_POWER) / 16`` quarter levels, four times the
 RMS error, read once ``ERROR_POWER`` has settled at the end of equalizer
 training.
 
-The guard's timing views, pin table, parasitics and cell count are not
-known yet, because its database does not exist. Its pins and clock tree
-are frozen to the base's, so its views must show the same pins, and its
-clock latency should stay close to the base's. That is to be confirmed on
-its hand-off, not assumed.
+The guard's hand-off (E9) was compared with the base's (W5) file by file.
+The abstracts are the same file byte for byte, and so are the pin tables
+read back from the two databases: same pins, edges, order, layers and
+places. The guard's netlist has the same 173 ports. Its timing views keep
+every arc of the base's, with the figures below, where the clock latency
+is the largest insertion delay that the view carries; the top can take
+either revision with one set of budgets, if it allows the guard's 7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, W5
+     - guard, E9
+   * - insertion delay of ``clk``, fast, typical, slow
+     - 1.460, 2.091, 3.158 ns
+     - 1.467, 2.098, 3.165 ns
+   * - insertion delay of ``pclk``, fast, typical, slow
+     - 0.234, 0.332, 0.502 ns
+     - 0.234, 0.332, 0.502 ns
+   * - ``clk`` to ``fe_tx_sample[0]`` at 10 fF, fast, typical, slow
+     - 1.493, 2.141, 3.337 ns
+     - 1.499, 2.147, 3.344 ns
+   * - ``fe_`` outputs, slow
+     - 3.309 to 3.931 ns
+     - 3.315 to 3.937 ns
+
+The clock tree's cells and places are frozen (sign-off's ``frozen`` check,
+``clock_tree``), so the 7 ps come from the wires: in sign-off's slow
+extraction 327 clock nets carry more capacitance in the guard than in the
+base, up to 9.8 fF more on ``clknet_7_91_0_clk_regs`` (0.144 to 0.154
+pF), where the ECO's new routes run beside them.
 
 Front end and firmware
 ----------------------

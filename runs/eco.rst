@@ -344,3 +344,54 @@ frozen.except names that match no change: spare_*_tie`` and the same
 ``cells_removed=404``: the kept items (placement among them) find no
 change in the tie cells, so there is nothing for an ``except`` entry to
 free, and the figure stays. The configuration is left without one.
+
+E9: ``make guard`` from W5's database in one invocation
+-------------------------------------------------------
+
+E9 is ``make guard NUM_CORES=8`` on commit f4977c2, in a checkout whose
+``build/xcvr`` held a copy of W5's build folder (every stage stamp of W5
+matched the commit's inputs, so nothing of the base ran again), from 17:38
+to 19:01: the guard revision's synthesis, ``eco/guard.tcl``, ``make
+guard-timing`` (``eco/guard_timing.tcl``), the flow's final report and GDS.
+A whole sign-off run beside a release run of the base took the machine's
+other cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - guard netlist
+     - 3 minutes
+   * - patch synthesis onto spare cell types, binding, global routing of
+       the 298 touched nets
+     - 6 minutes
+   * - detailed routing of the touched nets
+     - 25 minutes
+   * - one antenna round (3 diodes) and its routing
+     - 20 minutes
+   * - sizing stage: ``place27710`` and ``fanout35436`` from ``buf_1`` to
+       ``buf_2`` in place, four nets routed again
+     - 21 minutes
+   * - final report and GDS
+     - 8 minutes
+
+Its final netlist is byte for byte E8's, so the stage reproduces the run
+that was made by hand. ``make guard-count``::
+
+    cells added 7, removed 5, moved 0, resized 2
+    rewired in place: 206 spares, 404 tie cells freed, 42 other cells
+    ECO COUNT PASS: 14 cells added, removed, moved or resized, at most 250
+
+The flow's final report::
+
+    worst slack max 0.12
+    worst slack min 0.04
+    tns max 0.00
+    final_report: 0 slew and 0 capacitance violations
+
+The ECO's touched nets over the routed layout (``make guard-image``)
+are in ``runs/xcvr_guard_eco.png``: the register decode beside the
+register file at the top, the two error register copies at the hub in
+the middle, and the taps of the error bits and of the threshold register
+between them.
