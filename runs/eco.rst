@@ -353,8 +353,8 @@ E9 is ``make guard NUM_CORES=8`` on commit f4977c2, in a checkout whose
 matched the commit's inputs, so nothing of the base ran again), from 17:38
 to 19:01: the guard revision's synthesis, ``eco/guard.tcl``, ``make
 guard-timing`` (``eco/guard_timing.tcl``), the flow's final report and GDS.
-A whole sign-off run beside a release run of the base took the machine's
-other cores.
+The base's first release run (L1, ``runs.rst``) took the machine's other
+cores.
 
 .. list-table::
    :header-rows: 1
@@ -395,3 +395,51 @@ are in ``runs/xcvr_guard_eco.png``: the register decode beside the
 register file at the top, the two error register copies at the hub in
 the middle, and the taps of the error bits and of the threshold register
 between them.
+
+Sign-off of E9: ``signoff run signoff/xcvr_guard.toml -j 12 --record``,
+whole, in the same checkout from 19:01 to 21:19 (the run's figures are the
+``xcvr_guard`` rows of ``runs/signoff.csv``)::
+
+    PASS  lock, design, size, structure, frozen 6 of 6, placement, antenna, bench 16 of 16,
+          crossings, lvs 10 of 10, equiv 6 of 6, power, electrical 19 of 19, parasitics,
+          slack 36 of 36, corners, coverage, exceptions, constrained, clocks 16 of 16, sdc,
+          grid, routing, macros, rtl 7 of 7, ir, gatesim 24 of 24, mutants, drc 3 of 3,
+          goals, faults 2 of 2
+    SIGNOFF PASS xcvr_guard: 31 passed; not applicable: rebuilt, levels, record
+
+    setup +0.1220 ns (func, slow), lane 0's coef_first to accumulator_carry_q[8]
+    hold  +0.0351 ns (func and shift, fast), u_decoder.delayed[1] to framer_data[1]
+    frozen figures: cells_added 0, cells_removed 404, cells_moved 0, cells_resized 2,
+          nets_rerouted 920
+    electrical: worst slew 0.524 ns at lane 0's bank A_ADDR[5] (0.595 allowed), as in W5
+    clocks: worst clock-pin slew 34.7 ps at the typical corner, port skew 0.427 ns (0.5)
+    drc: 0 results, 862 rules of the kit's deck with its extra rules, in 105 minutes
+    ir: 0.085% on VDD, 0.064% on VSS at 147.9 mW
+    rtl: 41 of 9,637 register next states (the lanes' accumulator_carry_q) on random runs
+    coverage 98.4% of lines, 96.3% of branches; mutants 96.7% and 80.0%
+    faults: the ECO count against a copy with 300 cells moved prints ECO COUNT FAIL;
+          the feedback bank one cycle late fails the bench's loop assertion
+
+Project checks on E9's database, with the guard RTL where they simulate::
+
+    SCAN SHIFT PASS: 9 chains, 4812 cycles at 40 ns   (9,500 scan flops, 0 on no chain)
+    FOUR-STATE PASS: no unknown control output over 200 frames
+    ECO COUNT PASS: 14 cells added, removed, moved or resized, at most 250
+    FROZEN COUNT FAIL: 404 cells added, removed or moved, over 250   (make guard-frozen-count)
+    stage 5 slow worst slack 1.346 ns, from u_receive.u_hub.u_echo_error.error_q[11]
+          to u_receive.gen_lane[0].u_lane.error_q[8]
+    stage 5 slow worst slack from the guard decision 2.871 ns, from spare_echo_error_sdfrbpq_1_1
+          to u_receive.gen_lane[0].u_lane.error_q[8]
+    CLOCK REPORT FAIL: 1 of 11 bank leads outside the window   (lane 1's bank at 1.003 ns)
+    CHECK HANDOFF PASS: build/handoff/xcvr_guard   (runs/handoff_guard.txt)
+
+The clock report ran with ``CLOCK_STAGE5_RESERVE=0`` on the run's
+parasitics, since the guard spends the base's reserve on stage 5. The
+frozen tree keeps W5's leads within 7 ps: the four banks with their own
+window read 0.990, 1.026, 1.006 and 1.016 ns slow (W5: 0.991, 1.020,
+0.999 and 1.009), all inside 1.05 ns, and lane 1's bank 1.003 ns as in
+W5. ``make guard-frozen-count`` fails because sign-off counts the 404 tie
+cells of the rewired spare inputs as removed; they stay in place with no
+load (design review K12). The guard's hand-off views have the base's
+abstract and pin table byte for byte and 7 ps more clock insertion
+(``doc/integration.rst``, The two revisions).

@@ -406,3 +406,35 @@ The base revision's committed configuration was not run again with its
 extra bench. Coverage and gate-level simulation were not run on this
 bench. ``+test=match`` adds about 3 to 4 s of RTL simulation to every
 netlist start of the gate-level check.
+
+The guard revision's whole run E9
+---------------------------------
+
+E9's whole sign-off run of the guard revision (commit f4977c2,
+``runs/eco.rst``) drew its mutants from the guard RTL of that commit and
+caught 29 of 30 (96.7%) and 16 of 20 (80.0%) by the design's own bench
+alone. Its survivors are 2, 94, 100, 104 and 110: the first four as above,
+and in place of 111 a new one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - answer
+   * - 110, ``precoder`` ``frame_cycle == LAST_WORD`` stuck at 1 in
+       ``word_ready & (frame_cycle == LAST_WORD)``, the load of
+       ``boundary_past``
+     - Equivalent, proved: ``tests/formal/boundary_past.sby`` (PASS, 4 s).
+       ``boundary_past`` is read only at a frame start. The checker
+       ``tests/formal/boundary_check.sv`` keeps the mutant's register,
+       loaded at every word, beside the design's and asserts that the two
+       are equal at every frame start, on the transmit path with the
+       precoder's banks cut out, every input free and all registers from
+       zero. The transmit path starts a frame only 96 cycles after the
+       last, so the last word before a start is always word 65. On a copy
+       of the RTL whose transmit path may start a frame after 40 cycles
+       the same proof fails at step 41.
+
+The release run L2 of the guard revision draws again on the release
+commit; its survivors are listed in ``runs/runs.rst`` (release runs) where
+they differ.
