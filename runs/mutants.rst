@@ -435,6 +435,6 @@ and in place of 111 a new one:
        of the RTL whose transmit path may start a frame after 40 cycles
        the same proof fails at step 41.
 
-The release run L2 of the guard revision draws again on the release
-commit; its survivors are listed in ``runs/runs.rst`` (release runs) where
-they differ.
+The release runs on the release commit 67379e7 drew the same survivors:
+L3 of the base 2, 94, 100, 104 and 111, and L2 of the guard 2, 94, 100,
+104 and 110 (``runs/release_base.txt``, ``runs/release_guard.txt``).

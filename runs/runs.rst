@@ -212,3 +212,56 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - 0 at global route
      - 0
      - 1,579,740
+   * - E9
+     - commit f4977c2, guard RTL (define ``GUARD``)
+     - ``make guard`` on W5's final database, then a whole sign-off of
+       the guard revision, SIGNOFF PASS
+     - +0.122
+     - 0
+     - +0.035
+     - global routing of the 298 touched nets only
+     - 0
+     - 1,579,760
+
+E9's records are in ``eco.rst``; E7 and E8, its forerunners, are there too.
+
+Release runs
+------------
+
+Each is ``signoff run NAME.toml --release`` on a built database, which
+applies the release bars: nothing may be open, mutants and coverage count
+the design's own bench alone, and the main figures must lie within 2% of
+the recorded ones in ``runs/signoff.csv``. At a
+release of over 10,000 cells sign-off runs the kit's DRC deck without its
+extra rules and density. The verdict lines are kept as
+``release_base.txt`` and ``release_guard.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - database
+     - verdict
+     - time
+   * - L1
+     - f4977c2
+     - W5's, the base
+     - SIGNOFF PASS xcvr: 31 passed; not applicable: frozen, rebuilt,
+       levels
+     - 75 minutes at 6 threads, beside ``make guard``
+   * - L2
+     - 67379e7, the release commit
+     - E9's, the guard
+     - SIGNOFF PASS xcvr_guard: 32 passed; not applicable: rebuilt,
+       levels
+     - 91 minutes at 7 threads, beside L3
+   * - L3
+     - 67379e7, the release commit
+     - W5's, the base
+     - SIGNOFF PASS xcvr: 31 passed; not applicable: frozen, rebuilt,
+       levels
+     - 47 minutes at 7 threads, beside L2
+
+L1 ran on the commit before the guard's record; L3 repeats it on the
+release commit, beside L2.

@@ -1,0 +1,149 @@
+Lamproite-XCVR release 1.0
+==========================
+
+Release 1.0 delivers the TC-PAM32 transceiver core ``xcvr`` in two
+revisions, as the specification asks (Late change): the base revision, and
+the impulse-noise guard revision, made from the base's signed-off layout
+by an ECO that rewires its spare cells and sizes two base buffers where
+they stand. The release commit is 67379e7.
+Both revisions build from it, the guard's RTL through the ``GUARD`` define.
+Figures on this page name their run; the run records are in ``runs/``.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - database
+     - whole sign-off, recorded
+     - release run
+   * - base
+     - run W5: ``make signoff`` from an empty build folder on commit
+       1120276, at 12 threads
+     - W5: SIGNOFF PASS xcvr, 30 passed (``runs/signoff.csv``)
+     - L3 on 67379e7: SIGNOFF PASS xcvr, 31 passed
+       (``runs/release_base.txt``)
+   * - guard
+     - run E9: ``make guard`` on W5's final database, on commit f4977c2,
+       at 8 threads
+     - E9: SIGNOFF PASS xcvr_guard, 31 passed (``runs/signoff.csv``)
+     - L2 on 67379e7: SIGNOFF PASS xcvr_guard, 32 passed
+       (``runs/release_guard.txt``)
+
+The base's layout, netlist and RTL are those of W5, and the guard's those
+of E9. The commits after 1120276 change the guard's ECO, the project's own
+checks, the run records and the documents, and no input of the base's
+flow; the commits after f4977c2 change no input of the guard's. Every
+stage stamp of W5's and E9's build folders matches the release commit's
+inputs, so ``make`` at the release commit rebuilds neither database.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - specification of the ports, registers and arithmetic, with the
+       guard
+     - ``doc/interface.rst``
+   * - implementation plan, floorplan, clocking, late change
+     - ``doc/plan.rst``
+   * - integration notes for the chip's top level
+     - ``doc/integration.rst``
+   * - design review, every fault found and its test or run
+     - ``doc/design_review.rst``
+   * - RTL, one module a file, the guard behind ``GUARD``
+     - ``rtl/``, ``designs/xcvr_guard.json``
+   * - reference model, line model and precision study
+     - ``model/``, ``doc/precision.rst``
+   * - testbench and the frame-by-frame comparison bench
+     - ``tb/``
+   * - constraints of both modes, flow settings and scripts
+     - ``flow/``
+   * - the guard's ECO
+     - ``eco/``
+   * - sign-off configurations and their locked limits, open items
+     - ``signoff/``
+   * - the project's own checks and their tests
+     - ``scripts/``, ``tests/``
+   * - run records, report excerpts, layout pictures
+     - ``runs/``
+
+The hand-off folders are built, not committed: ``make handoff
+REVISION=base`` writes ``build/handoff/xcvr`` and ``make handoff
+REVISION=guard`` writes ``build/handoff/xcvr_guard``, each from its
+revision's final database and the sign-off run that judged it. Their
+manifests and checks are kept as ``runs/handoff_base.txt`` and
+``runs/handoff_guard.txt``.
+
+Building
+--------
+
+1. ``make signoff NUM_CORES=12`` builds the base from a clean checkout to
+   GDS, runs ``signoff run signoff/xcvr.toml``, the project's checks and
+   the base hand-off. W5 took 4 hours 43 minutes at 12 threads on a
+   machine shared with another run.
+2. ``make guard NUM_CORES=8`` runs the guard's synthesis and ECO on the
+   base's ``build/xcvr/final.odb``; then ``signoff run
+   signoff/xcvr_guard.toml`` and ``make handoff REVISION=guard``.
+3. ``signoff run signoff/xcvr.toml --release`` and ``signoff run
+   signoff/xcvr_guard.toml --release`` apply the release bars.
+
+The flow repeats exactly at a fixed thread count. The guard's repair
+stage (``eco/guard_timing.tcl``) names two buffers of W5's database, so
+it serves only a base built as W5 was, at 12 threads.
+
+Known limits and open items
+---------------------------
+
+Each item is open in ``signoff/pending`` (the first three), in the
+design review table, or in the run records named.
+
+* **Bank clock leads, base and guard.** Lane 1's bank is clocked 1.003 ns
+  early at the slow corner against at most 1.00 ns (W5; E9 keeps the
+  frozen tree's leads), with 4.56 ns of input setup and 1.21 ns of read
+  hold left, so no path fails on it; the clock report, a project check,
+  fails. The tree script tunes the leads before the repair round after
+  routing, with a measure that counts the bank's own clock pin, and
+  measures none after it (design review K8 to K10). The fix needs a new
+  whole base run and, after it, the guard ECO again.
+* **Unit containment, base and guard.** Named cells of lanes 0, 1, 2 and
+  4 (37, 11, 10 and 2) sit across a back-to-back bank pair from their own
+  channel. Three attempts to hold them with regions gave no placement in
+  this OpenROAD build (placement runs, Unit containment). The slack that
+  this costs is inside the signed-off figures.
+* **Guard cell count on sign-off's figures.** Sign-off's frozen figures
+  count the 404 tie cells that the guard ECO frees as removed, so cells
+  added, removed and moved read 404 against a bar of 250 (``make
+  guard-frozen-count`` fails). No cell of the base was moved or taken out
+  of the layout; the specification's bar on cells added or moved reads 0
+  by the same figures, and the layout's own count is 14 cells added,
+  removed, moved or resized. The cause is one tie cell a spare input
+  (design review K12).
+* **Size.** The synthesized core is 2.8 times the specification's
+  estimate of 32,000 cells (89,290 logic cells at six lanes), within
+  sign-off's bound.
+* **rtl check.** 41 of about 31,800 compare points, carry-save registers
+  that synthesis merged, rest on 20,000 random cycles, not on proof, in
+  both revisions.
+* **Mutants.** The design's own bench catches 29 of 30 and 16 of 20; the
+  survivors that change no output are two proved equivalent and three
+  argued (``runs/mutants.rst``).
+* **Gain tracking.** The ``gain_track`` run drops the far-end gain by
+  0.1 dB, not the 1 dB of the design review's case (``doc/precision.rst``).
+* **Integration figures.** The view table's output delays, input setup and
+  hold and the pin spans in ``doc/integration.rst`` are from an earlier
+  run of the same floorplan and pins (H1), not from W5.
+* **Guard ECO script.** ``eco/guard_timing.tcl`` repeats the refill and
+  the route-and-check steps of ``eco/antenna_diodes.tcl`` and
+  ``eco/guard.tcl`` instead of sharing them, and names two buffers of W5's
+  database, so a base built otherwise needs its own sizing list. The
+  guard's taps are chosen by distance, with no timing in the ECO session
+  (design review K11).
+* **Release DRC.** At a release, sign-off runs the kit's DRC deck without
+  its extra rules and density, as it does for any release over 10,000
+  cells; the whole runs W5 and E9 ran them.

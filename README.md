@@ -7,31 +7,57 @@ equalizer, a Tomlinson-Harashima precoder, a 64-state Viterbi decoder, timing
 recovery and an APB slave. It is built in IHP SG13G2 at 137.5 MHz and closed
 flat as one level, `xcvr`, with eleven 64x64 SRAM banks.
 
+**Version 1.0**, release commit 67379e7 (release notes: `doc/release.rst`).
+Both revisions are signed off and pass their release runs:
+
+| revision | database | whole sign-off, recorded | release run on 67379e7 |
+|---|---|---|---|
+| base | W5: `make signoff` from an empty build folder on commit 1120276, 12 threads | W5: `SIGNOFF PASS xcvr: 30 passed` | L3: `SIGNOFF PASS xcvr: 31 passed` (`runs/release_base.txt`) |
+| impulse-noise guard | E9: `make guard` on W5's final database, commit f4977c2, 8 threads | E9: `SIGNOFF PASS xcvr_guard: 31 passed` | L2: `SIGNOFF PASS xcvr_guard: 32 passed` (`runs/release_guard.txt`) |
+
+Three project checks stay open, each in `signoff/pending` (see What is
+closed and what is open): in both revisions one bank clock lead of 11 is
+3 ps over its window and the named cells of four lanes are not held in
+their channels; in the guard revision sign-off's frozen figures count the
+404 tie cells that the ECO frees as removed cells, over the bar of 250.
+
 ![Routed design, run W5](runs/xcvr_route.png)
 
-The base revision is **signed off**: run W5, a whole `make signoff
-SIGNOFF_ARGS=--record` from an empty build folder in one invocation on
-commit 1120276 at 12 threads, ended in `SIGNOFF PASS xcvr: 30 passed;
-not applicable: frozen, rebuilt, levels, record`. It ran synthesis to
-GDS, then `signoff run signoff/xcvr.toml` in both modes at three corners,
-the project's own checks and the hand-off. Setup is +0.111 ns at the slow
-corner, hold +0.038 ns, electrical 19 of 19, DRC 0 results, LVS 10 of 10.
-Of the project's checks, the scan shift, the four-state simulation, the
-floorplan check, the unit picture and the hand-off pass. Two are open,
-each in `signoff/pending`: the clock report fails on one bank lead (lane
-1's bank at 1.003 ns slow against at most 1.00 ns), and unit containment
-is open as in W4 (`runs/route.rst`, W5).
+The base run W5 ran synthesis to GDS, then `signoff run signoff/xcvr.toml`
+in both modes at three corners, the project's own checks and the
+hand-off. Setup is +0.111 ns at the slow corner, hold +0.038 ns,
+electrical 19 of 19, DRC 0 results, LVS 10 of 10. Of the project's checks,
+the scan shift, the four-state simulation, the floorplan check, the unit
+picture and the hand-off pass; the clock report fails on lane 1's bank
+lead at 1.003 ns slow against at most 1.00 ns, and unit containment is
+open (`runs/route.rst`, W5).
 
-The impulse-noise guard revision is **not signed off**: its ECO on W5's
-database missed setup by 0.05 ns (run E7), and with the repair stage
-written for it (run E8) sign-off's timing, logic and layout groups pass at
-+0.122 ns setup, but no whole sign-off run has judged it (`runs/eco.rst`,
-E7 and E8).
+The guard revision E9 is the ECO of `eco/guard.tcl` and its sizing stage
+`eco/guard_timing.tcl` on W5's final database, in one `make guard`
+(`runs/eco.rst`, E9): 200 spare cells rewired, 298 nets routed again,
+two base buffers sized up in place, 7 cells added and 5 removed
+on the layout (antenna diodes and fill), none moved. Its whole sign-off
+run, with `--record`, ended in `SIGNOFF PASS xcvr_guard: 31 passed;
+not applicable: rebuilt, levels, record`: setup +0.122 ns, hold
++0.035 ns, frozen 6 of 6 (ports, clock tree, placement, pins, pin order,
+outline), equiv against the guard RTL's own netlist and rtl against the
+guard RTL, DRC 0 results, LVS 10 of 10. Stage 5 keeps 1.346 ns through
+the guard at the slow corner. Scan shift, the four-state simulation, the
+layout's cell count and the hand-off pass; the clock report fails on the
+same bank lead as the base's, and the cell count on sign-off's frozen
+figures fails on the freed tie cells.
+
+![Guard revision, run E9: the nets that the ECO touched (`make guard-image`)](runs/xcvr_guard_eco.png)
 
 ![Placed design by unit, run W5 (`make place-units`)](runs/xcvr_place_units.png)
 
 ## Targets
 
+Figures come from the runs named in the last column, whose records are in
+`runs/` (`runs/runs.rst` has the table, `runs/route.rst` the routed runs,
+`runs/signoff.csv` the recorded figures of W5 and E9). W5 ran the RTL of
+commit 1120276, which is the release commit's RTL, with the `GUARD` define
+off.
 Figures come from the runs named in the last column, whose records are in
 `runs/` (`runs/runs.rst` has the table, `runs/route.rst` the routed runs,
 `runs/signoff.csv` W5's recorded figures). W5 ran the RTL of commit 1120276,
@@ -54,32 +80,36 @@ which is this commit's RTL, with the `GUARD` define off.
 | DRC, LVS | clean | clean: KLayout deck 0 results, LVS 10 of 10, router check clean, antenna clean | W5 |
 | modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through (4,812 cycles at 40 ns) | W5 |
 
-### Guard revision (not signed off)
 
-Figures of run E8, the guard ECO on W5's database with the sizing stage,
-from sign-off's timing, logic and layout groups run with `--only` (not a
-sign-off) and the project's checks (`runs/eco.rst`, E7 and E8).
+### Guard revision
 
-| figure | E8 |
+Figures of run E9, `make guard` on W5's database at commit f4977c2, and its
+whole sign-off run (`runs/eco.rst`, E9).
+
+| figure | E9 |
 |---|---|
-| cells added, removed, moved, resized (`make guard-count`) | 7, 5, 0, 2: three antenna diodes and four fill cells added, five fill cells removed, two base buffers sized up in place; 206 spares rewired, 404 tie cells freed |
-| sign-off's frozen figures | cells_added 0, cells_removed 404 (the freed tie cells), cells_moved 0, cells_resized 2, nets_rerouted 920 (298 nets touched by the patch, 4 by the sizing) |
-| setup, hold | +0.122 ns at the slow corner, +0.035 ns at the fast corner |
-| guard path, stage 5 at the slow corner | 1.346 ns through the zeroing gate, 2.871 ns from the guard decision (base W5: 1.842 ns) |
-| frozen, equiv, rtl | frozen 6 of 6 (ports, clock tree, placement, pins, pin order, outline), equiv 6 of 6 against the guard RTL's netlist, rtl 7 of 7 |
-| not run on E8 | DRC, LVS, gatesim, goals, faults; no whole run, no hand-off |
+| sign-off | `SIGNOFF PASS xcvr_guard: 31 passed` |
+| cells added, removed, moved, resized on the layout (`make guard-count`) | 7, 5, 0, 2: three antenna diodes and four fill cells added, five fill cells removed, two base buffers sized up in place; 206 spares rewired, 404 tie cells freed |
+| sign-off's frozen figures | cells_added 0, cells_removed 404 (tie cells of rewired spare inputs, in place with no load), cells_moved 0, cells_resized 2, nets_rerouted 920 (298 nets touched by the patch, 4 by the sizing); `make guard-frozen-count` fails: 404 over 250 |
+| setup, hold | +0.122 ns at the slow corner (base W5 +0.111), +0.035 ns hold at the fast corner (W5 +0.038); shift mode +3.57 ns |
+| guard path, stage 5 at the slow corner | 1.346 ns through the zeroing gate, 2.871 ns from the guard decision (base W5: 1.842 ns with no guard) |
+| electrical, clocks, DRC, LVS, IR | electrical 19 of 19, clocks 16 of 16 (34.7 ps), DRC 0 results, LVS 10 of 10, IR 0.085% on VDD at 147.9 mW |
+| project checks | scan shift (9 chains), four-state, `make guard-count` (14 cells) and the hand-off pass; the clock report fails on lane 1's bank lead (1.003 ns, as W5), `make guard-frozen-count` fails (404) |
 
 ## What is closed and what is open
 
 Closed: the interface and plan (`doc/`), the reference model and its
 precision study, the whole RTL at full size, the testbench (twelve runs
-from the specification, one of them replaying the reference model's sessions) with a second bench that compares every port with
-the reference model frame by frame, coverage (98.2% of lines, 95.9% of
-branches) and mutants in CI, the constraints of both modes, synthesis, the
-floorplan, the power grid, scan, spare cells, timing-driven placement, the
-clock tree with early bank clocks, routing with repair rounds on the
-extracted wires, GDS, the hand-off views and `make signoff` from an empty
-build folder.
+from the specification, one of them replaying the reference model's
+sessions) with a second bench that compares every port with the reference
+model frame by frame, coverage (98.2% of lines, 95.9% of branches) and
+mutants in CI, the constraints of both modes, synthesis, the floorplan, the
+power grid, scan, spare cells, timing-driven placement, the clock tree with
+early bank clocks, routing with repair rounds on the extracted wires, GDS,
+the hand-off views and `make signoff` from an empty build folder; the
+impulse-noise guard revision through its interface (reviewed, G1 to G8),
+model, RTL (define `GUARD`), benches, ECO (`make guard`), whole sign-off and
+hand-off; release 1.0 of both revisions.
 
 What the closure runs C1 to W5 changed (`runs/route.rst`):
 - The flow times the slow and fast corners on the wire RC that sign-off
@@ -110,56 +140,61 @@ What the closure runs C1 to W5 changed (`runs/route.rst`):
 - The model's case of data mode entered 1,000 frames before the far end is
   explained by one sample clipped during the far end's marker (precision
   study, Data mode ahead of the far end).
-- `make signoff` ends with the base revision's hand-off folder, its
-  manifest and its check (`runs/handoff_base.txt`, from W5).
 
-Open, each with its figure in `signoff/pending` or in W5's record:
-- Bank clock leads (W5): 10 of 11 inside their window; lane 1's bank reads
-  1.003 ns slow against at most 1.00 ns, with 4.56 ns of input setup and
-  1.21 ns of read hold left. The flow tuned it to 0.947 ns before the
-  repair round after routing and measured no lead after it (design
-  review K10); the tuner also still counts the bank's own clock pin in
-  the mean (K8) and charges the four own-window banks over 1.00 ns (K9).
-  The fix has not been written.
+What the guard runs E7 to E9 changed (`runs/eco.rst`):
+- The ECO's register decode and compare tap base nets by distance, and on
+  W5's database they slowed two base paths to -0.05 ns (E7, design review
+  K11). `eco/guard_timing.tcl`, a stage of `make guard`, sizes the two base
+  buffers on them from `buf_1` to `buf_2` where they stand and routes their
+  four nets again (E8 by hand, E9 in one `make guard`).
+- `make guard-count` counts the layout's cells added, removed, moved and
+  resized, and `make guard-frozen-count` reads the same bar from sign-off's
+  frozen figures; `tests/frozen_count.sh` shows the second failing on
+  reports one cell over the bar, with a figure missing and with the check
+  not run.
+- `make guard-image` draws the nets that the ECO touched.
+
+Open, each with its figure in `signoff/pending` or in the run records:
+- Bank clock leads (W5, and E9 on the frozen tree): 10 of 11 inside their
+  window; lane 1's bank reads 1.003 ns slow against at most 1.00 ns, with
+  4.56 ns of input setup and 1.21 ns of read hold left. The flow tuned it
+  to 0.947 ns before the repair round after routing and measured no lead
+  after it (design review K10); the tuner also still counts the bank's own
+  clock pin in the mean (K8) and charges the four own-window banks over
+  1.00 ns (K9). The fix has not been written; it needs a new whole base
+  run and the guard ECO after it.
 - Unit containment: named cells of lanes 0, 1, 2 and 4 (37, 11, 10 and 2 in
   W4 and W5) still sit across a back-to-back bank pair from their own
   channel. Three attempts with regions gave no placement (placement
   runs, Unit containment).
-- The rtl check passes, with 41 of 31,818 compare points, all carry-save
-  registers that synthesis merged, resting on random runs.
+- Guard cell count on sign-off's figures: sign-off's frozen figures of E9 count the 404 tie cells of
+  the rewired spare inputs as removed, so `make guard-frozen-count` reads
+  404 cells added, removed or moved against the bar of 250 and fails. The
+  tie cells keep their places; the specification's bar on cells added or
+  moved reads 0 by the same figures, and the layout's own count is 14
+  (`make guard-count`). Each spare input has a tie cell of its own (design
+  review K12); a later base would share one of each polarity in a spare
+  group.
+- The rtl check passes in both revisions with 41 compare points, all
+  carry-save registers that synthesis merged, resting on random runs.
 - The synthesized core is 2.8 times the specification's estimate of
   32,000 cells (within the sign-off bound of 96,000).
 - The `gain_track` run drops the far-end gain by 0.1 dB, not the 1 dB of the
   design review's case (`doc/precision.rst`).
 - Mutants: the design's own bench catches 29 of 30 (96.7%) and 16 of 20
-  (80.0%) in W5, over the bars that bind at a release (85% and 70%).
-  Five survivors change no output: two are proved equivalent, three are
-  argued (`runs/mutants.rst`).
-- The integration notes (`doc/integration.rst`) give W5's port-register,
-  bank-lead, clock-latency, IR and scan figures; the view table's output
-  delays and input setup and hold, and the pin spans, are still H1's (W2's
-  database, same floorplan and pins).
-- The impulse-noise guard revision: interface (reviewed, G1 to G8), model,
-  RTL (define `GUARD`), bench, sign-off configuration
-  (`signoff/xcvr_guard.toml`) and the ECO (`make guard`, `eco/guard.tcl`)
-  are in this commit. The ECO ran on W5's signed-off database as run E7
-  (`runs/eco.rst`): 200 spares bound, 298 nets touched, 6 cells added
-  and 3 removed (diodes and fill), none moved (`make guard-count`). The
-  flow's final report read setup -0.05 ns: the patch's loads slowed two
-  base paths. The repair stage `eco/guard_timing.tcl` (run E8) sizes two
-  base buffers up where they stand and routes their four nets again; the
-  flow's final report then read setup +0.12 ns, hold +0.04 ns, and the
-  count 14 cells added, removed or resized. E8 ran by hand after E7, not
-  in one `make guard`. Sign-off's timing, logic and layout groups (`--only`,
-  not a sign-off) pass 21 of 21 on E8's database: setup +0.122 ns, hold
-  +0.035 ns, frozen 6 of 6, equiv and rtl; scan shift and the four-state
-  simulation pass; stage 5 keeps 1.346 ns through the guard's zeroing gate.
-  DRC, LVS, gatesim and faults have not run on it. Sign-off's frozen
-  figures count the 404 tie cells that the patch frees as removed, over
-  the bar of 250 if they count; the project's count leaves them out
-  (`runs/eco.rst`, E8). The guard revision has no SIGNOFF PASS, no
-  hand-off and no release yet.
-- Release 1.0 is not made: neither revision has a release run.
+  (80.0%) in W5 and E9, over the bars that bind at a release (85% and 70%).
+  Five survivors change no output in each: in W5's draw two are proved
+  equivalent and three are argued; E9's draw has the same but for one,
+  survivor 110 in the precoder, which is proved equivalent
+  (`tests/formal/boundary_past.sby`; `runs/mutants.rst`).
+- The integration notes (`doc/integration.rst`) give W5's and E9's
+  port-register, bank-lead, clock-latency, IR and scan figures; the view
+  table's output delays and input setup and hold, and the pin spans, are
+  still H1's (W2's database, same floorplan and pins).
+- The guard ECO's scripts: `eco/guard_timing.tcl` repeats the refill of
+  `eco/antenna_diodes.tcl` and the route-and-check block of
+  `eco/guard.tcl` instead of sharing them, and names two buffers of W5's
+  database, so it serves only a base built as W5 was.
 
 ## RTL freeze
 
@@ -192,7 +227,24 @@ with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff REVISION=base` or `guard` | one revision's hand-off folder in `build/handoff/` (GDS, LEF, a Liberty view and a SPEF a corner, netlist, both SDCs, pin table), its manifest and its check, from that revision's final database and sign-off report |
 | `make guard` | the guard revision: its synthesis, then `eco/guard.tcl` on the base's final database, the final report and GDS, into `build/xcvr_guard/` |
 | `make guard-timing` | the setup repair after the ECO: named base buffers sized up where they stand and their nets routed again (`eco/guard_timing.tcl`); `make guard` runs it |
-| `make guard-count` | cells added, removed and moved by the ECO, against the bar of 250 |
+| `make guard-count` | cells added, removed, moved and resized by the ECO on the layout, against the bar of 250 |
+| `make guard-frozen-count` | cells added, removed and moved from sign-off's frozen figures (`build/signoff/xcvr_guard/report.json`), against the bar of 250 |
+| `make guard-image` | a picture of the guard's routed layout with the nets that the ECO touched |
+| `signoff run signoff/xcvr.toml --release`, `signoff run signoff/xcvr_guard.toml --release` | the release runs of the two revisions, on their built databases |
+
+To build both revisions and their hand-offs from a clean checkout, as
+release 1.0 was:
+
+1. `make signoff NUM_CORES=12`: the base to GDS, its sign-off, the
+   project's checks and `build/handoff/xcvr` (W5 took 4 hours 43 minutes).
+2. `make guard NUM_CORES=8`, then `signoff run signoff/xcvr_guard.toml`,
+   then `make handoff REVISION=guard` for `build/handoff/xcvr_guard` (E9:
+   83 minutes, 2 hours 18 minutes, 2 minutes).
+3. The two release runs above (L2 and L3: 91 and 47 minutes at 7 threads
+   each, side by side).
+
+The guard's sizing stage names two buffers of W5's database, so step 2
+needs a base built as W5 was, at 12 threads.
 
 Each stage keeps its database under `build/xcvr/` and runs again only when
 the content of one of its inputs has changed. `build/` may be a link to a
@@ -207,7 +259,7 @@ cache folder.
 | `model/` | the bit-exact reference model (with the guard), line model and precision study |
 | `flow/` | constraints, synthesis script, flow settings and the floorplan, grid, scan, spare-cell and clock-tree scripts |
 | `scripts/` | the project's own checks: floorplan, placement, scan shift, four-state simulation, placed timing, clock report |
-| `tests/` | benches of those checks, the late feedback bank test, formal proofs of two mutants' equivalence (`tests/formal/`, run with `sby`), and test inputs in `tests/cases/` |
+| `tests/` | benches of those checks, the late feedback bank test, formal proofs of three mutants' equivalence (`tests/formal/`, run with `sby`), and test inputs in `tests/cases/` |
 | `signoff/` | the locked limits (the base's and the guard revision's), the sign-off configuration and the open items |
 | `doc/` | the plan, the interface, integration notes, the design review and the precision study |
 | `runs/` | the run table, run records, report excerpts and layout pictures |
