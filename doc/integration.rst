@@ -429,11 +429,14 @@ RMS error, read once ``ERROR_POWER`` has settled at the end of equalizer
 training.
 
 The guard's hand-off (E9) was compared with the base's (W5) file by file.
-The abstracts are the same file byte for byte, and so are the pin tables
-read back from the two databases: same pins, edges, order, layers and
-places. The guard's netlist has the same 173 ports. Its timing views keep
-every arc of the base's, with the figures below, where the clock latency
-is the largest insertion delay that the view carries; the top can take
+The abstracts are the same file byte for byte, and the pin tables read
+back from the two databases agree line for line below their header lines:
+same pins, edges, order, layers and places. The guard's netlist has the
+same 173 ports. Its timing views have the same pins as the base's, with 83
+outputs clocked and 84 of 88 data inputs checked in each (the views'
+check; the arcs were not compared one by one), and the figures below,
+where the clock latency is the largest insertion delay that the view
+carries; the top can take
 either revision with one set of budgets, if it allows the guard's 7 ps.
 
 .. list-table::

@@ -130,9 +130,10 @@ design review table, or in the run records named.
 * **rtl check.** 41 of about 31,800 compare points, carry-save registers
   that synthesis merged, rest on 20,000 random cycles, not on proof, in
   both revisions.
-* **Mutants.** The design's own bench catches 29 of 30 and 16 of 20; the
-  survivors that change no output are two proved equivalent and three
-  argued (``runs/mutants.rst``).
+* **Mutants.** The design's own bench catches 29 of 30 and 16 of 20 in
+  both revisions. Of W5's five survivors, which change no output, two are
+  proved equivalent and three argued; E9's draw has the guard's survivor
+  110 in place of 111, proved equivalent (``runs/mutants.rst``).
 * **Gain tracking.** The ``gain_track`` run drops the far-end gain by
   0.1 dB, not the 1 dB of the design review's case (``doc/precision.rst``).
 * **Integration figures.** The view table's output delays, input setup and

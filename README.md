@@ -187,8 +187,9 @@ Open, each with its figure in `signoff/pending` or in the run records:
   equivalent and three are argued; E9's draw has the same but for one,
   survivor 110 in the precoder, which is proved equivalent
   (`tests/formal/boundary_past.sby`; `runs/mutants.rst`).
-- The integration notes (`doc/integration.rst`) give W5's and E9's
-  port-register, bank-lead, clock-latency, IR and scan figures; the view
+- The integration notes (`doc/integration.rst`) give W5's port-register,
+  bank-lead, clock-latency, IR and scan figures, and E9's clock latency,
+  output delays and pins beside W5's; the view
   table's output delays and input setup and hold, and the pin spans, are
   still H1's (W2's database, same floorplan and pins).
 - The guard ECO's scripts: `eco/guard_timing.tcl` repeats the refill of
