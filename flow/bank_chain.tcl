@@ -187,9 +187,9 @@ proc bank_lead {registers pin} {
 # lead above the aim rather than one on it. Anything outside the plan's
 # window counts far more: with the fast shortfall alone weighted, run W2 left
 # two banks behind a clock gate at 1.013 and 1.018 ns slow to keep 0.47 ns
-# fast, where 0.99 ns and 0.46 ns were on offer.
-set ::bank_window_slow {0.90 1.00}
-set ::bank_window_fast 0.45
+# fast, where 0.99 ns and 0.46 ns were on offer. The window is the plan's,
+# from clock_arrival.tcl; the banks with an upper edge of their own are
+# charged on the plan's edge here (design review K9).
 
 proc lead_miss {lead_slow lead_fast} {
   lassign $::bank_window_slow low high

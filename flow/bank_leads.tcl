@@ -14,8 +14,15 @@ if {![dict size $banks]} {
   error "bank_leads: no clocked bank"
 }
 
+# With ::bank_leads_only set, only the banks named there are tuned; the lead
+# check after the last repair round names those outside their window.
+# ::bank_leads_swapped counts the banks whose cells changed.
+set ::bank_leads_swapped 0
 lassign $::bank_lead_slow low high
 dict for {name entry} $banks {
+  if {[info exists ::bank_leads_only] && $name ni $::bank_leads_only} {
+    continue
+  }
   lassign $entry inst pin pin_iterm registers
   set cells [lindex [cluster_of $pin_iterm] 1]
   if {![llength $cells]} {
@@ -23,6 +30,7 @@ dict for {name entry} $banks {
   }
   set tried {}
   set best {}
+  set start [lmap cell $cells {[$cell getMaster] getName}]
   for {set round 0} {$round <= $::bank_lead_rounds} {incr round} {
     set masters [lmap cell $cells {[$cell getMaster] getName}]
     lassign [bank_lead $registers $pin] lead_slow lead_fast
@@ -43,5 +51,8 @@ dict for {name entry} $banks {
   }
   lassign $best miss masters lead_slow lead_fast
   swap_cells $cells $masters
+  if {$masters ne $start} {
+    incr ::bank_leads_swapped
+  }
   puts [format "bank_leads: %s lead %.3f ns slow, %.3f ns fast, cells %s" $name $lead_slow $lead_fast $masters]
 }

@@ -98,3 +98,68 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+
+# Bank clock leads after the last round
+# The rounds set the leads before their repair and rerouting, and those moved
+# them again: in run W5 lane 1's bank went from 0.954 ns slow to 1.003 ns on
+# the last extraction, which sign-off's parasitics confirmed (design review
+# K10). So the leads are measured once more on the last extraction, with the
+# clock report's measure and windows, and a bank outside its window has its
+# delay cells swapped and their nets routed again, twice at most; a round of
+# repair follows where that leaves a miss.
+source $::env(FLOW_DIR)/bank_chain.tcl
+
+proc leads_outside {} {
+  set outside {}
+  lassign $::bank_window_slow low
+  dict for {name entry} [clocked_banks] {
+    lassign $entry inst pin pin_iterm registers
+    lassign [bank_lead $registers $pin] lead_slow lead_fast
+    set high [bank_window_high [$inst getName]]
+    set inside [expr {$lead_slow >= $low && $lead_slow <= $high && $lead_fast >= $::bank_window_fast}]
+    puts [format "post_detail_route: bank %s lead %.3f ns slow, %.3f ns fast, window %.2f to %.2f ns slow%s" \
+      $name $lead_slow $lead_fast $low $high [expr {$inside ? "" : ", outside"}]]
+    if {!$inside} {
+      lappend outside $name
+    }
+  }
+  return $outside
+}
+
+proc lead_round {names} {
+  remove_fillers
+  global_route -start_incremental
+  set ::bank_leads_only $names
+  source $::env(FLOW_DIR)/bank_leads.tcl
+  unset ::bank_leads_only
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  detailed_route {*}$::all_args
+  antenna_rounds
+  global_connect
+  return $::bank_leads_swapped
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set outside [leads_outside]
+  if {![llength $outside]} {
+    break
+  }
+  puts "post_detail_route: lead round $pass for [llength $outside] banks"
+  if {![lead_round $outside]} {
+    puts "post_detail_route: no delay cells changed in lead round $pass"
+    break
+  }
+  extract_and_report $spef "after lead round $pass of"
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0 || $misses} {
+    repair_round
+    extract_and_report $spef "after the repair round of lead round $pass of"
+  }
+}
+if {$pass > 2} {
+  set outside [leads_outside]
+}
+puts "post_detail_route: [llength $outside] bank leads outside their window after the last round"

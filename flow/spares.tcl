@@ -29,17 +29,31 @@ set sites {
   }
 }
 
-# Each spare gets its own tie cells, so no tie net breaks the fanout limit.
-proc tie {inst pin kind} {
+# The spares of a site share their tie cells, one of each polarity for up to
+# eight inputs, the kit's fanout limit, in the order the spares are made, so
+# that neighbours share one. An input that the late change rewires then frees
+# its tie cell only where every input on that cell is rewired too. With a tie
+# cell for each input, the guard revision freed 404 of them, which sign-off's
+# frozen figures count as removed (design review K12).
+set ::tie_loads 8
+proc tie {site inst pin kind} {
   set block [ord::get_db_block]
-  set name "[$inst getName]_[string tolower $pin]"
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tie$kind] "${name}_tie"]
-  set net [odb::dbNet_create $block $name]
-  [$cell findITerm [expr {$kind eq "lo" ? "L_LO" : "L_HI"}]] connect $net
-  [$inst findITerm $pin] connect $net
-  lassign [$inst getLocation] x y
-  $cell setLocation [expr {$x - [[$cell getMaster] getWidth]}] $y
-  $cell setPlacementStatus PLACED
+  set key $site,$kind
+  if {![info exists ::tie_net($key)] || $::tie_count($key) >= $::tie_loads} {
+    set number [expr {[info exists ::tie_made($key)] ? $::tie_made($key) : 0}]
+    set ::tie_made($key) [expr {$number + 1}]
+    set name "spare_${site}_tie_${kind}_$number"
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tie$kind] $name]
+    set net [odb::dbNet_create $block $name]
+    [$cell findITerm [expr {$kind eq "lo" ? "L_LO" : "L_HI"}]] connect $net
+    lassign [$inst getLocation] x y
+    $cell setLocation [expr {$x - [[$cell getMaster] getWidth]}] $y
+    $cell setPlacementStatus PLACED
+    set ::tie_net($key) $net
+    set ::tie_count($key) 0
+  }
+  [$inst findITerm $pin] connect $::tie_net($key)
+  incr ::tie_count($key)
 }
 
 set untouched {}
@@ -85,12 +99,12 @@ foreach {site pattern contents} $sites {
       if {[$master isSequential]} {
         [$inst findITerm CLK] connect $clock_net
         [$inst findITerm SCE] connect $scan_enable
-        tie $inst D lo
-        tie $inst RESET_B hi
+        tie $site $inst D lo
+        tie $site $inst RESET_B hi
       } else {
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal]} {
-            tie $inst [[$iterm getMTerm] getName] lo
+            tie $site $inst [[$iterm getMTerm] getName] lo
           }
         }
         lappend untouched $inst

@@ -7,19 +7,12 @@ set cells $platform/lib
 set banks $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # targets
-set bank_lead_slow {0.90 1.00}
-set bank_lead_fast 0.45
-# Banks with a window of their own (the plan, SRAM timing): the upper edge at
-# the slow corner is derived from the bank's own slack, which the lead takes
-# from its input setup at the slow corner and from its read hold at the fast
-# one, one for one. The derived edge stands only while the bank keeps at
-# least these slacks at its measured lead.
-set bank_lead_derived {
-  u_decoder.u_viterbi.u_bank.u_macro      1.05
-  u_receive.u_dfe1.u_bank.u_macro         1.05
-  u_transmit.u_precoder.u_bank0.u_macro   1.05
-  u_transmit.u_precoder.u_bank1.u_macro   1.05
-}
+# The banks' windows are those of flow/clock_arrival.tcl, read below. Banks
+# with a window of their own (the plan, SRAM timing): the upper edge at the
+# slow corner is derived from the bank's own slack, which the lead takes from
+# its input setup at the slow corner and from its read hold at the fast one,
+# one for one. The derived edge stands only while the bank keeps at least
+# these slacks at its measured lead.
 set derived_input_setup_slow 3.0
 set derived_read_hold_fast 1.0
 # The guard revision spends the base's stage-5 reserve, and gives 0 here.
@@ -37,6 +30,9 @@ proc mean {values} {
 
 if {[catch {
   source $repo/flow/clock_arrival.tcl
+  set bank_lead_slow $::bank_window_slow
+  set bank_lead_fast $::bank_window_fast
+  set bank_lead_derived $::bank_window_own
 
   # corners, database and constraints
   define_corners slow fast
