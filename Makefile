@@ -125,6 +125,7 @@ $(BUILD)/final.odb: $(BUILD)/final.stamp
 # flow's final report and GDS then run on the result as FLOW_VARIANT guard.
 GUARD := build/xcvr_guard
 GUARD_DESIGN := designs/xcvr_guard.json
+GUARD_RESIZES ?=
 GUARD_WORK := $(CURDIR)/$(GUARD)/orfs
 GUARD_RESULTS := $(GUARD_WORK)/results/ihp-sg13g2/xcvr/guard
 GUARD_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -140,8 +141,8 @@ guard-synth: $(GUARD)/synth.v
 
 $(GUARD)/synth.stamp: $(GUARD_RTL) flow/synth.tcl FORCE
 	$(call hash_inputs,yosys -V)
-$(GUARD)/final.stamp: $(GUARD_INPUTS) FORCE
-	$(call hash_inputs,openroad -version; yosys -V)
+$(GUARD)/final.stamp: $(GUARD_INPUTS) $(filter-out none,$(GUARD_RESIZES)) FORCE
+	$(call hash_inputs,openroad -version; yosys -V; echo $(GUARD_RESIZES))
 
 $(GUARD)/synth.v: $(GUARD)/synth.stamp
 	DESIGN_JSON=$(GUARD_DESIGN) SYNTH_DIR=$(GUARD) yosys -c flow/synth.tcl > $(GUARD)/synth.log 2>&1 \
@@ -163,12 +164,14 @@ $(GUARD)/final.odb: $(GUARD)/final.stamp
 	cp $(GUARD_RESULTS)/6_final.odb $(GUARD)/final.odb
 
 # setup repair of the patched database: named base buffers sized up where
-# they stand, their nets routed again (eco/guard_timing.tcl)
+# they stand, their nets routed again (eco/guard_timing.tcl). GUARD_RESIZES
+# names a file with another base's list, or none; empty, the script's own
+# list for W5's base stands.
 .PHONY: guard-timing
 guard-timing:
 	mkdir -p $(GUARD_RESULTS)
 	GUARD_TIMING_INPUT_DB=$(GUARD)/eco/patched.odb GUARD_WORK_DIR=$(GUARD)/eco \
-	  GUARD_RESULT_DB=$(GUARD_RESULTS)/6_1_fill.odb \
+	  GUARD_RESULT_DB=$(GUARD_RESULTS)/6_1_fill.odb GUARD_RESIZES=$(GUARD_RESIZES) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/guard_timing.tcl > $(GUARD)/eco_timing.log 2>&1 \
 	  || { tail -20 $(GUARD)/eco_timing.log; exit 1; }
 

@@ -34,10 +34,27 @@ proc step {message} {
 }
 
 # cell, larger master, and the path that it serves
+# The cells are named in the base database that they come from, so each base
+# has its list: the one below is W5's. GUARD_RESIZES names another list, a
+# Tcl list of the same triples in a file, or "none" for a run without sizing,
+# which shows the paths that a new base's list must serve.
 set resizes {
   place27710  sg13g2_buf_2 "slicer error bit 15 to the echo copy's guard flop"
   fanout35436 sg13g2_buf_2 "access address to the first feedback bank's write data"
 }
+if {[info exists ::env(GUARD_RESIZES)] && $::env(GUARD_RESIZES) ne ""} {
+  if {$::env(GUARD_RESIZES) eq "none"} {
+    set resizes {}
+  } else {
+    set handle [open $::env(GUARD_RESIZES)]
+    set resizes [read $handle]
+    close $handle
+    if {[llength $resizes] % 3} {
+      error "guard_timing: $::env(GUARD_RESIZES) does not hold triples of cell, master and reason"
+    }
+  }
+}
+puts "guard_timing: [expr {[llength $resizes] / 3}] cells to size"
 
 read_db $input_db
 set db [ord::get_db]
@@ -125,15 +142,17 @@ foreach net [dict values $touched] {
 global_route -end_incremental
 step "[dict size $touched] nets routed globally"
 
-detailed_route -output_drc $work_dir/timing_route_drc.rpt -output_maze $work_dir/timing_maze.log -verbose 1
-step "detailed routing"
-foreach net [dict values $touched] {
-  if {[$net getWire] eq "NULL"} {
-    error "guard_timing: [$net getName] is not routed"
+if {[dict size $touched]} {
+  detailed_route -output_drc $work_dir/timing_route_drc.rpt -output_maze $work_dir/timing_maze.log -verbose 1
+  step "detailed routing"
+  foreach net [dict values $touched] {
+    if {[$net getWire] eq "NULL"} {
+      error "guard_timing: [$net getName] is not routed"
+    }
   }
-}
-if {[file size $work_dir/timing_route_drc.rpt] > 0} {
-  error "guard_timing: detailed routing left violations, see $work_dir/timing_route_drc.rpt"
+  if {[file size $work_dir/timing_route_drc.rpt] > 0} {
+    error "guard_timing: detailed routing left violations, see $work_dir/timing_route_drc.rpt"
+  }
 }
 
 set work_dir $work_dir/timing
