@@ -631,31 +631,48 @@ worked through on W4's database with sign-off's parasitics.
        against 1.010 ns), and a true lead of 1.057 ns would have passed an
        edge of 1.05 ns.
      - minor
-     - The clock report leaves macro clock pins out of the mean. The tree
-       script's tuning shares the old measure and aims 7 ps long, which
-       its band of 0.94 to 0.98 ns covers.
-     - W4's database: every lead 6 to 7 ps longer than before
+     - The clock report leaves macro clock pins out of the mean. Since
+       commit 0174a42 the tree script's tuning and the clock report take
+       the registers around a bank from one procedure
+       (``flow/clock_arrival.tcl``), which leaves them out for both.
+     - W4's database: every lead 6 to 7 ps longer than before. W5's
+       database on its last extraction: the flow's lead check reads lane
+       1's bank at 1.003 ns, as the clock report does on sign-off's
+       parasitics
    * - K9
      - The tuning still charges a slow lead over 1.00 ns twenty times its
        distance, so for the decoder's bank it prefers 0.990 ns slow with
        0.127 ns of fast input hold over 1.012 ns with 0.137 ns, giving up
        the bank's tightest slack for an edge that no longer applies to it.
      - minor
-     - open: the tuning and the clock report should read one table of
-       windows. The flow is left as it ran in W5.
-     - none
+     - In part: since commit 0174a42 the clock report and the flow's lead
+       check after routing read one table of windows
+       (``flow/clock_arrival.tcl``), so the check leaves a bank inside its
+       own window alone. The tuning's cost still charges a lead over
+       1.00 ns on the plan's edge; that part is open.
+     - W6's lead check (``runs/route.rst``, W6)
    * - K10
      - The tree script tunes the leads before the repair rounds after
        routing and measures none after the last round. In W5 it left lane
        1's bank at 0.947 ns slow on its own extraction; after the round,
        on sign-off's parasitics, the clock report read 1.003 ns, over the
        window, with 4.56 ns of input setup and 1.21 ns of read hold left.
-       About 7 ps of the 56 ps is K8's measure; the rest was not traced.
+       About 7 ps of the 56 ps is K8's measure. The flow's own last
+       extraction reads 1.003 ns too, and the chain's cells are those the
+       round's tuning chose, so the rest came from the round's rerouting
+       and repair, not from a difference between the flow's extraction and
+       sign-off's.
      - minor
-     - open: measure every lead after the last repair round, with the
-       clock report's measure, and tune again where one leaves its window.
-       Not yet written or run.
-     - W5's clock report: fail, 1 of 11 leads
+     - Since commit 0174a42 the flow measures every lead after the last
+       repair round, with the clock report's measure and windows, and
+       swaps the delay cells of a bank outside its window and routes their
+       nets again, twice at most, with a repair round after any miss
+       (``flow/post_detail_route.tcl``).
+     - W5's clock report: fail, 1 of 11 leads. W6: after the repair round
+       three leads stood outside (lanes 0 and 1 at 1.007 and 1.011 ns
+       slow, the decoder's bank at 0.443 ns fast); one lead round brought
+       all 11 inside on the flow's extraction, and W6's clock report on
+       sign-off's parasitics passes with the same 11 leads
    * - K11
      - The guard ECO chooses its taps on base nets by distance alone, with
        no timing in its session. On W5's database (run E7) the register
@@ -679,8 +696,12 @@ worked through on W4's database with sign-off's parasitics.
      - moderate
      - open for the guard revision on W5's base. ``scripts/frozen_count.py``
        (``make guard-frozen-count``) reads the bar from sign-off's figures
-       and fails. A later base would give each spare group one tie cell of
-       each polarity, so that a rewired input frees none. No ``except``
-       entry applies, since no kept item changes in those cells.
+       and fails. No ``except`` entry applies, since no kept item changes
+       in those cells. Since commit 0174a42 the spares of a site share
+       their tie cells, one of a polarity for up to eight inputs
+       (``flow/spares.tcl``): 71 tie cells for 270 spares, where there
+       were 546.
      - E8's sign-off report: ``FROZEN COUNT FAIL: 404 cells added, removed
-       or moved, over 250``; ``tests/frozen_count.sh`` on made-up reports
+       or moved, over 250``; ``tests/frozen_count.sh`` on made-up reports.
+       E10, the guard ECO on W6's database: sign-off's frozen check alone
+       reads 33 cells removed, none added or moved, ``FROZEN COUNT PASS``

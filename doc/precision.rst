@@ -240,7 +240,7 @@ noise in phase 2, where the echo falls to -40 dB. At the adopted steps phase
 1 settles after about 9,400 symbols and phase 2 after 10,000 to 14,500,
 depending on the seed. With 9,000 and 12,000 symbols the receiver keeps lock
 but makes 15 times the slicer errors, and with 6,000 and 8,000 it loses
-lock. We therefore plan 12,000 symbols for phase 1 and 16,000 for phase 2,
+lock. The plan therefore takes 12,000 symbols for phase 1 and 16,000 for phase 2,
 28,000 in all, or 19.7 ms at 1.424 Mbaud. A larger ``ECHO_TRAIN`` does not
 shorten this, as the step table shows. Twice the phase 1 length halves the
 slicer errors. Its decoded errors are lower too, but mainly because fewer
@@ -299,10 +299,10 @@ Data mode ahead of the far end
 ------------------------------
 
 Each end enters data on its own, so our receiver may still train in receive
-phase 2 while our transmitter already sends precoded data. We ran that case
+phase 2 while our transmitter already sends precoded data. The study runs that case
 with the far end 36 symbols away, entering data 1,000 frames after us. Both
 ends train as in the results table, with the adopted formats, steps and
-line. We then write phase 3, and the far end loads our trained feedback taps
+line. Phase 3 is then written, and the far end loads our trained feedback taps
 into its precoder. Frames are counted from our entry, so the far end's
 marker reaches us at frame 1,036 and our receive phase 3 starts at frame
 1,092. The figures come from commit 5b9471d, with the second command run

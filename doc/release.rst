@@ -22,7 +22,8 @@ Verdicts
    * - base
      - run W5: ``make signoff`` from an empty build folder on commit
        1120276, at 12 threads
-     - W5: SIGNOFF PASS xcvr, 30 passed (``runs/signoff.csv``)
+     - W5: SIGNOFF PASS xcvr, 30 passed (``runs/signoff.csv`` at the
+       release commit)
      - L3 on 67379e7: SIGNOFF PASS xcvr, 31 passed
        (``runs/release_base.txt``)
    * - guard
@@ -148,3 +149,23 @@ design review table, or in the run records named.
 * **Release DRC.** At a release, sign-off runs the kit's DRC deck without
   its extra rules and density, as it does for any release over 10,000
   cells; the whole runs W5 and E9 ran them.
+
+Since release 1.0
+-----------------
+
+These runs came after the release and are not part of it
+(``runs/route.rst``, W6; ``runs/eco.rst``, E10).
+
+* **Base run W6**, ``make signoff`` from an empty build folder on commit
+  0174a42, says SIGNOFF PASS xcvr, 30 passed, with setup +0.225 ns and
+  hold +0.024 ns. Its flow checks the bank clock leads after the last
+  repair round and tunes a lead outside its window again, and its clock
+  report passes with all 11 leads inside (design review K10). Its spare
+  cells share their tie cells (K12). Unit containment is open as in W5.
+  Its figures replace W5's in ``runs/signoff.csv``.
+* **Guard run E10**, ``make guard GUARD_RESIZES=none`` on W6's database:
+  33 tie cells freed where E9 freed 404; sign-off's frozen check alone
+  reads 33 cells removed and none added or moved, and its timing checks
+  alone give setup +0.138 ns and hold +0.026 ns. It has had no whole
+  sign-off run, project checks beyond the clock report and the counts, or
+  hand-off.

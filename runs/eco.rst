@@ -443,3 +443,79 @@ cells of the rewired spare inputs as removed; they stay in place with no
 load (design review K12). The guard's hand-off views have the base's
 abstract and pin table byte for byte and 7 ps more clock insertion
 (``doc/integration.rst``, The two revisions).
+
+E10: ``make guard`` on W6's database, with no sizing
+----------------------------------------------------
+
+E10 is ``make guard NUM_CORES=4 GUARD_RESIZES=none`` on commit 01842c7,
+in a checkout whose ``build/xcvr`` held a copy of W6's build folder (every
+stage stamp of W6 matched the commit's inputs, so nothing of the base ran
+again), from 02:04 to 03:35, beside W6's sign-off at 12 threads. W6's base
+gives each spare site shared tie cells (design review K12), and its
+database names none of the two buffers that ``eco/guard_timing.tcl``
+sizes on W5's, so the run sized nothing, to show which paths a list for
+W6 would have to serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - guard netlist
+     - 3 minutes
+   * - patch synthesis onto spare cell types, binding, global routing of
+       the 333 touched nets
+     - 6 minutes
+   * - detailed routing of the touched nets
+     - 38 minutes
+   * - one antenna round (3 diodes) and its routing
+     - 35 minutes
+   * - sizing stage, with no cell to size
+     - 1 minute
+   * - final report and GDS
+     - 9 minutes
+
+``make guard-count``::
+
+    cells added 6, removed 4, moved 0, resized 0
+    rewired in place: 206 spares, 33 tie cells freed, 42 other cells
+    ECO COUNT PASS: 10 cells added, removed, moved or resized, at most 250
+
+The flow's final report::
+
+    worst slack max 0.14
+    worst slack min 0.03
+    tns max 0.00
+    final_report: 0 slew and 0 capacitance violations
+
+Sign-off's frozen and timing checks alone, not a sign-off
+(``signoff run signoff/xcvr_guard.toml --only frozen`` and ``--only
+timing``, each with an ``--out`` of its own)::
+
+    PASS  frozen 6 of 6: cells_added 0, cells_removed 33, cells_moved 0, cells_resized 0,
+          nets_rerouted 545
+    FROZEN COUNT PASS: 33 cells added, removed or moved, at most 250
+          (scripts/frozen_count.py on that report)
+    PASS  parasitics, electrical 19 of 19, slack 36 of 36, corners, clocks 16 of 16,
+          constrained, exceptions, sdc
+          setup +0.138 ns, hold +0.026 ns
+
+The clock report on the timing run's parasitics, with
+``CLOCK_STAGE5_RESERVE=0`` as for E9::
+
+    stage 5 slow worst slack 1.182 ns, from u_receive.u_hub.u_echo_error.error_q[11]
+          to u_receive.gen_lane[0].u_lane.error_q[10]
+    stage 5 slow worst slack from the guard decision 2.954 ns, from
+          spare_echo_error_sdfrbpq_1_1 to u_receive.gen_lane[0].u_lane.error_q[10]
+    CLOCK REPORT PASS: every bank lead inside its window, 0.954 to 0.999 ns slow for
+          the plan's window, 0.964 to 1.008 ns for the four with their own
+
+The ECO's touched nets over the layout are in ``runs/xcvr_guard_e10_eco.png``.
+
+The 33 removed cells are the tie cells whose every input the patch
+rewired; W5's base, with a tie cell for each input, lost 404 in E9. With
++0.138 ns of setup at sign-off's slow corner and no sizing, W6's guard
+needs no list of its own; the two paths of K11 were not looked up one by
+one on this database. E10 has had no whole
+sign-off run; its DRC, LVS, equivalence, rtl, mutants, scan shift and
+four-state checks are not run.

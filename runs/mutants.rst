@@ -130,12 +130,12 @@ as the d1f318b run above::
           control: 75 % (at least 70), 15 of 20 caught (1 others proved equivalent, 1 set aside)
           note: all: 76.7% by the design's own bench alone, which is what binds at a release
 
-We took each survivor's exact change from ``mutants/mutants.csv`` and the
-mutated netlist, and rebuilt it by hand in a copy of the RTL outside the
+Each survivor's exact change was taken from ``mutants/mutants.csv`` and the
+mutated netlist, and rebuilt in a copy of the RTL outside the
 repository, switched on by a plusarg, so that a new test could be tried on
 it in a minute rather than in a whole mutant run. Three of the eight
 change an output, and a run now fails on each. The other five change none.
-Two of those are proved with SymbiYosys, and for three we give an argument.
+Two of those are proved with SymbiYosys, and for three an argument is given.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ revision and 9.7 s in the base, up to 12 s under the mutant check's load,
 where the guard bench's twelve runs added up to 40 s. With the mixed spacing
 the match run takes 3.7 s (guard) and 2.9 s (base), and all twelve runs
 23.6 s and 19.9 s (``signoff run ... --only design,bench -j 2``, both PASS,
-16 of 16 items). We also ran the comparison bench by hand on the mutated
+16 of 16 items). The comparison bench also ran, outside sign-off, on the mutated
 netlist of the guard run on 3faedbf, whose RTL is unchanged since. There
 the base session at the mixed spacing fails on each of the ten mutants that
 only the comparison caught, and passes with no mutant on. The guard session alone

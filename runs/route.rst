@@ -576,7 +576,7 @@ Project checks of ``make signoff``::
     CHECK VIEWS PASS
 
 W3: the whole run with the electrical and lead fixes, commit bb3d0a5
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 W3 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from an empty
 build folder on commit bb3d0a5, which adds to W2 the buffer beside every
@@ -789,3 +789,116 @@ later; the bank's pin in the mean accounts for about 7 ps of that (design
 review K8), and the rest was not traced in this run. The bank keeps 4.56 ns
 of input setup at the slow corner and 1.21 ns of read hold at the fast
 corner at that lead.
+
+W6: the whole run with a lead check after routing, commit 0174a42
+-----------------------------------------------------------------
+
+W6 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from an empty
+build folder, in one invocation, on commit 0174a42 (23:38 to 04:17). It
+differs from W5 in three things (design review K8, K10 and K12):
+
+- the tree script's tuning and the clock report take the registers around
+  a bank from one procedure, which leaves macro clock pins out of the mean,
+  and read one table of windows;
+- after the last repair round the flow measures every lead on its last
+  extraction and swaps the delay cells of any bank outside its window, then
+  routes their nets again (``flow/post_detail_route.tcl``);
+- the spares of a site share their tie cells, eight inputs to a cell: 71
+  tie cells for 270 spares, where W5 had 546.
+
+On W5's database and last extraction the new check read lane 1's bank at
+1.003 ns, as the clock report did on sign-off's parasitics, and one swap
+of its delay cells gave 0.979 ns there (no routing in that trial).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - W5
+     - W6
+   * - global route
+     - setup +0.02 ns, hold +0.04 ns, no overflow
+     - setup +0.05 ns, hold +0.05 ns, no overflow
+   * - first extraction, sign-off's corner RC
+     - setup -0.06 ns, 22 slew and 0 capacitance misses
+     - setup -0.37 ns, TNS -1.99 ns, hold -0.03 ns, 28 slew and 2
+       capacitance misses
+   * - after repair round 1
+     - +0.11 ns, hold +0.04 ns, 0 misses; leads not measured
+     - +0.22 ns, TNS 0, hold +0.04 ns, 0 misses; 3 leads outside: lane 0
+       1.007 ns and lane 1 1.011 ns slow, the decoder's bank 0.443 ns fast
+   * - after lead round 1
+     - none
+     - +0.22 ns, hold +0.04 ns, 0 misses; every lead inside: lane 0 0.976,
+       lane 1 0.952, the decoder's bank 0.983 ns slow and 0.451 ns fast
+   * - routing stage
+     - 1 hour 35 minutes at 12 threads
+     - 1 hour 45 minutes: detailed routing 34 minutes, then 61 minutes for
+       round 1 and the lead round
+   * - flow's final report (scaled extraction)
+     - +0.11 ns, TNS 0, hold +0.04 ns
+     - +0.22 ns, TNS 0, hold +0.02 ns, 0 slew and 0 capacitance misses
+
+In round 1 the leads of lanes 0 and 1 moved by 38 and 40 ps after the
+round's tuning had set them (0.969 and 0.971 ns slow), as lane 1's had in
+W5; the lead round, which swaps delay cells and reroutes only their nets,
+moved them by 6 ps at most.
+
+The run took 4 hours 39 minutes at 12 threads, with E10 (``runs/eco.rst``) and a CI
+check beside it: 2 hours 25 minutes to GDS, 2 hours 4 minutes of sign-off
+(DRC 117 minutes of it), and 10 minutes of the project's checks and the
+hand-off. ``make signoff`` exited with 0: its floorplan check lists
+containment as open in ``signoff/pending``, and every other check passes.
+
+Sign-off::
+
+    PASS  slack 36 of 36, electrical 19 of 19, clocks 16 of 16, drc 3 of 3, lvs 10 of 10,
+          routing, antenna, equiv, rtl (41 of 31,818 points on random runs), gatesim, power,
+          ir, mutants (96.7% and 80.0% by the design's own bench), coverage, bench, crossings,
+          structure, sdc, constrained, exceptions, macros, grid, placement, parasitics,
+          corners, goals, faults, size, design, lock
+    N/A   frozen, rebuilt, levels, record (written by --record)
+    SIGNOFF PASS xcvr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+    setup +0.2248 ns (func, slow), lane 0's sample_digits_q[5] to accumulator_carry_q[8];
+          +2.456 typical, +2.802 fast; shift +3.411 slow
+    hold  +0.0242 ns (fast, both modes), scan_in[0] to the precoder's memory_data[65] (SCD);
+          +0.093 slow, +0.077 typical
+    electrical: worst slew 0.526 ns at lane 3's bank A_DIN[59] (0.595 allowed), worst
+          capacitance 38.1 fF at precoder bank 0's A_DOUT[36] (64), fanout 6 at most
+    clock-pin slew 35.6 ps at the typical corner (150 allowed), port skew 0.374 ns (0.5);
+          cell area 1,574,750 um2; 147.9 mW on the workload; IR drop 0.140% (1.68 mV)
+
+The flow's final report read +0.22 ns, TNS 0 and hold +0.02 ns on the same
+database. Of the project's checks, the scan shift (9 chains, 4,812 cycles
+at 40 ns), the four-state simulation, the floorplan check (0 failures;
+containment open as in W5: 37, 11, 10 and 2 cells of lanes 0, 1, 2 and 4,
+starting utilization 53.7%) and the unit picture pass, and the clock
+report passes::
+
+    bank u_decoder.u_viterbi.u_bank.u_macro           lead 0.983 ns slow, 0.451 ns fast, own window to 1.05 ns slow
+    bank u_receive.gen_lane[0].u_lane.u_bank.u_macro  lead 0.976 ns slow, 0.471 ns fast
+    bank u_receive.gen_lane[1].u_lane.u_bank.u_macro  lead 0.952 ns slow, 0.487 ns fast
+    bank u_receive.gen_lane[2].u_lane.u_bank.u_macro  lead 0.962 ns slow, 0.471 ns fast
+    bank u_receive.gen_lane[3].u_lane.u_bank.u_macro  lead 0.967 ns slow, 0.485 ns fast
+    bank u_receive.gen_lane[4].u_lane.u_bank.u_macro  lead 0.953 ns slow, 0.481 ns fast
+    bank u_receive.gen_lane[5].u_lane.u_bank.u_macro  lead 0.979 ns slow, 0.464 ns fast
+    bank u_receive.u_dfe0.u_bank.u_macro              lead 0.995 ns slow, 0.468 ns fast
+    bank u_receive.u_dfe1.u_bank.u_macro              lead 1.005 ns slow, 0.474 ns fast, own window to 1.05 ns slow
+    bank u_transmit.u_precoder.u_bank0.u_macro        lead 0.972 ns slow, 0.471 ns fast, own window to 1.05 ns slow
+    bank u_transmit.u_precoder.u_bank1.u_macro        lead 1.004 ns slow, 0.481 ns fast, own window to 1.05 ns slow
+    stage 5 slow worst slack 1.760 ns, from u_receive.u_hub.u_echo_error.error_q[11]
+         to u_receive.gen_lane[0].u_lane.error_q[5]
+    CLOCK REPORT PASS: build/xcvr/final.odb
+
+On sign-off's parasitics the clock report reads each of the 11 leads as
+the flow's lead check read it on the flow's last extraction, to the
+picosecond. The tightest are feedback bank 0 at 0.995 ns slow, 5 ps
+inside the plan's edge, and the decoder's bank at 0.451 ns fast, 1 ps
+inside.
+
+The routed picture is ``xcvr_route_w6.png`` and the placement by unit
+``xcvr_place_units_w6.png``; the sign-off figures are the ``xcvr`` rows of
+``signoff.csv``. The hand-off (``CHECK HANDOFF PASS``,
+``handoff_base_w6.txt``) has W5's abstract and pin table byte for byte; its
+slow view's clock latency is 1.426 to 3.203 ns, W5's 1.340 to 3.158 ns.

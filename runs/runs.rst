@@ -222,8 +222,29 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
      - global routing of the 298 touched nets only
      - 0
      - 1,579,760
+   * - W6
+     - commit 0174a42 (base netlist of this commit)
+     - whole sign-off from an empty build folder (``make signoff``),
+       SIGNOFF PASS, clock report PASS
+     - +0.225
+     - 0
+     - +0.024
+     - 0 at global route
+     - 0
+     - 1,574,750
+   * - E10
+     - commit 01842c7, guard RTL (define ``GUARD``)
+     - ``make guard GUARD_RESIZES=none`` on W6's final database; sign-off's
+       frozen and timing checks alone, no whole sign-off
+     - +0.138
+     - 0
+     - +0.026
+     - global routing of the 333 touched nets only
+     - not run
+     - not run
 
-E9's records are in ``eco.rst``; E7 and E8, its forerunners, are there too.
+E9's and E10's records are in ``eco.rst``; E7 and E8, E9's forerunners,
+are there too. W6 came after release 1.0 and is not released.
 
 Release runs
 ------------

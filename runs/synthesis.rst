@@ -73,7 +73,7 @@ Guard revision
 
 The guard revision is the same RTL read with the define ``GUARD``, which
 ``designs/xcvr_guard.json`` sets and ``flow/synth.tcl`` passes to
-``read_slang``. We ran the script three times: on commit cdb9bbc and on
+``read_slang``. The script ran three times: on commit cdb9bbc and on
 commit 45da815 with the base design file (``SYNTH_DIR=build/synth_base
 yosys -c flow/synth.tcl``), and on 45da815 with
 ``DESIGN_JSON=designs/xcvr_guard.json``.

@@ -15,15 +15,31 @@ Both revisions are signed off and pass their release runs:
 | base | W5: `make signoff` from an empty build folder on commit 1120276, 12 threads | W5: `SIGNOFF PASS xcvr: 30 passed` | L3: `SIGNOFF PASS xcvr: 31 passed` (`runs/release_base.txt`) |
 | impulse-noise guard | E9: `make guard` on W5's final database, commit f4977c2, 8 threads | E9: `SIGNOFF PASS xcvr_guard: 31 passed` | L2: `SIGNOFF PASS xcvr_guard: 32 passed` (`runs/release_guard.txt`) |
 
-Three project checks stay open, each in `signoff/pending` (see What is
-closed and what is open): in both revisions one bank clock lead of 11 is
-3 ps over its window and the named cells of four lanes are not held in
-their channels; in the guard revision sign-off's frozen figures count the
-404 tie cells that the ECO frees as removed cells, over the bar of 250.
+In release 1.0 three project checks stay open, each in `signoff/pending`
+(see What is closed and what is open): in both revisions one bank clock
+lead of 11 is 3 ps over its window and the named cells of four lanes are
+not held in their channels; in the guard revision sign-off's frozen
+figures count the 404 tie cells that the ECO frees as removed cells, over
+the bar of 250.
 
-![Routed design, run W5](runs/xcvr_route.png)
+**Since the release**, on commit 0174a42, the flow measures the bank
+clock leads after its last repair round and tunes any lead outside its
+window again, and the spare cells share their tie cells. Base run W6,
+`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from an empty build
+folder on that commit, says `SIGNOFF PASS xcvr: 30 passed`, and its clock
+report passes with every lead inside its window; setup +0.225 ns, hold
++0.024 ns. Of its project checks only unit containment stays open, and
+its hand-off passes its check (`runs/handoff_base_w6.txt`).
+Guard run E10, `make guard GUARD_RESIZES=none` on W6's database (commit
+01842c7), frees 33 tie cells where E9 freed 404, and sign-off's frozen
+check alone counts 33 cells removed and none added or moved (`make
+guard-frozen-count` passes on it); E10 has not had a whole sign-off run.
+W6 and E10 are not released: release 1.0 stays W5 and E9
+(`runs/route.rst`, W6; `runs/eco.rst`, E10).
 
-The base run W5 ran synthesis to GDS, then `signoff run signoff/xcvr.toml`
+![Routed design, run W6](runs/xcvr_route_w6.png)
+
+Release 1.0's base run W5 ran synthesis to GDS, then `signoff run signoff/xcvr.toml`
 in both modes at three corners, the project's own checks and the
 hand-off. Setup is +0.111 ns at the slow corner, hold +0.038 ns,
 electrical 19 of 19, DRC 0 results, LVS 10 of 10. Of the project's checks,
@@ -49,37 +65,39 @@ figures fails on the freed tie cells.
 
 ![Guard revision, run E9: the nets that the ECO touched (`make guard-image`)](runs/xcvr_guard_eco.png)
 
-![Placed design by unit, run W5 (`make place-units`)](runs/xcvr_place_units.png)
+![Placed design by unit, run W6 (`make place-units`)](runs/xcvr_place_units_w6.png)
+
+The pictures of release 1.0's W5 are `runs/xcvr_route.png` and
+`runs/xcvr_place_units.png`; E10's touched nets on W6 are in
+`runs/xcvr_guard_e10_eco.png`.
 
 ## Targets
 
 Figures come from the runs named in the last column, whose records are in
 `runs/` (`runs/runs.rst` has the table, `runs/route.rst` the routed runs,
-`runs/signoff.csv` the recorded figures of W5 and E9). W5 ran the RTL of
-commit 1120276, which is the release commit's RTL, with the `GUARD` define
-off.
-Figures come from the runs named in the last column, whose records are in
-`runs/` (`runs/runs.rst` has the table, `runs/route.rst` the routed runs,
-`runs/signoff.csv` W5's recorded figures). W5 ran the RTL of commit 1120276,
-which is this commit's RTL, with the `GUARD` define off.
+`runs/signoff.csv` the recorded figures of W6, the base, and E9, the
+guard). W6 ran the flow and RTL of commit 0174a42, whose RTL is release
+1.0's, with the `GUARD` define off. Release 1.0's base figures, from W5,
+are in `doc/release.rst` and `runs/route.rst`; W5 and W6 differ by
++0.114 ns of setup, -0.014 ns of hold and the bank leads.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | +0.111 ns at the slow corner, +2.48 typical, +2.82 fast; shift mode +3.57; the flow's own final figure on the same database +0.11 ns | W5 |
-| hold, both corners | 50 ps uncertainty | met at every corner in both modes: worst +0.142 ns slow, +0.120 typical, +0.038 fast | W5 |
-| slew, capacitance, fanout | Liberty's limits | met at every corner in both modes (`electrical` 19 of 19): worst slew 0.524 ns at a bank address pin (0.595 allowed), worst bank output 36.9 fF (64 allowed), fanout 8 at most | W5 |
-| clock-pin slew | at most 150 ps at the typical corner | met, worst 34.7 ps (`clocks` 16 of 16) | W5 |
+| core clock, setup | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | +0.225 ns at the slow corner, +2.46 typical, +2.80 fast; shift mode +3.41; the flow's own final figure on the same database +0.22 ns | W6 |
+| hold, both corners | 50 ps uncertainty | met at every corner in both modes: worst +0.093 ns slow, +0.077 typical, +0.024 fast | W6 |
+| slew, capacitance, fanout | Liberty's limits | met at every corner in both modes (`electrical` 19 of 19): worst slew 0.526 ns at a bank data pin (0.595 allowed), worst bank output 38.1 fF (64 allowed), fanout 6 at most | W6 |
+| clock-pin slew | at most 150 ps at the typical corner | met, worst 35.6 ps (`clocks` 16 of 16) | W6 |
+| bank clock leads | the plan's window, 0.90 to 1.00 ns slow and at least 0.45 ns fast; four banks to 1.05 ns while their own slack holds | all 11 inside: 0.952 to 0.995 ns slow for the plan's window, 0.972 to 1.005 ns for the four, at least 0.451 ns fast | W6 (`make clock-report` on sign-off's parasitics) |
 | throughput | at most 96 cycles a symbol, at least 5.696 Mb/s | 96.00 cycles a symbol, 5.730 Mb/s | bench `workload` |
 | error loop | at most 6 cycles | 6 cycles, from the last echo product to the first updated coefficient, asserted in every echo lane and feedback bank; a feedback bank one cycle late fails it | bench `loop`, sign-off `faults` |
 | latency | 2 transmit, 36 receive symbol periods | exactly 2 and 36, checked on every symbol | bench `latency`, `workload`, `retrain` |
-| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | 1.842 ns on sign-off's slow-corner parasitics, from the echo error copy's `error_q[11]` to lane 0's `error_q[5]` | W5 (`make clock-report` on sign-off's slow-corner parasitics) |
-| size | about 32,000 cells, 6 to 10 lanes | 89,290 logic cells at 6 lanes, 2.8 times the estimate | W5 (`size`) |
-| outline | about 2:1, 52% starting utilization, die at most 3,690,000 um2 | 2,506.56 x 1,387.26 um core (1.81:1), die 3,562,524 um2, 53.7% starting utilization | W5 (`make check-floorplan`, sign-off `goals`) |
+| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | 1.760 ns on sign-off's slow-corner parasitics, from the echo error copy's `error_q[11]` to lane 0's `error_q[5]` | W6 (`make clock-report` on sign-off's slow-corner parasitics) |
+| size | about 32,000 cells, 6 to 10 lanes | 89,290 logic cells at 6 lanes, 2.8 times the estimate | W6 (`size`) |
+| outline | about 2:1, 52% starting utilization, die at most 3,690,000 um2 | 2,506.56 x 1,387.26 um core (1.81:1), die 3,562,524 um2, 53.7% starting utilization | W6 (`make check-floorplan`, sign-off `goals`) |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | sign-off `routing`, `grid` |
-| static IR drop | 3% a rail | 0.084% (1.01 mV) on VDD and 0.064% on VSS at 147.9 mW on the workload, fed over every TopMetal1 pin shape | W5 |
-| DRC, LVS | clean | clean: KLayout deck 0 results, LVS 10 of 10, router check clean, antenna clean | W5 |
-| modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through (4,812 cycles at 40 ns) | W5 |
-
+| static IR drop | 3% a rail | 0.140% (1.68 mV) at 147.9 mW on the workload, fed over every TopMetal1 pin shape | W6 |
+| DRC, LVS | clean | clean: KLayout deck 0 results, LVS 10 of 10, router check clean, antenna clean | W6 |
+| modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through (4,812 cycles at 40 ns) | W6 |
 
 ### Guard revision
 
@@ -155,26 +173,33 @@ What the guard runs E7 to E9 changed (`runs/eco.rst`):
 - `make guard-image` draws the nets that the ECO touched.
 
 Open, each with its figure in `signoff/pending` or in the run records:
-- Bank clock leads (W5, and E9 on the frozen tree): 10 of 11 inside their
-  window; lane 1's bank reads 1.003 ns slow against at most 1.00 ns, with
-  4.56 ns of input setup and 1.21 ns of read hold left. The flow tuned it
-  to 0.947 ns before the repair round after routing and measured no lead
-  after it (design review K10); the tuner also still counts the bank's own
-  clock pin in the mean (K8) and charges the four own-window banks over
-  1.00 ns (K9). The fix has not been written; it needs a new whole base
-  run and the guard ECO after it.
+- Bank clock leads in release 1.0 (W5, and E9 on the frozen tree): 10 of
+  11 inside their window; lane 1's bank reads 1.003 ns slow against at
+  most 1.00 ns, with 4.56 ns of input setup and 1.21 ns of read hold left
+  (design review K10). Closed in the base by W6 on commit 0174a42: the
+  flow's lead check after the last repair round found lanes 0 and 1 at
+  1.007 and 1.011 ns and the decoder's bank at 0.443 ns fast, one lead
+  round brought all 11 inside, and the clock report on sign-off's
+  parasitics reads the same 11 leads to the picosecond. The tuning's cost
+  still charges the four own-window banks over 1.00 ns (K9, in part
+  open).
 - Unit containment: named cells of lanes 0, 1, 2 and 4 (37, 11, 10 and 2 in
   W4 and W5) still sit across a back-to-back bank pair from their own
   channel. Three attempts with regions gave no placement (placement
   runs, Unit containment).
-- Guard cell count on sign-off's figures: sign-off's frozen figures of E9 count the 404 tie cells of
-  the rewired spare inputs as removed, so `make guard-frozen-count` reads
-  404 cells added, removed or moved against the bar of 250 and fails. The
-  tie cells keep their places; the specification's bar on cells added or
-  moved reads 0 by the same figures, and the layout's own count is 14
-  (`make guard-count`). Each spare input has a tie cell of its own (design
-  review K12); a later base would share one of each polarity in a spare
-  group.
+- Guard cell count on sign-off's figures, in release 1.0: sign-off's
+  frozen figures of E9 count the 404 tie cells of the rewired spare inputs
+  as removed, so `make guard-frozen-count` reads 404 cells added, removed
+  or moved against the bar of 250 and fails. The tie cells keep their
+  places; the specification's bar on cells added or moved reads 0 by the
+  same figures, and the layout's own count is 14 (`make guard-count`).
+  Each spare input of W5 has a tie cell of its own (design review K12).
+  Since commit 0174a42 the spares of a site share their tie cells, eight
+  inputs to a cell; on W6 the guard ECO E10 frees 33 and sign-off's frozen
+  check alone reads 33 removed, 0 added and 0 moved (`make
+  guard-frozen-count` passes). The guard revision on W6 still needs its
+  whole sign-off run, its project checks and its hand-off before it can
+  replace E9.
 - The rtl check passes in both revisions with 41 compare points, all
   carry-save registers that synthesis merged, resting on random runs.
 - The synthesized core is 2.8 times the specification's estimate of
@@ -194,8 +219,12 @@ Open, each with its figure in `signoff/pending` or in the run records:
   still H1's (W2's database, same floorplan and pins).
 - The guard ECO's scripts: `eco/guard_timing.tcl` repeats the refill of
   `eco/antenna_diodes.tcl` and the route-and-check block of
-  `eco/guard.tcl` instead of sharing them, and names two buffers of W5's
-  database, so it serves only a base built as W5 was.
+  `eco/guard.tcl` instead of sharing them. Its list of buffers to size is
+  W5's by default; on W6 no sizing was needed (E10, `GUARD_RESIZES=none`,
+  setup +0.138 ns at sign-off's slow corner).
+- W6's hold is +0.024 ns at the fast corner, from `scan_in[0]` in both
+  modes, 14 ps less than W5's; its IR drop reads 0.140% where W5 read
+  0.084%, not traced.
 
 ## RTL freeze
 
@@ -227,14 +256,14 @@ with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/xcvr.toml` (with `SIGNOFF_ARGS=--record` to write `runs/signoff.csv`), the project's own checks and the base hand-off |
 | `make handoff REVISION=base` or `guard` | one revision's hand-off folder in `build/handoff/` (GDS, LEF, a Liberty view and a SPEF a corner, netlist, both SDCs, pin table), its manifest and its check, from that revision's final database and sign-off report |
 | `make guard` | the guard revision: its synthesis, then `eco/guard.tcl` on the base's final database, the final report and GDS, into `build/xcvr_guard/` |
-| `make guard-timing` | the setup repair after the ECO: named base buffers sized up where they stand and their nets routed again (`eco/guard_timing.tcl`); `make guard` runs it |
+| `make guard-timing` | the setup repair after the ECO: named base buffers sized up where they stand and their nets routed again (`eco/guard_timing.tcl`); `make guard` runs it. The list is W5's unless `GUARD_RESIZES` names another base's list or `none` |
 | `make guard-count` | cells added, removed, moved and resized by the ECO on the layout, against the bar of 250 |
 | `make guard-frozen-count` | cells added, removed and moved from sign-off's frozen figures (`build/signoff/xcvr_guard/report.json`), against the bar of 250 |
 | `make guard-image` | a picture of the guard's routed layout with the nets that the ECO touched |
 | `signoff run signoff/xcvr.toml --release`, `signoff run signoff/xcvr_guard.toml --release` | the release runs of the two revisions, on their built databases |
 
-To build both revisions and their hand-offs from a clean checkout, as
-release 1.0 was:
+To build both revisions and their hand-offs from a clean checkout of the
+release commit 67379e7, as release 1.0 was:
 
 1. `make signoff NUM_CORES=12`: the base to GDS, its sign-off, the
    project's checks and `build/handoff/xcvr` (W5 took 4 hours 43 minutes).
@@ -245,7 +274,10 @@ release 1.0 was:
    each, side by side).
 
 The guard's sizing stage names two buffers of W5's database, so step 2
-needs a base built as W5 was, at 12 threads.
+needs a base built as W5 was, at 12 threads. At this commit, `make signoff
+NUM_CORES=12` builds W6 (4 hours 39 minutes, with its project checks and
+hand-off), and `make guard NUM_CORES=4 GUARD_RESIZES=none` on it gives
+E10's database (91 minutes).
 
 Each stage keeps its database under `build/xcvr/` and runs again only when
 the content of one of its inputs has changed. `build/` may be a link to a
