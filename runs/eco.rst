@@ -512,10 +512,26 @@ The clock report on the timing run's parasitics, with
 
 The ECO's touched nets over the layout are in ``runs/xcvr_guard_e10_eco.png``.
 
+More of sign-off's checks alone, on the same database (``--only
+lock,design,size,structure,crossings,placement,macros,grid,routing,antenna,
+equiv,rtl,lvs,gatesim,power,ir,goals`` at 6 threads, 50 minutes, beside a
+CI check)::
+
+    PASS  lock, design, size, structure, crossings, placement, macros, grid 7 of 7,
+          routing 6 of 6, antenna, equiv 6 of 6, rtl 7 of 7, lvs 10 of 10,
+          gatesim 24 of 24, power, ir
+    ERROR goals: no figure bench_cycles_per_symbol, since the selection left out bench
+    SIGNOFF FAIL xcvr_guard (not signed off): 16 passed; failed: goals
+
+The goals error is the selection's: goals reads the bench's figure, and
+bench was not in the run; it says nothing of the database. Project checks
+on E10's database: ``SCAN SHIFT PASS`` (9 chains, 155 s) and
+``FOUR-STATE PASS`` with the guard RTL.
+
 The 33 removed cells are the tie cells whose every input the patch
 rewired; W5's base, with a tie cell for each input, lost 404 in E9. With
 +0.138 ns of setup at sign-off's slow corner and no sizing, W6's guard
 needs no list of its own; the two paths of K11 were not looked up one by
 one on this database. E10 has had no whole
-sign-off run; its DRC, LVS, equivalence, rtl, mutants, scan shift and
-four-state checks are not run.
+sign-off run: DRC, bench, coverage, mutants, faults and goals have not run
+on it, nor the guard's hand-off.

@@ -33,7 +33,9 @@ its hand-off passes its check (`runs/handoff_base_w6.txt`).
 Guard run E10, `make guard GUARD_RESIZES=none` on W6's database (commit
 01842c7), frees 33 tie cells where E9 freed 404, and sign-off's frozen
 check alone counts 33 cells removed and none added or moved (`make
-guard-frozen-count` passes on it); E10 has not had a whole sign-off run.
+guard-frozen-count` passes on it); its timing, LVS, equivalence, rtl,
+scan shift and four-state checks pass when run alone, but E10 has not had
+a whole sign-off run.
 W6 and E10 are not released: release 1.0 stays W5 and E9
 (`runs/route.rst`, W6; `runs/eco.rst`, E10).
 
