@@ -166,6 +166,7 @@ These runs came after the release and are not part of it
 * **Guard run E10**, ``make guard GUARD_RESIZES=none`` on W6's database:
   33 tie cells freed where E9 freed 404; sign-off's frozen check alone
   reads 33 cells removed and none added or moved, and its timing checks
-  alone give setup +0.138 ns and hold +0.026 ns. It has had no whole
-  sign-off run, project checks beyond the clock report and the counts, or
-  hand-off.
+  alone give setup +0.138 ns and hold +0.026 ns. Equiv, rtl, LVS and the
+  scan shift and four-state checks also pass when run alone. It has had
+  no whole sign-off run (DRC, bench, coverage, mutants and faults have not
+  run on it) and no hand-off.

@@ -235,7 +235,7 @@ placed cell area. The records are ``synthesis.rst``, ``placement.rst`` and
    * - E10
      - commit 01842c7, guard RTL (define ``GUARD``)
      - ``make guard GUARD_RESIZES=none`` on W6's final database; sign-off's
-       frozen and timing checks alone, no whole sign-off
+       frozen, timing, equiv, rtl and LVS checks alone, no whole sign-off
      - +0.138
      - 0
      - +0.026

@@ -186,7 +186,7 @@ Open, each with its figure in `signoff/pending` or in the run records:
   still charges the four own-window banks over 1.00 ns (K9, in part
   open).
 - Unit containment: named cells of lanes 0, 1, 2 and 4 (37, 11, 10 and 2 in
-  W4 and W5) still sit across a back-to-back bank pair from their own
+  W4, W5 and W6) still sit across a back-to-back bank pair from their own
   channel. Three attempts with regions gave no placement (placement
   runs, Unit containment).
 - Guard cell count on sign-off's figures, in release 1.0: sign-off's
