@@ -125,7 +125,7 @@ $(BUILD)/final.odb: $(BUILD)/final.stamp
 # flow's final report and GDS then run on the result as FLOW_VARIANT guard.
 GUARD := build/xcvr_guard
 GUARD_DESIGN := designs/xcvr_guard.json
-GUARD_RESIZES ?=
+GUARD_RESIZES ?= none
 GUARD_WORK := $(CURDIR)/$(GUARD)/orfs
 GUARD_RESULTS := $(GUARD_WORK)/results/ihp-sg13g2/xcvr/guard
 GUARD_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -165,8 +165,9 @@ $(GUARD)/final.odb: $(GUARD)/final.stamp
 
 # setup repair of the patched database: named base buffers sized up where
 # they stand, their nets routed again (eco/guard_timing.tcl). GUARD_RESIZES
-# names a file with another base's list, or none; empty, the script's own
-# list for W5's base stands.
+# names a file with a base's list; none, the default, sizes nothing, which is
+# what the guard on W6's base needs (run E10); empty, the script's own list
+# for W5's base stands.
 .PHONY: guard-timing
 guard-timing:
 	mkdir -p $(GUARD_RESULTS)
