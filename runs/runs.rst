@@ -284,5 +284,59 @@ extra rules and density. The verdict lines are kept as
        levels
      - 47 minutes at 7 threads, beside L2
 
+   * - L4
+     - fc96fe8, the release commit of 1.1
+     - W6's, the base (its build folder, at fc96fe8's inputs)
+     - SIGNOFF FAIL xcvr: 30 passed; failed: rtl (997 of 9,496 registers
+       and 37 bank inputs differ)
+     - 56 minutes at 7 threads, beside L5
+   * - L5
+     - fc96fe8
+     - E10's, the guard
+     - rtl failed as in L4 (998 of 9,507 registers, 37 bank inputs); the
+       checks that had ended passed; the machine stopped before the run
+       ended
+     - over 96 minutes at 7 threads, beside L4
+   * - L6
+     - fc96fe8
+     - the base, rebuilt by ``make final NUM_CORES=12`` at fc96fe8 from an
+       empty build folder: W6's netlist to the byte
+     - SIGNOFF PASS xcvr: 31 passed; not applicable: frozen, rebuilt,
+       levels
+     - 32 minutes at 10 threads, beside ``make guard`` at 4
+   * - L7
+     - fc96fe8
+     - the guard, rebuilt by ``make guard NUM_CORES=4`` on L6's base
+     - SIGNOFF PASS xcvr_guard: 32 passed; not applicable: rebuilt, levels
+     - 63 minutes at 12 threads, alone
+
 L1 ran on the commit before the guard's record; L3 repeats it on the
 release commit, beside L2.
+
+L6 and L7 make release 1.1: on their databases the clock report of each
+revision passes with all 11 bank leads inside their window, ``make
+guard-count`` reads 10 cells, ``make guard-frozen-count`` 33 cells
+(removed tie cells; none added or moved), the scan shift of both
+databases and the four-state simulation of both RTL revisions pass, and
+both hand-offs pass their check (``handoff_base.txt``,
+``handoff_guard.txt``). L6's and L7's setup and hold equal W6's and E10's
+to the picosecond.
+
+The rtl check under load
+------------------------
+
+L4 and L5 failed the rtl check with the same signature: about 1,000
+registers "differ" and 44 registers of the RTL have no partner in the
+netlist (``square_odd_q[30]``, ``integral[45]`` and others), all of them
+registers that synthesis merged or removed. The same check passed on the
+same databases in W6's whole run and in E10's checks alone. Reading the
+installed sign-off command shows the cause: the rtl check pairs merged
+and removed registers by a search with a fixed wall-clock budget of 30
+minutes, not scaled by the run's patience, and when the budget runs out
+it drops the pairs it had found, so every register that reads a merged
+one differs. In the passing runs the check took 23 to 46 minutes from
+reading the RTL to its proof; in L4 and L5, two sign-off runs side by side
+with the DRC of each, the search ran out. L6 and L7, one sign-off run at a
+time, passed rtl in 1,391 and 2,164 seconds from the run's start. The
+budget is the sign-off command's own, so release runs of this design go
+one at a time. No loaded run was made on purpose to confirm the cause.

@@ -7,77 +7,56 @@ equalizer, a Tomlinson-Harashima precoder, a 64-state Viterbi decoder, timing
 recovery and an APB slave. It is built in IHP SG13G2 at 137.5 MHz and closed
 flat as one level, `xcvr`, with eleven 64x64 SRAM banks.
 
-**Version 1.0**, release commit 67379e7 (release notes: `doc/release.rst`).
-Both revisions are signed off and pass their release runs:
+**Version 1.1**, release commit fc96fe8 (release notes: `doc/release.rst`).
+Both revisions are signed off in whole runs and pass their release runs
+on that commit, each on a database built from it in an empty build folder:
 
-| revision | database | whole sign-off, recorded | release run on 67379e7 |
+| revision | database | whole sign-off, recorded | release run on fc96fe8 |
 |---|---|---|---|
-| base | W5: `make signoff` from an empty build folder on commit 1120276, 12 threads | W5: `SIGNOFF PASS xcvr: 30 passed` | L3: `SIGNOFF PASS xcvr: 31 passed` (`runs/release_base.txt`) |
-| impulse-noise guard | E9: `make guard` on W5's final database, commit f4977c2, 8 threads | E9: `SIGNOFF PASS xcvr_guard: 31 passed` | L2: `SIGNOFF PASS xcvr_guard: 32 passed` (`runs/release_guard.txt`) |
+| base | W6: `make signoff NUM_CORES=12` from an empty build folder on commit 0174a42, whose flow inputs fc96fe8 keeps; rebuilt for L6 by `make final NUM_CORES=12` at fc96fe8, same netlist and figures | W6: `SIGNOFF PASS xcvr: 30 passed` | L6: `SIGNOFF PASS xcvr: 31 passed` (`runs/release_base.txt`) |
+| impulse-noise guard | E10: `make guard NUM_CORES=4 GUARD_RESIZES=none` on W6's final database; rebuilt for L7 the same way at fc96fe8 on L6's base, same figures | L7, the release run itself, a whole run: `SIGNOFF PASS xcvr_guard: 32 passed` | L7: `SIGNOFF PASS xcvr_guard: 32 passed` (`runs/release_guard.txt`) |
 
-In release 1.0 three project checks stay open, each in `signoff/pending`
-(see What is closed and what is open): in both revisions one bank clock
-lead of 11 is 3 ps over its window and the named cells of four lanes are
-not held in their channels; in the guard revision sign-off's frozen
-figures count the 404 tie cells that the ECO frees as removed cells, over
-the bar of 250.
+The release runs L6 and L7 read the same setup and hold as W6 and E10 to
+the picosecond (base +0.2248 and +0.0242 ns, guard +0.1380 and +0.0261
+ns). On the same databases the project's checks pass: the clock report of
+each revision (all 11 bank leads inside their window), `make
+guard-count` (10 cells) and `make guard-frozen-count` (33 tie cells
+removed, none added or moved), the scan shift of both databases, the
+four-state simulation of both RTL revisions, and both hand-offs
+(`runs/handoff_base.txt`, `runs/handoff_guard.txt`). One project check is
+open in both revisions, unit containment (`signoff/pending`). Release 1.0
+(commit 67379e7, W5 and E9) is superseded; its records are at that
+commit.
 
-**Since the release**, on commit 0174a42, the flow measures the bank
-clock leads after its last repair round and tunes any lead outside its
-window again, and the spare cells share their tie cells. Base run W6,
-`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from an empty build
-folder on that commit, says `SIGNOFF PASS xcvr: 30 passed`, and its clock
-report passes with every lead inside its window; setup +0.225 ns, hold
-+0.024 ns. Of its project checks only unit containment stays open, and
-its hand-off passes its check (`runs/handoff_base_w6.txt`).
-Guard run E10, `make guard GUARD_RESIZES=none` on W6's database (commit
-01842c7), frees 33 tie cells where E9 freed 404, and sign-off's frozen
-check alone counts 33 cells removed and none added or moved (`make
-guard-frozen-count` passes on it); its timing, LVS, equivalence, rtl,
-scan shift and four-state checks pass when run alone, but E10 has not had
-a whole sign-off run.
-W6 and E10 are not released: release 1.0 stays W5 and E9
-(`runs/route.rst`, W6; `runs/eco.rst`, E10).
+A first pair of release runs on fc96fe8, L4 and L5, side by side at 7
+threads each, failed sign-off's rtl check and passed the rest that had
+run; the cause is a fixed time budget in the check's register pairing
+(`runs/runs.rst`, The rtl check under load). L6 and L7 ran with no other
+sign-off run beside them.
 
 ![Routed design, run W6](runs/xcvr_route_w6.png)
 
-Release 1.0's base run W5 ran synthesis to GDS, then `signoff run signoff/xcvr.toml`
+The base run W6 ran synthesis to GDS, then `signoff run signoff/xcvr.toml`
 in both modes at three corners, the project's own checks and the
-hand-off. Setup is +0.111 ns at the slow corner, hold +0.038 ns,
-electrical 19 of 19, DRC 0 results, LVS 10 of 10. Of the project's checks,
-the scan shift, the four-state simulation, the floorplan check, the unit
-picture and the hand-off pass; the clock report fails on lane 1's bank
-lead at 1.003 ns slow against at most 1.00 ns, and unit containment is
-open (`runs/route.rst`, W5).
+hand-off (`runs/route.rst`, W6). Setup is +0.225 ns at the slow corner,
+hold +0.024 ns, electrical 19 of 19, DRC 0 results, LVS 10 of 10. The
+guard revision E10 is the ECO of `eco/guard.tcl` on W6's final database
+in one `make guard` (`runs/eco.rst`, E10): 206 spare cells rewired, 33
+tie cells freed, no base cell sized or moved, setup +0.138 ns and hold
++0.026 ns.
 
-The guard revision E9 is the ECO of `eco/guard.tcl` and its sizing stage
-`eco/guard_timing.tcl` on W5's final database, in one `make guard`
-(`runs/eco.rst`, E9): 200 spare cells rewired, 298 nets routed again,
-two base buffers sized up in place, 7 cells added and 5 removed
-on the layout (antenna diodes and fill), none moved. Its whole sign-off
-run, with `--record`, ended in `SIGNOFF PASS xcvr_guard: 31 passed;
-not applicable: rebuilt, levels, record`: setup +0.122 ns, hold
-+0.035 ns, frozen 6 of 6 (ports, clock tree, placement, pins, pin order,
-outline), equiv against the guard RTL's own netlist and rtl against the
-guard RTL, DRC 0 results, LVS 10 of 10. Stage 5 keeps 1.346 ns through
-the guard at the slow corner. Scan shift, the four-state simulation, the
-layout's cell count and the hand-off pass; the clock report fails on the
-same bank lead as the base's, and the cell count on sign-off's frozen
-figures fails on the freed tie cells.
-
-![Guard revision, run E9: the nets that the ECO touched (`make guard-image`)](runs/xcvr_guard_eco.png)
+![Guard revision, run E10: the nets that the ECO touched (`make guard-image`)](runs/xcvr_guard_e10_eco.png)
 
 ![Placed design by unit, run W6 (`make place-units`)](runs/xcvr_place_units_w6.png)
 
-The pictures of release 1.0's W5 are `runs/xcvr_route.png` and
-`runs/xcvr_place_units.png`; E10's touched nets on W6 are in
-`runs/xcvr_guard_e10_eco.png`.
+Release 1.0's pictures of W5 and E9 are `runs/xcvr_route.png`,
+`runs/xcvr_place_units.png` and `runs/xcvr_guard_eco.png`.
 
 ## Targets
 
 Figures come from the runs named in the last column, whose records are in
 `runs/` (`runs/runs.rst` has the table, `runs/route.rst` the routed runs,
-`runs/signoff.csv` the recorded figures of W6, the base, and E9, the
+`runs/signoff.csv` the recorded figures of W6, the base, and E10, the
 guard). W6 ran the flow and RTL of commit 0174a42, whose RTL is release
 1.0's, with the `GUARD` define off. Release 1.0's base figures, from W5,
 are in `doc/release.rst` and `runs/route.rst`; W5 and W6 differ by
@@ -103,18 +82,20 @@ are in `doc/release.rst` and `runs/route.rst`; W5 and W6 differ by
 
 ### Guard revision
 
-Figures of run E9, `make guard` on W5's database at commit f4977c2, and its
-whole sign-off run (`runs/eco.rst`, E9).
+Figures of run E10, `make guard NUM_CORES=4 GUARD_RESIZES=none` on W6's
+database (`runs/eco.rst`, E10), as its rebuild at the release commit
+repeats them, and of its release run L7.
 
-| figure | E9 |
+| figure | E10, L7 |
 |---|---|
-| sign-off | `SIGNOFF PASS xcvr_guard: 31 passed` |
-| cells added, removed, moved, resized on the layout (`make guard-count`) | 7, 5, 0, 2: three antenna diodes and four fill cells added, five fill cells removed, two base buffers sized up in place; 206 spares rewired, 404 tie cells freed |
-| sign-off's frozen figures | cells_added 0, cells_removed 404 (tie cells of rewired spare inputs, in place with no load), cells_moved 0, cells_resized 2, nets_rerouted 920 (298 nets touched by the patch, 4 by the sizing); `make guard-frozen-count` fails: 404 over 250 |
-| setup, hold | +0.122 ns at the slow corner (base W5 +0.111), +0.035 ns hold at the fast corner (W5 +0.038); shift mode +3.57 ns |
-| guard path, stage 5 at the slow corner | 1.346 ns through the zeroing gate, 2.871 ns from the guard decision (base W5: 1.842 ns with no guard) |
-| electrical, clocks, DRC, LVS, IR | electrical 19 of 19, clocks 16 of 16 (34.7 ps), DRC 0 results, LVS 10 of 10, IR 0.085% on VDD at 147.9 mW |
-| project checks | scan shift (9 chains), four-state, `make guard-count` (14 cells) and the hand-off pass; the clock report fails on lane 1's bank lead (1.003 ns, as W5), `make guard-frozen-count` fails (404) |
+| sign-off | L7: `SIGNOFF PASS xcvr_guard: 32 passed` |
+| cells added, removed, moved, resized on the layout (`make guard-count`) | 6, 4, 0, 0: antenna diodes and fill added, fill removed; 206 spares rewired in place, 33 tie cells freed, 42 other cells rewired; `ECO COUNT PASS: 10` |
+| sign-off's frozen figures (L7) | cells_added 0, cells_removed 33 (tie cells of rewired spare inputs, in place with no load), cells_moved 0, cells_resized 0, nets_rerouted 545; `make guard-frozen-count` passes: 33, at most 250 |
+| setup, hold | +0.138 ns at the slow corner (base +0.225), +0.026 ns hold at the fast corner (base +0.024) |
+| guard path, stage 5 at the slow corner | 1.182 ns through the zeroing gate, 2.954 ns from the guard decision (base: 1.760 ns with no guard), on L7's slow-corner parasitics |
+| bank clock leads | all 11 inside their window: 0.954 to 0.999 ns slow for the plan's window, 0.964 to 1.008 ns for the four own-window banks, at least 0.451 ns fast |
+| electrical, clocks, DRC, LVS | electrical 19 of 19, clocks 16 of 16, DRC 0 results, LVS 10 of 10 (L7) |
+| project checks | scan shift (9 chains), four-state, the clock report, `make guard-count`, `make guard-frozen-count` and the hand-off pass |
 
 ## What is closed and what is open
 
@@ -129,7 +110,9 @@ early bank clocks, routing with repair rounds on the extracted wires, GDS,
 the hand-off views and `make signoff` from an empty build folder; the
 impulse-noise guard revision through its interface (reviewed, G1 to G8),
 model, RTL (define `GUARD`), benches, ECO (`make guard`), whole sign-off and
-hand-off; release 1.0 of both revisions.
+hand-off; release 1.1 of both revisions on commit fc96fe8, with every bank
+clock lead inside its window (W6 and E10, design review K10) and the guard
+ECO's count on sign-off's frozen figures at 33 cells (E10, K12).
 
 What the closure runs C1 to W5 changed (`runs/route.rst`):
 - The flow times the slow and fast corners on the wire RC that sign-off
@@ -175,41 +158,23 @@ What the guard runs E7 to E9 changed (`runs/eco.rst`):
 - `make guard-image` draws the nets that the ECO touched.
 
 Open, each with its figure in `signoff/pending` or in the run records:
-- Bank clock leads in release 1.0 (W5, and E9 on the frozen tree): 10 of
-  11 inside their window; lane 1's bank reads 1.003 ns slow against at
-  most 1.00 ns, with 4.56 ns of input setup and 1.21 ns of read hold left
-  (design review K10). Closed in the base by W6 on commit 0174a42: the
-  flow's lead check after the last repair round found lanes 0 and 1 at
-  1.007 and 1.011 ns and the decoder's bank at 0.443 ns fast, one lead
-  round brought all 11 inside, and the clock report on sign-off's
-  parasitics reads the same 11 leads to the picosecond. The tuning's cost
-  still charges the four own-window banks over 1.00 ns (K9, in part
-  open).
 - Unit containment: named cells of lanes 0, 1, 2 and 4 (37, 11, 10 and 2 in
-  W4, W5 and W6) still sit across a back-to-back bank pair from their own
+  W4, W5, W6 and release 1.1's base) still sit across a back-to-back bank pair from their own
   channel. Three attempts with regions gave no placement (placement
   runs, Unit containment).
-- Guard cell count on sign-off's figures, in release 1.0: sign-off's
-  frozen figures of E9 count the 404 tie cells of the rewired spare inputs
-  as removed, so `make guard-frozen-count` reads 404 cells added, removed
-  or moved against the bar of 250 and fails. The tie cells keep their
-  places; the specification's bar on cells added or moved reads 0 by the
-  same figures, and the layout's own count is 14 (`make guard-count`).
-  Each spare input of W5 has a tie cell of its own (design review K12).
-  Since commit 0174a42 the spares of a site share their tie cells, eight
-  inputs to a cell; on W6 the guard ECO E10 frees 33 and sign-off's frozen
-  check alone reads 33 removed, 0 added and 0 moved (`make
-  guard-frozen-count` passes). The guard revision on W6 still needs its
-  whole sign-off run, its project checks and its hand-off before it can
-  replace E9.
 - The rtl check passes in both revisions with 41 compare points, all
   carry-save registers that synthesis merged, resting on random runs.
+  Sign-off's rtl check pairs merged registers within a fixed wall-clock
+  budget; on a loaded machine (L4 and L5) it ran out, and the check failed
+  (`runs/runs.rst`, The rtl check under load).
 - The synthesized core is 2.8 times the specification's estimate of
   32,000 cells (within the sign-off bound of 96,000).
 - The `gain_track` run drops the far-end gain by 0.1 dB, not the 1 dB of the
   design review's case (`doc/precision.rst`).
 - Mutants: the design's own bench catches 29 of 30 (96.7%) and 16 of 20
-  (80.0%) in W5 and E9, over the bars that bind at a release (85% and 70%).
+  (80.0%) in W5 and E9, and in release 1.1's L6 and L7, over the bars that
+  bind at a release (85% and 70%). L6 and L7 drew the survivors of W5
+  (2, 94, 100, 104 and 111) in both revisions.
   Five survivors change no output in each: in W5's draw two are proved
   equivalent and three are argued; E9's draw has the same but for one,
   survivor 110 in the precoder, which is proved equivalent
@@ -265,21 +230,31 @@ with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `signoff run signoff/xcvr.toml --release`, `signoff run signoff/xcvr_guard.toml --release` | the release runs of the two revisions, on their built databases |
 
 To build both revisions and their hand-offs from a clean checkout of the
-release commit 67379e7, as release 1.0 was:
+release commit fc96fe8, as release 1.1 was:
 
-1. `make signoff NUM_CORES=12`: the base to GDS, its sign-off, the
-   project's checks and `build/handoff/xcvr` (W5 took 4 hours 43 minutes).
-2. `make guard NUM_CORES=8`, then `signoff run signoff/xcvr_guard.toml`,
-   then `make handoff REVISION=guard` for `build/handoff/xcvr_guard` (E9:
-   83 minutes, 2 hours 18 minutes, 2 minutes).
-3. The two release runs above (L2 and L3: 91 and 47 minutes at 7 threads
-   each, side by side).
+1. `make final NUM_CORES=12`: the base to GDS (2 hours 5 minutes from an
+   empty build folder, with CI beside it), or `make signoff NUM_CORES=12`
+   for the base's whole sign-off, its project checks and hand-off as well
+   (W6: 4 hours 39 minutes).
+2. `make guard NUM_CORES=4`: the guard's synthesis and ECO on the base's
+   `build/xcvr/final.odb` (59 minutes beside L6). `GUARD_RESIZES` is
+   `none` by default, so no base buffer is sized, as in E10.
+3. `signoff run signoff/xcvr.toml --release -j 10` and `signoff run
+   signoff/xcvr_guard.toml --release -j 12` (L6: 32 minutes beside step 2;
+   L7: 63 minutes alone). Run them one after the other: side by side at 7
+   threads each (L4, L5) sign-off's rtl check ran out of its time budget.
+4. `make clock-report` with sign-off's parasitics (`CLOCK_SLOW_SPEF`,
+   `CLOCK_FAST_SPEF`; for the guard database with `CLOCK_DB` and
+   `CLOCK_STAGE5_RESERVE=0`), `make guard-count`, `make
+   guard-frozen-count`, `scripts/scan_shift.sh` on each final database,
+   `scripts/four_state.sh` (with `DESIGN_JSON=designs/xcvr_guard.json` for
+   the guard), then `make handoff REVISION=base` and `make handoff
+   REVISION=guard` (3 and 4 minutes).
 
-The guard's sizing stage names two buffers of W5's database, so step 2
-needs a base built as W5 was, at 12 threads. At this commit, `make signoff
-NUM_CORES=12` builds W6 (4 hours 39 minutes, with its project checks and
-hand-off), and `make guard NUM_CORES=4 GUARD_RESIZES=none` on it gives
-E10's database (91 minutes).
+The flow repeats exactly at a fixed thread count: the rebuild at fc96fe8
+gave W6's netlist to the byte and W6's and E10's sign-off figures.
+W5's sizing list stays in `eco/guard_timing.tcl` for `GUARD_RESIZES=`
+(empty), which serves only a base built as W5 was.
 
 Each stage keeps its database under `build/xcvr/` and runs again only when
 the content of one of its inputs has changed. `build/` may be a link to a
