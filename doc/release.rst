@@ -1,5 +1,49 @@
-Lamproite-XCVR release 1.0
+Lamproite-XCVR release 1.1
 ==========================
+
+Release 1.1 delivers the base and the impulse-noise guard revisions of
+``xcvr`` from commit fc96fe8, and supersedes release 1.0 (below). Both
+revisions build from that commit in an empty build folder, the guard's
+RTL through the ``GUARD`` define (``README.md``, Building).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - database
+     - release run on fc96fe8
+   * - base
+     - ``make final NUM_CORES=12``: W6's flow inputs, W6's netlist to the
+       byte, W6's sign-off figures (setup +0.225 ns, hold +0.024 ns)
+     - L6: SIGNOFF PASS xcvr, 31 passed (``runs/release_base.txt``)
+   * - guard
+     - ``make guard NUM_CORES=4`` on it, as E10: 206 spares rewired, 33 tie
+       cells freed, nothing sized or moved (setup +0.138 ns, hold
+       +0.026 ns)
+     - L7: SIGNOFF PASS xcvr_guard, 32 passed (``runs/release_guard.txt``)
+
+Closed since 1.0: every bank clock lead is inside its window in both
+revisions (clock report on L6's and L7's parasitics; design review K10),
+and the guard ECO's count on sign-off's frozen figures is 33 cells, none
+added or moved (``make guard-frozen-count``; K12). The hand-off manifests
+and checks are ``runs/handoff_base.txt`` and ``runs/handoff_guard.txt``.
+
+Known limits and open items of 1.1:
+
+* **Unit containment**, both revisions, as in 1.0 (``signoff/pending``).
+* **rtl check time budget.** Sign-off's rtl check pairs merged registers
+  within a fixed wall-clock budget; two release runs side by side (L4, L5)
+  ran out of it and failed. Release runs go one at a time
+  (``runs/runs.rst``, The rtl check under load).
+* **Integration figures.** ``doc/integration.rst`` still gives W5's and
+  H1's figures; the views of 1.1 were not yet read into it
+  (``scripts/view_figures.py`` prints them from a hand-off folder).
+* Size, rtl random points, mutants, gain tracking and the guard ECO
+  script: as in 1.0 below. The mutant draw of L6 and L7 is W5's in both
+  revisions.
+
+Release 1.0
+===========
 
 Release 1.0 delivers the TC-PAM32 transceiver core ``xcvr`` in two
 revisions, as the specification asks (Late change): the base revision, and
