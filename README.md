@@ -244,8 +244,10 @@ release commit fc96fe8, as release 1.1 was:
    L7: 63 minutes alone). Run them one after the other: side by side at 7
    threads each (L4, L5) sign-off's rtl check ran out of its time budget.
 4. `make clock-report` with sign-off's parasitics (`CLOCK_SLOW_SPEF`,
-   `CLOCK_FAST_SPEF`; for the guard database with `CLOCK_DB` and
-   `CLOCK_STAGE5_RESERVE=0`), `make guard-count`, `make
+   `CLOCK_FAST_SPEF`); for the guard database, `scripts/clock_report.tcl`
+   in openroad with `CLOCK_DB=build/xcvr_guard/final.odb`,
+   `CLOCK_STAGE5_RESERVE=0` and the guard run's parasitics in the
+   environment, since the make target takes the base's database; `make guard-count`, `make
    guard-frozen-count`, `scripts/scan_shift.sh` on each final database,
    `scripts/four_state.sh` (with `DESIGN_JSON=designs/xcvr_guard.json` for
    the guard), then `make handoff REVISION=base` and `make handoff
