@@ -684,8 +684,10 @@ worked through on W4's database with sign-off's parasitics.
      - ``eco/guard_timing.tcl`` sizes the two base buffers on these paths
        from ``buf_1`` to ``buf_2`` where they stand, in fill beside them,
        and routes their four nets again.
-     - E8: the flow's final report +0.12 ns setup, +0.04 ns hold; no whole
-       sign-off run of the guard revision yet
+     - E8: the flow's final report +0.12 ns setup, +0.04 ns hold. On W6's
+       base no buffer is sized (E10, ``GUARD_RESIZES=none``), and the
+       guard's whole release run L7 on commit fc96fe8 says SIGNOFF PASS
+       with +0.138 ns of setup and +0.026 ns of hold
    * - K12
      - Each spare cell's input has a tie cell of its own (the plan, Late
        change), so every spare input that the guard ECO rewires leaves
@@ -704,4 +706,5 @@ worked through on W4's database with sign-off's parasitics.
      - E8's sign-off report: ``FROZEN COUNT FAIL: 404 cells added, removed
        or moved, over 250``; ``tests/frozen_count.sh`` on made-up reports.
        E10, the guard ECO on W6's database: sign-off's frozen check alone
-       reads 33 cells removed, none added or moved, ``FROZEN COUNT PASS``
+       reads 33 cells removed, none added or moved, ``FROZEN COUNT PASS``;
+       the same figures in the whole release run L7 (commit fc96fe8)

@@ -532,6 +532,10 @@ The 33 removed cells are the tie cells whose every input the patch
 rewired; W5's base, with a tie cell for each input, lost 404 in E9. With
 +0.138 ns of setup at sign-off's slow corner and no sizing, W6's guard
 needs no list of its own; the two paths of K11 were not looked up one by
-one on this database. E10 has had no whole
-sign-off run: DRC, bench, coverage, mutants, faults and goals have not run
-on it, nor the guard's hand-off.
+one on this database. E10 itself had no whole
+sign-off run: DRC, bench, coverage, mutants, faults and goals did not run
+on it, nor the guard's hand-off. The release run L7 (``runs/runs.rst``)
+rebuilt the guard the same way on commit fc96fe8, on L6's rebuilt base,
+and its whole sign-off run says ``SIGNOFF PASS xcvr_guard: 32 passed`` with
+E10's setup and hold (+0.138 ns, +0.026 ns) and frozen figures; its
+hand-off's manifest and check are ``runs/handoff_guard.txt``.
