@@ -1257,6 +1257,33 @@ module xcvr_tb;
     expect_register(GUARD, 1, "after preset_n alone");
     expect_impulse(1, "after preset_n alone");
 `endif
+
+    // APB reset alone while a Viterbi bank write waits for the decoder, which
+    // takes bank accesses only after the traceback of a data frame. Started
+    // 18 cycles into a receive frame, the write reaches the core early in
+    // that frame's pass and preset_n drops it there, so the read released
+    // behind it is already waiting when the abandoned write finishes. The
+    // read must be served by an access of its own.
+    write_bank(BANK_VITERBI, 17, 1, 32'h1E5B_C704);
+    while (cycle - rx_start_at[current_frame() % RING] != 18) clk_tick();
+    fork
+      begin
+        pclk_tick();
+        apb_access(1'b1, bank_address(BANK_VITERBI, 17, 1), 32'h6C3A_95E1, data, error, waited, abandoned);
+      end
+      begin
+        repeat (5) @(posedge pclk);
+        #(pclk_period / 4.0 - 0.01);
+        preset_n = 1'b0;
+        @(posedge pclk);
+        #(pclk_period / 4.0 - 0.01);
+        preset_n = 1'b1;
+      end
+    join
+    apb_access(1'b0, bank_address(BANK_VITERBI, 17, 1), 0, data, error, waited, abandoned);
+    if (error || abandoned || (data !== 32'h1E5B_C704 && data !== 32'h6C3A_95E1))
+      fail($sformatf("Viterbi bank read in the first pclk cycle after preset_n abandoned a waiting write: %08h, apb_slverr %b, expected the old value 1E5BC704 or the new 6C3A95E1",
+                     data, error));
     wait_frames(60);
     expect_error_power_below(6400, "data mode after preset_n alone");
 
