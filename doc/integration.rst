@@ -8,17 +8,21 @@ database with floorplan, macros, pins, clock tree and grid frozen, so both
 revisions have the same outline, pins and supplies and either can be
 placed in the same slot.
 
-Figures on this page name their run. W5 is ``make signoff`` on commit
-1120276, whose sign-off verdict is SIGNOFF PASS; it ends with the base
-hand-off, whose manifest and check output are kept as
-``runs/handoff_base.txt``. Figures marked W2 or H1 come from earlier runs
-of the same floorplan, pins and grid and have not been renewed from W5:
-W2 is ``make signoff`` on commit 29fb66e (SIGNOFF FAIL, electrical), and
-H1 is ``make handoff REVISION=base`` at commit 369daaf on W2's database.
-Figures of the guard revision come from E9, ``make guard`` on W5's final
-database at commit f4977c2, and its whole sign-off run (SIGNOFF PASS xcvr_guard, 31 passed);
-its hand-off's manifest and check output are kept as
-``runs/handoff_guard.txt``.
+Figures on this page name their run. L8 is the base revision built by
+``make final NUM_CORES=12`` from an empty build folder on commit fd0c4e1,
+whose design and flow files are those of the release commit fc96fe8, and
+judged by ``signoff run signoff/xcvr.toml --release`` (SIGNOFF PASS xcvr,
+31 passed). Its netlist is W6's and L6's byte for byte. Its hand-off's
+manifest and check output are kept as ``runs/handoff_base_l8.txt``.
+Figures of the guard revision come from L9, ``make guard NUM_CORES=4`` on
+L8's database at the same commit, whose netlist is L7's byte for byte, and
+a sign-off run of the checks that its views need (``--only design,frozen,
+parasitics,slack,electrical,clocks,corners``, SIGNOFF PARTIAL, 7 passed).
+That run did not judge the GDS, so the check of L9's hand-off folder fails
+on it, as it should. The guard's hand-off of record is release 1.1's, from
+the whole release run L7 (``runs/handoff_guard.txt``). Figures marked W2
+come from an earlier run of the same floorplan, pins and grid, ``make
+signoff`` on commit 29fb66e, and have not been renewed.
 
 Hand-off folder
 ---------------
@@ -75,13 +79,13 @@ written out, stay in ``build/NAME/views/CORNER.sdc``.
 Outline and pins
 ----------------
 
-The die is 2,526.72 x 1,409.94 um (H1). Signal pins are 1.0 x 0.3 um
+The die is 2,526.72 x 1,409.94 um (L8). Signal pins are 1.0 x 0.3 um
 shapes on Metal3 on the west and east edges and 0.3 x 1.0 um shapes on
 Metal2 on the north and south edges, placed from the pin order file
 (``flow/pin_order.cfg``). West and east pins count from the south, north
 and south pins from the west, and every bus runs from bit 0. The table
 gives the placed order and the span along each edge, from the die's
-south-west corner (H1, ``xcvr_pins.txt``).
+south-west corner (L8, ``xcvr_pins.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -237,11 +241,12 @@ the clock edge at the block's registers' mean arrival.
 
 The functional ports keep their budgets in shift mode. ``rst_n`` and
 ``preset_n`` are bounded by one core period from the pin and have no hold
-check. In W5 the port registers were clocked close to the mean, so the
-budgets hold at the pins: the 52 front-end registers came 0.113 ns after
-the ``clk`` mean at the slow corner (worst 0.138 ns), the 12 framer
-registers 0.174 ns (worst 0.225 ns) and the 83 APB registers 0.002 ns
-after the ``pclk`` mean (``make clock-report`` on sign-off's parasitics).
+check. In L8 the port registers were clocked close to the mean, so the
+budgets hold at the pins: the 52 front-end registers came 0.100 ns after
+the ``clk`` mean at the slow corner (worst 0.136 ns), the 12 framer
+registers 0.157 ns (worst 0.198 ns) and the 83 APB registers 0.002 ns
+after the ``pclk`` mean (worst 0.011 ns), by ``make clock-report`` on
+sign-off's parasitics.
 
 Clock latency in the views
 --------------------------
@@ -257,35 +262,37 @@ that much, or its registers that talk to the block see hold times of up to
 .. list-table::
    :header-rows: 1
 
-   * - view (H1)
+   * - view (L8)
      - ``clk`` latency
      - ``pclk`` latency
      - ``clk`` to ``fe_`` outputs at 10 fF
      - ``fe_`` input setup, hold
      - ``pclk`` to ``apb_`` outputs at 20 fF
    * - slow
-     - 1.428 to 3.194 ns
-     - 0.461 to 0.502 ns
-     - 3.320 to 3.984 ns
-     - -1.836 to -1.589 ns, 1.676 to 1.914 ns
-     - 1.083 to 1.242 ns
+     - 1.426 to 3.203 ns
+     - 0.459 to 0.498 ns
+     - 3.320 to 3.735 ns
+     - -1.813 to -1.588 ns, 1.696 to 1.891 ns
+     - 1.084 to 1.242 ns
    * - typical
-     - 0.930 to 2.115 ns
-     - 0.295 to 0.332 ns
-     - 2.129 to 2.533 ns
-     - -1.211 to -1.075 ns, 1.127 to 1.255 ns
-     - 0.685 to 0.782 ns
+     - 0.919 to 2.117 ns
+     - 0.292 to 0.328 ns
+     - 2.127 to 2.374 ns
+     - -1.195 to -1.065 ns, 1.128 to 1.239 ns
+     - 0.685 to 0.780 ns
    * - fast
-     - 0.646 to 1.478 ns
-     - 0.205 to 0.234 ns
-     - 1.483 to 1.747 ns
-     - -0.861 to -0.790 ns, 0.819 to 0.893 ns
-     - 0.467 to 0.523 ns
+     - 0.633 to 1.482 ns
+     - 0.202 to 0.229 ns
+     - 1.475 to 1.629 ns
+     - -0.850 to -0.790 ns, 0.822 to 0.882 ns
+     - 0.465 to 0.520 ns
 
-W5's views carry ``clk`` latencies of 1.340 to 3.158 ns slow, 0.855 to
-2.091 ns typical and 0.584 to 1.460 ns fast, and the same ``pclk``
-latencies as H1 (``runs/handoff_base.txt``); the other columns above are
-H1's.
+The framer's outputs at 30 fF leave 3.602 to 3.826 ns after ``clk`` at the
+slow corner, and its inputs need -1.779 to -1.493 ns of setup and 1.571 to
+1.857 ns of hold. The APB inputs need 0.032 to 0.251 ns of setup and -0.173
+to 0.067 ns of hold at the slow corner, for 49 of the 51 (``apb_addr[1:0]``
+have no arcs). The figures are printed by ``scripts/view_figures.py`` on
+the hand-off folder.
 
 The top should balance against the longest latency, which ends at the
 registers. The shortest ``clk`` path is not a register's. It ends at the
@@ -296,16 +303,15 @@ registers around it, by 0.90 to 1.00 ns at the slow corner and at least
 times are longer than a scan flop's clock to output. Four banks (the
 decoder's, feedback bank 1 and both precoder banks) have their own window
 to 1.05 ns slow, granted while each keeps 3.0 ns of input setup and 1.0 ns
-of read hold (the plan, SRAM timing). In W5 the leads were 0.953 to
-0.977 ns slow for six banks, 0.991 to 1.020 ns for the four with their own
-window, and 1.003 ns for lane 1's bank, which is over its window and an
-open item of the block (it keeps 4.56 ns of input setup and 1.21 ns of
-read hold); at the fast corner they were 0.456 to 0.506 ns (``make
-clock-report`` on sign-off's parasitics). The leads are inside the block
-and need nothing from the top beyond a clean ``clk`` edge.
+of read hold (the plan, SRAM timing). In L8 the leads were 0.952 to
+0.995 ns slow for the seven banks of the plan's window and 0.972 to
+1.005 ns for the four with their own, and 0.451 to 0.487 ns at the fast
+corner (``make clock-report`` on sign-off's parasitics). The leads are
+inside the block and need nothing from the top beyond a clean ``clk``
+edge.
 
-The ``clk`` pin loads its driver with 164 fF at the slow corner and 143 fF
-at the fast corner, and ``pclk`` with 36 fF (H1's views).
+The ``clk`` pin loads its driver with 159 fF at the slow corner and 139 fF
+at the fast corner, and ``pclk`` with 36 fF (L8's views).
 
 Supplies and grid
 -----------------
@@ -313,15 +319,15 @@ Supplies and grid
 The block has one supply pair, VDD and VSS, as TopMetal1 straps 4.0 um
 wide running the full height of the block. Each net has a strap every
 60 um, and the two nets alternate 30 um apart: VSS has 42 straps from
-x = 28.08 um, VDD 41 from x = 58.08 um (H1, ``xcvr.lef``). Inside the
+x = 28.08 um, VDD 41 from x = 58.08 um (L8, ``xcvr.lef``). Inside the
 block, Metal1 rails join the TopMetal1 straps directly, and Metal5 straps
 over each bank join its Metal4 supply pins (VDD!, VDDARRAY! and VSS!) to
 TopMetal1. Signals use Metal1 to Metal5, so the top reaches the block's
 supplies from TopMetal2, which crosses the straps east to west.
 
-Static IR drop inside the block was 0.084% on VDD (1.01 mV) and 0.064% on
-VSS (0.77 mV) at 147.9 mW, the power of the testbench's sustained workload
-(W5). Sign-off took every TopMetal1 pin shape as an ideal source, so the
+Static IR drop inside the block was 0.140% on VDD (1.68 mV) and 0.085% on
+VSS (1.02 mV) at 147.9 mW, the power of the testbench's sustained workload
+(L8). Sign-off took every TopMetal1 pin shape as an ideal source, so the
 top must join every strap. The chip's drop budget is shared between the
 levels because their drops add, and the top's grid may use what the
 block's own drop leaves of it.
@@ -345,16 +351,15 @@ Scan
 
 Scan is full, in nine chains from ``scan_in[i]`` to ``scan_out[i]``, each
 shifting on the rising edge of its clock. The chain lengths below are
-W2's, traced on its final database by the scan shift check, which shifted
-every chain through in 4,812 cycles at 40 ns. W5's chains have the same
-lengths and shifted through in the same 4,812 cycles.
+L8's, traced on its final database by the scan shift check, which shifted
+every chain through in 4,812 cycles at 40 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - flops (W2)
+     - flops (L8)
    * - 0, 1, 2, 4, 5, 6
      - ``clk``
      - 1,170 each
@@ -428,41 +433,45 @@ must be at least ``sqrt(ERROR_POWER) / 16`` quarter levels, four times the
 RMS error, read once ``ERROR_POWER`` has settled at the end of equalizer
 training.
 
-The guard's hand-off (E9) was compared with the base's (W5) file by file.
-The abstracts are the same file byte for byte, and the pin tables read
-back from the two databases agree line for line below their header lines:
-same pins, edges, order, layers and places. The guard's netlist has the
-same 173 ports. Its timing views have the same pins as the base's, with 83
-outputs clocked and 84 of 88 data inputs checked in each (the views'
-check; the arcs were not compared one by one), and the figures below,
-where the clock latency is the largest insertion delay that the view
-carries; the top can take
-either revision with one set of budgets, if it allows the guard's 7 ps.
+The guard's hand-off folder (L9) was compared with the base's (L8) by
+``scripts/view_figures.py`` with both folders. The abstracts are the same
+file byte for byte, and the pin tables read back from the two databases
+agree line for line below their header lines: same pins, edges, order,
+layers and places. The guard's netlist has the same 173 ports. Its timing
+views have the same pins as the base's, and their figures differ by 6 ps
+at most (the arcs were not compared one by one). The clock latency below
+is the largest insertion delay that each view carries. The top can take
+either revision with one set of budgets if it allows 6 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - base, W5
-     - guard, E9
+     - base, L8
+     - guard, L9
    * - insertion delay of ``clk``, fast, typical, slow
-     - 1.460, 2.091, 3.158 ns
-     - 1.467, 2.098, 3.165 ns
+     - 1.482, 2.117, 3.203 ns
+     - 1.485, 2.120, 3.205 ns
    * - insertion delay of ``pclk``, fast, typical, slow
-     - 0.234, 0.332, 0.502 ns
-     - 0.234, 0.332, 0.502 ns
-   * - ``clk`` to ``fe_tx_sample[0]`` at 10 fF, fast, typical, slow
-     - 1.493, 2.141, 3.337 ns
-     - 1.499, 2.147, 3.344 ns
-   * - ``fe_`` outputs, slow
-     - 3.309 to 3.931 ns
-     - 3.315 to 3.937 ns
+     - 0.229, 0.328, 0.498 ns
+     - 0.230, 0.329, 0.499 ns
+   * - ``clk`` to ``fe_`` outputs at 10 fF, slow
+     - 3.320 to 3.735 ns
+     - 3.318 to 3.734 ns
+   * - ``clk`` to ``fr_`` outputs at 30 fF, slow
+     - 3.602 to 3.826 ns
+     - 3.604 to 3.829 ns
+   * - ``apb_`` input setup to ``pclk``, fast
+     - -0.013 to 0.057 ns
+     - -0.013 to 0.051 ns
 
 The clock tree's cells and places are frozen (sign-off's ``frozen`` check,
-``clock_tree``), so the 7 ps come from the wires: in sign-off's slow
-extraction 327 clock nets carry more capacitance in the guard than in the
-base, up to 9.8 fF more on ``clknet_7_91_0_clk_regs`` (0.144 to 0.154
-pF), where the ECO's new routes run beside them.
+``clock_tree``), so the differences come from the wires. In sign-off's
+slow extraction 166 of the 1,830 ``clknet_`` nets carry more capacitance
+in the guard than in the base and 84 less, up to 15.3 fF more on
+``clknet_7_95_0_clk_regs`` (189.3 to 204.5 fF), where the ECO's new routes
+run beside them (``scripts/spef_net_caps.py`` on L8's and L9's slow
+parasitics).
 
 Front end and firmware
 ----------------------
@@ -503,8 +512,8 @@ that judged it. Neither is rebuilt by ``make handoff``.
 The target writes the abstract, the three Liberty views and the pin table
 through ``make views`` on the revision's own folder, with sign-off's
 parasitics of each corner, copies the rest, writes the manifest and runs
-``scripts/check_handoff.py`` on the folder. The views take about two and a
-half minutes at two threads (H1). When their inputs have not changed they
+``scripts/check_handoff.py`` on the folder. The views took 4 minutes at two
+threads in L8, beside the guard's ECO. When their inputs have not changed they
 are kept, and the target only copies and checks, in a few seconds. The check fails when a listed file is missing
 or its size or checksum differs, when a file is not listed, when the
 sign-off report is not the revision's own or did not judge that GDS and
