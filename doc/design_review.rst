@@ -708,3 +708,19 @@ worked through on W4's database with sign-off's parasitics.
        E10, the guard ECO on W6's database: sign-off's frozen check alone
        reads 33 cells removed, none added or moved, ``FROZEN COUNT PASS``;
        the same figures in the whole release run L7 (commit fc96fe8)
+   * - K13
+     - The bench had no APB reset during a bank access that waits for a
+       unit's access window, so the Viterbi decoder's access handshake
+       was never exercised where a request is abandoned without an
+       acknowledge and the next one follows at once. Mutant 94, which
+       takes a request again in its acknowledge cycle and so completes
+       the next request before the bank serves it, survived and was
+       listed as equivalent by an argument that assumed every request
+       waits for the previous acknowledge to cross to ``pclk``.
+     - moderate
+     - Since commit 84f2f0b the resets run drops ``preset_n`` while a
+       Viterbi bank write waits 18 cycles into a receive frame, and reads
+       the word back in the first ``pclk`` cycle after.
+     - ``tests/formal/decoder_accept.sby``: FAIL at step 85 on the
+       mutant, PASS without it; the new case fails on a mutant copy and
+       the old bench passes it (``runs/mutants.rst``); B1 catches 94

@@ -35,12 +35,33 @@ Known limits and open items of 1.1:
   within a fixed wall-clock budget; two release runs side by side (L4, L5)
   ran out of it and failed. Release runs go one at a time
   (``runs/runs.rst``, The rtl check under load).
-* **Integration figures.** ``doc/integration.rst`` still gives W5's and
-  H1's figures; the views of 1.1 were not yet read into it
-  (``scripts/view_figures.py`` prints them from a hand-off folder).
-* Size, rtl random points, mutants, gain tracking and the guard ECO
-  script: as in 1.0 below. The mutant draw of L6 and L7 is W5's in both
-  revisions.
+* **Integration figures.** At the release, ``doc/integration.rst`` still
+  gave W5's and H1's figures. They have since been renewed (below).
+* **Mutant 94.** Listed as equivalent by argument in 1.0 and 1.1, it
+  changes the APB acknowledge when an APB reset abandons a waiting
+  Viterbi bank access. The release's bench does not catch it (below).
+* Size, rtl random points, the other mutants, gain tracking and the guard
+  ECO script: as in 1.0 below. The mutant draw of L6 and L7 is W5's in
+  both revisions.
+
+After release 1.1
+-----------------
+
+These changes came after the release commit and are in no release run.
+
+* On a replaced machine, L8 rebuilt the base from an empty build folder
+  on commit fd0c4e1, which has fc96fe8's design, flow and sign-off files.
+  Its release run says SIGNOFF PASS xcvr, 31 passed
+  (``runs/release_base_l8.txt``), with W6's netlist to the byte and the
+  same setup, hold, power and IR drop. L9 rebuilt the guard on it with
+  L7's netlist and was judged by a partial run only, so its hand-off's
+  check fails on the unjudged GDS; L7's hand-off stays the guard's.
+* ``doc/integration.rst`` takes its figures from L8 and L9.
+* Commit 84f2f0b adds a case to the bench's resets run that catches
+  mutant 94, with ``tests/formal/decoder_accept.sby``, which shows the
+  mutant's effect. Bench, coverage and mutants pass on it in both
+  revisions (B1, B2 in ``runs/runs.rst``); no whole sign-off run has
+  been made on it.
 
 Release 1.0
 ===========

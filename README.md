@@ -34,6 +34,19 @@ run; the cause is a fixed time budget in the check's register pairing
 (`runs/runs.rst`, The rtl check under load). L6 and L7 ran with no other
 sign-off run beside them.
 
+Since the release, on a replaced machine: L8 rebuilt the base from an
+empty build folder on commit fd0c4e1 (fc96fe8's design, flow and sign-off
+files) and its release run says `SIGNOFF PASS xcvr: 31 passed`
+(`runs/release_base_l8.txt`), with W6's netlist to the byte and W6's
+figures. L9 rebuilt the guard on it with L7's netlist and was judged only
+by a partial run (setup +0.138 ns, hold +0.026 ns, frozen 33 cells). The
+integration notes now take their figures from L8 and L9
+(`runs/runs.rst`, Rebuild on a replaced machine). A miter showed that
+survivor 94, listed as equivalent, changes an output, and the bench's
+resets run now catches it (commit 84f2f0b; `runs/mutants.rst`, Survivors
+94, 100 and 104 by miter). No whole sign-off run has been made on that
+bench: B1 and B2 ran bench, coverage and mutants only.
+
 ![Routed design, run W6](runs/xcvr_route_w6.png)
 
 The base run W6 ran synthesis to GDS, then `signoff run signoff/xcvr.toml`
@@ -174,16 +187,19 @@ Open, each with its figure in `signoff/pending` or in the run records:
 - Mutants: the design's own bench catches 29 of 30 (96.7%) and 16 of 20
   (80.0%) in W5 and E9, and in release 1.1's L6 and L7, over the bars that
   bind at a release (85% and 70%). L6 and L7 drew the survivors of W5
-  (2, 94, 100, 104 and 111) in both revisions.
-  Five survivors change no output in each: in W5's draw two are proved
-  equivalent and three are argued; E9's draw has the same but for one,
-  survivor 110 in the precoder, which is proved equivalent
-  (`tests/formal/boundary_past.sby`; `runs/mutants.rst`).
-- The integration notes (`doc/integration.rst`) give W5's port-register,
-  bank-lead, clock-latency, IR and scan figures, and E9's clock latency,
-  output delays and pins beside W5's; the view
-  table's output delays and input setup and hold, and the pin spans, are
-  still H1's (W2's database, same floorplan and pins).
+  (2, 94, 100, 104 and 111) in both revisions. Of those, 2 is proved
+  equivalent, and 111 by a proved property and a short argument. Survivor 94 is not equivalent: a miter
+  (`tests/formal/decoder_accept.sby`) fails on an APB reset during a
+  waiting Viterbi bank access, and since commit 84f2f0b the resets run
+  catches it (B1: 17 of 20 in the control draw). Survivors 100 and 104
+  are equivalent by argument only; their miters were stopped undecided
+  after 25 minutes. E9's draw has survivor 110 in place of 111, proved
+  equivalent (`tests/formal/boundary_past.sby`; `runs/mutants.rst`).
+- The integration notes (`doc/integration.rst`) give L8's and L9's
+  figures, the rebuilds of release 1.1's databases. L9 was judged by a
+  partial sign-off run only, so its hand-off folder's check fails on the
+  unjudged GDS (`runs/handoff_guard_l9.txt`); the guard's hand-off of
+  record is L7's. The shortest `clk` path is still read on W2's database.
 - The guard ECO's scripts: `eco/guard_timing.tcl` repeats the refill of
   `eco/antenna_diodes.tcl` and the route-and-check block of
   `eco/guard.tcl` instead of sharing them. Its list of buffers to size is
