@@ -723,4 +723,4 @@ worked through on W4's database with sign-off's parasitics.
        the word back in the first ``pclk`` cycle after.
      - ``tests/formal/decoder_accept.sby``: FAIL at step 85 on the
        mutant, PASS without it; the new case fails on a mutant copy and
-       the old bench passes it (``runs/mutants.rst``); B1 catches 94
+       the old bench passes it (``runs/mutants.rst``); B1 and B2 catch 94

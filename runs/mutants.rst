@@ -182,7 +182,9 @@ Two of those are proved with SymbiYosys, and for three an argument is given.
        an access. This is a proof of the property. That the property is
        all the mutant needs is the short argument just given.
    * - 94, Viterbi ``access_ack`` stuck at 0 in ``access_accept``
-     - Equivalent by argument, not proved. The core holds a bank request
+     - Equivalent by argument, not proved. The argument fails, and the
+       mutant changes an output (Survivors 94, 100 and 104 by miter,
+       below). The core holds a bank request
        until two cycles after the bank's acknowledge, so the mutant takes
        the same request once more in its acknowledge cycle. That access
        reads the same word, or writes the same data under the same mask,
@@ -438,3 +440,92 @@ and in place of 111 a new one:
 The release runs on the release commit 67379e7 drew the same survivors:
 L3 of the base 2, 94, 100, 104 and 111, and L2 of the guard 2, 94, 100,
 104 and 110 (``runs/release_base.txt``, ``runs/release_guard.txt``).
+
+Survivors 94, 100 and 104 by miter
+----------------------------------
+
+The three survivors that the table above calls equivalent by argument
+were taken to SymbiYosys miters of the smallest module that holds each,
+on commit 84f2f0b, with ``abc pdr`` alone. The clock gate cell is modelled
+as the latch it is (``tests/formal/cell_models.sv``), and ``formalff
+-declockgate`` moves the gated flops onto ``clk`` with the latched enable,
+so the gate is not taken as always open. The bank model keeps no
+contents. Its read data is an input shared by both copies and its
+operations are compared, so both copies must issue the same accesses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - miter
+     - answer
+   * - 94, Viterbi ``access_ack`` stuck at 0 in ``access_accept``
+     - ``decoder_accept.sby``: the core top with every unit but the
+       decoder and the core access logic cut out, only the acknowledge to
+       the APB slave compared, in functional mode with steady frames and
+       the request held low for 24 cycles after it falls
+       (``decoder_environment.sv``)
+     - FAIL at step 85, 27 s: not equivalent
+   * - 100, ``u_dfe1`` ``holding`` inverted in ``busy``
+     - ``feedback_clock.sby``: the decision-feedback bank with its frame
+       timer cut out, every input free
+     - stopped undecided after 25 minutes (two earlier forms after 36 and
+       25 minutes)
+   * - 104, ``u_dfe1`` ``product_last`` stuck at 1 in ``pass_busy``
+     - ``feedback_pass_end.sby``: the receive loop with every unit but
+       ``u_dfe1``, the hub and the spine timer cut out
+     - stopped undecided after 25 minutes
+
+Each script was seen to fail on a variant that does change an output:
+with ``bank_req`` taken out of the gate enable, ``feedback_clock.sby``
+fails at step 2, and with ``run`` also taken out, ``feedback_pass_end.sby``
+fails at step 101. With no mutation, ``decoder_accept.sby`` passes in 7 s.
+
+The counterexample of mutant 94 is a ``preset_n`` pulse that abandons an
+APB write to the decoder's bank while it waits for the decoder's access
+window, which stays closed for the first 50 cycles of a data frame. The
+core completes the abandoned access without an acknowledge, as the
+interface description has it, and takes the next request in the cycle
+after. The mutant accepts the old request a second time in its
+acknowledge cycle, and that access's acknowledge then completes the new
+request before the bank has served it, so a read returns zero and a write
+is lost. The argument in the table missed that an abandoned request
+raises no acknowledge, so the next one does not wait for a crossing.
+
+The resets run of the main bench now has this case: a Viterbi bank write
+started 18 cycles into a receive frame, ``preset_n`` low for one ``pclk``
+cycle while it waits, and a read of the same word in the first ``pclk``
+cycle after, which must return the old or the new value. On a copy of the
+RTL with the mutation, built outside the repository with sign-off's
+Verilator flags, the run fails with::
+
+    Viterbi bank read in the first pclk cycle after preset_n abandoned a
+    waiting write: 00000000, apb_slverr 0, expected the old value 1E5BC704
+    or the new 6C3A95E1
+    BENCH FAIL: 1 errors in test resets,handshake
+
+and with the previous bench the same copy passes. The unmutated base and
+guard revisions pass ``+test=resets,handshake``. The start cycle was
+chosen from a sweep of every third cycle from 0 to 93 on a copy of the
+bench: the mutant fails for start cycles 3 to 33, and the design passes
+at all of them. The case adds about 0.7 us of simulated time.
+
+``signoff run signoff/xcvr.toml --only lock,design,bench,coverage,mutants
+-j 4`` on commit 84f2f0b (run B1 in ``runs/runs.rst``) drew the base's
+mutants again::
+
+    PASS  bench        16 of 16 items passed, 461 s
+    PASS  mutants      2 of 2 items passed, 1553 s
+          note: all: 96.7% by the design's own bench alone, which is what binds at a release
+          note: control: 85.0% by the design's own bench alone, which is what binds at a release
+          note: survivor 2 (all) ... survivor 100, 104, 111 (control)
+
+Mutant 94 is caught, and the control draw goes from 16 to 17 of 20 by the
+design's own bench. The same check on the guard revision (B2, ``signoff
+run signoff/xcvr_guard.toml --only lock,bench,coverage,mutants -j 4``)
+passes with 96.7% and 85.0% by the design's own bench, survivors 2, 100,
+104 and 110.
+
+Survivors 100 and 104 stay equivalent by argument only, with the proofs
+undecided.
+

@@ -340,3 +340,82 @@ with the DRC of each, the search ran out. L6 and L7, one sign-off run at a
 time, passed rtl in 1,391 and 2,164 seconds from the run's start. The
 budget is the sign-off command's own, so release runs of this design go
 one at a time. No loaded run was made on purpose to confirm the cause.
+
+Rebuild on a replaced machine
+-----------------------------
+
+After the machine was replaced, the base was built again from an empty
+build folder on commit fd0c4e1, whose design, flow and sign-off files are
+those of fc96fe8, with sign-off 1.6d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - database
+     - verdict
+     - time
+   * - L8
+     - fd0c4e1
+     - the base, rebuilt by ``make final NUM_CORES=12`` (2 hours 42
+       minutes, with a CI check beside it for 47 minutes): W6's and L6's
+       netlist to the byte
+     - SIGNOFF PASS xcvr: 31 passed (``--release``); not applicable:
+       frozen, rebuilt, levels
+     - 45 minutes at 10 threads, beside ``make guard`` at 4
+   * - L9
+     - fd0c4e1
+     - the guard, rebuilt by ``make guard NUM_CORES=4
+       GUARD_RESIZES=none`` on L8's base (1 hour 34 minutes): L7's
+       netlist to the byte
+     - SIGNOFF PARTIAL xcvr_guard: 7 passed (``--only design,frozen,
+       parasitics,slack,electrical,clocks,corners``), the checks that the
+       hand-off views and the integration notes need; not a sign-off
+     - 9 minutes at 12 threads, beside B2
+   * - B1
+     - 84f2f0b, the bench with the resets run's new case
+     - none (RTL only)
+     - SIGNOFF PARTIAL xcvr: 5 passed (``--only lock,design,bench,coverage,
+       mutants``); mutants 29 of 30 and 17 of 20 by the design's own bench
+       (96.7%, 85.0%), survivors 2, 100, 104 and 111
+     - 34 minutes at 4 threads, beside B2 and the guard's ECO
+   * - B2
+     - 84f2f0b
+     - none (RTL only)
+     - SIGNOFF PARTIAL xcvr_guard: 4 passed (``--only lock,bench,coverage,
+       mutants``); mutants 29 of 30 and 17 of 20 by the design's own bench
+       (96.7%, 85.0%), survivors 2, 100, 104 and 110
+     - 61 minutes at 4 threads, beside B1, L9 and the guard's ECO
+
+L8's setup and hold, +0.2248 and +0.0242 ns, are W6's and L6's, and so
+are its power (147.9 mW) and IR drop (0.140% on VDD). Its project checks
+pass: scan shift (9 chains, 4,812 cycles), four-state, ``check-floorplan``
+(starting utilization 53.7%; containment open as before), ``place-units``,
+the clock report (leads 0.952 to 0.995 ns slow in the plan's window,
+0.972 to 1.005 ns in their own, at least 0.451 ns fast; stage 5
++1.760 ns) and the hand-off (``handoff_base_l8.txt``). The GDS has W6's
+size, 111,200,072 bytes, but another checksum: the library and structure
+headers carry the time of writing (2026-12-22 20:54:55 in L8's), so the
+file differs with every write. The two GDS files were not compared with
+those fields masked.
+L9's setup and hold, +0.1380 and +0.0261 ns, and its frozen figures
+(0 cells added, 33 removed, 0 moved, 545 nets rerouted) are E10's and
+L7's. On its database the clock report passes (leads 0.954 to 0.999 ns
+slow in the plan's window, 0.964 to 1.008 ns in their own, at least
+0.451 ns fast; stage 5 +1.182 ns through the guard, +2.954 ns from its
+decision), as do ``make guard-count`` (10 cells), ``make
+guard-frozen-count`` (33), the scan shift and the four-state simulation
+of the guard RTL. Its hand-off check fails, because L9's partial run did
+not judge the GDS (``handoff_guard_l9.txt``): the views were written for
+the integration notes' comparison of the revisions, and the guard's
+hand-off of record stays L7's. There was no time in the session for a
+whole run of L9.
+
+B1 and B2 run the bench, coverage and mutant checks on commit 84f2f0b,
+whose resets run has a new case for survivor 94 (``runs/mutants.rst``,
+Survivors 94, 100 and 104 by miter). In B1 and B2, 94 is caught and the
+design's own bench takes the control draw from 16 to 17 of 20 in both
+revisions. No whole sign-off
+run has been made on 84f2f0b or later.
+

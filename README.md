@@ -191,7 +191,7 @@ Open, each with its figure in `signoff/pending` or in the run records:
   equivalent, and 111 by a proved property and a short argument. Survivor 94 is not equivalent: a miter
   (`tests/formal/decoder_accept.sby`) fails on an APB reset during a
   waiting Viterbi bank access, and since commit 84f2f0b the resets run
-  catches it (B1: 17 of 20 in the control draw). Survivors 100 and 104
+  catches it (B1 and B2: 17 of 20 in the control draw). Survivors 100 and 104
   are equivalent by argument only; their miters were stopped undecided
   after 25 minutes. E9's draw has survivor 110 in place of 111, proved
   equivalent (`tests/formal/boundary_past.sby`; `runs/mutants.rst`).
