@@ -379,7 +379,7 @@ those of fc96fe8, with sign-off 1.6d.
      - SIGNOFF PARTIAL xcvr: 5 passed (``--only lock,design,bench,coverage,
        mutants``); mutants 29 of 30 and 17 of 20 by the design's own bench
        (96.7%, 85.0%), survivors 2, 100, 104 and 111
-     - 34 minutes at 4 threads, beside B2 and the guard's ECO
+     - 26 minutes at 4 threads, beside B2 and the guard's ECO
    * - B2
      - 84f2f0b
      - none (RTL only)
@@ -399,6 +399,7 @@ size, 111,200,072 bytes, but another checksum: the library and structure
 headers carry the time of writing (2026-12-22 20:54:55 in L8's), so the
 file differs with every write. The two GDS files were not compared with
 those fields masked.
+
 L9's setup and hold, +0.1380 and +0.0261 ns, and its frozen figures
 (0 cells added, 33 removed, 0 moved, 545 nets rerouted) are E10's and
 L7's. On its database the clock report passes (leads 0.954 to 0.999 ns
@@ -409,13 +410,11 @@ guard-frozen-count`` (33), the scan shift and the four-state simulation
 of the guard RTL. Its hand-off check fails, because L9's partial run did
 not judge the GDS (``handoff_guard_l9.txt``): the views were written for
 the integration notes' comparison of the revisions, and the guard's
-hand-off of record stays L7's. There was no time in the session for a
-whole run of L9.
+hand-off of record stays L7's. No whole sign-off run of L9 was made.
 
 B1 and B2 run the bench, coverage and mutant checks on commit 84f2f0b,
 whose resets run has a new case for survivor 94 (``runs/mutants.rst``,
 Survivors 94, 100 and 104 by miter). In B1 and B2, 94 is caught and the
 design's own bench takes the control draw from 16 to 17 of 20 in both
-revisions. No whole sign-off
-run has been made on 84f2f0b or later.
+revisions. No whole sign-off run has been made on 84f2f0b or later.
 
