@@ -664,6 +664,17 @@ module xcvr_tb;
     #(clk_period / 4.0 + 0.01);
   endtask
 
+  // APB reset alone: preset_n falls just before a quarter period after the
+  // edges-th rising pclk edge and rises at the same phase width edges later
+  task automatic pulse_preset(int edges, int width);
+    repeat (edges) @(posedge pclk);
+    #(pclk_period / 4.0 - 0.01);
+    preset_n = 1'b0;
+    repeat (width) @(posedge pclk);
+    #(pclk_period / 4.0 - 0.01);
+    preset_n = 1'b1;
+  endtask
+
   // one access from the setup cycle; returns after the cycle with apb_ready
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output bit error, output int waited, output bit abandoned);
@@ -1235,14 +1246,7 @@ module xcvr_tb;
         pclk_tick();
         apb_access(1'b1, bank_address(0, 60, 0), 32'h2222_2000, data, error, waited, abandoned);
       end
-      begin
-        repeat (3) @(posedge pclk);
-        #(pclk_period / 4.0 - 0.01);
-        preset_n = 1'b0;
-        repeat (3) @(posedge pclk);
-        #(pclk_period / 4.0 - 0.01);
-        preset_n = 1'b1;
-      end
+      pulse_preset(3, 3);
     join
     // the access in the first pclk cycle after release is served
     apb_access(1'b0, STEP, 0, data, error, waited, abandoned);
@@ -1271,14 +1275,7 @@ module xcvr_tb;
         pclk_tick();
         apb_access(1'b1, bank_address(BANK_VITERBI, 17, 1), 32'h6C3A_95E1, data, error, waited, abandoned);
       end
-      begin
-        repeat (5) @(posedge pclk);
-        #(pclk_period / 4.0 - 0.01);
-        preset_n = 1'b0;
-        @(posedge pclk);
-        #(pclk_period / 4.0 - 0.01);
-        preset_n = 1'b1;
-      end
+      pulse_preset(5, 1);
     join
     apb_access(1'b0, bank_address(BANK_VITERBI, 17, 1), 0, data, error, waited, abandoned);
     if (error || abandoned || (data !== 32'h1E5B_C704 && data !== 32'h6C3A_95E1))
@@ -1395,14 +1392,7 @@ module xcvr_tb;
           pclk_tick();
           apb_access(pending_write, pending_address, pending_data, data, error, waited, abandoned);
         end
-        begin
-          repeat (delay) @(posedge pclk);
-          #(pclk_period / 4.0 - 0.01);
-          preset_n = 1'b0;
-          repeat (1 + delay % 2) @(posedge pclk);
-          #(pclk_period / 4.0 - 0.01);
-          preset_n = 1'b1;
-        end
+        pulse_preset(delay, 1 + delay % 2);
       join
       if (abandoned) waiting++;
       if (!pending_write && !abandoned && data !== 32'hA5A5_6800)
