@@ -10,17 +10,18 @@ placed in the same slot.
 
 Figures on this page name their run. L8 is the base revision built by
 ``make final NUM_CORES=12`` from an empty build folder on commit fd0c4e1,
-whose design and flow files are those of the release commit fc96fe8, and
-judged by ``signoff run signoff/xcvr.toml --release`` (SIGNOFF PASS xcvr,
-31 passed). Its netlist is W6's and L6's byte for byte. Its hand-off's
-manifest and check output are kept as ``runs/handoff_base_l8.txt``.
+whose design and flow files are those of the release commits fc96fe8 and
+bd345b8, and judged by ``signoff run signoff/xcvr.toml --release``
+(SIGNOFF PASS xcvr, 31 passed). Its netlist is W6's and L6's byte for byte.
 Figures of the guard revision come from L9, ``make guard NUM_CORES=4`` on
-L8's database at the same commit, whose netlist is L7's byte for byte, and
-a sign-off run of the checks that its views need (``--only design,frozen,
-parasitics,slack,electrical,clocks,corners``, SIGNOFF PARTIAL, 7 passed).
-That run did not judge the GDS, so the check of L9's hand-off folder fails
-on it, as it should. The guard's hand-off of record is release 1.1's, from
-the whole release run L7 (``runs/handoff_guard.txt``). Figures marked W2
+L8's database at the same commit, whose netlist is L7's byte for byte.
+Release 1.2 judged the same two databases on commit bd345b8 in the whole
+release runs L10 (SIGNOFF PASS xcvr, 31 passed) and L11 (SIGNOFF PASS
+xcvr_guard, 32 passed), and its hand-offs of record come from them
+(``runs/handoff_base_l10.txt``, ``runs/handoff_guard_l11.txt``). Their
+GDS, LEF, Liberty views, netlists, SDCs and pin tables have the checksums of
+L8's and L9's folders, so the figures below hold for both; only the dated
+SPEF headers differ. Figures marked W2
 come from an earlier run of the same floorplan, pins and grid, ``make
 signoff`` on commit 29fb66e, and have not been renewed.
 

@@ -1,5 +1,59 @@
-Lamproite-XCVR release 1.1
+Lamproite-XCVR release 1.2
 ==========================
+
+Release 1.2 delivers the base and the impulse-noise guard revisions of
+``xcvr`` from commit bd345b8, and supersedes release 1.1 (below). The
+design, flow and sign-off files are release 1.1's; the bench is new. Its
+resets run catches mutant 94, which 1.1 listed as equivalent, and its
+APB-reset-alone cases share one task. Both revisions build from bd345b8
+in an empty build folder, the guard's RTL through the ``GUARD`` define
+(``README.md``, Building).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - database
+     - release run on bd345b8
+   * - base
+     - L8: ``make final NUM_CORES=12`` from an empty build folder at
+       fd0c4e1, with the same design and flow files: W6's netlist to the
+       byte, W6's sign-off figures (setup +0.225 ns, hold +0.024 ns)
+     - L10: SIGNOFF PASS xcvr, 31 passed (``runs/release_base_l10.txt``)
+   * - guard
+     - L9: ``make guard NUM_CORES=4`` on it, as E10: 206 spares rewired,
+       33 tie cells freed, nothing sized or moved (setup +0.138 ns, hold
+       +0.026 ns)
+     - L11: SIGNOFF PASS xcvr_guard, 32 passed
+       (``runs/release_guard_l11.txt``)
+
+On the same databases and commit the project's checks pass: scan shift,
+four-state simulation, the floorplan check (containment open), the clock
+report of each revision (every bank lead in its window; stage 5 +1.760
+ns, and +1.182 ns through the guard), ``make guard-count`` (10 cells),
+``make guard-frozen-count`` (33 cells) and both hand-offs
+(``runs/handoff_base_l10.txt``, ``runs/handoff_guard_l11.txt``). The
+hand-off views, LEF, GDS, netlists and SDCs have the checksums of L8's
+and L9's; the guard's also equal release 1.1's apart from the dated GDS.
+
+Known limits and open items of 1.2:
+
+* **Unit containment**, both revisions, as in 1.0 and 1.1
+  (``signoff/pending``): named cells of lanes 0, 1, 2 and 4 (37, 11, 10
+  and 2) sit across a back-to-back bank pair from their own channel.
+  Three attempts with regions gave no placement.
+* **rtl check time budget.** As in 1.1: release runs go one at a time.
+  L10 and L11 ran one after the other, each beside two single-thread
+  proofs.
+* **Mutants 100 and 104** stay equivalent by argument only; their miters
+  are undecided (``runs/mutants.rst``). The design's own bench catches 29
+  of 30 and 17 of 20 in both revisions, over the release bars of 85% and
+  70%.
+* Size, the rtl check's random points, gain tracking and the guard ECO
+  script: as in 1.0 and 1.1 below.
+
+Release 1.1
+===========
 
 Release 1.1 delivers the base and the impulse-noise guard revisions of
 ``xcvr`` from commit fc96fe8, and supersedes release 1.0 (below). Both

@@ -529,3 +529,11 @@ passes with 96.7% and 85.0% by the design's own bench, survivors 2, 100,
 Survivors 100 and 104 stay equivalent by argument only, with the proofs
 undecided.
 
+
+The release runs of release 1.2 on commit bd345b8 (L10 and L11 in
+``runs/runs.rst``, Release 1.2) drew the same survivors as B1 and B2:
+base 2, 100, 104 and 111, guard 2, 100, 104 and 110, with 94 caught in
+both (``runs/release_base_l10.txt``, ``runs/release_guard_l11.txt``).
+The miters of 100 and 104 were started again on the same commit's RTL
+with ``abc pdr`` and a limit of three hours, beside those runs; their
+outcome is in the section below.

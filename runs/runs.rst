@@ -418,3 +418,80 @@ Survivors 94, 100 and 104 by miter). In B1 and B2, 94 is caught and the
 design's own bench takes the control draw from 16 to 17 of 20 in both
 revisions. No whole sign-off run has been made on 84f2f0b or later.
 
+
+Release 1.2
+-----------
+
+Release 1.2 judges L8's base and L9's guard databases again on commit
+bd345b8, whose bench has the resets run's case for survivor 94 and the
+``pulse_preset`` task, and whose design, flow and sign-off files are
+those of fd0c4e1 and fc96fe8 (``git diff fd0c4e1 bd345b8`` lists no file
+under ``rtl``, ``flow``, ``eco``, ``signoff``, ``designs`` or ``model``,
+nor ``design.json`` or ``Makefile``). The build folder was kept from L8
+and L9; no stage ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - database
+     - verdict
+     - time
+   * - L10
+     - bd345b8
+     - L8's base
+     - SIGNOFF PASS xcvr: 31 passed (``--release``); not applicable:
+       frozen, rebuilt, levels (``release_base_l10.txt``)
+     - 40 minutes at 12 threads, beside two SymbiYosys proofs at one
+       thread each
+   * - L11
+     - bd345b8
+     - L9's guard
+     - SIGNOFF PASS xcvr_guard: 32 passed (``--release``); not
+       applicable: rebuilt, levels (``release_guard_l11.txt``)
+     - 83 minutes at 12 threads, beside the same proofs and, after its
+       rtl check, L10's project checks
+
+L10's figures are L8's: setup +0.2248 ns, hold +0.0242 ns, power 147.91
+mW. L11's are L7's and L9's: setup +0.1380 ns, hold +0.0261 ns, frozen 0
+cells added, 33 removed, 0 moved, 545 nets rerouted. The rtl check passed
+in both, with the same 41 compare points on random cycles as before. The
+mutant draws: base survivors 2, 100, 104 and 111, guard 2, 100, 104 and
+110; mutant 94 is caught in both.
+
+The project checks ran on bd345b8 on the same databases, with L10's and
+L11's parasitics and reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base (L8's database)
+     - guard (L9's database)
+   * - scan shift
+     - pass, 9 chains, 4,812 cycles at 40 ns
+     - pass, 9 chains
+   * - four-state simulation of the RTL
+     - pass, 200 frames
+     - pass, 200 frames (``DESIGN_JSON=designs/xcvr_guard.json``)
+   * - ``make check-floorplan``
+     - 0 failures; containment open (``signoff/pending``)
+     - the base's floorplan
+   * - clock report
+     - pass: leads 0.952 to 0.995 ns slow in the plan's window, 0.972 to
+       1.005 ns in their own, at least 0.451 ns fast; stage 5 +1.760 ns
+     - pass: leads 0.954 to 0.999 ns slow in the plan's window, 0.964 to
+       1.008 ns in their own, at least 0.451 ns fast; stage 5 +1.182 ns
+       through the guard, +2.954 ns from its decision
+   * - ECO counts
+     - none
+     - ``make guard-count`` 10 cells, ``make guard-frozen-count`` 33
+       cells, at most 250
+   * - hand-off
+     - CHECK HANDOFF PASS (``handoff_base_l10.txt``)
+     - CHECK HANDOFF PASS (``handoff_guard_l11.txt``)
+
+With L11 a whole run has judged L9's GDS, so the guard's hand-off check
+passes again; L9's failing check (``handoff_guard_l9.txt``) is kept as it
+was.

@@ -7,45 +7,37 @@ equalizer, a Tomlinson-Harashima precoder, a 64-state Viterbi decoder, timing
 recovery and an APB slave. It is built in IHP SG13G2 at 137.5 MHz and closed
 flat as one level, `xcvr`, with eleven 64x64 SRAM banks.
 
-**Version 1.1**, release commit fc96fe8 (release notes: `doc/release.rst`).
+**Version 1.2**, release commit bd345b8 (release notes: `doc/release.rst`).
 Both revisions are signed off in whole runs and pass their release runs
-on that commit, each on a database built from it in an empty build folder:
+on that commit, on databases built from an empty build folder with the
+same design, flow and sign-off files:
 
-| revision | database | whole sign-off, recorded | release run on fc96fe8 |
+| revision | database | whole sign-off, recorded | release run on bd345b8 |
 |---|---|---|---|
-| base | W6: `make signoff NUM_CORES=12` from an empty build folder on commit 0174a42, whose flow inputs fc96fe8 keeps; rebuilt for L6 by `make final NUM_CORES=12` at fc96fe8, same netlist and figures | W6: `SIGNOFF PASS xcvr: 30 passed` | L6: `SIGNOFF PASS xcvr: 31 passed` (`runs/release_base.txt`) |
-| impulse-noise guard | E10: `make guard NUM_CORES=4 GUARD_RESIZES=none` on W6's final database; rebuilt for L7 the same way at fc96fe8 on L6's base, same figures | L7, the release run itself, a whole run: `SIGNOFF PASS xcvr_guard: 32 passed` | L7: `SIGNOFF PASS xcvr_guard: 32 passed` (`runs/release_guard.txt`) |
+| base | L8: `make final NUM_CORES=12` from an empty build folder on commit fd0c4e1, whose design and flow files bd345b8 keeps: W6's netlist to the byte and W6's figures | W6: `SIGNOFF PASS xcvr: 30 passed` (commit 0174a42, the same flow inputs) | L10: `SIGNOFF PASS xcvr: 31 passed` (`runs/release_base_l10.txt`) |
+| impulse-noise guard | L9: `make guard NUM_CORES=4 GUARD_RESIZES=none` on L8's database: E10's and L7's netlist to the byte and their figures | E10, recorded; L11, the release run itself, is a whole run | L11: `SIGNOFF PASS xcvr_guard: 32 passed` (`runs/release_guard_l11.txt`) |
 
-The release runs L6 and L7 read the same setup and hold as W6 and E10 to
-the picosecond (base +0.2248 and +0.0242 ns, guard +0.1380 and +0.0261
-ns). On the same databases the project's checks pass: the clock report of
-each revision (all 11 bank leads inside their window), `make
-guard-count` (10 cells) and `make guard-frozen-count` (33 tie cells
-removed, none added or moved), the scan shift of both databases, the
-four-state simulation of both RTL revisions, and both hand-offs
-(`runs/handoff_base.txt`, `runs/handoff_guard.txt`). One project check is
-open in both revisions, unit containment (`signoff/pending`). Release 1.0
-(commit 67379e7, W5 and E9) is superseded; its records are at that
-commit.
+L10 and L11 read the same setup and hold as W6 and E10 to the picosecond
+(base +0.2248 and +0.0242 ns, guard +0.1380 and +0.0261 ns). On the same
+databases and commit the project's checks pass: the clock report of each
+revision (all 11 bank leads inside their window), `make guard-count` (10
+cells) and `make guard-frozen-count` (33 tie cells removed, none added or
+moved), the scan shift of both databases, the four-state simulation of
+both RTL revisions, and both hand-offs (`runs/handoff_base_l10.txt`,
+`runs/handoff_guard_l11.txt`); `runs/runs.rst`, Release 1.2. One project
+check is open in both revisions, unit containment (`signoff/pending`).
 
-A first pair of release runs on fc96fe8, L4 and L5, side by side at 7
-threads each, failed sign-off's rtl check and passed the rest that had
-run; the cause is a fixed time budget in the check's register pairing
-(`runs/runs.rst`, The rtl check under load). L6 and L7 ran with no other
-sign-off run beside them.
+Release 1.2 differs from release 1.1 (commit fc96fe8, runs L6 and L7) in
+the bench alone: its resets run catches mutant 94, which 1.1 listed as
+equivalent (`runs/mutants.rst`, Survivors 94, 100 and 104 by miter), and
+its three APB-reset-alone cases share one task. Release 1.1's records
+(`runs/release_base.txt`, `runs/release_guard.txt`, `runs/handoff_base.txt`,
+`runs/handoff_guard.txt`) and 1.0's (commit 67379e7) are superseded.
 
-Since the release, on a replaced machine: L8 rebuilt the base from an
-empty build folder on commit fd0c4e1 (fc96fe8's design, flow and sign-off
-files) and its release run says `SIGNOFF PASS xcvr: 31 passed`
-(`runs/release_base_l8.txt`), with W6's netlist to the byte and W6's
-figures. L9 rebuilt the guard on it with L7's netlist and was judged only
-by a partial run (setup +0.138 ns, hold +0.026 ns, frozen 33 cells). The
-integration notes now take their figures from L8 and L9
-(`runs/runs.rst`, Rebuild on a replaced machine). A miter showed that
-survivor 94, listed as equivalent, changes an output, and the bench's
-resets run now catches it (commit 84f2f0b; `runs/mutants.rst`, Survivors
-94, 100 and 104 by miter). No whole sign-off run has been made on that
-bench: B1 and B2 ran bench, coverage and mutants only.
+Release runs go one at a time: a first pair of release runs on fc96fe8,
+L4 and L5, side by side at 7 threads each, failed sign-off's rtl check,
+whose register pairing has a fixed time budget (`runs/runs.rst`, The rtl
+check under load).
 
 ![Routed design, run W6](runs/xcvr_route_w6.png)
 
@@ -96,18 +88,19 @@ are in `doc/release.rst` and `runs/route.rst`; W5 and W6 differ by
 ### Guard revision
 
 Figures of run E10, `make guard NUM_CORES=4 GUARD_RESIZES=none` on W6's
-database (`runs/eco.rst`, E10), as its rebuild at the release commit
-repeats them, and of its release run L7.
+database (`runs/eco.rst`, E10), as its rebuilds L7 and L9 repeat them,
+and of the release runs L7 (release 1.1) and L11 (release 1.2), which
+give the same figures.
 
-| figure | E10, L7 |
+| figure | E10, L7, L11 |
 |---|---|
-| sign-off | L7: `SIGNOFF PASS xcvr_guard: 32 passed` |
+| sign-off | L7 and L11: `SIGNOFF PASS xcvr_guard: 32 passed` |
 | cells added, removed, moved, resized on the layout (`make guard-count`) | 6, 4, 0, 0: antenna diodes and fill added, fill removed; 206 spares rewired in place, 33 tie cells freed, 42 other cells rewired; `ECO COUNT PASS: 10` |
-| sign-off's frozen figures (L7) | cells_added 0, cells_removed 33 (tie cells of rewired spare inputs, in place with no load), cells_moved 0, cells_resized 0, nets_rerouted 545; `make guard-frozen-count` passes: 33, at most 250 |
+| sign-off's frozen figures (L7, L11) | cells_added 0, cells_removed 33 (tie cells of rewired spare inputs, in place with no load), cells_moved 0, cells_resized 0, nets_rerouted 545; `make guard-frozen-count` passes: 33, at most 250 |
 | setup, hold | +0.138 ns at the slow corner (base +0.225), +0.026 ns hold at the fast corner (base +0.024) |
-| guard path, stage 5 at the slow corner | 1.182 ns through the zeroing gate, 2.954 ns from the guard decision (base: 1.760 ns with no guard), on L7's slow-corner parasitics |
+| guard path, stage 5 at the slow corner | 1.182 ns through the zeroing gate, 2.954 ns from the guard decision (base: 1.760 ns with no guard), on L7's and L11's slow-corner parasitics |
 | bank clock leads | all 11 inside their window: 0.954 to 0.999 ns slow for the plan's window, 0.964 to 1.008 ns for the four own-window banks, at least 0.451 ns fast |
-| electrical, clocks, DRC, LVS | electrical 19 of 19, clocks 16 of 16, DRC 0 results, LVS 10 of 10 (L7) |
+| electrical, clocks, DRC, LVS | electrical 19 of 19, clocks 16 of 16, DRC 0 results, LVS 10 of 10 (L7, L11) |
 | project checks | scan shift (9 chains), four-state, the clock report, `make guard-count`, `make guard-frozen-count` and the hand-off pass |
 
 ## What is closed and what is open
@@ -123,9 +116,10 @@ early bank clocks, routing with repair rounds on the extracted wires, GDS,
 the hand-off views and `make signoff` from an empty build folder; the
 impulse-noise guard revision through its interface (reviewed, G1 to G8),
 model, RTL (define `GUARD`), benches, ECO (`make guard`), whole sign-off and
-hand-off; release 1.1 of both revisions on commit fc96fe8, with every bank
-clock lead inside its window (W6 and E10, design review K10) and the guard
-ECO's count on sign-off's frozen figures at 33 cells (E10, K12).
+hand-off; release 1.2 of both revisions on commit bd345b8 (L10, L11), as
+release 1.1 on fc96fe8 before it, with every bank clock lead inside its
+window (W6 and E10, design review K10) and the guard ECO's count on
+sign-off's frozen figures at 33 cells (E10, K12).
 
 What the closure runs C1 to W5 changed (`runs/route.rst`):
 - The flow times the slow and fast corners on the wire RC that sign-off
@@ -196,10 +190,9 @@ Open, each with its figure in `signoff/pending` or in the run records:
   after 25 minutes. E9's draw has survivor 110 in place of 111, proved
   equivalent (`tests/formal/boundary_past.sby`; `runs/mutants.rst`).
 - The integration notes (`doc/integration.rst`) give L8's and L9's
-  figures, the rebuilds of release 1.1's databases. L9 was judged by a
-  partial sign-off run only, so its hand-off folder's check fails on the
-  unjudged GDS (`runs/handoff_guard_l9.txt`); the guard's hand-off of
-  record is L7's. The shortest `clk` path is still read on W2's database.
+  figures; release 1.2's hand-offs from L10 and L11 have the same views
+  (only the SPEFs' date lines differ). The shortest `clk` path is still
+  read on W2's database.
 - The guard ECO's scripts: `eco/guard_timing.tcl` repeats the refill of
   `eco/antenna_diodes.tcl` and the route-and-check block of
   `eco/guard.tcl` instead of sharing them. Its list of buffers to size is
@@ -246,31 +239,33 @@ with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `signoff run signoff/xcvr.toml --release`, `signoff run signoff/xcvr_guard.toml --release` | the release runs of the two revisions, on their built databases |
 
 To build both revisions and their hand-offs from a clean checkout of the
-release commit fc96fe8, as release 1.1 was:
+release commit bd345b8, as release 1.2 was (L8 to L11, on a machine of 15
+cores):
 
-1. `make final NUM_CORES=12`: the base to GDS (2 hours 5 minutes from an
-   empty build folder, with CI beside it), or `make signoff NUM_CORES=12`
-   for the base's whole sign-off, its project checks and hand-off as well
-   (W6: 4 hours 39 minutes).
+1. `make final NUM_CORES=12`: the base to GDS (L8: 2 hours 42 minutes
+   from an empty build folder, with CI beside it for 47 minutes), or `make
+   signoff NUM_CORES=12` for the base's whole sign-off, its project checks
+   and hand-off as well (W6: 4 hours 39 minutes on an earlier machine).
 2. `make guard NUM_CORES=4`: the guard's synthesis and ECO on the base's
-   `build/xcvr/final.odb` (59 minutes beside L6). `GUARD_RESIZES` is
+   `build/xcvr/final.odb` (L9: 1 hour 34 minutes). `GUARD_RESIZES` is
    `none` by default, so no base buffer is sized, as in E10.
-3. `signoff run signoff/xcvr.toml --release -j 10` and `signoff run
-   signoff/xcvr_guard.toml --release -j 12` (L6: 32 minutes beside step 2;
-   L7: 63 minutes alone). Run them one after the other: side by side at 7
-   threads each (L4, L5) sign-off's rtl check ran out of its time budget.
+3. `signoff run signoff/xcvr.toml --release -j 12`, then `signoff run
+   signoff/xcvr_guard.toml --release -j 12` (L10: 40 minutes; L11: 83
+   minutes). Run them one after the other: side by side at 7 threads each
+   (L4, L5) sign-off's rtl check ran out of its time budget.
 4. `make clock-report` with sign-off's parasitics (`CLOCK_SLOW_SPEF`,
    `CLOCK_FAST_SPEF`); for the guard database, `scripts/clock_report.tcl`
    in openroad with `CLOCK_DB=build/xcvr_guard/final.odb`,
    `CLOCK_STAGE5_RESERVE=0` and the guard run's parasitics in the
-   environment, since the make target takes the base's database; `make guard-count`, `make
-   guard-frozen-count`, `scripts/scan_shift.sh` on each final database,
-   `scripts/four_state.sh` (with `DESIGN_JSON=designs/xcvr_guard.json` for
-   the guard), then `make handoff REVISION=base` and `make handoff
-   REVISION=guard` (3 and 4 minutes).
+   environment, since the make target takes the base's database; `make
+   check-floorplan`, `make guard-count`, `make guard-frozen-count`,
+   `scripts/scan_shift.sh` on each final database, `scripts/four_state.sh`
+   (with `DESIGN_JSON=designs/xcvr_guard.json` for the guard), then `make
+   handoff REVISION=base` and `make handoff REVISION=guard` (4 and 3
+   minutes at `NUM_CORES=2` and `4`).
 
-The flow repeats exactly at a fixed thread count: the rebuild at fc96fe8
-gave W6's netlist to the byte and W6's and E10's sign-off figures.
+The flow repeats exactly at a fixed thread count: the rebuild L8 gave W6's
+netlist to the byte and W6's sign-off figures, and L9 E10's and L7's.
 W5's sizing list stays in `eco/guard_timing.tcl` for `GUARD_RESIZES=`
 (empty), which serves only a base built as W5 was.
 
