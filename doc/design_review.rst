@@ -724,3 +724,22 @@ worked through on W4's database with sign-off's parasitics.
      - ``tests/formal/decoder_accept.sby``: FAIL at step 85 on the
        mutant, PASS without it; the new case fails on a mutant copy and
        the old bench passes it (``runs/mutants.rst``); B1 and B2 catch 94
+   * - K14
+     - The argument that mutant 100 (``holding`` inverted in the
+       decision-feedback control's ``busy``) changes no output said that
+       ``holding`` is high only while ``pass_busy`` is. A hold begins at a
+       pass's last read and ends at the next ``go``, after ``pass_busy``
+       may have fallen, so what keeps the engine clock on in a hold is
+       ``run``. The argument named the wrong signal, and held only if
+       ``run`` cannot fall in a hold.
+     - minor
+     - ``tests/formal/feedback_hold_run.sby`` proves that ``holding``
+       implies ``run`` with the RTL's frame timer, in the RTL and in the
+       mutant, so the mutant's engine clock is never gated. That the
+       free-running clock changes no output stays argued, with its miter
+       as recorded in ``runs/mutants.rst``.
+     - ``feedback_clock.sby`` FAIL at step 136 with the frame timer's
+       outputs free (a hold with ``run`` falling); ``feedback_hold_run.sby``
+       PASS in the RTL and the mutant, FAIL at step 66 with ``run`` taken
+       out of the pass start (``runs/mutants.rst``, Survivors 100 and 104
+       with three hours)

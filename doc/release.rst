@@ -45,10 +45,14 @@ Known limits and open items of 1.2:
 * **rtl check time budget.** As in 1.1: release runs go one at a time.
   L10 and L11 ran one after the other, each beside two single-thread
   proofs.
-* **Mutants 100 and 104** stay equivalent by argument only; their miters
-  are undecided (``runs/mutants.rst``). The design's own bench catches 29
-  of 30 and 17 of 20 in both revisions, over the release bars of 85% and
-  70%.
+* **Mutants 100 and 104** stay equivalent by argument. For 100, a proof
+  on the release commit's RTL (``tests/formal/feedback_hold_run.sby``)
+  shows that the mutant's engine clock is never gated, and a miter with
+  the frame timer cut out fails on sequences that the frame timer does not
+  make (design review K14); that the free clock changes no output is
+  argued. The miter of 104 timed out after three hours
+  (``runs/mutants.rst``). The design's own bench catches 29 of 30 and 17
+  of 20 in both revisions, over the release bars of 85% and 70%.
 * Size, the rtl check's random points, gain tracking and the guard ECO
   script: as in 1.0 and 1.1 below.
 

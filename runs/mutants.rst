@@ -537,3 +537,50 @@ both (``runs/release_base_l10.txt``, ``runs/release_guard_l11.txt``).
 The miters of 100 and 104 were started again on the same commit's RTL
 with ``abc pdr`` and a limit of three hours, beside those runs; their
 outcome is in the section below.
+
+Survivors 100 and 104 with three hours
+--------------------------------------
+
+On commit bd345b8, each miter ran with ``abc pdr`` and a limit of three
+hours, at one thread beside L10 and L11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - miter
+     - answer
+   * - ``feedback_clock.sby`` (100, frame timer cut out, its outputs free)
+     - FAIL at step 136 after 2 hours 36 minutes
+   * - ``feedback_pass_end.sby`` (104)
+     - TIMEOUT after 3 hours (frame 196): undecided, no pass
+
+The trace of ``feedback_clock.sby`` drives the frame timer's outputs as no
+frame timer does: ``go`` in two successive cycles (steps 128 and 129) and
+``after_go`` back at 6 in step 132, while the control holds the last word
+of a pass (``holding`` high from step 132). ``run`` is loaded at
+``after_go`` 6, so it falls inside the hold; the RTL's clock gate stays
+open through ``holding`` in the control's ``busy``, the mutant's closes,
+and in step 136 the RTL's accumulator takes a product that the mutant's
+does not, so ``feedback_sum`` differs. The argument in the table above
+said that ``holding`` is high only while ``pass_busy`` is; in the trace
+``pass_busy`` falls at step 120 and the hold begins at step 132, so what
+keeps the gate open in a hold is ``run``, not ``pass_busy``.
+
+``tests/formal/feedback_hold_run.sby`` proves, with the RTL's frame timer
+and every input of the bank free, that ``holding`` implies ``run``: in
+the RTL (PASS, 75 s) and in mutant 100 (PASS, 37 s). Its task
+``broken``, with ``run`` taken out of the pass start, fails at step 66.
+``holding`` is set by a pass's last read and cleared by ``go``, ``run``
+changes only at ``after_go`` 6, and the frame timer starts the pass at
+``after_go`` 8, so ``run`` cannot change within a pass and its hold. In
+the mutant, the gate enable is then high in every cycle: through the
+inverted term while ``holding`` is low, through ``run`` while it is high.
+Mutant 100 is therefore the RTL with the engine clock never gated, and
+what remains to show is that the free clock changes no output.
+
+``tests/formal/feedback_clock_timer.sby`` is the miter of
+``feedback_clock.sby`` with the frame timer kept, its inputs free. With
+``bank_req`` taken out of the gate enable in place of the mutation it
+fails at step 2. On the mutant it has not been decided: its run with
+``abc pdr`` and a limit of 90 minutes had not answered when this record
+was written, which is no pass.

@@ -178,17 +178,19 @@ Open, each with its figure in `signoff/pending` or in the run records:
   32,000 cells (within the sign-off bound of 96,000).
 - The `gain_track` run drops the far-end gain by 0.1 dB, not the 1 dB of the
   design review's case (`doc/precision.rst`).
-- Mutants: the design's own bench catches 29 of 30 (96.7%) and 16 of 20
-  (80.0%) in W5 and E9, and in release 1.1's L6 and L7, over the bars that
-  bind at a release (85% and 70%). L6 and L7 drew the survivors of W5
-  (2, 94, 100, 104 and 111) in both revisions. Of those, 2 is proved
-  equivalent, and 111 by a proved property and a short argument. Survivor 94 is not equivalent: a miter
-  (`tests/formal/decoder_accept.sby`) fails on an APB reset during a
-  waiting Viterbi bank access, and since commit 84f2f0b the resets run
-  catches it (B1 and B2: 17 of 20 in the control draw). Survivors 100 and 104
-  are equivalent by argument only; their miters were stopped undecided
-  after 25 minutes. E9's draw has survivor 110 in place of 111, proved
-  equivalent (`tests/formal/boundary_past.sby`; `runs/mutants.rst`).
+- Mutants: the design's own bench catches 29 of 30 (96.7%) and 17 of 20
+  (85.0%) in both revisions in release 1.2's L10 and L11, over the bars
+  that bind at a release (85% and 70%); release 1.1's L6 and L7 caught 16
+  of 20. The survivors are 2, 100, 104 and 111 (base) and 2, 100, 104 and
+  110 (guard). 2 and 110 are proved equivalent, and 111 by a proved
+  property and a short argument. Survivor 94, listed as equivalent in 1.1,
+  is not (`tests/formal/decoder_accept.sby`), and since commit 84f2f0b the
+  resets run catches it. For 100, `tests/formal/feedback_hold_run.sby`
+  proves that the mutant's engine clock is never gated; that the free
+  clock changes no output is argued, and its miter with the RTL's frame
+  timer (`tests/formal/feedback_clock_timer.sby`) is undecided. The miter of 104
+  timed out after three hours; it is equivalent by argument only
+  (`runs/mutants.rst`; design review K14).
 - The integration notes (`doc/integration.rst`) give L8's and L9's
   figures; release 1.2's hand-offs from L10 and L11 have the same views
   (only the SPEFs' date lines differ). The shortest `clk` path is still
@@ -282,7 +284,7 @@ cache folder.
 | `model/` | the bit-exact reference model (with the guard), line model and precision study |
 | `flow/` | constraints, synthesis script, flow settings and the floorplan, grid, scan, spare-cell and clock-tree scripts |
 | `scripts/` | the project's own checks: floorplan, placement, scan shift, four-state simulation, placed timing, clock report |
-| `tests/` | benches of those checks, the late feedback bank test, formal proofs of three mutants' equivalence (`tests/formal/`, run with `sby`), and test inputs in `tests/cases/` |
+| `tests/` | benches of those checks, the late feedback bank test, formal proofs and miters of the surviving mutants (`tests/formal/`, run with `sby`), and test inputs in `tests/cases/` |
 | `signoff/` | the locked limits (the base's and the guard revision's), the sign-off configuration and the open items |
 | `doc/` | the plan, the interface, integration notes, the design review and the precision study |
 | `runs/` | the run table, run records, report excerpts and layout pictures |
