@@ -582,6 +582,7 @@ what remains to show is that the free clock changes no output.
 ``feedback_clock.sby`` with the frame timer kept, its inputs free. With
 ``bank_req`` taken out of the gate enable in place of the mutation it
 fails at step 2. On the mutant, ``abc pdr`` with a limit of 90 minutes
-timed out (TIMEOUT, frame 121 of its second pass): undecided, no pass.
+timed out (TIMEOUT; its first pass over the frames had reached 121):
+undecided, no pass.
 Survivor 100 stays equivalent by argument, with the gating half of the
 argument proved and the free-clock half not.
