@@ -105,7 +105,8 @@ Known limits and open items of 1.1:
 After release 1.1
 -----------------
 
-These changes came after the release commit and are in no release run.
+These changes came after the release commit and are in no release run of
+1.1; release 1.2 (above) contains them.
 
 * On a replaced machine, L8 rebuilt the base from an empty build folder
   on commit fd0c4e1, which has fc96fe8's design, flow and sign-off files.

@@ -165,9 +165,9 @@ What the guard runs E7 to E9 changed (`runs/eco.rst`):
 - `make guard-image` draws the nets that the ECO touched.
 
 Open, each with its figure in `signoff/pending` or in the run records:
-- Unit containment: named cells of lanes 0, 1, 2 and 4 (37, 11, 10 and 2 in
-  W4, W5, W6 and release 1.1's base) still sit across a back-to-back bank pair from their own
-  channel. Three attempts with regions gave no placement (placement
+- Unit containment: named cells of lanes 0, 1, 2 and 4 (37, 11, 10 and 2
+  in W4, W5, W6 and L8, the base of releases 1.1 and 1.2) still sit across
+  a back-to-back bank pair from their own channel. Three attempts with regions gave no placement (placement
   runs, Unit containment).
 - The rtl check passes in both revisions with 41 compare points, all
   carry-save registers that synthesis merged, resting on random runs.
@@ -188,8 +188,9 @@ Open, each with its figure in `signoff/pending` or in the run records:
   resets run catches it. For 100, `tests/formal/feedback_hold_run.sby`
   proves that the mutant's engine clock is never gated; that the free
   clock changes no output is argued, and its miter with the RTL's frame
-  timer (`tests/formal/feedback_clock_timer.sby`) timed out after 90 minutes. The miter of 104
-  timed out after three hours; it is equivalent by argument only
+  timer (`tests/formal/feedback_clock_timer.sby`) timed out after 90
+  minutes. The miter of 104 timed out after three hours; it is equivalent
+  by argument only
   (`runs/mutants.rst`; design review K14).
 - The integration notes (`doc/integration.rst`) give L8's and L9's
   figures; release 1.2's hand-offs from L10 and L11 have the same views
