@@ -578,11 +578,14 @@ inverted term while ``holding`` is low, through ``run`` while it is high.
 Mutant 100 is therefore the RTL with the engine clock never gated, and
 what remains to show is that the free clock changes no output.
 
-``tests/formal/feedback_clock_timer.sby`` is the miter of
-``feedback_clock.sby`` with the frame timer kept, its inputs free. With
-``bank_req`` taken out of the gate enable in place of the mutation it
-fails at step 2. On the mutant, ``abc pdr`` with a limit of 90 minutes
-timed out (TIMEOUT; its first pass over the frames had reached 121):
+The task ``timer`` of ``feedback_clock.sby`` is the same miter with the
+frame timer kept, its inputs free (the miter above is its task ``free``).
+With ``bank_req`` taken out of the gate enable in place of the mutation
+(tasks ``free_broken`` and ``timer_broken``) both fail at step 2. The
+tasks were first run from separate copies of the script; the models
+that the four tasks write (``model/design.il``) equal those of the copies
+line for line, comment lines left out. On the mutant, the task ``timer``
+with ``abc pdr`` and a limit of 90 minutes timed out (TIMEOUT; its first pass over the frames had reached 121):
 undecided, no pass.
 Survivor 100 stays equivalent by argument, with the gating half of the
 argument proved and the free-clock half not.

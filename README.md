@@ -188,7 +188,7 @@ Open, each with its figure in `signoff/pending` or in the run records:
   resets run catches it. For 100, `tests/formal/feedback_hold_run.sby`
   proves that the mutant's engine clock is never gated; that the free
   clock changes no output is argued, and its miter with the RTL's frame
-  timer (`tests/formal/feedback_clock_timer.sby`) timed out after 90
+  timer (task `timer` of `tests/formal/feedback_clock.sby`) timed out after 90
   minutes. The miter of 104 timed out after three hours; it is equivalent
   by argument only
   (`runs/mutants.rst`; design review K14).
