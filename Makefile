@@ -32,7 +32,8 @@ SETTINGS := flow/config.mk flow/xcvr.sdc flow/layer_rc.tcl flow/layer_rc_corners
 SYNTH_INPUTS := $(RTL) flow/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SETTINGS) rtl/xcvr_pkg.sv flow/floorplan.tcl flow/pins.tcl \
   flow/pin_order.cfg flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/pdn.tcl
-PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETTINGS) flow/spares.tcl flow/scan.tcl flow/pre_detail_place.tcl
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETTINGS) flow/unit_regions.tcl flow/post_global_place.tcl \
+  flow/spares.tcl flow/scan.tcl flow/pre_detail_place.tcl
 CTS_INPUTS := $(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/clock_leaves.tcl flow/bank_clocks.tcl flow/bank_chain.tcl \
   flow/clock_arrival.tcl flow/post_cts.tcl
 GRT_INPUTS := $(BUILD)/4_cts.odb $(SETTINGS) flow/pre_global_route.tcl flow/post_global_route.tcl \

@@ -59,7 +59,14 @@ export PRE_PDN_TCL = $(FLOW_DIR)/scan.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+# Each channel's units are held in a region while the global placer runs
+# (flow/unit_regions.tcl): the region takes as much of the spine beside the
+# channel as holds its cells at the fill below. The regions go again after
+# global placement (flow/post_global_place.tcl), which then places the
+# spares.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/unit_regions.tcl
+export UNIT_REGION_FILL = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 

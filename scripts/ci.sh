@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-cores="${NUM_CORES:-8}"
+cores="${NUM_CORES:-12}"
 passed=0
 failed=0
 log_dir=build/ci
