@@ -54,6 +54,36 @@ read_sdc $::env(XCVR_SDC)
 set_propagated_clock [all_clocks]
 extract_and_report $spef "before round 1 of"
 
+# The resizer can stop on a net whose global route reaches fewer pins than
+# the net has ([ERROR RSZ-0074] "Failed to build tree from global routes for
+# pin ... found route to 7 pins, expected 8", W7, on a fanout buffer's net in
+# lane 5). The error's own text names the net, so the command's output is
+# kept; such a net is left as routed and the command runs again. The nets
+# are free again afterwards, and each one is named in the log.
+proc guarded {args} {
+  set held {}
+  for {set try 0} {1} {incr try} {
+    set output ""
+    if {![catch {tee -variable output [join $args]} message]} {
+      break
+    }
+    if {$try == 20 || $message ne "RSZ-0074" \
+          || ![regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> name]} {
+      error $message
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      error $message
+    }
+    puts "post_detail_route: [lindex $args 0] stopped on net $name (RSZ-0074); the net stays as routed"
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # Global routing takes the edits in two rounds, and setup repair keeps every
 # buffer: removing one that repair_design had just made stopped the global
 # router (GRT-0013, a net missing from its structures).
@@ -71,12 +101,12 @@ proc repair_round {} {
   remove_fillers
   global_route -start_incremental
   source $::env(FLOW_DIR)/bank_leads.tcl
-  repair_design -slew_margin 20 -cap_margin 20
+  guarded repair_design -slew_margin 20 -cap_margin 20
   detailed_placement
   global_route -end_incremental -allow_congestion
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
-  repair_timing -hold -hold_margin 0.05
+  guarded repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+  guarded repair_timing -hold -hold_margin 0.05
   detailed_placement
   global_route -end_incremental -allow_congestion
   filler_placement $::env(FILL_CELLS)
