@@ -548,8 +548,9 @@ open.
 Closure runs
 ------------
 
-Runs C1, W2, W3, W4 and W5 (``runs/route.rst``) and the guard ECO's runs
-E7 and E8 (``runs/eco.rst``) showed these faults in the flow, the clock
+Runs C1, W2, W3, W4 and W5 (``runs/route.rst``), the guard ECO's runs
+E7 and E8 (``runs/eco.rst``) and the placement runs of P11
+(``runs/placement.rst``) showed these faults in the flow, the clock
 plan and the ECO. K7 to K9 came from a review of the banks' own windows,
 worked through on W4's database with sign-off's parasitics.
 
@@ -743,3 +744,43 @@ worked through on W4's database with sign-off's parasitics.
        PASS in the RTL and the mutant, FAIL at step 66 with ``run`` taken
        out of the pass start (``runs/mutants.rst``, Survivors 100 and 104
        with three hours)
+   * - K15
+     - Unit containment. The global placer of this OpenROAD build charges
+       the whole area of every placement blockage to each region, wherever
+       the blockage lies (attempt 2: GPL-0301 at 202%), and the west
+       stack's lanes held in their channels alone would fill 0.69 of them,
+       above the placement density of 0.60. Without regions, 37, 11, 10
+       and 2 named cells of lanes 0, 1, 2 and 4 lay across a bank pair
+       from their own channel (W2 to L8).
+     - moderate
+     - While the global placer runs, each blockage stands as a region
+       without members, each channel's units (registers by name, banks,
+       gates by their loads) are held in a region clear of them, and each
+       region takes as much of the spine beside its channel as holds its
+       cells at a fill of 0.55. The blockages come back and the regions go
+       before detailed placement.
+     - P11: every unit's containment figure 0, ``make check-floorplan``
+       0 failures (``runs/placement.rst``, P11)
+   * - K16
+     - With the units in regions, the timing-driven placer's buffering
+       stopped on the scan enable's port buffer, whose loads lie in every
+       region: ``[CRITICAL RSZ-2008] buffering pin input11479/X: wire step
+       options empty``.
+     - moderate
+     - The scan enable is untouchable while the global placer runs; it
+       is held constant in the functional mode, and repair after global
+       placement buffers it.
+     - P11's first try stopped, P11 placed (``runs/placement.rst``, P11)
+   * - K17
+     - With the units in regions, the top-level region diverged after the
+       second timing-driven repair (HPWL up 44%), and the placer went back
+       to its snapshot at an overflow of 0.183. The buffers that the
+       timing-driven repair keeps join no region, so those on a unit's
+       nets are held outside its region. Without kept buffers (P11b) the
+       placer converged, but the repaired copy missed by 0.839 ns, as in
+       P8.
+     - minor
+     - None. Detailed placement legalised P11 with 3.2 um of displacement
+       on average (L8: 2.7 um), and the placed setup after repair is
+       +0.035 ns (L8: +0.324 ns). Left open.
+     - P11 and P11b (``runs/placement.rst``, P11)

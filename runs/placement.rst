@@ -329,3 +329,94 @@ of the banks' pin keep-outs (88,500 um2) and the soft blockages at the
 channel mouths (101,300 um2). The containment check stays open in
 ``signoff/pending`` with P10's figures. Moving the cells after placement
 would not count.
+
+P11: commit 0b3d21a, units held in regions during global placement
+-------------------------------------------------------------------
+
+The fourth attempt (``flow/unit_regions.tcl`` before global placement,
+``flow/post_global_place.tcl`` after it) answers the three failures above at
+their causes:
+
+* The blockage charge. While the global placer runs, each of the 23
+  blockages (the pin keep-outs and the channel mouths) stands as a region
+  without members, which keeps every cell out of it as the blockage did;
+  each unit's region lies clear of all of them. The global placer then
+  counted no fixed area in any region, and read 58.3% for lanes 0 and 1
+  against the region's bounding box, where attempt 2 read 202%. After global placement the blockages come back with
+  their sizes, softness and densities, and the regions go, so detailed
+  placement and every later stage see the floorplan as it was built.
+* The members. Synthesis keeps register names only. A register belongs
+  to the unit in its name and a bank to its unit; a gate belongs to the
+  channel that every one of its loads belongs to, traced forward through
+  other gates to registers, banks and ports. A gate with a load in
+  another unit or at a port joins no region. The netlist is unchanged.
+  Of 100,690 movable cells, 64,122 join a region: lanes 0 and 1 with pair 0
+  (15,752), lanes 2 and 3 with pair 1 (15,622), lanes 4 and 5 with pair 2
+  (15,596), the feedback banks (9,989) and the precoder (7,163).
+* The size. Held in the channels alone the lanes would fill 0.69 of the
+  west channels (197,927 um2 of cells in 286,696 um2), above the placement
+  density of 0.60; the west stack carries four lanes and the precoder, the
+  east stack two lanes and the feedback banks. Each region therefore takes
+  as much of the spine beside its channel, past the mouth, as holds its
+  members at a fill of 0.55 (``UNIT_REGION_FILL``): 190.1 um for lanes 0
+  and 1, 184.8 um for lanes 2 and 3, 64.3 um for the precoder and none in
+  the east stack, whose channels read 0.47 and 0.48. The top level keeps
+  0.50 of what is left. Cells in the spine do not count against
+  containment: only a cell beside the stack and outside its own channel
+  routes round a bank.
+
+Runs on L8's floorplan, 12 threads (``make place`` as the flow runs it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - result
+   * - 1
+     - stopped in global placement's first timing-driven repair:
+       ``[CRITICAL RSZ-2008] buffering pin input11479/X: wire step options
+       empty``. ``input11479`` was the port buffer of ``scan_en``, whose
+       loads lie in every region. The scan enable is now untouchable while
+       the global placer runs, and repair after it buffers the net; it is
+       held constant in the functional mode.
+   * - 2
+     - global placement finished; the new hook that frees ``scan_en``
+       again failed on ``get_pins -of_objects`` of a port, and the stage
+       wrote no database. Mended in the hook.
+   * - 3 (P11)
+     - placed. The top-level region diverged after the second
+       timing-driven repair (HPWL up 44%), and the placer went back to its
+       snapshot at iteration 1245 with an overflow of 0.183; detailed
+       placement then moved cells 3.2 um on average and 81 um at most
+       (L8: 2.7 and 72 um).
+   * - P11b
+     - as P11 with the placer's buffers not kept (``GPL_KEEP_OVERFLOW =
+       0``), global placement at 6 threads: it converged at iteration
+       1717, but the repaired copy read -0.839 ns, timing recovery's
+       ``ted_sum_q`` again (P8). Not taken.
+
+On P11's placed database (``make check-floorplan``, ``make
+place-timing``), against L8's, the base of releases 1.1 and 1.2, with the
+same scripts::
+
+                                      L8                 P11
+    containment, lanes 0, 1, 2, 4     37, 11, 10, 2      0, 0, 0, 0 (every unit 0)
+    channel densities                 0.47 to 0.53       0.48 to 0.58
+    setup before / after repair       +0.354 / +0.324    +0.076 / +0.035 ns
+    error-loop stage 5                +2.149             +2.539 ns
+
+P11's worst paths run from pair 1's ``pair_sum[11]`` in the lanes 2 and 3
+region to the hub's ``z`` and ``slicer_z``: the pair adders now sit in
+their channel, further from the hub. Lane 0's five worst setup paths on
+data pins (``scripts/lane_paths.tcl``, wires estimated from placement, no
+repair)::
+
+    L8    +0.594 ns, 32 nets, 1,639 um of wire, longest net 503 um
+          update_sum_q[0] to u_control.mem_write_data[46]; the next four
+          +0.613 to +0.623 ns, 1,625 to 1,634 um
+    P11   +0.563 ns, 32 nets, 1,396 um of wire, longest net 295 um
+          update_carry_q[0] to u_control.mem_write_data[45]; the next four
+          +0.575 to +0.623 ns, 1,384 to 1,398 um
+
+The whole run W7 takes this placement from an empty build folder
+(``runs/route.rst``).

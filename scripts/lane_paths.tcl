@@ -5,8 +5,8 @@
 # PATHS_SPEF a slow-corner SPEF for a routed database. Without a SPEF the
 # wires are estimated from placement. Timing is the functional mode at the
 # slow corner, as sign-off reads it, on data pins (the reset's recovery
-# checks are left out). A net's wire is its routed length where
-# it has routing, and its half-perimeter otherwise; the report says which.
+# checks are left out). A net's wire is the half-perimeter of its pins'
+# cells and ports, placed or routed alike, so that the two compare.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -33,10 +33,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc net_wire {net} {
   global dbu
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    return [list [expr {double([$wire getLength]) / $dbu}] routed]
-  }
   set x0 1e18
   set y0 1e18
   set x1 -1e18
