@@ -784,3 +784,18 @@ worked through on W4's database with sign-off's parasitics.
        on average (L8: 2.7 um), and the placed setup after repair is
        +0.035 ns (L8: +0.324 ns). Left open.
      - P11 and P11b (``runs/placement.rst``, P11)
+   * - K18
+     - After detailed routing, the first repair round's ``repair_design``
+       stopped the route stage with ``[ERROR RSZ-0074] Failed to build
+       tree from global routes for pin 'fanout29939/X' and net 'net29939'
+       ... found route to 7 pins, expected 8`` (W7, a fanout buffer's net
+       in lane 5). The error has the net's name only in its printed text.
+     - moderate
+     - The repair round runs ``repair_design`` and both ``repair_timing``
+       calls through ``guarded``: the command's output is kept with
+       ``tee``, the net named by RSZ-0074 is left as routed and the
+       command runs again, at most once for each net, and the nets are
+       free again afterwards.
+     - a stand-in command that raises RSZ-0074 once runs again with the
+       net held and frees it, and another error passes through; W8
+       (``runs/route.rst``, W7 and W8)

@@ -418,5 +418,8 @@ repair)::
           update_carry_q[0] to u_control.mem_write_data[45]; the next four
           +0.575 to +0.623 ns, 1,384 to 1,398 um
 
-The whole run W7 takes this placement from an empty build folder
-(``runs/route.rst``).
+The whole run W7 on commit 0b3d21a, from an empty build folder
+(``runs/route.rst``), and a CI check on a clean clone of the same commit
+placed the design byte for byte as P11 did (``3_place.odb`` MD5
+fb4316da..., all three at 12 threads), from W6's netlist to the byte
+(``synth.v`` MD5 8366b559...).

@@ -902,3 +902,46 @@ The routed picture is ``xcvr_route_w6.png`` and the placement by unit
 ``signoff.csv``. The hand-off (``CHECK HANDOFF PASS``,
 ``handoff_base_w6.txt``) has W5's abstract and pin table byte for byte; its
 slow view's clock latency is 1.426 to 3.203 ns, W5's 1.340 to 3.158 ns.
+
+W7: the whole run with the units held in regions, commit 0b3d21a
+------------------------------------------------------------------
+
+W7 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from an empty
+build folder, in one invocation, on commit 0b3d21a (06:54 to 08:15). It
+differs from W6 in placement alone: each channel's units are held in a
+region while the global placer runs (``runs/placement.rst``, P11; design
+review K15 to K17). Synthesis gave W6's netlist to the byte, and placement
+gave P11's database to the byte; the floorplan check on it reads 0
+failures, every unit's containment figure 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - W6
+     - W7
+   * - clock tree (after its repair)
+     - not recorded
+     - setup +0.00 ns (as printed, two decimals), hold +0.05 ns, TNS 0
+   * - global route
+     - setup +0.05 ns, hold +0.05 ns, no overflow
+     - setup +0.03 ns, hold +0.04 ns, TNS 0, no overflow
+   * - first extraction, sign-off's corner RC
+     - setup -0.37 ns, TNS -1.99 ns, hold -0.03 ns, 28 slew and 2
+       capacitance misses
+     - setup -0.56 ns, TNS -1.07 ns, hold -0.06 ns, 20 slew and 3
+       capacitance misses
+   * - repair round 1
+     - +0.22 ns, TNS 0, hold +0.04 ns, 0 misses
+     - stopped in ``repair_design``: ``[ERROR RSZ-0074] Failed to build
+       tree from global routes for pin 'fanout29939/X' and net
+       'net29939' ... found route to 7 pins, expected 8``
+
+The net is a fanout buffer's in lane 5, with eight loads, one of them a
+scan input. Synthesis took 2 minutes, placement 14, the clock tree 5,
+global routing 15 and detailed routing 41 before the stop. Since commit
+359e03d the route stage runs ``repair_design`` and both ``repair_timing``
+calls through ``guarded`` (``flow/post_detail_route.tcl``): a command that
+stops with RSZ-0074 runs again with the net that the error names left as
+routed, and the net is free again afterwards (design review K18). W7 was
+not signed off.
