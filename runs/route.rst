@@ -945,3 +945,30 @@ calls through ``guarded`` (``flow/post_detail_route.tcl``): a command that
 stops with RSZ-0074 runs again with the net that the error names left as
 routed, and the net is free again afterwards (design review K18). W7 was
 not signed off.
+
+W8: W7's build folder resumed at the route stage, commit 359e03d
+-----------------------------------------------------------------
+
+W8 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` on commit
+359e03d in W7's build folder (08:28 to 11:41 for the flow): only the route
+stage's inputs had changed, so it started from W7's global routing. It is
+not a whole run from an empty build folder.
+
+* Detailed routing repeated W7's (41 minutes); the first extraction read
+  the same setup -0.56 ns, TNS -1.07 ns, hold -0.06 ns, 20 slew and 3
+  capacitance misses.
+* Repair round 1: ``repair_design`` stopped on ``net29939`` (RSZ-0074),
+  ran again with the net held (``guarded``), and then repaired 45 slew, 8
+  capacitance and 1 fanout violations with 32 buffers; setup repair found
+  no violation, hold repair added 41 buffers.
+* After round 1, on the flow's extraction at sign-off's corner RC: setup
+  +0.16 ns, TNS 0, hold +0.04 ns, 0 slew and 0 capacitance misses; all 11
+  bank leads inside their window, no lead round (precoder bank 0 at
+  1.001 ns slow in its own window to 1.05 ns).
+* The route stage took 81 minutes; GDS followed.
+
+Sign-off of W8's database had just started when the session's time ran
+out, and it was stopped: W8 has no sign-off verdict, and the project's
+checks after sign-off (scan shift, clock report on sign-off's
+parasitics, hand-off) did not run on it. The routed picture is
+``xcvr_route_w8.png``.

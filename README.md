@@ -57,6 +57,27 @@ tie cells freed, no base cell sized or moved, setup +0.138 ns and hold
 Release 1.0's pictures of W5 and E9 are `runs/xcvr_route.png`,
 `runs/xcvr_place_units.png` and `runs/xcvr_guard_eco.png`.
 
+## After release 1.2: unit containment
+
+Release 1.2 above stands on commit bd345b8. After it, commit 0b3d21a holds
+each channel's units in a region while the global placer runs
+(`flow/unit_regions.tcl`; `runs/placement.rst`, P11; design review K15 to
+K17): every unit's containment figure reads 0 (L8: 37, 11, 10 and 2), and
+the `unit_containment` row has left `signoff/pending`. Placement setup
+after the repaired copy is +0.035 ns (L8 +0.324 ns). W7, the whole run on
+0b3d21a from an empty build folder, stopped after detailed routing with
+RSZ-0074 in the resizer; commit 359e03d runs the repair through `guarded`
+(K18). W8 resumed W7's build folder at the route stage and reached GDS
+with the flow's figures +0.16 ns setup, +0.04 ns hold, no slew or
+capacitance miss and all 11 bank leads in their window
+(`runs/route.rst`, W7 and W8). W8 has no sign-off verdict: its sign-off
+was stopped as it started. Open: a whole `make signoff --record` from an
+empty build folder on the current commit, and the guard revision's ECO,
+sign-off and hand-off on that new base; until then the released databases
+are L8's and L9's, where containment is open.
+
+![Routed design, run W8 (no sign-off verdict)](runs/xcvr_route_w8.png)
+
 ## Targets
 
 Figures come from the runs named in the last column, whose records are in
@@ -165,10 +186,11 @@ What the guard runs E7 to E9 changed (`runs/eco.rst`):
 - `make guard-image` draws the nets that the ECO touched.
 
 Open, each with its figure in `signoff/pending` or in the run records:
-- Unit containment: named cells of lanes 0, 1, 2 and 4 (37, 11, 10 and 2
-  in W4, W5, W6 and L8, the base of releases 1.1 and 1.2) still sit across
-  a back-to-back bank pair from their own channel. Three attempts with regions gave no placement (placement
-  runs, Unit containment).
+- Unit containment in the released databases: named cells of lanes 0, 1,
+  2 and 4 (37, 11, 10 and 2 in W4, W5, W6 and L8, the base of releases 1.1
+  and 1.2) sit across a back-to-back bank pair from their own channel.
+  Closed at placement since commit 0b3d21a (P11, W7, W8: 0 in every unit);
+  not yet signed off in a whole run (After release 1.2, above).
 - The rtl check passes in both revisions with 41 compare points, all
   carry-save registers that synthesis merged, resting on random runs.
   Sign-off's rtl check pairs merged registers within a fixed wall-clock
