@@ -495,3 +495,40 @@ L11's parasitics and reports:
 With L11 a whole run has judged L9's GDS, so the guard's hand-off check
 passes again; L9's failing check (``handoff_guard_l9.txt``) is kept as it
 was.
+
+After release 1.2: units held in regions
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup (ns)
+     - hold (ns)
+     - record
+   * - P11
+     - 0b3d21a (flow), on L8's floorplan
+     - placement; containment 0 in every unit
+     - +0.035 after the repaired copy (L8 +0.324)
+     - not judged
+     - ``placement.rst``, P11
+   * - P11b
+     - 0b3d21a with ``GPL_KEEP_OVERFLOW = 0``
+     - placement; not taken
+     - -0.839 after the repaired copy
+     - not judged
+     - ``placement.rst``, P11
+   * - W7
+     - 0b3d21a, from an empty build folder
+     - stopped in repair round 1 (RSZ-0074); global route no overflow
+     - +0.03 at global route, -0.56 at the first extraction
+     - +0.04 at global route
+     - ``route.rst``, W7
+   * - W8
+     - 359e03d, W7's folder from the route stage
+     - GDS; sign-off stopped as it started, no verdict
+     - +0.16 (flow, after round 1)
+     - +0.04 (flow)
+     - ``route.rst``, W8
