@@ -1,5 +1,7 @@
 // Front-end port registers, west edge
-module fe_interface (
+module fe_interface
+  import xcvr_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic [15:0] fe_rx_sample,
@@ -20,7 +22,7 @@ module fe_interface (
       rx_strobe <= 1'b0;
       tx_strobe <= 1'b0;
       fe_tx_sample <= '0;
-      fe_nco_step <= '0;
+      fe_nco_step <= TR_NOMINAL_RESET;
     end else begin
       rx_sample <= fe_rx_sample;
       rx_strobe <= fe_rx_strobe;

@@ -177,16 +177,16 @@ module feed_forward_equalizer
 
   // An access is served whenever the update pass leaves the coefficients
   // alone. Tap 0 is updated early in the pass but multiplied only at go, so
-  // a write to it waits for go to avoid a product with an unadapted value.
-  logic first_held;
+  // the product at go takes the value that the pass wrote, kept here: a
+  // write to tap 0 served between the pass and go is first multiplied in
+  // the next frame, as a write to any other tap is.
+  logic [20:0] first_coef;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_held <= 1'b0;
-    end else if (after_go == 4'd11 || (pass_start && after_go == 4'd0)) begin
-      first_held <= 1'b1;
-    end else if (go) begin
-      first_held <= 1'b0;
+      first_coef <= '0;
+    end else if (pass_write && pass_write_index == 5'd0) begin
+      first_coef <= coef_q;
     end
   end
 
@@ -202,8 +202,7 @@ module feed_forward_equalizer
     end
   end
 
-  assign access_now = request_q && !ffe_ack && !(|ack_seen) && !pass_reading && !pass_write
-                   && !(request_write && request_index == 5'd0 && first_held);
+  assign access_now = request_q && !ffe_ack && !(|ack_seen) && !pass_reading && !pass_write;
   always_comb begin
     coef_selected = '0;
     for (int j = 0; j < FFE_TAPS; j++) begin
@@ -355,7 +354,7 @@ module feed_forward_equalizer
   );
 
   always_ff @(posedge clk) begin
-    coef_q <= go ? coefficients[0] : update_coef;
+    coef_q <= go ? first_coef : update_coef;
     sample_digits_q <= product_digits;
     if (multiply_valid) begin
       previous_sample <= multiply_sample;

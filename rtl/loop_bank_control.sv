@@ -9,7 +9,8 @@
 // ones, one cycle after the datapath has loaded the word. An access is served
 // between passes, and in the hold once every word but the last is written
 // back. An access write changes only the coefficient field of its tap, the
-// upper COEFFICIENT_BITS of the half.
+// upper COEFFICIENT_BITS of the half; a write to the last word in the hold is
+// kept and lands with that word's write-back.
 module loop_bank_control #(
   parameter int WORDS = 45,
   parameter int RELEASE = 3,
@@ -82,6 +83,13 @@ module loop_bank_control #(
   logic [2:0] access_valid;
   logic       access_read;
   logic       access_upper;
+  logic       access_kept;
+  logic       keep_now;
+  logic       kept_low;
+  logic       kept_high;
+  logic [COEFFICIENT_BITS-1:0] kept_low_coef;
+  logic [COEFFICIENT_BITS-1:0] kept_high_coef;
+  logic [63:0] write_back_data;
 
   // Read data is registered at the macro pins with no logic in front.
   always_ff @(posedge clk) begin
@@ -174,11 +182,42 @@ module loop_bank_control #(
   end
 
   // An access read in the hold overwrites the macro output that keeps the
-  // last word, so the next cycle reads that word again. Go must then stay at
-  // least two cycles away, and a write to the last word waits for the access
-  // after the pass, since the pass would write its old copy over it.
-  assign hold_free = holding && go_distant && write_pointer == LAST_WORD && !word_ready
-                  && !(bank_write && bank_word == LAST_WORD);
+  // last word, so the next cycle reads that word again, and go must then
+  // stay at least two cycles away.
+  assign hold_free = holding && go_distant && write_pointer == LAST_WORD && !word_ready;
+
+  // The pass still holds the last word's old copy in the hold, so a write to
+  // that word does not reach the macro there: its coefficient field is kept,
+  // a read of that half returns it, and the pass writes it back in place of
+  // the updated one.
+  assign keep_now = access_now && holding && bank_write && bank_word == LAST_WORD;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_low <= 1'b0;
+      kept_high <= 1'b0;
+    end else if (write_now && write_last) begin
+      kept_low <= 1'b0;
+      kept_high <= 1'b0;
+    end else if (keep_now) begin
+      kept_low <= kept_low || !bank_half;
+      kept_high <= kept_high || bank_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep_now && !bank_half) begin
+      kept_low_coef <= bank_wdata[31 -: COEFFICIENT_BITS];
+    end
+    if (keep_now && bank_half) begin
+      kept_high_coef <= bank_wdata[31 -: COEFFICIENT_BITS];
+    end
+  end
+
+  assign write_back_data = {kept_high ? kept_high_coef : word_data[63 -: COEFFICIENT_BITS],
+                            word_data[32 +: HISTORY_BITS],
+                            kept_low ? kept_low_coef : word_data[31 -: COEFFICIENT_BITS],
+                            word_data[0 +: HISTORY_BITS]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,7 +267,7 @@ module loop_bank_control #(
       mem_enable <= 1'b1;
       mem_write <= 1'b0;
       mem_address <= LAST_WORD;
-    end else if (access_now) begin
+    end else if (access_now && !keep_now) begin
       mem_enable <= 1'b1;
       mem_write <= bank_write;
       mem_address <= bank_word;
@@ -247,7 +286,7 @@ module loop_bank_control #(
   // write data
   always_ff @(posedge clk) begin
     if (word_ready) begin
-      mem_write_data <= word_data;
+      mem_write_data <= write_back_data;
     end else if (clear_pending) begin
       mem_write_data <= '0;
     end else if (access_now) begin
@@ -262,6 +301,7 @@ module loop_bank_control #(
       ack_seen <= 1'b0;
       access_read <= 1'b0;
       access_upper <= 1'b0;
+      access_kept <= 1'b0;
       bank_ack <= 1'b0;
       bank_rdata <= '0;
     end else begin
@@ -269,10 +309,14 @@ module loop_bank_control #(
       if (access_now) begin
         access_read <= !bank_write;
         access_upper <= bank_half;
+        access_kept <= bank_word == LAST_WORD && (bank_half ? kept_high : kept_low);
       end
       bank_ack <= access_valid[2];
       ack_seen <= bank_ack;
-      if (access_valid[2] && access_read) begin
+      if (access_valid[2] && access_read && access_kept) begin
+        bank_rdata <= access_upper ? {kept_high_coef, read_word[32 +: HISTORY_BITS]}
+                                   : {kept_low_coef, read_word[0 +: HISTORY_BITS]};
+      end else if (access_valid[2] && access_read) begin
         bank_rdata <= access_upper ? read_word[63:32] : read_word[31:0];
       end else begin
         bank_rdata <= '0;
