@@ -341,11 +341,12 @@ asynchronously and released inside the block through a reset synchronizer
 in each clock's own domain, so the top needs no synchronizer of its own.
 Either may be pulsed alone. A core reset clears every register and, by
 the clearing pass, every bank, and the APB side keeps running. After
-``rst_n`` rises, strobes from the front end are taken only from the 161st
-``clk`` cycle, and APB accesses complete with ``apb_slverr`` until the
-core's ready level has crossed into the ``pclk`` domain. The interface
-description gives each reset's outcome in full (Clearing pass and resets).
-In scan shift both resets must be held high.
+``rst_n`` rises, strobes from the front end are ignored until the clearing
+pass and the first half of the receive loop's first pass have run, and APB
+accesses complete with ``apb_slverr`` until the core's ready level has
+crossed into the ``pclk`` domain. The interface description gives each
+reset's outcome in full, with the first strobe that is taken (Clearing pass
+and resets). In scan shift both resets must be held high.
 
 Scan
 ----

@@ -174,8 +174,9 @@ strobe is high at the pin cycle 0 of transmit frame ``k``.
    ``k+2`` and holds it until after that cycle, so the front end's strobe
    ``k+2`` takes it. Transmit latency is exactly 2 transmit strobes.
 
-Transmit strobes must be at least 96 cycles apart. A strobe that comes
-earlier sets ``STATUS.TX_EARLY`` and is ignored.
+Transmit strobes must be at least 96 cycles apart. A strobe that comes less
+than 96 cycles after the last one taken sets ``STATUS.TX_EARLY`` and is
+ignored.
 
 Data marker
 ~~~~~~~~~~~
@@ -239,18 +240,18 @@ For frame ``k``
 
 where ``round15(x) = (x + 16384) >> 15`` (arithmetic shift) and ``wrap14``
 keeps the low 14 bits as a signed number, which reduces ``v`` modulo 64
-levels into -32 up to 32. Outside data frames, the marker included, the sum is
-forced to 0, so ``v`` is ``256 * a`` (and 0 in idle), while the history still
-fills. Past outputs
+levels into -32 up to 32. Transmit frame ``k``'s pass forms ``v[k]``.
+Outside data frames, the marker included, the sum is forced to 0, so ``v`` is
+``256 * a`` (and 0 in idle), while the history still fills. Past outputs
 start at 0 after the clearing pass. The sum is exact, 40 bits wide.
 
 Coefficient ``p[j]`` sits in precoder bank ``(j - 1) / 64``, word
 ``((j - 1) mod 64) / 2``, half ``(j - 1) mod 2``. A tap holds the
-coefficient in bits 31:14 and the past output ``v[k-j]`` (as of the end of
-the last frame) in bits 13:0. An APB write changes only the coefficient
-field, so firmware can load the coefficients while the precoder runs, and
-data mode can start in the frame after the last write with the history that
-the line carried.
+coefficient in bits 31:14, and bits 13:0 hold the past output that the tap
+multiplied in the last pass (``v[k-j]`` after the pass that formed
+``v[k]``). An APB write changes only the coefficient field, so firmware can
+load the coefficients while the precoder runs, and data mode can start in the
+frame after the last write with the history that the line carried.
 
 Receive path
 ------------
@@ -270,8 +271,7 @@ slicer decides ``d[n]`` and forms the error ``e[n] = z[n] - 64 * d[n]``
 unit then updates with ``e[n]`` before it forms its part of ``z[n+1]``:
 there is no update delay. The update is scaled and applied under the receive
 phase and steps of frame ``n``, so the first frame of a new phase still applies
-the last update of the old one. Timing recovery keeps ``d[n-1]`` and
-``z[n-1]`` of the last frame across a phase change.
+the last update of the old one.
 
 Slicer
 ~~~~~~
@@ -280,14 +280,15 @@ In receive phases 0 to 2 ``d = +16`` for ``z >= 0`` and ``-16``
 otherwise, with no modulo reduction. In receive phase 3 ``z`` is first reduced
 into -32 up to 32 levels, ``zm = ((z + 2048) mod 4096) - 2048``, and ``d`` is
 the odd level nearest to ``zm``, from -31 to +31 (ties go up). The error is
-``zm - 64 * d``. ``CTRL.MOD_TRAIN`` applies the data-mode slicer in training
-too; it exists to show that training fails with it.
+``zm - 64 * d``. ``CTRL.MOD_TRAIN`` applies the data-mode slicer in receive
+phases 0 to 2 too; it exists to show that training fails with it.
 
 Echo canceller
 ~~~~~~~~~~~~~~
 
 The echo canceller holds ``90 * ECHO_LANES`` taps ``h[i]`` (21 bits, 17
-fractional) and the transmit samples ``t[n-i]``, ``i = 0`` the newest. Each
+fractional) and the transmit samples ``t[n-i]``, ``i = 0`` the newest.
+``ECHO_LANES`` is 6. Each
 frame a sample ``v`` from the transmit FIFO becomes ``t[n] = sat11((v + 4) >>
 3)``, 11 bits with 5 fractional. Lane ``L`` holds taps ``90 L`` to ``90 L +
 89``, two a word: tap ``i`` is in word ``(i mod 90) / 2``, half ``i mod 2``,
@@ -452,11 +453,11 @@ In receive phase 3 the decoder runs on ``zm``. For each subset ``s`` (the coded
 bits ``y1 y0``) the branch metric is the distance from ``zm`` to the nearest
 point of the subset modulo 64 levels, ``|((zm - 64 * (2s - 31) + 256) mod 512)
 - 256|``, and the three uncoded bits are the index ``j`` (0 to 7) of that
-point, ``m = 4j + s``. The decoder keeps 64 path metrics, writes one word of
-64 survivor bits a frame and traces back 32 frames from the state with the
-smallest metric (the lowest state number on a tie). In the
-add-compare-select step a tie goes to the predecessor whose oldest bit is
-0. The index is
+point, ``m = 4j + s``. The decoder keeps 64 path metrics and writes one
+word of 64 survivor bits a frame. Frame ``q + 32`` puts out the bits of frame
+``q`` on the path that ends in the state with the smallest metric after frame
+``q + 31`` (the lowest state number on a tie). In the add-compare-select
+step a tie goes to the predecessor whose oldest bit is 0. The index is
 ``j = floor((zm - 64 * (2s - 31) + 256) / 512) mod 8``. A state is the last
 six values of ``b[0]``, as in the encoder.
 
@@ -479,9 +480,11 @@ In receive phases 2 and 3 the timing error is ``ted[n] = d[n-1] * z[n] - d[n] *
 z[n-1]`` (``zm`` in receive phase 3). The loop filter is ``acc = acc + ted``
 (48 bits, saturating) and then ``fe_nco_step = TR_NOMINAL + (ted >>> TR_KP)
 + (acc >>> (TR_KI + 8))``, saturated to 20 bits unsigned. ``ted`` uses
-``zm`` whenever the data-mode slicer is on. The accumulator is cleared by a core reset
-and while the receive phase is below 2, when ``fe_nco_step`` equals ``TR_NOMINAL``.
-``fe_nco_step`` changes once a receive frame.
+``zm`` whenever the data-mode slicer is on. Across a phase change timing
+recovery keeps ``d[n-1]``, and ``z[n-1]`` as its frame's slicer took it. The
+accumulator is cleared by a core reset and while the receive phase is below
+2, when ``fe_nco_step`` equals ``TR_NOMINAL``. ``fe_nco_step`` changes once
+a receive frame.
 
 Frame timing and the error loop
 -------------------------------
@@ -676,13 +679,16 @@ Every bank word is 64 bits and reads as two 32-bit halves: bank ``B``, word
 ``w``, half ``h`` is at ``0x1000 + 0x200 B + 8 w + 4 h``, half 0 holding bits
 31:0. Banks 0 to ``ECHO_LANES - 1`` are the echo lanes, then come the two
 decision-feedback banks, the two precoder banks and the Viterbi bank. Words
-past those that a bank uses read and write normally.
+past those that a bank uses read and write normally. Addresses past the last
+bank read 0 and ignore writes.
 
 A bank access is carried out in a free cycle of that bank within one frame.
 An APB write lands after the engine's write-back of the frame in progress,
 so the next frame's pass reads it: the written value is kept and the next
 update applies on top of it. A read returns the word as the engine last wrote
-it back. Bank accesses to the decision-feedback banks outside receive phase
+it back. In receive phase 3 the Viterbi bank holds the survivor words in an
+order that is free, and a write there can change the decoded bits of the next
+32 frames. Bank accesses to the decision-feedback banks outside receive phase
 2, and to the Viterbi bank outside receive phase 3, wake their gated clocks
 and complete normally.
 
@@ -721,7 +727,8 @@ has no effect.
      - the APB interface and its half of the handshake; an access in
        progress is abandoned, and its effect in the core, if it had reached
        it, stands
-     - every core register and bank
+     - every core register and bank, and the core-ready level, so the next
+       access is served normally
    * - both
      - everything
      -
@@ -730,12 +737,12 @@ No port accepts a transfer while the logic behind it is in reset:
 ``fr_tx_ready`` and ``fr_rx_valid`` are low during a core reset and the
 clearing pass, and strobes then are ignored, so they neither start a frame
 nor move the transmit FIFO. After the clearing pass the receive loop runs
-the first half of its first pass, so receive and transmit strobes are both
-taken only from the 161st cycle after ``rst_n`` rises, and the first one of
-each kind starts its frame at once. A strobe before that neither starts a
-frame nor writes the FIFO, sets no status bit, and ``fr_tx_ready`` stays low.
-The first access after a reset ends is served normally once the ready level
-has crossed.
+the first half of its first pass, so a receive or transmit strobe is taken
+only if the 161st or a later rising edge of ``clk`` after ``rst_n`` rises
+samples it, and the first one of each kind starts its frame at once. A strobe
+before that neither starts a frame nor writes the FIFO, sets no status bit,
+and ``fr_tx_ready`` stays low. The first access after a reset ends is served
+normally once the ready level has crossed.
 
 ``preset_n`` can abandon an access that the core has taken but not yet
 served, such as a bank access waiting for its slot. The core sees the
@@ -755,7 +762,8 @@ or more access cycles until ``apb_ready``. ``apb_ready`` and ``apb_slverr``
 are only meaningful in an access cycle: while the core's ready level is low
 they stand high between accesses, so that the error response comes in the
 first access cycle from registered inputs. A register access takes about 8
-``pclk`` cycles through the handshake, a bank access up to one frame more.
+``pclk`` cycles through the handshake, a bank or ``FFE_COEF`` access up to one
+frame more.
 Write data, address and direction are held behind the request, so the
 access stays correct whatever the master does after ``apb_ready``.
 

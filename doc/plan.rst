@@ -3,8 +3,8 @@ Lamproite-XCVR implementation plan
 
 Lamproite-XCVR is the TC-PAM32 transceiver core of a four-port SHDSL line
 card, one core for each line. It is built in IHP SG13G2, runs at 137.5 MHz,
-and is closed flat as one level, ``xcvr``, with 13 single-port 64x64 SRAM
-banks at eight echo lanes. This page is the specification together with its
+and is closed flat as one level, ``xcvr``, with 11 single-port 64x64 SRAM
+banks at six echo lanes. This page is the specification together with its
 floorplan and clocking, and derives the main sizes and margins. The ports,
 registers and arithmetic are in the interface description.
 
@@ -13,8 +13,8 @@ Function
 
 Each 96-cycle symbol frame the core receives one sample and transmits one.
 The receive side is an adaptive loop: a 32-tap feed-forward equalizer in
-flops on the raw sample delayed by two frames, 720 echo-canceller taps in
-eight lanes of 90, and during equalizer training a 128-tap decision-feedback
+flops on the raw sample delayed by two frames, 540 echo-canceller taps in
+six lanes of 90, and during equalizer training a 128-tap decision-feedback
 equalizer. The hub
 subtracts the echo estimate and the feedback sum from the equalizer output,
 slices and forms the error, and every adaptive unit applies that error before
@@ -42,10 +42,10 @@ away from the error loop.
    * - front-end and framer port registers
      -
      - west and east edge strips
-   * - echo lane (x8)
+   * - echo lane (x6)
      - 1 each
      - channel of its stack pair
-   * - pair adder (x4)
+   * - pair adder (x3)
      -
      - spine end of each echo channel
    * - feed-forward equalizer
@@ -127,7 +127,7 @@ cycles from the last echo product to the first updated coefficient.
      - slicer, decision and error registered
      -
    * - 5
-     - step scaling, error registered in each of the ten loop banks
+     - step scaling, error registered in each of the eight loop banks
      - up to 1.2 mm
    * - 6
      - first update: partial products of error and sample (first half),
@@ -170,14 +170,14 @@ that the hub sum of cycle 3 takes in.
    * - 8 + 2k, 15 + 2k
      - word k read, word k written back
 
-The ten loop banks start the next pass at loop cycle 6, stop at one fixed
+The eight loop banks start the next pass at loop cycle 6, stop at one fixed
 word until the next receive strobe has been registered, and then finish on
 a fixed count. A frame longer than 96 cycles spends its extra cycles in that
 hold, never in the loop, and the hold's cycles are free bank cycles. The
 equalizer's newest tap is the only product that needs the new sample, and
 the count from the registered strobe to the hub covers it.
 
-Toward the ten loop banks, stage 5 starts at copies of the hub's error
+Toward the eight loop banks, stage 5 starts at copies of the hub's error
 register and step registers that feed nothing else, one for the echo lanes
 and one for the decision-feedback banks, and carries nothing but the step
 scaling and the wire. The hub's own error register keeps the equalizer and
@@ -192,8 +192,9 @@ zeroed by the guard.
 Latency
 -------
 
-Transmit latency is exactly 2 transmit strobes: one frame for the framer
-transfer and the encoder, one for the precoder pass. Receive latency is
+Transmit latency is exactly 2 transmit strobes. Transmit frame ``k`` takes
+the framer's bits, encodes them and runs the precoder pass that forms
+``v[k]``, and the sample then waits for strobe ``k+2``. Receive latency is
 exactly 36 receive strobes from the sample to ``fr_rx_data``. The equalizer's
 input delay and reference tap cost 4 frames, the traceback 32, and the rest is
 pipeline, padded in flops (one frame) to 36.
@@ -326,9 +327,9 @@ that.
   (pins down), the lower is MX (pins up), and the channel between them holds
   both engines, their data-out flops and input drivers.
 * The west stack holds echo lanes 0 to 3 and the precoder pair, toward the
-  transmit pins. The east stack holds echo lanes 4 to 7, the
+  transmit pins. The east stack holds echo lanes 4 and 5, the
   decision-feedback pair and the Viterbi bank as a single at the bottom, its
-  channel along the south edge. The ten loop banks take the rows nearest the
+  channel along the south edge. The eight loop banks take the rows nearest the
   hub at the die's centre.
 * The spine runs the full height and holds the hub, the feed-forward
   equalizer, the decoder's arithmetic, timing recovery, the sequencer and, at
