@@ -14,6 +14,52 @@ set twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
+
+# output flops that reset to 1
+# Synthesis builds such a flop from a resetting one between two inverters,
+# which leaves an inverter between the flop and its pin. The flop's inverted
+# output takes that inverter's place, so that the pin is driven straight
+# from the flop.
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $port_net eq "NULL"} {
+    continue
+  }
+  set inverter ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+      set inverter [$iterm getInst]
+    }
+  }
+  if {$inverter eq ""} {
+    continue
+  }
+  set flop_net [[$inverter findITerm A] getNet]
+  set flop ""
+  foreach iterm [$flop_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_dfrbpq_* [[[$iterm getInst] getMaster] getName]]} {
+      set flop [$iterm getInst]
+    }
+  }
+  if {$flop eq "" || [llength [$flop_net getITerms]] != 2} {
+    continue
+  }
+  set name [$flop getName]
+  set connections {}
+  foreach pin {D CLK RESET_B} {
+    lappend connections $pin [[$flop findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inverter
+  odb::dbInst_destroy $flop
+  odb::dbNet_destroy $flop_net
+  set flop [odb::dbInst_create $block [$db findMaster sg13g2_dfrbp_1] $name]
+  foreach {pin net} $connections {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm Q_N] connect $port_net
+  puts "scan: [$bterm getName] driven from the inverted output of $name"
+}
+
 set first_stages 0
 set swapped 0
 foreach inst [$block getInsts] {

@@ -350,6 +350,43 @@ proc check {} {
     figure "$edge pins in file order" [expr {$ordered ? "yes" : "no"}] $ordered
   }
 
+  # output ports driven from flops, across the flow's port buffers
+  set outputs 0
+  set gated {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    incr outputs
+    set net [$bterm getNet]
+    set source none
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getInst] getMaster]
+      if {[$master isSequential]} {
+        set source flop
+        break
+      } elseif {![string match sg13g2_buf_* [$master getName]]} {
+        set source [$master getName]
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$source ne "flop"} {
+      lappend gated "[$bterm getName] ($source)"
+    }
+  }
+  figure "outputs driven from a flop" "$outputs ports, [llength $gated] not [join $gated {, }]" \
+    [expr {$outputs > 0 && ![llength $gated]}]
+
   # routing layers
   regexp {MIN_ROUTING_LAYER\s*=\s*(\S+)} $config -> min_layer
   regexp {MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> max_layer
