@@ -7,19 +7,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# scan flops
-set twins {
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-}
-
 # output flops that reset to 1
 # Synthesis builds such a flop from a resetting one between two inverters,
-# which leaves an inverter between the flop and its pin. The flop's inverted
-# output takes that inverter's place, so that the pin is driven straight
-# from the flop.
+# which leaves an inverter between the flop and its pin. Once placed, the
+# flop is made anew where it stands with the pin on its inverted output, so
+# that the pin is driven straight from the flop. Global placement thus sees
+# the netlist as synthesized.
 foreach bterm [$block getBTerms] {
   set port_net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $port_net eq "NULL"} {
@@ -37,27 +30,44 @@ foreach bterm [$block getBTerms] {
   set flop_net [[$inverter findITerm A] getNet]
   set flop ""
   foreach iterm [$flop_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_dfrbpq_* [[[$iterm getInst] getMaster] getName]]} {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] && $master_name in {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}} {
       set flop [$iterm getInst]
     }
   }
-  if {$flop eq "" || [llength [$flop_net getITerms]] != 2} {
+  if {$flop eq "" || ![$flop isPlaced] || [llength [$flop_net getITerms]] != 2} {
     continue
   }
   set name [$flop getName]
+  set twin [dict get {sg13g2_dfrbpq_1 sg13g2_dfrbp_1 sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1} [[$flop getMaster] getName]]
+  lassign [$flop getLocation] x y
+  set orient [$flop getOrient]
   set connections {}
-  foreach pin {D CLK RESET_B} {
-    lappend connections $pin [[$flop findITerm $pin] getNet]
+  foreach iterm [$flop getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $flop_net} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
   }
   odb::dbInst_destroy $inverter
   odb::dbInst_destroy $flop
   odb::dbNet_destroy $flop_net
-  set flop [odb::dbInst_create $block [$db findMaster sg13g2_dfrbp_1] $name]
+  set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
   foreach {pin net} $connections {
     [$flop findITerm $pin] connect $net
   }
   [$flop findITerm Q_N] connect $port_net
+  $flop setOrient $orient
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
   puts "scan: [$bterm getName] driven from the inverted output of $name"
+}
+
+# scan flops
+set twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
 set first_stages 0
