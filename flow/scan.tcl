@@ -9,19 +9,33 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # output flops that reset to 1
 # Synthesis builds such a flop from a resetting one between two inverters,
-# which leaves an inverter between the flop and its pin. Once placed, the
-# flop is made anew where it stands with the pin on its inverted output, so
-# that the pin is driven straight from the flop. Global placement thus sees
-# the netlist as synthesized.
+# which leaves an inverter between the flop and its pin's buffer. Once
+# placed, the flop is made anew where it stands with the buffer on its
+# inverted output, so that the pin is driven straight from the flop. Global
+# placement thus sees the netlist as synthesized.
 foreach bterm [$block getBTerms] {
   set port_net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $port_net eq "NULL"} {
     continue
   }
   set inverter ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
-      set inverter [$iterm getInst]
+  for {set depth 0} {$depth < 3 && $inverter eq ""} {incr depth} {
+    set driver ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master_name]} {
+      set inverter $driver
+    } elseif {[string match sg13g2_buf_* $master_name]} {
+      set port_net [[$driver findITerm A] getNet]
+    } else {
+      break
     }
   }
   if {$inverter eq ""} {
