@@ -799,3 +799,59 @@ worked through on W4's database with sign-off's parasitics.
      - a stand-in command that raises RSZ-0074 once runs again with the
        net held and frees it, and another error passes through; W8
        (``runs/route.rst``, W7 and W8)
+
+Accesses with no receive strobe
+-------------------------------
+
+A write to ``FFE_COEF[0]``, to the last word of an echo lane, or to the
+last word of a decision-feedback bank in receive phase 2, waited for the
+next receive frame, so with the strobes stopped or before the first strobe
+after a core reset it was never answered, and ``fe_nco_step`` read 0
+through a core reset. The mend (commit bd5b966) gives the product of tap 0
+at go its own copy of the value that the pass wrote, keeps a last-word
+write made in the hold and lands it with that word's write-back, and
+resets the port register to ``TR_NOMINAL``. A review of the mend worked
+each access through the changed RTL against this description, with
+unit-level simulations of an echo lane, a feedback bank and the equalizer
+beside a copy that takes each write at the point where the interface says
+it lands: 4,220 accesses a bank at strobe spacings from 96 to 5,000 cycles,
+and 1,304 equalizer frames, gave no difference. It found no functional
+fault and these three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - ``fe_nco_step[19]`` now resets to 1. Synthesis builds it as a
+       resetting flop between two inverters, so the pin was driven
+       through ``sg13g2_inv_2``, against "every output comes straight
+       from one" (W9's placed database).
+     - minor
+     - ``flow/scan.tcl`` rebuilds such a flop as ``sg13g2_dfrbp_1`` and
+       drives the pin from its inverted output.
+     - ``make check-floorplan``, outputs driven from a flop: fails on
+       W9's placed database, passes on W12's
+   * - A2
+     - The reload sentence said that an ``FFE_COEF`` write served before
+       the first phase-1 frame is overwritten, but a write served after
+       the reload pass is kept, now for tap 0 as for taps 1 to 31, and
+       nothing said when a write is first multiplied.
+     - minor
+     - The interface says which writes the reload overwrites and that a
+       write served between two passes is first multiplied in the frame
+       after the second.
+     - interface, Feed-forward equalizer
+   * - A3
+     - A read in the hold after a last-word write returns the written
+       coefficient, which the sentence "a read returns the word as the
+       engine last wrote it back" does not allow.
+     - minor
+     - The interface says that a read returns the coefficient field as
+       last written and the rest as the engine last wrote it back.
+     - interface, Banks

@@ -317,8 +317,10 @@ sat21(c[j] - round(es * x[n-2-j], 12))``. The main tap is ``c[2]``, so
 ``z[n]`` refers to the symbol whose main cursor is in ``x[n-4]``. A core
 reset, and every entry into echo training (the receive phase becoming 1 from
 another phase), load ``c[2] = 1.0`` (524288) and every other tap 0. The
-reload takes the place of the update in the first receive frame that uses
-phase 1, so an ``FFE_COEF`` write served before that frame is overwritten.
+reload pass takes the place of the update pass in the first receive frame
+that uses phase 1, so an ``FFE_COEF`` write served before the reload pass is
+overwritten and one served after it is kept. A write served between two update passes is
+read by the second and first multiplied in the frame after it.
 
 Decision-feedback equalizer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -685,10 +687,11 @@ bank read 0 and ignore writes.
 A bank access is carried out in a free cycle of that bank within one frame.
 An APB write lands after the engine's write-back of the frame in progress,
 so the next frame's pass reads it: the written value is kept and the next
-update applies on top of it. A read returns the word as the engine last wrote
-it back. In receive phase 3 the Viterbi bank holds the survivor words in an
-order that is free, and a write there can change the decoded bits of the next
-32 frames. Bank accesses to the decision-feedback banks outside receive phase
+update applies on top of it. A read returns the coefficient field as last
+written, by the engine or by an APB write, and the rest of the word as the
+engine last wrote it back. In receive phase 3 the Viterbi bank holds the
+survivor words in an order that is free, and a write there can change the
+decoded bits of the next 32 frames. Bank accesses to the decision-feedback banks outside receive phase
 2, and to the Viterbi bank outside receive phase 3, wake their gated clocks
 and complete normally.
 

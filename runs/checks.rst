@@ -102,3 +102,71 @@ A fault that a check did not catch: with the reset of ``fr_rx_valid``'s
 port register removed, the four-state run still passed, because that flop
 takes a known value at the first clock edge while the reset is held. The
 check judges outputs only once both resets have ended.
+
+The guard revision's function check in CI
+-----------------------------------------
+
+CI ran sign-off's function check (lock, design, bench, coverage and
+mutants) on the base alone, so a fault in RTL behind the ``GUARD`` define
+reached no CI step. ``scripts/ci.sh`` now runs the same check on
+``signoff/xcvr_guard.toml`` right after the base's, into
+``build/signoff/ci_guard_function``, and fails on any last line but
+``SIGNOFF PARTIAL``.
+
+To see it fail, we removed the semicolon of the guard threshold's write in
+``rtl/core_access.sv``, inside its first ``GUARD`` block, in a clone of
+commit bd5b966, and ran each function check line of ``scripts/ci.sh`` at
+4 threads::
+
+    ERROR design       11 of 12 items passed, 1 s
+            error ports: the RTL does not elaborate: %Error: rtl/core_access.sv:185:5: syntax error, unexpected end; ...
+    SIGNOFF FAIL xcvr_guard (not signed off): 1 passed; failed: design, bench, coverage, mutants; ...
+    FAIL  guard_function (1 s)
+
+The base's check passed on the same tree, since the base never reads that
+block. On a clean clone of commit 888fac3 the new check passed::
+
+    PASS  bench        16 of 16 items passed, 995 s
+    PASS  coverage     3 of 3 items passed, 1450 s
+    PASS  mutants      2 of 2 items passed, 1950 s
+    SIGNOFF PARTIAL xcvr_guard (not signed off): 5 passed; not run: gatesim, ...
+    PASS  guard_function (1952 s)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - tree
+     - verdict
+     - time at 4 threads
+     - load (one minute, 15 cores)
+   * - guard revision
+     - bd5b966 with the semicolon removed
+     - SIGNOFF FAIL: design, bench, coverage, mutants
+     - 1 s
+     - 1.2
+   * - base
+     - the same
+     - SIGNOFF PARTIAL: 5 passed
+     - 695 s
+     - 1.2 to 15.5
+   * - guard revision
+     - 888fac3
+     - SIGNOFF PARTIAL: 5 passed
+     - 1,952 s
+     - 3.2 to 16.6
+
+A layout run at 12 threads shared the machine throughout, so the checks ran
+at 4 threads and not at CI's 12. A first run on 888fac3, which overlapped
+another check for 31 minutes, passed in 1,833 s. Most of the guard
+check's time goes into compiling the bench. The largest C++ file that
+Verilator writes for it is 17.9 MB,
+against the base's 10.0 MB, and one compiler process took 16 minutes on it
+where the base's took 90 s. The compile does not split across threads, so
+we expect the check to take 25 to 33 minutes at 12 threads. The last whole
+CI took 35 minutes at 12 threads, so with this check it should take 60 to
+70 minutes. That is far over the 20 minutes that CI aims at, and inside the
+180 minutes that a CI job may take.
+
+Not run: ``scripts/ci.sh`` as a whole with the new check, and any check at
+12 threads. The only fault tried was the syntax error above.

@@ -31,6 +31,7 @@ signoff_partial() {
 run_check frozen_count tests/frozen_count.sh
 run_check spef_net_caps tests/spef_net_caps.sh
 run_check function signoff_partial signoff/xcvr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+run_check guard_function signoff_partial signoff/xcvr_guard.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_guard_function
 run_check place make place NUM_CORES="$cores"
 run_check placed_design make check-placed NUM_CORES="$cores"
 run_check floorplan make check-floorplan NUM_CORES="$cores"

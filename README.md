@@ -245,7 +245,7 @@ with the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run` of lock, design, bench, coverage and mutants, the flow through placement, and the placement, floorplan and early constraint checks |
+| `make ci` | the test command: `signoff run` of lock, design, bench, coverage and mutants for the base and for the guard revision, then the base's flow through placement and its placement, floorplan and early constraint checks |
 | `make place` | synthesis, floorplan, grid, scan and placement into `build/xcvr/3_place.odb` |
 | `make place-timing` | setup timing of the placed design after a repair, by unit |
 | `make cts`, `make grt`, `make route`, `make final` | the later stages, each from the saved database of the one before; routing includes a repair on the extracted wires |
