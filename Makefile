@@ -41,7 +41,8 @@ GRT_INPUTS := $(BUILD)/4_cts.odb $(SETTINGS) flow/pre_global_route.tcl flow/post
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETTINGS) flow/pre_detail_route.tcl flow/post_detail_route.tcl \
   flow/corner_spef.tcl flow/extract.tcl \
   flow/bank_leads.tcl flow/bank_chain.tcl flow/clock_arrival.tcl
-FINAL_INPUTS := $(BUILD)/5_route.odb $(SETTINGS) flow/final_report.tcl flow/corner_spef.tcl flow/layout_image.tcl
+FINAL_INPUTS := $(BUILD)/5_route.odb $(SETTINGS) flow/final_report.tcl flow/corner_spef.tcl flow/layout_image.tcl \
+  flow/antennas.tcl eco/antenna_diodes.tcl flow/fastroute.tcl
 
 # stamps
 # The tool versions count as inputs too.
@@ -107,10 +108,13 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(BUILD)/
 
-# final database, reports and GDS
+# final database: antenna diodes, reports and GDS
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	mkdir -p $(RESULTS)
-	cp $(BUILD)/5_route.odb $(BUILD)/5_route.sdc $(RESULTS)/
+	cp $(BUILD)/5_route.sdc $(RESULTS)/
+	ANTENNA_INPUT_DB=$(BUILD)/5_route.odb ANTENNA_RESULT_DB=$(RESULTS)/5_route.odb ANTENNA_WORK_DIR=$(BUILD)/antennas \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/antennas.tcl > $(BUILD)/antennas.log 2>&1 \
+	  || { tail -20 $(BUILD)/antennas.log; exit 1; }
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v

@@ -1,18 +1,22 @@
-# Antenna diodes in place of fill, sourced by eco/guard.tcl and eco/guard_timing.tcl
-# after detailed routing
+# Antenna diodes in place of fill, sourced by eco/guard.tcl, eco/guard_timing.tcl
+# and flow/antennas.tcl after detailed routing
 # The router can leave a long net over the antenna ratio at a gate. Such a
 # gate gets a diode from the kit in the nearest run of fill cells in its
 # row wide enough for it, and the net is routed again, three rounds at most.
 
+# Cells and messages take the prefix of the stage that sources this file.
+if {![info exists eco_prefix]} {
+  set eco_prefix guard
+}
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set fill_masters [lmap name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {[ord::get_db] findMaster $name}]
 # Names go on from the diodes and fill cells that an earlier stage placed.
 set diodes 0
 set fills 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^guard_antenna_([0-9]+)$} [$inst getName] -> index] && $index > $diodes} {
+  if {[regexp "^${eco_prefix}_antenna_(\[0-9\]+)\$" [$inst getName] -> index] && $index > $diodes} {
     set diodes $index
-  } elseif {[regexp {^guard_fill_([0-9]+)$} [$inst getName] -> index] && $index > $fills} {
+  } elseif {[regexp "^${eco_prefix}_fill_(\[0-9\]+)\$" [$inst getName] -> index] && $index > $fills} {
     set fills $index
   }
 }
@@ -20,7 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 proc fill_gap {x y orient width} {
   foreach master $::fill_masters {
     while {[$master getWidth] <= $width} {
-      set fill [odb::dbInst_create [ord::get_db_block] $master "guard_fill_[incr ::fills]"]
+      set fill [odb::dbInst_create [ord::get_db_block] $master "${::eco_prefix}_fill_[incr ::fills]"]
       $fill setOrient $orient
       $fill setLocation $x $y
       $fill setPlacementStatus PLACED
@@ -80,7 +84,7 @@ proc diode_beside {iterm net} {
   lassign [$gate getLocation] x y
   set runs [fill_runs $x $y]
   if {![llength $runs]} {
-    error "guard: no run of fill within 40 um of [$gate getName] for an antenna diode"
+    error "$::eco_prefix: no run of fill within 40 um of [$gate getName] for an antenna diode"
   }
   lassign [lindex $runs 0] distance rx ry taken
   set orient [[lindex $taken 0] getOrient]
@@ -89,13 +93,13 @@ proc diode_beside {iterm net} {
     incr width [[$inst getMaster] getWidth]
     odb::dbInst_destroy $inst
   }
-  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master "guard_antenna_[incr ::diodes]"]
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master "${::eco_prefix}_antenna_[incr ::diodes]"]
   $diode setOrient $orient
   $diode setLocation $rx $ry
   $diode setPlacementStatus PLACED
   fill_gap [expr {$rx + [$::diode_master getWidth]}] $ry $orient [expr {$width - [$::diode_master getWidth]}]
   [$diode findITerm A] connect $net
-  puts [format "guard: %s for %s, %.1f um from %s" [$diode getName] [$net getName] \
+  puts [format "%s: %s for %s, %.1f um from %s" $::eco_prefix [$diode getName] [$net getName] \
     [expr {$distance / 1000.0}] [$gate getName]]
 }
 
@@ -105,7 +109,7 @@ for {set round 1} {1} {incr round} {
     break
   }
   if {$round > 3} {
-    error "guard: nets still break the antenna rule after three rounds of diodes, see $report"
+    error "$eco_prefix: nets still break the antenna rule after three rounds of diodes, see $report"
   }
   global_route -start_incremental
   set handle [open $report]
@@ -129,6 +133,6 @@ for {set round 1} {1} {incr round} {
   detailed_route -output_drc $work_dir/route_drc.rpt -output_maze $work_dir/maze.log -verbose 1
   step "antenna round $round"
   if {[file size $work_dir/route_drc.rpt] > 0} {
-    error "guard: detailed routing left violations, see $work_dir/route_drc.rpt"
+    error "$eco_prefix: detailed routing left violations, see $work_dir/route_drc.rpt"
   }
 }
