@@ -539,3 +539,29 @@ rebuilt the guard the same way on commit fc96fe8, on L6's rebuilt base,
 and its whole sign-off run says ``SIGNOFF PASS xcvr_guard: 32 passed`` with
 E10's setup and hold (+0.138 ns, +0.026 ns) and frozen figures; its
 hand-off's manifest and check are ``runs/handoff_guard.txt``.
+
+E11: the guard on W12's base, commit b03d87f
+--------------------------------------------
+
+E11 is ``make guard NUM_CORES=6 GUARD_RESIZES=none`` (the default) on W12's
+final database, the first base since E10 with another netlist: its RTL
+answers accesses with no receive strobe, and placement holds the units in
+regions. The ECO ran as it stands, with no change to its scripts but the
+diode names of ``eco/antenna_diodes.tcl``, which the base's final stage
+now shares.
+
+* 200 spares bound and 332 nets touched, 84 of them long nets routed from
+  Metal4 (198 s). Detailed routing of the touched nets took until 840 s.
+* One antenna round: ``guard_antenna_1`` on net30957, 9.1 um from
+  ``spare_register_file_nor2_1_3``, and ``guard_antenna_2`` on net30829,
+  2.9 um from ``_139205_``. The base's own diodes on net30940 stay.
+* ``eco/guard_timing.tcl`` sized nothing; the kit's antenna check then read
+  0 nets.
+* The flow's final report: setup +0.21 ns, hold +0.04 ns, TNS 0.
+* ``make guard-count``: ``cells added 5, removed 2, moved 0, resized 0``,
+  202 spares rewired in place, 31 tie cells freed, 40 other cells rewired,
+  ``ECO COUNT PASS: 7 cells added, removed, moved or resized, at most 250``
+  (E10: 10).
+
+The ECO took 25 minutes for ``eco/guard.tcl`` and 31 minutes with the final
+report and GDS, beside W12's sign-off at 8 threads.

@@ -532,3 +532,33 @@ After release 1.2: units held in regions
      - +0.16 (flow, after round 1)
      - +0.04 (flow)
      - ``route.rst``, W8
+   * - W9
+     - bd5b966, from an empty build folder
+     - stopped in repair round 1: inverter at ``fe_nco_step[19]``'s pin
+     - +0.10 at global route
+     - not judged
+     - ``route.rst``, W9 to W12
+   * - W10
+     - 888fac3, from an empty build folder
+     - stopped at the clock tree's repair: decoder spread
+     - -16.7 at the clock tree
+     - not judged
+     - ``route.rst``, W9 to W12
+   * - W11
+     - 0ca5863, from an empty build folder
+     - stopped after placement: pin flop not rebuilt
+     - not judged
+     - not judged
+     - ``route.rst``, W9 to W12
+   * - W12
+     - cd81006 from an empty build folder, final stage on b03d87f
+     - SIGNOFF PASS xcvr: 30 passed; project checks and hand-off pass
+     - +0.207 (sign-off, slow)
+     - +0.038 (slow), +0.047 (fast)
+     - ``route.rst``, W9 to W12
+   * - E11
+     - b03d87f, ``make guard NUM_CORES=6`` on W12
+     - GDS; ``make guard-count`` 7 cells; sign-off with no verdict
+     - +0.21 (flow)
+     - +0.04 (flow)
+     - ``eco.rst``, E11

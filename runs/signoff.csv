@@ -1,19 +1,19 @@
 name,figure,value
 xcvr,bench_cycles_per_symbol,96
-xcvr,cell_area_um2,1.57475e+06
+xcvr,cell_area_um2,1.64631e+06
 xcvr,core_area_um2,3.47725e+06
 xcvr,die_area_um2,3.56252e+06
-xcvr,excepted_endpoints,340
+xcvr,excepted_endpoints,342
 xcvr,exceptions,13
-xcvr,hold_slack_ns,0.024172
+xcvr,hold_slack_ns,0.03789
 xcvr,line_rate_mbps,5.72974
 xcvr,max_delays_ns,7.272
 xcvr,period_ns,7.272
-xcvr,power_mw,147.914
-xcvr,setup_slack_ns,0.224817
-xcvr,synth_cells,104556
-xcvr,timed_endpoints,45043
-xcvr,wire_length_um,4.60049e+06
+xcvr,power_mw,158.892
+xcvr,setup_slack_ns,0.206708
+xcvr,synth_cells,108149
+xcvr,timed_endpoints,46704
+xcvr,wire_length_um,4.80136e+06
 xcvr_guard,bench_cycles_per_symbol,96
 xcvr_guard,cell_area_um2,1.57477e+06
 xcvr_guard,core_area_um2,3.47725e+06

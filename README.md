@@ -57,26 +57,44 @@ tie cells freed, no base cell sized or moved, setup +0.138 ns and hold
 Release 1.0's pictures of W5 and E9 are `runs/xcvr_route.png`,
 `runs/xcvr_place_units.png` and `runs/xcvr_guard_eco.png`.
 
-## After release 1.2: unit containment
+## After release 1.2
 
-Release 1.2 above stands on commit bd345b8. After it, commit 0b3d21a holds
-each channel's units in a region while the global placer runs
-(`flow/unit_regions.tcl`; `runs/placement.rst`, P11; design review K15 to
-K17): every unit's containment figure reads 0 (L8: 37, 11, 10 and 2), and
-the `unit_containment` row has left `signoff/pending`. Placement setup
-after the repaired copy is +0.035 ns (L8 +0.324 ns). W7, the whole run on
-0b3d21a from an empty build folder, stopped after detailed routing with
-RSZ-0074 in the resizer; commit 359e03d runs the repair through `guarded`
-(K18). W8 resumed W7's build folder at the route stage and reached GDS
-with the flow's figures +0.16 ns setup, +0.04 ns hold, no slew or
-capacitance miss and all 11 bank leads in their window
-(`runs/route.rst`, W7 and W8). W8 has no sign-off verdict: its sign-off
-was stopped as it started. Open: a whole `make signoff --record` from an
-empty build folder on the current commit, and the guard revision's ECO,
-sign-off and hand-off on that new base; until then the released databases
-are L8's and L9's, where containment is open.
+Release 1.2 above stands on commit bd345b8 and ships L8's and L9's
+databases. The design after it differs in three ways, and its two
+revisions have been built and signed off again, but no release run has
+been made on them, so they are not a release.
 
-![Routed design, run W8 (no sign-off verdict)](runs/xcvr_route_w8.png)
+- Placement holds each channel's units in a region while the global placer
+  runs (commit 0b3d21a, `flow/unit_regions.tcl`; `runs/placement.rst`,
+  P11; design review K15 to K17). Every unit's containment figure reads 0
+  (L8: 37, 11, 10 and 2). The route stage runs its repair through
+  `guarded` against RSZ-0074 (commit 359e03d, K18).
+- The RTL answers every access with no receive strobe and keeps
+  `fe_nco_step` at `TR_NOMINAL` through a core reset (commit bd5b966;
+  design review, Accesses with no receive strobe). A write to
+  `FFE_COEF[0]`, or to the last word of an echo lane or feedback bank in
+  the hold, used to wait for the next receive frame. The mend adds about
+  42,000 um2 of cells, so the starting utilization reads 55.0% against
+  52 +- 2 (`signoff/pending`). `flow/scan.tcl` drives the pin of an output
+  flop that resets to 1 from its inverted output (A1), which the floorplan
+  check now tests for every output.
+- The final stage adds antenna diodes where the route stage's repair left
+  a gate over the ratio (commit b03d87f, `flow/antennas.tcl`).
+
+| revision | run | sign-off | project checks |
+|---|---|---|---|
+| base | W12: `make final NUM_CORES=12` from an empty build folder on commit cd81006, then the final stage again on b03d87f (antenna diodes), then `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` | `SIGNOFF PASS xcvr: 30 passed` (62 minutes at 8 threads): setup +0.207 ns slow, +2.205 typical, +2.641 fast, shift +4.952; hold +0.038 ns slow, +0.078 typical, +0.047 fast; DRC 0, LVS 10 of 10, electrical 19 of 19, IR drop 1.06 mV at 158.9 mW; `runs/signoff.csv` | scan shift (9 chains, 5,012 cycles), four-state, `make check-floorplan` (0 failures, the utilization open), `make place-units`, the clock report on sign-off's parasitics (all 11 leads inside, 0.922 to 0.992 ns slow, at least 0.464 ns fast; stage 5 +2.678 ns) and the hand-off (`CHECK HANDOFF PASS`, `runs/handoff_base_w12.txt`) pass |
+| impulse-noise guard | E11: `make guard NUM_CORES=6` on W12's final database, commit b03d87f | `signoff run signoff/xcvr_guard.toml -j 7 --record` started beside the base's sign-off and had passed 22 checks, LVS among them, with DRC, rtl and mutants still running when the session's time ran out: no verdict | `make guard-count` passes (7 cells added, removed, moved or resized; 202 spares rewired, 31 tie cells freed); flow setup +0.21 ns, hold +0.04 ns. Scan shift, four-state, the clock report, the frozen count and the hand-off were not run |
+
+The runs are recorded in `runs/route.rst` (W9 to W12), `runs/eco.rst`
+(E11) and `runs/runs.rst`. W9 to W11 were stopped: W9 for the inverter at
+`fe_nco_step[19]`'s pin, W10 because a netlist one inverter smaller sent
+global placement another way and spread the decoder (-16.7 ns at the
+clock tree), W11 because the flop's rebuild missed the pin's buffer.
+
+![Routed design, run W12](runs/xcvr_route_w12.png)
+
+![Placed design by unit, run W12 (`make place-units`)](runs/xcvr_place_units_w12.png)
 
 ## Targets
 
@@ -186,11 +204,20 @@ What the guard runs E7 to E9 changed (`runs/eco.rst`):
 - `make guard-image` draws the nets that the ECO touched.
 
 Open, each with its figure in `signoff/pending` or in the run records:
-- Unit containment in the released databases: named cells of lanes 0, 1,
-  2 and 4 (37, 11, 10 and 2 in W4, W5, W6 and L8, the base of releases 1.1
-  and 1.2) sit across a back-to-back bank pair from their own channel.
-  Closed at placement since commit 0b3d21a (P11, W7, W8: 0 in every unit);
-  not yet signed off in a whole run (After release 1.2, above).
+- The revisions after release 1.2 (After release 1.2, above) are not a
+  release: the guard revision E11 has no sign-off verdict, and neither
+  revision has had a release run.
+  Unit containment stays open in the released databases L8 and L9 (37,
+  11, 10 and 2 named cells across a bank pair); W12 reads 0 in every unit.
+- Starting utilization 55.0% against 52 +- 2 since the mend of accesses
+  with no receive strobe (`signoff/pending`, W12).
+- The testbench has no run yet for accesses with the strobes stopped or
+  before the first strobe after a core reset, nor for `fe_nco_step`
+  through a core reset. The mend rests on the design review's unit-level
+  simulations (Accesses with no receive strobe) and on the bench's
+  existing runs, which pass on it, and sign-off's mutants check passes on
+  it with survivor 101 (`write_pointer == LAST_WORD` stuck at 1 in a lane's
+  `hold_free`) among those the bars allow.
 - The rtl check passes in both revisions with 41 compare points, all
   carry-save registers that synthesis merged, resting on random runs.
   Sign-off's rtl check pairs merged registers within a fixed wall-clock
