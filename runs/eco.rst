@@ -565,3 +565,10 @@ now shares.
 
 The ECO took 25 minutes for ``eco/guard.tcl`` and 31 minutes with the final
 report and GDS, beside W12's sign-off at 8 threads.
+
+E11's sign-off, ``signoff run signoff/xcvr_guard.toml -j 7 --record``
+from 03:17, had passed 26 checks after 56 minutes, rtl (3,323 s), equiv,
+LVS, antenna, frozen and the timing checks among them, and failed none,
+when it was stopped with gatesim, mutants and DRC still running. E11 has
+no sign-off verdict, and its project checks after sign-off (frozen count,
+clock report, scan shift, four-state, hand-off) were not run.

@@ -558,7 +558,7 @@ After release 1.2: units held in regions
      - ``route.rst``, W9 to W12
    * - E11
      - b03d87f, ``make guard NUM_CORES=6`` on W12
-     - GDS; ``make guard-count`` 7 cells; sign-off with no verdict
+     - GDS; ``make guard-count`` 7 cells; sign-off stopped after 26 checks passed, no verdict
      - +0.21 (flow)
      - +0.04 (flow)
      - ``eco.rst``, E11

@@ -84,7 +84,7 @@ been made on them, so they are not a release.
 | revision | run | sign-off | project checks |
 |---|---|---|---|
 | base | W12: `make final NUM_CORES=12` from an empty build folder on commit cd81006, then the final stage again on b03d87f (antenna diodes), then `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` | `SIGNOFF PASS xcvr: 30 passed` (62 minutes at 8 threads): setup +0.207 ns slow, +2.205 typical, +2.641 fast, shift +4.952; hold +0.038 ns slow, +0.078 typical, +0.047 fast; DRC 0, LVS 10 of 10, electrical 19 of 19, IR drop 1.06 mV at 158.9 mW; `runs/signoff.csv` | scan shift (9 chains, 5,012 cycles), four-state, `make check-floorplan` (0 failures, the utilization open), `make place-units`, the clock report on sign-off's parasitics (all 11 leads inside, 0.922 to 0.992 ns slow, at least 0.464 ns fast; stage 5 +2.678 ns) and the hand-off (`CHECK HANDOFF PASS`, `runs/handoff_base_w12.txt`) pass |
-| impulse-noise guard | E11: `make guard NUM_CORES=6` on W12's final database, commit b03d87f | `signoff run signoff/xcvr_guard.toml -j 7 --record` started beside the base's sign-off and had passed 22 checks, LVS among them, with DRC, rtl and mutants still running when the session's time ran out: no verdict | `make guard-count` passes (7 cells added, removed, moved or resized; 202 spares rewired, 31 tie cells freed); flow setup +0.21 ns, hold +0.04 ns. Scan shift, four-state, the clock report, the frozen count and the hand-off were not run |
+| impulse-noise guard | E11: `make guard NUM_CORES=6` on W12's final database, commit b03d87f | `signoff run signoff/xcvr_guard.toml -j 7 --record`, started beside the base's sign-off, had passed 26 checks after 56 minutes (timing, frozen, antenna, electrical, LVS, rtl and equiv among them) and failed none, with gatesim, mutants and DRC still running when it was stopped: no verdict | `make guard-count` passes (7 cells added, removed, moved or resized; 202 spares rewired, 31 tie cells freed); flow setup +0.21 ns, hold +0.04 ns. Scan shift, four-state, the clock report, the frozen count and the hand-off were not run |
 
 The runs are recorded in `runs/route.rst` (W9 to W12), `runs/eco.rst`
 (E11) and `runs/runs.rst`. W9 to W11 were stopped: W9 for the inverter at
