@@ -72,7 +72,7 @@
     "seconds": 16,
     "plusargs": [
       "+test=workload",
-      "+test=resets,handshake",
+      "+test=resets,handshake,nco_reset",
       "+test=latency",
       "+test=loop",
       "+test=phase_sweep",
@@ -81,7 +81,7 @@
       "+test=retrain",
       "+test=gain_track",
       "+test=fifo_framer",
-      "+test=registers",
+      "+test=registers,hold_access",
       "+test=match"
     ]
   },

@@ -79,7 +79,7 @@
     "seconds": 16,
     "plusargs": [
       "+test=workload",
-      "+test=resets,handshake",
+      "+test=resets,handshake,nco_reset",
       "+test=latency",
       "+test=loop",
       "+test=phase_sweep",
@@ -88,7 +88,7 @@
       "+test=retrain",
       "+test=gain_track",
       "+test=fifo_framer",
-      "+test=registers",
+      "+test=registers,hold_access",
       "+test=match"
     ]
   },

@@ -497,6 +497,13 @@ module xcvr_tb;
   int nco_changes = 0;
   logic [19:0] nco_last = '0;
 
+  // Received samples that a test sets in place of the line's: a list, or a
+  // level whose sign alternates frame by frame. Every sample as the core
+  // took it is kept.
+  int chosen_samples[$];
+  int alternating_level = 0;
+  logic [15:0] rx_taken[RING];
+
   function automatic void receive_strobe();
     longint n = rx_frames;
     longint start = cycle;
@@ -518,9 +525,12 @@ module xcvr_tb;
     if (accepts == 1) core_frames++;
     if (accepts == 2) core_frames_unsure++;
     fe_rx_sample = line_sample(n);
+    if (alternating_level != 0) fe_rx_sample = 16'(n % 2 ? alternating_level : -alternating_level);
+    if (chosen_samples.size() > 0) fe_rx_sample = 16'(chosen_samples.pop_front());
 `ifdef GUARD
     if (forcing) fe_rx_sample = 16'(forced_next.size() > 0 ? forced_next.pop_front() : forced_base);
 `endif
+    rx_taken[n % RING] = fe_rx_sample;
     if (!checking) return;
 
     // fe_nco_step is TR_NOMINAL below phase 2
@@ -2593,6 +2603,832 @@ module xcvr_tb;
 `endif
 
   // ---------------------------------------------------------------------
+  // accesses with the strobes stopped
+
+  // A register access takes about 8 pclk cycles through the handshake, and a
+  // bank or FFE_COEF access up to one frame more, 35 pclk cycles at 96 clk
+  // cycles a frame. The bounds double the handshake's part.
+  localparam int REGISTER_WAIT = 16;
+  localparam int REMOTE_WAIT = REGISTER_WAIT + 35;
+
+  bit access_stuck = 1'b0;
+  int longest_wait[2] = '{0, 0};
+
+  function automatic bit remote_address(logic [15:0] address);
+    return (address >= FFE_COEF && address < FFE_COEF + 16'h0080) || address >= BANK_BASE;
+  endfunction
+
+  function automatic string bank_name(int bank);
+    if (bank < LANES) return $sformatf("echo lane %0d", bank);
+    if (bank < BANK_PRECODER) return $sformatf("decision-feedback bank %0d", bank - BANK_DFE);
+    if (bank < BANK_VITERBI) return $sformatf("precoder bank %0d", bank - BANK_PRECODER);
+    return "Viterbi bank";
+  endfunction
+
+  function automatic string address_name(logic [15:0] address);
+    int offset;
+    if (address >= BANK_BASE) begin
+      offset = int'(address - BANK_BASE);
+      return $sformatf("%s word %0d half %0d", bank_name(offset / 'h200), (offset % 'h200) / 8, (offset / 4) % 2);
+    end
+    if (address >= FFE_COEF && address < FFE_COEF + 16'h0080) return $sformatf("FFE_COEF[%0d]", (address - FFE_COEF) / 4);
+    case (address)
+      ID: return "ID";
+      CTRL: return "CTRL";
+      STATUS: return "STATUS";
+      STEP: return "STEP";
+      GUARD: return "GUARD";
+      TR_NOMINAL: return "TR_NOMINAL";
+      TR_GAIN: return "TR_GAIN";
+      ERROR_POWER: return "ERROR_POWER";
+      FRAMES: return "FRAMES";
+      default: return "an unlisted register";
+    endcase
+  endfunction
+
+  function automatic string access_kind(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  // One access within its bound. An access left without an answer stays
+  // pending in the core and holds off every later one, so the rest of the
+  // section is skipped until a core reset clears it.
+  task automatic quiet_access(input bit write, input logic [15:0] address, input logic [31:0] data, input string what,
+                              output logic [31:0] rdata, output bit served);
+    bit error;
+    bit abandoned;
+    int waited;
+    bit remote = remote_address(address);
+    int limit = remote ? REMOTE_WAIT : REGISTER_WAIT;
+    rdata = '0;
+    served = 1'b0;
+    if (access_stuck) return;
+    apb_wait_limit = limit;
+    pclk_tick();
+    apb_access(write, address, data, rdata, error, waited, abandoned);
+    apb_wait_limit = 6000;
+    if (abandoned) begin
+      fail($sformatf("%s: %s of %s (%04h) had no apb_ready within %0d pclk cycles",
+                     what, access_kind(write), address_name(address), address, limit));
+      access_stuck = 1'b1;
+      return;
+    end
+    if (error) fail($sformatf("%s: apb_slverr on a %s of %s (%04h)", what, access_kind(write), address_name(address), address));
+    if (waited > longest_wait[remote]) longest_wait[remote] = waited;
+    served = !error;
+  endtask
+
+  function automatic void expect_read(input logic [15:0] address, input logic [31:0] data, input logic [31:0] expected, input string what);
+    if (data !== expected) fail($sformatf("%s: %s (%04h) reads %08h, expected %08h", what, address_name(address), address, data, expected));
+  endfunction
+
+  // Each register is read, written and read back twice, the second write
+  // restoring what the first read gave, so the core resumes as it stopped.
+  localparam logic [15:0] REGISTER_LIST[13] = '{ID, CTRL, STATUS, STEP, GUARD, TR_NOMINAL, TR_GAIN, ERROR_POWER, FRAMES,
+                                                 16'h0024, 16'h00FC, 16'h0180, 16'h0FFC};
+
+  // data of the first or second write and what the register then reads
+  function automatic void register_write(input logic [15:0] address, input bit second, input logic [31:0] first,
+                                         output logic [31:0] data, output logic [31:0] expected);
+    logic [31:0] changes = '0;
+    logic [31:0] junk = '0;
+    case (address)
+      ID: begin
+        data = ~first;
+        expected = ID_VALUE;
+      end
+      CTRL: begin
+        data = first & 32'h0000_0013;
+        expected = first;
+      end
+      // read only, and constant while no frame runs; a 0 clears no STATUS bit
+      STATUS, ERROR_POWER, FRAMES: begin
+        data = address == STATUS ? 32'h0 : ~first;
+        expected = first;
+      end
+      GUARD: begin
+        data = second ? 32'h0 : 32'hFFFF_FFEA;
+`ifdef GUARD
+        expected = second ? 32'h0 : 32'h0000_002A;
+`else
+        expected = 32'h0;
+`endif
+      end
+      STEP, TR_NOMINAL, TR_GAIN: begin
+        changes = address == STEP ? 32'h0005_A5A5 : address == TR_NOMINAL ? 32'h0005_5555 : 32'h0000_0A15;
+        junk = address == TR_GAIN ? 32'hFFFF_E0E0 : 32'hFFF0_0000;
+        data = second ? first : (first ^ changes) | junk;
+        expected = second ? first : first ^ changes;
+      end
+      default: begin
+        data = second ? 32'h0 : 32'hFFFF_FFFF;
+        expected = 32'h0;
+      end
+    endcase
+  endfunction
+
+  task automatic quiet_registers(input string what);
+    logic [31:0] first;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] rdata;
+    bit served;
+    foreach (REGISTER_LIST[r]) begin
+      for (int op = 0; op < 5; op++) begin
+        logic [15:0] address = REGISTER_LIST[r];
+        bit write = op % 2 == 1;
+        data = 32'(random.next());
+        if (op > 0) register_write(address, op > 2, first, data, expected);
+        quiet_access(write, address, data, what, rdata, served);
+        if (access_stuck) return;
+        if (!served || write) continue;
+        if (op > 0) begin
+          expect_read(address, rdata, expected, what);
+          continue;
+        end
+        first = rdata;
+        if (address == ID) expect_read(address, rdata, ID_VALUE, what);
+        if (address == GUARD || address >= 16'h0024) expect_read(address, rdata, 32'h0, what);
+        if (address == CTRL && rdata[1:0] != 2'(phase_now)) fail($sformatf("%s: CTRL reads %08h, expected PHASE %0d", what, rdata, phase_now));
+      end
+    end
+  endtask
+
+  function automatic logic [20:0] equalizer_pattern(int j);
+    return 21'(j * 40503 + 7919) ^ 21'h15_5A5A;
+  endfunction
+
+  // FFE_COEF program: read every tap, write [31] down to [0] with junk above
+  // bit 20, and read them back sign-extended; then, if asked, write back what
+  // was read and read that back. The check after the strobes reads the
+  // written taps alone.
+  localparam int EQUALIZER_WRITE = 0;
+  localparam int EQUALIZER_RESTORE = 1;
+  localparam int EQUALIZER_CHECK = 2;
+
+  task automatic quiet_equalizer(input string what, input int mode);
+    logic [31:0] taps[32];
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] rdata;
+    bit served;
+    int first = mode == EQUALIZER_CHECK ? 2 : 0;
+    int last = mode == EQUALIZER_RESTORE ? 4 : 2;
+    for (int i = 32 * first; i < 32 * (last + 1); i++) begin
+      int part = i / 32;
+      int j = part % 2 == 1 ? 31 - i % 32 : i % 32;
+      logic [15:0] address = FFE_COEF + 16'(4 * j);
+      data = part == 1 ? {11'(random.next()), equalizer_pattern(j)} : part == 3 ? taps[j] : 32'(random.next());
+      expected = part == 2 ? 32'(signed'(equalizer_pattern(j))) : taps[j];
+      quiet_access(part % 2 == 1, address, data, what, rdata, served);
+      if (access_stuck) return;
+      if (!served || part % 2 == 1) continue;
+      if (part == 0) taps[j] = rdata;
+      else expect_read(address, rdata, expected, what);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // bank halves watched from hold to hold
+
+  // what each pass does to a half
+  localparam int HOLDS = 0;
+  localparam int COEFFICIENT_HOLDS = 1;
+  localparam int ADAPTS = 2;
+  localparam int ADAPTS_LAST = 3;
+  localparam int SURVIVES = 4;
+
+  localparam int WATCH_LIMIT = 128;
+  localparam int ECHO = 0;
+  localparam int FEEDBACK = 1;
+
+  typedef struct {
+    int bank;
+    int word;
+    int half;
+    int role;
+    bit to_write;
+    bit reference;
+    bit written;
+    bit written_before;
+    bit posted;
+    bit late;
+    logic [31:0] posted_value;
+    int holds;
+    logic [31:0] now;
+    logic [31:0] previous;
+    logic [31:0] earlier;
+  } watch_t;
+
+  watch_t watched[WATCH_LIMIT];
+  int watch_count = 0;
+  bit pattern_writes = 1'b0;
+
+  // scaled error of the last pass and of the one before it, echo and feedback
+  int error_pass[2];
+  int error_previous[2];
+  bit error_known[2];
+  bit error_previous_known[2];
+
+  function automatic int last_word(int bank);
+    if (bank < LANES) return 90 / 2 - 1;
+    if (bank < BANK_VITERBI) return 64 / 2 - 1;
+    return 63;
+  endfunction
+
+  function automatic int history_width(int bank);
+    if (bank < LANES) return 11;
+    if (bank < BANK_PRECODER) return 5;
+    if (bank < BANK_VITERBI) return 14;
+    return 0;
+  endfunction
+
+  function automatic int coefficient_of(int bank, logic [31:0] value);
+    return $signed(value) >>> history_width(bank);
+  endfunction
+
+  function automatic int history_of(int bank, logic [31:0] value);
+    int shift = 32 - history_width(bank);
+    return $signed(value << shift) >>> shift;
+  endfunction
+
+  // an echo tap moves by round(es * t, 9), a feedback tap by es * dh * 2
+  function automatic longint tap_move(int bank, int es, int history);
+    if (bank < LANES) return round_shift(longint'(es) * longint'(history), 9);
+    return longint'(es) * longint'(history) * 2;
+  endfunction
+
+  function automatic int saturate_coefficient(int bank, longint value);
+    longint limit = longint'(1) << (31 - history_width(bank));
+    if (value >= limit) return int'(limit - 1);
+    if (value < -limit) return int'(-limit);
+    return int'(value);
+  endfunction
+
+  function automatic void watch(int bank, int word, int half, int role, bit to_write, bit reference = 1'b0);
+    watched[watch_count].bank = bank;
+    watched[watch_count].word = word;
+    watched[watch_count].half = half;
+    watched[watch_count].role = role;
+    watched[watch_count].to_write = to_write;
+    watched[watch_count].reference = reference;
+    watched[watch_count].written = 1'b0;
+    watched[watch_count].written_before = 1'b0;
+    watched[watch_count].posted = 1'b0;
+    watched[watch_count].late = 1'b0;
+    watched[watch_count].holds = 0;
+    watch_count++;
+  endfunction
+
+  function automatic void watch_word(int bank, int word, int role, bit to_write);
+    watch(bank, word, 0, role, to_write);
+    watch(bank, word, 1, role, to_write);
+  endfunction
+
+  // Words 0 and 1, the last word in use and the one after it. Every word of
+  // the Viterbi bank is in use, so word 31 stands in for the last.
+  function automatic void watch_bank(int bank, int role, int last_role, int past_role);
+    watch_word(bank, 0, role, 1'b1);
+    watch_word(bank, 1, role, 1'b1);
+    watch_word(bank, last_word(bank), last_role, 1'b1);
+    watch_word(bank, last_word(bank) < 63 ? last_word(bank) + 1 : 31, past_role, 1'b1);
+  endfunction
+
+  // The last word of a running engine, with one half left unwritten where
+  // only_half is 0 or 1, the tap before it, and words 0, 1 and past use.
+  function automatic void watch_running(int bank, int only_half);
+    watch(bank, last_word(bank), 0, ADAPTS_LAST, only_half != 1);
+    watch(bank, last_word(bank), 1, ADAPTS_LAST, only_half != 0);
+    watch(bank, last_word(bank) - 1, 1, ADAPTS, 1'b0);
+    watch_word(bank, 0, ADAPTS, 1'b1);
+    watch_word(bank, 1, ADAPTS, 1'b1);
+    watch_word(bank, last_word(bank) + 1, HOLDS, 1'b1);
+  endfunction
+
+  function automatic int find_watched(int bank, int word, int half);
+    for (int k = 0; k < watch_count; k++)
+      if (watched[k].bank == bank && watched[k].word == word && watched[k].half == half) return k;
+    return -1;
+  endfunction
+
+  function automatic string half_name(int k);
+    return $sformatf("%s word %0d half %0d", bank_name(watched[k].bank), watched[k].word, watched[k].half);
+  endfunction
+
+  task automatic read_watched(input string what);
+    logic [31:0] data;
+    bit served;
+    for (int k = 0; k < watch_count; k++) begin
+      quiet_access(1'b0, bank_address(watched[k].bank, watched[k].word, watched[k].half), 32'(random.next()), what, data, served);
+      if (!served) return;
+      watched[k].earlier = watched[k].previous;
+      watched[k].previous = watched[k].now;
+      watched[k].now = data;
+      watched[k].written_before = watched[k].written;
+      watched[k].written = 1'b0;
+      watched[k].holds++;
+    end
+  endtask
+
+  // the data of a write: a new coefficient beside the inverse of the history
+  function automatic logic [31:0] watch_data(int k);
+    int bank = watched[k].bank;
+    logic [31:0] mask = written_bits(bank);
+    int coefficient;
+    if (pattern_writes || bank == BANK_VITERBI) return pattern(bank, watched[k].word, watched[k].half) ^ {8'(k), 24'(random.next())};
+    coefficient = saturate_coefficient(bank, longint'(coefficient_of(bank, watched[k].now)) + (k % 2 ? -1 : 1) * (1500 + 97 * k));
+    return (32'(coefficient) << history_width(bank)) | (~watched[k].now & ~mask);
+  endfunction
+
+  // The halves to write are written first, and then every watched half is
+  // read back, the halves beside the written ones too. A write changes the
+  // coefficient field alone.
+  task automatic write_watched(input string what);
+    logic [31:0] expected[WATCH_LIMIT];
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit served;
+    for (int i = 0; i < 2 * watch_count; i++) begin
+      int k = i % watch_count;
+      bit write = i < watch_count;
+      if (write) begin
+        expected[k] = watched[k].now;
+        if (!watched[k].to_write) continue;
+        data = watch_data(k);
+        expected[k] = (data & written_bits(watched[k].bank)) | (watched[k].now & ~written_bits(watched[k].bank));
+      end else begin
+        data = 32'(random.next());
+      end
+      quiet_access(write, bank_address(watched[k].bank, watched[k].word, watched[k].half), data, what, rdata, served);
+      if (access_stuck) return;
+      if (write) begin
+        watched[k].written = 1'b1;
+        continue;
+      end
+      if (served && rdata !== expected[k])
+        fail($sformatf("%s: %s reads %08h after the writes, expected %08h (%s)", what, half_name(k), rdata, expected[k],
+                       watched[k].written ? string'("the written coefficient beside the history as it was") : string'("as it was")));
+      watched[k].now = rdata;
+    end
+  endtask
+
+  // The scaled error of the pass between the last two holds, from the
+  // reference taps: in training every echo sample is +-512 and every
+  // decision +-8, so an echo tap moves by es and a feedback tap by 16 es.
+  function automatic void measure_errors(input string what);
+    for (int kind = ECHO; kind <= FEEDBACK; kind++) begin
+      error_previous[kind] = error_pass[kind];
+      error_previous_known[kind] = error_known[kind];
+      error_known[kind] = 1'b0;
+      for (int k = 0; k < watch_count; k++) begin
+        int bank = watched[k].bank;
+        int history = history_of(bank, watched[k].previous);
+        int move = coefficient_of(bank, watched[k].now) - coefficient_of(bank, watched[k].previous);
+        int es;
+        if (!watched[k].reference || (bank < LANES) != (kind == ECHO) || watched[k].holds < 2) continue;
+        if (kind == ECHO && history != 512 && history != -512) begin
+          fail($sformatf("%s: reference %s holds the sample %0d, expected +-512", what, half_name(k), history));
+          continue;
+        end
+        if (kind == FEEDBACK && (history == 0 || move % (2 * history) != 0)) begin
+          fail($sformatf("%s: reference %s moved by %0d beside the decision %0d, which is no scaled error", what, half_name(k), move, history));
+          continue;
+        end
+        es = kind == ECHO ? (history > 0 ? move : -move) : move / (2 * history);
+        if (error_known[kind] && es != error_pass[kind])
+          fail($sformatf("%s: the reference taps give scaled errors %0d and %0d for one pass", what, error_pass[kind], es));
+        error_pass[kind] = es;
+        error_known[kind] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Every watched half against the hold before. A pass updates every word
+  // but the last, which waits in the hold and is updated with the same
+  // error after the next strobe, so it lags a frame. A write to the last
+  // word in the hold lands with that word's write-back, in place of its
+  // update, and the next update applies on top of it. The history field
+  // shifts one tap a pass; the last word's half 0 takes that of the tap
+  // before it as it stood two holds back.
+  function automatic void check_watched(input string what);
+    int rewritten[$];
+    for (int k = 0; k < watch_count; k++) begin
+      int bank = watched[k].bank;
+      int kind = bank < LANES ? ECHO : FEEDBACK;
+      logic [31:0] now = watched[k].now;
+      logic [31:0] previous = watched[k].previous;
+      int coefficient = coefficient_of(bank, now);
+      int partner = -1;
+      int expected = 0;
+      bit known = 1'b1;
+      if (watched[k].holds < 2) continue;
+      case (watched[k].role)
+        HOLDS: begin
+          if (now !== previous) fail($sformatf("%s: %s changed from %08h to %08h, expected it to stand", what, half_name(k), previous, now));
+          known = 1'b0;
+        end
+        COEFFICIENT_HOLDS: expected = coefficient_of(bank, previous);
+        ADAPTS: begin
+          known = error_known[kind];
+          expected = saturate_coefficient(bank, coefficient_of(bank, previous) + tap_move(bank, error_pass[kind], history_of(bank, previous)));
+        end
+        ADAPTS_LAST: begin
+          known = watched[k].written_before || error_previous_known[kind];
+          if (watched[k].written_before) expected = coefficient_of(bank, previous);
+          else expected = saturate_coefficient(bank, coefficient_of(bank, previous) + tap_move(bank, error_previous[kind], history_of(bank, previous)));
+        end
+        default: begin
+          if (now !== previous && !(watched[k].word inside {rewritten})) rewritten.push_back(watched[k].word);
+          known = 1'b0;
+        end
+      endcase
+      if (watched[k].posted) begin
+        known = 1'b1;
+        expected = coefficient_of(bank, watched[k].posted_value);
+      end
+      if (known && coefficient != expected)
+        fail($sformatf("%s: %s holds the coefficient %0d, expected %0d (%s)", what, half_name(k), coefficient, expected,
+                       watched[k].posted ? string'("as written while the strobe came") :
+                       watched[k].written_before ? string'("as written in the hold") : string'("the last update applied")));
+      watched[k].posted = 1'b0;
+      watched[k].written = watched[k].late;
+      watched[k].late = 1'b0;
+
+      // history shifts
+      if (watched[k].role != ADAPTS && watched[k].role != ADAPTS_LAST) continue;
+      if (watched[k].half == 1) begin
+        partner = find_watched(bank, watched[k].word, 0);
+        if (partner >= 0 && history_of(bank, now) != history_of(bank, watched[partner].previous))
+          fail($sformatf("%s: %s holds the history %0d, expected %0d from half 0 before the pass", what, half_name(k),
+                         history_of(bank, now), history_of(bank, watched[partner].previous)));
+      end else if (watched[k].role == ADAPTS_LAST) begin
+        partner = find_watched(bank, watched[k].word - 1, 1);
+        if (partner >= 0 && watched[partner].holds >= 3 && history_of(bank, now) != history_of(bank, watched[partner].earlier))
+          fail($sformatf("%s: %s holds the history %0d, expected %0d from word %0d half 1 two holds back", what, half_name(k),
+                         history_of(bank, now), history_of(bank, watched[partner].earlier), watched[k].word - 1));
+      end
+    end
+    if (rewritten.size() > 1)
+      fail($sformatf("%s: %0d watched Viterbi words changed in one frame, expected at most the one of its survivor write", what, rewritten.size()));
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // sections of the hold_access test
+
+  // One frame with the line stopped: the receive strobe, the transmit
+  // strobe 37 cycles after it as on the line, and the pass into its hold.
+  //
+  // A watched half can be written as the strobe comes, offset cycles from
+  // it. Depending on where it meets the bank, such a write lands in the hold
+  // before the strobe, in the one free cycle between the last write-back and
+  // the next pass, or, if the pass has started, in the next hold. Only the
+  // last kind waits for the pass, so it completes late, and it lands with
+  // the write-back after the next strobe. The others take the next update.
+  int posted_early = 0;
+  int posted_late = 0;
+
+  task automatic step_frame(input int posted = -1, input int offset = 0, input string what = "");
+    longint strobe = cycle + 20;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit served;
+    extra_rx = strobe;
+    extra_tx = strobe + 37;
+    if (posted >= 0) begin
+      data = watch_data(posted);
+      while (cycle < strobe + offset) @(posedge clk);
+      quiet_access(1'b1, bank_address(watched[posted].bank, watched[posted].word, watched[posted].half), data, what, rdata, served);
+      watched[posted].posted = 1'b1;
+      watched[posted].posted_value = data;
+      watched[posted].late = cycle > strobe + 60;
+      if (watched[posted].late) posted_late++;
+      else posted_early++;
+    end
+    while (cycle <= extra_tx) @(posedge clk);
+    wait_cycles(200);
+  endtask
+
+  // The line stops after a transmit strobe, so that both strobes have
+  // taken the same number of frames.
+  task automatic stop_line();
+    @(posedge fe_tx_strobe);
+    line_running = 1'b0;
+    wait_cycles(400);
+  endtask
+
+  task automatic start_section();
+    line_running = 1'b0;
+    reset_core(20);
+    wait_core_ready();
+  endtask
+
+  localparam int AFTER_RESETS = 0;
+  localparam int AFTER_CORE_RESET = 1;
+  localparam int ECHO_TRAINING = 2;
+  localparam int EQUALIZER_TRAINING = 3;
+  localparam int DATA = 4;
+
+  localparam int POSTED_TRIALS = 24;
+
+  localparam int BANKS = 0;
+  localparam int EQUALIZER = 1;
+  localparam int REGISTERS = 2;
+
+  function automatic string section_name(int section);
+    case (section)
+      AFTER_RESETS: return "after both resets, no strobe yet";
+      AFTER_CORE_RESET: return "after rst_n alone, no strobe yet";
+      ECHO_TRAINING: return "echo training, strobes stopped";
+      EQUALIZER_TRAINING: return "equalizer training, strobes stopped";
+      default: return "data, strobes stopped";
+    endcase
+  endfunction
+
+  // In idle every bank stands still. Echo training runs long enough that
+  // echo lanes 0 to 2 hold training samples in every tap, and equalizer
+  // training, with the feedback step alone, that both feedback banks hold
+  // decisions in every tap. Lanes 1 and 3, and feedback bank 1, keep one
+  // half of their last word unwritten.
+  //
+  // Two training samples side by side are often equal, so equalizer training
+  // takes samples of +-250 levels with alternating signs. The echo and
+  // equalizer taps stay at their reset values and the small feedback step
+  // keeps the feedback sum far below the samples, so every decision
+  // alternates and the two halves of a feedback word always hold opposite
+  // decisions.
+  function automatic void watch_section(int section);
+    watch_count = 0;
+    pattern_writes = section == AFTER_RESETS || section == AFTER_CORE_RESET || section == DATA;
+    case (section)
+      ECHO_TRAINING: begin
+        for (int lane = 0; lane < LANES; lane++) watch_running(lane, lane == 1 ? 1 : lane == 3 ? 0 : -1);
+        watch(0, 10, 0, ADAPTS, 1'b0, 1'b1);
+        watch(0, 10, 1, ADAPTS, 1'b0, 1'b1);
+        for (int bank = BANK_DFE; bank < BANK_PRECODER; bank++) watch_bank(bank, HOLDS, HOLDS, HOLDS);
+      end
+      EQUALIZER_TRAINING: begin
+        watch_running(BANK_DFE, -1);
+        watch_running(BANK_DFE + 1, 0);
+        watch(BANK_DFE, 10, 0, ADAPTS, 1'b0, 1'b1);
+        watch(BANK_DFE, 10, 1, ADAPTS, 1'b0, 1'b1);
+        for (int lane = 0; lane < LANES; lane++) watch_bank(lane, COEFFICIENT_HOLDS, COEFFICIENT_HOLDS, HOLDS);
+      end
+      DATA: begin
+        watch_bank(BANK_VITERBI, SURVIVES, SURVIVES, SURVIVES);
+        for (int bank = BANK_DFE; bank < BANK_PRECODER; bank++) watch_bank(bank, HOLDS, HOLDS, HOLDS);
+      end
+      default: for (int bank = 0; bank < LANES + 5; bank++) watch_bank(bank, HOLDS, HOLDS, HOLDS);
+    endcase
+    if (section == ECHO_TRAINING || section == EQUALIZER_TRAINING) begin
+      for (int bank = BANK_PRECODER; bank < BANK_VITERBI; bank++) watch_bank(bank, COEFFICIENT_HOLDS, COEFFICIENT_HOLDS, HOLDS);
+      watch_bank(BANK_VITERBI, HOLDS, HOLDS, HOLDS);
+    end
+    error_known = '{1'b0, 1'b0};
+    error_previous_known = '{1'b0, 1'b0};
+  endfunction
+
+  // Every section reaches its hold from a core reset, which also clears an
+  // access left pending by the section before. In training the watched
+  // halves are read in one hold and written in the next, so that the
+  // errors of both passes around the writes are known. After the writes
+  // the strobes resume, one frame at a time.
+  task automatic hold_sections();
+    for (int section = AFTER_RESETS; section <= DATA; section++) begin
+      string what = section_name(section);
+      bit training = section == ECHO_TRAINING || section == EQUALIZER_TRAINING;
+      int write_hold = training ? 1 : 0;
+      int parts[3] = section == AFTER_RESETS ? '{REGISTERS, EQUALIZER, BANKS} : '{BANKS, EQUALIZER, REGISTERS};
+      if (section == AFTER_RESETS) power_up();
+      else start_section();
+      access_stuck = 1'b0;
+      if (training) begin
+        alternating_level = section == EQUALIZER_TRAINING ? 16000 : 0;
+        start_line_now(37.0);
+        wait_frames(2);
+        write_register(STEP, section == ECHO_TRAINING ? step_word(10, 0, 0, 0, 0) : step_word(0, 0, 0, 0, 4));
+        write_control(section == ECHO_TRAINING ? 1 : 2, 1'b0);
+        wait_frames(section == ECHO_TRAINING ? 300 : 140);
+      end
+      if (section == DATA) begin
+        warm_start(37.0, 200, 0);
+        wait_frames(40);
+      end
+      if (section >= ECHO_TRAINING) stop_line();
+      else wait_cycles(400);
+
+      // A Viterbi bank write can change the decoded bits of the next 32
+      // frames, so they are no longer compared.
+      if (section == DATA) rx_compare = 1'b0;
+
+      // In training the hold-to-hold checks go on while the last word of the
+      // first engine is written as each strobe comes, from 16 cycles before
+      // it to 7 after.
+      watch_section(section);
+      posted_early = 0;
+      posted_late = 0;
+      for (int hold = 0; hold <= write_hold + 2 + (training ? POSTED_TRIALS : 0); hold++) begin
+        int trial = hold - write_hold - 3;
+        int posted = trial < 0 ? -1 : find_watched(section == ECHO_TRAINING ? 0 : BANK_DFE, last_word(section == ECHO_TRAINING ? 0 : BANK_DFE), trial % 2);
+        if (hold > write_hold) what = {section_name(section), ", then strobes"};
+        if (trial >= 0) what = $sformatf("%s, a last-word write %0d cycles from the strobe", section_name(section), trial - 16);
+        if (hold > 0) step_frame(posted, trial - 16, what);
+        read_watched(what);
+        if (access_stuck) break;
+        measure_errors(what);
+        check_watched(what);
+        if (hold == write_hold) begin
+          foreach (parts[p]) begin
+            case (parts[p])
+              BANKS: write_watched(what);
+              EQUALIZER: quiet_equalizer(what, training || section == DATA ? EQUALIZER_RESTORE : EQUALIZER_WRITE);
+              default: quiet_registers(what);
+            endcase
+          end
+          if (access_stuck) break;
+        end
+        if (hold == write_hold + 2 && !training && section != DATA) quiet_equalizer(what, EQUALIZER_CHECK);
+      end
+      if (training && !access_stuck)
+        note($sformatf("%s: %0d last-word writes as the strobe came took the next update, %0d waited for the next hold",
+                       section_name(section), posted_early, posted_late));
+      alternating_level = 0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // the equalizer against its specification
+
+  // With the echo and feedback taps at zero from a core reset and their
+  // steps at zero, z[n] is the equalizer's output alone, so the bench
+  // follows the taps and ERROR_POWER exactly.
+  localparam int MODEL_STEP = 8;
+  longint line_first_frame = 0;
+
+  function automatic longint sample_at(longint m);
+    if (m < line_first_frame) return 0;
+    return longint'($signed(rx_taken[m % RING]));
+  endfunction
+
+  function automatic int equalizer_output(int taps[32], longint n);
+    longint sum = 0;
+    for (int j = 0; j < 32; j++) sum += longint'(taps[j]) * sample_at(n - 2 - j);
+    sum = round_shift(sum, 19);
+    if (sum > 524287) return 524287;
+    if (sum < -524288) return -524288;
+    return int'(sum);
+  endfunction
+
+  function automatic int training_error(longint z);
+    if (z > 33791) return 32767;
+    if (z < -33792) return -32768;
+    return int'(z >= 0 ? z - 1024 : z + 1024);
+  endfunction
+
+  function automatic int scaled_error(int error, int step);
+    longint shifted;
+    if (step == 0) return 0;
+    shifted = step > 12 ? longint'(error) <<< (step - 12) : longint'(error) >>> (12 - step);
+    if (shifted > 2047) return 2047;
+    if (shifted < -2048) return -2048;
+    return int'(shifted);
+  endfunction
+
+  function automatic int equalizer_update(int coefficient, int es, longint x);
+    longint value = longint'(coefficient) - round_shift(longint'(es) * x, 12);
+    if (value > 1048575) return 1048575;
+    if (value < -1048576) return -1048576;
+    return int'(value);
+  endfunction
+
+  function automatic logic [31:0] power_update(logic [31:0] power, int error);
+    longint value = longint'(power) - longint'(power >> 8) + ((longint'(error) * longint'(error)) >>> 4);
+    if (value > 64'hFFFF_FFFF) return 32'hFFFF_FFFF;
+    return 32'(value);
+  endfunction
+
+  // Frame n: its sum takes the taps that its products used, and its pass
+  // updates the taps as they stand.
+  function automatic int model_frame(longint n, int product_taps[32], ref int taps[32], ref logic [31:0] power);
+    int error = training_error(longint'(equalizer_output(product_taps, n)));
+    int es = scaled_error(error, MODEL_STEP);
+    for (int j = 0; j < 32; j++) taps[j] = equalizer_update(taps[j], es, sample_at(n - 2 - j));
+    power = power_update(power, error);
+    return error;
+  endfunction
+
+  // The pass before a hold has formed every product of the next frame but
+  // tap 0's, which is multiplied at the strobe with the value that the
+  // pass wrote. A write in the hold, to tap 0 as to any other, is therefore
+  // first multiplied in the frame after next, and the next pass updates on
+  // top of it. Item 0 of each stage is ERROR_POWER, items 1 to 32 the taps.
+  task automatic hold_equalizer_model();
+    string what = "equalizer training, FFE_COEF against the model";
+    int read_taps[32];
+    int taps[32];
+    int product[32];
+    int error = 0;
+    logic [31:0] power;
+    logic [31:0] rdata;
+    bit served;
+    start_section();
+    access_stuck = 1'b0;
+    write_register(STEP, 0);
+    write_control(2, 1'b0);
+    line_first_frame = rx_frames;
+    start_line_now(37.0);
+    wait_frames(30);
+    write_register(STEP, step_word(0, 0, MODEL_STEP, 0, 0));
+    wait_frames(3);
+    chosen_samples = '{3000, -2600, 4000};
+    wait_frames(3);
+    stop_line();
+
+    for (int stage = 0; stage < 6; stage++) begin
+      string when = what;
+      if (stage >= 3) begin
+        chosen_samples.push_back(stage % 2 ? 2500 : -3100);
+        step_frame();
+        error = model_frame(rx_frames - 1, product, taps, power);
+        product = taps;
+        when = $sformatf("%s, frame %0d after the writes (error %0d)", what, stage - 2, error);
+      end
+      for (int item = stage == 1 ? 1 : 0; item <= 32; item++) begin
+        int j = stage == 1 ? 32 - item : item - 1;
+        logic [15:0] address = item == 0 ? ERROR_POWER : FFE_COEF + 16'(4 * j);
+        if (stage == 1) taps[j] = j == 0 ? read_taps[0] + 300000 : read_taps[j] + (j % 2 ? -1 : 1) * (2000 + 311 * j);
+        quiet_access(stage == 1, address, item == 0 ? 32'h0 : 32'(taps[j]), when, rdata, served);
+        if (access_stuck) return;
+        if (!served || stage == 1) continue;
+        if (stage == 0 && item == 0) power = rdata;
+        else if (stage == 0) read_taps[j] = $signed(rdata);
+        else expect_read(address, rdata, item == 0 ? power : 32'(taps[j]), when);
+      end
+      if (stage == 0) product = read_taps;
+    end
+  endtask
+
+  task automatic run_hold_access();
+    watchdog_us = int'($realtime / 1000.0) + 5000;
+    hold_sections();
+    hold_equalizer_model();
+    note($sformatf("longest waits beyond the first access cycle: %0d pclk cycles for a register, %0d for a bank or FFE_COEF",
+                   longest_wait[0], longest_wait[1]));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // fe_nco_step across core resets
+
+  function automatic void expect_nominal_step(string when);
+    if (fe_nco_step !== TR_NOMINAL_RESET[19:0])
+      fail($sformatf("fe_nco_step %05h %s, expected TR_NOMINAL %05h", fe_nco_step, when, TR_NOMINAL_RESET[19:0]));
+  endfunction
+
+  // In receive phase 2 with a large proportional gain the step moves every
+  // frame. A core reset of 2 to 40 cycles then starts at some cycle of a
+  // frame, and the step must read TR_NOMINAL from the edge of rst_n, through
+  // the reset and the clearing pass.
+  task automatic run_nco_reset();
+    watchdog_us = int'($realtime / 1000.0) + 2000;
+    power_up();
+    start_line_now(37.0);
+    wait_frames(2);
+    for (int width = 2; width <= 40; width++) begin
+      int moved = 0;
+      write_register(TR_GAIN, 32'h0000_1404);
+      write_control(2, 1'b0);
+      for (int k = 0; k < 6; k++) begin
+        wait_frames(1);
+        wait_cycles(60);
+        if (fe_nco_step !== TR_NOMINAL_RESET[19:0]) moved++;
+      end
+      if (moved == 0) fail($sformatf("fe_nco_step stayed at TR_NOMINAL for 6 frames of receive phase 2 before a %0d-cycle core reset", width));
+      wait_cycles(random.below(96));
+
+      clk_tick();
+      rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      forget_core();
+      #(0.01);
+      expect_nominal_step($sformatf("as rst_n falls for %0d cycles", width));
+      for (int k = 1; k <= width; k++) begin
+        clk_tick();
+        expect_nominal_step($sformatf("in cycle %0d of a %0d-cycle core reset", k, width));
+      end
+      rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      release_cycle = cycle;
+      core_frames = 0;
+      core_frames_unsure = 0;
+      for (int k = 1; k <= TAKE_LAST + 20; k++) begin
+        clk_tick();
+        expect_nominal_step($sformatf("in cycle %0d after a %0d-cycle core reset", k, width));
+      end
+      repeat (4) pclk_tick();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // main
 
   task automatic run_test(input string name);
@@ -2610,6 +3446,8 @@ module xcvr_tb;
       "gain_track": run_gain_track();
       "fifo_framer": run_fifo_framer();
       "match": run_match();
+      "hold_access": run_hold_access();
+      "nco_reset": run_nco_reset();
 `ifdef GUARD
       "guard": begin
         power_up();

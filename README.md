@@ -211,12 +211,11 @@ Open, each with its figure in `signoff/pending` or in the run records:
   11, 10 and 2 named cells across a bank pair); W12 reads 0 in every unit.
 - Starting utilization 55.0% against 52 +- 2 since the mend of accesses
   with no receive strobe (`signoff/pending`, W12).
-- The testbench has no run yet for accesses with the strobes stopped or
-  before the first strobe after a core reset, nor for `fe_nco_step`
-  through a core reset; runs written for them, `hold_access` and
-  `nco_reset`, fail on the RTL before the mend and pass after it in both
-  revisions, but have not yet run under sign-off's coverage and mutants
-  checks, so they wait on branch `bench-idle-access`, outside CI. The mend rests on the design review's unit-level
+- The bench runs `hold_access` (accesses of every kind with the strobes
+  stopped and before the first strobe after a core reset) and `nco_reset`
+  (`fe_nco_step` through a core reset) fail on the RTL before the mend and
+  pass after it in both revisions; they have not yet run under a release
+  run's coverage and mutants checks. The mend rests on the design review's unit-level
   simulations (Accesses with no receive strobe) and on the bench's
   existing runs, which pass on it, and sign-off's mutants check passes on
   it with survivor 101 (`write_pointer == LAST_WORD` stuck at 1 in a lane's
