@@ -816,7 +816,13 @@ unit-level simulations of an echo lane, a feedback bank and the equalizer
 beside a copy that takes each write at the point where the interface says
 it lands: 4,220 accesses a bank at strobe spacings from 96 to 5,000 cycles,
 and 1,304 equalizer frames, gave no difference. It found no functional
-fault and these three.
+fault and these three. At the ports, the bench runs ``hold_access`` and
+``nco_reset`` check every access kind with the strobes stopped and before
+the first strobe after a core reset, each against its bound, and
+``fe_nco_step`` through a core reset. On the RTL before the mend (commit
+717ef09) both fail, with messages that name each of the three faults, and
+on the mended RTL they pass in both revisions (release run L12, CI on
+commit a0f0e8e).
 
 .. list-table::
    :header-rows: 1

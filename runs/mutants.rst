@@ -589,3 +589,62 @@ with ``abc pdr`` and a limit of 90 minutes timed out (TIMEOUT; its first pass ov
 undecided, no pass.
 Survivor 100 stays equivalent by argument, with the gating half of the
 argument proved and the free-clock half not.
+
+Survivors after the mend of accesses with no receive strobe
+-----------------------------------------------------------
+
+The mend (commit bd5b966) changed ``loop_bank_control.sv``, so sign-off's
+draw numbers some mutants anew. On commit a0f0e8e the release run L12 and
+the function checks of both revisions in CI (clean clone, same commit)
+list the same survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - in release 1.2
+     - mutation
+   * - 2
+     - 2
+     - ``transmit_path`` ``data_mode`` stuck at 1 in the encoder's step
+   * - 100
+     - 100
+     - ``u_dfe1`` ``holding`` inverted in the control's ``busy`` (now line 327)
+   * - 101
+     - 111
+     - lane 3 ``hold_free`` with ``write_pointer == LAST_WORD`` stuck at 1
+   * - 105
+     - 104
+     - ``u_dfe1`` ``product_last`` stuck at 1 in ``pass_busy``
+
+The bench runs ``hold_access`` and ``nco_reset`` catch none of the four.
+Survivor 101 lies in the term that the mend kept, so its proof was run
+again on the RTL of a0f0e8e, with the others that are short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - answer on a0f0e8e
+   * - ``lane_hold.sby`` (101)
+     - PASS, 52 s
+   * - ``coding_step.sby`` (2)
+     - PASS, 222 s
+   * - ``feedback_hold_run.sby`` (100), tasks ``design``, ``mutant``,
+       ``broken``
+     - PASS (27 s), PASS, FAIL at step 66
+   * - ``feedback_clock.sby``, tasks ``free_broken``, ``timer_broken``
+     - FAIL at step 2, both
+   * - ``decoder_accept.sby`` (94, caught by the bench)
+     - FAIL at step 90
+
+The mend's ``hold_free`` still asks for ``!word_ready``, and
+``access_now`` for ``!write_now`` (lines 187 and 232), so the argument
+of 111 holds for 101 with the property that ``lane_hold.sby`` proves.
+The selections of ``feedback_hold_run.sby`` and ``feedback_clock.sby``
+named the old line and cell numbers and stopped with an error on the new
+RTL; they were renumbered (commit b6b66f3) and the short tasks above
+gave the answers they gave on bd345b8. The long miters of 100 and 105
+(``feedback_clock.sby`` tasks ``free`` and ``timer``,
+``feedback_pass_end.sby``) were not run again, so 100 and 105 stay
+equivalent by argument as in release 1.2.
