@@ -15,17 +15,17 @@ xcvr,synth_cells,108149
 xcvr,timed_endpoints,46704
 xcvr,wire_length_um,4.80136e+06
 xcvr_guard,bench_cycles_per_symbol,96
-xcvr_guard,cell_area_um2,1.57477e+06
+xcvr_guard,cell_area_um2,1.64632e+06
 xcvr_guard,core_area_um2,3.47725e+06
 xcvr_guard,die_area_um2,3.56252e+06
-xcvr_guard,excepted_endpoints,340
+xcvr_guard,excepted_endpoints,342
 xcvr_guard,exceptions,13
-xcvr_guard,hold_slack_ns,0.026083
+xcvr_guard,hold_slack_ns,0.036413
 xcvr_guard,line_rate_mbps,5.72974
 xcvr_guard,max_delays_ns,7.272
 xcvr_guard,period_ns,7.272
-xcvr_guard,power_mw,147.931
-xcvr_guard,setup_slack_ns,0.137961
-xcvr_guard,synth_cells,104621
-xcvr_guard,timed_endpoints,45076
-xcvr_guard,wire_length_um,4.63058e+06
+xcvr_guard,power_mw,158.912
+xcvr_guard,setup_slack_ns,0.207548
+xcvr_guard,synth_cells,108333
+xcvr_guard,timed_endpoints,46737
+xcvr_guard,wire_length_um,4.83126e+06
