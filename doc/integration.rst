@@ -8,22 +8,21 @@ database with floorplan, macros, pins, clock tree and grid frozen, so both
 revisions have the same outline, pins and supplies and either can be
 placed in the same slot.
 
-Figures on this page name their run. L8 is the base revision built by
-``make final NUM_CORES=12`` from an empty build folder on commit fd0c4e1,
-whose design and flow files are those of the release commits fc96fe8 and
-bd345b8, and judged by ``signoff run signoff/xcvr.toml --release``
-(SIGNOFF PASS xcvr, 31 passed). Its netlist is W6's and L6's byte for byte.
-Figures of the guard revision come from L9, ``make guard NUM_CORES=4`` on
-L8's database at the same commit, whose netlist is L7's byte for byte.
-Release 1.2 judged the same two databases on commit bd345b8 in the whole
-release runs L10 (SIGNOFF PASS xcvr, 31 passed) and L11 (SIGNOFF PASS
-xcvr_guard, 32 passed), and its hand-offs of record come from them
-(``runs/handoff_base_l10.txt``, ``runs/handoff_guard_l11.txt``). Their
-GDS, LEF, Liberty views, netlists, SDCs and pin tables have the checksums of
-L8's and L9's folders, so the figures below hold for both; only the dated
-SPEF headers differ. Figures marked W2
-come from an earlier run of the same floorplan, pins and grid, ``make
-signoff`` on commit 29fb66e, and have not been renewed.
+Figures on this page name their run. W12 is the base revision built by
+``make final NUM_CORES=12`` from an empty build folder on commit cd81006,
+with the final stage run again on commit b03d87f to add antenna diodes, and
+judged by ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on b03d87f
+(SIGNOFF PASS xcvr, 30 passed). W13 is the same build from an empty build
+folder on the release commit 1d6d229, whose design and flow files are
+b03d87f's: its final netlist is W12's byte for byte. Figures of the guard
+revision come from E11, ``make guard NUM_CORES=6`` on W12's final database
+at b03d87f, and E12, the same on W13's. Release 1.3 judges W12 in the
+release run L12 on commit a0f0e8e and W13 in L14 on 1d6d229 (SIGNOFF PASS
+xcvr, 31 passed, each), and E12 in L15 on 1d6d229 (SIGNOFF PASS xcvr_guard, 32 passed). The
+hand-offs of record come from L14 and L15. The base's hand-offs from L12
+and L14 have the same LEF, netlist, Liberty views, SDCs and pin table
+byte for byte; their GDS and SPEF files differ only in the dates they
+carry, so the base figures below hold for W12 and W13 alike.
 
 Hand-off folder
 ---------------
@@ -80,13 +79,13 @@ written out, stay in ``build/NAME/views/CORNER.sdc``.
 Outline and pins
 ----------------
 
-The die is 2,526.72 x 1,409.94 um (L8). Signal pins are 1.0 x 0.3 um
+The die is 2,526.72 x 1,409.94 um (W12). Signal pins are 1.0 x 0.3 um
 shapes on Metal3 on the west and east edges and 0.3 x 1.0 um shapes on
 Metal2 on the north and south edges, placed from the pin order file
 (``flow/pin_order.cfg``). West and east pins count from the south, north
 and south pins from the west, and every bus runs from bit 0. The table
 gives the placed order and the span along each edge, from the die's
-south-west corner (L8, ``xcvr_pins.txt``).
+south-west corner (W12, ``xcvr_pins.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -242,11 +241,11 @@ the clock edge at the block's registers' mean arrival.
 
 The functional ports keep their budgets in shift mode. ``rst_n`` and
 ``preset_n`` are bounded by one core period from the pin and have no hold
-check. In L8 the port registers were clocked close to the mean, so the
-budgets hold at the pins: the 52 front-end registers came 0.100 ns after
-the ``clk`` mean at the slow corner (worst 0.136 ns), the 12 framer
-registers 0.157 ns (worst 0.198 ns) and the 83 APB registers 0.002 ns
-after the ``pclk`` mean (worst 0.011 ns), by ``make clock-report`` on
+check. In W12 the port registers were clocked close to the mean, so the
+budgets hold at the pins: the 52 front-end registers came 0.044 ns after
+the ``clk`` mean at the slow corner (worst 0.227 ns), the 12 framer
+registers 0.117 ns (worst 0.201 ns) and the 83 APB registers 0.002 ns
+after the ``pclk`` mean (worst 0.012 ns), by ``make clock-report`` on
 sign-off's parasitics.
 
 Clock latency in the views
@@ -263,56 +262,59 @@ that much, or its registers that talk to the block see hold times of up to
 .. list-table::
    :header-rows: 1
 
-   * - view (L8)
+   * - view (W12)
      - ``clk`` latency
      - ``pclk`` latency
      - ``clk`` to ``fe_`` outputs at 10 fF
      - ``fe_`` input setup, hold
      - ``pclk`` to ``apb_`` outputs at 20 fF
    * - slow
-     - 1.426 to 3.203 ns
-     - 0.459 to 0.498 ns
-     - 3.320 to 3.735 ns
-     - -1.813 to -1.588 ns, 1.696 to 1.891 ns
-     - 1.084 to 1.242 ns
+     - 1.629 to 3.201 ns
+     - 0.452 to 0.496 ns
+     - 3.102 to 3.552 ns
+     - -1.808 to -1.579 ns, 1.688 to 1.886 ns
+     - 1.078 to 1.236 ns
    * - typical
-     - 0.919 to 2.117 ns
-     - 0.292 to 0.328 ns
-     - 2.127 to 2.374 ns
-     - -1.195 to -1.065 ns, 1.128 to 1.239 ns
-     - 0.685 to 0.780 ns
+     - 1.056 to 2.148 ns
+     - 0.290 to 0.329 ns
+     - 1.999 to 2.317 ns
+     - -1.230 to -1.071 ns, 1.134 to 1.274 ns
+     - 0.684 to 0.779 ns
    * - fast
-     - 0.633 to 1.482 ns
-     - 0.202 to 0.229 ns
-     - 1.475 to 1.629 ns
-     - -0.850 to -0.790 ns, 0.822 to 0.882 ns
-     - 0.465 to 0.520 ns
+     - 0.731 to 1.517 ns
+     - 0.203 to 0.231 ns
+     - 1.399 to 1.627 ns
+     - -0.898 to -0.790 ns, 0.825 to 0.931 ns
+     - 0.468 to 0.522 ns
 
-The framer's outputs at 30 fF leave 3.602 to 3.826 ns after ``clk`` at the
-slow corner, and its inputs need -1.779 to -1.493 ns of setup and 1.571 to
-1.857 ns of hold. The APB inputs need 0.032 to 0.251 ns of setup and -0.173
-to 0.067 ns of hold at the slow corner, for 49 of the 51 (``apb_addr[1:0]``
-have no arcs). The figures are printed by ``scripts/view_figures.py`` on
-the hand-off folder.
+The framer's outputs at 30 fF leave 3.529 to 4.303 ns after ``clk`` at the
+slow corner, and its inputs need -1.902 to -1.106 ns of setup and 1.215 to
+2.012 ns of hold (W12). The APB inputs need 0.034 to 0.195 ns of setup and
+-0.117 to 0.065 ns of hold at the slow corner, for 49 of the 51
+(``apb_addr[1:0]`` have no arcs). The figures are printed by
+``scripts/view_figures.py`` on the hand-off folder.
 
 The top should balance against the longest latency, which ends at the
-registers. The shortest ``clk`` path is not a register's. It ends at the
-decoder bank's clock pin, read in a slow-corner timing session on W2's
-database. The clock-tree script clocks every SRAM bank ahead of the
-registers around it, by 0.90 to 1.00 ns at the slow corner and at least
-0.45 ns at the fast corner, because the banks' address and data-in hold
-times are longer than a scan flop's clock to output. Four banks (the
-decoder's, feedback bank 1 and both precoder banks) have their own window
-to 1.05 ns slow, granted while each keeps 3.0 ns of input setup and 1.0 ns
-of read hold (the plan, SRAM timing). In L8 the leads were 0.952 to
-0.995 ns slow for the seven banks of the plan's window and 0.972 to
-1.005 ns for the four with their own, and 0.451 to 0.487 ns at the fast
-corner (``make clock-report`` on sign-off's parasitics). The leads are
-inside the block and need nothing from the top beyond a clean ``clk``
-edge.
+registers. The clock gates and the SRAM banks take ``clk`` earlier than
+the registers, and the shorter latencies in the views are theirs. The
+clock-tree script clocks
+every SRAM bank ahead of the registers around it, by 0.90 to 1.00 ns at the
+slow corner and at least 0.45 ns at the fast corner, because the banks'
+address and data-in hold times are longer than a scan flop's clock to
+output. Four banks (the decoder's, feedback bank 1 and both precoder banks)
+have their own window to 1.05 ns slow, granted while each keeps 3.0 ns of
+input setup and 1.0 ns of read hold (the plan, SRAM timing). In W12 and
+W13 the leads were 0.933 to 0.992 ns slow for the seven banks of the plan's window
+and 0.922 to 0.973 ns for the four with their own, and 0.464 to 0.513 ns at
+the fast corner (``make clock-report`` on L12's and on L14's parasitics,
+which read the same). Every
+lead is inside the plan's window, so none of the four needs its own. The
+decoder's bank kept 2.925 ns of input setup at the slow corner, short of
+the 3.0 ns, and its own window would not have been granted. The leads are
+inside the block and need nothing from the top beyond a clean ``clk`` edge.
 
-The ``clk`` pin loads its driver with 159 fF at the slow corner and 139 fF
-at the fast corner, and ``pclk`` with 36 fF (L8's views).
+The ``clk`` pin loads its driver with 162 fF at the slow corner and 142 fF
+at the fast corner, and ``pclk`` with 39 fF (W12's and W13's views).
 
 Supplies and grid
 -----------------
@@ -320,15 +322,15 @@ Supplies and grid
 The block has one supply pair, VDD and VSS, as TopMetal1 straps 4.0 um
 wide running the full height of the block. Each net has a strap every
 60 um, and the two nets alternate 30 um apart: VSS has 42 straps from
-x = 28.08 um, VDD 41 from x = 58.08 um (L8, ``xcvr.lef``). Inside the
+x = 28.08 um, VDD 41 from x = 58.08 um (W12, ``xcvr.lef``). Inside the
 block, Metal1 rails join the TopMetal1 straps directly, and Metal5 straps
 over each bank join its Metal4 supply pins (VDD!, VDDARRAY! and VSS!) to
 TopMetal1. Signals use Metal1 to Metal5, so the top reaches the block's
 supplies from TopMetal2, which crosses the straps east to west.
 
-Static IR drop inside the block was 0.140% on VDD (1.68 mV) and 0.085% on
-VSS (1.02 mV) at 147.9 mW, the power of the testbench's sustained workload
-(L8). Sign-off took every TopMetal1 pin shape as an ideal source, so the
+Static IR drop inside the block was 0.072% on VDD (0.864 mV) and 0.088% on
+VSS (1.06 mV) at 158.9 mW, the power of the testbench's sustained workload
+(W12). Sign-off took every TopMetal1 pin shape as an ideal source, so the
 top must join every strap. The chip's drop budget is shared between the
 levels because their drops add, and the top's grid may use what the
 block's own drop leaves of it.
@@ -353,21 +355,22 @@ Scan
 
 Scan is full, in nine chains from ``scan_in[i]`` to ``scan_out[i]``, each
 shifting on the rising edge of its clock. The chain lengths below are
-L8's, traced on its final database by the scan shift check, which shifted
-every chain through in 4,812 cycles at 40 ns.
+W12's, traced on its final database by the scan shift check on commit
+a0f0e8e, which shifted every chain through in 5,012 cycles at 40 ns. E11's
+chains have the same lengths.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - flops (L8)
-   * - 0, 1, 2, 4, 5, 6
+     - flops (W12)
+   * - 0, 4
      - ``clk``
-     - 1,170 each
-   * - 3, 7
+     - 1,220 each
+   * - 1, 2, 3, 5, 6, 7
      - ``clk``
-     - 1,171 each
+     - 1,221 each
    * - 8
      - ``pclk``
      - 138
@@ -435,44 +438,44 @@ must be at least ``sqrt(ERROR_POWER) / 16`` quarter levels, four times the
 RMS error, read once ``ERROR_POWER`` has settled at the end of equalizer
 training.
 
-The guard's hand-off folder (L9) was compared with the base's (L8) by
+The guard's hand-off folder (L15) was compared with the base's (L14) by
 ``scripts/view_figures.py`` with both folders. The abstracts are the same
 file byte for byte, and the pin tables read back from the two databases
 agree line for line below their header lines: same pins, edges, order,
 layers and places. The guard's netlist has the same 173 ports. Its timing
-views have the same pins as the base's, and their figures differ by 6 ps
-at most (the arcs were not compared one by one). The clock latency below
-is the largest insertion delay that each view carries. The top can take
-either revision with one set of budgets if it allows 6 ps.
+views have the same pins as the base's, and the ranges that the script
+prints differ by 7.6 ps at most (the arcs were not compared one by one).
+The top can take either revision with one set of budgets if it allows
+8 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - base, L8
-     - guard, L9
-   * - insertion delay of ``clk``, fast, typical, slow
-     - 1.482, 2.117, 3.203 ns
-     - 1.485, 2.120, 3.205 ns
-   * - insertion delay of ``pclk``, fast, typical, slow
-     - 0.229, 0.328, 0.498 ns
-     - 0.230, 0.329, 0.499 ns
-   * - ``clk`` to ``fe_`` outputs at 10 fF, slow
-     - 3.320 to 3.735 ns
-     - 3.318 to 3.734 ns
-   * - ``clk`` to ``fr_`` outputs at 30 fF, slow
-     - 3.602 to 3.826 ns
-     - 3.604 to 3.829 ns
-   * - ``apb_`` input setup to ``pclk``, fast
-     - -0.013 to 0.057 ns
-     - -0.013 to 0.051 ns
+   * - figure, slow view
+     - base, L14
+     - guard, L15
+   * - ``clk`` latency
+     - 1.629 to 3.201 ns
+     - 1.629 to 3.198 ns
+   * - ``pclk`` latency
+     - 0.452 to 0.496 ns
+     - 0.452 to 0.496 ns
+   * - ``clk`` to ``fe_`` outputs at 10 fF
+     - 3.102 to 3.552 ns
+     - 3.100 to 3.549 ns
+   * - ``clk`` to ``fr_`` outputs at 30 fF
+     - 3.529 to 4.303 ns
+     - 3.537 to 4.301 ns
+   * - ``fr_`` input setup to ``clk``
+     - -1.902 to -1.106 ns
+     - -1.900 to -1.113 ns
 
 The clock tree's cells and places are frozen (sign-off's ``frozen`` check,
 ``clock_tree``), so the differences come from the wires. In sign-off's
-slow extraction 166 of the 1,830 ``clknet_`` nets carry more capacitance
-in the guard than in the base and 84 less, up to 15.3 fF more on
-``clknet_7_95_0_clk_regs`` (189.3 to 204.5 fF), where the ECO's new routes
-run beside them (``scripts/spef_net_caps.py`` on L8's and L9's slow
+slow extraction 238 of the 2,175 ``clknet_`` nets carry more capacitance
+in the guard than in the base and 135 less, up to 15.2 fF more on
+``clknet_3_5_0_clk_regs`` (40.1 to 55.3 fF), where the ECO's new routes
+run beside them (``scripts/spef_net_caps.py`` on L14's and L15's slow
 parasitics).
 
 Front end and firmware

@@ -1,3 +1,81 @@
+Lamproite-XCVR release 1.3
+==========================
+
+Release 1.3 delivers the base and the impulse-noise guard revisions of
+``xcvr`` from commit 1d6d229, and supersedes release 1.2 (below). It
+carries three changes of the design and one of the bench:
+
+* The RTL answers every register and bank access with no receive strobe,
+  and ``fe_nco_step`` holds ``TR_NOMINAL`` through a core reset (design
+  review, Accesses with no receive strobe). In 1.2 a write to
+  ``FFE_COEF[0]``, or to the last word of an echo lane or feedback bank in
+  the hold, waited for the next receive frame, and ``fe_nco_step`` read 0
+  from the assertion of ``rst_n`` until two cycles after its release.
+* Placement holds each channel's units in a region, so every unit's
+  containment figure is 0 (1.2: 37, 11, 10 and 2 named cells across a bank
+  pair).
+* The final stage adds antenna diodes where the route stage's repair left a
+  gate over the ratio, and the output flop of ``fe_nco_step[19]``, which
+  resets to 1, drives its pin from its inverted output.
+* The bench runs ``hold_access`` and ``nco_reset`` check the first two
+  items. On the RTL of release 1.2 both fail, with messages that name each
+  fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - database
+     - release run
+   * - base
+     - W12: ``make final NUM_CORES=12`` from an empty build folder at
+       cd81006, then the final stage again at b03d87f, whose RTL and
+       flow files 1d6d229 keeps; the synthesis of a0f0e8e, with the
+       same inputs as 1d6d229's, gives W12's netlist byte for byte (setup +0.207 ns, hold +0.038 ns)
+     - L12 on a0f0e8e, and L14 on 1d6d229 on W13, W12 built again
+       from an empty build folder with the same final netlist: SIGNOFF
+       PASS xcvr, 31 passed, each (``runs/release_base_l12.txt``,
+       ``runs/release_base_l14.txt``)
+   * - guard
+     - E11: ``make guard NUM_CORES=6`` on it at b03d87f: 202 spares
+       rewired, 31 tie cells freed, nothing sized or moved (setup +0.208 ns,
+       hold +0.036 ns)
+     - L15 on 1d6d229, on E12, the same ECO on W13: SIGNOFF PASS
+       xcvr_guard, 32 passed (``runs/release_guard_l15.txt``)
+
+The base's release run L12 ran on a0f0e8e, which 1d6d229 follows with
+the guard's rows of ``runs/signoff.csv`` (written by G13, the guard's
+recorded whole run on a0f0e8e, ``SIGNOFF PASS xcvr_guard: 31 passed``),
+two renumbered formal scripts and the run records. On the same databases
+the project checks pass: scan shift and four-state simulation of both
+revisions, the floorplan check (starting utilization open), the clock
+report of each revision (every bank lead in the plan's window; stage 5
++2.678 ns, and +1.814 ns in the guard), ``make guard-count`` (7 cells),
+``make guard-frozen-count`` (31 cells) and both hand-offs
+(``runs/handoff_base_l12.txt``, ``runs/handoff_base_l14.txt``,
+``runs/handoff_guard_l15.txt``). W13 and E12 are W12 and E11 built again
+from 1d6d229 on a new machine after the first guard release run on
+1d6d229, L13, was cut off with its machine; they print the same figures
+(``runs/runs.rst``, Release 1.3).
+
+Known limits and open items of 1.3:
+
+* **Starting utilization** reads 55.0% against 52 +- 2
+  (``signoff/pending``). The mend adds about 42,000 um2 of cells, and the
+  outline, channels and spine keep the sizes frozen from the first
+  synthesis.
+* **rtl check time budget.** As in 1.1 and 1.2, release runs go one at a
+  time.
+* **Mutants.** The design's own bench catches 29 of 30 and 17 of 20 in
+  both revisions (bars 85% and 70%). Survivor 2 is proved equivalent
+  (``tests/formal/coding_step.sby``) and survivor 101, the mended hold's
+  ``write_pointer == LAST_WORD`` stuck at 1, by a proved property and a
+  short argument (``tests/formal/lane_hold.sby``), both on the RTL of
+  a0f0e8e. Survivors 100 and 105 (104 in 1.2) stay equivalent by argument,
+  as in 1.2 (``runs/mutants.rst``).
+* Size, the rtl check's random points, gain tracking and the guard ECO
+  script: as in 1.0 to 1.2 below.
+
 Lamproite-XCVR release 1.2
 ==========================
 

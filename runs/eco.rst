@@ -569,6 +569,45 @@ report and GDS, beside W12's sign-off at 8 threads.
 E11's sign-off, ``signoff run signoff/xcvr_guard.toml -j 7 --record``
 from 03:17, had passed 26 checks after 56 minutes, rtl (3,323 s), equiv,
 LVS, antenna, frozen and the timing checks among them, and failed none,
-when it was stopped with gatesim, mutants and DRC still running. E11 has
-no sign-off verdict, and its project checks after sign-off (frozen count,
-clock report, scan shift, four-state, hand-off) were not run.
+when it was stopped with gatesim, mutants and DRC still running.
+
+G13 is that whole run again, on commit a0f0e8e, whose bench adds the runs
+``hold_access`` and ``nco_reset``: ``signoff run signoff/xcvr_guard.toml
+-j 8 --record`` on E11's database, after L12's rtl check and beside its
+last checks. It read ``SIGNOFF PASS xcvr_guard: 31 passed; not
+applicable: rebuilt, levels, record`` in 79 minutes (rtl at 3,042 s, DRC
+last) and wrote the guard's rows of ``signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E10 (release 1.2)
+     - G13 (E11)
+   * - setup at the slow corner
+     - +0.138 ns
+     - +0.208 ns
+   * - hold
+     - +0.026 ns
+     - +0.036 ns
+   * - power on the workload
+     - 147.9 mW
+     - 158.9 mW
+   * - frozen: cells added, removed, moved, resized
+     - 0, 33, 0, 0
+     - 0, 31, 0, 0
+   * - nets rerouted
+     - 545
+     - 502
+   * - mutants, all and control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+
+On a0f0e8e and G13's report and parasitics, ``make guard-frozen-count``
+passes (31 cells, at most 250), and the clock report with
+``CLOCK_STAGE5_RESERVE=0`` passes: every lead in the plan's window (0.921
+to 0.991 ns slow, at least 0.462 ns fast), stage 5 +1.814 ns at the slow
+corner, +3.003 ns from the guard's decision. Scan shift (9 chains, 5,012
+cycles) and the four-state simulation with
+``DESIGN_JSON=designs/xcvr_guard.json`` pass. The release runs L13 (cut off, no verdict) and L15 on E12, E11 built
+again, and the hand-off are in ``runs.rst``, Release 1.3.

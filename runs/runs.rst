@@ -562,3 +562,127 @@ After release 1.2: units held in regions
      - +0.21 (flow)
      - +0.04 (flow)
      - ``eco.rst``, E11
+
+Release 1.3
+-----------
+
+The release judges W12 and E11. Before it, the bench runs ``hold_access``
+and ``nco_reset`` joined the registers and resets runs (commit a0f0e8e),
+and a CI run on a clean clone of a0f0e8e passed 8 of 8 checks in 45
+minutes (function 571 s, guard function 1,450 s, placement 556 s). The
+synthesis of a0f0e8e in an empty build folder gave W12's netlist byte for
+byte (SHA-256 d44ea579...), so W12's database stands for that commit:
+its design.json differs from cd81006's only in the bench's run list.
+
+The first release run of the guard on the release commit 1d6d229, L13,
+was cut off when its machine was shut down, and left no verdict. Its
+build folders went with the machine, so both databases were built again
+from the release commit on a new machine of the same kind (15 cores),
+and the release runs were made on them:
+
+* W13: ``make final NUM_CORES=12`` from an empty build folder on 1d6d229,
+  in 1 hour 51 minutes. Its synthesis gives W12's netlist (SHA-256
+  d44ea579...) and its final netlist ``final.v`` is W12's byte for byte
+  (SHA-256 cb6e683e..., as in ``handoff_base_l12.txt``). Every stage
+  printed W12's figures: setup -0.32 ns before the repair round, the same
+  eleven RSZ-0074 nets, +0.21 ns and +0.04 ns after it. Its GDS has
+  another checksum than W12's, since the GDS carries the date it was
+  written; W12's GDS is not on the new machine, and the two were not
+  compared shape by shape.
+* E12: ``make guard NUM_CORES=6`` on W13's database, beside L14.
+  In 32 minutes it printed E11's figures: 200 spares bound and 332 nets
+  touched, the same two antenna diodes (``guard_antenna_1`` on net30957,
+  ``guard_antenna_2`` on net30829), setup +0.21 ns and hold +0.04 ns in
+  the final report, and ``make guard-count``: 5 added, 2 removed, 0 moved,
+  0 resized, 202 spares rewired in place, 31 tie cells freed, 40 other
+  cells rewired (``ECO COUNT PASS: 7``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - database
+     - verdict
+     - time
+   * - L12
+     - a0f0e8e
+     - W12's base
+     - SIGNOFF PASS xcvr: 31 passed (``--release``); not applicable:
+       frozen, rebuilt, levels (``release_base_l12.txt``)
+     - 25 minutes at 12 threads, beside short SymbiYosys proofs at one
+       thread and, after its rtl check, G13
+   * - G13
+     - a0f0e8e
+     - E11's guard
+     - SIGNOFF PASS xcvr_guard: 31 passed (``--record``); not
+       applicable: rebuilt, levels, record
+     - 79 minutes at 8 threads, beside L12's last checks and the base's
+       project checks
+   * - L13
+     - 1d6d229
+     - E11's guard
+     - none: cut off with its machine
+     - not finished
+   * - L14
+     - 1d6d229
+     - W13's base
+     - SIGNOFF PASS xcvr: 31 passed (``--release``; ``release_base_l14.txt``)
+     - 27 minutes at 9 threads, beside E12 at 6
+   * - L15
+     - 1d6d229
+     - E12's guard
+     - SIGNOFF PASS xcvr_guard: 32 passed (``--release``; ``release_guard_l15.txt``)
+     - 49 minutes at 12 threads, beside readings of W13 at one or two
+       threads
+
+L12's figures are W12's: setup +0.2067 ns, hold +0.0379 ns, power 158.89
+mW, within 2% of ``signoff.csv`` in all 17 recorded figures. The rtl check
+passed with the same 41 compare points on random cycles as before. G13 is
+the guard's whole run with ``--record``; it wrote the guard's rows of
+``signoff.csv``, which still held E10's, so that the guard's release run
+reads E11's own figures. L14 printed L12's figures to the last digit
+(setup +0.20671 ns, hold +0.03789 ns, power 158.89 mW, 46,704 timed
+endpoints), and the hand-off from it has the checksums of L12's hand-off
+in every file but the GDS and the three SPEFs, which carry the dates they
+were written: LEF, netlist, the three Liberty views, both SDCs and the pin
+table are the same files (``handoff_base_l14.txt``).
+L15 read G13's figures: setup +0.20755 ns, hold +0.03641 ns, power 158.91
+mW, frozen 0 added, 31 removed, 0 moved, 502 nets rerouted.
+
+The project checks ran on a0f0e8e on W12 and E11, with L12's and G13's
+parasitics and reports, and again on 1d6d229 where the table says so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base (W12, W13)
+     - guard (E11, E12)
+   * - scan shift
+     - pass, 9 chains, 5,012 cycles at 40 ns (W12)
+     - pass, 9 chains, 5,012 cycles at 40 ns (E11)
+   * - four-state simulation of the RTL
+     - pass, 200 frames
+     - pass, 200 frames (``DESIGN_JSON=designs/xcvr_guard.json``)
+   * - ``make check-floorplan``
+     - 0 failures, starting utilization open (``signoff/pending``) (W12)
+     - the base's floorplan
+   * - clock report
+     - pass: leads 0.922 to 0.992 ns slow, all in the plan's window, at
+       least 0.464 ns fast; stage 5 +2.678 ns (W12, L12's parasitics)
+       and the same figures on W13 with L14's parasitics
+     - pass: leads 0.921 to 0.991 ns slow, all in the plan's window, at
+       least 0.462 ns fast; stage 5 +1.814 ns, +3.003 ns from the guard's
+       decision (``CLOCK_STAGE5_RESERVE=0``, G13's parasitics)
+       and the same figures on E12 with L15's parasitics
+   * - ECO counts
+     - none
+     - E11: ``make guard-count`` 7 cells; ``make guard-frozen-count`` on
+       G13's report 31 cells (0 added, 31 tie cells removed, 0 moved, 502
+       nets rerouted), at most 250. E12: ``make guard-count`` 7 cells;
+       ``make guard-frozen-count`` on L15's report 31 cells, as on G13's
+   * - hand-off
+     - CHECK HANDOFF PASS from L12 (``handoff_base_l12.txt``) and from L14
+       (``handoff_base_l14.txt``)
+     - CHECK HANDOFF PASS from L15 (``handoff_guard_l15.txt``)

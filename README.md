@@ -7,140 +7,123 @@ equalizer, a Tomlinson-Harashima precoder, a 64-state Viterbi decoder, timing
 recovery and an APB slave. It is built in IHP SG13G2 at 137.5 MHz and closed
 flat as one level, `xcvr`, with eleven 64x64 SRAM banks.
 
-**Version 1.2**, release commit bd345b8 (release notes: `doc/release.rst`).
-Both revisions are signed off in whole runs and pass their release runs
-on that commit, on databases built from an empty build folder with the
-same design, flow and sign-off files:
+**Version 1.3**, release commit 1d6d229 (release notes: `doc/release.rst`).
+Both revisions are signed off in whole runs and pass their release runs:
 
-| revision | database | whole sign-off, recorded | release run on bd345b8 |
+| revision | database | whole sign-off, recorded | release runs |
 |---|---|---|---|
-| base | L8: `make final NUM_CORES=12` from an empty build folder on commit fd0c4e1, whose design and flow files bd345b8 keeps: W6's netlist to the byte and W6's figures | W6: `SIGNOFF PASS xcvr: 30 passed` (commit 0174a42, the same flow inputs) | L10: `SIGNOFF PASS xcvr: 31 passed` (`runs/release_base_l10.txt`) |
-| impulse-noise guard | L9: `make guard NUM_CORES=4 GUARD_RESIZES=none` on L8's database: E10's and L7's netlist to the byte and their figures | E10, recorded; L11, the release run itself, is a whole run | L11: `SIGNOFF PASS xcvr_guard: 32 passed` (`runs/release_guard_l11.txt`) |
+| base | W12: `make final NUM_CORES=12` from an empty build folder on commit cd81006, then the final stage again on b03d87f (antenna diodes); W13: `make final NUM_CORES=12` from an empty build folder on the release commit, whose final netlist is W12's byte for byte | W12: `SIGNOFF PASS xcvr: 30 passed` (commit b03d87f) | L12 on a0f0e8e (W12) and L14 on 1d6d229 (W13): `SIGNOFF PASS xcvr: 31 passed` each (`runs/release_base_l12.txt`, `runs/release_base_l14.txt`) |
+| impulse-noise guard | E11: `make guard NUM_CORES=6` on W12's database at b03d87f; E12: the same on W13's at 1d6d229 | G13 on a0f0e8e (E11): `SIGNOFF PASS xcvr_guard: 31 passed` | L15 on 1d6d229 (E12): `SIGNOFF PASS xcvr_guard: 32 passed` (`runs/release_guard_l15.txt`) |
 
-L10 and L11 read the same setup and hold as W6 and E10 to the picosecond
-(base +0.2248 and +0.0242 ns, guard +0.1380 and +0.0261 ns). On the same
-databases and commit the project's checks pass: the clock report of each
-revision (all 11 bank leads inside their window), `make guard-count` (10
-cells) and `make guard-frozen-count` (33 tie cells removed, none added or
-moved), the scan shift of both databases, the four-state simulation of
-both RTL revisions, and both hand-offs (`runs/handoff_base_l10.txt`,
-`runs/handoff_guard_l11.txt`); `runs/runs.rst`, Release 1.2. One project
-check is open in both revisions, unit containment (`signoff/pending`).
+W13 and E12 are W12 and E11 built again from the release commit on a new
+machine of the same kind, after the machine that held W12's and E11's
+build folders was shut down during the guard's first release run on the
+release commit (L13, no verdict). They print W12's and E11's figures at
+every stage, and L14 read L12's sign-off figures to the last digit
+(`runs/runs.rst`, Release 1.3). The release commit differs from
+a0f0e8e in the guard's rows of `runs/signoff.csv` (written by G13), the
+renumbered selections of two formal scripts and the run records.
 
-Release 1.2 differs from release 1.1 (commit fc96fe8, runs L6 and L7) in
-the bench alone: its resets run catches mutant 94, which 1.1 listed as
-equivalent (`runs/mutants.rst`, Survivors 94, 100 and 104 by miter), and
-its three APB-reset-alone cases share one task. Release 1.1's records
-(`runs/release_base.txt`, `runs/release_guard.txt`, `runs/handoff_base.txt`,
-`runs/handoff_guard.txt`) and 1.0's (commit 67379e7) are superseded.
+On these databases the project checks pass: the clock report of each
+revision (all 11 bank leads inside the plan's window; W12, W13, E11 and
+E12), `make guard-count` (7 cells; E11, E12) and `make
+guard-frozen-count` (31 tie cells removed, none added or moved; G13,
+L15), the scan shift of W12 and E11, the four-state simulation of both RTL
+revisions, the floorplan check with containment 0 in every unit, and the
+hand-offs (`runs/handoff_base_l12.txt`, `runs/handoff_base_l14.txt`,
+`runs/handoff_guard_l15.txt`); `runs/runs.rst`, Release 1.3. One project
+check is open in both revisions, starting utilization (`signoff/pending`).
+
+Release 1.3 differs from release 1.2 (commit bd345b8) in three ways:
+
+- The RTL answers every access with no receive strobe and keeps
+  `fe_nco_step` at `TR_NOMINAL` through a core reset (commit bd5b966;
+  design review, Accesses with no receive strobe). A write to
+  `FFE_COEF[0]`, or to the last word of an echo lane or feedback bank in
+  the hold, used to wait for the next receive frame. The bench runs
+  `hold_access` and `nco_reset` fail on the RTL before the mend and pass
+  after it in both revisions. The mend adds about 42,000 um2 of cells, so
+  the starting utilization reads 55.0% against 52 +- 2
+  (`signoff/pending`). `flow/scan.tcl` drives the pin of an output flop
+  that resets to 1 from its inverted output (A1), which the floorplan
+  check now tests for every output.
+- Placement holds each channel's units in a region while the global placer
+  runs (commit 0b3d21a, `flow/unit_regions.tcl`; `runs/placement.rst`,
+  P11; design review K15 to K17). Every unit's containment figure reads 0
+  (release 1.2: 37, 11, 10 and 2). The route stage runs its repair through
+  `guarded` against RSZ-0074 (commit 359e03d, K18).
+- The final stage adds antenna diodes where the route stage's repair left
+  a gate over the ratio (commit b03d87f, `flow/antennas.tcl`).
+
+Release 1.2's records (`runs/release_base_l10.txt`,
+`runs/release_guard_l11.txt`, `runs/handoff_base_l10.txt`,
+`runs/handoff_guard_l11.txt`, and W6 and E10 in the run records) and
+those of 1.1 and 1.0 are superseded. W9 to W11 were stopped: W9 for the
+inverter at `fe_nco_step[19]`'s pin, W10 because a netlist one inverter
+smaller sent global placement another way and spread the decoder (-16.7
+ns at the clock tree), W11 because the flop's rebuild missed the pin's
+buffer (`runs/route.rst`, W9 to W12).
 
 Release runs go one at a time: a first pair of release runs on fc96fe8,
 L4 and L5, side by side at 7 threads each, failed sign-off's rtl check,
 whose register pairing has a fixed time budget (`runs/runs.rst`, The rtl
 check under load).
 
-![Routed design, run W6](runs/xcvr_route_w6.png)
-
-The base run W6 ran synthesis to GDS, then `signoff run signoff/xcvr.toml`
-in both modes at three corners, the project's own checks and the
-hand-off (`runs/route.rst`, W6). Setup is +0.225 ns at the slow corner,
-hold +0.024 ns, electrical 19 of 19, DRC 0 results, LVS 10 of 10. The
-guard revision E10 is the ECO of `eco/guard.tcl` on W6's final database
-in one `make guard` (`runs/eco.rst`, E10): 206 spare cells rewired, 33
-tie cells freed, no base cell sized or moved, setup +0.138 ns and hold
-+0.026 ns.
-
-![Guard revision, run E10: the nets that the ECO touched (`make guard-image`)](runs/xcvr_guard_e10_eco.png)
-
-![Placed design by unit, run W6 (`make place-units`)](runs/xcvr_place_units_w6.png)
-
-Release 1.0's pictures of W5 and E9 are `runs/xcvr_route.png`,
-`runs/xcvr_place_units.png` and `runs/xcvr_guard_eco.png`.
-
-## After release 1.2
-
-Release 1.2 above stands on commit bd345b8 and ships L8's and L9's
-databases. The design after it differs in three ways, and its two
-revisions have been built and signed off again, but no release run has
-been made on them, so they are not a release.
-
-- Placement holds each channel's units in a region while the global placer
-  runs (commit 0b3d21a, `flow/unit_regions.tcl`; `runs/placement.rst`,
-  P11; design review K15 to K17). Every unit's containment figure reads 0
-  (L8: 37, 11, 10 and 2). The route stage runs its repair through
-  `guarded` against RSZ-0074 (commit 359e03d, K18).
-- The RTL answers every access with no receive strobe and keeps
-  `fe_nco_step` at `TR_NOMINAL` through a core reset (commit bd5b966;
-  design review, Accesses with no receive strobe). A write to
-  `FFE_COEF[0]`, or to the last word of an echo lane or feedback bank in
-  the hold, used to wait for the next receive frame. The mend adds about
-  42,000 um2 of cells, so the starting utilization reads 55.0% against
-  52 +- 2 (`signoff/pending`). `flow/scan.tcl` drives the pin of an output
-  flop that resets to 1 from its inverted output (A1), which the floorplan
-  check now tests for every output.
-- The final stage adds antenna diodes where the route stage's repair left
-  a gate over the ratio (commit b03d87f, `flow/antennas.tcl`).
-
-| revision | run | sign-off | project checks |
-|---|---|---|---|
-| base | W12: `make final NUM_CORES=12` from an empty build folder on commit cd81006, then the final stage again on b03d87f (antenna diodes), then `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` | `SIGNOFF PASS xcvr: 30 passed` (62 minutes at 8 threads): setup +0.207 ns slow, +2.205 typical, +2.641 fast, shift +4.952; hold +0.038 ns slow, +0.078 typical, +0.047 fast; DRC 0, LVS 10 of 10, electrical 19 of 19, IR drop 1.06 mV at 158.9 mW; `runs/signoff.csv` | scan shift (9 chains, 5,012 cycles), four-state, `make check-floorplan` (0 failures, the utilization open), `make place-units`, the clock report on sign-off's parasitics (all 11 leads inside, 0.922 to 0.992 ns slow, at least 0.464 ns fast; stage 5 +2.678 ns) and the hand-off (`CHECK HANDOFF PASS`, `runs/handoff_base_w12.txt`) pass |
-| impulse-noise guard | E11: `make guard NUM_CORES=6` on W12's final database, commit b03d87f | `signoff run signoff/xcvr_guard.toml -j 7 --record`, started beside the base's sign-off, had passed 26 checks after 56 minutes (timing, frozen, antenna, electrical, LVS, rtl and equiv among them) and failed none, with gatesim, mutants and DRC still running when it was stopped: no verdict | `make guard-count` passes (7 cells added, removed, moved or resized; 202 spares rewired, 31 tie cells freed); flow setup +0.21 ns, hold +0.04 ns. Scan shift, four-state, the clock report, the frozen count and the hand-off were not run |
-
-The runs are recorded in `runs/route.rst` (W9 to W12), `runs/eco.rst`
-(E11) and `runs/runs.rst`. W9 to W11 were stopped: W9 for the inverter at
-`fe_nco_step[19]`'s pin, W10 because a netlist one inverter smaller sent
-global placement another way and spread the decoder (-16.7 ns at the
-clock tree), W11 because the flop's rebuild missed the pin's buffer.
-
 ![Routed design, run W12](runs/xcvr_route_w12.png)
 
 ![Placed design by unit, run W12 (`make place-units`)](runs/xcvr_place_units_w12.png)
+
+![Guard revision, run E11: the nets that the ECO touched (`make guard-image`)](runs/xcvr_guard_e11_eco.png)
+
+Release 1.2's pictures of W6 and E10 are `runs/xcvr_route_w6.png`,
+`runs/xcvr_place_units_w6.png` and `runs/xcvr_guard_e10_eco.png`; 1.0's,
+of W5 and E9, `runs/xcvr_route.png`, `runs/xcvr_place_units.png` and
+`runs/xcvr_guard_eco.png`.
 
 ## Targets
 
 Figures come from the runs named in the last column, whose records are in
 `runs/` (`runs/runs.rst` has the table, `runs/route.rst` the routed runs,
-`runs/signoff.csv` the recorded figures of W6, the base, and E10, the
-guard). W6 ran the flow and RTL of commit 0174a42, whose RTL is release
-1.0's, with the `GUARD` define off. Release 1.0's base figures, from W5,
-are in `doc/release.rst` and `runs/route.rst`; W5 and W6 differ by
-+0.114 ns of setup, -0.014 ns of hold and the bank leads.
+`runs/signoff.csv` the recorded figures of W12, the base, and G13, the
+guard). The base's sign-off figures are W12's, and the release run L12
+read the same ones on the same database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | +0.225 ns at the slow corner, +2.46 typical, +2.80 fast; shift mode +3.41; the flow's own final figure on the same database +0.22 ns | W6 |
-| hold, both corners | 50 ps uncertainty | met at every corner in both modes: worst +0.093 ns slow, +0.077 typical, +0.024 fast | W6 |
-| slew, capacitance, fanout | Liberty's limits | met at every corner in both modes (`electrical` 19 of 19): worst slew 0.526 ns at a bank data pin (0.595 allowed), worst bank output 38.1 fF (64 allowed), fanout 6 at most | W6 |
-| clock-pin slew | at most 150 ps at the typical corner | met, worst 35.6 ps (`clocks` 16 of 16) | W6 |
-| bank clock leads | the plan's window, 0.90 to 1.00 ns slow and at least 0.45 ns fast; four banks to 1.05 ns while their own slack holds | all 11 inside: 0.952 to 0.995 ns slow for the plan's window, 0.972 to 1.005 ns for the four, at least 0.451 ns fast | W6 (`make clock-report` on sign-off's parasitics) |
+| core clock, setup | 137.5 MHz (7.272 ns), slow corner, 5% OCV, 220 ps uncertainty | +0.207 ns at the slow corner, +2.205 typical, +2.641 fast; shift mode +4.952 | W12, L12 |
+| hold, both corners | 50 ps uncertainty | met at every corner in both modes: worst +0.038 ns slow, +0.078 typical, +0.047 fast | W12, L12 |
+| slew, capacitance, fanout | Liberty's limits | met at every corner in both modes (`electrical` 19 of 19): worst slew 0.544 ns at a bank data pin (0.595 allowed), worst bank output 36 fF (64 allowed), fanout 7 at most | W12, L12 |
+| clock-pin slew | at most 150 ps at the typical corner | met, worst 34.1 ps (`clocks` 16 of 16) | W12, L12 |
+| bank clock leads | the plan's window, 0.90 to 1.00 ns slow and at least 0.45 ns fast; four banks to 1.05 ns while their own slack holds | all 11 inside the plan's window: 0.922 to 0.992 ns slow, at least 0.464 ns fast | W12 (`make clock-report` on L12's parasitics) |
 | throughput | at most 96 cycles a symbol, at least 5.696 Mb/s | 96.00 cycles a symbol, 5.730 Mb/s | bench `workload` |
 | error loop | at most 6 cycles | 6 cycles, from the last echo product to the first updated coefficient, asserted in every echo lane and feedback bank; a feedback bank one cycle late fails it | bench `loop`, sign-off `faults` |
 | latency | 2 transmit, 36 receive symbol periods | exactly 2 and 36, checked on every symbol | bench `latency`, `workload`, `retrain` |
-| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | 1.760 ns on sign-off's slow-corner parasitics, from the echo error copy's `error_q[11]` to lane 0's `error_q[5]` | W6 (`make clock-report` on sign-off's slow-corner parasitics) |
-| size | about 32,000 cells, 6 to 10 lanes | 89,290 logic cells at 6 lanes, 2.8 times the estimate | W6 (`size`) |
-| outline | about 2:1, 52% starting utilization, die at most 3,690,000 um2 | 2,506.56 x 1,387.26 um core (1.81:1), die 3,562,524 um2, 53.7% starting utilization | W6 (`make check-floorplan`, sign-off `goals`) |
+| register and bank access time | about 8 `pclk` cycles a register, a bank access within one frame, with or without receive strobes | every access kind answered within its bound with the strobes stopped and before the first strobe after a core reset | bench `hold_access` |
+| error-loop stage 5 slack for the late change | at least 1.5 ns at the slow corner | 2.678 ns on sign-off's slow-corner parasitics, from the echo error copy's `error_q[11]` to lane 1's `error_q[7]` | W12 (`make clock-report` on L12's parasitics) |
+| size | about 32,000 cells, 6 to 10 lanes | 92,332 logic cells at 6 lanes, 2.9 times the estimate | W12 (`size`) |
+| outline | about 2:1, 52% starting utilization, die at most 3,690,000 um2 | 2,506.56 x 1,387.26 um core (1.81:1), die 3,562,524 um2, 55.0% starting utilization (open, `signoff/pending`) | W12 (`make check-floorplan`, sign-off `goals`) |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | sign-off `routing`, `grid` |
-| static IR drop | 3% a rail | 0.140% (1.68 mV) at 147.9 mW on the workload, fed over every TopMetal1 pin shape | W6 |
-| DRC, LVS | clean | clean: KLayout deck 0 results, LVS 10 of 10, router check clean, antenna clean | W6 |
-| modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through (4,812 cycles at 40 ns) | W6 |
+| static IR drop | 3% a rail | 0.088% (1.06 mV) on VSS and 0.072% on VDD at 158.9 mW on the workload, fed over every TopMetal1 pin shape | W12, L12 |
+| DRC, LVS | clean | clean: KLayout deck 0 results, LVS 10 of 10, router check clean, antenna clean | W12, L12 |
+| modes | functional and scan shift | both timed at slow, typical and fast; 9 scan chains shift through (5,012 cycles at 40 ns) | W12 (`scripts/scan_shift.sh` on a0f0e8e) |
 
 ### Guard revision
 
-Figures of run E10, `make guard NUM_CORES=4 GUARD_RESIZES=none` on W6's
-database (`runs/eco.rst`, E10), as its rebuilds L7 and L9 repeat them,
-and of the release runs L7 (release 1.1) and L11 (release 1.2), which
-give the same figures.
+Figures of run E11, `make guard NUM_CORES=6` on W12's database
+(`runs/eco.rst`, E11), as its recorded sign-off G13 read them; E12, the
+same ECO on W13's database, and its release run L15 read the same figures
+(`runs/runs.rst`, Release 1.3).
 
-| figure | E10, L7, L11 |
+| figure | E11 and G13; E12 and L15 |
 |---|---|
-| sign-off | L7 and L11: `SIGNOFF PASS xcvr_guard: 32 passed` |
-| cells added, removed, moved, resized on the layout (`make guard-count`) | 6, 4, 0, 0: antenna diodes and fill added, fill removed; 206 spares rewired in place, 33 tie cells freed, 42 other cells rewired; `ECO COUNT PASS: 10` |
-| sign-off's frozen figures (L7, L11) | cells_added 0, cells_removed 33 (tie cells of rewired spare inputs, in place with no load), cells_moved 0, cells_resized 0, nets_rerouted 545; `make guard-frozen-count` passes: 33, at most 250 |
-| setup, hold | +0.138 ns at the slow corner (base +0.225), +0.026 ns hold at the fast corner (base +0.024) |
-| guard path, stage 5 at the slow corner | 1.182 ns through the zeroing gate, 2.954 ns from the guard decision (base: 1.760 ns with no guard), on L7's and L11's slow-corner parasitics |
-| bank clock leads | all 11 inside their window: 0.954 to 0.999 ns slow for the plan's window, 0.964 to 1.008 ns for the four own-window banks, at least 0.451 ns fast |
-| electrical, clocks, DRC, LVS | electrical 19 of 19, clocks 16 of 16, DRC 0 results, LVS 10 of 10 (L7, L11) |
-| project checks | scan shift (9 chains), four-state, the clock report, `make guard-count`, `make guard-frozen-count` and the hand-off pass |
+| sign-off | G13: `SIGNOFF PASS xcvr_guard: 31 passed`; L15: `SIGNOFF PASS xcvr_guard: 32 passed` |
+| cells added, removed, moved, resized on the layout (`make guard-count`) | 5, 2, 0, 0: antenna diodes and fill added, fill removed; 202 spares rewired in place, 31 tie cells freed, 40 other cells rewired; `ECO COUNT PASS: 7` |
+| sign-off's frozen figures (G13, L15) | cells_added 0, cells_removed 31 (tie cells of rewired spare inputs, in place with no load), cells_moved 0, cells_resized 0, nets_rerouted 502; `make guard-frozen-count` passes: 31, at most 250 |
+| setup, hold | +0.208 ns at the slow corner (base +0.207), +0.036 ns hold (base +0.038); L15: +0.2076 and +0.0364, as G13 |
+| guard path, stage 5 at the slow corner | 1.814 ns at the worst stage-5 endpoint, 3.003 ns from the guard decision (base: 2.678 ns with no guard), on G13's slow-corner parasitics |
+| bank clock leads | all 11 inside the plan's window: 0.921 to 0.991 ns slow, at least 0.462 ns fast |
+| electrical, clocks, DRC, LVS | electrical 19 of 19, clocks 16 of 16, DRC 0 results, LVS 10 of 10 (G13) |
+| project checks | scan shift (9 chains, E11), four-state, the clock report (E11, E12), `make guard-count` (E11, E12), `make guard-frozen-count` (G13, L15) and the hand-off from L15 (`runs/handoff_guard_l15.txt`) |
 
 ## What is closed and what is open
 
@@ -155,10 +138,13 @@ early bank clocks, routing with repair rounds on the extracted wires, GDS,
 the hand-off views and `make signoff` from an empty build folder; the
 impulse-noise guard revision through its interface (reviewed, G1 to G8),
 model, RTL (define `GUARD`), benches, ECO (`make guard`), whole sign-off and
-hand-off; release 1.2 of both revisions on commit bd345b8 (L10, L11), as
-release 1.1 on fc96fe8 before it, with every bank clock lead inside its
-window (W6 and E10, design review K10) and the guard ECO's count on
-sign-off's frozen figures at 33 cells (E10, K12).
+hand-off; unit containment at 0 in every unit (W12); every access
+answered with no receive strobe, and `fe_nco_step` at `TR_NOMINAL` through
+a core reset (W12, E11, bench `hold_access` and `nco_reset`); release 1.3
+of both revisions (L12, L14, L15), as releases 1.2 on bd345b8 and 1.1 on
+fc96fe8 before it, with every bank clock lead inside its window (design
+review K10) and the guard ECO's count on sign-off's frozen figures inside
+its bar (K12).
 
 What the closure runs C1 to W5 changed (`runs/route.rst`):
 - The flow times the slow and fast corners on the wire RC that sign-off
@@ -204,57 +190,39 @@ What the guard runs E7 to E9 changed (`runs/eco.rst`):
 - `make guard-image` draws the nets that the ECO touched.
 
 Open, each with its figure in `signoff/pending` or in the run records:
-- The revisions after release 1.2 (After release 1.2, above) are not a
-  release: the guard revision E11 has no sign-off verdict, and neither
-  revision has had a release run.
-  Unit containment stays open in the released databases L8 and L9 (37,
-  11, 10 and 2 named cells across a bank pair); W12 reads 0 in every unit.
 - Starting utilization 55.0% against 52 +- 2 since the mend of accesses
   with no receive strobe (`signoff/pending`, W12).
-- The bench runs `hold_access` (accesses of every kind with the strobes
-  stopped and before the first strobe after a core reset) and `nco_reset`
-  (`fe_nco_step` through a core reset) fail on the RTL before the mend and
-  pass after it in both revisions; they have not yet run under a release
-  run's coverage and mutants checks. The mend rests on the design review's unit-level
-  simulations (Accesses with no receive strobe) and on the bench's
-  existing runs, which pass on it, and sign-off's mutants check passes on
-  it with survivor 101 (`write_pointer == LAST_WORD` stuck at 1 in a lane's
-  `hold_free`) among those the bars allow.
 - The rtl check passes in both revisions with 41 compare points, all
   carry-save registers that synthesis merged, resting on random runs.
   Sign-off's rtl check pairs merged registers within a fixed wall-clock
   budget; on a loaded machine (L4 and L5) it ran out, and the check failed
   (`runs/runs.rst`, The rtl check under load).
-- The synthesized core is 2.8 times the specification's estimate of
+- The synthesized core is 2.9 times the specification's estimate of
   32,000 cells (within the sign-off bound of 96,000).
 - The `gain_track` run drops the far-end gain by 0.1 dB, not the 1 dB of the
   design review's case (`doc/precision.rst`).
 - Mutants: the design's own bench catches 29 of 30 (96.7%) and 17 of 20
-  (85.0%) in both revisions in release 1.2's L10 and L11, over the bars
-  that bind at a release (85% and 70%); release 1.1's L6 and L7 caught 16
-  of 20. The survivors are 2, 100, 104 and 111 (base) and 2, 100, 104 and
-  110 (guard). 2 and 110 are proved equivalent, and 111 by a proved
-  property and a short argument. Survivor 94, listed as equivalent in 1.1,
-  is not (`tests/formal/decoder_accept.sby`), and since commit 84f2f0b the
-  resets run catches it. For 100, `tests/formal/feedback_hold_run.sby`
-  proves that the mutant's engine clock is never gated; that the free
-  clock changes no output is argued, and its miter with the RTL's frame
-  timer (task `timer` of `tests/formal/feedback_clock.sby`) timed out after 90
-  minutes. The miter of 104 timed out after three hours; it is equivalent
-  by argument only
-  (`runs/mutants.rst`; design review K14).
-- The integration notes (`doc/integration.rst`) give L8's and L9's
-  figures; release 1.2's hand-offs from L10 and L11 have the same views
-  (only the SPEFs' date lines differ). The shortest `clk` path is still
-  read on W2's database.
+  (85.0%) in both revisions (L12 and the function checks of CI on
+  a0f0e8e), over the bars that bind at a release (85% and 70%). The
+  survivors are 2, 100, 101 and 105 in both revisions; the mend
+  renumbered 1.2's 111 and 104 as 101 and 105. On the RTL of a0f0e8e, 2 is
+  proved equivalent and 101 by a proved property and a short argument
+  (`tests/formal/coding_step.sby`, `tests/formal/lane_hold.sby`). For
+  100, `tests/formal/feedback_hold_run.sby` proves that the mutant's
+  engine clock is never gated; that the free clock changes no output is
+  argued, and its miter with the RTL's frame timer (task `timer` of
+  `tests/formal/feedback_clock.sby`) timed out after 90 minutes on the RTL
+  of release 1.2. The miter of 105 (1.2's 104) timed out after three hours
+  on that RTL; it is equivalent by argument only, and neither long miter
+  was run on the mended RTL (`runs/mutants.rst`; design review K14).
+  Survivor 94, listed as equivalent in 1.1, is not
+  (`tests/formal/decoder_accept.sby`), and the resets run catches it.
 - The guard ECO's scripts: `eco/guard_timing.tcl` repeats the refill of
   `eco/antenna_diodes.tcl` and the route-and-check block of
   `eco/guard.tcl` instead of sharing them. Its list of buffers to size is
-  W5's by default; on W6 no sizing was needed (E10, `GUARD_RESIZES=none`,
-  setup +0.138 ns at sign-off's slow corner).
-- W6's hold is +0.024 ns at the fast corner, from `scan_in[0]` in both
-  modes, 14 ps less than W5's; its IR drop reads 0.140% where W5 read
-  0.084%, not traced.
+  W5's and serves only a base built at W5's commit 1120276, with
+  `GUARD_RESIZES` empty; E10 and E11 ran with the default `none` and sized
+  nothing.
 
 ## RTL freeze
 
@@ -293,20 +261,20 @@ with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `signoff run signoff/xcvr.toml --release`, `signoff run signoff/xcvr_guard.toml --release` | the release runs of the two revisions, on their built databases |
 
 To build both revisions and their hand-offs from a clean checkout of the
-release commit bd345b8, as release 1.2 was (L8 to L11, on a machine of 15
-cores):
+release commit 1d6d229, as release 1.3 was (W13, E12, L14 and L15, on
+a machine of 15 cores):
 
-1. `make final NUM_CORES=12`: the base to GDS (L8: 2 hours 42 minutes
-   from an empty build folder, with CI beside it for 47 minutes), or `make
-   signoff NUM_CORES=12` for the base's whole sign-off, its project checks
-   and hand-off as well (W6: 4 hours 39 minutes on an earlier machine).
-2. `make guard NUM_CORES=4`: the guard's synthesis and ECO on the base's
-   `build/xcvr/final.odb` (L9: 1 hour 34 minutes). `GUARD_RESIZES` is
-   `none` by default, so no base buffer is sized, as in E10.
-3. `signoff run signoff/xcvr.toml --release -j 12`, then `signoff run
-   signoff/xcvr_guard.toml --release -j 12` (L10: 40 minutes; L11: 83
-   minutes). Run them one after the other: side by side at 7 threads each
-   (L4, L5) sign-off's rtl check ran out of its time budget.
+1. `make final NUM_CORES=12`: the base to GDS (W13: 1 hour 51 minutes
+   from an empty build folder on 1d6d229), or `make signoff NUM_CORES=8` for the
+   base's whole sign-off, its project checks and hand-off as well (W12's
+   sign-off took 62 minutes at 8 threads).
+2. `make guard NUM_CORES=6`: the guard's synthesis and ECO on the base's
+   `build/xcvr/final.odb` (E12: 32 minutes, beside L14). `GUARD_RESIZES` is `none` by
+   default, so no base buffer is sized.
+3. `signoff run signoff/xcvr.toml --release -j 9`, then `signoff run
+   signoff/xcvr_guard.toml --release -j 12` (L14: 27 minutes beside the
+   guard's ECO; L15: 49 minutes). Run them one after the other: side by side at 7
+   threads each (L4, L5) sign-off's rtl check ran out of its time budget.
 4. `make clock-report` with sign-off's parasitics (`CLOCK_SLOW_SPEF`,
    `CLOCK_FAST_SPEF`); for the guard database, `scripts/clock_report.tcl`
    in openroad with `CLOCK_DB=build/xcvr_guard/final.odb`,
@@ -315,13 +283,13 @@ cores):
    check-floorplan`, `make guard-count`, `make guard-frozen-count`,
    `scripts/scan_shift.sh` on each final database, `scripts/four_state.sh`
    (with `DESIGN_JSON=designs/xcvr_guard.json` for the guard), then `make
-   handoff REVISION=base` and `make handoff REVISION=guard` (4 and 3
-   minutes at `NUM_CORES=2` and `4`).
+   handoff REVISION=base` and `make handoff REVISION=guard` (2 minutes
+   each at `NUM_CORES=2`).
 
 The flow repeats exactly at a fixed thread count: the rebuild L8 gave W6's
 netlist to the byte and W6's sign-off figures, and L9 E10's and L7's.
-W5's sizing list stays in `eco/guard_timing.tcl` for `GUARD_RESIZES=`
-(empty), which serves only a base built as W5 was.
+Synthesis reads `design.json`, whose bench run list changed after W12,
+so a build folder made before that change runs every stage again.
 
 Each stage keeps its database under `build/xcvr/` and runs again only when
 the content of one of its inputs has changed. `build/` may be a link to a
