@@ -562,6 +562,18 @@ After release 1.2: units held in regions
      - +0.21 (flow)
      - +0.04 (flow)
      - ``eco.rst``, E11
+   * - W13
+     - 1d6d229, ``make final NUM_CORES=12`` from an empty build folder
+     - W12's final netlist byte for byte; L14 SIGNOFF PASS xcvr: 31 passed
+     - +0.207 (sign-off, slow)
+     - +0.038 (slow)
+     - Release 1.3, below
+   * - E12
+     - 1d6d229, ``make guard NUM_CORES=6`` on W13
+     - E11's figures; ``make guard-count`` 7 cells; L15 SIGNOFF PASS xcvr_guard: 32 passed
+     - +0.208 (sign-off, slow)
+     - +0.036 (slow)
+     - Release 1.3, below
 
 Release 1.3
 -----------
@@ -583,12 +595,13 @@ and the release runs were made on them:
 * W13: ``make final NUM_CORES=12`` from an empty build folder on 1d6d229,
   in 1 hour 51 minutes. Its synthesis gives W12's netlist (SHA-256
   d44ea579...) and its final netlist ``final.v`` is W12's byte for byte
-  (SHA-256 cb6e683e..., as in ``handoff_base_l12.txt``). Every stage
-  printed W12's figures: setup -0.32 ns before the repair round, the same
-  eleven RSZ-0074 nets, +0.21 ns and +0.04 ns after it. Its GDS has
-  another checksum than W12's, since the GDS carries the date it was
-  written; W12's GDS is not on the new machine, and the two were not
-  compared shape by shape.
+  (SHA-256 cb6e683e..., as in ``handoff_base_l12.txt``). Its route stage
+  printed W12's figures (``route.rst``, W9 to W12): setup -0.32 ns and 14
+  slew and 1 capacitance misses before the repair round, RSZ-0074 on the
+  same nets, +0.21 ns and +0.04 ns after it; the final report read the
+  same. Its GDS has another checksum than W12's. The GDS carries the date
+  it was written, and W12's GDS is not on the new machine, so the two were
+  not compared shape by shape.
 * E12: ``make guard NUM_CORES=6`` on W13's database, beside L14.
   In 32 minutes it printed E11's figures: 200 spares bound and 332 nets
   touched, the same two antenna diodes (``guard_antenna_1`` on net30957,

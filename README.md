@@ -85,8 +85,8 @@ of W5 and E9, `runs/xcvr_route.png`, `runs/xcvr_place_units.png` and
 Figures come from the runs named in the last column, whose records are in
 `runs/` (`runs/runs.rst` has the table, `runs/route.rst` the routed runs,
 `runs/signoff.csv` the recorded figures of W12, the base, and G13, the
-guard). The base's sign-off figures are W12's, and the release run L12
-read the same ones on the same database.
+guard). The base's sign-off figures are W12's; the release run L12 read
+the same ones on the same database, and L14 on W13.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -228,10 +228,13 @@ Open, each with its figure in `signoff/pending` or in the run records:
 
 RTL freeze was declared on the RTL of commit 4c17f8b. Commit d1f318b moved
 stage 2 of the error loop into the pair adder and dropped the `even_coef`
-registers (`runs/placement.rst`). Since then the RTL has changed only in
-code that synthesis does not see: the error-loop assertions, and the guard
-revision's logic behind the `GUARD` define. The base netlist of this commit
-is byte-identical to W2's.
+registers (`runs/placement.rst`). Commit bd5b966 mended accesses with no
+receive strobe and `fe_nco_step` through a core reset (design review,
+Accesses with no receive strobe). Apart from these two, the RTL has
+changed since the freeze only in code that synthesis does not see: the
+error-loop assertions, and the guard revision's logic behind the `GUARD`
+define. The base netlist of the release commit 1d6d229 is W12's and
+W13's byte for byte.
 
 ## Building
 
@@ -287,7 +290,8 @@ a machine of 15 cores):
    each at `NUM_CORES=2`).
 
 The flow repeats exactly at a fixed thread count: the rebuild L8 gave W6's
-netlist to the byte and W6's sign-off figures, and L9 E10's and L7's.
+netlist to the byte and W6's sign-off figures, and L9 E10's and L7's; W13
+gave W12's final netlist to the byte and, in L14, L12's sign-off figures.
 Synthesis reads `design.json`, whose bench run list changed after W12,
 so a build folder made before that change runs every stage again.
 
