@@ -47,7 +47,9 @@ one after the other in a single run, ``+test=resets,handshake``.
        request holders that ``preset_n`` does not reset.
      - ``+test=handshake`` (access under a held ``rst_n``, odd number of
        writes then a lone ``rst_n``, ``preset_n`` pulse during a pending bank
-       read then a read in the first ``pclk`` cycle), ``+test=resets``
+       read then a read in the first ``pclk`` cycle, the earliest
+       ``apb_ready`` of an access that starts as ``preset_n`` rises),
+       ``+test=resets``
    * - R4
      - With zero taps, a training symbol of +16 and an echo of +50, the
        modulo slicer reduces 66 to 2 and returns an error of +1 instead of

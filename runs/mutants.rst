@@ -648,3 +648,80 @@ gave the answers they gave on bd345b8. The long miters of 100 and 105
 (``feedback_clock.sby`` tasks ``free`` and ``timer``,
 ``feedback_pass_end.sby``) were not run again, so 100 and 105 stay
 equivalent by argument as in release 1.2.
+
+A request raised too early after ``preset_n``
+---------------------------------------------
+
+This one-line fault in ``rtl/apb_interface.sv``, line 96, is not in
+sign-off's draw::
+
+    RTL:   assign raise = (start | busy) & ~request & ~acknowledge_sync & core_ready_sync & settled;
+    fault: assign raise = (start | busy) & ~request & ~acknowledge_sync | core_ready_sync & settled;
+
+With it the request rises as soon as an access starts while the ready level
+is high and the settling count has run, even while the acknowledge of the
+access before is still crossing, and during the settling count after
+``preset_n`` whenever no acknowledge is seen. Neither takes a stale
+acknowledge: the core drops its acknowledge within three ``clk`` cycles
+(21.8 ns) of the request's fall, before the next access can start, and
+after ``preset_n`` the two cycles of its reset synchronizer already outlast
+the acknowledge of an abandoned access. Every access returns its own data
+and makes its own write; what changes at the ports is when ``apb_ready``
+comes:
+
+- An access whose setup cycle starts as ``preset_n`` rises ends after the
+  8th rising ``pclk`` edge after the release instead of the 10th.
+- A back-to-back access, whose setup cycle follows the last access cycle of
+  the one before, ends one ``pclk`` cycle sooner in the clock phases where
+  the acknowledge's fall is still crossing.
+
+The handshake run now checks the first. The interface holds its request
+low for at least five ``pclk`` cycles after ``preset_n`` rises (the interface,
+Clearing pass and resets), and a request needs at least three more rising
+``pclk`` edges to come back as ``apb_ready`` (the core's two-flop
+synchronizer, the APB side's, and the ``apb_ready`` flop). So the bench
+fails an access that starts as ``preset_n`` rises if ``apb_ready`` is high
+after an edge before the 9th (``access_after_preset`` in
+``tb/xcvr_tb.sv``). This applies to the twelve accesses after a pulse
+during a bank access, and to six new pulses with nothing pending, each
+followed by a register read or write. On the RTL the earliest such
+``apb_ready`` comes after edge 10, as the run's note prints. The task also
+fails an access that does not start as ``preset_n`` rises: a trial copy of
+the bench, not in the tree, that waits one ``pclk`` cycle before one of the
+six accesses fails with ``access to 0014 started 20.01 ns after preset_n
+rose, not as it rose``.
+
+Runs of the handshake run ``+test=resets,handshake,nco_reset``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - with the fault
+   * - Verilator build of a copy of the RTL with the sign-off bench's
+       options, C++ at ``-O0``, and the bench before the start check of
+       ``access_after_preset``
+     - BENCH PASS
+     - BENCH FAIL: 8 errors, each ``apb_ready`` after edge 8: 2 of the 12
+       accesses after a pulse during a bank access (the others wait for a
+       bank slot) and all 6 with nothing pending
+   * - ``signoff run signoff/xcvr.toml --only
+       lock,design,bench,coverage,mutants,faults``; the fault is planted
+       from ``tests/cases/apb_raise.patch`` as a ``[[fault]]`` of both
+       revisions
+     - bench 16 of 16, 28.2 s of simulation in all; coverage 98.2% of
+       lines and 95.9% of branches; mutants 29 of 30 and 17 of 20, the
+       same survivors 2, 100, 101 and 105
+     - ``faults`` 2 of 2: caught by ``bench:run/test=resets,handshake,nco_reset``,
+       ``BENCH FAIL: 8 errors``
+
+The second change has no check. A copy of the bench with a trial run, not in
+the tree, made 40 back-to-back pairs of register reads at drifting clock
+phases. Both RTL copies read the right data. The second read waited 6 cycles
+on the RTL in 36 of the 40 pairs and 5 in the rest, and 5 in all 40 with the
+fault. A fault that dropped only ``~acknowledge_sync`` from the condition
+would show only this cycle. From the documented structure of the handshake
+(a two-flop synchronizer each way, flops on both sides), the earliest end of
+a back-to-back access is the cycle that the fault gives. Only a cycle-exact
+model of the core's serving time in the bench could tell the two apart.

@@ -106,3 +106,8 @@ reason = "scan replacement and stitching run after synthesis, in the floorplan a
 [[fault]]
 patch = "tests/cases/late_feedback_bank.patch"
 fails = "bench"
+
+# the earliest apb_ready after preset_n against a request raised too early
+[[fault]]
+patch = "tests/cases/apb_raise.patch"
+fails = "bench:run/test=resets,handshake,nco_reset"

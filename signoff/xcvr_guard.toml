@@ -117,6 +117,11 @@ reason = "scan replacement and stitching run after synthesis, in the floorplan a
 patch = "tests/cases/late_feedback_bank.patch"
 fails = "bench"
 
+# the earliest apb_ready after preset_n against a request raised too early
+[[fault]]
+patch = "tests/cases/apb_raise.patch"
+fails = "bench:run/test=resets,handshake,nco_reset"
+
 # the ECO's own cell count against a copy of its database with 300 cells moved
 [[fault]]
 name = "eco_moved_cells"

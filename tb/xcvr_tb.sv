@@ -683,6 +683,7 @@ module xcvr_tb;
     repeat (width) @(posedge pclk);
     #(pclk_period / 4.0 - 0.01);
     preset_n = 1'b1;
+    preset_rose = $realtime;
   endtask
 
   // one access from the setup cycle; returns after the cycle with apb_ready
@@ -759,6 +760,42 @@ module xcvr_tb;
     if (abandoned || waited != 0 || error !== 1'b1 || rdata !== '0)
       fail($sformatf("%s: access to %04h ended after %0d wait cycles with apb_slverr %b and data %08h, expected a refusal in the first access cycle",
                      what, address, waited, error, rdata));
+  endtask
+
+  // An access whose setup cycle starts as preset_n rises. The APB side holds
+  // its request low for at least five pclk cycles after preset_n rises, so
+  // the request rises at the sixth rising pclk edge after the release at the
+  // earliest. A request comes back as apb_ready three rising pclk edges later
+  // at the earliest: the core sees it through a two-flop synchronizer, so its
+  // acknowledge rises after the request's edge, the APB side's two-flop
+  // synchronizer takes the acknowledge at the next edge and passes it at the
+  // one after, and apb_ready is a flop set at the third. So apb_ready is high
+  // after the ninth rising pclk edge after the release at the earliest,
+  // whatever the core then does.
+  localparam int PRESET_FIRST_READY = 9;
+  int preset_ready_earliest = 0;
+  realtime preset_rose = 0;
+
+  task automatic access_after_preset(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                     output logic [31:0] rdata, output bit error, output int waited,
+                                     output bit abandoned, input string what);
+    int edges = 0;
+    if (!preset_n || $realtime - preset_rose > pclk_period / 4.0)
+      fail($sformatf("%s: access to %04h started %.2f ns after preset_n rose, not as it rose", what, address,
+                     $realtime - preset_rose));
+    fork
+      apb_access(write, address, data, rdata, error, waited, abandoned);
+      begin
+        do begin
+          pclk_tick();
+          edges++;
+        end while (apb_ready !== 1'b1 && preset_n && edges <= apb_wait_limit);
+      end
+    join
+    if (!abandoned && (preset_ready_earliest == 0 || edges < preset_ready_earliest)) preset_ready_earliest = edges;
+    if (!abandoned && edges < PRESET_FIRST_READY)
+      fail($sformatf("%s: apb_ready for %04h high after rising pclk edge %0d from preset_n's rise, at the earliest after edge %0d",
+                     what, address, edges, PRESET_FIRST_READY));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1423,13 +1460,13 @@ module xcvr_tb;
         end
       endcase
       if (delay % 3 != 2) begin
-        apb_access(1'b1, address, expected, data, error, waited, abandoned);
+        access_after_preset(1'b1, address, expected, data, error, waited, abandoned, "write in the first pclk cycle after preset_n");
         if (error || abandoned)
           fail($sformatf("write of %04h in the first pclk cycle after preset_n (pulse %0d cycles into a bank access): apb_slverr %b, abandoned %b",
                          address, delay, error, abandoned));
         expect_register(address, expected, "write in the first pclk cycle after preset_n");
       end else begin
-        apb_access(1'b0, address, 0, data, error, waited, abandoned);
+        access_after_preset(1'b0, address, 0, data, error, waited, abandoned, "read in the first pclk cycle after preset_n");
         if (error || abandoned || data !== expected)
           fail($sformatf("read of %04h in the first pclk cycle after preset_n (pulse %0d cycles into a bank access): %08h, apb_slverr %b, expected %08h",
                          address, delay, data, error, expected));
@@ -1440,6 +1477,31 @@ module xcvr_tb;
     end
     note($sformatf("%0d of 12 bank accesses were still waiting when preset_n fell", waiting));
     if (waiting < 4) fail($sformatf("only %0d of 12 bank accesses were still waiting when preset_n fell", waiting));
+
+    // preset_n with no access pending, then a register access in the first
+    // pclk cycle after release, which nothing in the core holds up
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      logic [15:0] address = pulse % 2 ? ID : TR_NOMINAL;
+      logic [31:0] expected = pulse % 2 ? ID_VALUE : 32'h0008_1234;
+      wait_cycles(random.below(200));
+      pulse_preset(1, 1 + pulse % 3);
+      if (pulse % 3 == 2) begin
+        access_after_preset(1'b1, STEP, 32'h0000_2100 + 32'(pulse), data, error, waited, abandoned,
+                            "register write in the first pclk cycle after preset_n");
+        if (error || abandoned)
+          fail($sformatf("register write in the first pclk cycle after a %0d-cycle preset_n: apb_slverr %b, abandoned %b",
+                         1 + pulse % 3, error, abandoned));
+        expect_register(STEP, 32'h0000_2100 + 32'(pulse), "register write in the first pclk cycle after preset_n");
+      end else begin
+        access_after_preset(1'b0, address, 0, data, error, waited, abandoned,
+                            "register read in the first pclk cycle after preset_n");
+        if (error || abandoned || data !== expected)
+          fail($sformatf("read of %04h in the first pclk cycle after a %0d-cycle preset_n: %08h, apb_slverr %b, expected %08h",
+                         address, 1 + pulse % 3, data, error, expected));
+      end
+    end
+    note($sformatf("the earliest apb_ready of an access in the first pclk cycle after preset_n was after rising pclk edge %0d",
+                   preset_ready_earliest));
 
     // With test_mode high and scan_en low the reset synchronizers pass both
     // resets straight through, so a register access still completes.

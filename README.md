@@ -257,6 +257,14 @@ empty):
   was run on the mended RTL (`runs/mutants.rst`; design review K14).
   Survivor 94, listed as equivalent in 1.1, is not
   (`tests/formal/decoder_accept.sby`), and the resets run catches it.
+- APB timing: the handshake run checks the earliest `apb_ready` of an
+  access that starts as `preset_n` rises, and sign-off plants a request
+  raised too early as a fault of both revisions
+  (`tests/cases/apb_raise.patch`). No run checks when a back-to-back access
+  ends: a request raised while the last acknowledge is still crossing would
+  only end such an access one `pclk` cycle sooner in some clock phases,
+  with the right data (`runs/mutants.rst`, A request raised too early after
+  `preset_n`).
 - The guard ECO's scripts: `eco/guard_timing.tcl` repeats the refill of
   `eco/antenna_diodes.tcl` and the route-and-check block of
   `eco/guard.tcl` instead of sharing them. Its list of buffers to size is
