@@ -707,14 +707,24 @@ Runs of the handshake run ``+test=resets,handshake,nco_reset``:
        accesses after a pulse during a bank access (the others wait for a
        bank slot) and all 6 with nothing pending
    * - ``signoff run signoff/xcvr.toml --only
-       lock,design,bench,coverage,mutants,faults``; the fault is planted
-       from ``tests/cases/apb_raise.patch`` as a ``[[fault]]`` of both
-       revisions
+       lock,design,bench,coverage,mutants,faults -j 7`` on commit d795585;
+       the fault is planted from ``tests/cases/apb_raise.patch`` as a
+       ``[[fault]]`` of both revisions
      - bench 16 of 16, 28.2 s of simulation in all; coverage 98.2% of
        lines and 95.9% of branches; mutants 29 of 30 and 17 of 20, the
        same survivors 2, 100, 101 and 105
-     - ``faults`` 2 of 2: caught by ``bench:run/test=resets,handshake,nco_reset``,
-       ``BENCH FAIL: 8 errors``
+     - ``faults`` 2 of 2, ``apb_raise`` caught by
+       ``bench:run/test=resets,handshake,nco_reset``, ``BENCH FAIL: 8
+       errors``
+   * - the same with ``signoff/xcvr_guard.toml``, beside the base run
+     - bench 16 of 16, 36.2 s of simulation in all; coverage 98.5% of
+       lines and 96.3% of branches; mutants 29 of 30 and 17 of 20, the
+       same survivors
+     - ``apb_raise`` caught by the same run with ``BENCH FAIL: 8 errors``,
+       and ``late_feedback_bank`` caught; ``faults`` ended in error
+       because ``eco_moved_cells`` needs the base's and the guard's final
+       databases, which were not built on this machine (``ECO COUNT FAIL:
+       cannot read build/xcvr/final.odb`` without the fault)
 
 The second change has no check. A copy of the bench with a trial run, not in
 the tree, made 40 back-to-back pairs of register reads at drifting clock

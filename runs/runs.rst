@@ -753,3 +753,8 @@ this outline.
 later commits keep, passed 8 of 8 checks in 45 minutes (function 554 s,
 guard function 1,492 s, placement 561 s); its floorplan check read 53.1%
 on its own placement at 12 threads.
+
+``.ci/run`` on a clean clone of commit d795585 (the bench's check of the
+earliest ``apb_ready`` after ``preset_n``), with an empty ``HOME`` and
+``NUM_CORES=10``, passed 8 of 8 checks in 33 minutes (function 441 s,
+guard function 846 s, placement 599 s); its floorplan check read 53.1%.
