@@ -771,7 +771,8 @@ module xcvr_tb;
   // synchronizer takes the acknowledge at the next edge and passes it at the
   // one after, and apb_ready is a flop set at the third. So apb_ready is high
   // after the ninth rising pclk edge after the release at the earliest,
-  // whatever the core then does.
+  // whatever the core then does. An access that starts in the pclk cycle of
+  // the release sees apb_ready after edge waited + 1 of apb_access.
   localparam int PRESET_FIRST_READY = 9;
   int preset_ready_earliest = 0;
   realtime preset_rose = 0;
@@ -779,19 +780,12 @@ module xcvr_tb;
   task automatic access_after_preset(input bit write, input logic [15:0] address, input logic [31:0] data,
                                      output logic [31:0] rdata, output bit error, output int waited,
                                      output bit abandoned, input string what);
-    int edges = 0;
+    int edges;
     if (!preset_n || $realtime - preset_rose > pclk_period / 4.0)
       fail($sformatf("%s: access to %04h started %.2f ns after preset_n rose, not as it rose", what, address,
                      $realtime - preset_rose));
-    fork
-      apb_access(write, address, data, rdata, error, waited, abandoned);
-      begin
-        do begin
-          pclk_tick();
-          edges++;
-        end while (apb_ready !== 1'b1 && preset_n && edges <= apb_wait_limit);
-      end
-    join
+    apb_access(write, address, data, rdata, error, waited, abandoned);
+    edges = waited + 1;
     if (!abandoned && (preset_ready_earliest == 0 || edges < preset_ready_earliest)) preset_ready_earliest = edges;
     if (!abandoned && edges < PRESET_FIRST_READY)
       fail($sformatf("%s: apb_ready for %04h high after rising pclk edge %0d from preset_n's rise, at the earliest after edge %0d",
