@@ -726,6 +726,13 @@ Runs of the handshake run ``+test=resets,handshake,nco_reset``:
        databases, which were not built on this machine (``ECO COUNT FAIL:
        cannot read build/xcvr/final.odb`` without the fault)
 
+On commit d631ab0, where ``access_after_preset`` takes its edge count from
+``apb_access``'s wait count, the base selection above gave the same
+results: bench 16 of 16 (28.7 s), mutants 29 of 30 and 17 of 20, and
+``faults`` 2 of 2 with ``apb_raise`` caught by 8 errors. The guard's
+``--only lock,design,bench`` passed 16 of 16 (35.9 s), and both revisions'
+runs print the earliest ``apb_ready`` after edge 10.
+
 The second change has no check. A copy of the bench with a trial run, not in
 the tree, made 40 back-to-back pairs of register reads at drifting clock
 phases. Both RTL copies read the right data. The second read waited 6 cycles
